@@ -1,0 +1,648 @@
+Interface specification
+=======================
+
+The bridge ``opc_bridge`` joins this die's mesh to the die-to-die adapter.
+Four slices (``opc_slice``, instances ``u_slice0`` to ``u_slice3``) keep the
+lines that this die holds dirty in Owned state and answer peer dies' snoops
+from their own data. The top carries all other traffic between the mesh and
+the adapter. This document fixes what is seen at the top's ports and
+registers, which is what the testbench checks. The microarchitecture is in
+the plan (``doc/plan.rst``).
+
+Every top port is registered directly behind its pin. All ``d2d_`` and
+``mesh_`` ports are synchronous to ``core_clk``; the ``ring_`` ports are
+synchronous to ``ring_clk``.
+
+Terms
+-----
+
+* A *line* is 64 bytes. Its *line address* is PA[47:6] (42 bits). A line is
+  sent as two 256-bit *beats*, beat 0 holding bytes 0 to 31.
+* The *set* of a line is PA[11:6]. The *slice* of a line is the XOR fold of
+  PA[47:6] into two bits (bit pairs PA[7:6] ^ PA[9:8] ^ ... ^ PA[47:46]).
+* The *home die* of a line is PA[47:46].
+* ``die_id`` is this die's identifier, held in the CTRL register.
+* A *slice node* is a mesh node identifier from 7C to 7F (hex); 7C + s is
+  slice s. Mesh agents use identifiers 00 to 7B.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - bridge clock, 850 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core reset, active low, asserted asynchronously
+   * - ``ring_clk``
+     - in
+     - 1
+     - register ring clock, 100 MHz, asynchronous to ``core_clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - ring reset, active low, asserted asynchronously
+   * - ``d2d_tx_flitv``, ``d2d_tx_vc``, ``d2d_tx_flit``
+     - out
+     - 1, 2, 256
+     - one flit to the adapter per cycle
+   * - ``d2d_tx_crd``
+     - in
+     - 4
+     - credit returns from the adapter: request, snoop, response, shared
+   * - ``d2d_rx_flitv``, ``d2d_rx_vc``, ``d2d_rx_flit``
+     - in
+     - 1, 2, 256
+     - one flit from the adapter per cycle
+   * - ``d2d_rx_crd``
+     - out
+     - 4
+     - credit grants to the adapter: request, snoop, response, shared
+   * - ``d2d_link_active``
+     - out
+     - 1
+     - the bridge is ready to exchange flits
+   * - ``d2d_peer_active``
+     - in
+     - 1
+     - the adapter is ready to exchange flits
+   * - ``mesh_rx{req,snp,rsp,dat}_flitv``, ``_flit``
+     - in
+     - 1, 69/71/34/287
+     - mesh flits into the bridge
+   * - ``mesh_rx{req,snp,rsp,dat}_lcrdv``
+     - out
+     - 1
+     - link credit grants to the mesh, one per cycle and channel
+   * - ``mesh_rxla_req`` / ``mesh_rxla_ack``
+     - in / out
+     - 1
+     - link activation of the inbound mesh channels
+   * - ``mesh_tx{req,snp,rsp,dat}_flitv``, ``_flit``
+     - out
+     - 1, 69/71/34/287
+     - mesh flits out of the bridge
+   * - ``mesh_tx{req,snp,rsp,dat}_lcrdv``
+     - in
+     - 1
+     - link credit grants from the mesh
+   * - ``mesh_txla_req`` / ``mesh_txla_ack``
+     - out / in
+     - 1
+     - link activation of the outbound mesh channels
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 16
+     - register ring words from the west
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 16
+     - register ring words to the east
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 20, 20
+     - scan shift; ``scan_en`` is 0 in functional mode
+
+Message formats
+---------------
+
+Adapter header flit
+~~~~~~~~~~~~~~~~~~~
+
+Bits 78 to 255 of a header flit are sent as 0 and ignored on receipt.
+A field that a message does not use is sent as 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 3:0
+     - ``op``
+     - opcode
+   * - 5:4
+     - ``src_die``
+     - sending die
+   * - 7:6
+     - ``tgt_die``
+     - receiving die
+   * - 14:8
+     - ``node``
+     - mesh node of the requester (requests, snoops) or of the target
+       (responses)
+   * - 26:15
+     - ``txn_id``
+     - transaction identifier, chosen by the node's side
+   * - 68:27
+     - ``addr``
+     - line address PA[47:6]
+   * - 71:69
+     - ``state``
+     - line state passed with a response
+   * - 75:72
+     - ``presence``
+     - dies that may hold a shared copy, one bit per die
+   * - 77:76
+     - ``ret_die``
+     - snoops: the die that asked the home for the line
+
+A message with data is a header flit followed by beat 0 and beat 1 on the
+same virtual channel. A sender sends the three flits in consecutive cycles.
+
+Mesh flits
+~~~~~~~~~~
+
+Mesh flits hold the same fields, packed from bit 0 in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Bits
+     - Fields, from bit 0
+   * - request
+     - 69
+     - ``op`` 4, ``src_die`` 2, ``tgt_die`` 2, ``node`` 7, ``txn_id`` 12,
+       ``addr`` 42
+   * - snoop
+     - 71
+     - ``op`` 4, ``src_die`` 2, ``tgt_die`` 2, ``node`` 7, ``txn_id`` 12,
+       ``addr`` 42, ``ret_die`` 2
+   * - response
+     - 34
+     - ``op`` 4, ``src_die`` 2, ``tgt_die`` 2, ``node`` 7, ``txn_id`` 12,
+       ``state`` 3, ``presence`` 4
+   * - data
+     - 287
+     - ``op`` 4, ``src_die`` 2, ``tgt_die`` 2, ``node`` 7, ``txn_id`` 12,
+       ``state`` 3, ``beat`` 1, ``data`` 256
+
+A line on the mesh data channel is two flits, beat 0 then beat 1, sent in
+consecutive cycles by either side.
+
+Opcodes
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Channel
+     - Data
+     - Meaning
+   * - 1
+     - ``RD_SHARED``
+     - request
+     - no
+     - read a shared copy from the home die
+   * - 2
+     - ``RD_UNIQUE``
+     - request
+     - no
+     - read with ownership
+   * - 3
+     - ``WB_FULL``
+     - request
+     - yes
+     - write a dirty line back to its home die
+   * - 4
+     - ``SNP_SHARED``
+     - snoop
+     - no
+     - the home asks for a shared copy for ``ret_die``
+   * - 5
+     - ``SNP_UNIQUE``
+     - snoop
+     - no
+     - the home asks for ownership for ``ret_die``
+   * - 8
+     - ``COMP_DATA``
+     - response
+     - yes
+     - the home's data for a read
+   * - 9
+     - ``COMP_WB``
+     - response
+     - no
+     - the home has taken a write-back
+   * - A
+     - ``SNP_RESP_DATA``
+     - response
+     - yes
+     - snoop answered with the line
+   * - B
+     - ``SNP_RESP``
+     - response
+     - no
+     - snoop answered without data
+   * - C
+     - ``SNP_RESP_ERR``
+     - response
+     - no
+     - snoop met an uncorrectable tag error; the line may be lost
+   * - D
+     - ``RETRY``
+     - response
+     - no
+     - the request or snoop was not taken and must be sent again
+   * - E
+     - ``WB_DATA``
+     - mesh data
+     - yes
+     - the beats of a ``WB_FULL`` passed to the mesh
+
+On the adapter link the request channel is virtual channel 0, snoop 1 and
+response 2. Virtual channel 3 is not used.
+
+States in the ``state`` field: 0 ``I`` (no copy kept), 1 ``SC`` (clean
+shared), 2 ``SD`` (shared, the sending die keeps the line dirty), 3 ``UD``
+(dirty ownership passed), 4 ``UC`` (clean unique).
+
+Link state and credits
+----------------------
+
+Adapter link
+~~~~~~~~~~~~
+
+The adapter link is up while ``d2d_link_active`` and ``d2d_peer_active``
+are both high. ``d2d_link_active`` rises once the core is out of reset and
+every slice has finished its tag initialization, and falls within three
+``core_clk`` cycles of ``core_rst_n`` falling.
+
+While the link is down the bridge sends no flit, grants no credit, ignores
+arriving flits and credit returns, and counts zero credits of the adapter's.
+The adapter does the same. Messages that the bridge has queued for the
+adapter wait for the next link-up, unless a core reset empties them.
+
+Each direction has four credit pools: request, snoop and response, each for
+one virtual channel, and a shared pool for any channel. A credit is room for
+one flit. Bit *k* of ``d2d_tx_crd`` or ``d2d_rx_crd``, high for one cycle,
+grants one credit of pool *k*.
+
+* The sender takes, for each flit of virtual channel *v*, a credit of pool
+  *v* when it holds one, else a shared credit. It starts a message only when
+  it holds credits for all of the message's flits.
+* The receiver, which sees the same flits, knows which pool each flit used,
+  and grants that credit again when the flit's buffer is freed.
+* After link-up the bridge grants its ingress credits: 4 request, 8 snoop,
+  8 response and 8 shared, at most one per pool per cycle. The adapter's
+  grants to the bridge are the adapter's choice.
+* The bridge grants a credit back for a snoop flit only when its egress has
+  room reserved for the whole data response of that snoop. Snoop credits can
+  therefore come back later than other credits.
+* Revision A sends requests and snoops on any free shared credit.
+  Revision B lets a request or snoop flit take a shared credit only while at
+  least four shared credits are held before taking it.
+
+Mesh links
+~~~~~~~~~~
+
+The outbound mesh channels are up while ``mesh_txla_req`` and
+``mesh_txla_ack`` are both high; the bridge raises ``mesh_txla_req`` under
+the same condition as ``d2d_link_active``. The inbound channels are up while
+``mesh_rxla_req`` and ``mesh_rxla_ack`` are both high; the bridge raises
+``mesh_rxla_ack`` while ``mesh_rxla_req`` is high and the same condition
+holds. Both bridge outputs fall within three cycles of ``core_rst_n``
+falling.
+
+Each channel uses link credits, one flit each, granted by the receiver with
+``_lcrdv`` pulses, at most one per cycle and channel, only while that
+direction is up. Each side counts zero credits while its direction is down.
+After inbound link-up the bridge grants 8 request, 4 snoop, 8 response and 8
+data credits. A mesh data line needs two data credits before its first beat
+is sent.
+
+Routing by the top
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrives on
+     - Opcodes
+     - Goes to
+   * - adapter request
+     - ``RD_SHARED``, ``RD_UNIQUE``
+     - mesh request, fields unchanged
+   * - adapter request
+     - ``WB_FULL``
+     - mesh request (fields unchanged), and its beats on mesh data as
+       ``WB_DATA`` with the header's ``src_die``, ``tgt_die``, ``node`` and
+       ``txn_id``
+   * - adapter snoop
+     - ``SNP_SHARED``, ``SNP_UNIQUE``
+     - the slice of its address
+   * - adapter response, ``node`` a slice node
+     - ``COMP_WB``
+     - that slice
+   * - adapter response, other nodes
+     - ``COMP_DATA``, ``SNP_RESP_DATA``
+     - mesh data, two flits with the header's fields and ``beat`` 0 and 1
+   * - adapter response, other nodes
+     - ``COMP_WB``, ``SNP_RESP``, ``SNP_RESP_ERR``, ``RETRY``
+     - mesh response, fields unchanged
+   * - mesh request
+     - ``RD_SHARED``, ``RD_UNIQUE``
+     - the slice of its address
+   * - mesh snoop
+     - ``SNP_SHARED``, ``SNP_UNIQUE``
+     - adapter snoop channel
+   * - mesh response, ``node`` a slice node
+     - ``SNP_RESP``
+     - that slice
+   * - mesh response, other nodes
+     - ``COMP_WB``, ``SNP_RESP``, ``SNP_RESP_ERR``, ``RETRY``
+     - adapter response channel
+   * - mesh data, ``node`` a slice node
+     - ``SNP_RESP_DATA``
+     - that slice
+   * - mesh data, other nodes
+     - ``COMP_DATA``, ``SNP_RESP_DATA``
+     - adapter response channel, a header from beat 0's fields (``addr``
+       0) and the two beats
+
+Every header that the bridge sends to the adapter carries ``src_die`` equal
+to ``die_id``; the other fields are as listed. Any other opcode, or any
+flit on virtual channel 3, is dropped with its beats, its credit is granted
+again, and CNT_PROTO counts it.
+
+Messages from one source to one output channel keep their order. Messages
+from different sources (the four slices and the pass-through paths) meet in
+round-robin arbitration, and their order is free.
+
+Slice transactions
+------------------
+
+A slice takes one snoop or request per cycle. Snoops have priority, and each
+snoop is accepted or retried in the cycle that it reaches the slice, in
+arrival order. Requests wait in the slice while it is busy and are never
+retried for lack of room.
+
+Snoops
+~~~~~~
+
+A snoop is retried (``RETRY`` to the home, that is ``tgt_die`` = the
+snoop's ``src_die``, with the snoop's ``node`` and ``txn_id``) when:
+
+* its line address matches a write-back that waits for its ``COMP_WB``
+  (revision A);
+* its set matches an operation still in the slice's pipeline, a hit waiting
+  for the data array, or a forwarded snoop waiting for the mesh;
+* no forward slot, tracker entry or data-array slot is free;
+* a replay after a corrected tag error takes the slice that cycle.
+
+An accepted snoop gets exactly one response, sent to the home die with the
+snoop's ``node``, ``txn_id`` and ``addr``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Snoop
+     - Case
+     - Response and effect
+   * - ``SNP_SHARED``
+     - hit (line Owned)
+     - ``SNP_RESP_DATA``, ``state`` SD, ``presence`` the line's new vector;
+       the line stays Owned and the bit of ``ret_die`` is set
+   * - ``SNP_UNIQUE``
+     - hit, own die's presence bit clear
+     - ``SNP_RESP_DATA``, ``state`` UD, ``presence`` the line's vector; the
+       line is invalidated
+   * - ``SNP_UNIQUE``
+     - hit, own die's presence bit set
+     - the slice first sends ``SNP_UNIQUE`` on the mesh (as for a miss) and
+       waits for its response, then answers as above
+   * - any
+     - miss
+     - the slice sends the snoop on the mesh snoop channel with ``src_die`` =
+       ``tgt_die`` = ``die_id``, ``node`` its slice node and its own
+       ``txn_id``, ``addr`` and ``ret_die`` unchanged, and answers when the
+       mesh responds (next table)
+   * - any
+     - double-bit tag error in the set
+     - ``SNP_RESP_ERR``; the way is rewritten invalid
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mesh response to a forwarded snoop
+     - Answer to the home
+   * - ``SNP_RESP``, any state
+     - ``SNP_RESP`` with the mesh response's state
+   * - data, state SC or UC
+     - ``SNP_RESP_DATA`` with that state and the data; nothing is allocated
+   * - data, state SD or UD, snoop ``SNP_UNIQUE``
+     - ``SNP_RESP_DATA``, state UD, nothing allocated
+   * - data, state SD or UD, snoop ``SNP_SHARED``
+     - the line is allocated Owned, with presence = the bit of ``ret_die``,
+       and the bit of ``die_id`` if the state was SD (the local cache kept a
+       copy); ``SNP_RESP_DATA``, state SD, with that presence
+   * - data after a hit-unique invalidation
+     - as the hit-unique row of the table above
+
+An allocation into a full set evicts a way, invalid ways first, else by
+tree pseudo-LRU. The evicted Owned line is written back: ``WB_FULL`` on the
+adapter request channel to its home die, ``node`` the slice node,
+``txn_id`` the slice's tracker identifier, ``presence`` the line's vector,
+and the two beats.
+
+Mesh requests
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Case
+     - Action
+   * - any
+     - line address matches a write-back waiting for ``COMP_WB``
+     - ``RETRY`` on the mesh response channel to the requester
+   * - ``RD_SHARED``
+     - hit
+     - ``COMP_DATA`` on mesh data (state SC, ``tgt_die`` = ``src_die`` =
+       ``die_id``, the requester's ``node`` and ``txn_id``); own die's
+       presence bit set
+   * - ``RD_SHARED``, ``RD_UNIQUE``
+     - miss
+     - sent to the home die on the adapter request channel, ``node`` and
+       ``txn_id`` unchanged
+   * - ``RD_UNIQUE``
+     - hit
+     - the line is written back (``WB_FULL`` as for an eviction) and
+       invalidated, and the requester gets ``RETRY``; its next try misses
+       once ``COMP_WB`` has come back
+
+Home completions
+~~~~~~~~~~~~~~~~
+
+A ``COMP_WB`` frees its tracker entry once no read of the entry's buffer rows
+is queued. Its ``txn_id`` carries the entry (bits 4:0), the reset epoch
+(bit 5) and kind 0 (bit 6). A completion whose epoch differs from the
+entry's, or whose entry is not waiting, is dropped and counted in CNT_STALE.
+The epoch is 0 after both resets are asserted together and flips on every
+core reset while ``ring_rst_n`` is high.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Meeting
+     - Outcome
+   * - two snoops to one set in consecutive cycles
+     - the second is retried while the first is in the pipeline
+   * - a snoop and a request to one set in one cycle
+     - the snoop goes first; the request waits
+   * - a snoop and a pending write-back of its line
+     - revision A: ``RETRY``. Revision B: ``SNP_RESP_DATA`` with state SC from
+       the write-back's data once both beats are buffered (retried before),
+       and the write-back stays in flight
+   * - a ``COMP_WB`` and a snoop of that line in one cycle
+     - the snoop sees the write-back still pending
+   * - a request and a pending write-back of its line
+     - ``RETRY`` to the requester
+   * - several sources wanting one credit pool
+     - round robin; order free
+   * - beat-queue write and read of one bank in one cycle
+     - the write goes first; no beat is lost or reordered
+
+Tag errors
+~~~~~~~~~~
+
+Tags carry SECDED check bits. A single-bit error is corrected, the entry is
+written back and the operation replayed once; CNT_SBE counts it. A double-bit
+error invalidates the way; CNT_DBE counts it and LOST_WAY records it. A
+mesh request that met one finishes as a miss.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n`` alone
+     - Every core register, queue and slice is cleared; Owned lines are
+       lost. ``d2d_link_active``, ``mesh_txla_req`` and ``mesh_rxla_ack``
+       fall, messages in flight are discarded, and every credit count is
+       zero. After release each slice writes its 64 sets invalid
+       (64 cycles), then the links rise again. The ring node answers
+       accesses to core registers with status 1 meanwhile.
+   * - ``ring_rst_n`` alone
+     - The ring side of the node is cleared. An access that was crossing to
+       the core is dropped and no frame comes out for it. Core registers keep
+       their values and core traffic goes on.
+   * - both
+     - as both rows; the write-back epoch is cleared
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Register ring
+-------------
+
+The ring carries 16-bit words with a valid, from ``ring_in`` to
+``ring_out``. A frame is two words in consecutive cycles: a command word,
+then a data word. The ring controller sends one frame at a time and waits
+for it to come back before the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command bits
+     - Field
+   * - 15:12
+     - hop count
+   * - 11
+     - write
+   * - 10
+     - done
+   * - 9:8
+     - status: 0 done, 1 core not ready, 2 no such register
+   * - 7:0
+     - register address
+
+A node passes a frame that is done unchanged, one cycle later. A frame not
+done with a hop count above 0 is passed one cycle later with the count less
+one. A frame not done with count 0 is for this node: the node performs the
+access in the core domain and then sends the frame on with done set, the
+status, and the read data (or the written data) as the data word. While it
+holds a frame the node sends nothing else.
+
+Registers (core domain, reset by ``core_rst_n``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 00
+     - ID
+     - RO
+     - 0C51
+   * - 01
+     - CTRL
+     - RW
+     - [1:0] ``die_id``
+   * - 02
+     - STATUS
+     - RO
+     - [0] slices initialized, [1] adapter link up, [2] outbound mesh up,
+       [3] inbound mesh up
+   * - 03
+     - ECC_INJECT
+     - WO, reads 0
+     - [1:0] slice, [2] single-bit, [3] double-bit: the slice's next tag
+       write that allocates a line stores check bits with one or two bits
+       inverted
+   * - 04
+     - CNT_SBE
+     - RW
+     - corrected tag errors
+   * - 05
+     - CNT_DBE
+     - RW
+     - uncorrectable tag errors
+   * - 06
+     - CNT_STALE
+     - RW
+     - dropped completions
+   * - 07
+     - CNT_RETRY
+     - RW
+     - snoops retried
+   * - 08
+     - CNT_PROTO
+     - RW
+     - dropped flits with a bad opcode or channel
+   * - 09
+     - LOST_WAY
+     - RO
+     - last double-bit error: [5:0] set, [7:6] way, [9:8] slice, [15] valid
+
+Counters are 16 bits, count events of all four slices, stop at FFFF, and
+any write clears them.
+
+Performance
+-----------
+
+* Each direction of the adapter port carries one flit per cycle
+  (27.2 GB/s at 850 MHz) while credits allow.
+* A ``SNP_SHARED`` that hits an Owned line, with no other traffic, returns
+  its first data beat on ``d2d_tx_flit`` at most 9 cycles after its header
+  is on ``d2d_rx_flit``.
