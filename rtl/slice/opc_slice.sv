@@ -12,6 +12,7 @@ module opc_slice
   input  logic [1:0]           csr_slice_id,        // tied per instance in the top
   input  logic                 csr_inject_sbe,      // one-cycle pulses
   input  logic                 csr_inject_dbe,
+  input  logic                 csr_epoch,           // write-back reset epoch, from the top
   output logic                 csr_ready,           // tag initialization done
   output logic                 csr_ev_sbe,
   output logic                 csr_ev_dbe,

@@ -1,0 +1,30 @@
+# Bridge build: RTL to placed layout, bench, models and sign-off
+SHELL := /bin/bash
+BUILD ?= build
+THREADS ?= 4
+TRACKER_ENTRIES ?= 16
+
+LEVELS := opc_slice opc_bridge
+
+RTL_COMMON := rtl/common/opc_pkg.sv $(filter-out rtl/common/opc_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+RTL_SLICE  := $(RTL_COMMON) $(sort $(wildcard rtl/slice/*.sv))
+RTL_TOP    := $(RTL_SLICE) $(sort $(wildcard rtl/top/*.sv))
+SRAM_MODELS := $(sort $(wildcard sim/macros/*.sv))
+
+.PHONY: all bench synth floorplan place model signoff clean
+all: place
+
+include tools/tools.mk
+include flow/flow.mk
+include tb/tb.mk
+include model/model.mk
+
+clean:
+	rm -rf $(BUILD)/*
+
+export FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+.PHONY: ci
+ci:
+	scripts/ci.sh
