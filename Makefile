@@ -14,10 +14,10 @@ SRAM_MODELS := $(sort $(wildcard sim/macros/*.sv))
 .PHONY: all bench synth floorplan place model signoff clean
 all: place
 
-include tools/tools.mk
-include flow/flow.mk
-include tb/tb.mk
-include model/model.mk
+-include tools/tools.mk
+-include flow/flow.mk
+-include tb/tb.mk
+-include model/model.mk
 
 clean:
 	rm -rf $(BUILD)/*
