@@ -1,0 +1,258 @@
+module opc_adapter_model
+  import opc_pkg::*;
+  import opc_tb_pkg::*;
+(
+  input  logic              core_clk,
+
+  // BRIDGE EGRESS
+  input  logic              d2d_tx_flitv,
+  input  logic [1:0]        d2d_tx_vc,
+  input  logic [FLIT_W-1:0] d2d_tx_flit,
+  output logic [3:0]        d2d_tx_crd,
+
+  // BRIDGE INGRESS
+  output logic              d2d_rx_flitv,
+  output logic [1:0]        d2d_rx_vc,
+  output logic [FLIT_W-1:0] d2d_rx_flit,
+  input  logic [3:0]        d2d_rx_crd,
+
+  // LINK
+  input  logic              d2d_link_active,
+  output logic              d2d_peer_active
+);
+
+  // KNOBS
+  int  tx_pool [4] = '{16, 16, 16, 16};    // adapter buffers for the bridge's egress
+  bit  tx_grant_hold = 0;
+  bit  shared_allowed [4] = '{1, 1, 1, 1};
+  bit  peer_enable = 1;
+  bit  send_enable = 1;
+
+  // CREDITS
+  int  rx_held [4];                         // bridge ingress credits held here
+  int  tx_given [4];                        // credits the bridge holds, as counted here
+  int  tx_owed [4];                         // credits still to grant to the bridge
+  bit  tx_granted_last [4];
+  bit  link_up;
+  bit  link_was_up;
+
+  // EGRESS ASSEMBLY
+  msg_t tx_msg;
+  int   tx_beats_left;
+
+  // INGRESS SENDING
+  msg_t rx_msg;
+  int   rx_beats_left;
+  int   rr;
+
+  // STATISTICS
+  longint tx_flits;
+  longint rx_flits;
+
+  logic              drive_flitv;
+  logic [1:0]        drive_vc;
+  logic [FLIT_W-1:0] drive_flit;
+  logic [3:0]        drive_crd;
+
+  function automatic void drop_link();
+    for (int k = 0; k < 4; k++) begin
+      rx_held[k] = 0;
+      tx_given[k] = 0;
+      tx_owed[k] = 0;
+      tx_granted_last[k] = 0;
+    end
+    tx_beats_left = 0;
+    rx_beats_left = 0;
+  endfunction
+
+  function automatic int take_credit(int vc);
+    int pool;
+    pool = (vc != 3 && rx_held[vc] > 0) ? vc : 3;
+    rx_held[pool]--;
+    return pool;
+  endfunction
+
+  initial begin
+    drop_link();
+    rr = 0;
+    tx_flits = 0;
+    rx_flits = 0;
+    link_was_up = 0;
+    drive_flitv = 0;
+    drive_vc = 0;
+    drive_flit = '0;
+    drive_crd = 0;
+  end
+
+  always @(posedge core_clk) begin
+    int pool;
+    int need;
+    int chosen;
+    int index;
+    msg_t m;
+
+    drive_flitv = 0;
+    drive_vc = 0;
+    drive_flit = '0;
+    drive_crd = 0;
+    link_up = d2d_link_active && d2d_peer_active;
+
+    if (!sb.armed) begin
+      drop_link();
+      link_was_up = 0;
+    end else begin
+      // link state
+      if (!d2d_link_active) begin
+        if (link_was_up) drop_link();
+        link_was_up = 0;
+      end else if (link_up && !link_was_up) begin
+        link_was_up = 1;
+        for (int k = 0; k < 4; k++) tx_owed[k] = tx_pool[k];
+      end
+
+      // egress flits and their credits
+      if (d2d_tx_flitv === 1'b1) begin
+        tx_flits++;
+        if (!d2d_link_active) begin
+          sb.fail("adapter: flit sent while d2d_link_active is low");
+        end else begin
+          if (tx_beats_left == 0 && has_data(d2d_tx_flit[3:0]) && d2d_tx_vc != 3 &&
+              tx_given[d2d_tx_vc] + tx_given[3] < 3)
+            sb.fail($sformatf("adapter: data message started on vc %0d with %0d + %0d shared credits",
+                              d2d_tx_vc, tx_given[d2d_tx_vc], tx_given[3]));
+          pool = (d2d_tx_vc != 3 && tx_given[d2d_tx_vc] > 0) ? int'(d2d_tx_vc) : (tx_given[3] > 0 ? 3 : -1);
+          if (pool < 0) begin
+            sb.fail($sformatf("adapter: flit on vc %0d without a credit", d2d_tx_vc));
+          end else begin
+            tx_given[pool]--;
+            tx_owed[pool]++;
+          end
+          if (tx_beats_left > 0) begin
+            if (d2d_tx_vc != tx_msg.vc) sb.fail("adapter: data beat on another virtual channel than its header");
+            if (tx_beats_left == 2) begin
+              tx_msg.line[255:0] = d2d_tx_flit;
+              tx_msg.beat_cycle = sb.cycle;
+            end else begin
+              tx_msg.line[511:256] = d2d_tx_flit;
+            end
+            tx_beats_left--;
+            if (tx_beats_left == 0) sb.adapter_seen(tx_msg);
+          end else begin
+            tx_msg = header_fields(d2d_tx_flit, d2d_tx_vc);
+            tx_msg.cycle = sb.cycle;
+            if (d2d_tx_flit[FLIT_W-1:D2D_HDR_W] !== '0)
+              sb.fail($sformatf("adapter: header bits 255:78 not zero: %s", show(tx_msg)));
+            if ($isunknown(d2d_tx_flit[D2D_HDR_W-1:0]) || $isunknown(d2d_tx_vc))
+              sb.fail("adapter: unknown bits in an egress header");
+            if (has_data(tx_msg.op) && d2d_tx_vc != 3) tx_beats_left = 2;
+            else sb.adapter_seen(tx_msg);
+          end
+        end
+      end else begin
+        if (d2d_tx_flitv !== 1'b0) sb.fail("adapter: d2d_tx_flitv unknown");
+        if (tx_beats_left > 0) begin
+          sb.fail($sformatf("adapter: data beats of %s not back to back", show(tx_msg)));
+          tx_beats_left = 0;
+        end
+      end
+
+      // the grants driven last cycle are now seen by the bridge
+      for (int k = 0; k < 4; k++) begin
+        if (tx_granted_last[k]) tx_given[k]++;
+        tx_granted_last[k] = 0;
+      end
+
+      // ingress credit grants
+      for (int k = 0; k < 4; k++) begin
+        if (d2d_rx_crd[k] === 1'b1) begin
+          if (!link_up) begin
+            sb.fail($sformatf("adapter: credit of pool %0d granted while the link is down", k));
+          end else begin
+            rx_held[k]++;
+            if (rx_held[k] > D2D_CREDITS[k])
+              sb.fail($sformatf("adapter: pool %0d holds %0d credits, more than the %0d granted after link-up",
+                                k, rx_held[k], D2D_CREDITS[k]));
+          end
+        end else if (d2d_rx_crd[k] !== 1'b0) begin
+          sb.fail("adapter: d2d_rx_crd unknown");
+        end
+      end
+
+      // egress credits back to the bridge
+      if (link_up && !tx_grant_hold) begin
+        for (int k = 0; k < 4; k++) begin
+          if (tx_owed[k] > 0) begin
+            drive_crd[k] = 1;
+            tx_owed[k]--;
+            tx_granted_last[k] = 1;
+          end
+        end
+      end
+
+      // ingress flit for the next edge
+      if (rx_beats_left > 0) begin
+        if (link_up) begin
+          drive_flitv = 1;
+          drive_vc = rx_msg.vc;
+          drive_flit = rx_beats_left == 2 ? rx_msg.line[255:0] : rx_msg.line[511:256];
+          void'(take_credit(rx_msg.vc));
+          rx_flits++;
+        end
+        rx_beats_left--;
+      end else if (link_up && send_enable) begin
+        chosen = -1;
+        index = -1;
+        for (int i = 0; i < 4 && chosen < 0; i++) begin
+          int vc;
+          vc = (rr + i) % 4;
+          for (int j = 0; j < sb.adapter_q[vc].size(); j++) begin
+            if (sb.adapter_q[vc][j].not_before <= sb.cycle) begin
+              need = (vc != 3 && has_data(sb.adapter_q[vc][j].op)) ? 3 : 1;
+              if ((vc != 3 && rx_held[vc] >= need) ||
+                  (rx_held[3] + (vc != 3 ? rx_held[vc] : 0) >= need && shared_allowed[vc])) begin
+                chosen = vc;
+                index = j;
+              end
+              break;
+            end
+          end
+        end
+        if (chosen >= 0) begin
+          m = sb.adapter_q[chosen][index];
+          sb.adapter_q[chosen].delete(index);
+          rr = (chosen + 1) % 4;
+          m.vc = 2'(chosen);
+          m.cycle = sb.cycle + 1;
+          drive_flitv = 1;
+          drive_vc = m.vc;
+          drive_flit = header_flit(m);
+          void'(take_credit(chosen));
+          rx_flits++;
+          if (chosen != 3 && has_data(m.op)) begin
+            rx_msg = m;
+            rx_beats_left = 2;
+          end
+          sb.adapter_sent(m);
+        end
+      end
+    end
+  end
+
+  // Inputs of the bridge change half a cycle away from its sampling edge
+  always @(negedge core_clk) begin
+    d2d_rx_flitv <= drive_flitv;
+    d2d_rx_vc <= drive_vc;
+    d2d_rx_flit <= drive_flit;
+    d2d_tx_crd <= drive_crd;
+    d2d_peer_active <= peer_enable;
+  end
+
+  initial begin
+    d2d_rx_flitv = 0;
+    d2d_rx_vc = 0;
+    d2d_rx_flit = '0;
+    d2d_tx_crd = 0;
+    d2d_peer_active = 0;
+  end
+
+endmodule

@@ -1,0 +1,1092 @@
+module opc_bridge_tb;
+  import opc_pkg::*;
+  import opc_tb_pkg::*;
+
+  // REGISTERS
+  localparam logic [7:0] REG_ID         = 8'h00;
+  localparam logic [7:0] REG_CTRL       = 8'h01;
+  localparam logic [7:0] REG_STATUS     = 8'h02;
+  localparam logic [7:0] REG_ECC_INJECT = 8'h03;
+  localparam logic [7:0] REG_CNT_SBE    = 8'h04;
+  localparam logic [7:0] REG_CNT_DBE    = 8'h05;
+  localparam logic [7:0] REG_CNT_STALE  = 8'h06;
+  localparam logic [7:0] REG_CNT_RETRY  = 8'h07;
+  localparam logic [7:0] REG_CNT_PROTO  = 8'h08;
+  localparam logic [7:0] REG_LOST_WAY   = 8'h09;
+
+  // CLOCKS AND RESETS
+  real   period_ns;
+  string test;
+  int    seed;
+  int    watchdog_cycles;
+  bit    ending;
+  logic  core_clk;
+  logic  ring_clk;
+  logic  core_rst_n;
+  logic  ring_rst_n;
+
+  // DUT PORTS
+  logic                  d2d_tx_flitv;
+  logic [1:0]            d2d_tx_vc;
+  logic [FLIT_W-1:0]     d2d_tx_flit;
+  logic [3:0]            d2d_tx_crd;
+  logic                  d2d_rx_flitv;
+  logic [1:0]            d2d_rx_vc;
+  logic [FLIT_W-1:0]     d2d_rx_flit;
+  logic [3:0]            d2d_rx_crd;
+  logic                  d2d_link_active;
+  logic                  d2d_peer_active;
+  logic                  mesh_rxreq_flitv;
+  logic [MESH_REQ_W-1:0] mesh_rxreq_flit;
+  logic                  mesh_rxreq_lcrdv;
+  logic                  mesh_rxsnp_flitv;
+  logic [MESH_SNP_W-1:0] mesh_rxsnp_flit;
+  logic                  mesh_rxsnp_lcrdv;
+  logic                  mesh_rxrsp_flitv;
+  logic [MESH_RSP_W-1:0] mesh_rxrsp_flit;
+  logic                  mesh_rxrsp_lcrdv;
+  logic                  mesh_rxdat_flitv;
+  logic [MESH_DAT_W-1:0] mesh_rxdat_flit;
+  logic                  mesh_rxdat_lcrdv;
+  logic                  mesh_rxla_req;
+  logic                  mesh_rxla_ack;
+  logic                  mesh_txreq_flitv;
+  logic [MESH_REQ_W-1:0] mesh_txreq_flit;
+  logic                  mesh_txreq_lcrdv;
+  logic                  mesh_txsnp_flitv;
+  logic [MESH_SNP_W-1:0] mesh_txsnp_flit;
+  logic                  mesh_txsnp_lcrdv;
+  logic                  mesh_txrsp_flitv;
+  logic [MESH_RSP_W-1:0] mesh_txrsp_flit;
+  logic                  mesh_txrsp_lcrdv;
+  logic                  mesh_txdat_flitv;
+  logic [MESH_DAT_W-1:0] mesh_txdat_flit;
+  logic                  mesh_txdat_lcrdv;
+  logic                  mesh_txla_req;
+  logic                  mesh_txla_ack;
+  logic                  ring_in_valid;
+  logic [15:0]           ring_in_data;
+  logic                  ring_out_valid;
+  logic [15:0]           ring_out_data;
+  logic                  scan_en;
+  logic [19:0]           scan_in;
+  logic [19:0]           scan_out;
+
+  assign scan_en = 1'b0;
+  assign scan_in = '0;
+
+  opc_bridge dut (.*);
+
+  opc_adapter_model u_adapter (
+    .core_clk        (core_clk),
+    .d2d_tx_flitv    (d2d_tx_flitv),
+    .d2d_tx_vc       (d2d_tx_vc),
+    .d2d_tx_flit     (d2d_tx_flit),
+    .d2d_tx_crd      (d2d_tx_crd),
+    .d2d_rx_flitv    (d2d_rx_flitv),
+    .d2d_rx_vc       (d2d_rx_vc),
+    .d2d_rx_flit     (d2d_rx_flit),
+    .d2d_rx_crd      (d2d_rx_crd),
+    .d2d_link_active (d2d_link_active),
+    .d2d_peer_active (d2d_peer_active)
+  );
+
+  opc_mesh_agents u_mesh (
+    .core_clk         (core_clk),
+    .mesh_rxreq_flitv (mesh_rxreq_flitv),
+    .mesh_rxreq_flit  (mesh_rxreq_flit),
+    .mesh_rxreq_lcrdv (mesh_rxreq_lcrdv),
+    .mesh_rxsnp_flitv (mesh_rxsnp_flitv),
+    .mesh_rxsnp_flit  (mesh_rxsnp_flit),
+    .mesh_rxsnp_lcrdv (mesh_rxsnp_lcrdv),
+    .mesh_rxrsp_flitv (mesh_rxrsp_flitv),
+    .mesh_rxrsp_flit  (mesh_rxrsp_flit),
+    .mesh_rxrsp_lcrdv (mesh_rxrsp_lcrdv),
+    .mesh_rxdat_flitv (mesh_rxdat_flitv),
+    .mesh_rxdat_flit  (mesh_rxdat_flit),
+    .mesh_rxdat_lcrdv (mesh_rxdat_lcrdv),
+    .mesh_rxla_req    (mesh_rxla_req),
+    .mesh_rxla_ack    (mesh_rxla_ack),
+    .mesh_txreq_flitv (mesh_txreq_flitv),
+    .mesh_txreq_flit  (mesh_txreq_flit),
+    .mesh_txreq_lcrdv (mesh_txreq_lcrdv),
+    .mesh_txsnp_flitv (mesh_txsnp_flitv),
+    .mesh_txsnp_flit  (mesh_txsnp_flit),
+    .mesh_txsnp_lcrdv (mesh_txsnp_lcrdv),
+    .mesh_txrsp_flitv (mesh_txrsp_flitv),
+    .mesh_txrsp_flit  (mesh_txrsp_flit),
+    .mesh_txrsp_lcrdv (mesh_txrsp_lcrdv),
+    .mesh_txdat_flitv (mesh_txdat_flitv),
+    .mesh_txdat_flit  (mesh_txdat_flit),
+    .mesh_txdat_lcrdv (mesh_txdat_lcrdv),
+    .mesh_txla_req    (mesh_txla_req),
+    .mesh_txla_ack    (mesh_txla_ack)
+  );
+
+  opc_ring_ctrl u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // CLOCKS
+  initial begin
+    core_clk = 0;
+    ring_clk = 0;
+    core_rst_n = 0;
+    ring_rst_n = 0;
+    ending = 0;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
+    random_seed(seed);
+    fork
+      forever #(period_ns / 2.0) core_clk = !core_clk;
+      begin
+        #2.3;
+        forever #5.0 ring_clk = !ring_clk;
+      end
+    join_none
+  end
+
+  always @(negedge core_clk) sb.cycle++;
+
+  // WATCHDOG, ERROR STOP AND AGE CHECK
+  initial begin
+    watchdog_cycles = 40000;
+    wait (sb.cycle > 0);
+    while (sb.cycle < watchdog_cycles) @(posedge core_clk);
+    sb.fail($sformatf("watchdog: run %s still going after %0d cycles", test, watchdog_cycles));
+  end
+
+  always @(posedge core_clk) begin
+    if (sb.errors > 0 && !ending) begin
+      ending = 1;
+      fork
+        begin
+          repeat (20) @(posedge core_clk);
+          end_bench();
+        end
+      join_none
+    end
+    if (sb.armed && !sb.flushing && sb.cycle % 64 == 0) sb.check_ages(3000);
+  end
+
+  // Links must fall within three cycles of core_rst_n falling
+  always @(negedge core_rst_n) begin
+    if (sb.armed) begin
+      fork
+        begin
+          repeat (4) @(posedge core_clk);
+          if (d2d_link_active !== 1'b0 || mesh_txla_req !== 1'b0 || mesh_rxla_ack !== 1'b0)
+            sb.fail($sformatf("links not down three cycles after core_rst_n fell (%b %b %b)", d2d_link_active,
+                              mesh_txla_req, mesh_rxla_ack));
+        end
+      join_none
+    end
+  end
+
+  function automatic void end_bench();
+    sb.report();
+    if (sb.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", sb.errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  // RING ACCESS
+  task automatic reg_access(input bit write, input logic [7:0] address, input logic [15:0] value,
+                            output logic [15:0] result, input int want_status);
+    int status;
+    bit got;
+    u_ring.access(write, address, value, status, result, got);
+    if (!got) sb.fail($sformatf("ring: no answer to %s of register %h", write ? "write" : "read", address));
+    else if (status != want_status)
+      sb.fail($sformatf("ring: status %0d for %s of register %h, expected %0d", status, write ? "write" : "read",
+                        address, want_status));
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [15:0] value);
+    reg_access(0, address, 16'h0, value, 0);
+  endtask
+
+  task automatic reg_write(input logic [7:0] address, input logic [15:0] value);
+    logic [15:0] echo;
+    reg_access(1, address, value, echo, 0);
+  endtask
+
+  task automatic reg_expect(input logic [7:0] address, input logic [15:0] want, input logic [15:0] mask);
+    logic [15:0] value;
+    reg_read(address, value);
+    if ((value & mask) !== (want & mask))
+      sb.fail($sformatf("register %h reads %h, expected %h (mask %h)", address, value, want, mask));
+  endtask
+
+  task automatic set_die(input logic [1:0] die);
+    reg_write(REG_CTRL, 16'(die));
+    sb.die_id = die;
+  endtask
+
+  task automatic check_counters();
+    reg_expect(REG_CNT_SBE, 16'(sb.cnt_sbe), 16'hFFFF);
+    reg_expect(REG_CNT_DBE, 16'(sb.cnt_dbe), 16'hFFFF);
+    reg_expect(REG_CNT_STALE, 16'(sb.cnt_stale), 16'hFFFF);
+    reg_expect(REG_CNT_RETRY, 16'(sb.cnt_retry), 16'hFFFF);
+    reg_expect(REG_CNT_PROTO, 16'(sb.cnt_proto), 16'hFFFF);
+    reg_expect(REG_LOST_WAY, sb.lost_way, sb.lost_way_any_way ? 16'hFF3F : 16'hFFFF);
+  endtask
+
+  // BRIDGE CONTROL
+  task automatic wait_links(input int limit);
+    int i;
+    for (i = 0; i < limit; i++) begin
+      @(posedge core_clk);
+      if (d2d_link_active === 1'b1 && mesh_txla_req === 1'b1 && mesh_rxla_ack === 1'b1) break;
+    end
+    if (i == limit) sb.fail($sformatf("links not up %0d cycles after reset", limit));
+  endtask
+
+  task automatic check_credits(input string when);
+    for (int k = 0; k < 4; k++) begin
+      if (u_adapter.rx_held[k] != D2D_CREDITS[k])
+        sb.fail($sformatf("adapter holds %0d credits of pool %0d %s, expected %0d", u_adapter.rx_held[k], k, when,
+                          D2D_CREDITS[k]));
+      if (u_mesh.rx_held[k] != MESH_CREDITS[k])
+        sb.fail($sformatf("mesh holds %0d credits of inbound channel %0d %s, expected %0d", u_mesh.rx_held[k], k,
+                          when, MESH_CREDITS[k]));
+    end
+  endtask
+
+  task automatic start_bridge(input logic [1:0] die);
+    core_rst_n = 0;
+    ring_rst_n = 0;
+    repeat (12) @(posedge core_clk);
+    @(negedge core_clk);
+    sb.armed = 1;
+    sb.die_id = 0;
+    core_rst_n = 1;
+    ring_rst_n = 1;
+    wait_links(1000);
+    reg_expect(REG_STATUS, 16'h000F, 16'h000F);
+    set_die(die);
+    repeat (20) @(posedge core_clk);
+    check_credits("after link-up");
+  endtask
+
+  task automatic drain(input int limit);
+    int quiet;
+    int i;
+    quiet = 0;
+    for (i = 0; i < limit && quiet < 30; i++) begin
+      @(posedge core_clk);
+      if (sb.idle() && u_adapter.tx_beats_left == 0 && u_adapter.rx_beats_left == 0 && !u_mesh.dat_half)
+        quiet++;
+      else
+        quiet = 0;
+    end
+    if (quiet < 30) begin
+      sb.fail($sformatf("traffic not drained after %0d cycles: %0d operations in flight", limit, sb.ops.num()));
+      foreach (sb.ops[t]) begin
+        $display("  waiting: %s sent %0d forwarded %0d answered %0d", show(sb.ops[t].msg), sb.ops[t].sent,
+                 sb.ops[t].forwarded, sb.ops[t].answer_sent);
+      end
+    end
+  endtask
+
+  task automatic finish_test();
+    drain(4000);
+    repeat (40) @(posedge core_clk);
+    check_credits("after the traffic drained");
+    check_counters();
+    end_bench();
+  endtask
+
+  task automatic wait_op(opc_op o, input int limit);
+    int i;
+    for (i = 0; i < limit && !o.done; i++) @(posedge core_clk);
+    if (!o.done) sb.fail($sformatf("operation not finished after %0d cycles: %s", limit, show(o.msg)));
+  endtask
+
+  // Allocates lines through SNP_SHARED misses that the mesh answers with dirty data
+  task automatic preload(input int per_slice, input int first_set, ref logic [41:0] pool [$]);
+    logic [41:0] a;
+    opc_op o;
+    sb.answer_mode = 1;
+    for (int i = 0; i < per_slice; i++) begin
+      for (int s = 0; s < 4; s++) begin
+        a = sb.fresh_line(s, (first_set + i) % 64);
+        o = sb.peer_snoop(a, 0, sb.other_die());
+        pool.push_back(a);
+      end
+      while (sb.adapter_q[VC_SNP].size() > 8) @(posedge core_clk);
+    end
+    drain(4000);
+    sb.answer_mode = 0;
+    foreach (pool[i]) if (!sb.owned(pool[i])) sb.fail($sformatf("preloaded line %h not Owned", pool[i]));
+  endtask
+
+  task automatic allocate(input logic [41:0] a);
+    opc_op o;
+    o = sb.peer_snoop(a, 0, sb.other_die());
+    o.forced_answer = ANS_DATA_UD;
+    wait_op(o, 2000);
+    if (!sb.owned(a)) sb.fail($sformatf("line %h not allocated", a));
+  endtask
+
+  task automatic snoop_wait(input logic [41:0] a, input bit ownership, input int answer, input bit resend);
+    opc_op o;
+    o = sb.peer_snoop(a, ownership, sb.other_die());
+    o.forced_answer = answer;
+    o.auto_resend = resend;
+    wait_op(o, 2000);
+  endtask
+
+  task automatic request_wait(input logic [41:0] a, input bit ownership, input bit resend);
+    opc_op o;
+    o = sb.mesh_request(a, ownership);
+    o.auto_resend = resend;
+    wait_op(o, 2000);
+  endtask
+
+  function automatic logic [1:0] die_not_in(logic [3:0] presence);
+    logic [1:0] d;
+    for (int i = 0; i < 8; i++) begin
+      d = sb.other_die();
+      if (!presence[d]) return d;
+    end
+    return sb.other_die();
+  endfunction
+
+  // TRAFFIC
+  bit traffic_on;
+  int traffic_kind;
+  logic [41:0] traffic_pool [$];
+
+  // Keeps the queues of the adapter and the mesh filled while traffic_on is set
+  always @(posedge core_clk) begin
+    logic [41:0] a;
+    opc_op o;
+    int r;
+    if (traffic_on && sb.armed && !sb.flushing) begin
+      case (traffic_kind)
+        0: begin
+          // workload: snoop hits, peer data responses, local snoops and data
+          if (sb.adapter_q[VC_SNP].size() < 2) begin
+            for (int t = 0; t < 4; t++) begin
+              a = traffic_pool[random_range(0, traffic_pool.size() - 1)];
+              if (sb.owned(a) && sb.can_start(a, 1)) begin
+                o = sb.peer_snoop(a, 0, sb.other_die());
+                break;
+              end
+            end
+          end
+          if (sb.adapter_q[VC_RSP].size() < 3) sb.pass_peer_response(random_range(0, 1));
+          if (sb.adapter_q[VC_REQ].size() < 1 && random_range(0, 3) == 0) sb.pass_peer_request(0);
+          if (sb.mesh_q[CH_SNP].size() < 1 && random_range(0, 2) == 0) sb.pass_mesh_snoop();
+          if (sb.mesh_q[CH_DAT].size() < 1 && random_range(0, 2) == 0) sb.pass_mesh_data();
+          if (sb.mesh_q[CH_RSP].size() < 1 && random_range(0, 3) == 0) sb.pass_mesh_response();
+          if (sb.mesh_q[CH_REQ].size() < 1 && random_range(0, 3) == 0) begin
+            a = traffic_pool[random_range(0, traffic_pool.size() - 1)];
+            if (sb.owned(a) && sb.can_start(a, 1)) o = sb.mesh_request(a, 0);
+          end
+        end
+        1: begin
+          // background snoop hits only
+          if (sb.adapter_q[VC_SNP].size() < 2 && random_range(0, 1) == 0) begin
+            a = traffic_pool[random_range(0, traffic_pool.size() - 1)];
+            if (sb.owned(a) && sb.can_start(a, 1)) o = sb.peer_snoop(a, 0, sb.other_die());
+          end
+        end
+        3: begin
+          // snoop hits as fast as the adapter takes them
+          if (sb.adapter_q[VC_SNP].size() < 4) begin
+            for (int t = 0; t < 8; t++) begin
+              a = traffic_pool[random_range(0, traffic_pool.size() - 1)];
+              if (sb.owned(a) && sb.can_start(a, 1)) begin
+                o = sb.peer_snoop(a, 0, sb.other_die());
+                break;
+              end
+            end
+          end
+        end
+        default: begin
+          // random mix over a small pool of lines, so sets fill and lines collide
+          if (random_range(0, 2) == 0 && sb.adapter_q[VC_SNP].size() < 4 && sb.mesh_q[CH_REQ].size() < 4) begin
+            a = traffic_pool[random_range(0, traffic_pool.size() - 1)];
+            r = random_range(0, 99);
+            if (r < 45) begin
+              if (sb.can_start(a, sb.owned(a))) o = sb.peer_snoop(a, 0, sb.other_die());
+            end else if (r < 60) begin
+              if (sb.can_start(a, 0)) o = sb.peer_snoop(a, 1, sb.other_die());
+            end else if (r < 85) begin
+              if (sb.can_start(a, sb.owned(a))) o = sb.mesh_request(a, 0);
+            end else begin
+              if (sb.can_start(a, 0)) o = sb.mesh_request(a, 1);
+            end
+          end
+          if (random_range(0, 5) == 0 && sb.adapter_q[VC_RSP].size() < 3 && sb.mesh_q[CH_DAT].size() < 3)
+            sb.random_pass();
+        end
+      endcase
+    end
+  end
+
+  // RUNS
+  initial begin
+    wait (core_clk === 1'b1);
+    case (test)
+      "workload":       run_workload();
+      "snoop_hit":      run_snoop_hit();
+      "transactions":   run_transactions();
+      "core_reset":     run_core_reset();
+      "ring_reset":     run_ring_reset();
+      "back_to_back":   run_back_to_back();
+      "snoop_burst":    run_snoop_burst();
+      "resources":      run_resources();
+      "tag_ecc":        run_tag_ecc();
+      "writeback_race": run_writeback_race();
+      "registers":      run_registers();
+      "random":         run_random();
+      default: begin
+        sb.fail($sformatf("unknown test %s", test));
+        end_bench();
+      end
+    endcase
+  end
+
+  // Sustained traffic both ways; the window figures give the port throughput
+  task automatic run_workload();
+    longint tx_start;
+    longint rx_start;
+    longint window;
+    real egress;
+    real ingress;
+    start_bridge(2'd2);
+    preload(32, 0, traffic_pool);
+    u_adapter.shared_allowed[VC_SNP] = 0;
+    traffic_kind = 0;
+    traffic_on = 1;
+    repeat (300) @(posedge core_clk);
+    tx_start = u_adapter.tx_flits;
+    rx_start = u_adapter.rx_flits;
+    window = 2000;
+    repeat (window) @(posedge core_clk);
+    egress = 32.0 * real'(u_adapter.tx_flits - tx_start) / (real'(window) * period_ns);
+    ingress = 32.0 * real'(u_adapter.rx_flits - rx_start) / (real'(window) * period_ns);
+    traffic_on = 0;
+    $display("workload window %0d cycles: %0d egress flits, %0d ingress flits", window,
+             u_adapter.tx_flits - tx_start, u_adapter.rx_flits - rx_start);
+    $display("FIGURE egress_gbps %.2f", egress);
+    $display("FIGURE ingress_gbps %.2f", ingress);
+    finish_test();
+  endtask
+
+  // Uncontended SNP_SHARED hit on every slice, header in to first beat out
+  task automatic run_snoop_hit();
+    logic [41:0] pool [$];
+    opc_op o;
+    int worst;
+    int hits;
+    start_bridge(2'd1);
+    preload(1, 5, pool);
+    repeat (50) @(posedge core_clk);
+    worst = 0;
+    for (int rep = 0; rep < 2; rep++) begin
+      foreach (pool[i]) begin
+        hits = sb.n_hit;
+        o = sb.peer_snoop(pool[i], 0, sb.other_die());
+        o.auto_resend = 0;
+        wait_op(o, 500);
+        if (sb.n_hit != hits + 1) sb.fail($sformatf("uncontended snoop of Owned line %h not answered with data", pool[i]));
+        else if (sb.hit_latency > worst) worst = sb.hit_latency;
+        $display("snoop hit in slice %0d: %0d cycles", slice_hash(pool[i]), sb.hit_latency);
+        repeat (40) @(posedge core_clk);
+      end
+    end
+    $display("FIGURE snoop_hit_cycles %0d", worst);
+    if (worst > 9) sb.fail($sformatf("snoop hit took %0d cycles, the limit is 9", worst));
+    finish_test();
+  endtask
+
+  // Every row of the slice transaction tables, and every pass-through route
+  task automatic run_transactions();
+    logic [41:0] a;
+    logic [41:0] set_lines [$];
+    opc_op o;
+    int s;
+    int retries;
+    start_bridge(2'd3);
+    s = random_range(0, 3);
+
+    // snoop misses with every mesh answer
+    a = sb.fresh_line(s, 10);
+    for (int k = 0; k < 4; k++) begin
+      snoop_wait(a, 0, k, 1);
+      if (sb.owned(a)) sb.fail("line allocated by a clean or empty mesh answer");
+    end
+    snoop_wait(a, 1, ANS_DATA_SD, 1);
+    snoop_wait(a, 1, ANS_DATA_UD, 1);
+    if (sb.owned(a)) sb.fail("line allocated by SNP_UNIQUE");
+    snoop_wait(a, 0, ANS_DATA_SD, 1);
+    if (!sb.owned(a)) sb.fail("SNP_SHARED miss with SD data did not allocate");
+
+    // hits: shared, unique with a local copy
+    snoop_wait(a, 0, -1, 1);
+    snoop_wait(a, 1, -1, 1);
+    if (sb.owned(a)) sb.fail("SNP_UNIQUE hit left the line Owned");
+
+    // mesh reads of Owned lines
+    a = sb.fresh_line(s, 11);
+    allocate(a);
+    request_wait(a, 0, 1);
+    request_wait(a, 0, 1);
+    snoop_wait(a, 0, -1, 1);
+
+    // SNP_UNIQUE hit without a local copy, then misses to the home die
+    a = sb.fresh_line(s, 12);
+    allocate(a);
+    snoop_wait(a, 1, -1, 1);
+    request_wait(a, 0, 1);
+    request_wait(a, 1, 1);
+
+    // RD_UNIQUE hit: write-back, retry, and the pending write-back seen by later accesses
+    a = sb.fresh_line(s, 13);
+    allocate(a);
+    sb.comp_hold = 1;
+    request_wait(a, 1, 0);
+    retries = sb.n_request_retry;
+    request_wait(a, 0, 0);
+    if (sb.n_request_retry != retries + 1) sb.fail("request for a pending write-back not retried");
+    retries = sb.n_retry;
+    snoop_wait(a, 0, -1, 0);
+    if (sb.n_retry != retries + 1) sb.fail("snoop of a pending write-back not retried");
+    sb.release_completions();
+    repeat (30) @(posedge core_clk);
+    request_wait(a, 1, 1);
+    snoop_wait(a, 0, ANS_DATA_UD, 1);
+    if (!sb.owned(a)) sb.fail("line not allocated again after its write-back completed");
+
+    // evictions from a full set, with hits in between to move the replacement order
+    for (int i = 0; i < 4; i++) begin
+      a = sb.fresh_line(s, 20);
+      allocate(a);
+      set_lines.push_back(a);
+    end
+    for (int i = 0; i < 6; i++) begin
+      snoop_wait(set_lines[random_range(0, 3)], 0, -1, 1);
+      a = sb.fresh_line(s, 20);
+      allocate(a);
+      set_lines.delete();
+      foreach (sb.lines[l]) if (set_index(l) == set_index(a)) set_lines.push_back(l);
+      if (set_lines.size() != 4) sb.fail($sformatf("set holds %0d lines after an eviction", set_lines.size()));
+    end
+    if (sb.n_evict < 6) sb.fail("evictions missing");
+
+    // every slice answers mesh reads and snoops
+    for (int t = 0; t < 4; t++) begin
+      a = sb.fresh_line(t, 30);
+      allocate(a);
+      request_wait(a, 0, 1);
+      snoop_wait(a, 0, -1, 1);
+    end
+
+    // pass-through routes
+    for (int k = 0; k < 3; k++) sb.pass_peer_request(k);
+    for (int k = 0; k < 6; k++) sb.pass_peer_response(k);
+    for (int k = 0; k < 3; k++) begin
+      sb.pass_mesh_snoop();
+      sb.pass_mesh_response();
+      sb.pass_mesh_data();
+    end
+    finish_test();
+  endtask
+
+  // Core reset alone in mid-traffic
+  task automatic run_core_reset();
+    logic [41:0] a;
+    logic [41:0] fresh;
+    logic [11:0] txn;
+    logic [15:0] value;
+    int status;
+    bit got;
+    opc_op o;
+    opc_op first_snoop;
+    opc_op first_request;
+    int retries;
+    start_bridge(2'd2);
+    preload(6, 0, traffic_pool);
+
+    // write-backs left waiting across the reset
+    sb.comp_hold = 1;
+    request_wait(traffic_pool[0], 1, 0);
+    request_wait(traffic_pool[1], 1, 0);
+    sb.comp_hold = 0;
+    traffic_kind = 2;
+    traffic_on = 1;
+    repeat (random_range(150, 400)) @(posedge core_clk);
+
+    // reset at an arbitrary point in a cycle
+    #(period_ns * real'(random_range(5, 95)) / 100.0);
+    core_rst_n = 0;
+    traffic_on = 0;
+    sb.core_reset();
+    traffic_pool.delete();
+    $display("core reset at cycle %0d, epoch now %0d", sb.cycle, sb.epoch);
+
+    // the ring answers status 1 while the core is in reset
+    u_ring.access(0, REG_STATUS, 16'h0, status, value, got);
+    if (!got || status != 1) sb.fail($sformatf("ring access during core reset: answered %0d status %0d", got, status));
+    repeat (10) @(posedge core_clk);
+    if (d2d_link_active !== 1'b0 || mesh_txla_req !== 1'b0 || mesh_rxla_ack !== 1'b0)
+      sb.fail("links up while core_rst_n is low");
+
+    // release, then traffic queued for the first cycle the links allow
+    @(negedge core_clk);
+    core_rst_n = 1;
+    sb.flushing = 0;
+    sb.comp_hold = 0;
+    fresh = sb.fresh_line(1, 40);
+    first_snoop = sb.peer_snoop(fresh, 0, sb.other_die());
+    first_snoop.forced_answer = ANS_DATA_UD;
+    first_request = sb.mesh_request(sb.fresh_line(2, 41), 0);
+    sb.pass_mesh_snoop();
+    sb.pass_peer_request(0);
+    fork
+      begin
+        u_ring.access(0, REG_STATUS, 16'h0, status, value, got);
+        if (!got) sb.fail("ring access in the first cycle after the core reset not answered");
+        else if (status == 0 && value[0] !== 1'b1) sb.fail("ring status 0 before the slices are initialized");
+        else if (status != 0 && status != 1) sb.fail($sformatf("ring status %0d after the core reset", status));
+      end
+      wait_links(1000);
+    join
+    wait_op(first_snoop, 1000);
+    wait_op(first_request, 1000);
+
+    // completions from before the reset are stale
+    foreach (sb.stale_txns[i]) sb.comp_wb(sb.stale_slices[i], sb.stale_txns[i], sb.stale_lines[i][41:40], 0);
+    if (sb.stale_txns.size() == 0) sb.fail("no write-back was waiting at the core reset");
+    drain(2000);
+
+    // a new write-back is not freed by a completion with the old epoch
+    sb.comp_hold = 1;
+    request_wait(fresh, 1, 0);
+    if (sb.wbs.exists(fresh)) begin
+      txn = sb.wbs[fresh].txn;
+      sb.comp_wb(slice_hash(fresh), txn ^ 12'h020, fresh[41:40], 0);
+      repeat (20) @(posedge core_clk);
+      retries = sb.n_retry;
+      snoop_wait(fresh, 0, -1, 0);
+      if (sb.n_retry != retries + 1) sb.fail("stale completion freed a new write-back");
+    end else begin
+      sb.fail("RD_UNIQUE hit after the core reset made no write-back");
+    end
+    sb.release_completions();
+    drain(2000);
+
+    // the ring did not replay its last access into the fresh core
+    reg_expect(REG_CTRL, 16'h0000, 16'h0003);
+    set_die(2'd3);
+    preload(4, 8, traffic_pool);
+    traffic_kind = 2;
+    traffic_on = 1;
+    repeat (600) @(posedge core_clk);
+    traffic_on = 0;
+    finish_test();
+  endtask
+
+  // Ring reset alone during a register access
+  task automatic run_ring_reset();
+    logic [15:0] command;
+    logic [15:0] data;
+    logic [15:0] value;
+    int status;
+    bit got;
+    start_bridge(2'd1);
+    preload(8, 0, traffic_pool);
+
+    // last completed access clears CNT_PROTO; then two dropped flits count
+    reg_write(REG_CNT_PROTO, 16'h0);
+    sb.cnt_proto = 0;
+    sb.bad_adapter_flit(VC_REQ, 4'h7);
+    sb.bad_adapter_flit(VC_RSP, 4'hF);
+    drain(1000);
+    traffic_kind = 1;
+    traffic_on = 1;
+
+    // the reset hits while the read crosses to the core
+    u_ring.send_frame({4'd0, 1'b0, 1'b0, 2'd0, REG_ID}, 16'h0);
+    #(10.0 * real'(random_range(10, 90)) / 100.0);
+    ring_rst_n = 0;
+    repeat (4) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1;
+    u_ring.receive_frame(40, command, data, got);
+    if (got) sb.fail("ring: frame out for an access dropped by the ring reset");
+
+    // access in the first ring cycle after the reset: answered, or dropped and sent again
+    u_ring.access(0, REG_CNT_PROTO, 16'h0, status, value, got);
+    if (got && (status != 0 || value != 16'd2))
+      sb.fail($sformatf("ring: first access after the ring reset answered status %0d value %h", status, value));
+    if (!got) $display("first access after the ring reset was not taken; sent again");
+    traffic_on = 0;
+    drain(2000);
+
+    // core registers kept their values and saw no replayed access
+    reg_expect(REG_CTRL, 16'h0001, 16'h0003);
+    reg_expect(REG_CNT_PROTO, 16'h0002, 16'hFFFF);
+    reg_expect(REG_ID, 16'h0C51, 16'hFFFF);
+    traffic_on = 1;
+    repeat (300) @(posedge core_clk);
+    traffic_on = 0;
+    finish_test();
+  endtask
+
+  // Back-to-back line reads in one slice, data compared beat by beat
+  task automatic run_back_to_back();
+    logic [41:0] pool [$];
+    logic [41:0] pairs [$];
+    logic [41:0] a;
+    opc_op o;
+    int s;
+    start_bridge(2'd0);
+    s = random_range(0, 3);
+    for (int set = 0; set < 16; set++) begin
+      a = sb.fresh_line(s, set);
+      allocate(a);
+      pool.push_back(a);
+    end
+    for (int set = 0; set < 4; set++) begin
+      a = sb.fresh_line(s, set);
+      allocate(a);
+      pairs.push_back(a);
+    end
+
+    // snoop hits to sixteen sets, one a cycle as credits allow
+    for (int rep = 0; rep < 3; rep++) begin
+      foreach (pool[i]) o = sb.peer_snoop(pool[i], 0, sb.other_die());
+      drain(2000);
+    end
+
+    // two lines of one set in consecutive cycles
+    for (int rep = 0; rep < 3; rep++) begin
+      for (int set = 0; set < 4; set++) begin
+        o = sb.peer_snoop(pool[set], 0, sb.other_die());
+        o = sb.peer_snoop(pairs[set], 0, sb.other_die());
+      end
+      drain(2000);
+    end
+
+    // snoop hits and mesh read hits mixed
+    for (int rep = 0; rep < 3; rep++) begin
+      for (int i = 0; i < 8; i++) begin
+        o = sb.peer_snoop(pool[i], 0, sb.other_die());
+        o = sb.mesh_request(pool[i + 8], 0);
+      end
+      drain(2000);
+    end
+
+    // fills beside line reads
+    for (int i = 0; i < 8; i++) begin
+      o = sb.peer_snoop(sb.fresh_line(s, 32 + i), 0, sb.other_die());
+      o.forced_answer = ANS_DATA_UD;
+      o = sb.peer_snoop(pool[i], 0, sb.other_die());
+    end
+    drain(2000);
+
+    // SNP_UNIQUE hits back to back
+    foreach (pairs[i]) o = sb.peer_snoop(pairs[i], 1, sb.other_die());
+    drain(2000);
+    finish_test();
+  endtask
+
+  // A snoop-hit burst longer than the egress storage
+  task automatic run_snoop_burst();
+    longint tx_start;
+    int hits;
+    int window;
+    int waiting;
+    real usage;
+    start_bridge(2'd2);
+    preload(32, 0, traffic_pool);
+    hits = sb.n_hit;
+
+    // the burst starts while the adapter holds back its egress credits
+    u_adapter.tx_grant_hold = 1;
+    traffic_kind = 3;
+    traffic_on = 1;
+    repeat (400) @(posedge core_clk);
+    $display("snoop burst: %0d snoops answered while egress credits were held", sb.n_hit - hits);
+
+    // release and measure the drain rate with the burst still arriving
+    u_adapter.tx_grant_hold = 0;
+    repeat (20) @(posedge core_clk);
+    tx_start = u_adapter.tx_flits;
+    window = 450;
+    waiting = 0;
+    for (int i = 0; i < window; i++) begin
+      @(posedge core_clk);
+      if (sb.adapter_q[VC_SNP].size() != 0 && u_adapter.rx_held[VC_SNP] == 0 && u_adapter.rx_held[3] == 0) waiting++;
+    end
+    usage = real'(u_adapter.tx_flits - tx_start) / real'(window);
+    traffic_on = 0;
+    $display("egress use after release: %.3f flits per cycle; snoops waited for a credit in %0d of %0d cycles",
+             usage, waiting, window);
+    if (usage < 0.95) sb.fail($sformatf("egress not saturated while draining a snoop burst: %.3f flits per cycle", usage));
+    drain(4000);
+    $display("snoop burst: %0d snoops answered in all", sb.n_hit - hits);
+    // the two egress banks hold 64 lines
+    if (sb.n_hit - hits < 128) sb.fail("snoop burst not longer than twice the egress storage");
+    finish_test();
+  endtask
+
+  // Forward slots and tracker entries running out
+  task automatic run_resources();
+    logic [41:0] pool [$];
+    logic [41:0] full_set [$];
+    logic [41:0] a;
+    opc_op held [$];
+    opc_op miss;
+    opc_op o;
+    int forwarded;
+    int done;
+    start_bridge(2'd1);
+
+    // twelve misses to one slice with the mesh holding its answers
+    for (int i = 0; i < 12; i++) begin
+      o = sb.peer_snoop(sb.fresh_line(1, 40 + i), 0, sb.other_die());
+      o.forced_answer = ANS_DATA_UD;
+      o.hold_answer = 1;
+      held.push_back(o);
+    end
+    repeat (300) @(posedge core_clk);
+    forwarded = 0;
+    foreach (held[i]) begin
+      if (held[i].forwarded) forwarded++;
+      $display("  miss %0d: sent %0d at %0d, forwarded %0d, retries %0d", i, held[i].sent, held[i].sent_cycle,
+               held[i].forwarded, held[i].retries);
+    end
+    $display("resources: %0d of 12 misses forwarded with the mesh silent", forwarded);
+    if (forwarded != FWD_SLOTS) sb.fail($sformatf("%0d snoops forwarded with %0d forward slots", forwarded, FWD_SLOTS));
+    foreach (held[i]) held[i].hold_answer = 0;
+    sb.release_answers();
+    drain(3000);
+
+    // an ownership request takes the last tracker entry while a miss waits for its data
+    for (int i = 0; i < 4; i++) begin
+      a = sb.fresh_line(2, 50);
+      allocate(a);
+      full_set.push_back(a);
+    end
+    for (int set = 0; set < 30; set++) begin
+      a = sb.fresh_line(2, set);
+      allocate(a);
+      pool.push_back(a);
+    end
+    sb.comp_hold = 1;
+    miss = sb.peer_snoop(sb.fresh_line(2, 50), 0, sb.other_die());
+    miss.forced_answer = ANS_DATA_UD;
+    miss.hold_answer = 1;
+    for (int i = 0; i < 200 && !miss.forwarded; i++) @(posedge core_clk);
+    if (!miss.forwarded) sb.fail("miss to a full set not forwarded");
+    done = 0;
+    foreach (pool[i]) begin
+      o = sb.mesh_request(pool[i], 1);
+      o.auto_resend = 0;
+      o.patient = 1;
+      for (int c = 0; c < 200 && !o.done; c++) @(posedge core_clk);
+      if (!o.done) break;
+      done++;
+    end
+    $display("resources: %0d ownership requests written back with a miss waiting", done);
+    if (done < 7 || done > 23) sb.fail($sformatf("%0d write-backs accepted beside a waiting miss, the tracker holds 8 to 24", done));
+    miss.hold_answer = 0;
+    sb.release_answers();
+    wait_op(miss, 1000);
+    if (!miss.evict_seen) sb.fail("the waiting miss did not evict from its full set");
+    sb.release_completions();
+    drain(3000);
+    finish_test();
+  endtask
+
+  // Injected tag errors under snoop traffic
+  task automatic run_tag_ecc();
+    logic [41:0] a;
+    logic [15:0] value;
+    int retries;
+    start_bridge(2'd0);
+    preload(8, 0, traffic_pool);
+    traffic_kind = 1;
+    traffic_on = 1;
+
+    // single-bit error met by a snoop
+    reg_write(REG_ECC_INJECT, 16'h0005);
+    sb.inject_armed[1] = 1;
+    a = sb.fresh_line(1, 30);
+    allocate(a);
+    snoop_wait(a, 0, -1, 1);
+    snoop_wait(a, 0, -1, 1);
+    reg_expect(REG_ECC_INJECT, 16'h0000, 16'hFFFF);
+
+    // double-bit error met by a snoop: error answer, line lost, later a miss
+    reg_write(REG_ECC_INJECT, 16'h000A);
+    sb.inject_armed[2] = 2;
+    a = sb.fresh_line(2, 31);
+    allocate(a);
+    snoop_wait(a, 0, -1, 1);
+    if (sb.owned(a)) sb.fail("line kept after a double-bit tag error");
+    snoop_wait(a, 0, ANS_RSP_I, 1);
+
+    // single-bit error met by a mesh read
+    reg_write(REG_ECC_INJECT, 16'h0004);
+    sb.inject_armed[0] = 1;
+    a = sb.fresh_line(0, 32);
+    allocate(a);
+    request_wait(a, 0, 1);
+
+    // double-bit error met by a mesh read: finishes as a miss
+    reg_write(REG_ECC_INJECT, 16'h000B);
+    sb.inject_armed[3] = 2;
+    a = sb.fresh_line(3, 33);
+    allocate(a);
+    request_wait(a, 0, 1);
+    if (sb.owned(a)) sb.fail("line kept after a double-bit tag error met by a request");
+    traffic_on = 0;
+    drain(2000);
+    if (sb.cnt_sbe != 2 || sb.cnt_dbe != 2) sb.fail($sformatf("model saw %0d single-bit and %0d double-bit errors", sb.cnt_sbe, sb.cnt_dbe));
+    finish_test();
+  endtask
+
+  // Snoops meeting a write-back in every phase of its life (revision A retries them)
+  task automatic run_writeback_race();
+    logic [41:0] a;
+    opc_op request;
+    opc_op snoop;
+    int retries;
+    start_bridge(2'd2);
+    for (int k = 0; k < 14; k++) begin
+      a = sb.fresh_line(k % 4, 20 + k);
+      allocate(a);
+
+      // ownership request and a snoop k cycles apart
+      sb.comp_hold = 1;
+      request = sb.mesh_request(a, 1);
+      request.auto_resend = 0;
+      for (int i = 0; i < 100 && !request.sent; i++) @(posedge core_clk);
+      repeat (k) @(posedge core_clk);
+      snoop = sb.race_snoop(a, die_not_in(sb.lines.exists(a) ? sb.lines[a].presence : 4'b0));
+      wait_op(request, 1000);
+      wait_op(snoop, 1000);
+
+      // while the write-back waits for its completion
+      retries = sb.n_retry;
+      snoop_wait(a, 0, -1, 0);
+      if (sb.n_retry != retries + 1) sb.fail("snoop of a waiting write-back not retried");
+      retries = sb.n_request_retry;
+      request_wait(a, 0, 0);
+      if (sb.n_request_retry != retries + 1) sb.fail("request for a waiting write-back not retried");
+
+      // completion and snoop in adjacent cycles, in either order
+      if (k % 2 == 0) begin
+        sb.release_completions();
+        snoop = sb.peer_snoop(a, 0, sb.other_die());
+      end else begin
+        snoop = sb.peer_snoop(a, 0, sb.other_die());
+        sb.release_completions();
+      end
+      snoop.forced_answer = ANS_RSP_I;
+      wait_op(snoop, 2000);
+      drain(1000);
+    end
+    finish_test();
+  endtask
+
+  // Register access, ring pass-through and protocol errors
+  task automatic run_registers();
+    logic [15:0] value;
+    logic [15:0] command;
+    logic [15:0] data;
+    logic [41:0] a;
+    int status;
+    bit got;
+    start_bridge(2'd1);
+    reg_expect(REG_ID, 16'h0C51, 16'hFFFF);
+    reg_expect(REG_CTRL, 16'h0001, 16'h0003);
+    set_die(2'd2);
+    reg_expect(REG_CTRL, 16'h0002, 16'h0003);
+    reg_expect(REG_STATUS, 16'h000F, 16'h000F);
+    reg_expect(REG_ECC_INJECT, 16'h0000, 16'hFFFF);
+    reg_expect(REG_LOST_WAY, 16'h0000, 16'h8000);
+
+    // no such register
+    reg_access(0, 8'h0A, 16'h0, value, 2);
+    reg_access(1, 8'h7F, 16'h1234, value, 2);
+    reg_access(0, 8'hFF, 16'h0, value, 2);
+
+    // frames for other nodes pass with the hop count less one, done frames unchanged
+    u_ring.send_frame({4'd2, 1'b0, 1'b0, 2'd0, REG_ID}, 16'hBEEF);
+    u_ring.receive_frame(40, command, data, got);
+    if (!got || command != {4'd1, 1'b0, 1'b0, 2'd0, REG_ID} || data != 16'hBEEF)
+      sb.fail($sformatf("ring: passed frame %h %h (answered %0d)", command, data, got));
+    u_ring.send_frame({4'd0, 1'b1, 1'b1, 2'd0, REG_CTRL}, 16'h0003);
+    u_ring.receive_frame(40, command, data, got);
+    if (!got || command != {4'd0, 1'b1, 1'b1, 2'd0, REG_CTRL} || data != 16'h0003)
+      sb.fail($sformatf("ring: done frame changed to %h %h (answered %0d)", command, data, got));
+    reg_expect(REG_CTRL, 16'h0002, 16'h0003);
+
+    // dropped flits: bad opcodes on each channel, virtual channel 3, a bad mesh request
+    sb.bad_adapter_flit(VC_REQ, 4'h7);
+    sb.bad_adapter_flit(VC_SNP, OP_RD_SHARED);
+    sb.bad_adapter_flit(VC_RSP, 4'hF);
+    sb.bad_adapter_flit(2'd3, OP_SNP_SHARED);
+    sb.bad_mesh_request(4'hF);
+    drain(1000);
+    reg_expect(REG_CNT_PROTO, 16'd5, 16'hFFFF);
+    reg_access(1, REG_CNT_PROTO, 16'h1234, value, 0);
+    sb.cnt_proto = 0;
+    reg_expect(REG_CNT_PROTO, 16'd0, 16'hFFFF);
+
+    // a retried snoop counts in CNT_RETRY; a write clears it
+    a = sb.fresh_line(0, 7);
+    allocate(a);
+    sb.comp_hold = 1;
+    request_wait(a, 1, 0);
+    snoop_wait(a, 0, -1, 0);
+    sb.release_completions();
+    drain(1000);
+    reg_expect(REG_CNT_RETRY, 16'(sb.cnt_retry), 16'hFFFF);
+    reg_write(REG_CNT_RETRY, 16'hFFFF);
+    sb.cnt_retry = 0;
+
+    // traffic with the new die_id still passes the credit checks
+    preload(2, 0, traffic_pool);
+    for (int k = 0; k < 6; k++) sb.random_pass();
+    finish_test();
+  endtask
+
+  // Seeded mixed traffic over a small pool of lines
+  task automatic run_random();
+    start_bridge(2'(random_range(0, 3)));
+    for (int s = 0; s < 4; s++) begin
+      for (int set = 0; set < 3; set++) begin
+        for (int i = 0; i < 6; i++) traffic_pool.push_back(sb.fresh_line(s, 3 + set * 9 + s));
+      end
+    end
+    sb.comp_delay_min = 4;
+    sb.comp_delay_max = 80;
+    sb.mesh_delay_min = 1;
+    sb.mesh_delay_max = 30;
+    traffic_kind = 2;
+    traffic_on = 1;
+    repeat (3000) @(posedge core_clk);
+    traffic_on = 0;
+    finish_test();
+  endtask
+
+endmodule

@@ -1,0 +1,52 @@
+# TESTBENCH
+# Builds the bench with Verilator into $(BUILD)/tb and runs every run from the
+# project's root. A run passes when its last line, before the simulator's own
+# closing report, is BENCH PASS.
+TB_TOP   := opc_bridge_tb
+TB_FILES := tb/opc_tb_pkg.sv tb/opc_adapter_model.sv tb/opc_mesh_agents.sv tb/opc_ring_ctrl.sv tb/opc_bridge_tb.sv
+TB_RUNS  := workload snoop_hit transactions core_reset ring_reset back_to_back snoop_burst resources \
+            tag_ecc writeback_race registers random
+TB_SEED  ?= 1
+TB_SEED_random ?= 7
+CORE_PERIOD_NS ?= 1.176
+
+TB_DIR := $(BUILD)/tb
+TB_BIN := $(TB_DIR)/obj/V$(TB_TOP)
+
+TB_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --top-module $(TB_TOP) --build-jobs $(THREADS) -Mdir $(TB_DIR)/obj
+
+.PHONY: bench bench-build FORCE
+bench-build: $(TB_BIN)
+
+# The file list is a prerequisite too, so that an added RTL file rebuilds the bench
+$(TB_DIR)/files.txt: FORCE
+	@mkdir -p $(TB_DIR)
+	@echo "$(RTL_TOP) $(SRAM_MODELS) $(TB_FILES)" | cmp -s - $@ || echo "$(RTL_TOP) $(SRAM_MODELS) $(TB_FILES)" > $@
+
+$(TB_BIN): $(RTL_TOP) $(SRAM_MODELS) $(TB_FILES) tb/tb.mk $(TB_DIR)/files.txt
+	verilator $(TB_VERILATOR_FLAGS) $(RTL_TOP) $(SRAM_MODELS) $(TB_FILES) > $(TB_DIR)/build.log 2>&1 \
+	  || { tail -n 40 $(TB_DIR)/build.log; exit 1; }
+
+bench: $(TB_BIN)
+	@failed=0; \
+	for run in $(TB_RUNS); do \
+	  $(MAKE) -s --no-print-directory bench-$$run || failed=$$((failed + 1)); \
+	done; \
+	echo "bench: $$failed of $(words $(TB_RUNS)) runs failed"; \
+	test $$failed -eq 0
+
+bench-%: $(TB_BIN)
+	@seed=$(if $(TB_SEED_$*),$(TB_SEED_$*),$(TB_SEED)); \
+	start=$$(date +%s.%N); \
+	$(TB_BIN) +test=$* +seed=$$seed +period_ns=$(CORE_PERIOD_NS) > $(TB_DIR)/$*.log 2>&1; \
+	end=$$(date +%s.%N); \
+	grep '^FIGURE' $(TB_DIR)/$*.log || true; \
+	last=$$(grep -v '^- \|^FIGURE ' $(TB_DIR)/$*.log | tail -n 1); \
+	if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $(TB_DIR)/$*.log; then \
+	  printf '%-16s pass  %5.1f s\n' $* $$(echo "$$end - $$start" | bc); \
+	else \
+	  printf '%-16s FAIL  %5.1f s  (%s)\n' $* $$(echo "$$end - $$start" | bc) $(TB_DIR)/$*.log; \
+	  grep -m 5 'BENCH ERROR\|%Error' $(TB_DIR)/$*.log; \
+	  exit 1; \
+	fi
