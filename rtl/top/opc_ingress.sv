@@ -1,0 +1,399 @@
+// Adapter ingress: header queues per channel, the ingress beat queue and credit grants.
+module opc_ingress
+  import opc_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  link_up,
+
+  // ADAPTER PINS
+  input  logic                  d2d_rx_flitv,
+  input  logic [1:0]            d2d_rx_vc,
+  input  logic [FLIT_W-1:0]     d2d_rx_flit,
+  output logic [3:0]            d2d_rx_crd,
+
+  // PEER SNOOPS, TO THE SLICES
+  output logic                  snp_valid,
+  output logic                  snp_unique,
+  output logic [DIE_W-1:0]      snp_src_die,
+  output logic [DIE_W-1:0]      snp_ret_die,
+  output logic [NODE_W-1:0]     snp_node,
+  output logic [TXN_W-1:0]      snp_txn_id,
+  output logic [ADDR_W-1:0]     snp_addr,
+  input  logic                  snp_pop,
+
+  // REQUESTS, TO THE MESH
+  output logic                  req_valid,
+  output mesh_req_t             req_flit,
+  input  logic                  req_pop,
+
+  // RESPONSES WITHOUT DATA, TO A SLICE OR THE MESH
+  output logic                  rsp_valid,
+  output mesh_rsp_t             rsp_flit,
+  input  logic                  rsp_pop,
+
+  // DATA LINES, TO THE MESH
+  output logic                  dat_valid,          // a header and both beats are ready
+  output mesh_dat_t             dat_flit,           // fields of the line and its head beat
+  input  logic                  dat_pop,            // one beat has gone
+
+  output logic                  proto_event
+);
+
+  localparam int SNP_W  = 1 + 2 * DIE_W + NODE_W + TXN_W + ADDR_W;
+  localparam int DESC_W = OP_W + 2 * DIE_W + NODE_W + TXN_W + STATE_W;
+
+  logic [1:0] beats_left;
+
+  // PORT REGISTERS
+  logic              rx_valid;
+  logic [1:0]        rx_vc;
+  logic [FLIT_W-1:0] rx_flit;
+  d2d_hdr_t          rx_hdr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rx_valid <= 1'b0;
+    end else begin
+      rx_valid <= d2d_rx_flitv;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rx_vc   <= d2d_rx_vc;
+    rx_flit <= d2d_rx_flit;
+  end
+
+  assign rx_hdr = rx_flit[D2D_HDR_W-1:0];
+
+  // POOL MIRROR
+  // The adapter takes every credit of a message when it starts it, its channel's pool first
+  // and then the shared pool. It can use a grant from the cycle after the grant is on the pins,
+  // so the mirror counts a grant two cycles after driving it, which is when a flit sent on it
+  // arrives here.
+  logic [5:0] held [4];
+  logic [3:0] crd_seen;
+  logic       accept;
+  logic       start;
+  logic [1:0] size;
+  logic [1:0] from_channel;
+  logic [1:0] from_shared;
+  logic [1:0] start_pool [3];          // header, beat 0, beat 1
+  logic [1:0] beat_pools [2];
+  logic [1:0] pool;
+
+  assign accept = rx_valid && link_up;
+  assign start  = accept && beats_left == 2'd0;
+  assign size   = has_data(rx_hdr.op) ? 2'd3 : 2'd1;
+
+  always_comb begin
+    from_channel = '0;
+    if (rx_vc != 2'd3) begin
+      from_channel = (held[rx_vc] >= 6'(size)) ? size : held[rx_vc][1:0];
+    end
+    from_shared = size - from_channel;
+    for (int f = 0; f < 3; f++) begin
+      start_pool[f] = (2'(f) < from_channel) ? rx_vc : 2'd3;
+    end
+  end
+
+  assign pool = (beats_left == 2'd0) ? start_pool[0] : (beats_left == 2'd2) ? beat_pools[0] : beat_pools[1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      crd_seen <= '0;
+    end else begin
+      crd_seen <= d2d_rx_crd;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      beat_pools[0] <= start_pool[1];
+      beat_pools[1] <= start_pool[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_up) begin
+      for (int p = 0; p < 4; p++) begin
+        held[p] <= '0;
+      end
+    end else begin
+      for (int p = 0; p < 3; p++) begin
+        held[p] <= held[p] + 6'(crd_seen[p]) - ((start && rx_vc == 2'(p)) ? 6'(from_channel) : 6'd0);
+      end
+      held[3] <= held[3] + 6'(crd_seen[3]) - (start ? 6'(from_shared) : 6'd0);
+    end
+  end
+
+  // MESSAGE PARSING
+  logic       beats_kept;
+  logic       header;
+  logic       slice_node;
+  logic       to_req;
+  logic       to_snp;
+  logic       to_rsp;
+  logic       to_dat;
+  logic       drop;
+  logic       keep_beat;
+  logic       drop_beat;
+
+  assign header     = accept && beats_left == 2'd0;
+  assign slice_node = rx_hdr.node[NODE_W-1:2] == SLICE_NODE_BASE[NODE_W-1:2];
+
+  always_comb begin
+    to_req = 1'b0;
+    to_snp = 1'b0;
+    to_rsp = 1'b0;
+    to_dat = 1'b0;
+    case (rx_vc)
+      VC_REQ: begin
+        to_req = rx_hdr.op == OP_RD_SHARED || rx_hdr.op == OP_RD_UNIQUE || rx_hdr.op == OP_WB_FULL;
+        to_dat = rx_hdr.op == OP_WB_FULL;
+      end
+      VC_SNP: begin
+        to_snp = rx_hdr.op == OP_SNP_SHARED || rx_hdr.op == OP_SNP_UNIQUE;
+      end
+      VC_RSP: begin
+        to_rsp = rx_hdr.op == OP_COMP_WB
+                 || (!slice_node && (rx_hdr.op == OP_SNP_RESP || rx_hdr.op == OP_SNP_RESP_ERR
+                                     || rx_hdr.op == OP_RETRY));
+        to_dat = !slice_node && (rx_hdr.op == OP_COMP_DATA || rx_hdr.op == OP_SNP_RESP_DATA);
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign drop        = header && !(to_req || to_snp || to_rsp || to_dat);
+  assign proto_event = drop;
+  assign keep_beat   = accept && beats_left != 2'd0 && beats_kept;
+  assign drop_beat   = accept && beats_left != 2'd0 && !beats_kept;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_up) begin
+      beats_left <= '0;
+      beats_kept <= 1'b0;
+    end else if (header && has_data(rx_hdr.op)) begin
+      beats_left <= 2'd2;
+      beats_kept <= to_dat;
+    end else if (accept && beats_left != 2'd0) begin
+      beats_left <= beats_left - 1'b1;
+    end
+  end
+
+  // HEADER QUEUES
+  logic [1:0]        req_pool;
+  logic [1:0]        snp_pool;
+  logic [1:0]        rsp_pool;
+  logic [SNP_W-1:0]  snp_word;
+  logic              req_head_valid;
+  logic              rsp_head_valid;
+  logic              snp_head_valid;
+  logic [3:0]        req_count;
+  logic [4:0]        snp_count;
+  logic [4:0]        rsp_count;
+  logic [3:0]        req_write;
+  logic [3:0]        req_read;
+  logic [3:0]        snp_write;
+  logic [3:0]        snp_read;
+  logic [3:0]        rsp_write;
+  logic [3:0]        rsp_read;
+
+  opc_fifo #(.WIDTH(MESH_REQ_W + 2), .DEPTH(D2D_RX_CRD_REQ + D2D_RX_CRD_SHARED)) u_req_fifo (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .push        (header && to_req),
+    .push_data   ({pool, rx_hdr.addr, rx_hdr.txn_id, rx_hdr.node, rx_hdr.tgt_die, rx_hdr.src_die, rx_hdr.op}),
+    .pop         (req_pop),
+    .head_valid  (req_head_valid),
+    .head_data   ({req_pool, req_flit}),
+    .write_index (req_write),
+    .read_index  (req_read),
+    .count       (req_count)
+  );
+
+  // Snoops write through when the queue is empty, to keep the snoop-hit latency
+  opc_fifo #(.WIDTH(SNP_W + 2), .DEPTH(D2D_RX_CRD_SNP + D2D_RX_CRD_SHARED), .WRITE_THROUGH(1'b1)) u_snp_fifo (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .push        (header && to_snp),
+    .push_data   ({pool, rx_hdr.op == OP_SNP_UNIQUE, rx_hdr.src_die, rx_hdr.ret_die, rx_hdr.node,
+                   rx_hdr.txn_id, rx_hdr.addr}),
+    .pop         (snp_pop),
+    .head_valid  (snp_head_valid),
+    .head_data   ({snp_pool, snp_word}),
+    .write_index (snp_write),
+    .read_index  (snp_read),
+    .count       (snp_count)
+  );
+
+  assign snp_valid = snp_head_valid;
+  assign {snp_unique, snp_src_die, snp_ret_die, snp_node, snp_txn_id, snp_addr} = snp_word;
+
+  opc_fifo #(.WIDTH(MESH_RSP_W + 2), .DEPTH(D2D_RX_CRD_RSP + D2D_RX_CRD_SHARED)) u_rsp_fifo (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .push        (header && to_rsp),
+    .push_data   ({pool, rx_hdr.presence, rx_hdr.state, rx_hdr.txn_id, rx_hdr.node, rx_hdr.tgt_die,
+                   rx_hdr.src_die, rx_hdr.op}),
+    .pop         (rsp_pop),
+    .head_valid  (rsp_head_valid),
+    .head_data   ({rsp_pool, rsp_flit}),
+    .write_index (rsp_write),
+    .read_index  (rsp_read),
+    .count       (rsp_count)
+  );
+
+  assign req_valid = req_head_valid;
+  assign rsp_valid = rsp_head_valid;
+
+  // DATA LINES
+  // A write-back's header credit is freed with its request entry, a response's with its line.
+  logic [DESC_W-1:0] desc_word;
+  logic              desc_owned;
+  logic [1:0]        desc_pool;
+  logic              desc_valid;
+  logic              second_beat;
+  logic              desc_pop;
+  logic [3:0]        desc_count;
+  logic [2:0]        desc_write;
+  logic [2:0]        desc_read;
+  logic              beat_head_valid;
+  logic              beat_pair_valid;
+  logic [FLIT_W-1:0] beat_head;
+  logic              beat_empty;
+  logic [1:0]        beat_pool;
+  logic              beat_pool_valid;
+  logic [5:0]        beat_pool_count;
+  logic [4:0]        beat_pool_write;
+  logic [4:0]        beat_pool_read;
+
+  opc_fifo #(.WIDTH(DESC_W + 3), .DEPTH(8)) u_desc_fifo (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .push        (header && to_dat),
+    .push_data   ({rx_vc == VC_RSP, pool, (rx_vc == VC_REQ) ? OP_WB_DATA : rx_hdr.op,
+                   rx_hdr.src_die, rx_hdr.tgt_die, rx_hdr.node, rx_hdr.txn_id,
+                   (rx_vc == VC_REQ) ? 3'd0 : rx_hdr.state}),
+    .pop         (desc_pop),
+    .head_valid  (desc_valid),
+    .head_data   ({desc_owned, desc_pool, desc_word}),
+    .write_index (desc_write),
+    .read_index  (desc_read),
+    .count       (desc_count)
+  );
+
+  opc_beat_queue u_beat_queue (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (keep_beat),
+    .push_data  (rx_flit),
+    .pop        (dat_pop),
+    .head_valid (beat_head_valid),
+    .pair_valid (beat_pair_valid),
+    .head_data  (beat_head),
+    .empty      (beat_empty)
+  );
+
+  opc_fifo #(.WIDTH(2), .DEPTH(32)) u_beat_pool_fifo (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .push        (keep_beat),
+    .push_data   (pool),
+    .pop         (dat_pop),
+    .head_valid  (beat_pool_valid),
+    .head_data   (beat_pool),
+    .write_index (beat_pool_write),
+    .read_index  (beat_pool_read),
+    .count       (beat_pool_count)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      second_beat <= 1'b0;
+    end else if (dat_pop) begin
+      second_beat <= !second_beat;
+    end
+  end
+
+  assign desc_pop  = dat_pop && second_beat;
+  assign dat_valid = desc_valid && (second_beat ? beat_head_valid : beat_pair_valid);
+
+  assign dat_flit.op      = desc_word[DESC_W-1 -: OP_W];
+  assign dat_flit.src_die = desc_word[2 * DIE_W + NODE_W + TXN_W + STATE_W - 1 -: DIE_W];
+  assign dat_flit.tgt_die = desc_word[DIE_W + NODE_W + TXN_W + STATE_W - 1 -: DIE_W];
+  assign dat_flit.node    = desc_word[NODE_W + TXN_W + STATE_W - 1 -: NODE_W];
+  assign dat_flit.txn_id  = desc_word[TXN_W + STATE_W - 1 -: TXN_W];
+  assign dat_flit.state   = desc_word[STATE_W-1:0];
+  assign dat_flit.beat    = second_beat;
+  assign dat_flit.data    = beat_head;
+
+  // CREDIT GRANTS
+  // Grants start at link-up once every buffer is empty, so that no credit of a flit
+  // taken before the link went down is granted twice.
+  logic       idle;
+  logic       granting;
+  logic [5:0] owed [4];
+  logic [2:0] freed [4];
+  logic [2:0] freed_q [4];           // counted a cycle later, off the path of the queue pops
+
+  assign idle = req_count == '0 && snp_count == '0 && rsp_count == '0 && desc_count == '0 && beat_empty
+                && beats_left == 2'd0;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      freed[p] = 3'(req_pop && req_pool == 2'(p))
+                 + 3'(snp_pop && snp_pool == 2'(p))
+                 + 3'(rsp_pop && rsp_pool == 2'(p))
+                 + 3'(desc_pop && desc_owned && desc_pool == 2'(p))
+                 + 3'(dat_pop && beat_pool == 2'(p))
+                 + 3'((drop || drop_beat) && pool == 2'(p));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      freed_q[p] <= freed[p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_up) begin
+      granting <= 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        owed[p] <= '0;
+      end
+    end else if (!granting) begin
+      granting <= idle;
+      if (idle) begin
+        owed[0] <= 6'(D2D_RX_CRD_REQ);
+        owed[1] <= 6'(D2D_RX_CRD_SNP);
+        owed[2] <= 6'(D2D_RX_CRD_RSP);
+        owed[3] <= 6'(D2D_RX_CRD_SHARED);
+      end
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        owed[p] <= owed[p] + 6'(freed_q[p]) - 6'(owed[p] != '0);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      d2d_rx_crd <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        d2d_rx_crd[p] <= granting && link_up && owed[p] != '0;
+      end
+    end
+  end
+
+  // verilator lint_off UNUSEDSIGNAL
+  logic unused;
+  assign unused = ^{req_write, req_read, snp_write, snp_read, rsp_write, rsp_read, desc_write, desc_read,
+                    beat_pool_valid, beat_pool_count, beat_pool_write, beat_pool_read};
+  // verilator lint_on UNUSEDSIGNAL
+
+endmodule
