@@ -1,0 +1,295 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below was shown with a failing case,
+and the plan was fixed. The last column names the testbench run or layout
+run that covers the case. It names the run and states no result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 34 15
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Snoops to sets 3 and 9 of one slice hit Owned lines one cycle apart.
+       The second line is loaded into the read registers while the first
+       one's beat 1 is still to leave, and both want the beat mux. A mesh
+       read hit after a snoop hit, or a fill beside a line read, fails alike
+     - serious
+     - The data array reads at most one line every two cycles. S1 takes a
+       data credit for every operation that may use the array and retries a
+       snoop, or holds a request, when none is free. S2 hits wait in a
+       four-entry hit queue
+     - r1_back_to_back
+   * - R2
+     - The peer streams shared snoops that hit, one per cycle across the
+       four slices. Each returns three flits for one taken, and the egress
+       banks fill in under 100 cycles
+     - serious
+     - A snoop credit goes back to the adapter only when the egress has
+       reserved room for the snoop's whole data response
+     - r2_snoop_burst
+   * - R3
+     - With 16 forward slots, 17 shared snoops to 17 sets of one slice all
+       miss. The seventeenth is accepted in S1, finds no slot in S2 and can
+       no longer be retried. Two accepted misses can also need the last
+       tracker entry for their victims
+     - serious
+     - Every accepted snoop reserves a forward slot and a tracker entry in
+       S1, and a mesh ownership request reserves an entry. S2 releases what
+       the outcome does not need. The forward slots are fixed at eight
+       (buffer rows 48 to 63)
+     - r3_resources
+   * - R4
+     - A core reset in mid-traffic empties the ingress FIFOs, whose credits
+       are never returned, while the adapter keeps its own count. After the
+       release the counts disagree, and a completion for a write-back from
+       before the reset frees a tracker entry that a new write-back now
+       holds
+     - serious
+     - Link activation on the adapter and both mesh directions, credits
+       recounted from zero after link-up, and a reset epoch bit in the
+       write-back ``txn_id`` with stale completions dropped and counted
+     - core_reset
+   * - R5
+     - With a toggle handshake in the ring node, a ring reset after an odd
+       number of accesses clears the request toggle, and the core side
+       repeats the last access with stale words. A core reset alone replays
+       an access the other way
+     - serious
+     - Four-phase level handshake. Each side ignores the other's level
+       after its own reset until it has seen it low, and the ring side
+       starts an access only while a synchronized core-ready level is high
+     - ring_reset, core_reset, registers
+   * - R6
+     - Two flipped bits in way 2 of set 9 are detected but cannot be
+       corrected. The operation is replayed forever and every later access
+       to set 9 meets the same-set hazard. A single-bit replay also has no
+       S1 slot while snoops arrive every cycle
+     - serious
+     - A double-bit error is counted, the way is rewritten invalid with good
+       check bits, and the operation ends as a miss with ``SNP_RESP_ERR`` for
+       a snoop and the loss in LOST_WAY. A corrected operation is replayed
+       once, ahead of the arrival, which is retried
+     - r6_tag_ecc
+   * - R7
+     - A local ownership request evicts line L into tracker entry 5 (rows 10
+       and 11). A peer snoop for L matches entry 5 before row 11 is written,
+       and revision B would send stale data. A completion can also free the
+       rows while a matched read is queued
+     - serious
+     - Each entry has a rows-written bit, revision B answers only complete
+       entries and retries the rest, and no entry is freed while a read of
+       its rows is queued. All of it is in revision A, since revision B is
+       metal-only
+     - r7_writeback_phases
+   * - R8
+     - Beat 0 was registered beside the macros and again in the slice, so
+       it reached ``d2d_tx_flit`` in cycle 9, and the spare register kept
+       for the spine would have made it 10
+     - serious
+     - Beat 0 goes from the first macro channel straight into the slice
+       output register, and empty ingress FIFOs write through, so beat 0
+       leaves in cycle 8
+     - snoop_hit; first placement of the slice (data macro to slice output
+       register)
+   * - R9
+     - In a 56 um spine the strip beside a centred 33.25 um beat-queue
+       column is 11.4 um, narrower than the 15 um keep-out, and the ends of
+       the spine had under 17 um
+     - serious
+     - The column stands north of centre, and the keep-out sits off centre
+       in a 29 um band south of it, beside the adapter
+     - first floorplan of the top, checked by the floorplan script
+   * - R10
+     - The top's own rules call for about 6,600 flops, 2,400 um2 alone as
+       scan flops, so 2,400 um2 for the whole top was a third low. The two
+       channels between partitions were in the top's core but not in its
+       sizing
+     - serious
+     - The top is sized from its flop count (3,150 um2), the spine widens to
+       about 62 um, the channels are left out of the top's utilization and
+       take only the ring's registers and repeaters, and the scan chains are
+       rebalanced (3 a slice, 7 top, 1 ring)
+     - first synthesis and floorplan of the top, utilization
+   * - R11
+     - Past the keep-out only M5 and M7 run north to south, about 1,390
+       usable tracks against 1,536 data bits if the four slice buses and both
+       beat streams pass it
+     - minor
+     - The egress merges the four slice buses north of the keep-out
+     - global route of the top, congestion map around the keep-out
+
+Findings of our own
+-------------------
+
+We worked concrete cases through the plan and the interface specification,
+recounting the area and pin budgets against the floorplan, the snoop-hit
+latency, the credit loops and the reservations against the egress storage.
+The cases below fail. The fixes are proposals and are not yet in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 34 15
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Proposed fix
+     - Covered by
+   * - O1
+     - Snoops to sets 3 and 9 of one slice hit, one cycle apart. The data
+       credit lets the second line be read two cycles after the first (read
+       in cycles *t* and *t* + 2). The first response holds the slice output
+       register in *t* + 1 (header), *t* + 2 (beat 0) and *t* + 3 (beat 1),
+       and the second header is loaded at the end of *t* + 2, so it meets the
+       first one's beat 1 in *t* + 3. A snoop response is three flits, and
+       one line every two cycles needs 1.5 flits per cycle on one port
+     - serious
+     - A snoop hit takes the adapter output for three cycles, and S2 starts
+       its read only when the output is free for all three. Snoop hits then
+       go one per three cycles per slice, four times what the adapter port
+       takes with four slices. Mesh read hits (two flits on the mesh output)
+       keep one line every two cycles
+     - r1_back_to_back
+   * - O2
+     - Snoops to slices 0, 1 and 2 arrive in three consecutive cycles and all
+       hit. One cycle later the three slices present beat 1, beat 0 and a
+       header at once. The egress merges the slice buses into one 256-bit
+       path north of the keep-out and each egress bank takes one write per
+       cycle. The top register behind each partition pin holds one flit, and
+       ``d2d_out_crd`` covers only slice-initiated messages, so nothing holds
+       a snoop response back and two of the three flits are overwritten
+     - serious
+     - Every flit on a slice's adapter output takes a ``d2d_out_crd``
+       credit, snoop responses included, and the top keeps a queue of
+       ``SLICE_D2D_CRD`` flits behind each slice's output pins (about 780
+       more flops a slice). An idle slice holds all its credits, so the
+       snoop-hit latency does not change. The R2 reservation stays as the
+       ingress rule
+     - r2_snoop_burst
+   * - O3
+     - After inbound mesh link-up the mesh has granted no outbound data
+       credits yet (its grants are its own choice), and slices 0 and 1 hit
+       a mesh ``RD_SHARED`` each in the same cycle. Each drives two
+       ``COMP_DATA`` flits on its mesh output in consecutive cycles. The top
+       can forward none of them and its register behind each pin holds one,
+       so beat 1 overwrites beat 0. The slice's mesh output has no credit or
+       hold input at all, and two slices meeting on one mesh channel fail
+       alike
+     - serious
+     - Add a credit input to the slice's mesh output, with a queue in the top
+       as deep as the credits, as for the adapter output. This changes the
+       slice's port list
+     - random, workload
+   * - O4
+     - A peer's ``SNP_SHARED`` misses in slice 2, the local cache answers
+       with data in state UD, and the slice allocates the line Owned. It now
+       holds the only dirty copy. The system must reset the core domain
+       alone and, as the plan requires, flush the Owned lines first. No
+       register or message makes a slice write its Owned lines back, and
+       the system cannot learn which lines a slice holds, so the dirty data
+       is lost at the reset
+     - serious
+     - A flush command bit in CTRL makes each slice walk its 64 sets and
+       write back every Owned line through the eviction path, and a STATUS
+       bit rises when no write-back is outstanding. This changes the
+       interface specification (section Register ring)
+     - core_reset
+   * - O5
+     - The top's flops, recounted from the fixed port lists and the credits
+       that the interface grants: 1,504 port registers, 4 x 1,019 registers
+       behind the partition pins (the slice has 1,029 pins, not the planned
+       770), 2,048 skid bits, ingress header FIFOs for 12 request, 16 snoop
+       and 16 response headers (2,428 bits), and mesh ingress buffers for
+       the 28 mesh credits (1,356 bits). That is 11,412 flops, 4,160 um2
+       alone as scan flops, and with the plan's other logic about 4,900 um2
+       against 3,150 um2. In a 62 um spine the top would be at 81% against
+       52%
+     - serious
+     - Resize before the outline freezes. With the plan's 1.37 allowance
+       for tree, repair and spares, 52% needs a spine of about 82 um (die
+       382 x 238 um). Driving the inbound slice buses (427 bits) from one
+       register set per partition row, instead of one per slice, saves about
+       850 flops. The top's seven core chains grow to about 1,600 flops each
+     - first synthesis and floorplan of the top, utilization
+   * - O6
+     - Inside the slice the two data-macro channels are 12 um wide. By the
+       plan's own rule rows beside a macro need 14 um to get taps, and with
+       a 2 um row halo on each side a channel keeps 8 um of row. The read
+       path and write drivers placed there have no tap within 30 um along
+       their row and fail the tap rule
+     - minor
+     - Make each channel 14 um between macro edges, which grows the macro
+       row from 90.9 to 94.9 um of the 150 um width, or have the floorplan
+       script place taps in the channel rows
+     - first floorplan of the slice, checked by the floorplan script
+   * - O7
+     - Slice 0 allocates a forwarded snoop's line Owned into a full set. The
+       victim is read from the data array in cycle *t*, its 512 bits are
+       valid only in *t* + 1 and must go to two rows of the single-port
+       buffer. In *t* + 1 and *t* + 2 mesh data for another forward slot
+       arrives on ``dat_in``, which has no hold and must be written at once.
+       The buffer gets two writes in one cycle and one line is lost
+     - serious
+     - ``dat_in`` writes always take the buffer port. The victim's beats are
+       captured in registers (beat 1 already has one in the second channel,
+       beat 0 needs 256 flops) and written when the port is free, and no
+       further victim read is started while one is held
+     - r7_writeback_phases, random
+
+Checked and found sound
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* **Snoop-hit latency.** Counted with one rule (each cycle names the
+  register holding the flit, and the egress port register drives
+  ``d2d_tx_flit``), the header leaves in cycle 7, beat 0 in cycle 8 and beat
+  1 in cycle 9, with one cycle spare against the limit of 9. The count needs
+  the ingress FIFO write-through and the slice's own S1 register, and the
+  plan has both.
+* **Ingress credit loops.** From a flit on ``d2d_rx_flit`` to the adapter
+  holding its credit again takes 3 to 4 cycles in the bridge plus the
+  adapter's own delay *a*. A channel can use its pool and the 8 shared
+  credits (12 request, 16 snoop, 16 response), so one flit per cycle holds
+  for *a* up to 8.
+* **Mesh data credits.** A data response is two mesh flits and three adapter
+  flits, so the adapter port saturates at 2/3 of a mesh data flit per cycle.
+  Eight credits carry that rate for a mesh loop of up to 12 cycles. With 4
+  mesh snoop credits a stream of mesh snoops alone cannot fill the adapter
+  port, which no requirement asks for.
+* **Egress storage.** The plan's split keeps 32 beats for slice-initiated
+  messages (4 slices x 4 messages x 2 beats) and 8 for mesh data, and
+  leaves 88 beats, 44 responses, for snoop reservations. Forwarded snoops
+  can hold at most 32 of them (8 forward slots a slice) while they wait for
+  the mesh. Sustained snoop hits need about 4 (one response every three
+  cycles over a loop of about 12 cycles), so the reservation does not limit
+  the adapter port.
+* **Slice tables.** At 24 tracker entries the write-back rows end at row 47
+  and the forward slots use rows 48 to 63. Five entry bits in ``txn_id``
+  cover 24 entries.
+* **Slice area and pins.** The macros are 8,110 um2 (16.72 x 84, 8.36 x 28
+  and 33.25 x 46.8 um). 53% of the 9,140 um2 left gives 1.27 times the
+  planned cell area. The 1,029 slice pins use 49% of the 2,096 slots on M4
+  and M6.
+* **North edge.** The 942 mesh pins use 47% of the 1,990 slots on M3, M5
+  and M7 in 62 um. M5 and M7 alone (1,129) would leave too little, so M3 is
+  needed, as planned.
+* **Spine height.** The beat-queue column (187.2 um) and the two bands (12
+  and 29 um) leave 9.8 um of the 238 um for halos. The keep-out fits the
+  south band with 14 um to spare and lies below 79 um.
+* **Strips beside the column.** At 62 um the strips are 14.4 um, 0.4 um over
+  the tap rule, so the column must stay centred across the spine. O5 widens
+  the spine and the margin with it.
+* **Epoch.** A ring reset alone must not clear the write-back epoch, or a
+  later core reset could bring back the epoch of a write-back still in
+  flight. The plan keeps the epoch in the core domain, cleared only while
+  both resets are asserted.
+* **Power.** The 1.25% and 1.25% IR split adds to the 2.5% limit. Macro power
+  is 19 mW a slice and 12 mW at the top.
+* **Throughput.** 32 bytes x 850 MHz = 27.2 GB/s each way, and the four data
+  arrays can supply six times the lines the adapter port takes.

@@ -1,0 +1,27 @@
+Bridge documents
+================
+
+The documents of ``opc_bridge``, the owned-line proxy cache of the
+die-to-die bridge, and of its slice partition ``opc_slice``.
+
+.. toctree::
+   :maxdepth: 1
+
+   plan
+   interface
+   floorplan
+   protocol_models
+   integration
+   design_review
+
+* The design plan is the specification of the design, with its floorplan,
+  clocking and power.
+* The interface specification fixes what is seen at the ports and
+  registers, and is what the testbench checks.
+* The floorplan notes derive the outline, channels, pin slots and grid
+  pitches in detail.
+* The protocol models describe the model checks of the message protocol and
+  of the slice pipeline, and what they found.
+* The integration notes tell the chip team how to place, clock and connect
+  the bridge, and list the hand-off views.
+* The design review keeps the faults found in the plan and their fixes.
