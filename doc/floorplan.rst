@@ -1,0 +1,338 @@
+Floorplan notes
+===============
+
+These notes derive the outline of both levels, the channels, the pin slots
+and the power grid, and record where the placed layouts stand against them.
+The flow's settings carry every number below, one file a level, grouped by
+stage. Figures from placement name their run (see the run table).
+
+Slice
+-----
+
+Outline
+~~~~~~~
+
+The slice is 150 x 115 um in its R0 view, with the spine to the east.
+
+* The data macros (``fakeram_256x128``, 16.72 x 84 um) set the height. Rows
+  beside a macro need at least 14 um to get taps, so the slice is at least
+  98 um tall. At 115 um the strip above the data macros has 30.75 um of full
+  rows, which takes the tracker and the pipeline control.
+* The core ends 1.5 um short of the east edge, so that the M6 straps stop
+  before the partition pins. The top 0.25 um is what is left over from whole
+  rows (425 rows of 0.27 um). Macros sit flush with the west and south core
+  edges, so no row piece shorter than a macro's halo is left there.
+* The core is 148.5 x 114.75 = 17,040 um2. Less the nine macros and their
+  halos (1.08 um across, 0.54 um up and down) it leaves 8,064 um2 of rows.
+  At the 53% target that holds 4,274 um2 of cells.
+
+.. list-table:: Macro placement (R0 view)
+   :header-rows: 1
+
+   * - Macro
+     - Master
+     - Lower left (um)
+     - Orientation
+     - Pins face
+   * - ``D0``
+     - ``fakeram_256x128``
+     - 0, 0
+     - MY
+     - first channel
+   * - ``D1``
+     - ``fakeram_256x128``
+     - 28.72, 0
+     - R0
+     - first channel
+   * - ``D2``
+     - ``fakeram_256x128``
+     - 45.44, 0
+     - MY
+     - second channel
+   * - ``D3``
+     - ``fakeram_256x128``
+     - 74.16, 0
+     - R0
+     - second channel
+   * - tags 0 and 1
+     - ``fakeregfile_64x64``
+     - 104.22, 0 and 104.22, 28
+     - R0
+     - west, the S1 and S2 logic
+   * - tags 2 and 3
+     - ``fakeregfile_64x64``
+     - 122.58, 0 and 122.58, 28
+     - R0
+     - west, the S1 and S2 logic
+   * - buffer
+     - ``fakeram7_64x256``
+     - 100, 67.95
+     - R0
+     - west, the tracker
+
+The flow finds the macros by master and orders each kind by the first index
+in its instance name, so ``D0`` is ``g_data[0]``, which holds bits 127:0 of a
+line, and the first channel serves beat 0.
+
+Channels
+~~~~~~~~
+
+* Each data channel is 12 um wide. After the two halos it keeps 9.84 um of
+  rows for the read multiplexers and write drivers of its pair. Its
+  vertical capacity is 333 tracks on M3 and 250 on M5, against the 2 x 128
+  read bits and 2 x 128 write bits that reach the facing pins on M4.
+* Read data leaves the channel eastward over the macros on M6, since the
+  macros block M1 to M4. M6 has 1,312 tracks over the 84 um height, and the
+  straps take about 15% of them.
+* Between the two tag columns there are 10 um for the pins of the eastern
+  column. The strip between the tag columns and the buffer (56 to 67.95 um)
+  is 11.95 um tall. Its rows get taps because the tap cells also serve as
+  end caps at both ends of every row piece.
+* East of the tag columns and the buffer a strip of 15 to 17 um holds the
+  registers behind the partition pins.
+* Over the data macros only M5 and M6 are free, so every net between the
+  channels and the logic to the east (beat 0, beat 1, the write data and
+  the addresses, about 1,040 nets over ``D3``) crosses on M6, against about
+  1,120 free M6 tracks over the 84 um. Trial global routes of the placed
+  slice had no overflow, but a quarter of the slice asked for more than
+  detailed routing can fill: up to 132% over the east edge of ``D3`` in
+  ``slice-place-3`` and 145% at the west pins of the buffer in
+  ``slice-place-4``. This is the first thing to watch when the slice is
+  routed.
+
+Pin slots
+~~~~~~~~~
+
+Every partition pin is on the east edge, on M4 and M6, at least two tracks
+apart. The edge is 115 um long.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Track pitch (um)
+     - Pin pitch (um)
+     - Slots
+   * - M4
+     - 0.048
+     - 0.096
+     - 1,198
+   * - M6
+     - 0.064
+     - 0.128
+     - 898
+   * - Total
+     -
+     -
+     - 2,096
+
+The slice has 1,031 pins, so 49% of the slots are used. The pins are placed
+in groups by channel, from south to north: adapter output, snoops, mesh
+requests, configuration, clock, reset and scan, responses, data in, mesh
+output. Each bus is in bit order.
+
+Top
+---
+
+Outline
+~~~~~~~
+
+``u_slice0`` (south) and ``u_slice1`` (north) form the left column in R0,
+``u_slice2`` and ``u_slice3`` the right column in MY. The partitions reach the
+die edges. The die is 2 x 150 um plus the spine wide and 2 x 115 + 8.14 =
+238.14 um tall (882 whole rows). The channel between the two partitions of a
+column is 8.14 um, within the 10 um limit.
+
+The spine was planned at 62 um for a top of 15,000 cells and 3,150 um2. The
+first synthesis of the top gave 69,773 cells and 21,926 registers, about
+11,000 um2 of cells before the scan swap. A 62 um spine has 7,258 um2 of
+rows beside taps, macros and the keep-out, so global placement stopped at
+203% of the rows (run ``bridge-spine62``). We size the spine from the
+measured area instead:
+
+* At 140 um the placed top had 14,873 um2 of cells, scan flops, taps,
+  spares and repair buffers included, which is 57.3% of its rows (run
+  ``bridge-spine140``).
+* With 5% more for the clock tree and 52% as the ceiling, the top needs
+  14,873 x 1.05 / 0.52 = 30,030 um2 of rows.
+* Each micron of spine width adds about 237 um2 of rows, so the spine must
+  be about 157 um wide. We take 160.002 um (2,963 sites).
+
+The die is then 460.002 x 238.14 um. This changes the outline of the plan,
+which is not frozen yet, and it stands until the top's register count is
+settled. Most of the registers are in the egress collection of the slice
+outputs (7,084), the mesh transmit buffers (about 4,600) and the ingress
+FIFOs (about 3,800), against about 6,600 in the plan.
+
+The spine in numbers (origin at the die's lower left, spine from 150 to
+310.002 um):
+
+* The beat-queue column is centred in the spine (213.354 to 246.604 um), its
+  four macros stacked without gaps. The flow orders them by the first index
+  in their names and turns them R0 and MY in turn from the north, so that
+  each strip beside the column takes two banks' pins. The column ends 12 um
+  below the north edge, for the mesh port registers, and its south end is
+  at 38.94 um, which leaves a 38.94 um band for the adapter logic.
+* The strips beside the column are (160.002 - 33.25) / 2 = 63.4 um wide.
+* The monitor keep-out is 15 x 15 um, from 290.002 to 305.002 um across
+  (5 um west of the right column) and from 10.125 to 25.125 um up, so in the
+  spine's lower third and off its centre, with its edges between rails. It
+  is a placement blockage and a routing obstruction on M1 to M4, and the
+  rows under it are cut, so that no tap lands there.
+* Each channel between partitions is an exclusive region. The left one
+  holds the ``ring_in`` port registers and the right one the ``ring_out``
+  port registers (17 each), and both keep every other cell out. Buffers
+  that repair adds later join no region.
+
+Pin slots
+~~~~~~~~~
+
+The adapter, clock, reset and scan pins are on the south edge of the spine,
+the mesh pins on its north edge, both on M3, M5 and M7. The ring enters on
+the west edge in the left channel and leaves on the east edge in the right
+channel, on M4 and M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Pin pitch (um)
+     - Slots in 62 um
+     - Slots in 160 um
+   * - M3
+     - 0.072
+     - 861
+     - 2,222
+   * - M5
+     - 0.096
+     - 646
+     - 1,666
+   * - M7
+     - 0.128
+     - 484
+     - 1,250
+   * - Total
+     -
+     - 1,991
+     - 5,138
+
+The north edge takes 942 mesh pins and the south edge 571.
+
+Utilization
+-----------
+
+Utilization is measured by the floorplan check as the plan defines it: cell
+area (taps, buffers and spares included, fill and decap left out) over the
+core less the macros, their halos, the keep-out and, at the top, the two
+channels. Overlapping halos are counted once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Target
+     - Rows (um2)
+     - Cells after placement (um2)
+     - Utilization
+     - Run
+   * - slice
+     - 53%
+     - 8,064
+     - 3,911
+     - 48.5%
+     - ``slice-place-4``
+   * - top
+     - 52%
+     - 30,712
+     - 14,379
+     - 46.8%
+     - ``bridge-spine160-d``
+
+Both figures are after placement repair and before the clock tree.
+
+Power grid
+----------
+
+Both levels use M1 and M2 rails under every row (0.018 um wide, every
+0.54 um for each net) and M5 and M6 straps (M5 0.12 um wide, M6 0.288 um
+wide), a VDD and a VSS strap in every 5.4 um in the slice and in every
+10.8 um in the top. The M5 straps run over the macros, so that the grid of
+each SRAM (halo 1.08 by 0.54 um) reaches its M4 supply pins through V4. The
+slice's supply pins are its M6 straps.
+
+At the top, M7 straps 0.544 um wide run over the whole die, a pair in every
+10.8 um, and connect to the partitions' M6 straps wherever they cross, with
+V6 cuts at a pitch of 0.34 by 0.08 um to keep the cuts apart. The top's own
+M5 and M6 straps stop at the partitions. The top's supply pins are the M7
+straps.
+
+The pitch comes from the drop budget. A partition may drop 1.25% of 0.7 V,
+8.75 mV. Its macros take 19 mW (4 x 3 + 4 x 1 + 3), and we take as much
+again for the logic, so about 55 mA over 150 x 115 um. With M7 feeds every
+10.8 um, no point of an M6 strap is more than 5.4 um from a feed, and each
+strap pair carries about 55 mA / 21 = 2.6 mA. At the kit's M6 sheet
+resistance this drops well under 1 mV along a strap, so the rails and vias
+take most of the budget. This is an estimate: the static drop has not been
+analysed yet, and sign-off's IR check is the measure.
+
+Scan
+----
+
+Plain ``DFFHQN`` flops are swapped for the ``SDFH`` of the same drive and
+threshold after the floorplan. ``SDFH`` has ``QN`` only, like ``DFFHQN``, so
+the logic keeps its polarity, but every flop inverts the shifted data. A
+chain of odd length therefore ends in an inverter and one of even length in
+a buffer, so that what leaves a chain equals what entered it. That cell
+stands beside the ``scan_out`` pin and drives it.
+
+Chains are stitched by location after global placement, the spare flops
+included: the flops are cut into columns of equal count and each column is
+walked in 5.4 um bands that turn at each end. No chain ends on a
+synchronizer's first stage. The reset synchronizers use
+``DFFASRHQN`` and stay out of the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Ports
+     - Flops
+   * - 0 to 2
+     - slice
+     - ``scan_in[2:0]``, ``scan_out[2:0]``
+     - 1,580 to 1,581 each, spares included (``slice-place-4``)
+   * - 0 to 11
+     - top
+     - ``scan_in[k]`` to ``u_slice(k/3)`` chain ``k mod 3``, to ``scan_out[k]``
+     - as in the slice
+   * - 12 to 18
+     - top
+     - ``core_clk`` flops of the top
+     - 2,960 to 2,963 each (``bridge-spine160-d``)
+   * - 19
+     - top
+     - ``ring_clk`` flops
+     - 89 (``bridge-spine160-d``)
+
+``scan_en`` reaches every scan flop through the buffer tree that placement
+repair builds, since the flow's constraints leave it free.
+
+The top's chains are about 2,960 flops long, 4.2 times the plan's 700,
+because the top has three times the planned flops and only eight chains of
+its own. A load then takes 30 us at 100 MHz. More chains need more scan
+ports than the twenty that the port list has.
+
+Spare cells
+-----------
+
+Spares take 2% of the cell area of each level: 88 clusters (74.4 um2 of
+3,700 um2) in the slice and 330 clusters (279.1 um2 of 13,941 um2) in the
+top (``slice-place-4``, ``bridge-spine160-d``). A cluster holds two NAND2,
+two NOR2, two inverters, a buffer, an AOI22 and a scan flop, with its own
+tie-low cell. Three clusters in four stand on an even grid over the free
+rows, and the rest are spread around the tracker and snoop control in the
+slice and around the egress credit logic in the top. Gates and ties are
+``dont_touch``. The spare flops are clocked from the clock net, join the
+scan chains and stay free for the clock tree. The ties are routed like any
+signal, on M2 and above.

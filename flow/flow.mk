@@ -1,0 +1,159 @@
+FLOW_LEVELS := opc_slice opc_bridge
+FLOW_SUMS := $(BUILD)/flow/sums
+VIEWER ?= openroad
+FLOW_CORNERS := SS TT FF
+
+# CHECKSUMS
+# Stages depend on checksum files, which are rewritten only when the
+# checksum changes, so a stage is redone when an input's content changes and
+# not when only its date does.
+$(FLOW_SUMS)/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+.PHONY: FORCE
+FORCE:
+.SECONDARY:
+
+flow_sum = $(patsubst %,$(FLOW_SUMS)/%.md5,$(1))
+
+# Stage name, script and the stage it starts from
+FLOW_STAGES := \
+  2_1_floorplan:floorplan: \
+  2_2_macros:macros:2_1_floorplan \
+  2_3_pins:pins:2_2_macros \
+  2_4_pdn:pdn:2_3_pins \
+  2_5_scan:scan_swap:2_4_pdn \
+  3_1_gplace:global_place:2_5_scan \
+  3_2_spares:spares:3_1_gplace \
+  3_3_stitch:scan_stitch:3_2_spares \
+  3_place:detail_place:3_3_stitch
+
+# Inputs that every stage of a level reads
+flow_common = flow/scripts/load.tcl flow/settings/$(1).tcl constraints/$(1)_flow.sdc constraints/$(1)_func.sdc
+FLOW_BLOCK_VIEWS_opc_slice :=
+FLOW_BLOCK_VIEWS_opc_bridge := $(foreach corner,$(FLOW_CORNERS),$(BUILD)/opc_slice/opc_slice_$(corner).lib) \
+  $(BUILD)/opc_slice/opc_slice.lef
+
+flow_env = LEVEL=$(1) RESULTS=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/1_synth.v \
+  FLOW_SDC=constraints/$(1)_flow.sdc THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME)
+
+# Runs one script of the flow; its log and run time go to LEVEL/logs
+define flow_run
+	$(if $(PNR),,$(error PNR names the layout tool and is set in tools/tools.mk))
+	@mkdir -p $(BUILD)/$(1)/logs
+	@start=$$(date +%s); \
+	$(call flow_env,$(1)) $(3) $(PNR) -exit flow/scripts/$(2).tcl > $(BUILD)/$(1)/logs/$(4).log 2>&1 \
+	  || { tail -n 25 $(BUILD)/$(1)/logs/$(4).log; exit 1; }; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$(1) $(4): $$seconds s"; \
+	sed -i "/^$(4) /d" $(BUILD)/$(1)/logs/times.txt 2>/dev/null; echo "$(4) $$seconds" >> $(BUILD)/$(1)/logs/times.txt
+endef
+
+define flow_stage
+$$(BUILD)/$(1)/$(2).odb: $$(call flow_sum,flow/scripts/$(3).tcl $$(call flow_common,$(1)) \
+    $$(if $(4),$$(BUILD)/$(1)/$(4).odb,$$(BUILD)/$(1)/1_synth.v) $$(FLOW_BLOCK_VIEWS_$(1)))
+	$$(call flow_run,$(1),$(3),,$(2))
+endef
+$(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES), \
+  $(eval $(call flow_stage,$(level),$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage)))))))
+
+# The placed DEF and netlist come with the placed database
+$(BUILD)/%/3_place.def $(BUILD)/%/3_place.v: $(BUILD)/%/3_place.odb
+	@test -f $@
+
+# PARTITION VIEWS
+# Abstract and one timing view a corner, each corner in a session of its
+# own, from the functional constraints.
+define flow_view
+$$(BUILD)/opc_slice/opc_slice_$(1).lib: $$(call flow_sum,$$(BUILD)/opc_slice/3_place.odb flow/scripts/views.tcl $$(call flow_common,opc_slice))
+	$$(call flow_run,opc_slice,views,CORNER=$(1) VIEW_SDC=constraints/opc_slice_func.sdc,views_$(1))
+endef
+$(foreach corner,$(FLOW_CORNERS),$(eval $(call flow_view,$(corner))))
+$(BUILD)/opc_slice/opc_slice.lef: $(BUILD)/opc_slice/opc_slice_SS.lib
+	@test -f $@
+
+# NAMED PATHS
+$(BUILD)/%/reports/3_place_paths.rpt: $(call flow_sum,$(BUILD)/%/3_place.odb flow/scripts/report_paths.tcl)
+	$(call flow_run,$*,report_paths,,report_paths)
+
+# CONGESTION
+# A trial global route of the placed design; nothing of it is kept.
+$(BUILD)/%/reports/3_place_congestion.rpt: $(call flow_sum,$(BUILD)/%/3_place.odb flow/scripts/congestion.tcl)
+	$(call flow_run,$*,congestion,,congestion)
+	@grep -E "GRT-9011|GRT-9012" $(BUILD)/$*/logs/congestion.log || true
+
+# PICTURES
+$(BUILD)/%/3_place.png: $(call flow_sum,$(BUILD)/%/3_place.def flow/scripts/picture.tcl)
+	@mkdir -p $(BUILD)/$*/logs
+	$(call flow_env,$*) QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_splash flow/scripts/picture.tcl \
+	  > $(BUILD)/$*/logs/picture.log 2>&1 || { tail -n 20 $(BUILD)/$*/logs/picture.log; exit 1; }
+	@test -f $@
+
+# TARGETS
+.PHONY: floorplan place place-slice place-bridge views pictures check-floorplan check-floorplan-bad ci-place
+floorplan: $(foreach level,$(FLOW_LEVELS),$(BUILD)/$(level)/2_5_scan.odb)
+FLOW_PLACED := 3_place.odb 3_place.png reports/3_place_paths.rpt reports/3_place_congestion.rpt
+place-slice: $(foreach file,$(FLOW_PLACED),$(BUILD)/opc_slice/$(file))
+place-bridge: $(foreach file,$(FLOW_PLACED),$(BUILD)/opc_bridge/$(file))
+place: place-slice place-bridge
+views: $(FLOW_BLOCK_VIEWS_opc_bridge)
+pictures: $(foreach level,$(FLOW_LEVELS),$(BUILD)/$(level)/3_place.png)
+
+# FLOORPLAN AND SCAN CHECK
+check-floorplan: $(foreach level,$(FLOW_LEVELS),$(BUILD)/$(level)/3_place.def)
+	$(if $(PNR),,$(error PNR names the layout tool and is set in tools/tools.mk))
+	@status=0; for level in $(FLOW_LEVELS); do \
+	  LEVEL=$$level RESULTS=$(BUILD)/$$level CHECK_DEF=$(BUILD)/$$level/3_place.def THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+	    $(PNR) -exit flow/check_floorplan.tcl > $(BUILD)/$$level/logs/check_floorplan.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|check_floorplan)" $(BUILD)/$$level/logs/check_floorplan.log; \
+	done; exit $$status
+
+# The check must reject the bad case, and name each of its faults
+FLOOR_BAD := tests/cases/check_floorplan_bad
+check-floorplan-bad:
+	$(if $(PNR),,$(error PNR names the layout tool and is set in tools/tools.mk))
+	@mkdir -p $(BUILD)/flow
+	@if LEVEL=opc_slice RESULTS=$(BUILD)/opc_slice CHECK_DEF=$(FLOOR_BAD)/opc_slice.def THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+	    $(PNR) -exit flow/check_floorplan.tcl > $(BUILD)/flow/check_floorplan_bad.log 2>&1; then \
+	  echo "check-floorplan-bad: the check passed a bad layout"; exit 1; fi
+	@grep -E "^(PASS|FAIL)" $(BUILD)/flow/check_floorplan_bad.log
+	@for name in $$(cat $(FLOOR_BAD)/expected_failures.txt); do \
+	  grep -q "^FAIL $$name:" $(BUILD)/flow/check_floorplan_bad.log || { echo "check-floorplan-bad: $$name not reported"; exit 1; }; \
+	done
+	@echo "check-floorplan-bad: rejected as expected"
+
+FLOW_CI_STAGE := 3_3_stitch
+FLOW_CI_NETLIST := $(BUILD)/opc_slice/ci_place.v
+
+# The placement checks must reject constraints that match nothing or leave
+# endpoints open
+CI_BAD := tests/cases/ci_checks_bad
+.PHONY: ci-place-bad
+ci-place-bad: $(BUILD)/opc_slice/$(FLOW_CI_STAGE).odb
+	$(if $(PNR),,$(error PNR names the layout tool and is set in tools/tools.mk))
+	@mkdir -p $(BUILD)/flow
+	@if $(call flow_env,opc_slice) CI_STAGE=$(FLOW_CI_STAGE) CHECK_SDC=$(CI_BAD)/opc_slice_bad.sdc \
+	    $(PNR) -exit flow/scripts/ci_checks.tcl > $(BUILD)/flow/ci_checks_bad.log 2>&1; then \
+	  echo "ci-place-bad: the checks passed bad constraints"; exit 1; fi
+	@grep -E "^FAIL" $(BUILD)/flow/ci_checks_bad.log | cut -c1-160
+	@for name in sdc constrained; do \
+	  grep -q "^FAIL $$name:" $(BUILD)/flow/ci_checks_bad.log || { echo "ci-place-bad: $$name not reported"; exit 1; }; \
+	done
+	@echo "ci-place-bad: rejected as expected"
+
+# CI PLACEMENT
+# The slice from synthesis through global placement, spares and stitched
+# chains, held to its constraints in every mode, to legal macros, to a
+# connected grid and to the floorplan targets. It leaves the DEF for the
+# early sign-off run and the netlist for equivalence.
+ci-place: $(BUILD)/opc_slice/$(FLOW_CI_STAGE).odb
+	$(if $(PNR),,$(error PNR names the layout tool and is set in tools/tools.mk))
+	@status=0; for mode in shift func flow; do \
+	  $(call flow_env,opc_slice) CI_STAGE=$(FLOW_CI_STAGE) CHECK_SDC=constraints/opc_slice_$$mode.sdc \
+	    $(PNR) -exit flow/scripts/ci_checks.tcl > $(BUILD)/opc_slice/logs/ci_checks_$$mode.log 2>&1 || status=1; \
+	  grep -E "^(FAIL|ci_checks)" $(BUILD)/opc_slice/logs/ci_checks_$$mode.log || { echo "ci_checks $$mode: no verdict"; status=1; }; \
+	done; exit $$status
+	@LEVEL=opc_slice RESULTS=$(BUILD)/opc_slice CHECK_DEF=$(BUILD)/opc_slice/ci_place.def THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+	  $(PNR) -exit flow/check_floorplan.tcl > $(BUILD)/opc_slice/logs/ci_check_floorplan.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|check_floorplan)" $(BUILD)/opc_slice/logs/ci_check_floorplan.log; exit $$status

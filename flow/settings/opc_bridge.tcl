@@ -1,0 +1,41 @@
+set macro_masters {queue fakeram7_64x256}
+set block_masters {opc_slice}
+
+# FLOORPLAN
+# The spine is sized from the top's measured cell area (floorplan notes).
+set slice_size {150 115}
+set spine_width 160.002                   ;# whole sites
+set column_channel 8.14                   ;# between the two partitions of a column, whole rows
+set die_area [list 0 0 [expr {2 * [lindex $slice_size 0] + $spine_width}] [expr {2 * [lindex $slice_size 1] + $column_channel}]]
+set core_area $die_area
+set macro_halo {1.08 0.54}
+set routing_layers M2-M7
+set tap_distance 25
+set utilization_target 52
+
+# MACROS
+set queue_top_band 12.0                   ;# mesh port registers above the beat queues
+# The monitor keep-out stands 5 um from the right column, in the spine's lower
+# third, with its edges between rails
+set keepout_east [expr {[lindex $slice_size 0] + $spine_width - 5.0}]
+set keepout [list [expr {$keepout_east - 15.0}] 10.125 $keepout_east 25.125]
+
+# PINS
+set mesh_layers {M3 M5 M7}
+set adapter_layers {M3 M5 M7}
+set ring_layers {M4 M6}
+
+# POWER
+set strap_pitch 10.8
+set grid_pins M7
+
+# SCAN
+set clock_ports {core_clk ring_clk}
+set chain_count 7                         ;# core_clk flops of the top
+set ring_chain 19
+set slice_chains 3
+
+# PLACEMENT
+set place_density 0.60
+set spare_share 0.02
+set spare_focus {*u_egress.u_credits* *u_egress.slice_crd*}   ;# denser spares beside the egress credit logic
