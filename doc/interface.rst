@@ -269,6 +269,19 @@ States in the ``state`` field: 0 ``I`` (no copy kept), 1 ``SC`` (clean
 shared), 2 ``SD`` (shared, the sending die keeps the line dirty), 3 ``UD``
 (dirty ownership passed), 4 ``UC`` (clean unique).
 
+Fields that a slice fills in its own messages:
+
+* ``ret_die`` is 0 in every response. ``presence`` is 0 except in
+  ``SNP_RESP_DATA`` after a hit or an allocating miss, and in ``WB_FULL``.
+* ``RETRY`` to a snoop carries ``addr``, ``state`` and ``presence`` 0.
+  ``SNP_RESP_ERR`` carries ``state`` and ``presence`` 0.
+* ``RETRY`` and ``COMP_DATA`` sent to a mesh requester carry ``src_die`` =
+  ``tgt_die`` = ``die_id``.
+* A write-back's ``txn_id`` is kind 0 (bit 6), the epoch (bit 5) and the
+  tracker entry (bits 4:0), with bits 11:7 at 0. A forwarded snoop's is kind
+  1 (bit 6) and the forward slot (bits 2:0), with the other bits 0. A mesh
+  answer for a slot that is not waiting is dropped.
+
 Link state and credits
 ----------------------
 
@@ -543,9 +556,10 @@ Resets
        (64 cycles), then the links rise again. The ring node answers
        accesses to core registers with status 1 meanwhile.
    * - ``ring_rst_n`` alone
-     - The ring side of the node is cleared. An access that was crossing to
-       the core is dropped and no frame comes out for it. Core registers keep
-       their values and core traffic goes on.
+     - The ring side of the node is cleared. No frame comes out for an
+       access that was crossing to the core; an access whose request had
+       already reached the core is performed once, any other is dropped.
+       Core registers keep their values and core traffic goes on.
    * - both
      - as both rows; the write-back epoch is cleared
 
@@ -575,9 +589,9 @@ for it to come back before the next.
    * - 7:0
      - register address
 
-A node passes a frame that is done unchanged, one cycle later. A frame not
-done with a hop count above 0 is passed one cycle later with the count less
-one. A frame not done with count 0 is for this node: the node performs the
+A node passes a frame that is done unchanged, two cycles later, because
+both its ring ports are registered. A frame not done with a hop count above
+0 is passed two cycles later with the count less one. A frame not done with count 0 is for this node: the node performs the
 access in the core domain and then sends the frame on with done set, the
 status, and the read data (or the written data) as the data word. While it
 holds a frame the node sends nothing else.
@@ -636,7 +650,12 @@ Registers (core domain, reset by ``core_rst_n``):
      - last double-bit error: [5:0] set, [7:6] way, [9:8] slice, [15] valid
 
 Counters are 16 bits, count events of all four slices, stop at FFFF, and
-any write clears them.
+any write clears them. A read of an address not listed returns status 2
+and data 0. A write to a read-only register is ignored and answered with
+status 0. A write frame comes back with the written data. When several
+slices report a double-bit error in one cycle, LOST_WAY keeps the lowest
+slice. An ECC_INJECT write inverts check bit 0 (single-bit) or check bits
+0 and 1 (double-bit) of the slice's next allocating tag write.
 
 Performance
 -----------
@@ -646,3 +665,33 @@ Performance
 * A ``SNP_SHARED`` that hits an Owned line, with no other traffic, returns
   its first data beat on ``d2d_tx_flit`` at most 9 cycles after its header
   is on ``d2d_rx_flit``.
+
+Obligations of the peers
+------------------------
+
+The protocol models (see the protocol models notes) show that the bridge is
+correct only if its peers keep these rules:
+
+* The adapter takes every credit of a message when it starts it, first from
+  the message's own pool and then from the shared pool, and can use a grant
+  from the cycle after it appears.
+* The home die takes a ``WB_FULL`` while it is snooping that line, answers
+  ``RETRY`` to a request for a line that it is busy with rather than queue
+  it, reads its directory again after a retried snoop, and never answers a
+  ``WB_FULL`` with ``RETRY``.
+* The system flushes every Owned line before it asserts ``core_rst_n``
+  alone, and waits until the home die has answered every ``WB_FULL``.
+
+Open points
+-----------
+
+* No completion acknowledgement. The message model shows a snoop that
+  overtakes a ``COMP_DATA`` on its way to the requester, after which the line
+  has two copies beside a writable one. A ``COMP_ACK`` response (opcode 6),
+  passed through both ways, and an acknowledgement of the slices' own read
+  hits are needed. Neither is in revision A.
+* No flush command. A core reset loses the Owned lines, and only traffic
+  from outside the bridge can write them back first.
+* Revision B change (a) measures about 85 gates against the 30 allowed,
+  because revision A has no function that uses the match of a write-back
+  with complete rows.
