@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 4
-TRACKER_ENTRIES ?= 16
+TRACKER_ENTRIES ?= 8
 
 LEVELS := opc_slice opc_bridge
 

@@ -2,7 +2,7 @@
 module opc_slice
   import opc_pkg::*;
 #(
-  parameter int TRACKER_ENTRIES = 16
+  parameter int TRACKER_ENTRIES = 8
 ) (
   input  logic                 core_clk,
   input  logic                 core_rst_n,          // synchronous, registered in the top
