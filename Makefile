@@ -18,6 +18,7 @@ all: place
 -include flow/flow.mk
 -include tb/tb.mk
 -include model/model.mk
+-include tools/checks.mk
 
 clean:
 	rm -rf $(BUILD)/*
