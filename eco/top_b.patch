@@ -1,6 +1,6 @@
 --- a/rtl/top/opc_egress_credits.sv
 +++ b/rtl/top/opc_egress_credits.sv
-@@ -29,6 +29,11 @@
+@@ -24,6 +24,11 @@
        ok_single[v]   = held[v] != '0 || held[3] != '0;
        ok_line[v]     = held[3] >= 6'(shared_need[v]);
      end
@@ -11,4 +11,4 @@
 +    ok_line[VC_REQ]   = shared_need[VC_REQ] == 2'd0 || held[3] >= 6'(shared_need[VC_REQ]) + 6'd3;
    end
  
-   // The debits are worked out for every choice ahead of the arbiter, which then only selects one
+   assign pool = (held[spend_vc] != '0) ? spend_vc : 2'd3;

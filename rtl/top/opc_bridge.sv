@@ -484,6 +484,7 @@ module opc_bridge
     .clk              (core_clk),
     .rst_n            (rst_n),
     .link_up          (mesh_tx_up),
+    .die_id           (die_id),
     .mesh_txreq_flitv (mesh_txreq_flitv),
     .mesh_txreq_flit  (mesh_txreq_flit),
     .mesh_txreq_lcrdv (mesh_txreq_lcrdv),

@@ -39,10 +39,34 @@ module opc_egress
   output logic                  mesh_dat_sent       // a line has left, two data credits are free
 );
 
-  // Sources by index: slice requests 0 to 3, mesh snoops 4, slice snoop answers 5 to 8,
-  // retries 9 to 12, mesh responses 13 and mesh data lines 14
-  localparam int SOURCES = 15;
+  // Sources by index: slice requests 0 to 3, mesh snoops 4, slice answers 5 to 8,
+  // mesh responses 9 and mesh data lines 10
+  localparam int SOURCES    = 11;
   localparam int MESH_HDR_W = OP_W + DIE_W + NODE_W + TXN_W + STATE_W;
+  localparam int ENTRY_W    = OP_W + DIE_W + NODE_W + TXN_W + ADDR_W + STATE_W + PRES_W;
+  localparam int ANSWER_W   = $clog2(SLICE_SNP_OPEN);
+  localparam int ANSWER_C_W = $clog2(SLICE_SNP_OPEN + 1);
+
+  // Queued slice headers leave out src_die, which is die_id, and ret_die, which is 0
+  // verilator lint_off UNUSEDSIGNAL
+  function automatic logic [ENTRY_W-1:0] pack(input d2d_hdr_t h);
+    return {h.op, h.tgt_die, h.node, h.txn_id, h.addr, h.state, h.presence};
+  endfunction
+  // verilator lint_on UNUSEDSIGNAL
+
+  function automatic d2d_hdr_t unpack(input logic [ENTRY_W-1:0] e, input logic [DIE_W-1:0] src);
+    d2d_hdr_t h;
+    h         = '0;
+    h.src_die = src;
+    {h.op, h.tgt_die, h.node, h.txn_id, h.addr, h.state, h.presence} = e;
+    return h;
+  endfunction
+
+  // LINE SLOTS
+  // Slot 16s+i holds answer i of slice s (i up to 8), 16s+12+i its request i, 16m+9 mesh line m.
+  function automatic logic slot_used(input int k);
+    return (k % 16) <= SLICE_SNP_OPEN - 1 || (k % 16) == 9 || (k % 16) >= 12;
+  endfunction
 
   // PARTITION REGISTERS
   logic [3:0]        part_valid;
@@ -50,6 +74,7 @@ module opc_egress
   logic [FLIT_W-1:0] part_flit  [4];
   logic [3:0]        retry_q;
   logic [20:0]       retry_word [4];
+  d2d_hdr_t          retry_hdr  [4];
   d2d_hdr_t          part_hdr   [4];
 
   always_ff @(posedge clk) begin
@@ -64,7 +89,7 @@ module opc_egress
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
-      part_vc[s]    <= slice_vc[s];
+      part_vc[s]   <= slice_vc[s];
       part_flit[s]  <= slice_flit[s];
       retry_word[s] <= {retry_src_die[s], retry_node[s], retry_txn_id[s]};
     end
@@ -72,6 +97,14 @@ module opc_egress
 
   for (genvar s = 0; s < 4; s++) begin : g_part_hdr
     assign part_hdr[s] = part_flit[s][D2D_HDR_W-1:0];
+
+    always_comb begin
+      retry_hdr[s]         = '0;
+      retry_hdr[s].op      = OP_RETRY;
+      retry_hdr[s].tgt_die = retry_word[s][20:19];
+      retry_hdr[s].node    = retry_word[s][18:12];
+      retry_hdr[s].txn_id  = retry_word[s][11:0];
+    end
   end
 
   // CREDIT COUNTERS
@@ -88,6 +121,7 @@ module opc_egress
   end
 
   // SLICE COLLECTORS
+  // Answers and retries of a slice share one queue, so they leave in the order they came.
   logic [1:0]           beats_left  [4];
   logic [3:0]           beat_bypass;
   logic [5:0]           beat_slot   [4];
@@ -97,32 +131,28 @@ module opc_egress
   logic [3:0]           part_to_req;
   logic [3:0]           bypass_taken;
   logic [3:0]           req_sent;       // the queue head already left on the bypass
-  logic [3:0]           rsp_sent;
+  logic [3:0]           ans_sent;
   logic [3:0]           req_push;
-  logic [3:0]           rsp_push;
+  logic [3:0]           ans_push;
   logic [3:0]           req_pop;
-  logic [3:0]           rsp_pop;
-  logic [3:0]           retry_pop;
+  logic [3:0]           ans_pop;
   logic [3:0]           reqq_valid;
-  logic [3:0]           rspq_valid;
-  logic [3:0]           retryq_valid;
-  logic [D2D_HDR_W-1:0] reqq_head   [4];
-  logic [D2D_HDR_W-1:0] rspq_head   [4];
-  logic [20:0]          retryq_head [4];
+  logic [3:0]           ansq_valid;
+  logic [ENTRY_W-1:0]   reqq_head   [4];
+  logic [ENTRY_W-1:0]   ansq_head   [4];
   logic [1:0]           reqq_write  [4];
-  logic [1:0]           rspq_write  [4];
   logic [1:0]           reqq_read   [4];
-  logic [1:0]           rspq_read   [4];
   logic [2:0]           reqq_count  [4];
-  logic [2:0]           rspq_count  [4];
-  logic [2:0]           retryq_count [4];
-  logic [1:0]           retryq_write [4];
-  logic [1:0]           retryq_read  [4];
-  logic [4:0]           skid_valid;
-  logic [5:0]           skid_slot   [5];
-  logic [FLIT_W-1:0]    skid_beat0  [5];
-  logic [FLIT_W-1:0]    skid_beat1  [5];
-  logic [4:0]           skid_pop;
+  logic [ANSWER_W-1:0]  ansq_write  [4];
+  logic [ANSWER_W-1:0]  ansq_read   [4];
+  logic [ANSWER_C_W-1:0] ansq_count [4];
+  logic                 stage_request [5][2];
+  logic [5:0]           stage_slot    [5][2];
+  logic [FLIT_W-1:0]    stage_data    [5][2];
+  logic                 stage_grant   [5][2];
+  logic                 stage_urgent  [5][2];
+  logic                 stage_held    [5][2];
+  logic                 stage_fresh   [5][2];
 
   for (genvar s = 0; s < 4; s++) begin : g_collect
     assign part_header[s] = part_valid[s] && beats_left[s] == 2'd0;
@@ -130,7 +160,7 @@ module opc_egress
     assign part_data[s]   = has_data(part_hdr[s].op);
     assign part_to_req[s] = part_vc[s] == VC_REQ;
     assign req_push[s]    = part_header[s] && part_to_req[s];
-    assign rsp_push[s]    = part_header[s] && !part_to_req[s];
+    assign ans_push[s]    = part_header[s] && !part_to_req[s];
 
     assign read_forwarded[s] = part_header[s] && part_to_req[s]
                                && (part_hdr[s].op == OP_RD_SHARED || part_hdr[s].op == OP_RD_UNIQUE);
@@ -140,10 +170,10 @@ module opc_egress
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         req_sent[s] <= 1'b0;
-        rsp_sent[s] <= 1'b0;
+        ans_sent[s] <= 1'b0;
       end else begin
         req_sent[s] <= bypass_taken[s] && part_to_req[s];
-        rsp_sent[s] <= bypass_taken[s] && !part_to_req[s];
+        ans_sent[s] <= bypass_taken[s] && !part_to_req[s];
       end
     end
 
@@ -155,18 +185,17 @@ module opc_egress
       end else if (part_header[s] && part_data[s]) begin
         beats_left[s]  <= 2'd2;
         beat_bypass[s] <= bypass_taken[s];
-        beat_slot[s]   <= part_to_req[s] ? {1'b0, 2'(s), 1'b1, reqq_write[s]}
-                                         : {1'b0, 2'(s), 1'b0, rspq_write[s]};
+        beat_slot[s]   <= part_to_req[s] ? {2'(s), 2'b11, reqq_write[s]} : {2'(s), 4'(ansq_write[s])};
       end else if (part_beat[s]) begin
         beats_left[s] <= beats_left[s] - 1'b1;
       end
     end
 
-    opc_fifo #(.WIDTH(D2D_HDR_W), .DEPTH(SLICE_D2D_CRD)) u_req_queue (
+    opc_fifo #(.WIDTH(ENTRY_W), .DEPTH(SLICE_D2D_CRD)) u_req_queue (
       .clk         (clk),
       .rst_n       (rst_n),
       .push        (req_push[s]),
-      .push_data   (part_hdr[s]),
+      .push_data   (pack(part_hdr[s])),
       .pop         (req_pop[s]),
       .head_valid  (reqq_valid[s]),
       .head_data   (reqq_head[s]),
@@ -175,48 +204,43 @@ module opc_egress
       .count       (reqq_count[s])
     );
 
-    opc_fifo #(.WIDTH(D2D_HDR_W), .DEPTH(4)) u_rsp_queue (
+    opc_pair_fifo #(.WIDTH(ENTRY_W), .DEPTH(SLICE_SNP_OPEN)) u_answer_queue (
       .clk         (clk),
       .rst_n       (rst_n),
-      .push        (rsp_push[s]),
-      .push_data   (part_hdr[s]),
-      .pop         (rsp_pop[s]),
-      .head_valid  (rspq_valid[s]),
-      .head_data   (rspq_head[s]),
-      .write_index (rspq_write[s]),
-      .read_index  (rspq_read[s]),
-      .count       (rspq_count[s])
+      .push_first  (ans_push[s]),
+      .first_data  (pack(part_hdr[s])),
+      .push_second (retry_q[s]),
+      .second_data (pack(retry_hdr[s])),
+      .pop         (ans_pop[s]),
+      .head_valid  (ansq_valid[s]),
+      .head_data   (ansq_head[s]),
+      .first_index (ansq_write[s]),
+      .read_index  (ansq_read[s]),
+      .count       (ansq_count[s])
     );
 
-    opc_fifo #(.WIDTH(21), .DEPTH(4)) u_retry_queue (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .push        (retry_q[s]),
-      .push_data   (retry_word[s]),
-      .pop         (retry_pop[s]),
-      .head_valid  (retryq_valid[s]),
-      .head_data   (retryq_head[s]),
-      .write_index (retryq_write[s]),
-      .read_index  (retryq_read[s]),
-      .count       (retryq_count[s])
-    );
+    for (genvar b = 0; b < 2; b++) begin : g_stage
+      assign stage_fresh[s][b] = part_beat[s] && !beat_bypass[s] && beats_left[s] == 2'(2 - b);
 
-    opc_line_skid u_skid (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .beat_valid (part_beat[s] && !beat_bypass[s]),
-      .beat_first (beats_left[s] == 2'd2),
-      .beat_slot  (beat_slot[s]),
-      .beat_data  (part_flit[s]),
-      .pop        (skid_pop[s]),
-      .line_valid (skid_valid[s]),
-      .line_slot  (skid_slot[s]),
-      .line_beat0 (skid_beat0[s]),
-      .line_beat1 (skid_beat1[s])
-    );
+      opc_beat_stage u_stage (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .in_valid     (stage_fresh[s][b]),
+        .in_slot      (beat_slot[s]),
+        .in_data      (part_flit[s]),
+        .grant        (stage_grant[s][b]),
+        .request      (stage_request[s][b]),
+        .urgent       (stage_urgent[s][b]),
+        .occupied     (stage_held[s][b]),
+        .out_slot     (stage_slot[s][b]),
+        .out_data     (stage_data[s][b])
+      );
+    end
   end
 
   // MESH DATA COLLECTOR
+  // Mesh lines arrive one beat a cycle and take the banks only when no slice wants them,
+  // so each bank has a two-beat queue for them.
   logic                  mdat_push;
   logic                  mdat_pop;
   logic                  mdatq_valid;
@@ -224,6 +248,8 @@ module opc_egress
   logic [1:0]            mdatq_write;
   logic [1:0]            mdatq_read;
   logic [2:0]            mdatq_count;
+  logic [5:0]            mesh_slot;
+  logic [5:0]            mesh_beat_slot;
 
   assign mdat_push = mesh_dat_valid && !mesh_dat.beat;
 
@@ -240,87 +266,148 @@ module opc_egress
     .count       (mdatq_count)
   );
 
-  opc_line_skid u_mdat_skid (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .beat_valid (mesh_dat_valid),
-    .beat_first (!mesh_dat.beat),
-    .beat_slot  ({4'b1000, mdatq_write}),
-    .beat_data  (mesh_dat.data),
-    .pop        (skid_pop[4]),
-    .line_valid (skid_valid[4]),
-    .line_slot  (skid_slot[4]),
-    .line_beat0 (skid_beat0[4]),
-    .line_beat1 (skid_beat1[4])
-  );
+  always_ff @(posedge clk) begin
+    if (mdat_push) begin
+      mesh_slot <= {mdatq_write, 4'd9};
+    end
+  end
 
-  // LINE STORE
-  // Slot 8s+i holds response i of slice s, slot 8s+4+i its request i, slot 32+i mesh line i.
-  logic [4:0]        write_grant;
-  logic              write_fire;
-  logic [5:0]        write_slot;
-  logic [FLIT_W-1:0] write_beat0;
-  logic [FLIT_W-1:0] write_beat1;
-  logic              read_fire;
-  logic [5:0]        read_slot;
-  logic [FLIT_W-1:0] bank_rdata [2];
-  logic [35:0]       slot_ready;
+  assign mesh_beat_slot = mesh_dat.beat ? mesh_slot : {mdatq_write, 4'd9};
 
-  opc_rr_arb #(.N(5)) u_write_arb (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .request (skid_valid),
-    .advance (1'b1),
-    .grant   (write_grant)
-  );
+  for (genvar b = 0; b < 2; b++) begin : g_mesh_stage
+    logic       push;
+    logic [1:0] count;
+    logic       unused_write;
+    logic       unused_read;
 
-  assign write_fire = skid_valid != '0;
-  assign skid_pop   = write_grant;
+    assign push = mesh_dat_valid && mesh_dat.beat == 1'(b);
 
-  always_comb begin
-    write_slot  = '0;
-    write_beat0 = '0;
-    write_beat1 = '0;
-    for (int i = 0; i < 5; i++) begin
-      if (write_grant[i]) begin
-        write_slot  = write_slot | skid_slot[i];
-        write_beat0 = write_beat0 | skid_beat0[i];
-        write_beat1 = write_beat1 | skid_beat1[i];
+    opc_fifo #(.WIDTH(6 + FLIT_W), .DEPTH(2), .WRITE_THROUGH(1'b1)) u_stage (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .push        (push),
+      .push_data   ({mesh_beat_slot, mesh_dat.data}),
+      .pop         (stage_grant[4][b]),
+      .head_valid  (stage_request[4][b]),
+      .head_data   ({stage_slot[4][b], stage_data[4][b]}),
+      .write_index (unused_write),
+      .read_index  (unused_read),
+      .count       (count)
+    );
+
+    assign stage_urgent[4][b] = push && count == 2'd2;
+    assign stage_held[4][b]   = count != 2'd0;
+    assign stage_fresh[4][b]  = push;
+
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!(push && count == 2'd2 && !stage_grant[4][b])) else $error("mesh beat stage overflow");
       end
     end
   end
 
-  opc_sram_64x256 u_bank0 (
-    .clk   (clk),
-    .ce    (write_fire || read_fire),
-    .we    (write_fire),
-    .addr  (write_fire ? write_slot : read_slot),
-    .wdata (write_beat0),
-    .rdata (bank_rdata[0])
-  );
+  // LINE STORE
+  // Each bank has its own writer: slices in round robin, then the mesh. A line is read from
+  // both banks at once and goes ahead of the writes of its cycle when that is safe.
+  logic [3:0]        slice_grant [2];
+  logic              write_fire  [2];
+  logic [5:0]        write_slot  [2];
+  logic [FLIT_W-1:0] write_data  [2];
+  logic              read_fire;
+  logic [5:0]        read_slot;
+  logic              bank_busy;
+  logic              write_hold;
+  logic [FLIT_W-1:0] bank_rdata  [2];
+  logic [63:0]       have        [2];
 
-  opc_sram_64x256 u_bank1 (
-    .clk   (clk),
-    .ce    (write_fire || read_fire),
-    .we    (write_fire),
-    .addr  (write_fire ? write_slot : read_slot),
-    .wdata (write_beat1),
-    .rdata (bank_rdata[1])
-  );
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic [3:0] slice_request;
+    logic [3:0] slice_urgent;
+    logic [3:0] slice_held;
+    logic [3:0] slice_choice;
+    logic       mesh_first;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_ready <= '0;
-    end else begin
-      for (int k = 0; k < 36; k++) begin
-        if (write_fire && write_slot == 6'(k)) begin
-          slot_ready[k] <= 1'b1;
-        end else if (read_fire && read_slot == 6'(k)) begin
-          slot_ready[k] <= 1'b0;
+    // Oldest beats first: a stage that must empty this cycle, then held beats, then new ones
+    for (genvar s = 0; s < 4; s++) begin : g_class
+      assign slice_request[s] = stage_request[s][b];
+      assign slice_urgent[s]  = stage_urgent[s][b];
+      assign slice_held[s]    = stage_held[s][b];
+    end
+
+    assign mesh_first   = stage_urgent[4][b] && slice_urgent == '0;
+    assign slice_choice = slice_urgent != '0 ? slice_urgent : slice_held != '0 ? slice_held : slice_request;
+
+    opc_rr_arb #(.N(4)) u_write_arb (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .request (slice_choice),
+      .advance (!write_hold && !mesh_first),
+      .grant   (slice_grant[b])
+    );
+
+    always_comb begin
+      for (int s = 0; s < 4; s++) begin
+        stage_grant[s][b] = slice_grant[b][s] && !write_hold && !mesh_first;
+      end
+      stage_grant[4][b] = stage_request[4][b] && (mesh_first || slice_request == '0) && !write_hold;
+      write_fire[b]     = (stage_request[4][b] || slice_request != '0) && !write_hold;
+      write_slot[b]     = '0;
+      write_data[b]     = '0;
+      for (int i = 0; i < 5; i++) begin
+        if (stage_grant[i][b]) begin
+          write_slot[b] = write_slot[b] | stage_slot[i][b];
+          write_data[b] = write_data[b] | stage_data[i][b];
+        end
+      end
+    end
+
+    opc_sram_64x256 u_bank (
+      .clk   (clk),
+      .ce    (write_fire[b] || read_fire),
+      .we    (write_fire[b]),
+      .addr  (write_fire[b] ? write_slot[b] : read_slot),
+      .wdata (write_data[b]),
+      .rdata (bank_rdata[b])
+    );
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        have[b] <= '0;
+      end else begin
+        for (int k = 0; k < 64; k++) begin
+          if (!slot_used(k)) begin
+            have[b][k] <= 1'b0;
+          end else if (write_fire[b] && write_slot[b] == 6'(k)) begin
+            have[b][k] <= 1'b1;
+          end else if (read_fire && read_slot == 6'(k)) begin
+            have[b][k] <= 1'b0;
+          end
         end
       end
     end
   end
+
+  // A read may hold back the writes of its cycle while no stage must empty and each bank
+  // has at most two beats waiting, which then still reach their bank in time.
+  always_comb begin
+    logic       any_urgent;
+    logic       any_write;
+    logic [2:0] waiting [2];
+    any_urgent = 1'b0;
+    any_write  = 1'b0;
+    waiting[0] = '0;
+    waiting[1] = '0;
+    for (int i = 0; i < 5; i++) begin
+      for (int b = 0; b < 2; b++) begin
+        any_urgent = any_urgent || stage_urgent[i][b];
+        any_write  = any_write || stage_request[i][b];
+        waiting[b] = waiting[b] + 3'(stage_held[i][b]) + 3'(stage_fresh[i][b]);
+      end
+    end
+    bank_busy = any_write && (any_urgent || waiting[0] > 3'd2 || waiting[1] > 3'd2);
+  end
+
+  assign write_hold = read_fire;
 
   // CANDIDATES
   logic [SOURCES-1:0] cand_valid;
@@ -344,34 +431,27 @@ module opc_egress
 
     for (int s = 0; s < 4; s++) begin
       // slice requests
-      cand_slot[s] = {1'b0, 2'(s), 1'b1, reqq_read[s]};
+      cand_slot[s] = {2'(s), 2'b11, reqq_read[s]};
       if (reqq_valid[s]) begin
-        cand_hdr[s]    = reqq_head[s];
+        cand_hdr[s]    = unpack(reqq_head[s], die_id);
         cand_banked[s] = has_data(cand_hdr[s].op);
-        cand_valid[s]  = !req_sent[s] && (!cand_banked[s] || slot_ready[cand_slot[s]]);
+        cand_valid[s]  = !req_sent[s] && (!cand_banked[s] || (have[0][cand_slot[s]] && have[1][cand_slot[s]]));
       end else begin
         cand_hdr[s]    = part_hdr[s];
         cand_valid[s]  = part_header[s] && part_to_req[s];
       end
 
-      // slice snoop answers
-      cand_slot[5 + s] = {1'b0, 2'(s), 1'b0, rspq_read[s]};
-      if (rspq_valid[s]) begin
-        cand_hdr[5 + s]    = rspq_head[s];
+      // slice answers and retries
+      cand_slot[5 + s] = {2'(s), 4'(ansq_read[s])};
+      if (ansq_valid[s]) begin
+        cand_hdr[5 + s]    = unpack(ansq_head[s], die_id);
         cand_banked[5 + s] = has_data(cand_hdr[5 + s].op);
-        cand_valid[5 + s]  = !rsp_sent[s] && (!cand_banked[5 + s] || slot_ready[cand_slot[5 + s]]);
+        cand_valid[5 + s]  = !ans_sent[s]
+                             && (!cand_banked[5 + s] || (have[0][cand_slot[5 + s]] && have[1][cand_slot[5 + s]]));
       end else begin
         cand_hdr[5 + s]    = part_hdr[s];
         cand_valid[5 + s]  = part_header[s] && !part_to_req[s];
       end
-
-      // retries
-      cand_valid[9 + s]          = retryq_valid[s];
-      cand_hdr[9 + s].op         = OP_RETRY;
-      cand_hdr[9 + s].src_die    = die_id;
-      cand_hdr[9 + s].tgt_die    = retryq_head[s][20:19];
-      cand_hdr[9 + s].node       = retryq_head[s][18:12];
-      cand_hdr[9 + s].txn_id     = retryq_head[s][11:0];
     end
 
     // mesh snoops
@@ -385,25 +465,25 @@ module opc_egress
     cand_hdr[4].ret_die    = mesh_snp.ret_die;
 
     // mesh responses
-    cand_valid[13]         = mesh_rsp_valid;
-    cand_hdr[13].op        = mesh_rsp.op;
-    cand_hdr[13].src_die   = die_id;
-    cand_hdr[13].tgt_die   = mesh_rsp.tgt_die;
-    cand_hdr[13].node      = mesh_rsp.node;
-    cand_hdr[13].txn_id    = mesh_rsp.txn_id;
-    cand_hdr[13].state     = mesh_rsp.state;
-    cand_hdr[13].presence  = mesh_rsp.presence;
+    cand_valid[9]          = mesh_rsp_valid;
+    cand_hdr[9].op         = mesh_rsp.op;
+    cand_hdr[9].src_die    = die_id;
+    cand_hdr[9].tgt_die    = mesh_rsp.tgt_die;
+    cand_hdr[9].node       = mesh_rsp.node;
+    cand_hdr[9].txn_id     = mesh_rsp.txn_id;
+    cand_hdr[9].state      = mesh_rsp.state;
+    cand_hdr[9].presence   = mesh_rsp.presence;
 
     // mesh data lines
-    cand_slot[14]          = {4'b1000, mdatq_read};
-    cand_banked[14]        = 1'b1;
-    cand_valid[14]         = mdatq_valid && slot_ready[cand_slot[14]];
-    cand_hdr[14].op        = mdatq_head[MESH_HDR_W-1 -: OP_W];
-    cand_hdr[14].src_die   = die_id;
-    cand_hdr[14].tgt_die   = mdatq_head[TXN_W + NODE_W + STATE_W +: DIE_W];
-    cand_hdr[14].node      = mdatq_head[TXN_W + STATE_W +: NODE_W];
-    cand_hdr[14].txn_id    = mdatq_head[STATE_W +: TXN_W];
-    cand_hdr[14].state     = mdatq_head[STATE_W-1:0];
+    cand_slot[10]          = {mdatq_read, 4'd9};
+    cand_banked[10]        = 1'b1;
+    cand_valid[10]         = mdatq_valid && have[0][cand_slot[10]] && have[1][cand_slot[10]];
+    cand_hdr[10].op        = mdatq_head[MESH_HDR_W-1 -: OP_W];
+    cand_hdr[10].src_die   = die_id;
+    cand_hdr[10].tgt_die   = mdatq_head[TXN_W + NODE_W + STATE_W +: DIE_W];
+    cand_hdr[10].node      = mdatq_head[TXN_W + STATE_W +: NODE_W];
+    cand_hdr[10].txn_id    = mdatq_head[STATE_W +: TXN_W];
+    cand_hdr[10].state     = mdatq_head[STATE_W-1:0];
   end
 
   // ELIGIBILITY
@@ -414,20 +494,20 @@ module opc_egress
       vc           = (i < 4) ? VC_REQ : (i == 4) ? VC_SNP : VC_RSP;
       cand_line[i] = has_data(cand_hdr[i].op);
       eligible[i]  = cand_valid[i] && link_up && port_free
-                     && !(cand_banked[i] && write_fire)
+                     && !(cand_banked[i] && bank_busy)
                      && (cand_line[i] ? ok_line[vc] : ok_single[vc]);
     end
   end
 
   // ARBITRATION
   logic [3:0]         req_grant;
-  logic [9:0]         rsp_grant;
+  logic [5:0]         rsp_grant;
   logic [2:0]         chan_request;
   logic [2:0]         chan_grant;
   logic               fire;
   logic [SOURCES-1:0] pick;
 
-  assign chan_request = {eligible[14:5] != '0, eligible[4], eligible[3:0] != '0};
+  assign chan_request = {eligible[10:5] != '0, eligible[4], eligible[3:0] != '0};
   assign fire         = chan_request != '0;
 
   opc_rr_arb #(.N(3)) u_chan_arb (
@@ -446,15 +526,15 @@ module opc_egress
     .grant   (req_grant)
   );
 
-  opc_rr_arb #(.N(10)) u_rsp_arb (
+  opc_rr_arb #(.N(6)) u_rsp_arb (
     .clk     (clk),
     .rst_n   (rst_n),
-    .request (eligible[14:5]),
+    .request (eligible[10:5]),
     .advance (fire && chan_grant[2]),
     .grant   (rsp_grant)
   );
 
-  assign pick = {rsp_grant & {10{chan_grant[2]}}, eligible[4] && chan_grant[1], req_grant & {4{chan_grant[0]}}};
+  assign pick = {rsp_grant & {6{chan_grant[2]}}, eligible[4] && chan_grant[1], req_grant & {4{chan_grant[0]}}};
 
   // SELECTED MESSAGE
   d2d_hdr_t   sel_hdr;
@@ -479,7 +559,7 @@ module opc_egress
     end
     sel_vc = chan_grant[0] ? VC_REQ : chan_grant[1] ? VC_SNP : VC_RSP;
     for (int s = 0; s < 4; s++) begin
-      sel_bypass[s] = (pick[s] && !reqq_valid[s]) || (pick[5 + s] && !rspq_valid[s]);
+      sel_bypass[s] = (pick[s] && !reqq_valid[s]) || (pick[5 + s] && !ansq_valid[s]);
     end
   end
 
@@ -489,15 +569,14 @@ module opc_egress
 
   for (genvar s = 0; s < 4; s++) begin : g_pops
     assign req_pop[s]    = (pick[s] && reqq_valid[s]) || req_sent[s];
-    assign rsp_pop[s]    = (pick[5 + s] && rspq_valid[s]) || rsp_sent[s];
-    assign retry_pop[s]  = pick[9 + s];
-    assign snoop_done[s] = pick[5 + s] || pick[9 + s];
+    assign ans_pop[s]    = (pick[5 + s] && ansq_valid[s]) || ans_sent[s];
+    assign snoop_done[s] = pick[5 + s];
   end
 
   assign mesh_snp_pop  = pick[4];
-  assign mesh_rsp_pop  = pick[13];
-  assign mdat_pop      = pick[14];
-  assign mesh_dat_sent = pick[14];
+  assign mesh_rsp_pop  = pick[9];
+  assign mdat_pop      = pick[10];
+  assign mesh_dat_sent = pick[10];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -508,22 +587,25 @@ module opc_egress
   end
 
   // CREDIT UPDATE
+  logic [1:0] flit_vc;
+  logic [1:0] beats_vc;
+
+  assign flit_vc = fire ? sel_vc : beats_vc;
+
   opc_egress_credits u_credits (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .link_up    (link_up),
-    .grant      (crd_in),
-    .spend      (fire),
-    .spend_vc   (sel_vc),
-    .spend_line (sel_line),
-    .ok_single  (ok_single),
-    .ok_line    (ok_line)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .link_up   (link_up),
+    .grant     (crd_in),
+    .spend     (fire || beats_out != 2'd0),
+    .spend_vc  (flit_vc),
+    .ok_single (ok_single),
+    .ok_line   (ok_line)
   );
 
   // SENDER
   logic              beats_banked;
   logic [1:0]        beats_slice;
-  logic [1:0]        beats_vc;
   logic [FLIT_W-1:0] hold_beat1;
   logic [FLIT_W-1:0] beat_out;
 
@@ -575,10 +657,7 @@ module opc_egress
   // verilator lint_off UNUSEDSIGNAL
   logic unused;
   assign unused = ^{reqq_count[0], reqq_count[1], reqq_count[2], reqq_count[3],
-                    rspq_count[0], rspq_count[1], rspq_count[2], rspq_count[3],
-                    retryq_count[0], retryq_count[1], retryq_count[2], retryq_count[3],
-                    retryq_write[0], retryq_write[1], retryq_write[2], retryq_write[3],
-                    retryq_read[0], retryq_read[1], retryq_read[2], retryq_read[3],
+                    ansq_count[0], ansq_count[1], ansq_count[2], ansq_count[3],
                     mdatq_count, mesh_snp.src_die, mesh_rsp.src_die, mesh_dat.src_die};
   // verilator lint_on UNUSEDSIGNAL
 

@@ -67,37 +67,17 @@ module opc_ingress
   assign rx_hdr = rx_flit[D2D_HDR_W-1:0];
 
   // POOL MIRROR
-  // The adapter takes every credit of a message when it starts it, its channel's pool first
-  // and then the shared pool. It can use a grant from the cycle after the grant is on the pins,
-  // so the mirror counts a grant two cycles after driving it, which is when a flit sent on it
-  // arrives here.
+  // The adapter takes a credit for each flit as it sends it, from the flit's channel pool
+  // while that holds one, else from the shared pool. It can use a grant from the cycle after
+  // the grant is on the pins, so the mirror counts a grant two cycles after driving it, which
+  // is when a flit sent on it arrives here.
   logic [5:0] held [4];
   logic [3:0] crd_seen;
   logic       accept;
-  logic       start;
-  logic [1:0] size;
-  logic [1:0] from_channel;
-  logic [1:0] from_shared;
-  logic [1:0] start_pool [3];          // header, beat 0, beat 1
-  logic [1:0] beat_pools [2];
   logic [1:0] pool;
 
   assign accept = rx_valid && link_up;
-  assign start  = accept && beats_left == 2'd0;
-  assign size   = has_data(rx_hdr.op) ? 2'd3 : 2'd1;
-
-  always_comb begin
-    from_channel = '0;
-    if (rx_vc != 2'd3) begin
-      from_channel = (held[rx_vc] >= 6'(size)) ? size : held[rx_vc][1:0];
-    end
-    from_shared = size - from_channel;
-    for (int f = 0; f < 3; f++) begin
-      start_pool[f] = (2'(f) < from_channel) ? rx_vc : 2'd3;
-    end
-  end
-
-  assign pool = (beats_left == 2'd0) ? start_pool[0] : (beats_left == 2'd2) ? beat_pools[0] : beat_pools[1];
+  assign pool   = (rx_vc != 2'd3 && held[rx_vc] != '0) ? rx_vc : 2'd3;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -108,22 +88,14 @@ module opc_ingress
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      beat_pools[0] <= start_pool[1];
-      beat_pools[1] <= start_pool[2];
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (!rst_n || !link_up) begin
       for (int p = 0; p < 4; p++) begin
         held[p] <= '0;
       end
     end else begin
-      for (int p = 0; p < 3; p++) begin
-        held[p] <= held[p] + 6'(crd_seen[p]) - ((start && rx_vc == 2'(p)) ? 6'(from_channel) : 6'd0);
+      for (int p = 0; p < 4; p++) begin
+        held[p] <= held[p] + 6'(crd_seen[p]) - 6'(accept && pool == 2'(p));
       end
-      held[3] <= held[3] + 6'(crd_seen[3]) - (start ? 6'(from_shared) : 6'd0);
     end
   end
 

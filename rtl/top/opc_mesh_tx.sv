@@ -5,6 +5,7 @@ module opc_mesh_tx
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   link_up,
+  input  logic [DIE_W-1:0]       die_id,
 
   // MESH PINS
   output logic                   mesh_txreq_flitv,
@@ -87,33 +88,36 @@ module opc_mesh_tx
   end
 
   // SLICE COLLECTORS
-  // The top admits one mesh read per slice until its answer has left, and holds
-  // room for every snoop that a slice may forward, so these never overflow.
+  // A forwarded snoop is kept without the fields that every slice fills alike: src_die and
+  // tgt_die are die_id and node is the slice node. Room is held for all eight forward slots.
+  localparam int SNP_KEEP_W = 1 + TXN_W + ADDR_W + DIE_W;
+  localparam int LINE_HDR_W = MESH_DAT_W - FLIT_W - 1;
+  localparam int LINES      = MESH_READS_OPEN;
+
   logic [3:0]            snp_push;
   logic [3:0]            snp_head_valid;
-  mesh_snp_t             snp_head  [4];
+  logic [SNP_KEEP_W-1:0] snp_head  [4];
   logic [3:0]            snp_pick;
-  logic [2:0]            snp_count [4];
-  logic [1:0]            snp_write [4];
-  logic [1:0]            snp_read  [4];
+  logic [3:0]            snp_count [4];
+  logic [2:0]            snp_write [4];
+  logic [2:0]            snp_read  [4];
   logic [3:0]            rsp_held;
   mesh_rsp_t             rsp_word  [4];
   logic [4:0]            rsp_pick;
-  logic [3:0]            line_beat0;
-  logic [3:0]            line_beat1;
-  mesh_dat_t             line_flit0 [4];
-  mesh_dat_t             line_flit1 [4];
-  logic [4:0]            dat_pick;
   logic [3:0]            dat_second;      // second beat of a slice line goes out this cycle
+  mesh_snp_t             part_snp  [4];
+  mesh_dat_t             part_dat  [4];
 
   for (genvar s = 0; s < 4; s++) begin : g_collect
+    assign part_snp[s] = part_flit[s][MESH_SNP_W-1:0];
+    assign part_dat[s] = part_flit[s];
     assign snp_push[s] = part_valid[s] && part_chan[s] == 2'd0;
 
-    opc_fifo #(.WIDTH(MESH_SNP_W), .DEPTH(4)) u_snp_queue (
+    opc_fifo #(.WIDTH(SNP_KEEP_W), .DEPTH(FWD_SLOTS)) u_snp_queue (
       .clk         (clk),
       .rst_n       (rst_n),
       .push        (snp_push[s]),
-      .push_data   (part_flit[s][MESH_SNP_W-1:0]),
+      .push_data   ({part_snp[s].op == OP_SNP_UNIQUE, part_snp[s].txn_id, part_snp[s].addr, part_snp[s].ret_die}),
       .pop         (snp_pick[s]),
       .head_valid  (snp_head_valid[s]),
       .head_data   (snp_head[s]),
@@ -124,25 +128,11 @@ module opc_mesh_tx
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        rsp_held[s]   <= 1'b0;
-        line_beat0[s] <= 1'b0;
-        line_beat1[s] <= 1'b0;
-      end else begin
-        if (part_valid[s] && part_chan[s] == 2'd1) begin
-          rsp_held[s] <= 1'b1;
-        end else if (rsp_pick[1 + s]) begin
-          rsp_held[s] <= 1'b0;
-        end
-        if (part_valid[s] && part_chan[s] == 2'd2 && !part_flit[s][NODE_W + TXN_W + STATE_W + OP_W + 2 * DIE_W]) begin
-          line_beat0[s] <= 1'b1;
-        end else if (dat_second[s]) begin
-          line_beat0[s] <= 1'b0;
-        end
-        if (part_valid[s] && part_chan[s] == 2'd2 && part_flit[s][NODE_W + TXN_W + STATE_W + OP_W + 2 * DIE_W]) begin
-          line_beat1[s] <= 1'b1;
-        end else if (dat_second[s]) begin
-          line_beat1[s] <= 1'b0;
-        end
+        rsp_held[s] <= 1'b0;
+      end else if (part_valid[s] && part_chan[s] == 2'd1) begin
+        rsp_held[s] <= 1'b1;
+      end else if (rsp_pick[1 + s]) begin
+        rsp_held[s] <= 1'b0;
       end
     end
 
@@ -150,11 +140,88 @@ module opc_mesh_tx
       if (part_valid[s] && part_chan[s] == 2'd1) begin
         rsp_word[s] <= part_flit[s][MESH_RSP_W-1:0];
       end
-      if (part_valid[s] && part_chan[s] == 2'd2 && !part_flit[s][NODE_W + TXN_W + STATE_W + OP_W + 2 * DIE_W]) begin
-        line_flit0[s] <= part_flit[s];
+    end
+  end
+
+  // LINE STAGING
+  // The top admits at most LINES mesh reads at a time, so the data lines of all slices
+  // share LINES staging entries. An entry is taken with beat 0 and freed as beat 1 leaves.
+  logic [3:0]            first_in;
+  logic [3:0]            second_in;
+  logic [LINES-1:0]      line_busy;
+  logic [LINES-1:0]      line_full;
+  logic [LINES-1:0]      line_take   [4];
+  logic [LINES-1:0]      line_of     [4];     // entry of the slice's line
+  logic [1:0]            line_owner  [LINES];
+  logic [LINE_HDR_W-1:0] line_hdr    [LINES];
+  logic [FLIT_W-1:0]     line_data0  [LINES];
+  logic [FLIT_W-1:0]     line_data1  [LINES];
+  logic [LINES-1:0]      line_done;         // second beat leaves this cycle
+
+  always_comb begin
+    logic [LINES-1:0] taken;
+    taken = line_busy;
+    for (int s = 0; s < 4; s++) begin
+      first_in[s]  = part_valid[s] && part_chan[s] == 2'd2 && !part_dat[s].beat;
+      second_in[s] = part_valid[s] && part_chan[s] == 2'd2 && part_dat[s].beat;
+      line_take[s] = '0;
+      for (int k = 0; k < LINES; k++) begin
+        if (first_in[s] && !taken[k] && line_take[s] == '0) begin
+          line_take[s][k] = 1'b1;
+          taken[k]        = 1'b1;
+        end
       end
-      if (part_valid[s] && part_chan[s] == 2'd2 && part_flit[s][NODE_W + TXN_W + STATE_W + OP_W + 2 * DIE_W]) begin
-        line_flit1[s] <= part_flit[s];
+    end
+  end
+
+  for (genvar k = 0; k < LINES; k++) begin : g_line
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        line_busy[k] <= 1'b0;
+        line_full[k] <= 1'b0;
+      end else begin
+        for (int s = 0; s < 4; s++) begin
+          if (line_take[s][k]) begin
+            line_busy[k] <= 1'b1;
+          end
+          if (second_in[s] && line_of[s][k]) begin
+            line_full[k] <= 1'b1;
+          end
+        end
+        if (line_done[k]) begin
+          line_busy[k] <= 1'b0;
+          line_full[k] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int s = 0; s < 4; s++) begin
+        if (line_take[s][k]) begin
+          line_owner[k] <= 2'(s);
+          line_hdr[k]   <= part_flit[s][LINE_HDR_W-1:0];
+          line_data0[k] <= part_dat[s].data;
+        end
+        if (second_in[s] && line_of[s][k]) begin
+          line_data1[k] <= part_dat[s].data;
+        end
+      end
+    end
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_line_of
+    always_ff @(posedge clk) begin
+      if (first_in[s]) begin
+        line_of[s] <= line_take[s];
+      end
+    end
+  end
+
+  // Every admitted read has an entry, so a first beat always finds one free
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int s = 0; s < 4; s++) begin
+        assert (!first_in[s] || line_take[s] != '0) else $error("mesh line staging overflow");
       end
     end
   end
@@ -194,12 +261,22 @@ module opc_mesh_tx
   assign snp_pick = snp_fire ? snp_grant : 4'b0000;
 
   always_comb begin
-    snp_sel = '0;
+    logic [SNP_KEEP_W-1:0] kept;
+    logic [1:0]            slice;
+    kept  = '0;
+    slice = '0;
     for (int s = 0; s < 4; s++) begin
       if (snp_grant[s]) begin
-        snp_sel = snp_sel | snp_head[s];
+        kept  = kept | snp_head[s];
+        slice = slice | 2'(s);
       end
     end
+    snp_sel         = '0;
+    snp_sel.op      = kept[SNP_KEEP_W-1] ? OP_SNP_UNIQUE : OP_SNP_SHARED;
+    snp_sel.src_die = die_id;
+    snp_sel.tgt_die = die_id;
+    snp_sel.node    = SLICE_NODE_BASE + NODE_W'(slice);
+    {snp_sel.txn_id, snp_sel.addr, snp_sel.ret_die} = kept[SNP_KEEP_W-2:0];
   end
 
   always_ff @(posedge clk) begin
@@ -259,16 +336,17 @@ module opc_mesh_tx
 
   // DATA CHANNEL
   // A line is granted with its first beat, and its second beat follows in the next cycle.
-  logic [4:0] dat_request;
-  logic [4:0] dat_grant;
-  logic       dat_busy;           // second beat due
-  logic [4:0] dat_owner;
-  mesh_dat_t  dat_sel;
+  logic [LINES:0] dat_request;
+  logic [LINES:0] dat_grant;
+  logic [LINES:0] dat_pick;
+  logic           dat_busy;           // second beat due
+  logic [LINES:0] dat_owner;
+  mesh_dat_t      dat_sel;
 
-  assign dat_request = {line_beat0 & line_beat1, dat_valid};
+  assign dat_request = {line_full, dat_valid};
   assign dat_line    = dat_request != '0 && !dat_busy && link_up && held[3] >= 6'd2;
 
-  opc_rr_arb #(.N(5)) u_dat_arb (
+  opc_rr_arb #(.N(LINES + 1)) u_dat_arb (
     .clk     (clk),
     .rst_n   (rst_n),
     .request (dat_request),
@@ -276,7 +354,7 @@ module opc_mesh_tx
     .grant   (dat_grant)
   );
 
-  assign dat_pick = dat_line ? dat_grant : 5'b00000;
+  assign dat_pick = dat_line ? dat_grant : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -288,28 +366,25 @@ module opc_mesh_tx
     end
   end
 
-  assign dat_pop    = dat_pick[0] || (dat_busy && dat_owner[0]);
-  assign dat_second = dat_busy ? dat_owner[4:1] : 4'b0000;
+  assign dat_pop   = dat_pick[0] || (dat_busy && dat_owner[0]);
+  assign line_done = dat_busy ? dat_owner[LINES:1] : '0;
 
   always_comb begin
-    dat_sel = '0;
-    if (dat_busy) begin
-      if (dat_owner[0]) begin
-        dat_sel = dat_flit;
+    dat_second = '0;
+    for (int k = 0; k < LINES; k++) begin
+      if (line_done[k]) begin
+        dat_second[line_owner[k]] = 1'b1;
       end
-      for (int s = 0; s < 4; s++) begin
-        if (dat_owner[1 + s]) begin
-          dat_sel = dat_sel | line_flit1[s];
-        end
-      end
-    end else begin
-      if (dat_grant[0]) begin
-        dat_sel = dat_flit;
-      end
-      for (int s = 0; s < 4; s++) begin
-        if (dat_grant[1 + s]) begin
-          dat_sel = dat_sel | line_flit0[s];
-        end
+    end
+  end
+
+  always_comb begin
+    logic [LINES:0] owner;
+    owner   = dat_busy ? dat_owner : dat_grant;
+    dat_sel = owner[0] ? dat_flit : '0;
+    for (int k = 0; k < LINES; k++) begin
+      if (owner[1 + k]) begin
+        dat_sel = dat_sel | {dat_busy ? line_data1[k] : line_data0[k], dat_busy, line_hdr[k]};
       end
     end
   end
@@ -335,7 +410,8 @@ module opc_mesh_tx
   logic unused;
   assign unused = ^{snp_count[0], snp_count[1], snp_count[2], snp_count[3],
                     snp_write[0], snp_write[1], snp_write[2], snp_write[3],
-                    snp_read[0], snp_read[1], snp_read[2], snp_read[3], spend[3]};
+                    snp_read[0], snp_read[1], snp_read[2], snp_read[3], spend[3],
+                    part_snp[0], part_snp[1], part_snp[2], part_snp[3]};
   // verilator lint_on UNUSEDSIGNAL
 
 endmodule

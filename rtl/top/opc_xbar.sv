@@ -64,45 +64,54 @@ module opc_xbar
 );
 
   // RESERVATIONS
-  // A slice holds at most four snoops whose answers have not left for the adapter,
-  // and one mesh read whose answer has not left.
-  logic [2:0] snoops_open [4];
+  // A slice holds at most SLICE_SNP_OPEN snoops whose answers have not left for the adapter,
+  // so that every forward slot can be used and the egress holds a place for each answer.
+  // Mesh reads are open from delivery until forwarded to the home or answered on the mesh,
+  // one per slice and MESH_READS_OPEN in all, which is the mesh-side line staging.
+  logic [3:0] snoops_open [4];
   logic [3:0] read_open;
+  logic [1:0] reads_open;
   logic [2:0] req_room    [4];
   logic [1:0] snp_slice;
   logic [1:0] req_slice;
   logic [3:0] snp_deliver;
   logic [3:0] req_deliver;
+  logic [3:0] read_closed;
   logic [3:0] crd_in;
 
   assign snp_slice = slice_hash(snp_addr);
   assign req_slice = slice_hash(req_flit.addr);
-  assign snp_pop   = snp_valid && snoops_open[snp_slice] != 3'd4;
-  assign req_pop   = req_valid && !read_open[req_slice] && req_room[req_slice] != '0;
+  assign snp_pop   = snp_valid && snoops_open[snp_slice] != 4'(SLICE_SNP_OPEN);
+  assign req_pop   = req_valid && !read_open[req_slice] && reads_open != 2'(MESH_READS_OPEN)
+                     && req_room[req_slice] != '0;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       snp_deliver[s] = snp_pop && snp_slice == 2'(s);
       req_deliver[s] = req_pop && req_slice == 2'(s);
+      read_closed[s] = read_open[s] && (read_forwarded[s] || read_answered[s]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      crd_in    <= '0;
-      read_open <= '0;
+      crd_in     <= '0;
+      read_open  <= '0;
+      reads_open <= '0;
       for (int s = 0; s < 4; s++) begin
         snoops_open[s] <= '0;
         req_room[s]    <= 3'(SLICE_REQ_CRD);
       end
     end else begin
-      crd_in <= req_credit;
+      crd_in     <= req_credit;
+      reads_open <= reads_open + 2'(req_pop) - 2'(read_closed[0]) - 2'(read_closed[1])
+                    - 2'(read_closed[2]) - 2'(read_closed[3]);
       for (int s = 0; s < 4; s++) begin
-        snoops_open[s] <= snoops_open[s] + 3'(snp_deliver[s]) - 3'(snoop_done[s]);
+        snoops_open[s] <= snoops_open[s] + 4'(snp_deliver[s]) - 4'(snoop_done[s]);
         req_room[s]    <= req_room[s] - 3'(req_deliver[s]) + 3'(crd_in[s]);
         if (req_deliver[s]) begin
           read_open[s] <= 1'b1;
-        end else if (read_forwarded[s] || read_answered[s]) begin
+        end else if (read_closed[s]) begin
           read_open[s] <= 1'b0;
         end
       end
