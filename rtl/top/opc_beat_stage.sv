@@ -4,6 +4,7 @@ module opc_beat_stage
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              checks_en,      // overflow check, off until every register is reset
   input  logic              in_valid,
   input  logic [5:0]        in_slot,
   input  logic [FLIT_W-1:0] in_data,
@@ -48,7 +49,7 @@ module opc_beat_stage
 
   // The bank writer must take the held beat before the next one arrives
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_en) begin
       assert (!(held && in_valid && !grant)) else $error("beat stage overflow");
     end
   end

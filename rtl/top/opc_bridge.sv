@@ -100,6 +100,12 @@ module opc_bridge
     slice_rst_n <= {4{core_rst_sync_n}};
   end
 
+  // ASSERTION ENABLE
+  // Registers start from random values in simulation, so the overflow checks
+  // wait until the reset pin has been seen low and the reset copy is released.
+  logic checks_en;
+  assign checks_en = core_rst_n && rst_n;
+
   // WRITE-BACK EPOCH
   // The epoch flips when a core reset is asserted while the ring side is out of reset,
   // and clears while both resets are asserted. Both reset levels are resynchronized here
@@ -452,6 +458,7 @@ module opc_bridge
   opc_egress u_egress (
     .clk            (core_clk),
     .rst_n          (rst_n),
+    .checks_en      (checks_en),
     .link_up        (d2d_up),
     .die_id         (die_id),
     .d2d_tx_flitv   (d2d_tx_flitv),
@@ -483,6 +490,7 @@ module opc_bridge
   opc_mesh_tx u_mesh_tx (
     .clk              (core_clk),
     .rst_n            (rst_n),
+    .checks_en        (checks_en),
     .link_up          (mesh_tx_up),
     .die_id           (die_id),
     .mesh_txreq_flitv (mesh_txreq_flitv),

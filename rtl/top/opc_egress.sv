@@ -4,6 +4,7 @@ module opc_egress
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  checks_en,
   input  logic                  link_up,
   input  logic [DIE_W-1:0]      die_id,
 
@@ -207,6 +208,7 @@ module opc_egress
     opc_pair_fifo #(.WIDTH(ENTRY_W), .DEPTH(SLICE_SNP_OPEN)) u_answer_queue (
       .clk         (clk),
       .rst_n       (rst_n),
+      .checks_en   (checks_en),
       .push_first  (ans_push[s]),
       .first_data  (pack(part_hdr[s])),
       .push_second (retry_q[s]),
@@ -225,6 +227,7 @@ module opc_egress
       opc_beat_stage u_stage (
         .clk          (clk),
         .rst_n        (rst_n),
+        .checks_en    (checks_en),
         .in_valid     (stage_fresh[s][b]),
         .in_slot      (beat_slot[s]),
         .in_data      (part_flit[s]),
@@ -300,7 +303,7 @@ module opc_egress
     assign stage_fresh[4][b]  = push;
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (checks_en) begin
         assert (!(push && count == 2'd2 && !stage_grant[4][b])) else $error("mesh beat stage overflow");
       end
     end

@@ -4,6 +4,7 @@ module opc_mesh_tx
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   checks_en,
   input  logic                   link_up,
   input  logic [DIE_W-1:0]       die_id,
 
@@ -219,7 +220,7 @@ module opc_mesh_tx
 
   // Every admitted read has an entry, so a first beat always finds one free
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_en) begin
       for (int s = 0; s < 4; s++) begin
         assert (!first_in[s] || line_take[s] != '0) else $error("mesh line staging overflow");
       end

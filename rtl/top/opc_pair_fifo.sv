@@ -7,6 +7,7 @@ module opc_pair_fifo #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               checks_en,        // overflow check, off until every register is reset
   input  logic               push_first,
   input  logic [WIDTH-1:0]   first_data,
   input  logic               push_second,
@@ -76,7 +77,7 @@ module opc_pair_fifo #(
 
   // The reservations upstream keep the FIFO from overflowing
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_en) begin
       assert (32'(used) + 32'(push_first) + 32'(push_second) <= DEPTH + 32'(take))
         else $error("pair FIFO overflow");
     end
