@@ -67,3 +67,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the RTL ties scan_out low"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["dat_in_txn_id[3]", "dat_in_txn_id[4]", "dat_in_txn_id[5]", "dat_in_txn_id[7]", "dat_in_txn_id[8]",
+         "dat_in_txn_id[9]", "dat_in_txn_id[10]", "dat_in_txn_id[11]", "rsp_in_txn_id[7]", "rsp_in_txn_id[8]",
+         "rsp_in_txn_id[9]", "rsp_in_txn_id[10]", "rsp_in_txn_id[11]"]
+reason = "the top passes the whole transaction identifier; the slice's own identifiers use only the kind, epoch, entry and slot bits, and the interface sends the others as 0"
