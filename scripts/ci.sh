@@ -36,8 +36,8 @@ signoff_step() {
 }
 
 # FUNCTION: bench and mutants at both levels
-signoff_step slice-function signoff/opc_slice.toml --only lock,design,bench,mutants --out "$OUT/slice-function"
-signoff_step bridge-function signoff/opc_bridge.toml --only lock,design,bench,mutants --out "$OUT/bridge-function"
+signoff_step slice-function signoff/opc_slice.toml --only lock,design,bench,mutants -j 8 --out "$OUT/slice-function"
+signoff_step bridge-function signoff/opc_bridge.toml --only lock,design,bench,mutants -j 8 --out "$OUT/bridge-function"
 
 # SLICE THROUGH GLOBAL PLACEMENT, WITH ITS CHECKS
 step slice-place make ci-place
