@@ -243,6 +243,83 @@ The cases below fail. The fixes are proposals and are not yet in the plan.
        further victim read is started while one is held
      - r7_writeback_phases, random
 
+Status of our own findings after the first implementation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 60 32
+
+   * - Finding
+     - What the RTL does now
+     - Covered by
+   * - O1
+     - The slice books its output registers, the data array and the buffer
+       in a calendar, so a hit starts its read only when all three flits of
+       its response have a free cycle on the output
+     - back_to_back
+   * - O2
+     - The top holds each slice's snoop answers and retries in one queue per
+       slice and each egress bank has its own writer with a one-beat stage
+       per slice, so no flit is lost at the merge. The cost is size (O5)
+     - snoop_burst, random
+   * - O3
+     - The top keeps at most two mesh reads open across the slices and
+       stages their answers in two shared lines, so the slice's mesh output
+       needs no credit. The slice port list is unchanged
+     - transactions, random
+   * - O4
+     - Not fixed. The interface specification lists it as an open point
+     - none
+   * - O5
+     - Confirmed and worse. The first synthesis of the top gave 60,148 cells
+       and 20,432 registers, four times the plan, mostly in the egress
+       answer queues and beat stages, the mesh-side queues and the ingress
+       header FIFOs. The spine grew from 62 to 160 um (die 460 x 238 um).
+       A credit or start permission on the slice's two outputs would remove
+       most of the staging and is the next change
+     - runs bridge-spine62 and bridge-spine160-d
+   * - O6
+     - The channels stay 12 um. The placement check of the slice's whole
+       sign-off passed with the kit's 30 um tap rule
+     - run slice-signoff-1
+   * - O7
+     - The slice stages mesh data beats in a three-beat queue in front of
+       the buffer, and the buffer's calendar keeps victim reads off cycles
+       when that queue cannot drain
+     - random, resources
+
+Findings of the protocol models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 27 15
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - M1
+     - The home sends ``COMP_DATA`` for a line to a requester on this die and
+       then a ``SNP_UNIQUE`` for the same line. The snoop reaches the mesh
+       first, finds no copy, and the data arrives after it, so the line has
+       two copies beside a writable one. A read hit that a slice serves can
+       be overtaken the same way
+     - serious
+     - A completion acknowledgement passed through the bridge both ways, and
+       the slices' read hits held in the same-set hazard until acknowledged.
+       Not in revision A; listed as an open point of the interface
+     - the message model
+   * - M2
+     - Revision B change (a) needs the match of a write-back with complete
+       rows and the matched entry's index, which revision A does not use
+     - serious
+     - Measured at about 85 gates against the 30 allowed. Building the
+       logic into revision A would leave cells without a function there
+     - the revision B patch's synthesis
+
 Checked and found sound
 ~~~~~~~~~~~~~~~~~~~~~~~
 
