@@ -36,14 +36,16 @@ module opc_regs
 );
 
   // HANDSHAKE
-  // After a core reset the request level is ignored until it has been seen low.
+  // After a core reset the request level is ignored until it has been seen low. The
+  // request synchronizer is kept out of reset, because a cleared synchronizer would read
+  // low at once and let a request held from before the reset start a fresh access.
   logic req_sync;
   logic armed;
   logic start;
 
   opc_sync u_req_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (ring_req),
     .q     (req_sync)
   );

@@ -43,12 +43,14 @@ module opc_ring_node (
   end
 
   // CROSSINGS
+  // The acknowledge synchronizer is kept out of reset, so that an acknowledge still held
+  // by the core after a ring reset is seen high and ignored.
   logic ack_sync;
   logic ready_sync;
 
   opc_sync u_ack_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (core_ack),
     .q     (ack_sync)
   );
