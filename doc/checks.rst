@@ -1,0 +1,213 @@
+Project checks
+==============
+
+The sign-off command judges the bridge at each level: function, logic,
+timing of each level alone, layout and the decks. Four short checks of our
+own cover what it does not measure. Each is a make target that exits with
+an error on a miss, and also on anything it cannot run or read (a missing
+input, an unparsed line, a crash or a time-out). Each has a bad case in
+``tests/cases/`` and a target ``<check>-bad`` that passes only when the
+check rejects that case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Reads
+     - Fails on
+     - Bad case
+   * - ``flat-timing``
+     - final netlist and SPEF of both levels, both modes' constraints
+     - negative setup or hold slack anywhere, at SS or FF, in either mode;
+       skew between the two trees at the partition pins
+     - ``flat_timing_bad``
+   * - ``scan-shift``
+     - stitched final netlist of each level, the kit's cell models
+     - a chain whose output is not its input after the chain's length
+     - ``scan_shift_bad``
+   * - ``xprop``
+     - the RTL, the SRAM models, the four-state reset bench
+     - an unknown control output from ten cycles into reset on
+     - ``xprop_bad``
+   * - ``targets``
+     - final DEF of each level, the flat timing results
+     - any specification target in the table below
+     - ``targets_bad``
+
+``make checks`` runs all four and ``make checks-bad`` all four bad cases.
+``make checks-pending`` turns the misses in their logs into rows for the
+pending list, in ``build/checks/pending_rows.txt``. The checks read the
+layouts and never build them. For a trial before routing,
+``make check-estimates CHECK_STAGE=3_place`` writes netlists and parasitics
+estimated from placement, and every check then takes ``CHECK_STAGE=3_place``.
+Such figures are estimates and are never reported as results.
+
+Flat timing
+-----------
+
+Each level is timed alone by sign-off, and the top sees a slice only through
+its Liberty view. The flat check links both final netlists into one design,
+reads the top's SPEF and the slice's SPEF under each of ``u_slice0`` to
+``u_slice3``, and times the top's constraints with propagated clocks. It
+runs one session for each of the four cases (``func`` and ``shift``, SS and
+FF) and reports:
+
+* the worst setup and the worst hold path over the whole design,
+* the worst setup and hold path through any partition pin.
+
+Any negative slack fails. Expect hold inside a slice to read a few
+picoseconds worse here than in the slice's own run.
+
+In ``func`` the same sessions measure the clocks at the partition pins. For
+each slice, the registers of the top that drive or take its data pins form
+one group and the slice's own registers on those paths another. The
+reset copy and the scan pins are left out, because the reset reaches every
+register of the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Basis
+   * - mean insertion delay of the slice group less that of the top group
+     - 25 ps either way
+     - the skew that the slice's port budgets allow between the two trees
+   * - spread of the top group about its mean
+     - 30 ps
+     - the specification's limit at port registers
+   * - spread of the slice group
+     - reported only
+     - the slice's own sign-off holds it
+
+A net that the timer meets without parasitics also fails the run, so a
+SPEF that misses part of its instance cannot pass unseen. Drivers without
+parasitics are listed but not judged, because unloaded outputs and tie
+cells make up that list. Reports go to ``build/checks/flat/``: one log and
+summary per mode and corner, the five worst paths of each kind, and the
+list of drivers without parasitics.
+
+Scan shift
+----------
+
+``scripts/checks/scan_chains.py`` traces every chain of a stitched netlist
+from ``scan_in[i]`` through SI and QN, and through buffers and inverters,
+to ``scan_out[i]``. At the top, chains 0 to 11 pass through the slices and
+are traced through the slice's own netlist. The trace gives each chain's
+length and whether it inverts (every SDFH flop inverts, having only QN, and
+the stitch adds an inverter or a buffer at the end). A fork, a break or a
+chain without flops fails the trace.
+
+The bench ``scripts/checks/scan_shift_tb.sv`` then holds ``scan_en`` at 1
+and both resets released, clocks the design at 100 MHz, and shifts a random
+pattern into every chain. After each chain's length, 128 bits must come out
+equal to those sent, inverted where the trace says so, and never unknown.
+The simulator runs the netlist with the kit's cell models and no specify
+blocks. The models are copied into the build folder for each Vt suffix, with
+one time unit of delay on every flop output, so that zero-delay clock
+buffers cannot let a value pass two flops on one edge.
+
+Four-state reset
+----------------
+
+The bench ``tb/xprop/opc_bridge_xprop_tb.sv`` holds both resets for 200
+cycles with idle valids and credits and unknown data inputs, then releases
+them and runs 400 cycles more. From ten cycles into reset on, every control
+output of the top (valids, credits, link activation) must be known in every
+cycle. It runs on the RTL with the SRAM models in four states.
+
+Measured targets
+----------------
+
+Each final layout is read twice. The floorplan check (``flow/check_floorplan.tcl``)
+measures what it already holds the placed design to, and
+``scripts/checks/targets.tcl`` adds the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured by
+   * - utilization: standard cells with taps, tree, buffers and spares,
+       without fill and decap, over the core less macros, halos, keep-out
+       and the top's two channels
+     - slice 53%, top 52%
+     - floorplan check
+   * - channels between partitions
+     - at most 10 um
+     - floorplan check
+   * - partition and top pins on their edges
+     - spine-facing edge only
+     - floorplan check
+   * - keep-out free of cells, supply wires and with M1 to M4 blocked
+     - none inside
+     - floorplan check
+   * - keep-out free of signal and clock wires and vias on M1 to M4
+     - none inside
+     - targets script
+   * - SLVT cells, taps, fill and decap left out of the count
+     - at most 35%
+     - targets script
+   * - spare gates and flops over standard-cell area, tie cells left out
+     - at least 2% per level
+     - targets script
+   * - spare inputs tied, spare flops on the clock and the scan enable
+     - every input
+     - targets script
+   * - skew and insertion delay at the partition pins
+     - see flat timing
+     - flat timing sessions
+
+Last results
+------------
+
+These come from ``make checks`` and ``make checks-bad`` on the final layouts
+of both levels from their latest routed runs (slice routed first, then the
+top on the slice's views).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Bad case
+     - Time
+   * - ``flat-timing``
+     - fails. Slack meets everywhere: worst setup +32.7 ps (``func`` SS,
+       inside the top), worst across a partition pin +35.1 ps, worst hold
+       +9.2 ps (FF). The slice registers at the partition pins are clocked
+       44 to 49 ps before the top's registers facing them at SS (17 to 20 ps
+       at FF), against 25 ps. Four nets are timed without parasitics in
+       every session
+     - rejected, all four worst paths fail
+     - 150 s (four sessions), bad case 37 s
+   * - ``scan-shift``
+     - passes. Slice 1434, 1434 and 1432 flops. Top chains 0 to 11 through
+       the slices as in the slice, chains 12 to 18 of 2,957 to 2,961 flops,
+       chain 19 (ring) 89 flops
+     - rejected: chain 1 with all 128 bits wrong, chains 0 and 2 clean
+     - 4 s slice, 18 s top
+   * - ``xprop``
+     - passes, 590 cycles checked
+     - rejected: ``d2d_link_active`` unknown from the first checked cycle
+     - under 1 s
+   * - ``targets``
+     - fails. Top utilization 54.2% against 52%. Spare cells 1.80% of the
+       slice's 3,666 um2 and 1.66% of the top's 16,636 um2, against 2%.
+       SLVT 14.5% (slice) and 9.4% (top), every other floorplan item and
+       the keep-out's routing pass
+     - rejected, all four faults reported
+     - 5 s
+
+The spare cells were sized at 2% of the cell area after global placement.
+The clock tree and timing repair added cells after that, so the share fell
+below the target on both final layouts.
+
+The skew at the partition pins comes from the two trees: the slice's
+registers sit 341 to 429 ps behind its clock pin at SS, the top's registers
+at the pins 388 to 435 ps behind the top's. The flat slack still meets, but
+the slice's port budgets assume 25 ps.
+
+The chains are far from the 700 flops a chain that the plan aims at. The
+check does not judge their balance.
