@@ -13,6 +13,7 @@ die-to-die bridge, and of its slice partition ``opc_slice``.
    protocol_models
    integration
    design_review
+   checks
 
 * The design plan is the specification of the design, with its floorplan,
   clocking and power.
@@ -25,3 +26,5 @@ die-to-die bridge, and of its slice partition ``opc_slice``.
 * The integration notes tell the chip team how to place, clock and connect
   the bridge, and list the hand-off views.
 * The design review keeps the faults found in the plan and their fixes.
+* The own checks notes describe the checks that the project runs beside
+  the sign-off command, and their last results.
