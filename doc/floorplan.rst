@@ -56,23 +56,32 @@ The slice is 150 x 115 um in its R0 view, with the spine to the east.
      - second channel
    * - tags 0 and 1
      - ``fakeregfile_64x64``
-     - 104.22, 0 and 104.22, 28
+     - 104.22, 0 and 104.22, 28.128
      - R0
      - west, the S1 and S2 logic
    * - tags 2 and 3
      - ``fakeregfile_64x64``
-     - 122.58, 0 and 122.58, 28
+     - 122.58, 0 and 122.58, 28.128
      - R0
      - west, the S1 and S2 logic
    * - buffer
      - ``fakeram7_64x256``
-     - 100, 67.95
+     - 100, 67.92
      - R0
      - west, the tracker
 
 The flow finds the macros by master and orders each kind by the first index
 in its instance name, so ``D0`` is ``g_data[0]``, which holds bits 127:0 of a
 line, and the first channel serves beat 0.
+
+Every SRAM pin is an M4 rectangle on the macro's west edge, and the router
+can enter it only if it lies on an M4 track (every 0.048 um from 0.012 um).
+The flow therefore moves each SRAM up to the next multiple of 0.048 um, or
+down where that would leave the core. The buffer, flush with the north core
+edge at 67.95 um, goes down to 67.92 um. The upper tag of each column stands
+0.096 um above the lower one before the move and lands at 28.128 um, because
+a gap under the M4 spacing between the two macros' obstructions breaks the
+rule (runs ``slice-route-0`` and ``slice-route-2``).
 
 Channels
 ~~~~~~~~
@@ -99,6 +108,10 @@ Channels
   ``slice-place-3`` and 145% at the west pins of the buffer in
   ``slice-place-4``. This is the first thing to watch when the slice is
   routed.
+
+* The buffer's 523 pins stand on its west edge less than 0.1 um apart. A
+  strip 4 um wide in front of them is a soft placement blockage, so that
+  global placement leaves room there for the wires into the pins.
 
 Pin slots
 ~~~~~~~~~
@@ -158,7 +171,11 @@ measured area instead:
 * Each micron of spine width adds about 237 um2 of rows, so the spine must
   be about 157 um wide. We take 160.002 um (2,963 sites).
 
-The die is then 460.002 x 238.14 um. This changes the outline of the plan,
+The die is then 460.002 x 238.14 um. The partitions' pins on M4 and M6
+meet the top's tracks only where a partition's y is a whole number of both
+pitches (0.192 um), so the north partitions stand at y = 123.072 um, 0.068 um
+lower than the channel alone would put them, and the channels are
+8.072 um wide. This changes the outline of the plan,
 which is not frozen yet, and it stands until the top's register count is
 settled. Most of the registers are in the egress collection of the slice
 outputs (7,084), the mesh transmit buffers (about 4,600) and the ingress
@@ -179,6 +196,11 @@ The spine in numbers (origin at the die's lower left, spine from 150 to
   spine's lower third and off its centre, with its edges between rails. It
   is a placement blockage and a routing obstruction on M1 to M4, and the
   rows under it are cut, so that no tap lands there.
+* Global placement keeps out of a 3 um strip of the spine along each
+  partition edge, where every partition pin turns from M4 or M6 onto a
+  vertical layer, and out of a 4 um strip in front of each beat queue's
+  pins. Without them the first route of the top left 1,300 violations in
+  those two places (``bridge-route-1``).
 * Each channel between partitions is an exclusive region. The left one
   holds the ``ring_in`` port registers and the right one the ``ring_out``
   port registers (17 each), and both keep every other cell out. Buffers
@@ -255,10 +277,21 @@ Power grid
 
 Both levels use M1 and M2 rails under every row (0.018 um wide, every
 0.54 um for each net) and M5 and M6 straps (M5 0.12 um wide, M6 0.288 um
-wide), a VDD and a VSS strap in every 5.4 um in the slice and in every
-10.8 um in the top. The M5 straps run over the macros, so that the grid of
+wide), a VDD and a VSS strap in every 10.8 um in the top. In the slice the M5
+straps come in every 5.4 um and the M6 straps in every 10.8 um. Over the
+macros M6 is the only free layer that runs east to west, and at 5.4 um its
+straps took about one track in five from the buses between the data
+channels and the pin edge, which left the first route with 748 violations
+(``slice-route-1``). The M5 straps run over the macros, so that the grid of
 each SRAM (halo 1.08 by 0.54 um) reaches its M4 supply pins through V4. The
 slice's supply pins are its M6 straps.
+
+Each tag takes its supply over M4 stripes that run across its 8.36 um
+width, which the core's M5 straps cross only once or twice. With the M6
+straps at 10.8 um the tags dropped 1.52% (VDD) and 1.58% (VSS) at
+sign-off, against 1.25% for a partition, while the worst logic cell dropped
+0.65% (``slice-signoff-1``). The tags therefore have a macro grid of their
+own, with M5 straps every 1.8 um over them and their halos.
 
 At the top, M7 straps 0.544 um wide run over the whole die, a pair in every
 10.8 um, and connect to the partitions' M6 straps wherever they cross, with
@@ -270,10 +303,11 @@ The pitch comes from the drop budget. A partition may drop 1.25% of 0.7 V,
 8.75 mV. Its macros take 19 mW (4 x 3 + 4 x 1 + 3), and we take as much
 again for the logic, so about 55 mA over 150 x 115 um. With M7 feeds every
 10.8 um, no point of an M6 strap is more than 5.4 um from a feed, and each
-strap pair carries about 55 mA / 21 = 2.6 mA. At the kit's M6 sheet
-resistance this drops well under 1 mV along a strap, so the rails and vias
-take most of the budget. This is an estimate: the static drop has not been
-analysed yet, and sign-off's IR check is the measure.
+of the 11 strap pairs carries about 55 mA / 11 = 5 mA. At the kit's M6 sheet
+resistance this drops about 1 mV along a strap, so the M5 straps, the
+rails and the vias take most of the budget. Sign-off's IR check is the
+measure. It found 57 mW for the slice's workload and the drop given above,
+which the tags' own grid is meant to bring under the limit.
 
 Scan
 ----
@@ -336,3 +370,104 @@ slice and around the egress credit logic in the top. Gates and ties are
 ``dont_touch``. The spare flops are clocked from the clock net, join the
 scan chains and stay free for the clock tree. The ties are routed like any
 signal, on M2 and above.
+
+Clock trees
+-----------
+
+Each level builds its own trees after placement, from LVT buffers
+(``BUFx4`` to ``BUFx12f``, a ``BUFx16f`` at the root), with at most 24 sinks
+a leaf, a skew bound of 25 ps and a slew aim of 60 ps at SS. Clock wires are
+estimated on M5 and routed on M4 to M6 in the slice and M4 to M7 at the top.
+The spare flops are clocked from the clock net, so they hang on the leaf
+nets like every other register.
+
+* The SRAM clock pins are taken off the clock before the tree is built and
+  put back after it. Each SRAM then gets a buffer of its own beside its
+  pins, fed from the net that feeds the nearest leaf buffer, so that it is
+  clocked at the level of the registers around it. Left to itself, the tree
+  builder would put the SRAMs on a separate macro tree.
+* At the top, ``core_clk`` reaches the four partitions' clock pins and the
+  top's own registers. The tree builder reads each partition's insertion
+  delay from its timing view (written from the routed slice) and balances
+  the partitions' registers against the top's.
+* ``ring_clk`` has a tree of its own at the top.
+* Once the trees are built, the constraints are read again, so that the port
+  budgets count from the mean clock arrival of the built tree. Setup and
+  hold are then repaired with the slow and the fast corner loaded together,
+  with margins of 10 ps each. The fakeram inputs need about 50 ps of hold at
+  every corner, which hold repair provides with buffers in front of them.
+* ``scan_en`` gets a buffer tree from placement repair, since the flow's
+  constraints leave it free.
+
+Routing
+-------
+
+Global routing runs with no layer adjustment, because a flat cut left fewer
+tracks across the east edge of the macro area (1,553) than nets crossing it
+(1,599) (``slice-grt-1``). Repair on the global routes is done twice, each
+time on the routes that the last incremental route left, because rerouting
+around hot spots lengthened the beat-select nets by enough to lose 150 ps
+after a single round (``slice-grt-3``). Detailed routing uses M2 to M6 in the
+slice and M2 to M7 at the top, and the keep-out has obstructions on M1 to M4.
+After routing, every row is filled with plain filler cells of the three
+thresholds, the taps stay, and the DEF is written before extraction.
+
+The GDS is the routed DEF streamed with the platform's layer map, every
+standard cell kept as an instance of its own layout. At the top, the
+slice's GDS stands in for its abstract. The fakeram macros have no layout in
+the kit and stay black boxes.
+
+Results
+-------
+
+The flow's figures are after extraction, with the slow and the fast corner
+loaded together. The slice is run ``slice-signoff-2`` (tags on their own
+grid). Its clock figures come from the sign-off of ``slice-signoff-1``,
+whose layout differs only in the tags' grid. The top is run
+``bridge-route-3``, whose detailed route was stopped with 502 violations
+left, so its timing rests on an extraction that allowed connection faults.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Top
+   * - Setup slack after the tree, SS / FF
+     - +44.6 / +373.5 ps
+     - +2.4 / +300.1 ps
+   * - Hold slack after the tree, SS / FF
+     - +23.0 / +10.0 ps
+     - +19.7 / +10.0 ps
+   * - Setup slack routed, SS / FF
+     - +55.0 / +392.2 ps
+     - +32.7 / +308.5 ps
+   * - Hold slack routed, SS / FF
+     - +26.3 / +10.1 ps
+     - +20.6 / +9.2 ps
+   * - Global route overflow
+     - 0
+     - 0
+   * - Router violations
+     - 0
+     - 502 (route stopped)
+   * - Antenna violations
+     - 0 (the kit has no antenna rules)
+     - 0 (the kit has no antenna rules)
+   * - Utilization (floorplan check on the routed DEF)
+     - 45.5% (target 53%)
+     - 54.2% (target 52%)
+   * - Mean insertion delay, SS / FF
+     - 200 / 121 ps (sign-off)
+     - 410 / 237 ps (``core_clk``), 323 / 181 ps (``ring_clk``)
+   * - Clock skew, port skew
+     - 28.6 ps, 16.7 ps (sign-off)
+     - not measured
+   * - Static IR drop
+     - 0.70% (sign-off, limit 1.25%)
+     - not measured
+
+The top misses its utilization target by 2.2 points and is not routed
+clean. Its failing paths on the global routes start at crossbar registers
+that each feed two partitions across the spine, which the RTL would need to
+duplicate.

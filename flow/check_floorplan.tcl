@@ -133,7 +133,7 @@ if {[catch {
       set inside 0
       foreach box $channel_boxes { if {[overlap [box_um [$inst getBBox]] $box] > 0} { set inside 1 } }
       if {!$inside} continue
-      if {[regexp {^(TAPCELL|BUF|INV|HB)} $master]} continue
+      if {[regexp {^(TAPCELL|FILLER|BUF|INV|HB)} $master]} continue
       if {[$inst getGroup] ne "NULL"} { incr fenced; continue }
       lappend strangers [$inst getName]
     }
@@ -252,9 +252,10 @@ if {[catch {
     for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
       if {"scan_out\[$index\]" in [lmap b [$net getBTerms] { $b getName }]} break
       set next "NULL"
-      # Repair may have put buffers or inverters into a chain
+      # Repair may have put buffers or inverters into a chain, hold repair
+      # a dozen or more in a row
       set frontier [list $net]
-      for {set depth 0} {$depth < 8 && $next eq "NULL" && [llength $frontier]} {incr depth} {
+      for {set depth 0} {$depth < 32 && $next eq "NULL" && [llength $frontier]} {incr depth} {
         set further {}
         foreach hop $frontier {
           if {"scan_out\[$index\]" in [lmap b [$hop getBTerms] { $b getName }]} { set next $hop; break }

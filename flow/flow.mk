@@ -27,7 +27,11 @@ FLOW_STAGES := \
   3_1_gplace:global_place:2_5_scan \
   3_2_spares:spares:3_1_gplace \
   3_3_stitch:scan_stitch:3_2_spares \
-  3_place:detail_place:3_3_stitch
+  3_place:detail_place:3_3_stitch \
+  4_cts:clock_tree:3_place \
+  5_1_grt:global_route:4_cts \
+  5_2_route:detail_route:5_1_grt \
+  6_final:finish:5_2_route
 
 # Inputs that every stage of a level reads
 flow_common = flow/scripts/load.tcl flow/settings/$(1).tcl constraints/$(1)_flow.sdc constraints/$(1)_func.sdc
@@ -64,14 +68,57 @@ $(BUILD)/%/3_place.def $(BUILD)/%/3_place.v: $(BUILD)/%/3_place.odb
 
 # PARTITION VIEWS
 # Abstract and one timing view a corner, each corner in a session of its
-# own, from the functional constraints.
+# own, from the routed slice and its extracted parasitics, under the
+# functional constraints.
 define flow_view
-$$(BUILD)/opc_slice/opc_slice_$(1).lib: $$(call flow_sum,$$(BUILD)/opc_slice/3_place.odb flow/scripts/views.tcl $$(call flow_common,opc_slice))
+$$(BUILD)/opc_slice/opc_slice_$(1).lib: $$(call flow_sum,$$(BUILD)/opc_slice/6_final.odb flow/scripts/views.tcl $$(call flow_common,opc_slice))
 	$$(call flow_run,opc_slice,views,CORNER=$(1) VIEW_SDC=constraints/opc_slice_func.sdc,views_$(1))
 endef
 $(foreach corner,$(FLOW_CORNERS),$(eval $(call flow_view,$(corner))))
 $(BUILD)/opc_slice/opc_slice.lef: $(BUILD)/opc_slice/opc_slice_SS.lib
 	@test -f $@
+
+# The routed DEF, netlist and parasitics come with the final database
+$(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/6_final.odb
+	@test -f $@
+
+# GDS
+# The routed DEF streamed with the platform's layer map, cells kept as
+# instances, the slice's own GDS standing in for its abstract at the top.
+# The fakeram macros have no layout in the kit and stay black boxes.
+KIT_LEF = $(PLATFORM_DIR)/lef
+STREAM_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+STREAM_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+STREAM_LEFS_opc_slice = $(foreach macro,fakeram_256x128 fakeregfile_64x64 fakeram7_64x256,$(KIT_LEF)/$(macro).lef)
+STREAM_LEFS_opc_bridge = $(KIT_LEF)/fakeram7_64x256.lef $(BUILD)/opc_slice/opc_slice.lef
+STREAM_BLOCKS_opc_slice =
+STREAM_BLOCKS_opc_bridge = opc_slice=$(BUILD)/opc_slice/final.gds
+PYTHON_EXE ?= /opt/eda/bin/python3
+
+$(BUILD)/%/final.gds: $(call flow_sum,$(BUILD)/%/final.def flow/scripts/stream.py)
+	@start=$$(date +%s); \
+	$(PYTHON_EXE) flow/scripts/stream.py --def $(BUILD)/$*/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(STREAM_LEFS) $(STREAM_LEFS_$*) --cells $(STREAM_CELLS) \
+	  $(if $(STREAM_BLOCKS_$*),--block $(STREAM_BLOCKS_$*)) --empty 'fake.*' --out $@.tmp \
+	  > $(BUILD)/$*/logs/stream.log 2>&1 || { tail -n 20 $(BUILD)/$*/logs/stream.log; exit 1; }; \
+	mv $@.tmp $@; \
+	seconds=$$(( $$(date +%s) - start )); echo "$* stream: $$seconds s"; \
+	sed -i "/^stream /d" $(BUILD)/$*/logs/times.txt; echo "stream $$seconds" >> $(BUILD)/$*/logs/times.txt
+$(BUILD)/opc_bridge/final.gds: $(BUILD)/opc_slice/final.gds
+
+# The merge must refuse a layout with a macro that has no GDS and is not
+# allowed to stay empty
+STREAM_BAD := tests/cases/stream_bad
+.PHONY: stream-bad
+stream-bad:
+	@mkdir -p $(BUILD)/flow
+	@if $(PYTHON_EXE) flow/scripts/stream.py --def $(STREAM_BAD)/stream_bad.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(STREAM_LEFS) $(KIT_LEF)/fakeram_256x128.lef --cells $(STREAM_CELLS) --out $(BUILD)/flow/stream_bad.gds \
+	    > $(BUILD)/flow/stream_bad.log 2>&1; then \
+	  echo "stream-bad: the merge passed a macro without layout"; exit 1; fi
+	@grep -q "no layout for 1 cells, such as fakeram_256x128" $(BUILD)/flow/stream_bad.log \
+	  || { tail -n 5 $(BUILD)/flow/stream_bad.log; echo "stream-bad: fakeram_256x128 not reported"; exit 1; }
+	@echo "stream-bad: rejected as expected"
 
 # NAMED PATHS
 $(BUILD)/%/reports/3_place_paths.rpt: $(call flow_sum,$(BUILD)/%/3_place.odb flow/scripts/report_paths.tcl)
@@ -84,21 +131,49 @@ $(BUILD)/%/reports/3_place_congestion.rpt: $(call flow_sum,$(BUILD)/%/3_place.od
 	@grep -E "GRT-9011|GRT-9012" $(BUILD)/$*/logs/congestion.log || true
 
 # PICTURES
+# The placed and the routed layout of each level. The routed one is drawn at
+# about 1000 pixels across, and the documents take a copy cut to 64 colours.
 $(BUILD)/%/3_place.png: $(call flow_sum,$(BUILD)/%/3_place.def flow/scripts/picture.tcl)
 	@mkdir -p $(BUILD)/$*/logs
-	$(call flow_env,$*) QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_splash flow/scripts/picture.tcl \
+	$(call flow_env,$*) PICTURE=3_place QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_splash flow/scripts/picture.tcl \
 	  > $(BUILD)/$*/logs/picture.log 2>&1 || { tail -n 20 $(BUILD)/$*/logs/picture.log; exit 1; }
 	@test -f $@
+$(BUILD)/%/final.png: $(call flow_sum,$(BUILD)/%/final.def flow/scripts/picture.tcl)
+	@mkdir -p $(BUILD)/$*/logs
+	$(call flow_env,$*) PICTURE=final QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_splash flow/scripts/picture.tcl \
+	  > $(BUILD)/$*/logs/picture_final.log 2>&1 || { tail -n 20 $(BUILD)/$*/logs/picture_final.log; exit 1; }
+	@test -f $@
+doc/images/%.png: $(BUILD)/%/final.png
+	@mkdir -p $(@D)
+	convert $< -resize 1000x -colors 64 PNG8:$@
 
 # TARGETS
-.PHONY: floorplan place place-slice place-bridge views pictures check-floorplan check-floorplan-bad ci-place
+.PHONY: floorplan place place-slice place-bridge views pictures check-floorplan check-floorplan-bad ci-place \
+  route route-slice route-bridge gds images
 floorplan: $(foreach level,$(FLOW_LEVELS),$(BUILD)/$(level)/2_5_scan.odb)
 FLOW_PLACED := 3_place.odb 3_place.png reports/3_place_paths.rpt reports/3_place_congestion.rpt
 place-slice: $(foreach file,$(FLOW_PLACED),$(BUILD)/opc_slice/$(file))
 place-bridge: $(foreach file,$(FLOW_PLACED),$(BUILD)/opc_bridge/$(file))
 place: place-slice place-bridge
 views: $(FLOW_BLOCK_VIEWS_opc_bridge)
-pictures: $(foreach level,$(FLOW_LEVELS),$(BUILD)/$(level)/3_place.png)
+pictures: $(foreach level,$(FLOW_LEVELS),$(BUILD)/$(level)/3_place.png $(BUILD)/$(level)/final.png)
+FLOW_ROUTED := 6_final.odb final.def final.v final.spef final.gds final.png
+route-slice: $(foreach file,$(FLOW_ROUTED),$(BUILD)/opc_slice/$(file)) views
+route-bridge: $(foreach file,$(FLOW_ROUTED),$(BUILD)/opc_bridge/$(file))
+route: route-slice route-bridge
+gds: $(foreach level,$(FLOW_LEVELS),$(BUILD)/$(level)/final.gds)
+images: $(foreach level,$(FLOW_LEVELS),doc/images/$(level).png)
+
+# SIGN-OFF
+# Every level rebuilt to GDS, then the sign-off command on each, the slice
+# first, since the top's run reads the slice's. Both run even when the
+# slice fails, and the target fails if either does.
+SIGNOFF_JOBS ?= 8
+signoff: route-slice route-bridge
+	@status=0; \
+	signoff run signoff/opc_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/opc_bridge.toml -j $(SIGNOFF_JOBS) || status=1; \
+	exit $$status
 
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: $(foreach level,$(FLOW_LEVELS),$(BUILD)/$(level)/3_place.def)

@@ -9,3 +9,15 @@ bridge-spine160-b,3_place,0.022,0.000,-0.007,not run,not routed,14579,slews clea
 bridge-spine160-c,3_place,0.052,0.000,-0.009,0,not routed,14586,utilization 47.5%; trial global route: no overflow and 4.6% of the gcells over what detailed routing can fill (122% at the queue column's west pins)
 slice-place-4,3_place,0.065,0.000,0.002,0,not routed,3911,22745 cells; trial global route: no overflow but 25% of the gcells over what detailed routing can fill (145% at the buffer macro's pins)
 bridge-spine160-d,3_place,0.070,0.000,-0.010,0,not routed,14379,69271 cells; utilization 46.8%; ring port registers fenced into their channels; 5.2% of the gcells over what detailed routing can fill (121% at the queue column's west pins)
+slice-grt-1,4_cts,,,,GRT-1285,not routed,,layer adjustment 0.15 on M2-M6: 1599 nets across the east edge of the macro area against 1553 tracks; global route stopped
+slice-grt-2,5_1_grt,-0.020,-0.031,0.006,0,not routed,,stages behind the tree read the port budgets from the ideal clock edge: hold chains of 9 buffers on partition inputs
+slice-route-0,5_2_route,,,,0,DRT-0073,,715 pins of the buffer and the upper tags off the M4 tracks; SRAMs now snapped to the 0.048 um pitch
+slice-grt-3,5_1_grt,-0.115,-0.249,0.010,0,not routed,,one repair round; the incremental reroute around congestion lengthened the beat-select nets
+slice-route-1,5_2_route,0.027,0.000,0.010,0,748,,two repair rounds at global route; 27% of the die over detailed-route capacity; router did not close (M6 over the west tag column)
+slice-route-2,5_2_route,0.045,0.000,0.010,0,2,,M6 straps every 10.8 um; 20% over capacity; 2 M4 spacing markers between stacked tags
+slice-route-3,6_final,0.052,0.000,0.008,0,0,3681,tags 0.128 um apart: router clean; antennas 0; utilization 45.7%; sign-off try: setup +0.055 SS and hold +0.009 FF; port_buffers failed (55 ports)
+slice-signoff-1,6_final,0.070,0.000,0.011,0,0,3579,port buffers on every pin; whole sign-off 30 min 5.2 GB: 23 passed; ir 1.58% (limit 1.25) at the tags; structure mutants gatesim record failed
+bridge-route-1,5_2_route,-0.056,-0.593,0.010,0,1300,,global route: crossbar registers that feed two slices miss by up to 56 ps; detailed route stopped after 8 rounds (20 min) at 1300 violations at the partition pin edge and the beat-queue pins
+slice-signoff-2,6_final,0.055,0.000,0.010,0,0,,tags on a macro grid with M5 straps every 1.8 um; sign-off power and ir: 57.1 mW and 0.70% drop (was 1.58%); router clean
+bridge-route-2,5_2_route,-0.011,-0.217,0.010,0,115,,3 um strips along the partition edges and 4 um in front of the beat-queue pins kept free; route stalled at 115 same-net markers and was stopped by hand (result lost)
+bridge-route-3,6_final,0.033,0.000,0.009,0,502,16636,new slice views; route ended by stop file after 10 rounds (294 before the last round); extracted with connection faults allowed; utilization 54.2% (target 52); sign-off not run

@@ -3,6 +3,11 @@ load_stage 3_3_stitch
 set_routing_layers -signal $routing_layers
 set_wire_rc -clock -layer M5
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own next to its pin, so that
+# the wire beyond the pin is never part of a gate's load inside.
+buffer_ports -inputs -outputs
+
 # REPAIR
 # repair_design also builds the scan_en tree, which the swap left as one net
 # on every scan flop.

@@ -23,27 +23,41 @@ proc read_lefs {} {
   }
 }
 
-proc read_libs {corner} {
+# With a scene name the libraries belong to that scene only
+proc read_libs {corner {scene ""}} {
   global platform results
+  set options [expr {$scene eq "" ? {} : [list -corner $scene]}]
   set suffix [dict get {SS SS_nldm TT TT_nldm FF FF_nldm} $corner]
   foreach group {AO INVBUF OA SEQ SIMPLE} {
     foreach vt {RVT LVT SLVT} {
-      read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${suffix}_2*.lib*] 0]
+      read_liberty {*}$options [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${suffix}_2*.lib*] 0]
     }
   }
   foreach macro [lsort -unique [dict values $::macro_masters]] {
-    read_liberty $platform/lib/NLDM/$macro.lib
+    read_liberty {*}$options $platform/lib/NLDM/$macro.lib
   }
   foreach block $::block_masters {
-    read_liberty [file dirname $results]/$block/${block}_$corner.lib
+    read_liberty {*}$options [file dirname $results]/$block/${block}_$corner.lib
   }
 }
 
+proc read_corners {corners} {
+  if {[llength $corners] == 1} {
+    read_libs [lindex $corners 0]
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners { read_libs $corner $corner }
+}
+
 # STAGE DATABASE
-proc load_stage {stage} {
+# From the clock tree on, stages time the slow and the fast corner together
+proc load_stage {stage {corners SS}} {
   global results platform
-  read_libs SS
+  read_corners $corners
   read_db $results/$stage.odb
+  # Behind the tree the port budgets count from the mean clock arrival
+  if {[string match {[456]_*} $stage]} { set ::clock_tree_built 1 }
   read_sdc $::env(FLOW_SDC)
   source $platform/setRC.tcl
   set_thread_count $::env(THREADS)
@@ -56,4 +70,69 @@ proc load_stage {stage} {
 proc save_stage {stage} {
   global results
   write_db $results/$stage.odb
+}
+
+# Clock port behind a net, through buffers and inverters
+proc clock_port {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set next ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set next [$iterm getNet] }
+    }
+    if {$next eq ""} { return "" }
+    set net $next
+  }
+  return ""
+}
+
+# STAGE REPORTS
+# Slack at each corner, skew and insertion delay of each clock, electrical
+# violators and area, in reports/STAGE_*.rpt, with a summary in the log
+proc report_stage {stage} {
+  global results
+  set reports [file join $results reports]
+  file mkdir $reports
+  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {input_pin slew capacitance fanout} \
+    -digits 1 > $reports/${stage}_setup.rpt
+  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/${stage}_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
+  set summary [open $reports/${stage}_summary.rpt w]
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    foreach side {max min} label {setup hold} {
+      with_output_to_variable text [list report_checks -path_delay $side -scenes $corner -format slack_only]
+      set worst ""
+      foreach {line group slack} [regexp -all -inline {\n(\S+)\s+(-?[0-9.]+)} $text] {
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+      }
+      puts $summary [format "%-6s %-5s worst %s ps" $label $corner $worst]
+    }
+  }
+  with_output_to_variable text report_tns
+  puts $summary $text
+  with_output_to_variable text {report_tns -min}
+  puts $summary $text
+  with_output_to_variable text report_clock_skew
+  puts $summary $text
+  with_output_to_variable text {report_clock_skew -hold}
+  puts $summary $text
+  with_output_to_variable text report_clock_latency
+  puts $summary $text
+  foreach clock [all_clocks] {
+    foreach scene [sta::scenes] {
+      puts $summary [format "mean arrival %s %s: %.1f ps" [get_name $clock] [$scene name] \
+        [mean_clock_arrival [get_name $clock] [$scene name]]]
+    }
+  }
+  with_output_to_variable text report_design_area
+  puts $summary $text
+  close $summary
+  puts [read [set file [open $reports/${stage}_summary.rpt]]]
+  close $file
 }

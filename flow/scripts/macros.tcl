@@ -48,6 +48,16 @@ proc port_registers {bterm} {
 # Partitions reach the die edge, past the last row, where place_macro refuses them
 proc place_fixed {name x y orient} {
   set inst [[ord::get_db_block] findInst $name]
+  # An SRAM's pins on M4 land on the tracks only where its y is a whole number
+  # of M4 pitches (0.048 um): it is moved up to the next one, or down where that
+  # would leave the core.
+  if {[[$inst getMaster] getName] ne "opc_slice"} {
+    set pitch 0.048
+    set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
+    set snapped [expr {ceil($y / $pitch - 1e-6) * $pitch}]
+    if {$snapped + $height > [lindex $::core_area 3] + 1e-6} { set snapped [expr {floor($y / $pitch + 1e-6) * $pitch}] }
+    set y [format %.3f $snapped]
+  }
   $inst setOrient $orient
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus FIRM
@@ -68,18 +78,28 @@ if {$level eq "opc_slice"} {
   }
 
   # TAG ARRAYS
-  # Two columns of two, flush with the south edge, pins facing west.
+  # Two columns of two, flush with the south edge, pins facing west. The
+  # upper one of each column stands a little apart, since its pins must be on
+  # the M4 tracks and a gap narrower than the M4 spacing between the two
+  # macros' obstructions breaks the rule.
   set tags [macros_of fakeregfile_64x64]
   lassign [master_size [lindex $tags 0]] width height
   foreach name $tags slot {0 1 2 3} {
     set x [lindex $tag_columns [expr {$slot / 2}]]
-    place_fixed $name $x [expr {$core_y0 + ($slot % 2) * $height}] R0
+    place_fixed $name $x [expr {$core_y0 + ($slot % 2) * ($height + $tag_gap)}] R0
   }
 
   # WRITE-BACK AND FORWARD BUFFER
   set buffer [lindex [macros_of fakeram7_64x256] 0]
   lassign [master_size $buffer] width height
   place_fixed $buffer $buffer_x [expr {$core_y1 - $height}] R0
+
+  # The buffer's 523 pins stand on its west edge at under 0.1 um apart, and
+  # cells packed against them left no room for the wires into them. Global
+  # placement keeps out of a strip in front of the pins; the taps there stay.
+  lassign $macro_halo halo_x
+  set strip_x1 [expr {$buffer_x - $halo_x}]
+  create_blockage -region [list [expr {$strip_x1 - $buffer_pin_strip}] [expr {$core_y1 - $height}] $strip_x1 $core_y1] -soft
 }
 
 if {$level eq "opc_bridge"} {
@@ -88,11 +108,20 @@ if {$level eq "opc_bridge"} {
   lassign $slice_size slice_width slice_height
   set slices [macros_of opc_slice]
   set die_x1 [lindex $die_area 2]
-  set north_y [expr {$slice_height + $column_channel}]
+  set north_y $north_row_y
   place_fixed [lindex $slices 0] 0 0 R0
   place_fixed [lindex $slices 1] 0 $north_y R0
   place_fixed [lindex $slices 2] [expr {$die_x1 - $slice_width}] 0 MY
   place_fixed [lindex $slices 3] [expr {$die_x1 - $slice_width}] $north_y MY
+
+  # PARTITION PIN STRIPS
+  # Every partition pin turns from M4 or M6 onto a vertical layer within a
+  # few microns of the partition's edge. Global placement keeps out of a
+  # strip along each edge of the spine, so that the turns find free tracks.
+  foreach x_range [list [list $slice_width [expr {$slice_width + $pin_strip}]] \
+      [list [expr {$die_x1 - $slice_width - $pin_strip}] [expr {$die_x1 - $slice_width}]]] {
+    create_blockage -region [list [lindex $x_range 0] $core_y0 [lindex $x_range 1] $core_y1] -soft
+  }
 
   # BEAT QUEUES
   # One column down the centre of the spine, below the band of mesh port registers.
@@ -103,9 +132,23 @@ if {$level eq "opc_bridge"} {
   set spine_x1 [expr {$die_x1 - $slice_width}]
   set x [expr {round(($spine_x0 + $spine_x1 - $width) / 2 / 0.054) * 0.054}]
   set y [expr {$core_y1 - $queue_top_band - $height}]
+  # Global placement keeps out of a strip in front of each queue's 523 pins,
+  # as in the slice, so that the wires into them find room.
+  lassign $macro_halo halo_x
   set position 0
   foreach name $queues {
-    place_fixed $name $x $y [expr {$position % 2 ? "MY" : "R0"}]
+    set orient [expr {$position % 2 ? "MY" : "R0"}]
+    place_fixed $name $x $y $orient
+    set box [[[ord::get_db_block] findInst $name] getBBox]
+    set y0 [ord::dbu_to_microns [$box yMin]]
+    set y1 [ord::dbu_to_microns [$box yMax]]
+    if {$orient eq "R0"} {
+      set strip_x1 [expr {$x - $halo_x}]
+      create_blockage -region [list [expr {$strip_x1 - $queue_pin_strip}] $y0 $strip_x1 $y1] -soft
+    } else {
+      set strip_x0 [expr {$x + $width + $halo_x}]
+      create_blockage -region [list $strip_x0 $y0 [expr {$strip_x0 + $queue_pin_strip}] $y1] -soft
+    }
     set y [expr {$y - $height}]
     incr position
   }

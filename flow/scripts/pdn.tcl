@@ -14,7 +14,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins $grid_pins
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_strap_pitch -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -30,9 +30,18 @@ if {$level eq "opc_bridge"} {
 }
 
 # SRAM GRID
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique [dict values $macro_masters]] \
-  -halo [concat $macro_halo $macro_halo]
+set sram_cells [lsort -unique [dict values $macro_masters]]
+set sram_cells [lmap cell $sram_cells { expr {$cell in $dense_grid_cells ? [continue] : $cell} }]
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_cells -halo [concat $macro_halo $macro_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# DENSE SRAM GRID
+if {[llength $dense_grid_cells]} {
+  define_pdn_grid -name dense -voltage_domains CORE -macro -cells $dense_grid_cells -halo [concat $macro_halo $macro_halo]
+  add_pdn_stripe -grid dense -layer M5 -width 0.12 -spacing 0.072 -pitch $dense_strap_pitch -offset 0.3
+  add_pdn_connect -grid dense -layers {M4 M5}
+  add_pdn_connect -grid dense -layers {M5 M6}
+}
 
 pdngen
 check_power_grid -net VDD

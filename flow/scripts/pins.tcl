@@ -32,7 +32,7 @@ if {$level eq "opc_bridge"} {
   set spine_x0 $slice_width
   set spine_x1 [expr {[lindex $die_area 2] - $slice_width}]
   set spine "$spine_x0-$spine_x1"
-  set channel "$slice_height-[expr {$slice_height + $column_channel}]"
+  set channel "$slice_height-$north_row_y"
 
   # ADAPTER, CLOCK, RESET AND SCAN: south edge of the spine
   set_io_pin_constraint -pin_names [port_names {d2d_* core_clk core_rst_n scan_*}] -region bottom:$spine

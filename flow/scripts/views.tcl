@@ -3,7 +3,8 @@ source flow/scripts/load.tcl
 # One corner a session, so that each view gets its own corner's delays
 set corner $::env(CORNER)
 read_libs $corner
-read_db $results/3_place.odb
+read_db $results/6_final.odb
+
 # The clock pin's driver would be counted into every arc of the view
 set source [open $::env(VIEW_SDC)]
 set view_sdc $results/views_$corner.sdc
@@ -13,9 +14,10 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $copy
+set ::clock_tree_built 1
 read_sdc $view_sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $results/final.spef
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $results/${level}_$corner.lib
 if {$corner eq "SS"} {

@@ -7,6 +7,10 @@ set slice_size {150 115}
 set spine_width 160.002                   ;# whole sites
 set column_channel 8.14                   ;# between the two partitions of a column, whole rows
 set die_area [list 0 0 [expr {2 * [lindex $slice_size 0] + $spine_width}] [expr {2 * [lindex $slice_size 1] + $column_channel}]]
+# The partitions' pins on M4 and M6 meet the top's tracks only where the
+# partition's y is a whole number of both pitches (0.192 um), so the north
+# row stands 0.068 um lower than the channel alone would put it.
+set north_row_y [expr {floor(([lindex $slice_size 1] + $column_channel) / 0.192) * 0.192}]
 set core_area $die_area
 set macro_halo {1.08 0.54}
 set routing_layers M2-M7
@@ -15,6 +19,8 @@ set utilization_target 52
 
 # MACROS
 set queue_top_band 12.0                   ;# mesh port registers above the beat queues
+set pin_strip 3.0                         ;# um of the spine beside each partition edge kept free of cells
+set queue_pin_strip 4.0                   ;# um in front of each beat queue's pins kept free of cells
 # The monitor keep-out stands 5 um from the right column, in the spine's lower
 # third, with its edges between rails
 set keepout_east [expr {[lindex $slice_size 0] + $spine_width - 5.0}]
@@ -27,6 +33,8 @@ set ring_layers {M4 M6}
 
 # POWER
 set strap_pitch 10.8
+set m6_strap_pitch 10.8
+set dense_grid_cells {}
 set grid_pins M7
 
 # SCAN
@@ -39,3 +47,20 @@ set slice_chains 3
 set place_density 0.60
 set spare_share 0.02
 set spare_focus {*u_egress.u_credits* *u_egress.slice_crd*}   ;# denser spares beside the egress credit logic
+
+# CLOCK TREE
+# LVT buffers, with clock wires estimated on M5 where the tree is routed
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 25                     ;# ps, within the 30 ps allowed at port registers
+set clock_max_slew 60                     ;# ps at SS, so about 40 ps at TT against the 60 ps limit
+set clock_cluster_size 24
+
+# REPAIR
+set setup_margin 10                       ;# ps kept for the routed wires
+set hold_margin 10                        ;# ps kept for extraction and the fast corner
+
+# ROUTING
+set clock_layers M4-M7
+set layer_adjustment 0.0
+set route_time_limit 2400                 ;# s; a route still far from clean by then is stopped

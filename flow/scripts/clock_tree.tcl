@@ -1,0 +1,86 @@
+source flow/scripts/load.tcl
+load_stage 3_place {SS FF}
+set_routing_layers -signal $routing_layers
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well before the registers that they talk to, and hold repair would pay for
+# the gap. Their clock pins are taken off the clock here and hung on the
+# register tree once it is built.
+set sram_masters [lsort -unique [dict values $macro_masters]]
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_masters} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    dict lappend sram_pins [$inst getName] [list [[$iterm getMTerm] getName] [clock_port $net]]
+    $iterm disconnect
+  }
+}
+puts "clock tree: [dict size $sram_pins] SRAMs taken off the clock before the tree"
+
+# TREE
+set_cts_config -apply_ndr none
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size
+
+# SRAMS ON THE REGISTER TREE
+# Each SRAM gets a buffer of its own beside its clock pins, fed from the net
+# that feeds the nearest leaf buffer of its clock, so that it is clocked at
+# the level of the registers around it.
+set leaves {}
+foreach net [$block getNets] {
+  set driver ""
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+    if {[[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} { incr sinks }
+  }
+  if {$driver eq "" || $sinks == 0 || ![string match BUF* [[$driver getMaster] getName]]} continue
+  lassign [$driver getLocation] x y
+  lappend leaves [list $driver [clock_port $net] $x $y]
+}
+dict for {name pins} $sram_pins {
+  set inst [$block findInst $name]
+  lassign [lindex $pins 0] pin port
+  lassign [[$inst findITerm $pin] getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e12
+  foreach leaf $leaves {
+    lassign $leaf driver leaf_port x y
+    if {$leaf_port ne $port} continue
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} { set best $driver; set best_distance $distance }
+  }
+  if {$best eq ""} { error "clock tree: no leaf of $port near $name" }
+  set parent [[$best findITerm A] getNet]
+  foreach entry $pins { [$inst findITerm [lindex $entry 0]] connect $parent }
+  set loads [lmap entry $pins { get_pins "$name/[lindex $entry 0]" }]
+  insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins $loads -buffer_name sram_clock \
+    -net_name sram_clock -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]]
+  puts [format "clock tree: %s beside leaf %s, %.1f um away" $name [$best getName] [ord::dbu_to_microns $best_distance]]
+}
+
+# CONSTRAINTS BEHIND THE TREE
+# Port budgets count from the mean clock arrival of the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# REPAIR AT SS AND FF
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_stage 4_cts
+save_stage 4_cts
