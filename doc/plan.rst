@@ -532,7 +532,15 @@ Outline
 
 The outline is frozen at RTL freeze from the measured areas. Note that the
 design review recounts the top (findings of our own) and finds it larger
-than this first cut, so the spine width above is expected to grow.
+than this first cut.
+
+The first synthesis measured the top at 60,148 cells with 20,432 registers,
+and the slice at 19,937 cells with 8 tracker entries. A 62 um spine could
+not hold the top (run bridge-spine62), so the layout now uses a 160 um
+spine and a die of 460 x 238.14 um (run bridge-spine160-d and later). The
+outline is not frozen: a start permission on the slice's adapter output and
+a credit on its mesh output would remove most of the top's staging and let
+the spine shrink again.
 
 Main sizes
 ~~~~~~~~~~
