@@ -521,6 +521,7 @@ module opc_bridge_tb;
     opc_op o;
     int s;
     int retries;
+    int misses;
     start_bridge(2'd3);
     s = random_range(0, 3);
 
@@ -596,6 +597,50 @@ module opc_bridge_tb;
       snoop_wait(a, 0, -1, 1);
     end
 
+    // evictions in every slice, the victim checked against the pseudo-LRU tree
+    for (int t = 0; t < 4; t++) begin
+      set_lines.delete();
+      for (int i = 0; i < 4; i++) begin
+        a = sb.fresh_line(t, 21);
+        allocate(a);
+        set_lines.push_back(a);
+      end
+      for (int i = 0; i < 5; i++) begin
+        if (random_range(0, 1) == 0) snoop_wait(set_lines[random_range(0, 3)], 0, -1, 1);
+        else request_wait(set_lines[random_range(0, 3)], 0, 1);
+        a = sb.fresh_line(t, 21);
+        allocate(a);
+        set_lines.delete();
+        foreach (sb.lines[l]) if (set_index(l) == set_index(a)) set_lines.push_back(l);
+      end
+    end
+
+    // RD_UNIQUE to the home, COMP_DATA back to the mesh, then the requester's COMP_ACK. The
+    // acknowledgement is an open point of the protocol: opcode 6 is outside the routing table,
+    // so the bridge must drop and count it, and the later snoop of the line is a plain miss.
+    a = sb.fresh_line(s, 14);
+    misses = sb.n_request_miss;
+    o = sb.mesh_request(a, 1);
+    o.auto_resend = 0;
+    wait_op(o, 2000);
+    if (sb.n_request_miss != misses + 1) sb.fail("RD_UNIQUE of a line not Owned was not sent to the home die");
+    sb.home_data(o.msg.node, o.msg.txn_id, a[41:40], ST_UD);
+    drain(1000);
+    sb.mesh_response_to(o.msg.node, o.msg.txn_id, 4'h6);
+    drain(1000);
+    snoop_wait(a, 0, ANS_RSP_I, 1);
+
+    // read hit, then SNP_UNIQUE of the line before the requester could acknowledge. With no
+    // acknowledgement in revision A the slice cannot retry it, so it snoops the mesh first.
+    a = sb.fresh_line(s, 15);
+    snoop_wait(a, 0, ANS_DATA_SD, 1);
+    request_wait(a, 0, 1);
+    o = sb.peer_snoop(a, 1, sb.other_die());
+    o.forced_answer = ANS_RSP_I;
+    wait_op(o, 2000);
+    if (!o.hit_unique) sb.fail("SNP_UNIQUE of a line with a local copy answered without a mesh snoop");
+    if (sb.owned(a)) sb.fail("SNP_UNIQUE hit left the line Owned");
+
     // pass-through routes
     for (int k = 0; k < 3; k++) sb.pass_peer_request(k);
     for (int k = 0; k < 6; k++) sb.pass_peer_response(k);
@@ -608,7 +653,18 @@ module opc_bridge_tb;
   endtask
 
   // Core reset alone in mid-traffic
+  // Core reset pulse; the model forgets every line and its queues at once
+  task automatic core_pulse(input int cycles);
+    core_rst_n = 0;
+    sb.core_reset();
+    repeat (cycles) @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst_n = 1;
+    sb.flushing = 0;
+  endtask
+
   task automatic run_core_reset();
+    msg_t old_completion;
     logic [41:0] a;
     logic [41:0] fresh;
     logic [11:0] txn;
@@ -698,6 +754,67 @@ module opc_bridge_tb;
     traffic_on = 1;
     repeat (600) @(posedge core_clk);
     traffic_on = 0;
+    drain(4000);
+
+    // a write-back waits across a core reset, the line is written back again (from the same
+    // tracker entry in this design), and the old COMP_WB arrives first: it is stale, and snoops
+    // of the line are retried until the new COMP_WB
+    a = sb.fresh_line(0, 50);
+    allocate(a);
+    sb.comp_hold = 1;
+    request_wait(a, 1, 0);
+    if (sb.comp_held.size() != 1) begin
+      sb.fail($sformatf("%0d completions held for one write-back", sb.comp_held.size()));
+    end else begin
+      old_completion = sb.comp_held[0];
+      sb.comp_held.delete();
+      core_pulse(10);
+      wait_links(1000);
+      allocate(a);
+      request_wait(a, 1, 0);
+      if (sb.wbs.exists(a)) begin
+        $display("write-back of %h from entry %0d before the reset and %0d after", a, old_completion.txn_id[4:0],
+                 sb.wbs[a].txn[4:0]);
+        old_completion.tgt_die = sb.die_id;
+        old_completion.not_before = sb.cycle;
+        sb.adapter_q[VC_RSP].push_back(old_completion);
+        repeat (30) @(posedge core_clk);
+        for (int k = 0; k < 3; k++) begin
+          retries = sb.n_retry;
+          snoop_wait(a, 0, -1, 0);
+          if (sb.n_retry != retries + 1) sb.fail("snoop of a written-back line not retried after a stale completion");
+        end
+        reg_expect(REG_CNT_STALE, 16'd1, 16'hFFFF);
+      end else begin
+        sb.fail("RD_UNIQUE hit after the core reset made no write-back");
+      end
+      sb.release_completions();
+      repeat (30) @(posedge core_clk);
+      snoop_wait(a, 0, ANS_RSP_I, 1);
+    end
+    sb.comp_hold = 0;
+    drain(2000);
+
+    // core reset while a register write crosses, and again three cycles after it ends: the
+    // frame comes back with status 1, and the next frame, sent in the first ring cycle after
+    // the links are up again, is performed once
+    fork
+      u_ring.access(1, REG_CTRL, 16'h0002, status, value, got);
+      begin
+        @(negedge ring_clk);
+        @(negedge ring_clk);
+        #(period_ns * 0.3);
+        core_pulse(5);
+        repeat (3) @(posedge core_clk);
+        core_pulse(5);
+      end
+    join
+    if (!got || status != 1) sb.fail($sformatf("ring: write across a core reset answered %0d status %0d, expected status 1", got, status));
+    wait_links(1000);
+    u_ring.access(1, REG_CTRL, 16'h0003, status, value, got);
+    if (!got || status != 0) sb.fail($sformatf("ring: first write after the core reset answered %0d status %0d", got, status));
+    else sb.die_id = 2'd3;
+    reg_expect(REG_CTRL, 16'h0003, 16'h0003);
     finish_test();
   endtask
 
@@ -742,6 +859,29 @@ module opc_bridge_tb;
     reg_expect(REG_CTRL, 16'h0001, 16'h0003);
     reg_expect(REG_CNT_PROTO, 16'h0002, 16'hFFFF);
     reg_expect(REG_ID, 16'h0C51, 16'hFFFF);
+
+    // a write crossing when ring_rst_n is low for two ring cycles, then a read in the first ring
+    // cycle after release: no frame for the write, CTRL changed at most once. The node is still
+    // held by its reset synchronizer then, so the read is either answered in full or not taken
+    // at all, and is sent again.
+    u_ring.send_frame({4'd0, 1'b1, 1'b0, 2'd0, REG_CTRL}, 16'h0002);
+    #(10.0 * real'(random_range(10, 90)) / 100.0);
+    ring_rst_n = 0;
+    repeat (2) @(posedge ring_clk);
+    #1;
+    ring_rst_n = 1;
+    u_ring.access(0, REG_CTRL, 16'h0, status, value, got);
+    if (!got) begin
+      if (u_ring.words.size() != 0) sb.fail($sformatf("ring: %0d words out for a frame sent during the node's reset", u_ring.words.size()));
+      $display("read in the first ring cycle after the ring reset was not taken; sent again");
+      u_ring.access(0, REG_CTRL, 16'h0, status, value, got);
+    end
+    if (!got) sb.fail("ring: read after a ring reset not answered");
+    else if (status != 0 || (value[1:0] != 2'd1 && value[1:0] != 2'd2))
+      sb.fail($sformatf("ring: read after the ring reset answered status %0d, CTRL %h", status, value));
+    else sb.die_id = value[1:0];
+    reg_expect(REG_CTRL, 16'(sb.die_id), 16'h0003);
+
     traffic_on = 1;
     repeat (300) @(posedge core_clk);
     traffic_on = 0;
@@ -752,6 +892,8 @@ module opc_bridge_tb;
   task automatic run_back_to_back();
     logic [41:0] pool [$];
     logic [41:0] pairs [$];
+    logic [41:0] lines [$];
+    int sets [3] = '{3, 9, 20};
     logic [41:0] a;
     opc_op o;
     int s;
@@ -803,11 +945,28 @@ module opc_bridge_tb;
     // SNP_UNIQUE hits back to back
     foreach (pairs[i]) o = sb.peer_snoop(pairs[i], 1, sb.other_die());
     drain(2000);
+
+    // every slice: snoop hits to sets 3 and 9 in consecutive cycles, then a mesh read hit
+    for (int t = 0; t < 4; t++) begin
+      lines.delete();
+      foreach (sets[i]) begin
+        a = sb.fresh_line(t, sets[i]);
+        allocate(a);
+        lines.push_back(a);
+      end
+      for (int rep = 0; rep < 2; rep++) begin
+        o = sb.peer_snoop(lines[0], 0, sb.other_die());
+        o = sb.peer_snoop(lines[1], 0, sb.other_die());
+        o = sb.mesh_request(lines[2], 0);
+        drain(2000);
+      end
+    end
     finish_test();
   endtask
 
   // A snoop-hit burst longer than the egress storage
   task automatic run_snoop_burst();
+    opc_op misses [$];
     longint tx_start;
     int hits;
     int window;
@@ -817,10 +976,16 @@ module opc_bridge_tb;
     preload(32, 0, traffic_pool);
     hits = sb.n_hit;
 
-    // the burst starts while the adapter holds back its egress credits
+    // the burst starts while the adapter holds back its egress credits, with request misses
+    // and local snoops behind it, so that every egress pool runs dry
     u_adapter.tx_grant_hold = 1;
     traffic_kind = 3;
     traffic_on = 1;
+    for (int i = 0; i < 10; i++) begin
+      for (int s = 0; s < 4; s++) misses.push_back(sb.mesh_request(sb.fresh_line(s, 40 + i), 0));
+      sb.pass_mesh_snoop();
+      sb.pass_mesh_snoop();
+    end
     repeat (400) @(posedge core_clk);
     $display("snoop burst: %0d snoops answered while egress credits were held", sb.n_hit - hits);
 
@@ -840,7 +1005,20 @@ module opc_bridge_tb;
              usage, waiting, window);
     if (usage < 0.95) sb.fail($sformatf("egress not saturated while draining a snoop burst: %.3f flits per cycle", usage));
     drain(4000);
+    foreach (misses[i]) if (!misses[i].done) sb.fail($sformatf("request miss lost in the burst: %s", show(misses[i].msg)));
     $display("snoop burst: %0d snoops answered in all", sb.n_hit - hits);
+
+    // request misses to one slice, more than the held egress credits cover; each slice must
+    // send them to the home die in arrival order
+    for (int s = 0; s < 4; s++) begin
+      misses.delete();
+      u_adapter.tx_grant_hold = 1;
+      for (int i = 0; i < 48; i++) misses.push_back(sb.mesh_request(sb.fresh_line(s, 16 + i), 0));
+      repeat (200) @(posedge core_clk);
+      u_adapter.tx_grant_hold = 0;
+      drain(4000);
+      foreach (misses[i]) if (!misses[i].done) sb.fail($sformatf("request miss lost behind held credits: %s", show(misses[i].msg)));
+    end
     // the two egress banks hold 64 lines
     if (sb.n_hit - hits < 128) sb.fail("snoop burst not longer than twice the egress storage");
     finish_test();
@@ -848,6 +1026,8 @@ module opc_bridge_tb;
 
   // Forward slots and tracker entries running out
   task automatic run_resources();
+    logic [41:0] written [$];
+    int retries;
     logic [41:0] pool [$];
     logic [41:0] full_set [$];
     logic [41:0] a;
@@ -912,13 +1092,91 @@ module opc_bridge_tb;
     if (!miss.evict_seen) sb.fail("the waiting miss did not evict from its full set");
     sb.release_completions();
     drain(3000);
+
+    // Slice 0: write-backs wait for their completions until a probe snoop is retried for want
+    // of a tracker entry, which gives the tracker size as the ports show it
+    full_set.delete();
+    pool.delete();
+    for (int i = 0; i < 4; i++) begin
+      a = sb.fresh_line(0, 60);
+      allocate(a);
+      full_set.push_back(a);
+    end
+    for (int i = 0; i < 25; i++) begin
+      a = sb.fresh_line(0, 30 + i);
+      allocate(a);
+      pool.push_back(a);
+    end
+    sb.comp_hold = 1;
+    written.delete();
+    foreach (pool[i]) begin
+      retries = sb.n_retry;
+      o = sb.peer_snoop(sb.fresh_line(0, 62), 0, sb.other_die());
+      o.forced_answer = ANS_RSP_I;
+      o.auto_resend = 0;
+      wait_op(o, 1000);
+      if (sb.n_retry != retries) break;
+      request_wait(pool[i], 1, 0);
+      written.push_back(pool[i]);
+    end
+    $display("resources: %0d write-backs fill the tracker of slice 0", written.size());
+    if (written.size() < 8 || written.size() > 24)
+      sb.fail($sformatf("slice 0 took %0d write-backs, the tracker holds 8 to 24", written.size()));
+
+    // every entry matches its own line: requests are retried while the tracker is full
+    foreach (written[i]) begin
+      retries = sb.n_request_retry;
+      request_wait(written[i], 0, 0);
+      if (sb.n_request_retry != retries + 1) sb.fail($sformatf("request for line %h, whose write-back waits, not retried", written[i]));
+    end
+
+    // one entry free again: snoops of the waiting lines are retried for their match
+    release_one_completion();
+    repeat (30) @(posedge core_clk);
+    foreach (written[i]) begin
+      if (!sb.wbs.exists(written[i])) continue;
+      retries = sb.n_retry;
+      snoop_wait(written[i], 0, -1, 0);
+      if (sb.n_retry != retries + 1) sb.fail($sformatf("snoop of line %h, whose write-back waits, not retried", written[i]));
+    end
+
+    // a miss to the full set takes the last entry for its victim, and a second snoop meanwhile
+    // is retried for want of an entry
+    miss = sb.peer_snoop(sb.fresh_line(0, 60), 0, sb.other_die());
+    miss.forced_answer = ANS_DATA_UD;
+    miss.hold_answer = 1;
+    for (int i = 0; i < 200 && !miss.forwarded; i++) @(posedge core_clk);
+    if (!miss.forwarded) sb.fail("miss to a full set not forwarded with one tracker entry free");
+    retries = sb.n_retry;
+    o = sb.peer_snoop(sb.fresh_line(0, 61), 0, sb.other_die());
+    o.auto_resend = 0;
+    wait_op(o, 1000);
+    if (sb.n_retry != retries + 1) sb.fail("snoop accepted while a miss held the last tracker entry");
+    miss.hold_answer = 0;
+    sb.release_answers();
+    wait_op(miss, 1000);
+    if (!miss.evict_seen) sb.fail("the miss holding the last tracker entry did not write back its victim");
+    sb.release_completions();
+    drain(3000);
     finish_test();
+  endtask
+
+  task automatic release_one_completion();
+    msg_t c;
+    if (sb.comp_held.size() == 0) begin
+      sb.fail("no completion held");
+      return;
+    end
+    c = sb.comp_held.pop_back();
+    c.not_before = sb.cycle;
+    sb.adapter_q[VC_RSP].push_back(c);
   endtask
 
   // Injected tag errors under snoop traffic
   task automatic run_tag_ecc();
     logic [41:0] a;
     logic [15:0] value;
+    opc_op o;
     int retries;
     start_bridge(2'd0);
     preload(8, 0, traffic_pool);
@@ -957,9 +1215,20 @@ module opc_bridge_tb;
     allocate(a);
     request_wait(a, 0, 1);
     if (sb.owned(a)) sb.fail("line kept after a double-bit tag error met by a request");
+
+    // single-bit error met by a snoop in every slice; the replay must keep the snoop's ret_die
+    for (int s = 0; s < 4; s++) begin
+      reg_write(REG_ECC_INJECT, 16'h0004 | 16'(s));
+      sb.inject_armed[s] = 1;
+      a = sb.fresh_line(s, 40 + s);
+      allocate(a);
+      o = sb.peer_snoop(a, 0, 2'd1);
+      wait_op(o, 2000);
+      if (sb.lines.exists(a) && !sb.lines[a].presence[1]) sb.fail("replayed snoop hit did not set the presence bit of its ret_die");
+    end
     traffic_on = 0;
     drain(2000);
-    if (sb.cnt_sbe != 2 || sb.cnt_dbe != 2) sb.fail($sformatf("model saw %0d single-bit and %0d double-bit errors", sb.cnt_sbe, sb.cnt_dbe));
+    if (sb.cnt_sbe != 6 || sb.cnt_dbe != 2) sb.fail($sformatf("model saw %0d single-bit and %0d double-bit errors", sb.cnt_sbe, sb.cnt_dbe));
     finish_test();
   endtask
 
@@ -1046,8 +1315,12 @@ module opc_bridge_tb;
     sb.bad_adapter_flit(VC_RSP, 4'hF);
     sb.bad_adapter_flit(2'd3, OP_SNP_SHARED);
     sb.bad_mesh_request(4'hF);
+    for (int s = 0; s < 4; s++) sb.bad_mesh_response(SLICE_NODE_BASE + 7'(s), s % 2 ? OP_COMP_WB : OP_RETRY);
+    sb.bad_mesh_response(sb.local_node(), OP_COMP_DATA);
+    sb.bad_mesh_response(sb.local_node(), 4'h6);
+    sb.bad_mesh_response(sb.local_node(), OP_SNP_RESP_DATA);
     drain(1000);
-    reg_expect(REG_CNT_PROTO, 16'd5, 16'hFFFF);
+    reg_expect(REG_CNT_PROTO, 16'd12, 16'hFFFF);
     reg_access(1, REG_CNT_PROTO, 16'h1234, value, 0);
     sb.cnt_proto = 0;
     reg_expect(REG_CNT_PROTO, 16'd0, 16'hFFFF);

@@ -294,6 +294,12 @@ package opc_tb_pkg;
     bit           patient;           // may wait for resources without an age limit
     int           retries;
     bit           retried_last;
+    int           seq;               // order of arrival at its slice
+    bit           overlapped;        // shared its set with another operation in flight
+    int           alloc_way;
+    bit           alloc_way_known;
+    bit           place_pending;
+    logic [41:0]  place_line;
     int           forced_answer;     // -1 for the scoreboard's choice
   endclass
 
@@ -311,6 +317,14 @@ package opc_tb_pkg;
     int         occupancy [256];
     logic [41:0] mru [256];
     bit         mru_valid [256];
+    logic [41:0] way_line [256][4];
+    bit         way_used [256][4];
+    int         way_of [logic [41:0]];
+    bit [2:0]   plru [256];           // tree pseudo-LRU bits of each set
+    bit [2:0]   plru_known [256];     // bits last set by a touch of certain order
+    int         request_seq [4];
+    int         last_miss_seq [4];
+    int         last_retry_seq [4];
     writeback_t wbs [logic [41:0]];
     longint     wb_freed [logic [41:0]];
     logic [41:0] wb_line_of [int];       // slice * 4096 + txn
@@ -421,6 +435,15 @@ package opc_tb_pkg;
         evict_op[i] = null;
         busy[i] = 0;
         busy_exclusive[i] = 0;
+        plru[i] = '0;
+        plru_known[i] = '1;
+        for (int w = 0; w < 4; w++) way_used[i][w] = 0;
+      end
+      way_of.delete();
+      for (int s = 0; s < 4; s++) begin
+        request_seq[s] = 0;
+        last_miss_seq[s] = 0;
+        last_retry_seq[s] = 0;
       end
       for (int i = 0; i < 4; i++) begin
         inject_armed[i] = 0;
@@ -540,6 +563,10 @@ package opc_tb_pkg;
       o.issue_cycle = cycle;
       o.forced_answer = -1;
       o.auto_resend = 1;
+      if (busy[o.index] != 0) begin
+        o.overlapped = 1;
+        foreach (ops[t]) if (ops[t].index == o.index) ops[t].overlapped = 1;
+      end
       busy[o.index]++;
       if (!o.shared_hit) busy_exclusive[o.index]++;
       if (!o.race) line_op[o.msg.addr] = o;
@@ -751,6 +778,44 @@ package opc_tb_pkg;
       mesh_q[CH_REQ].push_back(m);
     endfunction
 
+    function void bad_mesh_response(logic [6:0] node, logic [3:0] op);
+      msg_t m;
+      m = msg_new();
+      m.op = op;
+      m.src_die = die_id;
+      m.tgt_die = other_die();
+      m.node = node;
+      m.txn_id = new_txn(1);
+      mesh_q[CH_RSP].push_back(m);
+    endfunction
+
+    // Home data for a request that the bridge forwarded; it goes to the mesh data channel
+    function void home_data(logic [6:0] node, logic [11:0] txn, logic [1:0] home, logic [2:0] state);
+      msg_t m;
+      m = msg_new();
+      m.op = OP_COMP_DATA;
+      m.src_die = home;
+      m.tgt_die = die_id;
+      m.node = node;
+      m.txn_id = txn;
+      m.state = state;
+      m.vc = VC_RSP;
+      m.line = random_line();
+      adapter_q[VC_RSP].push_back(m);
+    endfunction
+
+    // A mesh response that the routing table does not know (COMP_ACK among them)
+    function void mesh_response_to(logic [6:0] node, logic [11:0] txn, logic [3:0] op);
+      msg_t m;
+      m = msg_new();
+      m.op = op;
+      m.src_die = die_id;
+      m.tgt_die = other_die();
+      m.node = node;
+      m.txn_id = txn;
+      mesh_q[CH_RSP].push_back(m);
+    endfunction
+
     function void comp_wb(int slice, logic [11:0] txn, logic [1:0] home, int delay);
       msg_t m;
       m = msg_new();
@@ -880,6 +945,8 @@ package opc_tb_pkg;
           if (m.txn_id < PASS_BASE && ops.exists(m.txn_id)) begin
             ops[m.txn_id].sent = 1;
             ops[m.txn_id].sent_cycle = m.cycle;
+            request_seq[ops[m.txn_id].slice]++;
+            ops[m.txn_id].seq = request_seq[ops[m.txn_id].slice];
           end else begin
             cnt_proto++;
             free_txn(m.txn_id);
@@ -895,7 +962,10 @@ package opc_tb_pkg;
           n_pass++;
         end
         CH_RSP, CH_DAT: begin
-          if (is_slice_node(m.node)) begin
+          if (chan == CH_RSP && !mesh_response_routed(m)) begin
+            cnt_proto++;
+            if (m.txn_id >= PASS_BASE) free_txn(m.txn_id);
+          end else if (is_slice_node(m.node)) begin
             key = int'(m.node - SLICE_NODE_BASE) * 4096 + int'(m.txn_id);
             if (forwards.exists(key)) forwards[key].answer_sent = 1;
           end else begin
@@ -915,6 +985,11 @@ package opc_tb_pkg;
           end
         end
       endcase
+    endfunction
+
+    function bit mesh_response_routed(msg_t m);
+      if (is_slice_node(m.node)) return m.op == OP_SNP_RESP;
+      return m.op == OP_COMP_WB || m.op == OP_SNP_RESP || m.op == OP_SNP_RESP_ERR || m.op == OP_RETRY;
     endfunction
 
     // SEEN ON THE ADAPTER EGRESS
@@ -1015,6 +1090,7 @@ package opc_tb_pkg;
           e.presence = o.hit_presence;
           e.line = o.hit_data;
           check(m, e, 1, "snoop answer ahead of a write-back");
+          plru_known[o.index] = '0;
           n_hit++;
           end_op(o);
           return;
@@ -1043,7 +1119,7 @@ package opc_tb_pkg;
           e.state = ST_SD;
           e.presence = lines[a].presence | die_bit(o.msg.ret_die);
           lines[a].presence = e.presence;
-          touch(a);
+          touch(a, !o.overlapped);
           if (o.race) begin
             o.race_with_data = 1;
             o.hit_presence = e.presence;
@@ -1118,11 +1194,36 @@ package opc_tb_pkg;
       if (d != "") fail($sformatf("%s: fields%s differ\n  seen %s\n  want %s", where, d, show(seen), show(want)));
     endfunction
 
-    function void touch(logic [41:0] addr);
+    function void touch(logic [41:0] addr, bit certain);
       int si;
       si = set_index(addr);
       mru[si] = addr;
       mru_valid[si] = 1;
+      if (way_of.exists(addr)) plru_touch(si, way_of[addr], certain);
+      else plru_known[si] = '0;
+    endfunction
+
+    // Tree pseudo-LRU: bit 0 picks the half, bits 1 and 2 the way within it
+    function void plru_touch(int si, int w, bit certain);
+      logic [1:0] way;
+      way = 2'(w);
+      plru[si][0] = !way[1];
+      plru_known[si][0] = certain;
+      if (way[1]) begin
+        plru[si][2] = !way[0];
+        plru_known[si][2] = certain;
+      end else begin
+        plru[si][1] = !way[0];
+        plru_known[si][1] = certain;
+      end
+    endfunction
+
+    // Way that an allocation takes now: the lowest invalid way, else the tree's choice
+    function int next_way(int si, output bit known);
+      known = 1;
+      for (int w = 0; w < 4; w++) if (!way_used[si][w]) return w;
+      known = plru_known[si][0] && (plru[si][0] ? plru_known[si][2] : plru_known[si][1]);
+      return plru[si][0] ? 2 + int'(plru[si][2]) : int'(plru[si][1]);
     endfunction
 
     function void remove_line(logic [41:0] addr);
@@ -1131,6 +1232,10 @@ package opc_tb_pkg;
       lines.delete(addr);
       occupancy[si]--;
       if (mru_valid[si] && mru[si] == addr) mru_valid[si] = 0;
+      if (way_of.exists(addr)) begin
+        if (way_used[si][way_of[addr]] && way_line[si][way_of[addr]] == addr) way_used[si][way_of[addr]] = 0;
+        way_of.delete(addr);
+      end
     endfunction
 
     function void allocate(opc_op o, logic [41:0] addr, logic [3:0] presence, logic [511:0] data);
@@ -1141,7 +1246,20 @@ package opc_tb_pkg;
       if (owned(addr)) fail($sformatf("allocation of a line already Owned: %h", addr));
       lines[addr] = '{presence: presence, data: data};
       occupancy[si]++;
-      touch(addr);
+      // A line whose victim has not been written back yet takes the victim's way then
+      if (way_used[si][o.alloc_way]) begin
+        o.place_pending = 1;
+        o.place_line = addr;
+        if (!o.alloc_way_known) plru_known[si] = '0;
+        else plru_touch(si, o.alloc_way, !o.overlapped);
+        mru[si] = addr;
+        mru_valid[si] = 1;
+      end else begin
+        way_line[si][o.alloc_way] = addr;
+        way_used[si][o.alloc_way] = 1;
+        way_of[addr] = o.alloc_way;
+        touch(addr, !o.overlapped);
+      end
       n_alloc++;
       if (inject_armed[s] != 0) begin
         poison[addr] = inject_armed[s];
@@ -1164,10 +1282,14 @@ package opc_tb_pkg;
       int s;
       int si;
       int key;
+      int victim_way;
       opc_op o;
+      opc_op placed;
       msg_t e;
       logic [41:0] a;
       a = m.addr;
+      placed = null;
+      victim_way = way_of.exists(a) ? way_of[a] : -1;
       s = slice_hash(a);
       si = set_index(a);
       if (m.node != SLICE_NODE_BASE + 7'(s)) fail($sformatf("write-back from node %h for a line of slice %0d", m.node, s));
@@ -1197,11 +1319,17 @@ package opc_tb_pkg;
         if (o.retry_seen) end_op(o);
       end else if (evict_due[si] != 0) begin
         if (mru_valid[si] && mru[si] == a) fail($sformatf("eviction chose the most recently used line %h", a));
+        if (evict_op[si] != null && evict_op[si].alloc_way_known &&
+            !(way_of.exists(a) && way_of[a] == evict_op[si].alloc_way))
+          fail($sformatf("eviction of %h from way %0d of set %0d in slice %0d, pseudo-LRU names way %0d", a,
+                         way_of.exists(a) ? way_of[a] : -1, si % 64, s, evict_op[si].alloc_way));
         if (occupancy[si] < 4) fail($sformatf("eviction from set %0d of slice %0d with a free way", si % 64, s));
         check(m, e, 1, "write-back of an evicted line");
         evict_due[si]--;
         n_evict++;
         if (evict_op[si] != null) begin
+          if (victim_way >= 0) evict_op[si].alloc_way = victim_way;
+          if (evict_op[si].place_pending) placed = evict_op[si];
           evict_op[si].evict_seen = 1;
           if (evict_op[si].responded) end_op(evict_op[si]);
           evict_op[si] = null;
@@ -1211,6 +1339,12 @@ package opc_tb_pkg;
       end
       remove_line(a);
       poison.delete(a);
+      if (placed != null && victim_way >= 0) begin
+        placed.place_pending = 0;
+        way_line[si][victim_way] = placed.place_line;
+        way_used[si][victim_way] = 1;
+        way_of[placed.place_line] = victim_way;
+      end
       wbs[a] = '{slice: s, txn: m.txn_id, epoch: epoch};
       wb_line_of[key] = a;
       wb_freed.delete(a);
@@ -1266,6 +1400,9 @@ package opc_tb_pkg;
       m.cycle = 0;
       m.not_before = 0;
       check(m, e, 0, "request miss to the home die");
+      if (o.seq <= last_miss_seq[o.slice])
+        fail($sformatf("slice %0d sent request misses out of arrival order: %s", o.slice, show(m)));
+      last_miss_seq[o.slice] = o.seq;
       if (owned(a)) begin
         if (poison.exists(a) && poison[a] == 2) double_bit_loss(a);
         else fail($sformatf("request for an Owned line sent to the home die: %s", show(m)));
@@ -1287,7 +1424,8 @@ package opc_tb_pkg;
         end
         default: begin
           if (m.op == OP_WB_DATA) expect_head(exp_mesh_wbdata, m, 1, "write-back data to the mesh");
-          else if (m.txn_id >= PASS_BASE) expect_head(exp_mesh_dat, m, 1, "mesh data pass-through");
+          else if (m.txn_id >= PASS_BASE || (exp_mesh_dat.size() != 0 && exp_mesh_dat[0].txn_id == m.txn_id && !ops.exists(m.txn_id)))
+            expect_head(exp_mesh_dat, m, 1, "mesh data pass-through");
           else request_hit_seen(m);
         end
       endcase
@@ -1340,6 +1478,7 @@ package opc_tb_pkg;
       o.answer_line = random_line();
       o.answer = choose_answer(o);
       if (!o.hit_unique && o.msg.op == OP_SNP_SHARED && (o.answer == ANS_DATA_SD || o.answer == ANS_DATA_UD)) begin
+        o.alloc_way = next_way(o.index, o.alloc_way_known);
         o.expect_evict = occupancy[o.index] >= 4;
         if (o.expect_evict) begin
           evict_due[o.index]++;
@@ -1352,6 +1491,7 @@ package opc_tb_pkg;
 
     function answer_e choose_answer(opc_op o);
       int r;
+      if (o.hit_unique && (o.forced_answer == ANS_RSP_I || o.forced_answer == ANS_DATA_SC)) return answer_e'(o.forced_answer);
       if (o.hit_unique) return random_range(0, 1) ? ANS_RSP_I : ANS_DATA_SC;
       if (o.forced_answer >= 0) return answer_e'(o.forced_answer);
       if (answer_for.exists(o.msg.addr)) return answer_e'(answer_for[o.msg.addr]);
@@ -1411,6 +1551,9 @@ package opc_tb_pkg;
       e.node = o.msg.node;
       e.txn_id = o.msg.txn_id;
       check(m, e, 0, "retry to a mesh requester");
+      if (o.seq <= last_retry_seq[o.slice])
+        fail($sformatf("slice %0d sent retries to mesh requesters out of arrival order: %s", o.slice, show(m)));
+      last_retry_seq[o.slice] = o.seq;
       if (o.msg.op == OP_RD_UNIQUE && (owned(a) || o.wb_seen)) begin
         o.retry_seen = 1;
         o.wb_expected = 1;
@@ -1452,7 +1595,7 @@ package opc_tb_pkg;
       e.line = lines[a].data;
       check(m, e, 1, "RD_SHARED hit data");
       lines[a].presence[die_id] = 1'b1;
-      touch(a);
+      touch(a, !o.overlapped);
       n_request_hit++;
       end_op(o);
     endfunction
