@@ -589,6 +589,12 @@ for it to come back before the next.
    * - 7:0
      - register address
 
+After its reset a node takes no word until it has sampled one cycle with
+``ring_in_valid`` low; words before that are dropped and nothing comes out
+for them. The ring controller therefore sends its first frame after a ring
+reset at least three ``ring_clk`` cycles after ``ring_rst_n`` rises, or
+sends it again when it does not come back.
+
 A node passes a frame that is done unchanged, two cycles later, because
 both its ring ports are registered. A frame not done with a hop count above
 0 is passed two cycles later with the count less one. A frame not done with count 0 is for this node: the node performs the

@@ -62,6 +62,28 @@ module opc_ring_node (
     .q     (ready_sync)
   );
 
+  // FRAME ALIGNMENT
+  // After a reset the node takes no word until it has sampled an idle cycle on
+  // the ring, so the second half of a frame cut by the reset is never taken
+  // for a command.
+  logic sampled;
+  logic framed;
+  logic word_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sampled <= 1'b0;
+      framed  <= 1'b0;
+    end else begin
+      sampled <= 1'b1;
+      if (sampled && !in_valid) begin
+        framed <= 1'b1;
+      end
+    end
+  end
+
+  assign word_valid = in_valid && framed;
+
   // FRAMES
   // A frame is a command word then a data word. Frames that are done or not yet
   // at their hop pass on, and a frame at hop 0 is held for the access.
@@ -75,7 +97,7 @@ module opc_ring_node (
   logic [1:0]  status;
   logic [15:0] reply;
 
-  assign command = in_valid && !data_next;
+  assign command = word_valid && !data_next;
   assign for_us  = command && !in_word[10] && in_word[15:12] == 4'd0;
 
   always_ff @(posedge clk) begin
@@ -83,7 +105,7 @@ module opc_ring_node (
       data_next <= 1'b0;
       pass_data <= 1'b0;
       own_frame <= 1'b0;
-    end else if (in_valid) begin
+    end else if (word_valid) begin
       data_next <= !data_next;
       pass_data <= command && !for_us;
       own_frame <= for_us && state == IDLE;
@@ -95,7 +117,7 @@ module opc_ring_node (
       core_addr  <= in_word[7:0];
       core_write <= in_word[11];
     end
-    if (in_valid && data_next && own_frame) begin
+    if (word_valid && data_next && own_frame) begin
       core_wdata <= in_word;
     end
   end
@@ -116,7 +138,7 @@ module opc_ring_node (
       end
       case (state)
         IDLE: begin
-          if (in_valid && data_next && own_frame) begin
+          if (word_valid && data_next && own_frame) begin
             if (ready_sync && armed) begin
               core_req <= 1'b1;
               state    <= WAIT_ACK;
@@ -169,7 +191,7 @@ module opc_ring_node (
     end else if (command && !for_us) begin
       ring_out_valid <= 1'b1;
       ring_out_data  <= in_word[10] ? in_word : {in_word[15:12] - 4'd1, in_word[11:0]};
-    end else if (in_valid && data_next && pass_data) begin
+    end else if (word_valid && data_next && pass_data) begin
       ring_out_valid <= 1'b1;
       ring_out_data  <= in_word;
     end else begin
