@@ -173,6 +173,8 @@ signoff: route-slice route-bridge
 	@status=0; \
 	signoff run signoff/opc_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/opc_bridge.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory checks-bad || status=1; \
 	exit $$status
 
 # FLOORPLAN AND SCAN CHECK

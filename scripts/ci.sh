@@ -45,6 +45,10 @@ step slice-equiv make equiv-ci
 step floorplan-check make check-floorplan
 step floorplan-check-fails make check-floorplan-bad
 
+# FOUR-STATE RESET SIMULATION
+step xprop make xprop
+step xprop-fails make xprop-bad
+
 # EARLY CHECKS OF CONSTRAINTS AND TAPS
 signoff_step slice-early signoff/opc_slice.toml --early "$BUILD/opc_slice/ci_place.def" --out "$OUT/slice-early"
 signoff_step bridge-early signoff/opc_bridge.toml --early "$BUILD/opc_bridge/1_synth.v" --out "$OUT/bridge-early"
