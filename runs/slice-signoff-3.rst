@@ -3,7 +3,7 @@ slice-signoff-3: whole sign-off of the routed slice
 
 The whole sign-off ran on the slice layout of run slice-signoff-2 (tag
 macro grid, router clean), with the bench that tests the slice where it
-stands in the top, and wrote ``runs/signoff.csv``. It took 31 minutes on
+stands in the top, and wrote ``runs/signoff.csv``. It took 35 minutes on
 four cores.
 
 Verdict: ``SIGNOFF OPEN opc_slice (not signed off): 26 passed; open:
