@@ -263,9 +263,13 @@ module opc_bridge_tb;
     end
   endtask
 
+  // Both resets are held across four ring_clk edges and at least twelve core_clk edges. A reset
+  // that is already low at time 0 has no falling edge, so the synchronizers clear only by
+  // clocking and the logic behind them two edges later. Nothing is judged before that.
   task automatic start_bridge(input logic [1:0] die);
     core_rst_n = 0;
     ring_rst_n = 0;
+    repeat (4) @(posedge ring_clk);
     repeat (12) @(posedge core_clk);
     @(negedge core_clk);
     sb.armed = 1;
@@ -492,6 +496,7 @@ module opc_bridge_tb;
     logic [41:0] pool [$];
     opc_op o;
     int worst;
+    int fastest;
     int hits;
     start_bridge(2'd1);
     preload(1, 5, pool);
@@ -511,6 +516,29 @@ module opc_bridge_tb;
     end
     $display("FIGURE snoop_hit_cycles %0d", worst);
     if (worst > 9) sb.fail($sformatf("snoop hit took %0d cycles, the limit is 9", worst));
+
+    // Uncontended RD_SHARED hits, eight per slice, one started in each phase of eight cycles.
+    // A request is held only while its slice is busy, so every one takes the same time.
+    fastest = 0;
+    worst = 0;
+    foreach (pool[i]) begin
+      for (int phase = 0; phase < 8; phase++) begin
+        repeat (40) @(posedge core_clk);
+        while (sb.cycle % 8 != phase) @(posedge core_clk);
+        hits = sb.n_request_hit;
+        o = sb.mesh_request(pool[i], 0);
+        o.auto_resend = 0;
+        wait_op(o, 500);
+        if (sb.n_request_hit != hits + 1) begin
+          sb.fail($sformatf("uncontended RD_SHARED of Owned line %h not answered with data", pool[i]));
+        end else begin
+          if (fastest == 0 || sb.request_latency < fastest) fastest = sb.request_latency;
+          if (sb.request_latency > worst) worst = sb.request_latency;
+        end
+      end
+    end
+    $display("read hit on the mesh: %0d to %0d cycles", fastest, worst);
+    if (worst != fastest) sb.fail($sformatf("uncontended read hits took %0d to %0d cycles", fastest, worst));
     finish_test();
   endtask
 
@@ -882,10 +910,61 @@ module opc_bridge_tb;
     else sb.die_id = value[1:0];
     reg_expect(REG_CTRL, 16'(sb.die_id), 16'h0003);
 
+    // frames sent 0 to 3 ring cycles after a ring reset that cut a write
+    for (int delay = 0; delay < 4; delay++) ring_probe(delay);
+    reg_expect(REG_ID, 16'h0C51, 16'hFFFF);
+
     traffic_on = 1;
     repeat (300) @(posedge core_clk);
     traffic_on = 0;
     finish_test();
+  endtask
+
+  // A write of CTRL is cut by a two-cycle ring reset, then a read of CTRL is sent a given number
+  // of ring cycles after release. Its data word looks like a write of CTRL, so a node that took
+  // it for a command would change CTRL or send a stray word. The read is answered in full or
+  // not taken at all and sent again, and CTRL changes at most once.
+  task automatic ring_probe(input int delay);
+    logic [1:0]  old_die;
+    logic [1:0]  cut;
+    logic [15:0] command;
+    logic [15:0] data;
+    logic [15:0] value;
+    int status;
+    bit got;
+    old_die = sb.die_id;
+    cut = old_die + 2'd1;
+    u_ring.send_frame({4'd0, 1'b1, 1'b0, 2'd0, REG_CTRL}, 16'(cut));
+    #(10.0 * real'(random_range(10, 90)) / 100.0);
+    ring_rst_n = 0;
+    repeat (2) @(posedge ring_clk);
+    #1;
+    ring_rst_n = 1;
+    repeat (delay) @(negedge ring_clk);
+    if (u_ring.words.size() != 0)
+      sb.fail($sformatf("ring: %0d words out for a write cut by a ring reset", u_ring.words.size()));
+
+    u_ring.send_frame({4'd0, 1'b0, 1'b0, 2'd0, REG_CTRL}, {4'd0, 1'b1, 1'b0, 2'd0, REG_CTRL});
+    u_ring.receive_frame(400, command, data, got);
+    if (got) begin
+      status = int'(command[9:8]);
+      if (command != {4'd0, 1'b0, 1'b1, 2'd0, REG_CTRL} || status != 0)
+        sb.fail($sformatf("ring: read %0d cycles after a ring reset answered %h %h", delay, command, data));
+      value = data;
+      $display("ring probe %0d cycles after release: taken", delay);
+    end else begin
+      if (u_ring.words.size() != 0)
+        sb.fail($sformatf("ring: %0d words out for a read sent %0d cycles after a ring reset", u_ring.words.size(), delay));
+      $display("ring probe %0d cycles after release: not taken, sent again", delay);
+      u_ring.access(0, REG_CTRL, 16'h0, status, value, got);
+      if (!got || status != 0)
+        sb.fail($sformatf("ring: read resent %0d cycles after a ring reset answered %0d status %0d", delay, got, status));
+    end
+
+    if (value[1:0] != old_die && value[1:0] != cut)
+      sb.fail($sformatf("ring: CTRL %h after a ring reset, expected %0d or %0d", value, old_die, cut));
+    else sb.die_id = value[1:0];
+    reg_expect(REG_CTRL, 16'(sb.die_id), 16'h0003);
   endtask
 
   // Back-to-back line reads in one slice, data compared beat by beat
@@ -960,6 +1039,26 @@ module opc_bridge_tb;
         o = sb.mesh_request(lines[2], 0);
         drain(2000);
       end
+    end
+
+    // RD_UNIQUE hits behind two snoop hits of one slice, the request sent 0 to 5 cycles after the
+    // snoops, so that some wait in the hit queue
+    for (int delay = 0; delay < 6; delay++) begin
+      lines.delete();
+      for (int i = 0; i < 3; i++) begin
+        a = sb.fresh_line(2, 10 + delay * 3 + i);
+        allocate(a);
+        lines.push_back(a);
+      end
+      repeat (20) @(posedge core_clk);
+      o = sb.peer_snoop(lines[0], 0, sb.other_die());
+      o = sb.peer_snoop(lines[1], 0, sb.other_die());
+      repeat (delay) @(posedge core_clk);
+      o = sb.mesh_request(lines[2], 1);
+      o.auto_resend = 0;
+      wait_op(o, 1000);
+      if (!o.wb_seen) sb.fail($sformatf("RD_UNIQUE hit %0d cycles behind two snoop hits made no write-back", delay));
+      drain(2000);
     end
     finish_test();
   endtask
@@ -1158,6 +1257,27 @@ module opc_bridge_tb;
     if (!miss.evict_seen) sb.fail("the miss holding the last tracker entry did not write back its victim");
     sb.release_completions();
     drain(3000);
+
+    // a snoop of a set whose miss waits in forward slot 0, 1, 2 or 3 is retried
+    held.delete();
+    for (int i = 0; i < 4; i++) begin
+      o = sb.peer_snoop(sb.fresh_line(3, 20 + i), 0, sb.other_die());
+      o.forced_answer = ANS_DATA_UD;
+      o.hold_answer = 1;
+      held.push_back(o);
+      for (int c = 0; c < 200 && !o.forwarded; c++) @(posedge core_clk);
+      if (!o.forwarded) sb.fail($sformatf("miss %0d with the mesh silent not forwarded", i));
+    end
+    foreach (held[i]) begin
+      retries = sb.n_retry;
+      o = sb.peer_snoop(sb.fresh_line(3, 20 + i), 0, sb.other_die());
+      o.auto_resend = 0;
+      wait_op(o, 1000);
+      if (sb.n_retry != retries + 1) sb.fail($sformatf("snoop of set %0d accepted while its miss waits for the mesh", 20 + i));
+    end
+    foreach (held[i]) held[i].hold_answer = 0;
+    sb.release_answers();
+    drain(3000);
     finish_test();
   endtask
 
@@ -1175,6 +1295,9 @@ module opc_bridge_tb;
   // Injected tag errors under snoop traffic
   task automatic run_tag_ecc();
     logic [41:0] a;
+    logic [41:0] b;
+    opc_op held;
+    opc_op next;
     logic [15:0] value;
     opc_op o;
     int retries;
@@ -1229,6 +1352,37 @@ module opc_bridge_tb;
     traffic_on = 0;
     drain(2000);
     if (sb.cnt_sbe != 6 || sb.cnt_dbe != 2) sb.fail($sformatf("model saw %0d single-bit and %0d double-bit errors", sb.cnt_sbe, sb.cnt_dbe));
+
+    // single-bit error in way 1 met by a snoop miss of its set, while slot 0 holds a miss and a
+    // second snoop follows in the next cycle, so the replay must keep its own forward slot
+    a = sb.fresh_line(1, 50);
+    allocate(a);
+    reg_write(REG_ECC_INJECT, 16'h0005);
+    sb.inject_armed[1] = 1;
+    b = sb.fresh_line(1, 50);
+    allocate(b);
+    held = sb.peer_snoop(sb.fresh_line(1, 51), 0, sb.other_die());
+    held.forced_answer = ANS_DATA_UD;
+    held.hold_answer = 1;
+    for (int i = 0; i < 200 && !held.forwarded; i++) @(posedge core_clk);
+    if (!held.forwarded) sb.fail("miss held in the mesh not forwarded");
+    o = sb.peer_snoop(sb.fresh_line(1, 50), 0, sb.other_die());
+    o.forced_answer = ANS_DATA_UD;
+    next = sb.peer_snoop(sb.fresh_line(1, 52), 0, sb.other_die());
+    next.forced_answer = ANS_DATA_UD;
+    wait_op(o, 2000);
+    wait_op(next, 2000);
+    held.hold_answer = 0;
+    sb.release_answers();
+    wait_op(held, 2000);
+    drain(2000);
+
+    // The model ties the error to line b, but the miss met it first and the entry was corrected.
+    sb.cnt_sbe++;
+    sb.poison.delete(b);
+    reg_expect(REG_CNT_SBE, 16'(sb.cnt_sbe), 16'hFFFF);
+    snoop_wait(b, 0, -1, 1);
+    if (!sb.owned(b)) sb.fail($sformatf("line %h lost after a single-bit error in way 1", b));
     finish_test();
   endtask
 

@@ -381,6 +381,7 @@ package opc_tb_pkg;
 
     // latency of the last snoop hit, header in to first beat out
     int         hit_latency;
+    int         request_latency;
 
     // statistics
     int         n_hit;
@@ -1596,6 +1597,7 @@ package opc_tb_pkg;
       check(m, e, 1, "RD_SHARED hit data");
       lines[a].presence[die_id] = 1'b1;
       touch(a, !o.overlapped);
+      request_latency = int'(m.cycle - o.sent_cycle);
       n_request_hit++;
       end_op(o);
     endfunction
