@@ -184,12 +184,17 @@ FIFOs (about 3,800), against about 6,600 in the plan.
 The spine in numbers (origin at the die's lower left, spine from 150 to
 310.002 um):
 
-* The beat-queue column is centred in the spine (213.354 to 246.604 um), its
-  four macros stacked without gaps. The flow orders them by the first index
-  in their names and turns them R0 and MY in turn from the north, so that
-  each strip beside the column takes two banks' pins. The column ends 12 um
-  below the north edge, for the mesh port registers, and its south end is
-  at 38.94 um, which leaves a 38.94 um band for the adapter logic.
+* The beat-queue column is centred in the spine (213.354 to 246.604 um). The
+  flow orders the four macros by the first index in their names and turns
+  them R0 and MY in turn from the north, so that each strip beside the
+  column takes two banks' pins. The column ends 11.96 um below the north
+  edge, for the mesh port registers, and its south end is at 35.09 um,
+  which leaves that band for the adapter logic.
+* The queues stand 1.296 um apart (27 M4 pitches), which their halos cover,
+  so no row is left between them. Where they abutted, the lowest pins of
+  each queue lay one M4 track above the obstruction of the queue below, and
+  both failing places of the router's last rounds were at those corners
+  (``bridge-route-3``).
 * The strips beside the column are (160.002 - 33.25) / 2 = 63.4 um wide.
 * The monitor keep-out is 15 x 15 um, from 290.002 to 305.002 um across
   (5 um west of the right column) and from 10.125 to 25.125 um up, so in the
@@ -239,6 +244,12 @@ channel, on M4 and M6.
      - 5,138
 
 The north edge takes 942 mesh pins and the south edge 571.
+
+The M5 and M7 straps of the grid run to the north and south die edges, and
+the pins are placed before the grid. Pin placement therefore keeps every
+strap pair, with 0.15 um on each side, free of pins along both edges. This
+leaves out about a fifth of the slots. Without it, 68 of the 502 violations
+left in ``bridge-route-3`` were mesh and adapter pins on or beside a strap.
 
 Utilization
 -----------
@@ -424,7 +435,7 @@ The flow's figures are after extraction, with the slow and the fast corner
 loaded together. The slice is run ``slice-signoff-2`` (tags on their own
 grid). Its clock figures come from the sign-off of ``slice-signoff-1``,
 whose layout differs only in the tags' grid. The top is run
-``bridge-route-3``, whose detailed route was stopped with 502 violations
+``bridge-route-4``, whose detailed route was stopped with 198 violations
 left, so its timing rests on an extraction that allowed connection faults.
 
 .. list-table::
@@ -435,22 +446,22 @@ left, so its timing rests on an extraction that allowed connection faults.
      - Top
    * - Setup slack after the tree, SS / FF
      - +44.6 / +373.5 ps
-     - +2.4 / +300.1 ps
+     - +1.2 / +306.5 ps
    * - Hold slack after the tree, SS / FF
      - +23.0 / +10.0 ps
-     - +19.7 / +10.0 ps
+     - +19.6 / +10.0 ps
    * - Setup slack routed, SS / FF
      - +55.0 / +392.2 ps
-     - +32.7 / +308.5 ps
+     - -6.0 / +266.6 ps
    * - Hold slack routed, SS / FF
      - +26.3 / +10.1 ps
-     - +20.6 / +9.2 ps
+     - +20.0 / +9.7 ps
    * - Global route overflow
      - 0
      - 0
    * - Router violations
      - 0
-     - 502 (route stopped)
+     - 198 (route stopped)
    * - Antenna violations
      - 0 (the kit has no antenna rules)
      - 0 (the kit has no antenna rules)
@@ -459,7 +470,7 @@ left, so its timing rests on an extraction that allowed connection faults.
      - 54.2% (target 52%)
    * - Mean insertion delay, SS / FF
      - 200 / 121 ps (sign-off)
-     - 410 / 237 ps (``core_clk``), 323 / 181 ps (``ring_clk``)
+     - 410 / 237 ps (``core_clk``), 323 / 181 ps (``ring_clk``), both ``bridge-route-3``
    * - Clock skew, port skew
      - 28.6 ps, 16.7 ps (sign-off)
      - not measured
@@ -468,6 +479,10 @@ left, so its timing rests on an extraction that allowed connection faults.
      - not measured
 
 The top misses its utilization target by 2.2 points and is not routed
-clean. Its failing paths on the global routes start at crossbar registers
-that each feed two partitions across the spine, which the RTL would need to
-duplicate.
+clean. Most of its remaining violations lie at the mouth of the left
+channel, where the mesh outputs of ``u_slice0`` and the adapter outputs of
+``u_slice1`` meet on the same vertical tracks (``bridge-route-4``). Its
+failing paths after extraction run from the egress answer queues into the
+first egress queue (-6.0 ps), and on the global routes from crossbar
+registers that each feed two partitions across the spine, which the RTL
+would need to duplicate.

@@ -126,6 +126,9 @@ if {$level eq "opc_bridge"} {
   # BEAT QUEUES
   # One column down the centre of the spine, below the band of mesh port registers.
   # Orientations alternate, so that each strip beside the column takes two banks' pins.
+  # The queues stand a little apart: where they abutted, the lowest pins of each
+  # queue sat one M4 track above the obstruction of the queue below, and the
+  # router could not reach them.
   set queues [macros_of fakeram7_64x256]
   lassign [master_size [lindex $queues 0]] width height
   set spine_x0 $slice_width
@@ -149,7 +152,7 @@ if {$level eq "opc_bridge"} {
       set strip_x0 [expr {$x + $width + $halo_x}]
       create_blockage -region [list $strip_x0 $y0 [expr {$strip_x0 + $queue_pin_strip}] $y1] -soft
     }
-    set y [expr {$y - $height}]
+    set y [expr {$y - $height - $queue_gap}]
     incr position
   }
 

@@ -13,8 +13,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $grid_pins
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_strap_pitch -offset 0.513
+lassign $m5_strap width spacing offset
+add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $strap_pitch -offset $offset
+lassign $m6_strap width spacing offset
+add_pdn_stripe -grid core -layer M6 -width $width -spacing $spacing -pitch $m6_strap_pitch -offset $offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -22,7 +24,8 @@ add_pdn_connect -grid core -layers {M5 M6}
 if {$level eq "opc_bridge"} {
   # M7 straps over the whole die join the partitions' M6 straps. The via
   # pitch keeps V6 cuts apart by the deck's spacing.
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $strap_pitch -offset 2.0
+  lassign $m7_strap width spacing offset
+  add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing -pitch $strap_pitch -offset $offset
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
   define_pdn_grid -name partitions -voltage_domains CORE -macro -cells opc_slice -halo {0 0 0 0}

@@ -44,7 +44,23 @@ if {$level eq "opc_bridge"} {
   set_io_pin_constraint -pin_names [port_names {ring_in_* ring_clk ring_rst_n}] -region left:$channel
   set_io_pin_constraint -pin_names [port_names {ring_out_*}] -region right:$channel
 
-  place_pins -hor_layers $ring_layers -ver_layers $mesh_layers -min_distance 2 -min_distance_in_tracks
+  # STRAPS AT THE NORTH AND SOUTH EDGES
+  # The grid is laid after the pins, and its M5 and M7 straps run to the die
+  # edge, so pins under a strap pair or its vias shorted to it (bridge-route-3).
+  # Each pair, with a margin for the end-of-line rules, is kept free of pins.
+  set margin 0.15
+  set excluded {}
+  foreach strap [list $m5_strap $m7_strap] {
+    lassign $strap width spacing offset
+    for {set center $offset} {$center - $width / 2 < $spine_x1} {set center [expr {$center + $strap_pitch}]} {
+      set x0 [expr {$center - $width / 2 - $margin}]
+      set x1 [expr {$center + 1.5 * $width + $spacing + $margin}]
+      if {$x1 < $spine_x0} continue
+      foreach edge {top bottom} { lappend excluded -exclude [format "%s:%.3f-%.3f" $edge $x0 $x1] }
+    }
+  }
+
+  place_pins -hor_layers $ring_layers -ver_layers $mesh_layers -min_distance 2 -min_distance_in_tracks {*}$excluded
 }
 
 save_stage 2_3_pins

@@ -21,6 +21,7 @@ set utilization_target 52
 set queue_top_band 12.0                   ;# mesh port registers above the beat queues
 set pin_strip 3.0                         ;# um of the spine beside each partition edge kept free of cells
 set queue_pin_strip 4.0                   ;# um in front of each beat queue's pins kept free of cells
+set queue_gap 1.296                       ;# um between stacked queues, whole M4 pitches inside both halos
 # The monitor keep-out stands 5 um from the right column, in the spine's lower
 # third, with its edges between rails
 set keepout_east [expr {[lindex $slice_size 0] + $spine_width - 5.0}]
@@ -33,6 +34,9 @@ set ring_layers {M4 M6}
 
 # POWER
 set strap_pitch 10.8
+set m5_strap {0.12 0.072 0.3}              ;# width, spacing and offset of each pair, um
+set m6_strap {0.288 0.096 0.513}
+set m7_strap {0.544 0.128 2.0}
 set m6_strap_pitch 10.8
 set dense_grid_cells {}
 set grid_pins M7

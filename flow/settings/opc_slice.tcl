@@ -22,6 +22,8 @@ set pin_layers {M4 M6}
 
 # POWER
 set strap_pitch 5.4
+set m5_strap {0.12 0.072 0.3}              ;# width, spacing and offset of each pair, um
+set m6_strap {0.288 0.096 0.513}
 # M6 runs east to west over the macros, where it is the only free layer for
 # the buses between the channels and the pin edge, so its straps are sparser.
 set m6_strap_pitch 10.8
