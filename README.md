@@ -11,29 +11,34 @@ home memory. ASAP7, 850 MHz, 40 SRAMs.
 
 ## Status
 
-Not signed off. The slice is routed clean and passes most of its sign-off;
-the top is routed with router violations left and its sign-off is not run
-yet. Every open item is in `signoff/pending` and below. The RTL is not
-frozen.
+Not signed off. The slice is routed clean and its whole sign-off gives
+SIGNOFF OPEN with 26 checks passed and only the mutant draw open (run
+slice-signoff-3). The top is routed with 198 router violations left and
+its sign-off is not run yet. Every open item is in `signoff/pending` and
+in the table below. The RTL is not frozen: the top is four times its
+planned size, and the next change gives the slice's two outputs a start
+permission or credit so that the top can shrink (see the design review).
+Layout figures come from the layouts of commits a4ef82d (slice) and
+db82922 (top); bench figures from commit 9ad8b4e.
 
 | Target (specification) | Limit | Measured | Run or source |
 |---|---|---|---|
-| `core_clk` setup slack, slice, SS with 5% OCV | >= 0 | +55 ps (routed, extracted) | slice-signoff-2 |
-| Hold slack, slice, FF | >= 0 | +10 ps | slice-signoff-2 |
-| `core_clk` setup slack, top, SS | >= 0 | +33 ps, with router violations left | bridge-route-3 |
+| `core_clk` setup slack, slice, SS with 5% OCV | >= 0 | +61 ps (sign-off, extracted) | slice-signoff-3 |
+| Hold slack, slice, FF | >= 0 | +10 ps | slice-signoff-3 |
+| `core_clk` setup slack, top, SS | >= 0 | -6 ps after extraction, with router violations left | bridge-route-4 |
 | Snoop hit, first data beat at the adapter | <= 9 cycles | 7 cycles | bench `snoop_hit` |
 | Adapter throughput, egress and ingress | >= 27.2 GB/s | 27.21 and 27.21 GB/s | bench `workload` |
 | Slice size | about 24,000 cells | 19,937 synthesized, 23,800 placed without taps, at `TRACKER_ENTRIES` = 8 | `make synth-counts`, tools notes |
 | Top size | about 15,000 cells (sign-off allows 45,000) | 60,148 synthesized | top RTL second pass |
 | SLVT share | <= 35% of cells | 14.5% slice, 9.4% top | `make targets` |
-| Utilization | slice 53%, top logic 52% | 45.5% slice, 54.2% top | slice-signoff-2, bridge-route-3 |
+| Utilization | slice 53%, top logic 52% | 45.5% slice, 54.2% top | slice-signoff-2, bridge-route-4 |
 | Spare cells | 2% of cell area | 1.80% slice, 1.66% top | `make targets` |
-| Static IR drop, slice share | <= 1.25% | 0.70% | slice-signoff-2 |
+| Static IR drop, slice share | <= 1.25% | 0.70% | slice-signoff-2, slice-signoff-3 |
 | Static IR drop, top share | <= 1.25% | not measured | |
 | Channels between partitions | <= 10 um | 8.14 um | `make check-floorplan` |
 | Keep-out, cells and M1 to M4 routing | none | none | `make targets` |
-| Router violations | 0 | slice 0, top 502 | slice-route-3, bridge-route-3 |
-| Mutants caught, all / control | >= 85% / 70% | top 26 of 30 / 17 of 20; slice 18 of 30 / 15 of 20 | sign-off mutants |
+| Router violations | 0 | slice 0, top 198 | slice-route-3, bridge-route-4 |
+| Mutants caught, all / control | >= 85% / 70% | top 25 of 30 / 17 of 20; slice 21 of 30 / 17 of 20 | sign-off mutants |
 | Coverage, lines and branches | >= 90% | top 99.5% / 98.8%, slice 99.4% / 99.2% | sign-off coverage |
 | Revision B, gates per change | <= 30 | top 8, slice about 85 | `eco/` patches synthesized |
 
