@@ -5,6 +5,10 @@ SIM   ?= poppy
 EQUIV ?= eqcheck
 TOOLS := $(SYNTH) $(PNR) $(SIM) $(EQUIV)
 
+# Options of the layout tool's own, which every stage of the flow sources
+# once the design is loaded
+PNR_SETUP ?= tools/pnr_setup.tcl
+
 FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_SDC_DIR ?= /opt/signoff
 
