@@ -252,8 +252,8 @@ if {[catch {
     for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
       if {"scan_out\[$index\]" in [lmap b [$net getBTerms] { $b getName }]} break
       set next "NULL"
-      # Repair may have put buffers or inverters into a chain, hold repair
-      # a dozen or more in a row
+      # Repair may have put buffers or inverters (clock inverters too) into a
+      # chain, hold repair a dozen or more in a row
       set frontier [list $net]
       for {set depth 0} {$depth < 32 && $next eq "NULL" && [llength $frontier]} {incr depth} {
         set further {}
@@ -276,7 +276,7 @@ if {[catch {
               set next [[$inst findITerm [string map {scan_in scan_out} $pin]] getNet]
               break
             }
-            if {[regexp {^(BUF|INV|HB)} $master]} {
+            if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
               foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend further [$output getNet] }
               }

@@ -34,13 +34,13 @@ FLOW_STAGES := \
   6_final:finish:5_2_route
 
 # Inputs that every stage of a level reads
-flow_common = flow/scripts/load.tcl flow/settings/$(1).tcl constraints/$(1)_flow.sdc constraints/$(1)_func.sdc
+flow_common = flow/scripts/load.tcl flow/settings/$(1).tcl constraints/$(1)_flow.sdc constraints/$(1)_func.sdc $(PNR_SETUP)
 FLOW_BLOCK_VIEWS_opc_slice :=
 FLOW_BLOCK_VIEWS_opc_bridge := $(foreach corner,$(FLOW_CORNERS),$(BUILD)/opc_slice/opc_slice_$(corner).lib) \
   $(BUILD)/opc_slice/opc_slice.lef
 
 flow_env = LEVEL=$(1) RESULTS=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/1_synth.v \
-  FLOW_SDC=constraints/$(1)_flow.sdc THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME)
+  FLOW_SDC=constraints/$(1)_flow.sdc THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) PNR_SETUP=$(PNR_SETUP)
 
 # Runs one script of the flow; its log and run time go to LEVEL/logs
 define flow_run

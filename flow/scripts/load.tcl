@@ -56,6 +56,7 @@ proc load_stage {stage {corners SS}} {
   global results platform
   read_corners $corners
   read_db $results/$stage.odb
+  if {[info exists ::env(PNR_SETUP)] && $::env(PNR_SETUP) ne ""} { source $::env(PNR_SETUP) }
   # Behind the tree the port budgets count from the mean clock arrival
   if {[string match {[456]_*} $stage]} { set ::clock_tree_built 1 }
   read_sdc $::env(FLOW_SDC)

@@ -158,7 +158,9 @@ if {$level eq "opc_bridge"} {
 
   # MONITOR KEEP-OUT
   # No cells, and no routing on M1 to M4.
-  # Rows under it are cut, so that no tap lands there.
+  # Rows under it are cut, so that no tap lands there. The cut rows end a
+  # little short of it: where a rail ended 0.022 um from the obstruction, the
+  # rail at its top edge broke the M2 end-of-line keep-out rule.
   set blockage [create_blockage -region $keepout]
   set box [lmap value $keepout { ord::microns_to_dbu $value }]
   lassign $box keep_x0 keep_y0 keep_x1 keep_y1
@@ -166,6 +168,7 @@ if {$level eq "opc_bridge"} {
   foreach layer {M1 M2 M3 M4} {
     odb::dbObstruction_create [ord::get_db_block] [$tech findLayer $layer] {*}$box
   }
+  set row_gap [ord::microns_to_dbu $keepout_row_gap]
   foreach row [[ord::get_db_block] getRows] {
     set row_box [$row getBBox]
     if {[$row_box yMax] <= $keep_y0 || [$row_box yMin] >= $keep_y1} continue
@@ -177,8 +180,8 @@ if {$level eq "opc_bridge"} {
     set name [$row getName]
     set last_x [$row_box xMax]
     odb::dbRow_destroy $row
-    set left_sites [expr {($keep_x0 - $row_x) / $site_width}]
-    set right_x [expr {$row_x + int(ceil(double($keep_x1 - $row_x) / $site_width)) * $site_width}]
+    set left_sites [expr {($keep_x0 - $row_gap - $row_x) / $site_width}]
+    set right_x [expr {$row_x + int(ceil(double($keep_x1 + $row_gap - $row_x) / $site_width)) * $site_width}]
     set right_sites [expr {($last_x - $right_x) / $site_width}]
     if {$left_sites > 0} {
       odb::dbRow_create [ord::get_db_block] ${name}_west $site $row_x $row_y $orient HORIZONTAL $left_sites $site_width

@@ -60,6 +60,16 @@ if {$level eq "opc_bridge"} {
     }
   }
 
+  # PARTITION CORNERS
+  # The partitions' obstructions reach their edges, so a pin at either end of
+  # the spine has no free track on one side. Both ends of the south edge left
+  # spacing faults on M6 (scan_in[0] and scan_in[10], bridge-route-4). The pin
+  # strips stay free of pins at both edges.
+  foreach edge {top bottom} {
+    lappend excluded -exclude [format "%s:%.3f-%.3f" $edge $spine_x0 [expr {$spine_x0 + $pin_strip}]]
+    lappend excluded -exclude [format "%s:%.3f-%.3f" $edge [expr {$spine_x1 - $pin_strip}] $spine_x1]
+  }
+
   place_pins -hor_layers $ring_layers -ver_layers $mesh_layers -min_distance 2 -min_distance_in_tracks {*}$excluded
 }
 

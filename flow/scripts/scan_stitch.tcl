@@ -23,7 +23,15 @@ proc output_net {name} {
   if {$net ne "NULL"} {
     if {[llength [$net getITerms]] == 0} { return $net }
     $bterm disconnect
-    $net rename ${name}_unused
+    # A net that still carries an input port keeps that port's name, or the
+    # netlist writer leaves the port unconnected to it
+    set others [$net getBTerms]
+    if {[llength $others] > 0} {
+      set kept [[lindex $others 0] getName]
+      if {[$net getName] ne $kept} { $net rename $kept }
+    } else {
+      $net rename ${name}_unused
+    }
     set loads [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [list] : $iterm} }]
     if {[llength [concat {*}$loads]] == 0} {
       foreach iterm [$net getITerms] {

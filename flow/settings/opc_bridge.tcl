@@ -26,6 +26,7 @@ set queue_gap 1.296                       ;# um between stacked queues, whole M4
 # third, with its edges between rails
 set keepout_east [expr {[lindex $slice_size 0] + $spine_width - 5.0}]
 set keepout [list [expr {$keepout_east - 15.0}] 10.125 $keepout_east 25.125]
+set keepout_row_gap 0.05                  ;# um from the cut rows, over the M2 end-of-line keep-out (0.031 um)
 
 # PINS
 set mesh_layers {M3 M5 M7}
@@ -63,6 +64,11 @@ set clock_cluster_size 24
 # REPAIR
 set setup_margin 10                       ;# ps kept for the routed wires
 set hold_margin 10                        ;# ps kept for extraction and the fast corner
+# Repair keeps to the limits of slew, load and fanout, without the layout
+# tool's own crosstalk buffering. On the routes over and into the partitions
+# that buffering added 21,855 buffers at global route (bridge-route-4), and
+# the router failed where they piled up at the mouth of the left channel.
+set crosstalk_repair 0
 
 # ROUTING
 set clock_layers M4-M7
