@@ -204,7 +204,7 @@ The cases below fail. The fixes are proposals and are not yet in the plan.
    * - O5
      - The top's flops, recounted from the fixed port lists and the credits
        that the interface grants: 1,504 port registers, 4 x 1,019 registers
-       behind the partition pins (the slice has 1,029 pins, not the planned
+       behind the partition pins (the slice has 1,033 pins, not the planned
        770), 2,048 skid bits, ingress header FIFOs for 12 request, 16 snoop
        and 16 response headers (2,428 bits), and mesh ingress buffers for
        the 28 mesh credits (1,356 bits). That is 11,412 flops, 4,160 um2
@@ -320,6 +320,79 @@ Findings of the protocol models
        logic into revision A would leave cells without a function there
      - the revision B patch's synthesis
 
+Second review of the plan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Six more cases were raised against the plan. Each got a directed run of the
+bench, which was run on the RTL before any change; the run names the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 30 20
+
+   * - Case
+     - Failing case in the plan
+     - Outcome in the RTL
+     - Covered by
+   * - S1
+     - An evicted Owned line waits in a tracker entry for egress credits,
+       and a mesh read of it misses, is forwarded to the home and overtakes
+       the write-back, so the home returns stale data
+     - Already handled. Every mesh request is matched against the
+       tracker's line addresses, from the eviction until ``COMP_WB``, and
+       gets ``RETRY`` (interface specification, Mesh requests)
+     - wb_overtake
+   * - S2
+     - Snoops sent on shared credits have no reserved egress room, so a
+       stalled adapter lets snoop hits overrun the egress banks
+     - Already handled. A snoop leaves the ingress queue, and its credit of
+       either pool is freed, only while its slice has fewer than nine
+       answers open, and the egress keeps room for nine answers a slice
+     - snoop_shared_credits
+   * - S3
+     - Data beats of all channels share one queue, so a blocked write-back
+       ahead of a response deadlocks both dies
+     - Already handled. Egress beats wait in rows of their own message's
+       slot and a message leaves as soon as its own credits allow; at the
+       ingress the write-back's header and its beats are queued apart
+     - response_drain
+   * - S4
+     - A core reset during a register access leaves the ring handshake
+       stuck
+     - Fixed. The ring side already gave up with status 1 when core-ready
+       fell, but a core reset just after the acknowledge rose cleared the
+       answer registers before the ring side took them, and the frame came
+       back with status 0 and data 0. The answer registers now keep their
+       value through a core reset
+     - ring_core_reset
+   * - S5
+     - After a core reset, a local cache's old answer to a forwarded snoop
+       is taken as the answer for a new snoop on the same forward slot
+     - Fixed. The reset epoch is now five bits and stands in bits 11:7 of
+       both kinds of slice transaction identifier, and an answer with
+       another epoch is dropped. An answer held over exactly 32 core resets
+       would still match, and the interface specification lists the mesh's
+       obligation
+     - stale_snoop_answer
+   * - S6
+     - Header, beat 0 and beat 1 share the slice's one output register, so a
+       slice returns one line every three cycles, not two
+     - Open. Header pins of their own let the slice send a line every two
+       cycles, but the egress banks then receive up to two beats a cycle
+       each from four slices and take one, so the top must pace the
+       slices. Credits for the top's beat queues need three places a slice
+       and bank, which took the top's synthesis from 69,644 to 86,517 cells
+       (trial ``bridge-synth-beat-credits``, not kept). A start permission
+       from the egress, which would also remove most of the top's staging,
+       is the change we intend
+     - slice_rate (fails)
+
+The same analysis shows a weakness of the present egress that no run has
+reached: its one-beat stages in front of each bank hold as long as the four
+slices together bring at most one line a cycle, which the one snoop per
+cycle at the ingress gives over time. A backlog that all four slices drain
+at once could overrun a stage; an assertion in the stage would report it.
+
 Checked and found sound
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -351,7 +424,7 @@ Checked and found sound
   cover 24 entries.
 * **Slice area and pins.** The macros are 8,110 um2 (16.72 x 84, 8.36 x 28
   and 33.25 x 46.8 um). 53% of the 9,140 um2 left gives 1.27 times the
-  planned cell area. The 1,029 slice pins use 49% of the 2,096 slots on M4
+  planned cell area. The 1,033 slice pins use 49% of the 2,096 slots on M4
   and M6.
 * **North edge.** The 942 mesh pins use 47% of the 1,990 slots on M3, M5
   and M7 in 62 um. M5 and M7 alone (1,129) would leave too little, so M3 is

@@ -277,10 +277,11 @@ Fields that a slice fills in its own messages:
   ``SNP_RESP_ERR`` carries ``state`` and ``presence`` 0.
 * ``RETRY`` and ``COMP_DATA`` sent to a mesh requester carry ``src_die`` =
   ``tgt_die`` = ``die_id``.
-* A write-back's ``txn_id`` is kind 0 (bit 6), the epoch (bit 5) and the
-  tracker entry (bits 4:0), with bits 11:7 at 0. A forwarded snoop's is kind
-  1 (bit 6) and the forward slot (bits 2:0), with the other bits 0. A mesh
-  answer for a slot that is not waiting is dropped.
+* A write-back's ``txn_id`` is the reset epoch (bits 11:7), kind 0 (bit 6)
+  and the tracker entry (bits 4:0), with bit 5 at 0. A forwarded snoop's is
+  the reset epoch (bits 11:7), kind 1 (bit 6) and the forward slot (bits
+  2:0), with bits 5:3 at 0. A mesh answer whose epoch is not the current
+  one, or for a slot that is not waiting, is dropped.
 
 Link state and credits
 ----------------------
@@ -501,11 +502,17 @@ Home completions
 ~~~~~~~~~~~~~~~~
 
 A ``COMP_WB`` frees its tracker entry once no read of the entry's buffer rows
-is queued. Its ``txn_id`` carries the entry (bits 4:0), the reset epoch
-(bit 5) and kind 0 (bit 6). A completion whose epoch differs from the
-entry's, or whose entry is not waiting, is dropped and counted in CNT_STALE.
-The epoch is 0 after both resets are asserted together and flips on every
-core reset while ``ring_rst_n`` is high.
+is queued. Its ``txn_id`` carries the reset epoch (bits 11:7), kind 0
+(bit 6) and the entry (bits 4:0). A completion whose epoch is not the
+current one, or whose entry is not waiting, is dropped and counted in
+CNT_STALE.
+
+The reset epoch is a five-bit count. It is 0 after both resets are asserted
+together and counts up by one, from 31 to 0, on every core reset while
+``ring_rst_n`` is high. Because both kinds of slice transaction carry it, an
+answer to a write-back or a forwarded snoop from before a core reset
+matches nothing after it, unless a multiple of 32 core resets lie between
+them.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -527,6 +534,9 @@ Where requests meet
      - the snoop sees the write-back still pending
    * - a request and a pending write-back of its line
      - ``RETRY`` to the requester
+   * - a mesh answer from before a core reset and a snoop forwarded since
+       on the same slot
+     - the old answer is dropped, because its epoch is not the current one
    * - several sources wanting one credit pool
      - round robin; order free
    * - beat-queue write and read of one bank in one cycle
@@ -561,7 +571,7 @@ Resets
        already reached the core is performed once, any other is dropped.
        Core registers keep their values and core traffic goes on.
    * - both
-     - as both rows; the write-back epoch is cleared
+     - as both rows; the reset epoch is cleared
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -687,6 +697,8 @@ correct only if its peers keep these rules:
   ``WB_FULL`` with ``RETRY``.
 * The system flushes every Owned line before it asserts ``core_rst_n``
   alone, and waits until the home die has answered every ``WB_FULL``.
+* A mesh agent answers a forwarded snoop, or drops it, before 31 more core
+  resets have passed.
 
 Open points
 -----------

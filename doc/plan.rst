@@ -185,13 +185,15 @@ Tracker and forward slots
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The write-back conflict tracker has ``TRACKER_ENTRIES`` entries. Each holds
-a full line address (42 bits), a valid bit, the epoch at the time it was sent and a
-rows-written bit, which the second buffer-row write sets. An entry stands
-for one write-back that waits for its ``COMP_WB``, so the outstanding
-write-backs per slice equal ``TRACKER_ENTRIES``. The entry number, the epoch
-and the kind bit make up the low seven bits of the write-back's
-``txn_id``, as the interface specification fixes (section Home
-completions). Five entry bits cover the 24 entries of the upper limit.
+a full line address (42 bits), a valid bit and a rows-written bit, which
+the second buffer-row write sets. An entry stands for one write-back that
+waits for its ``COMP_WB``, so the outstanding write-backs per slice equal
+``TRACKER_ENTRIES``. The entry number and the kind bit make up the low seven
+bits of the write-back's ``txn_id`` and the top's reset epoch its upper five,
+as the interface specification fixes (section Home completions). Five entry
+bits cover the 24 entries of the upper limit. An entry needs no epoch of its
+own, because every core reset clears the slice and the epoch changes only
+then.
 
 An entry is freed by its ``COMP_WB`` only once no read of its buffer rows is
 queued. Revision A already keeps the rows-written bit and this rule, so that
@@ -341,15 +343,15 @@ index.
      - snoops, responses and data for the mesh
    * - ``csr_``
      - in and out
-     - 20
-     - die and slice identifiers, ECC injection, epoch, ready, events,
-       last double-bit error
+     - 24
+     - die and slice identifiers, ECC injection, reset epoch (5 bits), ready,
+       events, last double-bit error
    * - clock, reset, scan
      - in and out
      - 9
      - ``core_clk``, ``core_rst_n``, ``scan_en``, 3 chains
 
-The slice has 1,029 pins in all, every one on its spine-facing edge.
+The slice has 1,033 pins in all, every one on its spine-facing edge.
 
 Mesh interface
 ~~~~~~~~~~~~~~
@@ -568,7 +570,7 @@ Main sizes
   are 645 slots on M5 (0.048 um pitch) and 484 on M7 (0.064 um), 1,129 in
   all, which is too tight. M3 (0.036 um) adds 861, for 1,990 slots, so the
   mesh pins use M3, M5 and M7 (47% of the slots).
-* **Partition pins.** A slice has 1,029 pins on its 115 um spine edge. M4
+* **Partition pins.** A slice has 1,033 pins on its 115 um spine edge. M4
   and M6 at two tracks give 1,198 + 898 = 2,096 slots (49% used).
 
 Inside a slice (R0 view, spine to the east) the four data macros stand at
@@ -607,7 +609,7 @@ Pins and keep-out
      - 17
    * - Partition, spine-facing edge
      - every slice port
-     - 1,029 a slice
+     - 1,033 a slice
 
 The 15 x 15 um keep-out for the package power manager's monitor lies off
 centre in the south band, in the spine's lower third (below 79 um), beside

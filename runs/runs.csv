@@ -24,3 +24,4 @@ bridge-route-3,6_final,0.033,0.000,0.009,0,502,16636,new slice views; route ende
 bridge-route-4,6_final,-0.006,-0.010,0.010,0,198,16596,queues 1.296 um apart and edge pins off the straps: beat-queue violations 213 to 14 and edge pins 69 to 3; route stopped after 11 rounds (151 before the last) with 135 at the left channel mouth; utilization 54.2% (target 52); sign-off try gave no verdict in 23 min
 slice-signoff-3,6_final,0.061,0.000,0.010,0,0,3564,whole sign-off on the routed slice: 26 passed and the mutant draw open (18 of 30); runs/signoff.csv recorded
 bridge-route-5,6_final,0.053,0.000,0.010,0,0,14757,crosstalk repair off at the top (21855 buffers at global route before); no pins in the end strips; keep-out rows 0.05 um short: router clean in 10 rounds; utilization 48.2%; earlier netlist; sign-off not run
+bridge-synth-beat-credits,1_synth,,,,,not routed,19330,trial: slice header and beat pins with three-beat credit queues in front of each egress bank; 86517 cells and 25056 registers against 69644 and 20502; not kept

@@ -71,7 +71,15 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # STRUCTURE
 [[allow]]
 what = "unread_input"
-names = ["dat_in_txn_id[3]", "dat_in_txn_id[4]", "dat_in_txn_id[5]", "dat_in_txn_id[7]", "dat_in_txn_id[8]",
-         "dat_in_txn_id[9]", "dat_in_txn_id[10]", "dat_in_txn_id[11]", "rsp_in_txn_id[7]", "rsp_in_txn_id[8]",
-         "rsp_in_txn_id[9]", "rsp_in_txn_id[10]", "rsp_in_txn_id[11]"]
+names = ["dat_in_txn_id[3]", "dat_in_txn_id[4]", "dat_in_txn_id[5]", "rsp_in_txn_id[5]"]
 reason = "the top passes the whole transaction identifier; the slice's own identifiers use only the kind, epoch, entry and slot bits, and the interface sends the others as 0"
+
+# DIRECTED RUNS OF THE SECOND PLAN REVIEW
+# The bench has its twelve runs. These four count for coverage and mutants;
+# ring_core_reset and slice_rate time or measure by signals inside the
+# bridge and run only in make bench.
+[[extra_bench]]
+top = "opc_bridge_tb"
+files = ["tb/opc_tb_pkg.sv", "tb/opc_adapter_model.sv", "tb/opc_mesh_agents.sv", "tb/opc_ring_ctrl.sv", "tb/opc_bridge_tb.sv"]
+plusargs = ["+test=wb_overtake +seed=1", "+test=snoop_shared_credits +seed=1", "+test=response_drain +seed=1",
+            "+test=stale_snoop_answer +seed=1"]

@@ -24,6 +24,7 @@ module opc_adapter_model
   // KNOBS
   int  tx_pool [4] = '{16, 16, 16, 16};    // adapter buffers for the bridge's egress
   bit  tx_grant_hold = 0;
+  bit  tx_pool_hold [4] = '{0, 0, 0, 0};   // one pool's grants held back
   bit  shared_allowed [4] = '{1, 1, 1, 1};
   bit  peer_enable = 1;
   bit  send_enable = 1;
@@ -48,6 +49,8 @@ module opc_adapter_model
   // STATISTICS
   longint tx_flits;
   longint rx_flits;
+  longint rx_granted [4];                   // bridge ingress credit grants by pool
+  longint rx_taken [4];                     // ingress flits sent, by the pool they used
 
   logic              drive_flitv;
   logic [1:0]        drive_vc;
@@ -69,6 +72,7 @@ module opc_adapter_model
     int pool;
     pool = (vc != 3 && rx_held[vc] > 0) ? vc : 3;
     rx_held[pool]--;
+    rx_taken[pool]++;
     return pool;
   endfunction
 
@@ -77,6 +81,10 @@ module opc_adapter_model
     rr = 0;
     tx_flits = 0;
     rx_flits = 0;
+    for (int k = 0; k < 4; k++) begin
+      rx_granted[k] = 0;
+      rx_taken[k] = 0;
+    end
     link_was_up = 0;
     drive_flitv = 0;
     drive_vc = 0;
@@ -169,6 +177,7 @@ module opc_adapter_model
             sb.fail($sformatf("adapter: credit of pool %0d granted while the link is down", k));
           end else begin
             rx_held[k]++;
+            rx_granted[k]++;
             if (rx_held[k] > D2D_CREDITS[k])
               sb.fail($sformatf("adapter: pool %0d holds %0d credits, more than the %0d granted after link-up",
                                 k, rx_held[k], D2D_CREDITS[k]));
@@ -181,7 +190,7 @@ module opc_adapter_model
       // egress credits back to the bridge
       if (link_up && !tx_grant_hold) begin
         for (int k = 0; k < 4; k++) begin
-          if (tx_owed[k] > 0) begin
+          if (tx_owed[k] > 0 && !tx_pool_hold[k]) begin
             drive_crd[k] = 1;
             tx_owed[k]--;
             tx_granted_last[k] = 1;

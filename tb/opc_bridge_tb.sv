@@ -441,6 +441,44 @@ module opc_bridge_tb;
     end
   end
 
+  // INTERNAL PROBES
+  // Two runs time their stimulus by signals inside the bridge. The probes are compiled only
+  // with OPC_TB_PROBES, because the gate-level runs of the bench have no such hierarchy.
+`ifdef OPC_TB_PROBES
+  logic       probe_ring_req;      // ring side request to the core
+  logic       probe_core_ack;      // core side acknowledge
+  logic       probe_ack_back;      // acknowledge as the ring side sees it
+  logic [3:0] probe_beat;          // a data beat on a slice's adapter output
+
+  assign probe_ring_req = dut.u_ring_node.core_req;
+  assign probe_core_ack = dut.u_regs.ring_ack;
+  assign probe_ack_back = dut.u_ring_node.ack_sync;
+
+  // One output carries headers and beats, and a header with data is followed by its two beats
+  logic [3:0] probe_valid;
+  logic [3:0] probe_op [4];
+  int         probe_left [4] = '{0, 0, 0, 0};
+
+  assign probe_valid[0] = dut.u_slice0.d2d_out_valid === 1'b1;
+  assign probe_valid[1] = dut.u_slice1.d2d_out_valid === 1'b1;
+  assign probe_valid[2] = dut.u_slice2.d2d_out_valid === 1'b1;
+  assign probe_valid[3] = dut.u_slice3.d2d_out_valid === 1'b1;
+  assign probe_op[0]    = dut.u_slice0.d2d_out_flit[3:0];
+  assign probe_op[1]    = dut.u_slice1.d2d_out_flit[3:0];
+  assign probe_op[2]    = dut.u_slice2.d2d_out_flit[3:0];
+  assign probe_op[3]    = dut.u_slice3.d2d_out_flit[3:0];
+
+  for (genvar t = 0; t < 4; t++) begin : g_probe
+    assign probe_beat[t] = probe_valid[t] && probe_left[t] != 0;
+
+    always @(posedge core_clk) begin
+      if (core_rst_n !== 1'b1) probe_left[t] <= 0;
+      else if (probe_valid[t] && probe_left[t] != 0) probe_left[t] <= probe_left[t] - 1;
+      else if (probe_valid[t] && has_data(probe_op[t])) probe_left[t] <= 2;
+    end
+  end
+`endif
+
   // RUNS
   initial begin
     wait (core_clk === 1'b1);
@@ -457,6 +495,12 @@ module opc_bridge_tb;
       "writeback_race": run_writeback_race();
       "registers":      run_registers();
       "random":         run_random();
+      "wb_overtake":          run_wb_overtake();
+      "snoop_shared_credits": run_snoop_shared_credits();
+      "response_drain":       run_response_drain();
+      "ring_core_reset":      run_ring_core_reset();
+      "stale_snoop_answer":   run_stale_snoop_answer();
+      "slice_rate":           run_slice_rate();
       default: begin
         sb.fail($sformatf("unknown test %s", test));
         end_bench();
@@ -763,7 +807,7 @@ module opc_bridge_tb;
     request_wait(fresh, 1, 0);
     if (sb.wbs.exists(fresh)) begin
       txn = sb.wbs[fresh].txn;
-      sb.comp_wb(slice_hash(fresh), txn ^ 12'h020, fresh[41:40], 0);
+      sb.comp_wb(slice_hash(fresh), txn ^ 12'h080, fresh[41:40], 0);
       repeat (20) @(posedge core_clk);
       retries = sb.n_retry;
       snoop_wait(fresh, 0, -1, 0);
@@ -1514,6 +1558,416 @@ module opc_bridge_tb;
     repeat (3000) @(posedge core_clk);
     traffic_on = 0;
     finish_test();
+  endtask
+
+  // Evicts the first of four lines of a set through a fifth allocation, and waits until the
+  // allocating answer has left, so that the victim's write-back is in flight
+  task automatic evict_first(input int slice, input int set, output logic [41:0] victim);
+    opc_op fill;
+    victim = sb.fresh_line(slice, set);
+    allocate(victim);
+    for (int i = 0; i < 3; i++) allocate(sb.fresh_line(slice, set));
+    fill = sb.peer_snoop(sb.fresh_line(slice, set), 0, sb.other_die());
+    fill.forced_answer = ANS_DATA_UD;
+    for (int i = 0; i < 1000 && !fill.responded; i++) @(posedge core_clk);
+    if (!fill.responded) sb.fail($sformatf("allocation into the full set %0d of slice %0d not answered", set, slice));
+    if (!sb.pending_victim.exists(victim))
+      sb.fail($sformatf("the model does not name line %h, allocated first, as the victim", victim));
+    repeat (20) @(posedge core_clk);
+  endtask
+
+  // A mesh read of a line whose write-back cannot leave for want of request and shared credits
+  task automatic run_wb_overtake();
+    logic [41:0] victims [2];
+    opc_op reads [2];
+    opc_op ahead [$];
+    int slices [2];
+    int held;
+
+    // the bridge gets no request or shared credit of the adapter until the release
+    u_adapter.tx_pool_hold[VC_REQ] = 1;
+    u_adapter.tx_pool_hold[3] = 1;
+    start_bridge(2'd2);
+    slices[0] = random_range(0, 3);
+    slices[1] = (slices[0] + 1 + random_range(0, 2)) % 4;
+
+    // read of the victim alone, retried while the write-back waits
+    evict_first(slices[0], 10, victims[0]);
+    reads[0] = sb.mesh_request(victims[0], 0);
+    for (int i = 0; i < 300 && reads[0].retries == 0; i++) @(posedge core_clk);
+    if (reads[0].retries == 0)
+      sb.fail($sformatf("RD_SHARED of %h got no RETRY in 300 cycles while its WB_FULL waits for credits", victims[0]));
+    if (sb.wb_port_cycle.exists(victims[0])) sb.fail("WB_FULL left with no request or shared credit");
+
+    // read of the victim behind four request misses of its slice, which fill the slice's
+    // room in the egress, so that its answer waits too
+    evict_first(slices[1], 11, victims[1]);
+    for (int i = 0; i < 4; i++) ahead.push_back(sb.mesh_request(sb.fresh_line(slices[1], 40 + i), 0));
+    repeat (100) @(posedge core_clk);
+    reads[1] = sb.mesh_request(victims[1], 0);
+    repeat (300) @(posedge core_clk);
+    held = reads[1].retries;
+    foreach (victims[i]) begin
+      if (sb.wb_port_cycle.exists(victims[i]) || sb.miss_port_cycle.exists(victims[i]))
+        sb.fail($sformatf("line %h: a message left the adapter port while request and shared credits were held", victims[i]));
+    end
+
+    // release, then each write-back completes before its line's read goes home
+    u_adapter.tx_pool_hold[VC_REQ] = 0;
+    u_adapter.tx_pool_hold[3] = 0;
+    foreach (reads[i]) wait_op(reads[i], 3000);
+    foreach (ahead[i]) wait_op(ahead[i], 1000);
+    foreach (victims[i]) begin
+      if (!sb.wb_port_cycle.exists(victims[i])) begin
+        sb.fail($sformatf("no WB_FULL of %h at the adapter after the release", victims[i]));
+      end else if (!sb.miss_port_cycle.exists(victims[i])) begin
+        sb.fail($sformatf("retried RD_SHARED of %h never reached the home die", victims[i]));
+      end else begin
+        if (sb.miss_port_cycle[victims[i]] <= sb.wb_port_cycle[victims[i]])
+          sb.fail($sformatf("RD_SHARED of %h at the adapter in cycle %0d, before its WB_FULL in cycle %0d", victims[i],
+                            sb.miss_port_cycle[victims[i]], sb.wb_port_cycle[victims[i]]));
+        $display("line %h: WB_FULL at cycle %0d, RD_SHARED to the home at cycle %0d after %0d retries",
+                 victims[i], sb.wb_port_cycle[victims[i]], sb.miss_port_cycle[victims[i]], reads[i].retries);
+      end
+    end
+    $display("read behind four misses: %0d retries while the credits were held", held);
+    finish_test();
+  endtask
+
+  // Snoop hits on snoop and then shared credits while the adapter returns no egress credit
+  task automatic run_snoop_shared_credits();
+    longint granted [4];
+    longint taken [4];
+    longint late [4];
+    int hits;
+    start_bridge(2'd1);
+    preload(24, 0, traffic_pool);
+    hits = sb.n_hit;
+
+    u_adapter.tx_grant_hold = 1;
+    for (int k = 0; k < 4; k++) begin
+      granted[k] = u_adapter.rx_granted[k];
+      taken[k] = u_adapter.rx_taken[k];
+    end
+    traffic_kind = 3;
+    traffic_on = 1;
+    repeat (900) @(posedge core_clk);
+    for (int k = 0; k < 4; k++) late[k] = u_adapter.rx_granted[k];
+    repeat (1200) @(posedge core_clk);
+
+    // the bridge has stopped granting snoop and shared credits with snoops still waiting
+    $display("credits held 2100 cycles: %0d snoops sent, %0d on shared credits; %0d snoop and %0d shared grants",
+             u_adapter.rx_taken[VC_SNP] + u_adapter.rx_taken[3] - taken[VC_SNP] - taken[3],
+             u_adapter.rx_taken[3] - taken[3], u_adapter.rx_granted[VC_SNP] - granted[VC_SNP],
+             u_adapter.rx_granted[3] - granted[3]);
+    if (u_adapter.rx_taken[3] == taken[3]) sb.fail("no snoop went on a shared credit while egress credits were held");
+    if (sb.adapter_q[VC_SNP].size() == 0) sb.fail("no snoop left waiting at the adapter while egress credits were held");
+    if (u_adapter.rx_granted[VC_SNP] != late[VC_SNP] || u_adapter.rx_granted[3] != late[3])
+      sb.fail($sformatf("bridge still granting after 900 cycles without egress credits: %0d snoop and %0d shared grants in the last 1200 cycles",
+                        u_adapter.rx_granted[VC_SNP] - late[VC_SNP], u_adapter.rx_granted[3] - late[3]));
+
+    // release with the snoops still coming, then every one is answered once
+    u_adapter.tx_grant_hold = 0;
+    repeat (300) @(posedge core_clk);
+    traffic_on = 0;
+    drain(4000);
+    $display("snoop_shared_credits: %0d snoops answered", sb.n_hit - hits);
+    finish_test();
+  endtask
+
+  // Responses drain whatever waits on the request channels, at the adapter and on the mesh
+  task automatic run_response_drain();
+    logic [41:0] a;
+    opc_op request;
+    opc_op snoops [$];
+    int writebacks;
+    int hits;
+    int s;
+    bit data_out;
+
+    u_adapter.tx_pool_hold[VC_REQ] = 1;
+    u_adapter.tx_pool_hold[3] = 1;
+    u_mesh.tx_chan_hold[CH_REQ] = 1;
+    start_bridge(2'd3);
+    preload(4, 20, traffic_pool);
+    s = random_range(0, 3);
+
+    // write-back held at the egress
+    a = sb.fresh_line(s, 30);
+    allocate(a);
+    request = sb.mesh_request(a, 1);
+    request.auto_resend = 0;
+    for (int i = 0; i < 500 && !request.retry_seen; i++) @(posedge core_clk);
+    if (!request.retry_seen) sb.fail("RD_UNIQUE hit not retried");
+    repeat (30) @(posedge core_clk);
+    writebacks = sb.n_writeback;
+
+    // snoop hits in the same slice and in every slice are answered with their data
+    hits = sb.n_hit;
+    foreach (traffic_pool[i]) begin
+      if (slice_hash(traffic_pool[i]) == s || i < 4) snoops.push_back(sb.peer_snoop(traffic_pool[i], 0, sb.other_die()));
+    end
+    foreach (snoops[i]) wait_op(snoops[i], 600);
+    if (sb.n_hit != hits + snoops.size())
+      sb.fail($sformatf("%0d of %0d snoop hits answered with data while a WB_FULL waits for request credits",
+                        sb.n_hit - hits, snoops.size()));
+    if (sb.n_writeback != writebacks) sb.fail("WB_FULL left with no request or shared credit");
+
+    // A peer WB_FULL waits for a mesh request credit. The COMP_DATA behind it must reach the
+    // mesh data channel, after the WB_DATA beats.
+    sb.pass_peer_request(2);
+    for (int i = 0; i < 200 && sb.adapter_q[VC_REQ].size() != 0; i++) @(posedge core_clk);
+    sb.pass_peer_response(0);
+    data_out = 0;
+    for (int i = 0; i < 300 && !data_out; i++) begin
+      @(posedge core_clk);
+      if (sb.adapter_q[VC_RSP].size() == 0 && sb.exp_mesh_dat.size() == 0) begin
+        data_out = 1;
+        if (sb.exp_mesh_wbdata.size() != 0) sb.fail("COMP_DATA on the mesh data channel ahead of the WB_DATA sent before it");
+      end
+    end
+    if (!data_out) sb.fail("COMP_DATA did not reach the mesh while a WB_FULL header waits for a request credit");
+    if (sb.exp_mesh_req.size() != 1) sb.fail("the peer WB_FULL header is not waiting for its mesh request credit");
+
+    // release both
+    u_mesh.tx_chan_hold[CH_REQ] = 0;
+    u_adapter.tx_pool_hold[VC_REQ] = 0;
+    u_adapter.tx_pool_hold[3] = 0;
+    wait_op(request, 1000);
+    finish_test();
+  endtask
+
+  // A core reset alone while the ring node's request to the core is high. The offset counts
+  // core cycles after the request rises. The frame must come back with status 1, or with
+  // status 0 and the true data.
+  task automatic ring_core_probe(input int pulse, input int offset, output bit early, output bit late);
+`ifdef OPC_TB_PROBES
+    int status;
+    int i;
+    bit got;
+    bit request;
+    logic [15:0] value;
+    early = 0;
+    late = 0;
+    request = 0;
+    fork
+      u_ring.access(0, REG_ID, 16'h0, status, value, got);
+      begin
+        for (i = 0; i < 2000 && probe_ring_req !== 1'b1; i++) @(posedge core_clk);
+        if (i < 2000) begin
+          repeat (offset) @(posedge core_clk);
+          #(period_ns * 0.4);
+          request = probe_ring_req === 1'b1;
+          early = request && probe_core_ack !== 1'b1 && probe_ack_back !== 1'b1;
+          late = request && probe_core_ack === 1'b1 && probe_ack_back !== 1'b1;
+          core_pulse(pulse);
+        end
+      end
+    join
+    if (!request) $display("ring probe %0d/%0d: request already down at the reset", pulse, offset);
+    if (!got) sb.fail($sformatf("ring: no frame back for a read of ID with a %0d-cycle core reset %0d cycles after the request rose",
+                                pulse, offset));
+    else if (status == 0 && value !== 16'h0C51)
+      sb.fail($sformatf("ring: read of ID across a %0d-cycle core reset %0d cycles after the request rose answered status 0 with %h (core ack %0d)",
+                        pulse, offset, value, late));
+    else if (status != 0 && status != 1)
+      sb.fail($sformatf("ring: read of ID across a core reset answered status %0d", status));
+
+    // the next access once the core is ready again
+    wait_links(2000);
+    repeat (3) @(posedge ring_clk);
+    u_ring.access(0, REG_ID, 16'h0, status, value, got);
+    if (!got || status != 0 || value !== 16'h0C51)
+      sb.fail($sformatf("ring: read of ID after a %0d-cycle core reset %0d cycles into an access answered %0d status %0d data %h",
+                        pulse, offset, got, status, value));
+`endif
+  endtask
+
+  task automatic run_ring_core_reset();
+`ifdef OPC_TB_PROBES
+    int pulses [2] = '{3, 150};
+    int early;
+    int late;
+    int status;
+    bit got;
+    bit early_one;
+    bit late_one;
+    logic [15:0] value;
+    watchdog_cycles = 60000;
+    start_bridge(2'd1);
+    early = 0;
+    late = 0;
+    foreach (pulses[p]) begin
+      for (int offset = 0; offset <= 30; offset += 2) begin
+        ring_core_probe(pulses[p], offset, early_one, late_one);
+        early += early_one;
+        late += late_one;
+      end
+
+      // a read sent in the first ring cycle after the core reset ends
+      fork
+        core_pulse(pulses[p]);
+        begin
+          @(posedge core_rst_n);
+          u_ring.access(0, REG_ID, 16'h0, status, value, got);
+        end
+      join
+      if (!got || (status != 0 && status != 1) || (status == 0 && value !== 16'h0C51))
+        sb.fail($sformatf("ring: read of ID in the first cycle after a %0d-cycle core reset answered %0d status %0d data %h",
+                          pulses[p], got, status, value));
+      wait_links(2000);
+      repeat (3) @(posedge ring_clk);
+      reg_expect(REG_ID, 16'h0C51, 16'hFFFF);
+    end
+    $display("ring_core_reset: %0d resets before the core acknowledged, %0d after it did and before the ring side saw it",
+             early, late);
+    if (early == 0 || late == 0) sb.fail("the offsets did not reach both sides of the core's acknowledge");
+    finish_test();
+`else
+    sb.fail("run ring_core_reset needs the internal probes (OPC_TB_PROBES)");
+    end_bench();
+`endif
+  endtask
+
+  // An answer held by the mesh across core resets must not complete a later snoop on its slot
+  task automatic run_stale_snoop_answer();
+    logic [41:0] a;
+    logic [41:0] b;
+    logic [11:0] old_txn;
+    logic [11:0] new_txn;
+    opc_op old_snoop;
+    opc_op new_snoop;
+    msg_t stale;
+    int s;
+    int dropped;
+    start_bridge(2'd2);
+    s = random_range(0, 3);
+    for (int resets = 1; resets <= 2; resets++) begin
+      a = sb.fresh_line(s, 10 + resets);
+      old_snoop = sb.peer_snoop(a, 0, sb.other_die());
+      old_snoop.forced_answer = resets == 1 ? ANS_DATA_UD : ANS_DATA_SD;
+      old_snoop.hold_answer = 1;
+      for (int i = 0; i < 300 && !old_snoop.forwarded; i++) @(posedge core_clk);
+      if (!old_snoop.forwarded) sb.fail($sformatf("snoop miss of %h not forwarded", a));
+      old_txn = 12'(old_snoop.forward_key % 4096);
+
+      // the mesh keeps A's answer, data and all, with the identifier it was sent with
+      stale = msg_new();
+      stale.op = OP_SNP_RESP_DATA;
+      stale.src_die = sb.die_id;
+      stale.tgt_die = sb.die_id;
+      stale.node = SLICE_NODE_BASE + 7'(s);
+      stale.txn_id = old_txn;
+      stale.state = resets == 1 ? ST_UD : ST_SD;
+      stale.line = random_line();
+      stale.stale = 1;
+
+      for (int r = 0; r < resets; r++) begin
+        repeat (20) @(posedge core_clk);
+        core_pulse(10);
+        wait_links(1000);
+        repeat (3) @(posedge ring_clk);
+        set_die(2'd2);
+      end
+
+      // B on the same forward slot, with A's answer first
+      b = sb.fresh_line(s, 40 + resets);
+      new_snoop = sb.peer_snoop(b, 0, sb.other_die());
+      new_snoop.forced_answer = ANS_DATA_SD;
+      new_snoop.hold_answer = 1;
+      for (int i = 0; i < 300 && !new_snoop.forwarded; i++) @(posedge core_clk);
+      if (!new_snoop.forwarded) sb.fail($sformatf("snoop miss of %h after the core reset not forwarded", b));
+      new_txn = 12'(new_snoop.forward_key % 4096);
+      $display("forward slot txn_id %h, and %h after %0d core resets", old_txn, new_txn, resets);
+      if (new_txn[2:0] != old_txn[2:0]) sb.fail($sformatf("B went to forward slot %0d, A to slot %0d", new_txn[2:0], old_txn[2:0]));
+
+      dropped = sb.n_stale_answers;
+      stale.not_before = sb.cycle;
+      sb.mesh_q[CH_DAT].push_back(stale);
+      for (int i = 0; i < 200 && sb.n_stale_answers == dropped; i++) @(posedge core_clk);
+      if (sb.n_stale_answers == dropped) sb.fail("the mesh did not send the old answer");
+      repeat (60) @(posedge core_clk);
+      if (new_snoop.responded) sb.fail($sformatf("snoop of %h answered from the answer to the snoop of %h before the reset", b, a));
+
+      // B's own answer completes it, and B holds B's data
+      new_snoop.hold_answer = 0;
+      sb.release_answers();
+      wait_op(new_snoop, 1000);
+      snoop_wait(b, 0, -1, 1);
+      snoop_wait(a, 0, ANS_RSP_I, 1);
+      if (sb.owned(a)) sb.fail($sformatf("line %h allocated", a));
+    end
+    finish_test();
+  endtask
+
+  // One slice's line rate at its partition pins under back-to-back snoop hits. The first
+  // eight lines of a burst fit the top's room for the slice's answers, so the top does
+  // not hold them back, and they must leave within 16 cycles.
+  task automatic run_slice_rate();
+`ifdef OPC_TB_PROBES
+    logic [41:0] lines [64];
+    opc_op o;
+    longint tx_start;
+    int s;
+    int next;
+    int cycles;
+    int beats;
+    int retries;
+    int i;
+    bit measured;
+    real rate;
+    start_bridge(2'd0);
+    s = random_range(0, 3);
+
+    // an Owned line in every set of the slice
+    sb.answer_mode = 1;
+    for (int set = 0; set < 64; set++) begin
+      lines[set] = sb.fresh_line(s, set);
+      o = sb.peer_snoop(lines[set], 0, sb.other_die());
+      while (sb.adapter_q[VC_SNP].size() > 8) @(posedge core_clk);
+    end
+    drain(4000);
+    sb.answer_mode = 0;
+
+    // SNP_SHARED hits to the sets in turn, as fast as the adapter takes them
+    next = 0;
+    measured = 0;
+    retries = sb.n_retry;
+    fork
+      begin
+        while (!measured) begin
+          @(posedge core_clk);
+          for (int k = 0; k < 8 && sb.adapter_q[VC_SNP].size() < 8; k++) begin
+            if (sb.owned(lines[next]) && sb.can_start(lines[next], 1)) o = sb.peer_snoop(lines[next], 0, sb.other_die());
+            next = (next + 1) % 64;
+          end
+        end
+      end
+      begin
+        for (i = 0; i < 1000 && !probe_beat[s]; i++) @(negedge core_clk);
+        tx_start = u_adapter.tx_flits;
+        cycles = 0;
+        beats = 0;
+        while (beats < 16 && cycles < 200) begin
+          if (probe_beat[s]) beats++;
+          cycles++;
+          @(negedge core_clk);
+        end
+        measured = 1;
+      end
+    join
+    rate = real'(beats) / 2.0 / real'(cycles);
+    $display("slice %0d: %0d data beats at its pins in %0d cycles, %.3f lines per cycle; adapter egress %0d flits; %0d snoops retried",
+             s, beats, cycles, rate, u_adapter.tx_flits - tx_start, sb.n_retry - retries);
+    $display("FIGURE slice_lines_per_cycle %.3f", rate);
+    if (beats < 16 || cycles > 16)
+      sb.fail($sformatf("slice %0d sent the first 8 lines of a burst in %0d cycles, more than one line per two cycles allows (16)", s, cycles));
+    drain(4000);
+    finish_test();
+`else
+    sb.fail("run slice_rate needs the internal probes (OPC_TB_PROBES)");
+    end_bench();
+`endif
   endtask
 
 endmodule

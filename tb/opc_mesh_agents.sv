@@ -40,6 +40,7 @@ module opc_mesh_agents
   // KNOBS
   int  tx_pool [4] = '{8, 8, 8, 16};        // mesh buffers for the bridge's outbound channels
   bit  tx_grant_hold = 0;
+  bit  tx_chan_hold [4] = '{0, 0, 0, 0};   // one outbound channel's link credits held back
   bit  rx_enable = 1;
   bit  send_enable = 1;
 
@@ -210,7 +211,7 @@ module opc_mesh_agents
       // outbound credit grants
       if (tx_up && !tx_grant_hold) begin
         for (int c = 0; c < 4; c++) begin
-          if (tx_owed[c] > 0) begin
+          if (tx_owed[c] > 0 && !tx_chan_hold[c]) begin
             drive_crd[c] = 1;
             tx_owed[c]--;
             tx_granted_last[c] = 1;

@@ -17,6 +17,7 @@ package opc_tb_pkg;
     longint       cycle;        // header at the port
     longint       not_before;   // earliest send cycle
     longint       beat_cycle;   // first data beat at the port
+    bit           stale;        // mesh answer kept from before a core reset
   } msg_t;
 
   localparam int CH_REQ = 0;
@@ -86,6 +87,7 @@ package opc_tb_pkg;
     m.cycle = 0;
     m.not_before = 0;
     m.beat_cycle = 0;
+    m.stale = 0;
     return m;
   endfunction
 
@@ -260,7 +262,7 @@ package opc_tb_pkg;
   typedef struct {
     int           slice;
     logic [11:0]  txn;
-    bit           epoch;
+    logic [4:0]   epoch;
   } writeback_t;
 
   class opc_op;
@@ -310,7 +312,7 @@ package opc_tb_pkg;
     bit         armed;
     bit         flushing;
     logic [1:0] die_id;
-    bit         epoch;
+    logic [4:0] epoch;
 
     // reference state of the slices
     line_t      lines [logic [41:0]];
@@ -332,6 +334,9 @@ package opc_tb_pkg;
     opc_op      evict_op [256];
     int         poison [logic [41:0]];  // 1 single-bit, 2 double-bit
     int         inject_armed [4];
+    bit          pending_victim [logic [41:0]];   // eviction decided, WB_FULL not yet at the adapter
+    longint      wb_port_cycle [logic [41:0]];
+    longint      miss_port_cycle [logic [41:0]];
     logic [41:0] stale_lines [$];
     logic [11:0] stale_txns [$];
     int          stale_slices [$];
@@ -395,6 +400,7 @@ package opc_tb_pkg;
     int         n_request_retry;
     int         n_pass;
     int         n_error_resp;
+    int         n_stale_answers;
 
     function new();
       errors = 0;
@@ -424,6 +430,9 @@ package opc_tb_pkg;
       wbs.delete();
       wb_freed.delete();
       wb_line_of.delete();
+      pending_victim.delete();
+      wb_port_cycle.delete();
+      miss_port_cycle.delete();
       poison.delete();
       answer_for.delete();
       ops.delete();
@@ -470,7 +479,7 @@ package opc_tb_pkg;
       lost_way_any_way = 0;
     endfunction
 
-    // Core reset: the slices lose every line, queues empty and the epoch flips
+    // Core reset: the slices lose every line, queues empty and the epoch counts up
     function void core_reset();
       foreach (wbs[addr]) begin
         stale_lines.push_back(addr);
@@ -480,7 +489,7 @@ package opc_tb_pkg;
       flushing = 1;
       clear_model();
       die_id = 2'd0;
-      epoch = !epoch;
+      epoch = epoch + 5'd1;
     endfunction
 
     // IDENTIFIERS AND ADDRESSES
@@ -926,7 +935,7 @@ package opc_tb_pkg;
       logic [41:0] addr;
       slice = int'(m.node - SLICE_NODE_BASE);
       key = slice * 4096 + int'(m.txn_id);
-      if (m.txn_id[SLICE_TXN_EPOCH] == epoch && wb_line_of.exists(key)) begin
+      if (m.txn_id[SLICE_TXN_EPOCH_LSB +: EPOCH_W] == epoch && wb_line_of.exists(key)) begin
         addr = wb_line_of[key];
         wb_line_of.delete(key);
         wbs.delete(addr);
@@ -968,7 +977,8 @@ package opc_tb_pkg;
             if (m.txn_id >= PASS_BASE) free_txn(m.txn_id);
           end else if (is_slice_node(m.node)) begin
             key = int'(m.node - SLICE_NODE_BASE) * 4096 + int'(m.txn_id);
-            if (forwards.exists(key)) forwards[key].answer_sent = 1;
+            if (m.stale) n_stale_answers++;
+            else if (forwards.exists(key)) forwards[key].answer_sent = 1;
           end else begin
             e = m;
             e.vc = VC_RSP;
@@ -1294,8 +1304,8 @@ package opc_tb_pkg;
       s = slice_hash(a);
       si = set_index(a);
       if (m.node != SLICE_NODE_BASE + 7'(s)) fail($sformatf("write-back from node %h for a line of slice %0d", m.node, s));
-      if (m.txn_id[SLICE_TXN_KIND] !== 1'b0 || m.txn_id[SLICE_TXN_EPOCH] !== epoch || m.txn_id[11:7] !== 0)
-        fail($sformatf("write-back txn_id %h: kind must be 0, epoch %0d, bits 11:7 zero", m.txn_id, epoch));
+      if (m.txn_id[SLICE_TXN_KIND] !== 1'b0 || m.txn_id[SLICE_TXN_EPOCH_LSB +: EPOCH_W] !== epoch || m.txn_id[5] !== 0)
+        fail($sformatf("write-back txn_id %h: kind must be 0, epoch %0d in bits 11:7, bit 5 zero", m.txn_id, epoch));
       key = s * 4096 + int'(m.txn_id);
       if (wb_line_of.exists(key)) fail($sformatf("write-back txn_id %h of slice %0d already waits for COMP_WB", m.txn_id, s));
       o = line_op.exists(a) ? line_op[a] : null;
@@ -1340,6 +1350,8 @@ package opc_tb_pkg;
       end
       remove_line(a);
       poison.delete(a);
+      pending_victim.delete(a);
+      wb_port_cycle[a] = m.cycle;
       if (placed != null && victim_way >= 0) begin
         placed.place_pending = 0;
         way_line[si][victim_way] = placed.place_line;
@@ -1401,6 +1413,9 @@ package opc_tb_pkg;
       m.cycle = 0;
       m.not_before = 0;
       check(m, e, 0, "request miss to the home die");
+      miss_port_cycle[a] = cycle;
+      if (pending_victim.exists(a))
+        fail($sformatf("request for line %h reached the adapter ahead of the line's WB_FULL: %s", a, show(m)));
       if (o.seq <= last_miss_seq[o.slice])
         fail($sformatf("slice %0d sent request misses out of arrival order: %s", o.slice, show(m)));
       last_miss_seq[o.slice] = o.seq;
@@ -1466,6 +1481,9 @@ package opc_tb_pkg;
       if (wbs.exists(a)) fail($sformatf("snoop matching a pending write-back forwarded: %s", show(o.msg)));
       if (wb_freed.exists(a) && o.sent_cycle + 16 < wb_freed[a])
         fail($sformatf("snoop sent %0d cycles before COMP_WB forwarded: %s", wb_freed[a] - o.sent_cycle, show(o.msg)));
+      // The bits above the kind bit are taken as the bridge sends them
+      if (m.txn_id[SLICE_TXN_KIND] !== 1'b1 || m.txn_id[5:3] !== 3'd0)
+        fail($sformatf("forwarded snoop txn_id %h: kind must be 1 and bits 5:3 zero", m.txn_id));
       key = s * 4096 + int'(m.txn_id);
       // A slot is free again once the mesh has answered, which can be before the home sees the answer
       if (forwards.exists(key) && !forwards[key].answer_sent)
@@ -1484,6 +1502,7 @@ package opc_tb_pkg;
         if (o.expect_evict) begin
           evict_due[o.index]++;
           evict_op[o.index] = o;
+          if (o.alloc_way_known && way_used[o.index][o.alloc_way]) pending_victim[way_line[o.index][o.alloc_way]] = 1;
         end
       end
       if (o.hold_answer) held_answers.push_back(o);
@@ -1562,7 +1581,7 @@ package opc_tb_pkg;
         if (o.wb_seen) end_op(o);
         return;
       end
-      if (!wbs.exists(a) && !(wb_freed.exists(a) && o.sent_cycle < wb_freed[a] + 32))
+      if (!wbs.exists(a) && !pending_victim.exists(a) && !(wb_freed.exists(a) && o.sent_cycle < wb_freed[a] + 32))
         fail($sformatf("request retried without a pending write-back of its line: %s", show(o.msg)));
       n_request_retry++;
       if (o.auto_resend) resend(o);

@@ -5,7 +5,8 @@
 TB_TOP   := opc_bridge_tb
 TB_FILES := tb/opc_tb_pkg.sv tb/opc_adapter_model.sv tb/opc_mesh_agents.sv tb/opc_ring_ctrl.sv tb/opc_bridge_tb.sv
 TB_RUNS  := workload snoop_hit transactions core_reset ring_reset back_to_back snoop_burst resources \
-            tag_ecc writeback_race registers random
+            tag_ecc writeback_race registers random \
+            wb_overtake snoop_shared_credits response_drain ring_core_reset stale_snoop_answer slice_rate
 TB_SEED  ?= 1
 TB_SEED_random ?= 7
 CORE_PERIOD_NS ?= 1.176
@@ -13,16 +14,20 @@ CORE_PERIOD_NS ?= 1.176
 TB_DIR := $(BUILD)/tb
 TB_BIN := $(TB_DIR)/obj/V$(TB_TOP)
 
+# Runs ring_core_reset and slice_rate time or measure by signals inside the bridge, which
+# only this build compiles in
+TB_DEFINES := +define+OPC_TB_PROBES
+
 TB_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  --top-module $(TB_TOP) --build-jobs $(THREADS) -Mdir $(TB_DIR)/obj
+  --top-module $(TB_TOP) --build-jobs $(THREADS) -Mdir $(TB_DIR)/obj $(TB_DEFINES)
 
 .PHONY: bench bench-build FORCE
 bench-build: $(TB_BIN)
 
-# The file list is a prerequisite too, so that an added RTL file rebuilds the bench
+# The file list and defines are a prerequisite too, so that an added RTL file rebuilds the bench
 $(TB_DIR)/files.txt: FORCE
 	@mkdir -p $(TB_DIR)
-	@echo "$(RTL_TOP) $(SRAM_MODELS) $(TB_FILES)" | cmp -s - $@ || echo "$(RTL_TOP) $(SRAM_MODELS) $(TB_FILES)" > $@
+	@echo "$(RTL_TOP) $(SRAM_MODELS) $(TB_FILES) $(TB_DEFINES)" | cmp -s - $@ || echo "$(RTL_TOP) $(SRAM_MODELS) $(TB_FILES) $(TB_DEFINES)" > $@
 
 $(TB_BIN): $(RTL_TOP) $(SRAM_MODELS) $(TB_FILES) tb/tb.mk $(TB_DIR)/files.txt
 	verilator $(TB_VERILATOR_FLAGS) $(RTL_TOP) $(SRAM_MODELS) $(TB_FILES) > $(TB_DIR)/build.log 2>&1 \

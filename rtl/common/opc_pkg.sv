@@ -115,10 +115,11 @@ package opc_pkg;
   localparam int MESH_RSP_W = $bits(mesh_rsp_t);
   localparam int MESH_DAT_W = $bits(mesh_dat_t);
 
-  // Slice transaction identifiers: kind, epoch and entry in the low 7 bits
-  localparam int SLICE_TXN_ENTRY_W = 5;
-  localparam int SLICE_TXN_EPOCH   = 5;
-  localparam int SLICE_TXN_KIND    = 6;   // 0 write-back tracker entry, 1 forward slot
+  // Slice transaction identifiers: entry or slot, kind and the reset epoch
+  localparam int SLICE_TXN_ENTRY_W   = 5;
+  localparam int SLICE_TXN_KIND      = 6;   // 0 write-back tracker entry, 1 forward slot
+  localparam int SLICE_TXN_EPOCH_LSB = 7;
+  localparam int EPOCH_W             = 5;
 
   // CREDITS
   localparam int D2D_RX_CRD_REQ    = 4;

@@ -12,7 +12,7 @@ module opc_slice
   input  logic [1:0]           csr_slice_id,        // tied per instance in the top
   input  logic                 csr_inject_sbe,      // one-cycle pulses
   input  logic                 csr_inject_dbe,
-  input  logic                 csr_epoch,           // write-back reset epoch, from the top
+  input  logic [EPOCH_W-1:0]   csr_epoch,           // reset epoch, from the top
   output logic                 csr_ready,           // tag initialization done
   output logic                 csr_ev_sbe,
   output logic                 csr_ev_dbe,
@@ -786,9 +786,12 @@ module opc_slice
   logic [FWD_SLOTS-1:0] slot_waiting;
 
   assign rsp_completion = rsp_in_valid && rsp_in_op == OP_COMP_WB;
+  // An answer from before a core reset carries another epoch and is dropped.
   assign rsp_snoop      = rsp_in_valid && rsp_in_op == OP_SNP_RESP && rsp_in_txn_id[SLICE_TXN_KIND] &&
+                          rsp_in_txn_id[SLICE_TXN_EPOCH_LSB +: EPOCH_W] == csr_epoch &&
                           slot_waiting[rsp_in_txn_id[2:0]];
   assign dat_snoop      = dat_in_valid && dat_in_op == OP_SNP_RESP_DATA && dat_in_txn_id[SLICE_TXN_KIND] &&
+                          dat_in_txn_id[SLICE_TXN_EPOCH_LSB +: EPOCH_W] == csr_epoch &&
                           slot_waiting[dat_in_txn_id[2:0]];
 
   // TRACKER
@@ -852,6 +855,7 @@ module opc_slice
     .rst_n               (core_rst_n),
     .die_id              (csr_die_id),
     .slice_node          (slice_node),
+    .epoch               (csr_epoch),
     .free_any            (slot_free),
     .free_index          (slot_free_index),
     .reserve             (snoop_accept),

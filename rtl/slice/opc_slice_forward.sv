@@ -6,6 +6,7 @@ module opc_slice_forward
   input  logic                        rst_n,
   input  logic [DIE_W-1:0]            die_id,
   input  logic [NODE_W-1:0]           slice_node,
+  input  logic [EPOCH_W-1:0]          epoch,
 
   // RESERVATION IN S1
   output logic                        free_any,
@@ -171,6 +172,7 @@ module opc_slice_forward
           hdr[s].txn_id       = '0;
           hdr[s].txn_id[SLICE_TXN_KIND] = 1'b1;
           hdr[s].txn_id[2:0]  = 3'(s);
+          hdr[s].txn_id[SLICE_TXN_EPOCH_LSB +: EPOCH_W] = epoch;
           hdr[s].ret_die      = ret_die[s];
         end
         SLOT_READY: begin

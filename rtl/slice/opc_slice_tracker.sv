@@ -42,7 +42,7 @@ module opc_slice_tracker
   // WRITE-BACK SEND
   input  logic [DIE_W-1:0]    die_id,
   input  logic [NODE_W-1:0]   slice_node,
-  input  logic                epoch,
+  input  logic [EPOCH_W-1:0]  epoch,
   output logic                wb_valid,
   output logic [4:0]          wb_index,
   output d2d_hdr_t            wb_hdr,
@@ -61,7 +61,6 @@ module opc_slice_tracker
   logic [ENTRIES-1:0] sent;         // WB_FULL sent, waiting for COMP_WB
   logic [ENTRIES-1:0] reading;      // a read of the rows is under way
   logic [ENTRIES-1:0] completed;    // COMP_WB taken
-  logic [ENTRIES-1:0] entry_epoch;
   logic [ADDR_W-1:0]  line_addr [ENTRIES];
   logic [PRES_W-1:0]  presence [ENTRIES];
 
@@ -128,7 +127,7 @@ module opc_slice_tracker
     wb_hdr.node     = slice_node;
     wb_hdr.txn_id   = '0;
     wb_hdr.txn_id[SLICE_TXN_ENTRY_W-1:0] = wb_index;
-    wb_hdr.txn_id[SLICE_TXN_EPOCH]       = epoch;
+    wb_hdr.txn_id[SLICE_TXN_EPOCH_LSB +: EPOCH_W] = epoch;
     wb_hdr.addr     = wb_addr;
     wb_hdr.presence = wb_presence;
   end
@@ -136,14 +135,15 @@ module opc_slice_tracker
   // COMPLETION CHECK
   assign comp_index = comp_txn_id[SLICE_TXN_ENTRY_W-1:0];
 
+  // The epoch cannot change while an entry is in use, because every core reset clears the slice.
   always_comb begin
     comp_ok = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (comp_index == 5'(e)) begin
-        comp_ok = sent[e] && !completed[e] && (entry_epoch[e] == comp_txn_id[SLICE_TXN_EPOCH]);
+        comp_ok = sent[e] && !completed[e];
       end
     end
-    if (comp_txn_id[SLICE_TXN_KIND]) begin
+    if (comp_txn_id[SLICE_TXN_KIND] || comp_txn_id[SLICE_TXN_EPOCH_LSB +: EPOCH_W] != epoch) begin
       comp_ok = 1'b0;
     end
   end
@@ -160,7 +160,6 @@ module opc_slice_tracker
       sent         <= '0;
       reading      <= '0;
       completed    <= '0;
-      entry_epoch  <= '0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
         if (reserve && free_index == 5'(e)) begin
@@ -177,8 +176,7 @@ module opc_slice_tracker
           rows_written[e] <= 1'b1;
         end
         if (wb_grant && wb_index == 5'(e)) begin
-          sent[e]        <= 1'b1;
-          entry_epoch[e] <= epoch;
+          sent[e] <= 1'b1;
         end
         if (read_done && read_index == 5'(e)) begin
           reading[e] <= 1'b0;

@@ -70,7 +70,7 @@ module opc_bridge
 
   // RESETS
   // Each reset is released in its own domain. The ring reset also gets a synchronizer
-  // into core_clk, because the write-back epoch there depends on it.
+  // into core_clk, because the reset epoch there depends on it.
   logic       core_rst_sync_n;
   logic       ring_rst_sync_n;
   logic       ring_rst_core_n;
@@ -106,14 +106,16 @@ module opc_bridge
   logic checks_en;
   assign checks_en = core_rst_n && rst_n;
 
-  // WRITE-BACK EPOCH
-  // The epoch flips when a core reset is asserted while the ring side is out of reset,
-  // and clears while both resets are asserted. Both reset levels are resynchronized here
+  // RESET EPOCH
+  // The epoch counts core resets asserted while the ring side is out of reset, and
+  // clears while both resets are asserted. The slices put it into the transaction
+  // identifiers of their write-backs and forwarded snoops, so that an answer from
+  // before a core reset matches nothing after it. Both reset levels are resynchronized here
   // because they are asserted asynchronously.
   logic core_live;
   logic core_live_q;
   logic ring_live;
-  logic epoch;
+  logic [EPOCH_W-1:0] epoch;
 
   opc_sync u_core_live (
     .clk   (core_clk),
@@ -132,9 +134,9 @@ module opc_bridge
   always_ff @(posedge core_clk) begin
     core_live_q <= core_live;
     if (!ring_live && !core_live) begin
-      epoch <= 1'b0;
+      epoch <= '0;
     end else if (ring_live && core_live_q && !core_live) begin
-      epoch <= !epoch;
+      epoch <= epoch + 1'b1;
     end
   end
 

@@ -113,11 +113,10 @@ module opc_regs
     end
   end
 
+  // The answer is kept through a core reset. An acknowledge that rose just before the
+  // reset can still reach the ring side, which then takes this answer.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ring_rdata  <= '0;
-      ring_status <= '0;
-    end else if (start) begin
+    if (start) begin
       ring_rdata  <= ring_write ? ring_wdata : read_word;
       ring_status <= known ? 2'd0 : 2'd2;
     end
