@@ -39,6 +39,11 @@ signoff_step() {
 signoff_step slice-function signoff/opc_slice.toml --only lock,design,bench,mutants -j 8 --out "$OUT/slice-function"
 signoff_step bridge-function signoff/opc_bridge.toml --only lock,design,bench,mutants -j 8 --out "$OUT/bridge-function"
 
+# DIRECTED RUN THAT PROBES INSIDE THE BRIDGE
+# The sign-off bench may not reach inside the design, so this run of the
+# second plan review runs here. slice_rate is a listed miss (signoff/pending).
+step ring-core-reset make bench-ring_core_reset
+
 # SLICE THROUGH GLOBAL PLACEMENT, WITH ITS CHECKS
 step slice-place make ci-place
 step slice-equiv make equiv-ci

@@ -100,6 +100,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the RTL ties scan_out low"
 
+# UNREAD FIELDS
+[[allow]]
+what = "unread_input"
+names = ["mesh_rxreq_flit[4]", "mesh_rxreq_flit[5]", "mesh_rxreq_flit[6]", "mesh_rxreq_flit[7]",
+         "mesh_rxsnp_flit[4]", "mesh_rxsnp_flit[5]", "mesh_rxrsp_flit[4]", "mesh_rxrsp_flit[5]",
+         "mesh_rxdat_flit[4]", "mesh_rxdat_flit[5]"]
+reason = "src_die of every mesh channel and tgt_die of mesh requests: the bridge sends die_id as src_die on the adapter, and a mesh request goes to the home die of its address"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"

@@ -16,7 +16,7 @@ proc port_net {name} {
 }
 
 # Output port on a net of its own, cut from whatever the netlist tied to it.
-# A tie left driving nothing goes with its net.
+# Ties, buffers and inverters left driving nothing go with their nets.
 proc output_net {name} {
   set bterm [$::block findBTerm $name]
   set net [$bterm getNet]
@@ -32,14 +32,7 @@ proc output_net {name} {
     } else {
       $net rename ${name}_unused
     }
-    set loads [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [list] : $iterm} }]
-    if {[llength [concat {*}$loads]] == 0} {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[string match TIE* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
-      }
-      if {[llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
-    }
+    prune $net
   }
   set net [odb::dbNet_create $::block $name]
   $bterm connect $net
@@ -47,8 +40,38 @@ proc output_net {name} {
 }
 
 proc reconnect {iterm net} {
-  if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    $iterm disconnect
+    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
+  }
   $iterm connect $net
+}
+
+# A net that feeds nothing goes, and with it the ties, buffers and inverters
+# that drove only that net, back to the first other driver
+proc prune {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} return
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} return
+      lappend drivers $iterm
+    }
+    if {[llength $drivers] == 0} {
+      odb::dbNet_destroy $net
+      return
+    }
+    set inst [[lindex $drivers 0] getInst]
+    if {[llength $drivers] > 1 || ![regexp {^(TIE|BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} return
+    set input "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getNet] }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
 }
 
 # Clock port behind a clock pin, through buffers and inverters
