@@ -399,8 +399,13 @@ nets like every other register.
   builder would put the SRAMs on a separate macro tree.
 * At the top, ``core_clk`` reaches the four partitions' clock pins and the
   top's own registers. The tree builder reads each partition's insertion
-  delay from its timing view (written from the routed slice) and balances
-  the partitions' registers against the top's.
+  delay from its timing view (written from the routed slice), but balances
+  the partition by its latest register (about 256 ps at SS) rather than by
+  its registers at the partition pins (about 212 ps). Those then ran 39 to
+  50 ps ahead of the top's facing registers at SS in the flat timing check
+  (``bridge-route-7``), against a limit of 25 ps. A ``BUFx2`` in LVT and one
+  in RVT in front of each slice's clock pin, placed in the spine just past
+  the pin strip, make up about 44 ps at SS and 20 ps at FF.
 * ``ring_clk`` has a tree of its own at the top.
 * Once the trees are built, the constraints are read again, so that the port
   budgets count from the mean clock arrival of the built tree. Setup and

@@ -66,6 +66,28 @@ dict for {name pins} $sram_pins {
   puts [format "clock tree: %s beside leaf %s, %.1f um away" $name [$best getName] [ord::dbu_to_microns $best_distance]]
 }
 
+# SLICE CLOCK DELAY
+# The tree builder balances a slice by the latest register of its timing
+# view, which leaves the slice's port registers well ahead of the top's. A
+# short chain of buffers in front of each slice's clock pin makes up the gap.
+# It stands just past the pin strip, so that it is placed in the spine and
+# the long wire from the leaf stays on the leaf buffer.
+if {$level eq "opc_bridge"} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $block_masters} continue
+    set name [$inst getName]
+    lassign [[$inst findITerm core_clk] getAvgXY] found pin_x pin_y
+    set box [$inst getBBox]
+    set side [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
+    set x [expr {[ord::dbu_to_microns $pin_x] + $side * ($pin_strip + 0.5)}]
+    foreach cell $slice_clock_delay {
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $name/core_clk] -buffer_name slice_clock_delay \
+        -net_name slice_clock_delay -location [list $x [ord::dbu_to_microns $pin_y]]
+    }
+    puts "clock tree: $name clocked through [join $slice_clock_delay { and }]"
+  }
+}
+
 # CONSTRAINTS BEHIND THE TREE
 # Port budgets count from the mean clock arrival of the built tree.
 set ::clock_tree_built 1
@@ -77,6 +99,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+buffer_bare_ports
 detailed_placement
 check_placement -verbose
 

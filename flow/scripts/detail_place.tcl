@@ -14,6 +14,7 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap
+buffer_bare_ports
 
 # LEGALIZATION
 detailed_placement

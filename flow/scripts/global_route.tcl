@@ -19,6 +19,7 @@ foreach round {1 2} {
   repair_design
   repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
+  buffer_bare_ports
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion.rpt
 }

@@ -68,6 +68,44 @@ proc load_stage {stage {corners SS}} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* ICG*}
 }
 
+# PORT BUFFERS
+# Repair may turn a port's buffer into inverters beside other loads, and
+# sign-off wants a buffer between every port and the logic. A port left
+# without one gets a buffer of its own beside its pin again. Call it before
+# the stage's detailed placement.
+proc buffer_bare_ports {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set added {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] in $::clock_ports} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} continue
+    set master [[[lindex $iterms 0] getInst] getMaster]
+    if {[llength $iterms] == 1 && [string match BUF* [$master getName]]} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [ord::microns_to_dbu 1.0])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [ord::microns_to_dbu 0.27])}]
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+      -buffer_name port_buffer -net_name port_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+    # An output port shares its new net with no other load
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      set port_net [$bterm getNet]
+      set inst [$block findInst [get_full_name $buffer]]
+      set before [[$inst findITerm A] getNet]
+      foreach iterm [$port_net getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $before
+      }
+    }
+    lappend added [$bterm getName]
+  }
+  puts "port buffers: [llength $added] added ([join $added {, }])"
+}
+
 proc save_stage {stage} {
   global results
   write_db $results/$stage.odb
