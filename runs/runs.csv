@@ -25,3 +25,6 @@ bridge-route-4,6_final,-0.006,-0.010,0.010,0,198,16596,queues 1.296 um apart and
 slice-signoff-3,6_final,0.061,0.000,0.010,0,0,3564,whole sign-off on the routed slice: 26 passed and the mutant draw open (18 of 30); runs/signoff.csv recorded
 bridge-route-5,6_final,0.053,0.000,0.010,0,0,14757,crosstalk repair off at the top (21855 buffers at global route before); no pins in the end strips; keep-out rows 0.05 um short: router clean in 10 rounds; utilization 48.2%; earlier netlist; sign-off not run
 bridge-synth-beat-credits,1_synth,,,,,not routed,19330,trial: slice header and beat pins with three-beat credit queues in front of each egress bank; 86517 cells and 25056 registers against 69644 and 20502; not kept
+slice-route-8,6_final,0.061,0.000,0.010,0,0,3682,port buffers restored after each repair (csr_die_id fed logic straight from the pin); utilization 45.7%
+bridge-route-9,6_final,0.016,0.000,0.010,0,0,14588,current RTL; slice clock pins delayed by a BUFx2 in LVT and one in RVT: flat port skew +15.5 to +21.7 ps SS (was -49.5 to -39.2); port buffers restored; utilization 47.7%
+slice-signoff-4,6_final,0.078,0.000,0.010,0,0,3580,whole sign-off on slice-route-8: SIGNOFF OPEN, 26 passed, mutants open (21 of 30); runs/signoff.csv recorded
