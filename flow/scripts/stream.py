@@ -47,23 +47,85 @@ for path in args.cells:
         replaced.add(cell.name)
 
 # HARDENED BLOCKS
-# A block's own layout replaces its abstract. Cells below it that the top
-# already holds are shared, so the GDS keeps one copy of each master.
+# A block's own layout replaces its abstract. Its cells that the top already
+# holds (standard cells, vias) are not read again, so the GDS keeps one copy
+# of each master and the block's instances point at the top's.
+def def_placements(path, master):
+    units = 1000.0
+    found = []
+    pattern = re.compile(r"-\s+(\S+)\s+" + re.escape(master) + r"\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            match = pattern.search(line)
+            if match:
+                found.append((match.group(1), int(match.group(2)) / units, int(match.group(3)) / units, match.group(4)))
+    return found
+
+
+def lef_size(paths, master):
+    for path in paths:
+        text = open(path).read()
+        match = re.search(r"MACRO\s+" + re.escape(master) + r"\b.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S)
+        if match:
+            return float(match.group(1)), float(match.group(2))
+    sys.exit(f"stream: no LEF gives the size of {master}")
+
+
+# The DEF location is the lower left of the placed outline. Each orientation
+# is the turn or mirror and the shift that keeps the outline there.
+def placement(orient, x, y, width, height):
+    table = {
+        "N": (db.DTrans.R0, x, y),
+        "FN": (db.DTrans.M90, x + width, y),
+        "S": (db.DTrans.R180, x + width, y + height),
+        "FS": (db.DTrans.M0, x, y + height),
+    }
+    if orient not in table:
+        sys.exit(f"stream: orientation {orient} of a hardened block is not handled")
+    rotation, dx, dy = table[orient]
+    return db.DCplxTrans(db.DTrans(rotation), 1.0, db.DVector(dx, dy))
+
+
 for entry in args.block:
     name, path = entry.split("=", 1)
-    target = layout.cell(name)
-    if target is None:
+    abstract = layout.cell(name)
+    if abstract is None:
         sys.exit(f"stream: the DEF has no block {name}")
-    source, cells = source_cells(path)
-    if name not in cells:
+    abstract.name = name + "_abstract"
+    options_block = db.LoadLayoutOptions()
+    options_block.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+    layout.read(path, options_block)
+    block = layout.cell(name)
+    if block is None or block.cell_index() == abstract.cell_index():
         sys.exit(f"stream: {path} has no cell {name}")
-    target.clear()
-    mapping = db.CellMapping()
-    mapping.from_names_full(target, cells[name])
-    target.copy_tree_shapes(cells[name], mapping)
+    if block.child_cells() == 0:
+        sys.exit(f"stream: the cell {name} of {path} has no instances")
+
+    # Every instance of the abstract moves to the block, placed as the DEF says
+    width, height = lef_size(args.lef, name)
+    wanted = def_placements(args.def_file, name)
+    instances = [inst for inst in top.each_inst() if inst.cell_index == abstract.cell_index()]
+    if len(instances) != len(wanted):
+        sys.exit(f"stream: {len(instances)} instances of {name} in the layout, {len(wanted)} in the DEF")
+    for inst in instances:
+        anchor = inst.dcplx_trans.disp
+        match = [w for w in wanted if abs(w[1] - anchor.x) < 1e-3 and abs(w[2] - anchor.y) < 1e-3]
+        if len(match) != 1:
+            sys.exit(f"stream: an instance of {name} at {anchor} matches no single DEF placement")
+        instance_name, x, y, orient = match[0]
+        inst.cell_index = block.cell_index()
+        inst.dcplx_trans = placement(orient, x, y, width, height)
+        box = inst.dbbox()
+        outline = db.DBox(x, y, x + width, y + height)
+        if not outline.contains(db.DPoint(box.center().x, box.center().y)) or abs(box.width() - width) > 1.0:
+            sys.exit(f"stream: {instance_name} lands at {box}, not on its outline {outline}")
+        print(f"stream: {instance_name} placed {orient} at {x:.3f} {y:.3f}")
+    abstract.delete()
     replaced.add(name)
-    for cell in source.each_cell():
-        replaced.add(cell.name)
+    for index in block.called_cells():
+        replaced.add(layout.cell(index).name)
 
 # CELLS WITHOUT LAYOUT
 # Vias that the DEF defines are cells of the reader's own, named VIA_*.
