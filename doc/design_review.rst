@@ -277,8 +277,10 @@ Status of our own findings after the first implementation
        answer queues and beat stages, the mesh-side queues and the ingress
        header FIFOs. The spine grew from 62 to 160 um (die 460 x 238 um).
        A credit or start permission on the slice's two outputs would remove
-       most of the staging and is the next change
-     - runs bridge-spine62 and bridge-spine160-d
+       most of the staging and is the next change. The top synthesizes to
+       68,962 cells today (sign-off's count, buffers and ties aside), and
+       meets its utilization target in the 160 um spine
+     - runs bridge-spine62, bridge-spine160-d and bridge-route-9
    * - O6
      - The channels stay 12 um. The placement check of the slice's whole
        sign-off passed with the kit's 30 um tap rule

@@ -437,11 +437,9 @@ Results
 -------
 
 The flow's figures are after extraction, with the slow and the fast corner
-loaded together. The slice is run ``slice-signoff-2`` (tags on their own
-grid). Its clock figures come from the sign-off of ``slice-signoff-1``,
-whose layout differs only in the tags' grid. The top is run
-``bridge-route-4``, whose detailed route was stopped with 198 violations
-left, so its timing rests on an extraction that allowed connection faults.
+loaded together. The slice is run ``slice-route-8`` and its sign-off
+``slice-signoff-4``; the top is run ``bridge-route-9``, with the flat
+timing check on both final layouts.
 
 .. list-table::
    :header-rows: 1
@@ -449,45 +447,40 @@ left, so its timing rests on an extraction that allowed connection faults.
    * - Figure
      - Slice
      - Top
-   * - Setup slack after the tree, SS / FF
-     - +44.6 / +373.5 ps
-     - +1.2 / +306.5 ps
-   * - Hold slack after the tree, SS / FF
-     - +23.0 / +10.0 ps
-     - +19.6 / +10.0 ps
-   * - Setup slack routed, SS / FF
-     - +55.0 / +392.2 ps
-     - -6.0 / +266.6 ps
-   * - Hold slack routed, SS / FF
-     - +26.3 / +10.1 ps
-     - +20.0 / +9.7 ps
+   * - Setup slack routed, SS / FF (flow)
+     - +60.8 / +398.9 ps
+     - +15.7 / +311.7 ps
+   * - Hold slack routed, SS / FF (flow)
+     - +25.4 / +9.7 ps
+     - +20.8 / +9.6 ps
+   * - Setup / hold slack, sign-off
+     - +77.6 ps SS / +9.6 ps FF
+     - +37.3 ps SS / +9.5 ps FF
    * - Global route overflow
      - 0
      - 0
    * - Router violations
      - 0
-     - 198 (route stopped)
+     - 0
    * - Antenna violations
      - 0 (the kit has no antenna rules)
      - 0 (the kit has no antenna rules)
-   * - Utilization (floorplan check on the routed DEF)
-     - 45.5% (target 53%)
-     - 54.2% (target 52%)
-   * - Mean insertion delay, SS / FF
-     - 200 / 121 ps (sign-off)
-     - 410 / 237 ps (``core_clk``), 323 / 181 ps (``ring_clk``), both ``bridge-route-3``
-   * - Clock skew, port skew
-     - 28.6 ps, 16.7 ps (sign-off)
-     - not measured
-   * - Static IR drop
-     - 0.70% (sign-off, limit 1.25%)
-     - not measured
+   * - Utilization (targets check on the routed DEF)
+     - 45.7% (target 53%)
+     - 47.7% (target 52%)
+   * - Mean insertion delay, SS / FF (sign-off)
+     - 199 / 113 ps
+     - not measured: the clocks check timed out (``bridge-signoff-1``)
+   * - Clock skew, port skew (sign-off)
+     - 23.8 ps, 13.1 ps
+     - not measured (as above)
+   * - Port skew across the partition pins, flat, SS / FF
+     - measured at the top
+     - +15.5 to +21.7 / +1.7 to +10.2 ps (limit 25)
+   * - Static IR drop (sign-off, limit 1.25% a level)
+     - 0.70%
+     - not measured (see the open items)
 
-The top misses its utilization target by 2.2 points and is not routed
-clean. Most of its remaining violations lie at the mouth of the left
-channel, where the mesh outputs of ``u_slice0`` and the adapter outputs of
-``u_slice1`` meet on the same vertical tracks (``bridge-route-4``). Its
-failing paths after extraction run from the egress answer queues into the
-first egress queue (-6.0 ps), and on the global routes from crossbar
-registers that each feed two partitions across the spine, which the RTL
-would need to duplicate.
+Both levels meet their utilization targets and route clean. The top's
+worst setup path runs inside the top, from an egress answer queue's read
+pointer into the data input of an egress beat-queue macro.

@@ -28,3 +28,5 @@ bridge-synth-beat-credits,1_synth,,,,,not routed,19330,trial: slice header and b
 slice-route-8,6_final,0.061,0.000,0.010,0,0,3682,port buffers restored after each repair (csr_die_id fed logic straight from the pin); utilization 45.7%
 bridge-route-9,6_final,0.016,0.000,0.010,0,0,14588,current RTL; slice clock pins delayed by a BUFx2 in LVT and one in RVT: flat port skew +15.5 to +21.7 ps SS (was -49.5 to -39.2); port buffers restored; utilization 47.7%
 slice-signoff-4,6_final,0.078,0.000,0.010,0,0,3580,whole sign-off on slice-route-8: SIGNOFF OPEN, 26 passed, mutants open (21 of 30); runs/signoff.csv recorded
+bridge-signoff-1,6_final,0.037,0.000,0.010,0,0,,first whole top sign-off on bridge-route-9, stopped after 2 h without a verdict: 16 passed (slack among them); lvs failed on a stream fault (mended); power and ir stop on the limits' macro power of macros inside the slice; sdc, clocks, constrained and exceptions timed out; drc and mutants unfinished
+bridge-lvs2,6_final,,,,,,,signoff --only lvs on the GDS of the mended stream: 7 of 7 items pass, slices traced to their pins

@@ -11,37 +11,44 @@ home memory. ASAP7, 850 MHz, 40 SRAMs.
 
 ## Status
 
-Not signed off. The slice is routed clean and its whole sign-off gives
-SIGNOFF OPEN with 26 checks passed and only the mutant draw open (run
-slice-signoff-3). The top is routed with 198 router violations left and
-its sign-off is not run yet. Every open item is in `signoff/pending` and
-in the table below. The RTL is not frozen: the top is four times its
-planned size, and the next change gives the slice's two outputs a start
-permission or credit so that the top can shrink (see the design review).
-Layout figures come from the layouts of commits a4ef82d (slice) and
-db82922 (top); bench figures from commit 9ad8b4e.
+Not signed off. Both levels are routed clean (runs slice-route-8 and
+bridge-route-9). The slice's whole sign-off ends SIGNOFF OPEN, 26 checks
+passed and only the mutant draw open (slice-signoff-4). The top's first
+whole sign-off (bridge-signoff-1) gave no verdict: 16 checks passed, slack
+among them; lvs failed on a fault of the GDS stream, since mended (the
+mended GDS passes lvs); power and ir stop on a limit that names macros
+inside the slice; the clock and constraint audits timed out; and DRC and the
+mutant draw had not finished when the run was stopped. Every open item is
+in `signoff/pending` and in the table below. The RTL is not frozen: the top
+is 2.3 times its planned size, and a slice needs three cycles a line at its
+pins where the requirements ask for two (see the design review, case S6).
+The next RTL change gives the slice's adapter output a start permission
+from the egress, which answers both. Layout figures come from the layouts
+of commit 5389741, bench figures from commit 268d236.
 
 | Target (specification) | Limit | Measured | Run or source |
 |---|---|---|---|
-| `core_clk` setup slack, slice, SS with 5% OCV | >= 0 | +61 ps (sign-off, extracted) | slice-signoff-3 |
-| Hold slack, slice, FF | >= 0 | +10 ps | slice-signoff-3 |
-| `core_clk` setup slack, top, SS | >= 0 | -6 ps after extraction, with router violations left | bridge-route-4 |
+| `core_clk` setup slack, slice, SS with 5% OCV | >= 0 | +78 ps (sign-off, extracted) | slice-signoff-4 |
+| Hold slack, slice, FF | >= 0 | +10 ps | slice-signoff-4 |
+| `core_clk` setup slack, top, SS | >= 0 | +37 ps (sign-off, extracted) | bridge-signoff-1 |
+| Hold slack, top, FF | >= 0 | +9.5 ps | bridge-signoff-1 |
 | Snoop hit, first data beat at the adapter | <= 9 cycles | 7 cycles | bench `snoop_hit` |
 | Adapter throughput, egress and ingress | >= 27.2 GB/s | 27.21 and 27.21 GB/s | bench `workload` |
-| Slice size | about 24,000 cells | 19,937 synthesized, 23,800 placed without taps, at `TRACKER_ENTRIES` = 8 | `make synth-counts`, tools notes |
-| Top size | about 15,000 cells (sign-off allows 45,000) | 60,148 synthesized | top RTL second pass |
-| SLVT share | <= 35% of cells | 14.5% slice, 9.4% top | `make targets` |
-| Utilization | slice 53%, top logic 52% | 45.5% slice, 54.2% top | slice-signoff-2, bridge-route-4 |
-| Spare cells | 2% of cell area | 1.80% slice, 1.66% top | `make targets` |
-| Static IR drop, slice share | <= 1.25% | 0.70% | slice-signoff-2, slice-signoff-3 |
-| Static IR drop, top share | <= 1.25% | not measured | |
-| Channels between partitions | <= 10 um | 8.14 um | `make check-floorplan` |
+| Slice line rate at its pins | one line per two cycles | 8 lines in 23 cycles (needs 16) | `make bench`, run `slice_rate` (fails) |
+| Slice size | about 24,000 cells | 19,718 synthesized | slice-signoff-4 |
+| Top size | about 15,000 cells (sign-off allows 45,000) | 68,962 synthesized | bridge-signoff-1 |
+| SLVT share | <= 35% of cells | 18.5% slice, 3.8% top | `make targets` |
+| Utilization | slice 53%, top logic 52% | 45.7% slice, 47.7% top | `make targets` on slice-route-8, bridge-route-9 |
+| Spare cells | 2% of cell area | 1.81% slice, 1.85% top | `make targets` |
+| Port skew across the partition pins, flat | <= 25 ps | +15.5 to +21.7 ps SS, +1.7 to +10.2 ps FF | `make flat-timing`, bridge-route-9 |
+| Static IR drop, slice share | <= 1.25% | 0.70% | slice-signoff-4 |
+| Static IR drop, top share | <= 1.25% | not measured: the command stops on the limits' power of two macros that stand only inside the slice (`signoff/pending`) | bridge-signoff-1 |
+| Channels between partitions | <= 10 um | 8.07 um | `make check-floorplan` |
 | Keep-out, cells and M1 to M4 routing | none | none | `make targets` |
-| Router violations | 0 | slice 0, top 198 | slice-route-3, bridge-route-4 |
+| Router violations | 0 | slice 0, top 0 | slice-route-8, bridge-route-9 |
 | Mutants caught, all / control | >= 85% / 70% | top 25 of 30 / 17 of 20; slice 21 of 30 / 17 of 20 | sign-off mutants |
 | Coverage, lines and branches | >= 90% | top 99.5% / 98.8%, slice 99.4% / 99.2% | sign-off coverage |
 | Revision B, gates per change | <= 30 | top 8, slice about 85 | `eco/` patches synthesized |
-
 
 ## Build and test
 
@@ -52,8 +59,9 @@ The test command, which CI runs:
 It runs the sign-off command's functional checks (design, bench, mutants) at
 both levels, the slice through synthesis, floorplan, power grid and global
 placement with its checks, equivalence of that netlist to the RTL, the
-floorplan and scan check (and its bad case), and the early constraint checks
-of both levels. Other targets:
+floorplan and scan check and the four-state reset simulation (each with its
+bad case), the directed run `ring_core_reset`, and the early constraint
+checks of both levels. Other targets:
 
 | Target | What it builds or runs |
 |---|---|
@@ -61,7 +69,7 @@ of both levels. Other targets:
 | `make place` | both levels through detailed placement |
 | `make route` | both levels to GDS |
 | `make checks` | the own checks: flat timing, scan shift, four-state reset, measured targets |
-| `make bench` | the testbench's twelve runs in the simulator |
+| `make bench` | the testbench's 18 runs in the simulator: the twelve of sign-off, four more that sign-off counts for coverage and mutants, and two that probe inside the bridge (`slice_rate` is a listed miss) |
 | `make model` | the Murphi protocol models (outside CI; installs rumur) |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks |
 
