@@ -1,4 +1,4 @@
-array set opt {params {} blackbox {} resets {} sdc_dir {} threads 4 slvt_max 35}
+array set opt {params {} blackbox {} resets {} sdc_dir {} threads 4 slvt_max 35 clock_gate {} gate_bits 16}
 array set opt $argv
 
 set_thread_count $opt(threads)
@@ -34,6 +34,14 @@ if {$opt(sdc_dir) ne ""} {
     read_sdc -read_dir $opt(sdc_dir) $opt(sdc)
 } else {
     read_sdc $opt(sdc)
+}
+
+# CLOCK GATES
+# Enables of 16 bits or more become clock gates, which replace the hold
+# multiplexer of every bit behind them. The gate's test enable is tied low
+# here and joined to scan_en by the scan swap.
+if {$opt(clock_gate) ne ""} {
+    set_clock_gating -cells $opt(clock_gate) -min_bits $opt(gate_bits)
 }
 
 # BUILD

@@ -41,6 +41,14 @@ MACRO_LIBS := \
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* ICG* SDF*
 SYNTH_SLVT_MAX ?= 35
 
+# CLOCK GATES
+# The top's wide staging registers load on enables, so it takes clock gates;
+# the slice keeps its multiplexers.
+SYNTH_CLOCK_GATE_opc_slice  =
+SYNTH_CLOCK_GATE_opc_bridge = ICGx1_ASAP7_75t_R
+SYNTH_GATE_BITS ?= 16
+synth_dont_use = $(if $(SYNTH_CLOCK_GATE_$(1)),$(filter-out ICG*,$(SYNTH_DONT_USE)),$(SYNTH_DONT_USE))
+
 # SYNTHESIS
 # The top is built with the slice as a black box, since the slice is placed as
 # a hardened block and is timed at the top by its own Liberty view.
@@ -58,11 +66,12 @@ SYNTH_RESETS_opc_bridge = core_rst_n ring_rst_n
 .PHONY: synth synth-counts
 synth: $(BUILD)/opc_slice/1_synth.v $(BUILD)/opc_bridge/1_synth.v
 
-# The parameter file changes only when its text does, so a new TRACKER_ENTRIES
+# The parameter file changes only when its text does, so a new TRACKER_ENTRIES or clock gate
 # rebuilds the slice and nothing else does.
 $(BUILD)/synth/%.params: FORCE
 	@mkdir -p $(@D)
-	@echo "$(SYNTH_PARAMS_$*)" | cmp -s - $@ || echo "$(SYNTH_PARAMS_$*)" > $@
+	@echo "$(SYNTH_PARAMS_$*) $(SYNTH_CLOCK_GATE_$*) $(SYNTH_GATE_BITS)" | cmp -s - $@ \
+	  || echo "$(SYNTH_PARAMS_$*) $(SYNTH_CLOCK_GATE_$*) $(SYNTH_GATE_BITS)" > $@
 
 .PHONY: FORCE
 FORCE:
@@ -79,7 +88,9 @@ $$(BUILD)/$(1)/1_synth.v: $$(SYNTH_RTL_$(1)) $$(SYNTH_SDC_$(1)) $$(BUILD)/synth/
 	  resets "$$(SYNTH_RESETS_$(1))" \
 	  libs "$$(SYNTH_LIBS)" \
 	  macro_libs "$$(MACRO_LIBS)" \
-	  dont_use "$$(SYNTH_DONT_USE)" \
+	  dont_use "$$(call synth_dont_use,$(1))" \
+	  clock_gate "$$(SYNTH_CLOCK_GATE_$(1))" \
+	  gate_bits $$(SYNTH_GATE_BITS) \
 	  slvt_max $$(SYNTH_SLVT_MAX) \
 	  sdc $$(SYNTH_SDC_$(1)) \
 	  sdc_dir $$(SIGNOFF_SDC_DIR) \
