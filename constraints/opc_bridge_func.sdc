@@ -1,6 +1,10 @@
 # CLOCKS
 create_clock -name core_clk -period 1176 [get_ports core_clk]
-create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+# The ring clock runs at 100 MHz. It is constrained at eight core periods
+# (9408 ps), so that the timer finds a common period for the two clocks; at
+# 10000 ps it finds none and warns on every path between them, which are
+# bounded by the crossing constraints below in any case.
+create_clock -name ring_clk -period 9408 [get_ports ring_clk]
 set_clock_uncertainty -setup 35 [get_clocks {core_clk ring_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk ring_clk}]
 

@@ -46,8 +46,15 @@ Clocks, modes and resets
 
 * The two clocks are asynchronous. The only crossings are inside the ring
   node.
-* In ``shift`` mode ``scan_en`` is 1 and both clocks run at 100 MHz. There
-  are no clock gates in the RTL for now.
+* In ``shift`` mode ``scan_en`` is 1 and both clocks run at 100 MHz.
+* The functional constraints give ``ring_clk`` a period of 9.408 ns, eight
+  core periods, a little tighter than its 10 ns. With 10 ns the timer finds
+  no common period for the two clocks and warns on every path between them,
+  which the crossing constraints bound in any case.
+* The RTL has no clock gates. Synthesis gates the top's registers where 16
+  bits or more load on one enable (ICG cells, about 1,050 of them), and the
+  scan swap joins each gate's test enable to ``scan_en``, so the registers
+  behind it shift. The slice keeps its hold multiplexers.
 * Uncertainty is 35 ps for setup and 8 ps for hold on both clocks, with 5%
   OCV. Setup is checked at SS, hold at SS and FF.
 
@@ -637,8 +644,12 @@ Clock structure
 top to the beat-queue macros, the top's flops and the four partitions' clock
 pins. Each partition builds its own tree from its pin. The SRAMs are taken
 off the macro tree and hung on the register tree to keep their arrival near
-the flops'. ``ring_clk`` enters on the west edge and clocks only the ring side
-of the node, about 100 flops.
+the flops'. The top's gated registers hang below their gates, which the
+tree builder balances against the free branches only coarsely. The tree's
+skew across the top's registers is about 300 ps, and what binds is the skew
+at the partition pins, which the flat timing check measures. ``ring_clk``
+enters on the west edge and clocks only the ring side of the node, about
+100 flops.
 
 Scan uses 20 chains: 3 in each slice (12), 7 for the top's ``core_clk``
 flops and 1 for ``ring_clk``, near 700 flops each in the first cut (7 us a

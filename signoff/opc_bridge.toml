@@ -1,4 +1,5 @@
 include = "signoff/opc_bridge.limits.toml"
+patience = 3                        # the flat top with its four slices outlasts the default time-outs
 design = "designs/opc_bridge.json"
 
 [files]

@@ -120,6 +120,7 @@ proc clock_port {net} {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
     if {$driver eq ""} { return "" }
+    if {![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} { return "" }
     set next ""
     foreach iterm [$driver getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set next [$iterm getNet] }

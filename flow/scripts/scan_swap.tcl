@@ -36,7 +36,21 @@ foreach inst [$block getInsts] {
   if {$group ne "NULL"} { $group addInst $scan }
   incr swapped
 }
+
+# CLOCK GATES
+# Synthesis ties each gate's test enable low. Joined to scan_en, the gate
+# passes the clock in shift, so the registers behind it shift too.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_enable [$inst findITerm SE]
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr gates
+}
+
 global_connect
 puts "scan flops: $swapped"
+puts "clock gates on scan_en: $gates"
 
 save_stage 2_5_scan
