@@ -35,9 +35,9 @@ signoff_step() {
   step "$name" bash -c 'signoff run "$@" | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"' _ "$@"
 }
 
-# FUNCTION: bench and mutants at both levels
-signoff_step slice-function signoff/opc_slice.toml --only lock,design,bench,mutants -j 8 --out "$OUT/slice-function"
-signoff_step bridge-function signoff/opc_bridge.toml --only lock,design,bench,mutants -j 8 --out "$OUT/bridge-function"
+# FUNCTION: bench, coverage and mutants at both levels
+signoff_step slice-function signoff/opc_slice.toml --only lock,design,bench,coverage,mutants -j 8 --out "$OUT/slice-function"
+signoff_step bridge-function signoff/opc_bridge.toml --only lock,design,bench,coverage,mutants -j 8 --out "$OUT/bridge-function"
 
 # DIRECTED RUN THAT PROBES INSIDE THE BRIDGE
 # The sign-off bench may not reach inside the design, so this run of the

@@ -56,7 +56,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs the sign-off command's functional checks (design, bench, mutants) at
+It runs the sign-off command's functional checks (design, bench, coverage, mutants) at
 both levels, the slice through synthesis, floorplan, power grid and global
 placement with its checks, equivalence of that netlist to the RTL, the
 floorplan and scan check and the four-state reset simulation (each with its
