@@ -30,7 +30,7 @@ proc output_net {name} {
       set kept [[lindex $others 0] getName]
       if {[$net getName] ne $kept} { $net rename $kept }
     } else {
-      $net rename ${name}_unused
+      $net rename [string map {[ _ ] {}} $name]_unused
     }
     prune $net
   }
@@ -210,6 +210,37 @@ if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
   odb::dbInst_destroy [$block findInst scan_tie_low]
   odb::dbNet_destroy $tie_net
 }
+# BUFFERS LEFT DRIVING NOTHING
+# Synthesis buffered the top's scan outputs, and the chains through the
+# partitions now bypass those buffers. They go, with the nets that fed only them.
+set removed 0
+while {1} {
+  set unloaded {}
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
+    if {![regexp {^(TIE|BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} continue
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} { set loaded 1 }
+    }
+    if {!$loaded} { lappend unloaded $inst }
+  }
+  if {[llength $unloaded] == 0} break
+  foreach inst $unloaded {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] || [$iterm isOutputSignal]} { lappend nets [$iterm getNet] }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+      if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
+    }
+    incr removed
+  }
+}
+puts "buffers driving nothing, removed: $removed"
 global_connect
 
 save_stage 3_3_stitch

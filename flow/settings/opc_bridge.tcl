@@ -50,7 +50,7 @@ set slice_chains 3
 
 # PLACEMENT
 set place_density 0.60
-set spare_share 0.02
+set spare_share 0.025   ;# of placed cell area; the tree and repair add about 20% after it
 set spare_focus {*u_egress.u_credits* *u_egress.slice_crd*}   ;# denser spares beside the egress credit logic
 
 # CLOCK TREE

@@ -40,7 +40,7 @@ set chain_count 3
 
 # PLACEMENT
 set place_density 0.62
-set spare_share 0.02
+set spare_share 0.023                     ;# of placed cell area; the tree and repair add about 10% after it
 set spare_focus {*trk* *track* *snp*}     ;# denser spares beside the tracker and snoop control
 
 # CLOCK TREE
