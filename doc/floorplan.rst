@@ -403,9 +403,16 @@ nets like every other register.
   the partition by its latest register (about 256 ps at SS) rather than by
   its registers at the partition pins (about 212 ps). Those then ran 39 to
   50 ps ahead of the top's facing registers at SS in the flat timing check
-  (``bridge-route-7``), against a limit of 25 ps. A ``BUFx2`` in LVT and one
-  in RVT in front of each slice's clock pin, placed in the spine just past
-  the pin strip, make up about 44 ps at SS and 20 ps at FF.
+  (``bridge-route-7``), against a limit of 25 ps. Delay buffers in front of
+  each slice's clock pin, placed in the spine just past the pin strip, make
+  up the gap. A fixed pair served until the top took clock gates, whose
+  branches the tree builder balances only coarsely: the top's port
+  registers then moved by 44 ps from one layout to the next. The clock tree
+  stage therefore measures the gap. The slice's views stage writes the mean
+  insertion delay of the slice's port registers at SS, and the top's stage
+  adds one ``BUFx2`` (about 22 ps at SS) at a time until the slice's
+  port registers are less than half a buffer ahead of the mean of the top's
+  registers that face them.
 * ``ring_clk`` has a tree of its own at the top.
 * Once the trees are built, the constraints are read again, so that the port
   budgets count from the mean clock arrival of the built tree. Setup and

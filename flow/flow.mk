@@ -37,7 +37,7 @@ FLOW_STAGES := \
 flow_common = flow/scripts/load.tcl flow/settings/$(1).tcl constraints/$(1)_flow.sdc constraints/$(1)_func.sdc $(PNR_SETUP)
 FLOW_BLOCK_VIEWS_opc_slice :=
 FLOW_BLOCK_VIEWS_opc_bridge := $(foreach corner,$(FLOW_CORNERS),$(BUILD)/opc_slice/opc_slice_$(corner).lib) \
-  $(BUILD)/opc_slice/opc_slice.lef
+  $(BUILD)/opc_slice/opc_slice.lef $(BUILD)/opc_slice/opc_slice_port_latency_SS.txt
 
 flow_env = LEVEL=$(1) RESULTS=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/1_synth.v \
   FLOW_SDC=constraints/$(1)_flow.sdc THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) PNR_SETUP=$(PNR_SETUP)
@@ -75,7 +75,7 @@ $$(BUILD)/opc_slice/opc_slice_$(1).lib: $$(call flow_sum,$$(BUILD)/opc_slice/6_f
 	$$(call flow_run,opc_slice,views,CORNER=$(1) VIEW_SDC=constraints/opc_slice_func.sdc,views_$(1))
 endef
 $(foreach corner,$(FLOW_CORNERS),$(eval $(call flow_view,$(corner))))
-$(BUILD)/opc_slice/opc_slice.lef: $(BUILD)/opc_slice/opc_slice_SS.lib
+$(BUILD)/opc_slice/opc_slice.lef $(BUILD)/opc_slice/opc_slice_port_latency_SS.txt: $(BUILD)/opc_slice/opc_slice_SS.lib
 	@test -f $@
 
 # The routed DEF, netlist and parasitics come with the final database

@@ -68,6 +68,44 @@ proc load_stage {stage {corners SS}} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* ICG*}
 }
 
+# CLOCK ARRIVALS
+# Mean arrival of the rising clock edge at the given pins, midway between
+# early and late
+proc mean_arrival {pins {scene ""}} {
+  if {[llength $pins] == 0} { error "no pins to take a clock arrival from" }
+  set options [expr {$scene eq "" ? {} : [list -scene $scene]}]
+  set total 0.0
+  foreach pin $pins {
+    with_output_to_variable text [list report_arrival {*}$options -digits 3 $pin]
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "no rising clock arrival at [get_full_name $pin]"
+    }
+    set total [expr {$total + ($early + $late) / 2.0}]
+  }
+  expr {$total / [llength $pins]}
+}
+
+# Clock pins of the registers next to the given pins, on either side
+proc facing_registers {inputs outputs} {
+  set clock_pins [dict create]
+  foreach pin [all_registers -clock_pins] { dict set clock_pins [get_full_name [get_cells -of_objects $pin]] $pin }
+  set found [dict create]
+  foreach pin [concat [get_fanin -to $inputs -startpoints_only] [get_fanout -from $inputs -endpoints_only] \
+                      [get_fanin -to $outputs -startpoints_only] [get_fanout -from $outputs -endpoints_only]] {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $clock_pins $name]} { dict set found $name [dict get $clock_pins $name] }
+  }
+  dict values $found
+}
+
+# Data pins of a partition or of the design, without clock, reset and scan
+proc data_pins {pins} {
+  lmap pin $pins {
+    if {[regexp {(^|/)(core_clk|core_rst_n|scan_en|scan_in\[\d+\]|scan_out\[\d+\])$} [get_full_name $pin]]} continue
+    set pin
+  }
+}
+
 # PORT BUFFERS
 # Repair may turn a port's buffer into inverters beside other loads, and
 # sign-off wants a buffer between every port and the logic. A port left
@@ -165,9 +203,11 @@ proc report_stage {stage} {
   with_output_to_variable text report_clock_latency
   puts $summary $text
   foreach clock [all_clocks] {
+    set pins [all_registers -clock $clock -clock_pins]
+    set sample [lmap {pin skip1 skip2 skip3 skip4 skip5 skip6 skip7} $pins { set pin }]
     foreach scene [sta::scenes] {
-      puts $summary [format "mean arrival %s %s: %.1f ps" [get_name $clock] [$scene name] \
-        [mean_clock_arrival [get_name $clock] [$scene name]]]
+      puts $summary [format "mean arrival %s %s: %.1f ps over %d of %d registers" [get_name $clock] [$scene name] \
+        [mean_arrival $sample [$scene name]] [llength $sample] [llength $pins]]
     }
   }
   with_output_to_variable text report_design_area

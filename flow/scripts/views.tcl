@@ -22,4 +22,12 @@ read_spef $results/final.spef
 write_timing_model -library_name ${level}_$corner -cell_name $level $results/${level}_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $results/$level.lef
+
+  # Insertion delay to the port registers, which the top's tree makes up
+  # for in front of the partition's clock pin
+  set registers [facing_registers [data_pins [all_inputs]] [data_pins [all_outputs]]]
+  set channel [open $results/${level}_port_latency_$corner.txt w]
+  puts $channel [format "%.1f" [mean_arrival $registers]]
+  close $channel
+  puts [format "port registers: %d, mean insertion delay %.1f ps" [llength $registers] [mean_arrival $registers]]
 }

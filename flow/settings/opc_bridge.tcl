@@ -60,8 +60,11 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 25                     ;# ps, within the 30 ps allowed at port registers
 set clock_max_slew 60                     ;# ps at SS, so about 40 ps at TT against the 60 ps limit
 set clock_cluster_size 24
-# The slices' port registers ran 39 to 50 ps (SS) ahead of the top's in bridge-route-7
-set slice_clock_delay {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}   ;# upstream first, about 44 ps at SS and 20 ps at FF
+# A fixed pair of buffers left the slices' port registers 42 to 59 ps (SS)
+# ahead of the top's once the top took clock gates, so the flow measures the gap
+set slice_clock_delay BUFx2_ASAP7_75t_R   ;# delay in front of each slice's clock pin
+set slice_clock_step 22                   ;# ps that one such buffer adds at SS
+set slice_clock_delay_max 8
 
 # REPAIR
 set setup_margin 10                       ;# ps kept for the routed wires
