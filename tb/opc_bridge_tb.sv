@@ -501,6 +501,9 @@ module opc_bridge_tb;
       "ring_core_reset":      run_ring_core_reset();
       "stale_snoop_answer":   run_stale_snoop_answer();
       "slice_rate":           run_slice_rate();
+      "ring_reset_pass":      run_ring_reset_pass();
+      "request_phase":        run_request_phase();
+      "forward_slots":        run_forward_slots();
       default: begin
         sb.fail($sformatf("unknown test %s", test));
         end_bench();
@@ -1968,6 +1971,177 @@ module opc_bridge_tb;
     sb.fail("run slice_rate needs the internal probes (OPC_TB_PROBES)");
     end_bench();
 `endif
+  endtask
+
+  // Ring reset alone while frames for later nodes pass. The node takes no word while its reset
+  // is asserted, so frames sent during the reset are dropped and nothing leaves the node.
+  task automatic run_ring_reset_pass();
+    logic [15:0] command;
+    logic [15:0] data;
+    bit got;
+    start_bridge(2'd1);
+    preload(4, 0, traffic_pool);
+    traffic_kind = 1;
+    traffic_on = 1;
+
+    // a passing frame before the reset, for reference
+    u_ring.send_frame({4'd2, 1'b0, 1'b0, 2'd0, REG_ID}, 16'hA5A5);
+    u_ring.receive_frame(40, command, data, got);
+    if (!got || command != {4'd1, 1'b0, 1'b0, 2'd0, REG_ID} || data != 16'hA5A5)
+      sb.fail($sformatf("ring: passed frame %h %h (answered %0d)", command, data, got));
+
+    for (int rep = 0; rep < 3; rep++) begin
+      // the reset cuts a passing frame at a random point
+      fork
+        u_ring.send_frame({4'd3, 1'b1, 1'b0, 2'd0, REG_CTRL}, 16'h5A5A);
+        begin
+          #(10.0 * real'(random_range(5, 250)) / 100.0);
+          ring_rst_n = 0;
+        end
+      join
+
+      // frames for later nodes and a done frame sent while the reset is held
+      repeat (2) @(posedge ring_clk);
+      u_ring.send_frame({4'd1, 1'b0, 1'b0, 2'd0, REG_ID}, 16'h1234);
+      u_ring.send_frame({4'd0, 1'b1, 1'b1, 2'd0, REG_CTRL}, 16'h0003);
+      u_ring.send_frame({4'd4, 1'b0, 1'b0, 2'd0, REG_STATUS}, 16'h4321);
+      repeat (4) @(posedge ring_clk);
+      @(negedge ring_clk);
+      ring_rst_n = 1;
+      u_ring.receive_frame(20, command, data, got);
+      if (got) sb.fail($sformatf("ring: frame %h %h out for a frame sent while ring_rst_n was low", command, data));
+
+      // the node passes frames again once it has sampled an idle cycle
+      repeat (3) @(posedge ring_clk);
+      u_ring.send_frame({4'd2, 1'b0, 1'b0, 2'd0, REG_ID}, 16'(16'hC000 + rep));
+      u_ring.receive_frame(40, command, data, got);
+      if (!got || command != {4'd1, 1'b0, 1'b0, 2'd0, REG_ID} || data != 16'(16'hC000 + rep))
+        sb.fail($sformatf("ring: frame passed after a ring reset came back as %h %h (answered %0d)", command, data, got));
+    end
+
+    // core registers kept their values
+    reg_expect(REG_CTRL, 16'h0001, 16'h0003);
+    reg_expect(REG_ID, 16'h0C51, 16'hFFFF);
+    traffic_on = 0;
+    finish_test();
+  endtask
+
+  // Uncontended mesh requests that miss, and requests retried for a waiting write-back, in every
+  // slice and each started in one of eight phases. The slice holds a request only while it is
+  // busy, so every request of one kind takes the same time from the mesh port to its answer.
+  task automatic run_request_phase();
+    logic [41:0] a;
+    logic [41:0] pending;
+    opc_op o;
+    int misses;
+    int retries;
+    int fastest [2];
+    int slowest [2];
+    start_bridge(2'd2);
+    for (int kind = 0; kind < 2; kind++) begin
+      fastest[kind] = 0;
+      slowest[kind] = 0;
+    end
+    for (int s = 0; s < 4; s++) begin
+      // misses to the home die
+      for (int phase = 0; phase < 8; phase++) begin
+        a = sb.fresh_line(s, 8 + phase);
+        repeat (40) @(posedge core_clk);
+        while (sb.cycle % 8 != phase) @(posedge core_clk);
+        misses = sb.n_request_miss;
+        o = sb.mesh_request(a, phase % 2);
+        o.auto_resend = 0;
+        wait_op(o, 500);
+        if (sb.n_request_miss != misses + 1) sb.fail($sformatf("uncontended request for %h did not reach the home die", a));
+        else note_latency(0, fastest, slowest);
+      end
+
+      // retries while a write-back of the line waits for its completion
+      pending = sb.fresh_line(s, 20);
+      allocate(pending);
+      sb.comp_hold = 1;
+      request_wait(pending, 1, 0);
+      repeat (40) @(posedge core_clk);
+      for (int phase = 0; phase < 8; phase++) begin
+        repeat (40) @(posedge core_clk);
+        while (sb.cycle % 8 != phase) @(posedge core_clk);
+        retries = sb.n_request_retry;
+        o = sb.mesh_request(pending, 0);
+        o.auto_resend = 0;
+        wait_op(o, 500);
+        if (sb.n_request_retry != retries + 1) sb.fail($sformatf("uncontended request for %h, whose write-back waits, not retried", pending));
+        else note_latency(1, fastest, slowest);
+      end
+      sb.release_completions();
+      drain(1000);
+    end
+    $display("request to the home die: %0d to %0d cycles; retry: %0d to %0d cycles", fastest[0], slowest[0],
+             fastest[1], slowest[1]);
+    if (fastest[0] != slowest[0]) sb.fail($sformatf("uncontended request misses took %0d to %0d cycles", fastest[0], slowest[0]));
+    if (fastest[1] != slowest[1]) sb.fail($sformatf("uncontended retried requests took %0d to %0d cycles", fastest[1], slowest[1]));
+    finish_test();
+  endtask
+
+  function automatic void note_latency(input int kind, ref int fastest [2], ref int slowest [2]);
+    if (fastest[kind] == 0 || sb.request_latency < fastest[kind]) fastest[kind] = sb.request_latency;
+    if (sb.request_latency > slowest[kind]) slowest[kind] = sb.request_latency;
+  endfunction
+
+  // Every forward slot of slice 0, the instance that the slice's own sign-off replaces, takes
+  // each kind of mesh answer in turn. The eight misses of a round are held in the mesh and then
+  // answered in a chosen order, so that one slot's data is followed at once by another's, a
+  // response meets a data beat, a slot answers with a state other than its last one, and every
+  // slot evicts from a full set while no lower slot allocates.
+  task automatic run_forward_slots();
+    int answers [4][8] = '{
+      '{ANS_DATA_SD, ANS_RSP_SC,  ANS_DATA_UC, ANS_DATA_SC, ANS_DATA_UD, ANS_DATA_SC, ANS_RSP_I,   ANS_DATA_UD},
+      '{ANS_RSP_I,   ANS_DATA_UC, ANS_RSP_SC,  ANS_RSP_I,   ANS_RSP_SC,  ANS_DATA_UD, ANS_DATA_SD, ANS_DATA_UD},
+      '{ANS_DATA_UD, ANS_DATA_SD, ANS_DATA_UD, ANS_DATA_SD, ANS_DATA_UD, ANS_RSP_SC,  ANS_RSP_SC,  ANS_RSP_I},
+      '{ANS_DATA_SC, ANS_RSP_I,   ANS_DATA_UC, ANS_RSP_SC,  ANS_DATA_UC, ANS_DATA_UD, ANS_DATA_UC, ANS_DATA_SC}};
+    int order [4][8] = '{
+      '{4, 5, 3, 0, 2, 7, 1, 6},
+      '{1, 5, 6, 7, 4, 3, 0, 2},
+      '{4, 3, 2, 1, 0, 7, 6, 5},
+      '{0, 5, 6, 7, 2, 4, 1, 3}};
+    int first_set [4] = '{40, 48, 56, 0};
+    int full_sets [8] = '{53, 54, 55, 56, 57, 58, 59, 60};
+    int want_evictions [4] = '{0, 3, 5, 0};
+    logic [41:0] a;
+    opc_op slots [8];
+    opc_op o;
+    int evictions;
+    start_bridge(2'd1);
+
+    // full sets for the slots that evict in the second and third rounds
+    foreach (full_sets[k]) begin
+      for (int i = 0; i < 4; i++) allocate(sb.fresh_line(0, full_sets[k]));
+    end
+    drain(2000);
+
+    for (int round = 0; round < 4; round++) begin
+      evictions = sb.n_evict;
+      for (int k = 0; k < 8; k++) begin
+        a = sb.fresh_line(0, first_set[round] + k);
+        o = sb.peer_snoop(a, 0, sb.other_die());
+        o.forced_answer = answers[round][k];
+        o.hold_answer = 1;
+        for (int i = 0; i < 300 && !o.forwarded; i++) @(posedge core_clk);
+        if (!o.forwarded) sb.fail($sformatf("round %0d: miss %0d not forwarded", round, k));
+        else if (o.forward_key % 8 != k) sb.fail($sformatf("round %0d: miss %0d went to forward slot %0d", round, k, o.forward_key % 8));
+        slots[k] = o;
+      end
+      repeat (20) @(posedge core_clk);
+
+      // the mesh sends the answers of each channel in this order, the first of both channels together
+      sb.held_answers.delete();
+      for (int i = 0; i < 8; i++) sb.held_answers.push_back(slots[order[round][i]]);
+      sb.release_answers();
+      for (int k = 0; k < 8; k++) wait_op(slots[k], 2000);
+      drain(2000);
+      if (sb.n_evict != evictions + want_evictions[round])
+        sb.fail($sformatf("round %0d: %0d evictions, expected %0d", round, sb.n_evict - evictions, want_evictions[round]));
+    end
+    finish_test();
   endtask
 
 endmodule

@@ -384,7 +384,8 @@ package opc_tb_pkg;
     logic [15:0] lost_way;
     bit          lost_way_any_way;
 
-    // latency of the last snoop hit, header in to first beat out
+    // latency of the last snoop hit (header in to first beat out) and of the last answered
+    // mesh request (request in to its data, its retry or its header at the adapter)
     int         hit_latency;
     int         request_latency;
 
@@ -1414,6 +1415,7 @@ package opc_tb_pkg;
       m.not_before = 0;
       check(m, e, 0, "request miss to the home die");
       miss_port_cycle[a] = cycle;
+      request_latency = int'(cycle - o.sent_cycle);
       if (pending_victim.exists(a))
         fail($sformatf("request for line %h reached the adapter ahead of the line's WB_FULL: %s", a, show(m)));
       if (o.seq <= last_miss_seq[o.slice])
@@ -1571,6 +1573,7 @@ package opc_tb_pkg;
       e.node = o.msg.node;
       e.txn_id = o.msg.txn_id;
       check(m, e, 0, "retry to a mesh requester");
+      request_latency = int'(m.cycle - o.sent_cycle);
       if (o.seq <= last_retry_seq[o.slice])
         fail($sformatf("slice %0d sent retries to mesh requesters out of arrival order: %s", o.slice, show(m)));
       last_retry_seq[o.slice] = o.seq;
