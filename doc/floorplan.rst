@@ -406,13 +406,22 @@ nets like every other register.
   (``bridge-route-7``), against a limit of 25 ps. Delay buffers in front of
   each slice's clock pin, placed in the spine just past the pin strip, make
   up the gap. A fixed pair served until the top took clock gates, whose
-  branches the tree builder balances only coarsely: the top's port
+  branches the tree builder balances only coarsely, and the top's port
   registers then moved by 44 ps from one layout to the next. The clock tree
   stage therefore measures the gap. The slice's views stage writes the mean
   insertion delay of the slice's port registers at SS, and the top's stage
-  adds one ``BUFx2`` (about 22 ps at SS) at a time until the slice's
-  port registers are less than half a buffer ahead of the mean of the top's
-  registers that face them.
+  adds RVT ``BUFx2`` cells (about 22 ps each at SS) until the slice's port
+  registers are within one buffer of 8 ps ahead of the mean of the top's
+  registers that face them. The last buffer takes the flavour (RVT, LVT or
+  SLVT) that lands nearest those 8 ps, which the routed wires later take
+  up.
+* The routed clock wires also move the top's port registers apart: against
+  the tree stage's estimate, the crossbar's ``snp_in_txn_id`` registers
+  came 23 ps earlier and the egress's ``part_flit`` registers 18 ps later.
+  On the global routes, every top register that faces a slice and runs more
+  than 15 ps ahead of its group's mean gets an LVT ``BUFx2`` in front of its
+  clock pin, one for each leaf net (99 registers on 18 leaves in a trial
+  layout of this flow).
 * ``ring_clk`` has a tree of its own at the top.
 * Once the trees are built, the constraints are read again, so that the port
   budgets count from the mean clock arrival of the built tree. Setup and

@@ -34,7 +34,9 @@ FLOW_STAGES := \
   6_final:finish:5_2_route
 
 # Inputs that every stage of a level reads
-flow_common = flow/scripts/load.tcl flow/settings/$(1).tcl constraints/$(1)_flow.sdc constraints/$(1)_func.sdc $(PNR_SETUP)
+FLOW_SCRIPTS_opc_slice :=
+FLOW_SCRIPTS_opc_bridge := flow/scripts/port_clocks.tcl
+flow_common = flow/scripts/load.tcl $(FLOW_SCRIPTS_$(1)) flow/settings/$(1).tcl constraints/$(1)_flow.sdc constraints/$(1)_func.sdc $(PNR_SETUP)
 FLOW_BLOCK_VIEWS_opc_slice :=
 FLOW_BLOCK_VIEWS_opc_bridge := $(foreach corner,$(FLOW_CORNERS),$(BUILD)/opc_slice/opc_slice_$(corner).lib) \
   $(BUILD)/opc_slice/opc_slice.lef $(BUILD)/opc_slice/opc_slice_port_latency_SS.txt

@@ -70,40 +70,44 @@ dict for {name pins} $sram_pins {
 # The tree builder balances a slice by the latest register of its timing
 # view, which leaves the slice's port registers well ahead of the top's
 # registers that face them, by an amount that changes with the top's gated
-# branches. Delay buffers go in front of each slice's clock pin, one at a
-# time, until the gap at SS is under half a buffer. They stand just past the
-# pin strip, so that they are placed in the spine and the long wire from the
-# leaf stays on the leaf buffer.
+# branches. Delay buffers go in front of each slice's clock pin until the
+# slice's port registers are slice_clock_aim ps ahead at SS, since the routed
+# wires move them later. They stand just past the pin strip, so that they are
+# placed in the spine and the long wire from the leaf stays on the leaf
+# buffer.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 if {$level eq "opc_bridge"} {
-  set channel [open [file dirname $results]/opc_slice/opc_slice_port_latency_SS.txt]
-  set slice_latency [string trim [read $channel]]
-  close $channel
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $block_masters} continue
+  source flow/scripts/port_clocks.tcl
+  set slice_latency [slice_port_latency]
+  set facing [slice_facing_registers]
+  foreach inst [slice_instances] {
     set name [$inst getName]
-    set facing [facing_registers [data_pins [get_pins -filter "direction == input" $name/*]] \
-      [data_pins [get_pins -filter "direction == output" $name/*]]]
-    set facing [lmap pin $facing { if {[string match $name/* [get_full_name $pin]]} continue; set pin }]
-    set top_mean [mean_arrival $facing SS]
+    set top_mean [mean_arrival [dict get $facing $name] SS]
     lassign [[$inst findITerm core_clk] getAvgXY] found pin_x pin_y
     set box [$inst getBBox]
     set side [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
-    set x [expr {[ord::dbu_to_microns $pin_x] + $side * ($pin_strip + 0.5)}]
+    set location [list [expr {[ord::dbu_to_microns $pin_x] + $side * ($pin_strip + 0.5)}] [ord::dbu_to_microns $pin_y]]
+
+    # Whole buffers while a whole one fits, then a last one of the flavour
+    # that lands nearest the aim
     set added 0
-    while {1} {
-      set gap [expr {$top_mean - [mean_arrival [get_pins $name/core_clk] SS] - $slice_latency}]
-      if {$gap < $slice_clock_step / 2 || $added == $slice_clock_delay_max} break
-      insert_buffer -buffer_cell $slice_clock_delay -load_pins [get_pins $name/core_clk] -buffer_name slice_clock_delay \
-        -net_name slice_clock_delay -location [list $x [ord::dbu_to_microns $pin_y]]
+    while {$added < $slice_clock_delay_max} {
+      set gap [slice_clock_gap $name $top_mean $slice_latency $slice_clock_aim]
+      if {$gap < $slice_clock_step / 4} break
+      insert_buffer -buffer_cell [lindex $slice_clock_delays 0] -load_pins [get_pins $name/core_clk] \
+        -buffer_name slice_clock_delay -net_name slice_clock_delay -location $location
       estimate_parasitics -placement
       incr added
+      if {$gap < $slice_clock_step} {
+        trim_slice_clock $inst $top_mean $slice_latency $slice_clock_aim $slice_clock_delays
+        break
+      }
     }
-    puts [format "clock tree: %s through %d delay buffers, its port registers %.1f ps ahead of the top's %d at SS" \
-      $name $added $gap [llength $facing]]
+    puts [format "clock tree: %s through %d delay buffers, its port registers %.1f ps ahead of the top's at SS" \
+      $name $added [slice_clock_gap $name $top_mean $slice_latency 0]]
   }
 }
 

@@ -62,9 +62,12 @@ set clock_max_slew 60                     ;# ps at SS, so about 40 ps at TT agai
 set clock_cluster_size 24
 # A fixed pair of buffers left the slices' port registers 42 to 59 ps (SS)
 # ahead of the top's once the top took clock gates, so the flow measures the gap
-set slice_clock_delay BUFx2_ASAP7_75t_R   ;# delay in front of each slice's clock pin
-set slice_clock_step 22                   ;# ps that one such buffer adds at SS
+set slice_clock_delays {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}   ;# slowest first
+set slice_clock_step 22                   ;# ps that one RVT buffer adds at SS
+set slice_clock_aim 8                     ;# ps ahead of the top's registers at the tree stage
 set slice_clock_delay_max 8
+set port_register_early 15                ;# ps before the group's mean that gets a delay buffer
+set port_register_delay BUFx2_ASAP7_75t_L
 
 # REPAIR
 set setup_margin 10                       ;# ps kept for the routed wires
