@@ -163,8 +163,7 @@ Last results
 ------------
 
 These come from ``make checks`` and ``make checks-bad`` on the final layouts
-of both levels from their latest routed runs (slice routed first, then the
-top on the slice's views).
+of ``slice-route-9`` and ``bridge-route-13`` (commit e1be08d).
 
 .. list-table::
    :header-rows: 1
@@ -174,40 +173,45 @@ top on the slice's views).
      - Bad case
      - Time
    * - ``flat-timing``
-     - fails. Slack meets everywhere: worst setup +32.7 ps (``func`` SS,
-       inside the top), worst across a partition pin +35.1 ps, worst hold
-       +9.2 ps (FF). The slice registers at the partition pins are clocked
-       44 to 49 ps before the top's registers facing them at SS (17 to 20 ps
-       at FF), against 25 ps. Four nets are timed without parasitics in
-       every session
+     - fails. Slack meets everywhere: worst setup +33.7 ps (``func`` SS,
+       inside the top), worst across a partition pin +62.3 ps, worst hold
+       +7.0 ps (FF, inside the top), +24.7 ps across a partition pin. No net
+       is timed without parasitics. Slice 3's port registers are clocked
+       26.0 ps after the top's facing registers at SS (limit 25 ps; the
+       others -4.8 to +9.4 ps, and -6.1 to +23.3 ps at FF), and the top's
+       registers facing slices 0, 1 and 3 spread 31.2 ps below their mean
+       at SS (limit 30 ps)
      - rejected, all four worst paths fail
-     - 150 s (four sessions), bad case 37 s
+     - 110 s (four sessions), bad case 30 s
    * - ``scan-shift``
-     - passes. Slice 1434, 1434 and 1432 flops. Top chains 0 to 11 through
-       the slices as in the slice, chains 12 to 18 of 2,957 to 2,961 flops,
-       chain 19 (ring) 89 flops
+     - passes. Slice 1435 flops in each of its three chains. Top chains 0
+       to 11 through the slices as in the slice, chains 12 to 18 of 2,958
+       to 2,963 flops, chain 19 (ring) 91 flops
      - rejected: chain 1 with all 128 bits wrong, chains 0 and 2 clean
-     - 4 s slice, 18 s top
+     - 5 s slice, 18 s top
    * - ``xprop``
      - passes, 590 cycles checked
      - rejected: ``d2d_link_active`` unknown from the first checked cycle
      - under 1 s
    * - ``targets``
-     - fails. Top utilization 54.2% against 52%. Spare cells 1.80% of the
-       slice's 3,666 um2 and 1.66% of the top's 16,636 um2, against 2%.
-       SLVT 14.5% (slice) and 9.4% (top), every other floorplan item and
-       the keep-out's routing pass
+     - passes. Utilization 46.5% (slice) and 44.0% (top); spare cells 2.05%
+       of the slice's 3,746 um2 and 2.11% of the top's 13,452 um2; SLVT
+       18.2% (slice) and 6.3% (top); channels 8.07 um; the keep-out free of
+       cells and of M1 to M4 routing; every floorplan item passes
      - rejected, all four faults reported
      - 5 s
 
-The spare cells were sized at 2% of the cell area after global placement.
-The clock tree and timing repair added cells after that, so the share fell
-below the target on both final layouts.
+The spares are now sized at 2.3% (slice) and 2.5% (top) of the placed cell
+area, because the tree and timing repair add about 10% and 20% to the area
+after them.
 
-The skew at the partition pins comes from the two trees: the slice's
-registers sit 341 to 429 ps behind its clock pin at SS, the top's registers
-at the pins 388 to 435 ps behind the top's. The flat slack still meets, but
-the slice's port budgets assume 25 ps.
+The slice's delay buffers were chosen at the tree stage against estimated
+wires, and routing then moved the slices' port registers 4 to 23 ps later
+against the top's and spread the top's own port registers, which is where
+both misses come from. The flow that followed aims the slices 8 ps early
+and delays the top's early port registers on the global routes; a trial
+layout of it passed every flat check (skew -14.1 to +0.4 ps at SS, spread
+within 19 ps of the mean). Its own record is ``bridge-route-14``.
 
 The chains are far from the 700 flops a chain that the plan aims at. The
 check does not judge their balance.

@@ -466,7 +466,10 @@ snoop's ``node``, ``txn_id`` and ``addr``:
      - as the hit-unique row of the table above
 
 An allocation into a full set evicts a way, invalid ways first, else by
-tree pseudo-LRU. The evicted Owned line is written back: ``WB_FULL`` on the
+tree pseudo-LRU. The tree keeps, for each set, one bit that names the half
+holding the next victim and one bit in each half that names its way. A hit
+or an allocation points the bits on its way's path away from that way. The
+evicted Owned line is written back: ``WB_FULL`` on the
 adapter request channel to its home die, ``node`` the slice node,
 ``txn_id`` the slice's tracker identifier, ``presence`` the line's vector,
 and the two beats.

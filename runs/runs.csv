@@ -30,3 +30,10 @@ bridge-route-9,6_final,0.016,0.000,0.010,0,0,14588,current RTL; slice clock pins
 slice-signoff-4,6_final,0.078,0.000,0.010,0,0,3580,whole sign-off on slice-route-8: SIGNOFF OPEN, 26 passed, mutants open (21 of 30); runs/signoff.csv recorded
 bridge-signoff-1,6_final,0.037,0.000,0.010,0,0,,first whole top sign-off on bridge-route-9, stopped after 2 h without a verdict: 16 passed (slack among them); lvs failed on a stream fault (mended); power and ir stop on the limits' macro power of macros inside the slice; sdc, clocks, constrained and exceptions timed out; drc and mutants unfinished
 bridge-lvs2,6_final,,,,,,,signoff --only lvs on the GDS of the mended stream: 7 of 7 items pass, slices traced to their pins
+bridge-route-10,6_final,0.020,0.000,0.006,0,0,13603,clock gates at the top (47592 cells); gate test enables on scan_en; ring_clk at 9.408 ns; flat port skew -0.4 to -15.3 ps SS; 4 nets without parasitics; spares 1.92%
+bridge-route-11,6_final,0.009,0.000,0.009,0,0,13594,stitch removes cells that drive nothing; spares 2.5% of placed area (2.09%); flat port skew -41.9 to -58.6 ps SS with the fixed delay pair
+slice-route-9,6_final,0.032,0.000,0.009,0,0,3746,spares 2.3% of placed area (2.05%); cut scan net renamed; views write the port registers' insertion delay (202.5 ps SS)
+bridge-route-12,6_final,0.037,0.000,0.009,0,0,13334,slice clock delay measured at the tree stage: flat port skew -1.1 to +18.6 ps SS; flat hold -8.3 ps FF at mesh_rxdat_flit inputs
+bridge-route-13,6_final,0.034,0.000,0.007,0,0,13452,core_clk inputs held 30 ps earlier in the flow: flat hold +7.0 ps FF; flat port skew -4.8 to +26.0 ps SS (slice 3 over 25); port register spread 31.2 ps (over 30); layout of bridge-signoff-2
+bridge-signoff-2,6_final,0.037,0.000,0.002,0,0,13295,whole top sign-off on bridge-route-13: SIGNOFF FAIL, 22 passed; drc and clocks failed only on stale pending rows (removed); levels failed until the slice's own run judges its new GDS; size, mutants (old bench), power and ir open
+bridge-route-14,6_final,0.045,0.000,0.006,0,0,13507,slices aimed 8 ps early with the last delay buffer's flavour chosen; 99 early top port registers delayed on the global routes: every flat check passes (skew -14.1 to +0.4 ps SS, spread within 18.7 ps)
