@@ -162,8 +162,9 @@ measures what it already holds the placed design to, and
 Last results
 ------------
 
-These come from ``make checks`` and ``make checks-bad`` on the final layouts
-of ``slice-route-9`` and ``bridge-route-13`` (commit e1be08d).
+These come from ``make checks`` on the final layouts of ``slice-route-9``
+and ``bridge-route-14`` (commit bfd8bf2), and ``make checks-bad`` on those of
+``bridge-route-13``, whose scripts the checks share.
 
 .. list-table::
    :header-rows: 1
@@ -173,45 +174,42 @@ of ``slice-route-9`` and ``bridge-route-13`` (commit e1be08d).
      - Bad case
      - Time
    * - ``flat-timing``
-     - fails. Slack meets everywhere: worst setup +33.7 ps (``func`` SS,
-       inside the top), worst across a partition pin +62.3 ps, worst hold
-       +7.0 ps (FF, inside the top), +24.7 ps across a partition pin. No net
-       is timed without parasitics. Slice 3's port registers are clocked
-       26.0 ps after the top's facing registers at SS (limit 25 ps; the
-       others -4.8 to +9.4 ps, and -6.1 to +23.3 ps at FF), and the top's
-       registers facing slices 0, 1 and 3 spread 31.2 ps below their mean
-       at SS (limit 30 ps)
+     - passes. Worst setup +42.4 ps (``func`` SS, inside slice 1), +48.5 ps
+       across a partition pin; worst hold +5.6 ps (FF, into the egress
+       beat-queue macro), +23.9 ps across a partition pin. No net is timed
+       without parasitics. The slices' port registers are -14.1 to +0.4 ps
+       from the top's facing registers at SS and -7.9 to +11.0 ps at FF
+       (limit 25 ps), and the top's registers facing a slice lie within
+       18.7 ps of their mean (limit 30 ps)
      - rejected, all four worst paths fail
-     - 110 s (four sessions), bad case 30 s
+     - 156 s (four sessions), bad case 30 s
    * - ``scan-shift``
      - passes. Slice 1435 flops in each of its three chains. Top chains 0
        to 11 through the slices as in the slice, chains 12 to 18 of 2,958
        to 2,963 flops, chain 19 (ring) 91 flops
      - rejected: chain 1 with all 128 bits wrong, chains 0 and 2 clean
-     - 5 s slice, 18 s top
+     - 4 s slice, 18 s top
    * - ``xprop``
      - passes, 590 cycles checked
      - rejected: ``d2d_link_active`` unknown from the first checked cycle
      - under 1 s
    * - ``targets``
-     - passes. Utilization 46.5% (slice) and 44.0% (top); spare cells 2.05%
-       of the slice's 3,746 um2 and 2.11% of the top's 13,452 um2; SLVT
-       18.2% (slice) and 6.3% (top); channels 8.07 um; the keep-out free of
+     - passes. Utilization 46.5% (slice) and 44.1% (top); spare cells 2.05%
+       of the slice's 3,746 um2 and 2.10% of the top's 13,507 um2; SLVT
+       18.2% (slice) and 7.1% (top); channels 8.07 um; the keep-out free of
        cells and of M1 to M4 routing; every floorplan item passes
      - rejected, all four faults reported
      - 5 s
 
-The spares are now sized at 2.3% (slice) and 2.5% (top) of the placed cell
+The spares are sized at 2.3% (slice) and 2.5% (top) of the placed cell
 area, because the tree and timing repair add about 10% and 20% to the area
 after them.
 
-The slice's delay buffers were chosen at the tree stage against estimated
-wires, and routing then moved the slices' port registers 4 to 23 ps later
-against the top's and spread the top's own port registers, which is where
-both misses come from. The flow that followed aims the slices 8 ps early
-and delays the top's early port registers on the global routes; a trial
-layout of it passed every flat check (skew -14.1 to +0.4 ps at SS, spread
-within 19 ps of the mean). Its own record is ``bridge-route-14``.
+On ``bridge-route-13`` the same checks found slice 3's port registers
+26.0 ps after the top's and the top's port registers spread 31.2 ps below
+their mean, both at SS. The routed clock wires had moved the registers
+away from the tree stage's estimate; the record of ``bridge-route-14``
+gives the cause and the fix.
 
 The chains are far from the 700 flops a chain that the plan aims at. The
 check does not judge their balance.
