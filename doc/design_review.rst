@@ -386,7 +386,11 @@ bench, which was run on the RTL before any change; the run names the case.
        and bank, which took the top's synthesis from 69,644 to 86,517 cells
        (trial ``bridge-synth-beat-credits``, not kept). A start permission
        from the egress, which would also remove most of the top's staging,
-       is the change we intend
+       is the change we intend. Note that the adapter port carries a line as
+       three flits (header and two beats), so one slice at one line every
+       three cycles already matches the port's line rate, and the bench
+       measures 27.21 GB/s at the port. The requirement of one line every
+       two cycles at the slice's pins stands regardless, and is not met
      - slice_rate (fails)
 
 The same analysis shows a weakness of the present egress that no run has

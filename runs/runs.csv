@@ -37,3 +37,4 @@ bridge-route-12,6_final,0.037,0.000,0.009,0,0,13334,slice clock delay measured a
 bridge-route-13,6_final,0.034,0.000,0.007,0,0,13452,core_clk inputs held 30 ps earlier in the flow: flat hold +7.0 ps FF; flat port skew -4.8 to +26.0 ps SS (slice 3 over 25); port register spread 31.2 ps (over 30); layout of bridge-signoff-2
 bridge-signoff-2,6_final,0.037,0.000,0.002,0,0,13295,whole top sign-off on bridge-route-13: SIGNOFF FAIL, 22 passed; drc and clocks failed only on stale pending rows (removed); levels failed until the slice's own run judges its new GDS; size, mutants (old bench), power and ir open
 bridge-route-14,6_final,0.045,0.000,0.006,0,0,13507,slices aimed 8 ps early with the last delay buffer's flavour chosen; 99 early top port registers delayed on the global routes: every flat check passes (skew -14.1 to +0.4 ps SS, spread within 18.7 ps)
+slice-signoff-5,6_final,0.045,0.000,0.010,0,0,3644,whole sign-off on slice-route-9: SIGNOFF OPEN, 26 passed, mutants open (25 of 30, five survivors invisible at the ports); runs/signoff.csv recorded

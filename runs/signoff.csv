@@ -2,15 +2,15 @@ name,figure,value
 opc_slice,bench_egress_gbps,27.21
 opc_slice,bench_ingress_gbps,27.21
 opc_slice,bench_snoop_hit_cycles,7
-opc_slice,cell_area_um2,3580.08
+opc_slice,cell_area_um2,3643.91
 opc_slice,core_area_um2,17040.4
 opc_slice,die_area_um2,17250
 opc_slice,excepted_endpoints,0
 opc_slice,exceptions,2
-opc_slice,hold_slack_ns,0.009639
+opc_slice,hold_slack_ns,0.0102
 opc_slice,period_ns,1.176
-opc_slice,power_mw,57.0481
-opc_slice,setup_slack_ns,0.077632
+opc_slice,power_mw,57.311
+opc_slice,setup_slack_ns,0.044548
 opc_slice,synth_cells,19723
-opc_slice,timed_endpoints,20314
-opc_slice,wire_length_um,370371
+opc_slice,timed_endpoints,20338
+opc_slice,wire_length_um,371527

@@ -28,21 +28,21 @@ Layout figures come from commit bfd8bf2, bench figures from commit 3e0298d.
 
 | Target (specification) | Limit | Measured | Run or source |
 |---|---|---|---|
-| `core_clk` setup slack, slice, SS with 5% OCV | >= 0 | +78 ps (sign-off, extracted) | slice-signoff-4 |
-| Hold slack, slice, FF | >= 0 | +10 ps | slice-signoff-4 |
+| `core_clk` setup slack, slice, SS with 5% OCV | >= 0 | +44.5 ps (sign-off, extracted) | slice-signoff-5 |
+| Hold slack, slice, FF | >= 0 | +10.2 ps | slice-signoff-5 |
 | `core_clk` setup slack, top, SS | >= 0 | +37.0 ps (sign-off, extracted) | bridge-signoff-2 |
 | Hold slack, top, FF | >= 0 | +2.2 ps | bridge-signoff-2 |
 | Port skew at the top's port registers, SS | <= 58.8 ps | 43.0 ps | bridge-signoff-2 |
 | Snoop hit, first data beat at the adapter | <= 9 cycles | 7 cycles | bench `snoop_hit` |
 | Adapter throughput, egress and ingress | >= 27.2 GB/s | 27.21 and 27.21 GB/s | bench `workload` |
 | Slice line rate at its pins | one line per two cycles | 8 lines in 23 cycles (needs 16) | `make bench`, run `slice_rate` (fails) |
-| Slice size | about 24,000 cells | 19,718 synthesized | slice-signoff-4 |
+| Slice size | about 24,000 cells | 19,718 synthesized | slice-signoff-5 |
 | Top size | about 15,000 cells (sign-off allows 45,000) | 47,582 synthesized, with 1,058 clock gates | bridge-signoff-2 |
 | SLVT share | <= 35% of cells | 18.2% slice, 7.1% top | `make targets` |
 | Utilization | slice 53%, top logic 52% | 46.5% slice, 44.1% top | `make targets` on slice-route-9, bridge-route-14 |
 | Spare cells | 2% of cell area | 2.05% slice, 2.10% top | `make targets` |
 | Port skew across the partition pins, flat | <= 25 ps | -14.1 to +0.4 ps SS, -7.9 to +11.0 ps FF | `make flat-timing`, bridge-route-14 |
-| Static IR drop, slice share | <= 1.25% | 0.70% | slice-signoff-4 |
+| Static IR drop, slice share | <= 1.25% | 0.76% (VDD), 0.59% (VSS) | slice-signoff-5 |
 | Static IR drop, top share | <= 1.25% | not measured: the command stops on the limits' power of two macros that stand only inside the slice (`signoff/pending`) | bridge-signoff-2 |
 | DRC, top | no marker beyond a stock block's | none on 226 of 1,128 windows | bridge-signoff-2 |
 | Channels between partitions | <= 10 um | 8.07 um | `make check-floorplan` |
