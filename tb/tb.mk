@@ -19,16 +19,22 @@ TB_BIN := $(TB_DIR)/obj/V$(TB_TOP)
 # only this build compiles in
 TB_DEFINES := +define+OPC_TB_PROBES
 
+# C++ optimisation of the bench; CI builds its one directed run at -O0, which
+# compiles in about a minute instead of ten
+TB_OPT ?=
+
 TB_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  --top-module $(TB_TOP) --build-jobs $(THREADS) -Mdir $(TB_DIR)/obj $(TB_DEFINES)
+  --top-module $(TB_TOP) --build-jobs $(THREADS) -Mdir $(TB_DIR)/obj $(TB_DEFINES) \
+  $(if $(TB_OPT),-MAKEFLAGS "OPT_FAST=$(TB_OPT) OPT_SLOW=$(TB_OPT) OPT_GLOBAL=$(TB_OPT)")
 
 .PHONY: bench bench-build FORCE
 bench-build: $(TB_BIN)
 
-# The file list and defines are a prerequisite too, so that an added RTL file rebuilds the bench
+# The file list, defines and optimisation are a prerequisite too, so that an added RTL file rebuilds the bench
 $(TB_DIR)/files.txt: FORCE
 	@mkdir -p $(TB_DIR)
-	@echo "$(RTL_TOP) $(SRAM_MODELS) $(TB_FILES) $(TB_DEFINES)" | cmp -s - $@ || echo "$(RTL_TOP) $(SRAM_MODELS) $(TB_FILES) $(TB_DEFINES)" > $@
+	@echo "$(RTL_TOP) $(SRAM_MODELS) $(TB_FILES) $(TB_DEFINES) $(TB_OPT)" | cmp -s - $@ \
+	  || echo "$(RTL_TOP) $(SRAM_MODELS) $(TB_FILES) $(TB_DEFINES) $(TB_OPT)" > $@
 
 $(TB_BIN): $(RTL_TOP) $(SRAM_MODELS) $(TB_FILES) tb/tb.mk $(TB_DIR)/files.txt
 	verilator $(TB_VERILATOR_FLAGS) $(RTL_TOP) $(SRAM_MODELS) $(TB_FILES) > $(TB_DIR)/build.log 2>&1 \
