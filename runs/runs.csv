@@ -38,3 +38,4 @@ bridge-route-13,6_final,0.034,0.000,0.007,0,0,13452,core_clk inputs held 30 ps e
 bridge-signoff-2,6_final,0.037,0.000,0.002,0,0,13295,whole top sign-off on bridge-route-13: SIGNOFF FAIL, 22 passed; drc and clocks failed only on stale pending rows (removed); levels failed until the slice's own run judges its new GDS; size, mutants (old bench), power and ir open
 bridge-route-14,6_final,0.045,0.000,0.006,0,0,13507,slices aimed 8 ps early with the last delay buffer's flavour chosen; 99 early top port registers delayed on the global routes: every flat check passes (skew -14.1 to +0.4 ps SS, spread within 18.7 ps)
 slice-signoff-5,6_final,0.045,0.000,0.010,0,0,3644,whole sign-off on slice-route-9: SIGNOFF OPEN, 26 passed, mutants open (25 of 30, five survivors invisible at the ports); runs/signoff.csv recorded
+bridge-signoff-3,6_final,0.039,0.000,0.003,0,0,13350,whole top sign-off on bridge-route-14: SIGNOFF OPEN, 25 passed; open: size (47582), power and ir (limits name slice-only macros), levels (slice mutants open); runs/signoff.csv recorded
