@@ -12,7 +12,7 @@ Slice
 Outline
 ~~~~~~~
 
-The slice is 150 x 115 um in its R0 view, with the spine to the east.
+The slice is 142.008 x 115 um in its R0 view, with the spine to the east.
 
 * The data macros (``fakeram_256x128``, 16.72 x 84 um) set the height. Rows
   beside a macro need at least 14 um to get taps, so the slice is at least
@@ -22,9 +22,20 @@ The slice is 150 x 115 um in its R0 view, with the spine to the east.
   before the partition pins. The top 0.25 um is what is left over from whole
   rows (425 rows of 0.27 um). Macros sit flush with the west and south core
   edges, so no row piece shorter than a macro's halo is left there.
-* The core is 148.5 x 114.75 = 17,040 um2. Less the nine macros and their
-  halos (1.08 um across, 0.54 um up and down) it leaves 8,064 um2 of rows.
-  At the 53% target that holds 4,274 um2 of cells.
+* The width was fixed at RTL freeze from the measured area. On the first
+  outline (150 um wide) the routed slice had 3,746 um2 of cells over
+  8,060 um2 of rows, 46.5% (``slice-route-9``). At 53% those cells need
+  7,068 um2 of rows, 992 um2 less, which is 8.6 um of the 114.75 um core
+  height. We take a core of 2,602 whole sites (140.508 um), so the slice is
+  142.008 um wide and has 7,143 um2 of rows.
+* The 8 um come out of the strip between the buffer and tag macros and the
+  pin edge, which is 7.26 um wide beside the buffer and 9.57 um beside the
+  tags. We compared four ways at global route (``slice-outline``). Moving
+  the buffer 4 um and the tags 3 to 4 um west as well put 2,625 routing
+  tracks over 115% of their capacity, with the worst spot in front of the
+  buffer's pins, and 2 um west gave 1,629. Leaving every macro where it was
+  gave 1,196, fewer than the 1,599 of the wider slice, so the macros stay.
+  A slice 107 um tall instead failed global route (GRT-0232).
 
 .. list-table:: Macro placement (R0 view)
    :header-rows: 1
@@ -152,7 +163,7 @@ Outline
 
 ``u_slice0`` (south) and ``u_slice1`` (north) form the left column in R0,
 ``u_slice2`` and ``u_slice3`` the right column in MY. The partitions reach the
-die edges. The die is 2 x 150 um plus the spine wide and 2 x 115 + 8.14 =
+die edges. The die is 2 x 142.008 um plus the spine wide and 2 x 115 + 8.14 =
 238.14 um tall (882 whole rows). The channel between the two partitions of a
 column is 8.14 um, within the 10 um limit.
 
@@ -160,31 +171,32 @@ The spine was planned at 62 um for a top of 15,000 cells and 3,150 um2. The
 first synthesis of the top gave 69,773 cells and 21,926 registers, about
 11,000 um2 of cells before the scan swap. A 62 um spine has 7,258 um2 of
 rows beside taps, macros and the keep-out, so global placement stopped at
-203% of the rows (run ``bridge-spine62``). We size the spine from the
-measured area instead:
+203% of the rows (run ``bridge-spine62``). Until RTL freeze the spine was
+160.002 um wide, sized from a placed top of 14,873 um2 (``bridge-spine140``)
+with 5% for the clock tree at 52%.
 
-* At 140 um the placed top had 14,873 um2 of cells, scan flops, taps,
-  spares and repair buffers included, which is 57.3% of its rows (run
-  ``bridge-spine140``).
-* With 5% more for the clock tree and 52% as the ceiling, the top needs
-  14,873 x 1.05 / 0.52 = 30,030 um2 of rows.
-* Each micron of spine width adds about 237 um2 of rows, so the spine must
-  be about 157 um wide. We take 160.002 um (2,963 sites).
+At RTL freeze the spine was sized again from the routed top:
 
-The die is then 460.002 x 238.14 um. The partitions' pins on M4 and M6
+* The routed top had 13,452 um2 of cells, scan flops, taps, spares, tree
+  and repair buffers included, over 30,597 um2 of rows, 44.0%
+  (``bridge-route-14``).
+* At 52% those cells need 25,869 um2 of rows. Each micron of spine width
+  adds 238 um2 of rows, so the spine must be 140.2 um wide. We take
+  142.02 um (2,630 sites), which leaves about 1% for the cells that the
+  tree and repair add on the new outline.
+
+The die is then 426.036 x 238.14 um. The partitions' pins on M4 and M6
 meet the top's tracks only where a partition's y is a whole number of both
 pitches (0.192 um), so the north partitions stand at y = 123.072 um, 0.068 um
 lower than the channel alone would put them, and the channels are
-8.072 um wide. This changes the outline of the plan,
-which is not frozen yet, and it stands until the top's register count is
-settled. Most of the registers are in the egress collection of the slice
-outputs (7,084), the mesh transmit buffers (about 4,600) and the ingress
-FIFOs (about 3,800), against about 6,600 in the plan.
+8.072 um wide. Most of the top's registers are in the egress collection of
+the slice outputs (7,084), the mesh transmit buffers (about 4,600) and the
+ingress FIFOs (about 3,800), against about 6,600 in the plan.
 
-The spine in numbers (origin at the die's lower left, spine from 150 to
-310.002 um):
+The spine in numbers (origin at the die's lower left, spine from 142.008 to
+284.028 um):
 
-* The beat-queue column is centred in the spine (213.354 to 246.604 um). The
+* The beat-queue column is centred in the spine (196.393 to 229.643 um). The
   flow orders the four macros by the first index in their names and turns
   them R0 and MY in turn from the north, so that each strip beside the
   column takes two banks' pins. The column ends 11.96 um below the north
@@ -195,8 +207,8 @@ The spine in numbers (origin at the die's lower left, spine from 150 to
   each queue lay one M4 track above the obstruction of the queue below, and
   both failing places of the router's last rounds were at those corners
   (``bridge-route-3``).
-* The strips beside the column are (160.002 - 33.25) / 2 = 63.4 um wide.
-* The monitor keep-out is 15 x 15 um, from 290.002 to 305.002 um across
+* The strips beside the column are (142.02 - 33.25) / 2 = 54.4 um wide.
+* The monitor keep-out is 15 x 15 um, from 264.028 to 279.028 um across
   (5 um west of the right column) and from 10.125 to 25.125 um up, so in the
   spine's lower third and off its centre, with its edges between rails. It
   is a placement blockage and a routing obstruction on M1 to M4, and the
@@ -206,6 +218,12 @@ The spine in numbers (origin at the die's lower left, spine from 150 to
   vertical layer, and out of a 4 um strip in front of each beat queue's
   pins. Without them the first route of the top left 1,300 violations in
   those two places (``bridge-route-1``).
+* The M7 strap pairs (10.8 um pitch) stand clear of those strips. On the
+  frozen outline the stock offset put a pair on the left partitions' pin
+  edge and another on the west pins of the beat queues, and the router left
+  123 violations there (``bridge-route-15``). At an offset of 7.48 um the
+  nearest pairs are 2.6 um from the partition edges and 0.4 um outside the
+  queues' strips.
 * Each channel between partitions is an exclusive region. The left one
   holds the ``ring_in`` port registers and the right one the ``ring_out``
   port registers (17 each), and both keep every other cell out. Buffers
@@ -266,22 +284,28 @@ channels. Overlapping halos are counted once.
      - Target
      - Rows (um2)
      - Cells after placement (um2)
-     - Utilization
+     - Cells after routing (um2)
+     - Utilization after routing
      - Run
    * - slice
      - 53%
-     - 8,064
-     - 3,911
-     - 48.5%
-     - ``slice-place-4``
+     - 7,143
+     - 3,558
+     - 3,722
+     - 52.1%
+     - ``slice-route-11``
    * - top
      - 52%
-     - 30,712
-     - 14,379
-     - 46.8%
-     - ``bridge-spine160-d``
+     - 26,314
+     - 11,936
+     - 13,649
+     - 51.9%
+     - ``bridge-route-17``
 
-Both figures are after placement repair and before the clock tree.
+The tree, hold repair and the routed repairs add 5% of cell area at the
+slice and 14% at the top.
+The top keeps 0.1% in hand, so a change that adds cells at the top must be
+judged against this figure.
 
 Power grid
 ----------
@@ -312,7 +336,7 @@ straps.
 
 The pitch comes from the drop budget. A partition may drop 1.25% of 0.7 V,
 8.75 mV. Its macros take 19 mW (4 x 3 + 4 x 1 + 3), and we take as much
-again for the logic, so about 55 mA over 150 x 115 um. With M7 feeds every
+again for the logic, so about 55 mA over 142 x 115 um. With M7 feeds every
 10.8 um, no point of an M6 strap is more than 5.4 um from a feed, and each
 of the 11 strap pairs carries about 55 mA / 11 = 5 mA. At the kit's M6 sheet
 resistance this drops about 1 mV along a strap, so the M5 straps, the

@@ -17,8 +17,7 @@ Placement
    * - Item
      - Value
    * - Outline
-     - 362 x 238 um in the first cut, frozen at RTL freeze from the
-       measured areas
+     - 426.036 x 238.14 um, frozen at RTL freeze
    * - Orientation
      - R0, adapter pins on the south edge
    * - Routing layers used
@@ -27,13 +26,13 @@ Placement
      - the block's M7 straps (``VDD``, ``VSS``), running north to south over
        the whole block
    * - Keep-out
-     - 15 x 15 um, off centre in the lower third of the spine, beside the
-       adapter. No cells and no routing on M1 to M4 inside it
+     - 15 x 15 um, from (264.028, 10.125) to (279.028, 25.125) um, off
+       centre in the lower third of the spine, beside the adapter. No cells
+       and no routing on M1 to M4 inside it
 
 The keep-out is kept for the package power manager's thermal and process
 monitor, which must sit beside the PHY. The chip places the monitor there and
-routes it. Its exact corner coordinates are given in the floorplan notes once
-the outline is frozen.
+routes it.
 
 .. list-table::
    :header-rows: 1

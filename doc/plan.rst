@@ -16,9 +16,10 @@ The kit is ASAP7. Figures are at the slow corner (SS, 0.63 V, 100 C) unless
 they say otherwise.
 
 What is seen at the ports and registers is fixed by the interface
-specification, and this plan does not repeat it. The RTL is not frozen yet.
-Cell counts, areas and timing below are planned figures from hand estimates,
-not measurements, until the first synthesis and placement runs replace them.
+specification, and this plan does not repeat it. The RTL is frozen, and the
+outline with it (see Outline below). A later RTL change names the report,
+review finding or failing test that calls for it. Cell counts, areas and
+timing below are planned figures from hand estimates where no run is named.
 The design review keeps the faults found in this plan. Its findings of our
 own are not yet folded in, and the last section lists what they touch.
 
@@ -513,46 +514,62 @@ Outline
 
    * - Item
      - First cut
+     - Frozen
      - Basis
    * - Slice standard cells
      - 3,800 um2
-     - 24,000 cells x 0.16 um2
+     - 3,746 um2
+     - measured after routing (``slice-route-9``)
    * - Slice macros
+     - 8,110 um2
      - 8,110 um2
      - 4 x 1,404 + 4 x 234 + 1,556
    * - Slice outline
      - 150 x 115 um
+     - 142.008 x 115 um
      - 53% utilization of the area left by macros
    * - Top standard cells
      - 3,150 um2
-     - from the flop count, below
+     - 13,452 um2
+     - measured after routing (``bridge-route-14``)
    * - Top macros and keep-out
+     - 6,224 + 225 um2
      - 6,224 + 225 um2
      - 4 x 1,556 and 15 x 15
    * - Spine
      - 62 x 238 um
+     - 142.02 x 238.14 um
      - 52% utilization of the area left by macros and keep-out
    * - Channel between partitions
      - 8 um
+     - 8.07 um
      - at most 10 um
    * - Die
      - 362 x 238 um
-     - 150 + 62 + 150 by 115 + 8 + 115
+     - 426.036 x 238.14 um
+     - two slices and the spine by two slices and the channel
 
-The outline is frozen at RTL freeze from the measured areas. Note that the
-design review recounts the top (findings of our own) and finds it larger
-than this first cut.
+The outline was frozen at RTL freeze from the areas measured on the last
+layouts before it. At 53% the slice's 3,746 um2 of cells need 7,068 um2 of
+rows, which a slice 141.4 um wide gives. We take 142.008 um, a core of
+2,602 whole sites. At 52% the top's 13,452 um2 need 25,869 um2 of rows,
+which a spine of 140.2 um gives, and we take 142.02 um (2,630 sites). The
+small margins leave room for the cells that the tree and repair add on the
+new outline. The floorplan notes give the derivation in full and the
+measured utilization of the frozen outline.
 
-The first synthesis measured the top at 60,148 cells with 20,432 registers,
-and the slice at 19,937 cells with 8 tracker entries. A 62 um spine could
-not hold the top (run bridge-spine62), so the layout now uses a 160 um
-spine and a die of 460 x 238.14 um (run bridge-spine160-d and later). The
-outline is not frozen: a start permission on the slice's adapter output and
-a credit on its mesh output would remove most of the top's staging and let
-the spine shrink again.
+The plan's first cut counted about 6,600 flops at the top. The first
+synthesis gave 60,148 cells with 20,432 registers, most of them in the
+egress and mesh staging of the slice outputs, which cannot be held. That
+sets the spine's width. The start permission on the slice's adapter output
+that case S6 of the design review calls for would remove much of this
+staging. It is an RTL change after freeze, and the outline stays as frozen.
 
 Main sizes
 ~~~~~~~~~~
+
+These are the first cut's sizes, from before synthesis. The frozen outline
+above replaces the slice's width and the spine's.
 
 * **Partition height.** The data macros are 84 um tall and rows beside a
   macro need at least 14 um to get taps, so a partition is at least 98 um
@@ -624,7 +641,7 @@ the adapter. It takes no cells and no routing on M1 to M4. The egress merges
 the slice buses north of it. Past it the spine has 62 - 15 = 47 um of M5 and
 M7, about 1,710 tracks before power straps.
 
-The two channels between partitions (8 um x 150 um each) take no cells but
+The two channels between partitions (8 um x 142 um each) take no cells but
 the ring's port registers and repeaters.
 
 Utilization

@@ -39,3 +39,9 @@ bridge-signoff-2,6_final,0.037,0.000,0.002,0,0,13295,whole top sign-off on bridg
 bridge-route-14,6_final,0.045,0.000,0.006,0,0,13507,slices aimed 8 ps early with the last delay buffer's flavour chosen; 99 early top port registers delayed on the global routes: every flat check passes (skew -14.1 to +0.4 ps SS, spread within 18.7 ps)
 slice-signoff-5,6_final,0.045,0.000,0.010,0,0,3644,whole sign-off on slice-route-9: SIGNOFF OPEN, 26 passed, mutants open (25 of 30, five survivors invisible at the ports); runs/signoff.csv recorded
 bridge-signoff-3,6_final,0.039,0.000,0.003,0,0,13350,whole top sign-off on bridge-route-14: SIGNOFF OPEN, 25 passed; open: size (47582), power and ir (limits name slice-only macros), levels (slice mutants open); runs/signoff.csv recorded
+slice-outline,5_1_grt,0.024,0.000,0.012,1196 tracks over 115%,not routed,,four outlines at global route for RTL freeze: 142.008 um wide with the macros kept had the fewest crowded tracks (first outline 1599); 107 um tall failed global route (GRT-0232)
+slice-route-10,6_final,0.037,0.000,0.011,0,0,3687,frozen outline 142.008 x 115 um; root buffer 74 um from the clock pin (15.4 fF on core_clk); utilization 51.6%
+bridge-route-15,5_2_route,0.004,0.000,0.010,0,123,,frozen outline 426.036 x 238.14 um (spine 142.02); M7 strap pairs on the left partitions' pin strip and the queues' pin edge; router stopped with 123 violations (setup and hold at global route)
+bridge-route-16,6_final,0.039,0.000,0.008,0,0,,M7 offset 7.48 um: router clean; flat port skew +30.0 to +46.6 ps SS (limit 25) from the slice's clock pin load; slack from the flat check
+slice-route-11,6_final,0.055,0.000,0.012,0,0,3722,root buffer beside the clock pin (2.9 fF on core_clk); port registers 162.7 ps from the pin at SS; utilization 52.1%
+bridge-route-17,6_final,0.036,0.000,0.006,0,0,13649,on slice-route-11: every own check passes; flat port skew +0.6 to +9.4 ps SS and +9.0 to +15.8 ps FF; utilization 51.9%

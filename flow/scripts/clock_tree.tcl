@@ -29,6 +29,28 @@ set_cts_config -apply_ndr none
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size
 
+# ROOT BUFFER AT THE CLOCK PIN
+# The tree builder puts a partition's root buffer among its registers. On
+# the frozen outline that left 83 um of wire and 15.4 fF behind the slice's
+# clock pin (slice-route-10), so that the top's driver, which the slice's
+# views do not see, set much of the slice's latency. The root buffer is
+# moved beside the pin and drives that wire itself.
+if {$level eq "opc_slice"} {
+  foreach port $clock_ports {
+    set bterm [$block findBTerm $port]
+    set loads [[$bterm getNet] getITerms]
+    if {[llength $loads] != 1} { error "clock tree: $port drives [llength $loads] pins, not one root buffer" }
+    set root [[lindex $loads 0] getInst]
+    set pin_box [$bterm getBBox]
+    set root_width [[$root getMaster] getWidth]
+    set x [expr {[ord::microns_to_dbu [lindex $core_area 2]] - $root_width - [ord::microns_to_dbu 1.0]}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    $root setLocation $x $y
+    $root setPlacementStatus PLACED
+    puts [format "clock tree: root buffer %s of %s moved beside its pin" [$root getName] $port]
+  }
+}
+
 # SRAMS ON THE REGISTER TREE
 # Each SRAM gets a buffer of its own beside its clock pins, fed from the net
 # that feeds the nearest leaf buffer of its clock, so that it is clocked at

@@ -3,8 +3,8 @@ set block_masters {opc_slice}
 
 # FLOORPLAN
 # The spine is sized from the top's measured cell area (floorplan notes).
-set slice_size {150 115}
-set spine_width 160.002                   ;# whole sites
+set slice_size {142.008 115}
+set spine_width 142.02                    ;# whole sites
 set column_channel 8.14                   ;# between the two partitions of a column, whole rows
 set die_area [list 0 0 [expr {2 * [lindex $slice_size 0] + $spine_width}] [expr {2 * [lindex $slice_size 1] + $column_channel}]]
 # The partitions' pins on M4 and M6 meet the top's tracks only where the
@@ -37,7 +37,9 @@ set ring_layers {M4 M6}
 set strap_pitch 10.8
 set m5_strap {0.12 0.072 0.3}              ;# width, spacing and offset of each pair, um
 set m6_strap {0.288 0.096 0.513}
-set m7_strap {0.544 0.128 2.0}
+# M7 pairs stand clear of the pin strips at both spine edges and of the
+# strips in front of the beat queues' pins (bridge-route-15).
+set m7_strap {0.544 0.128 7.48}
 set m6_strap_pitch 10.8
 set dense_grid_cells {}
 set grid_pins M7

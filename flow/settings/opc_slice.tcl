@@ -2,8 +2,8 @@ set macro_masters {data fakeram_256x128 tag fakeregfile_64x64 buffer fakeram7_64
 set block_masters {}
 
 # FLOORPLAN
-set die_area {0 0 150 115}
-set core_area {0 0 148.5 114.75}          ;# 1.5 um at the pin edge for the pins
+set die_area {0 0 142.008 115}
+set core_area {0 0 140.508 114.75}          ;# 1.5 um at the pin edge for the pins
 set macro_halo {1.08 0.54}                ;# rows cut around every macro, x and y
 set data_channel 12.0
 set routing_layers M2-M6
