@@ -162,9 +162,9 @@ measures what it already holds the placed design to, and
 Last results
 ------------
 
-These come from ``make checks`` on the final layouts of ``slice-route-9``
-and ``bridge-route-14`` (commit bfd8bf2), and ``make checks-bad`` on those of
-``bridge-route-13``, whose scripts the checks share.
+These come from ``make checks`` on the final layouts of ``slice-route-11``
+and ``bridge-route-17`` (commit ee55bb2, the frozen outline), and ``make
+checks-bad`` on the same layouts.
 
 .. list-table::
    :header-rows: 1
@@ -174,15 +174,18 @@ and ``bridge-route-14`` (commit bfd8bf2), and ``make checks-bad`` on those of
      - Bad case
      - Time
    * - ``flat-timing``
-     - passes. Worst setup +42.4 ps (``func`` SS, inside slice 1), +48.5 ps
-       across a partition pin; worst hold +5.6 ps (FF, into the egress
-       beat-queue macro), +23.9 ps across a partition pin. No net is timed
-       without parasitics. The slices' port registers are -14.1 to +0.4 ps
-       from the top's facing registers at SS and -7.9 to +11.0 ps at FF
-       (limit 25 ps), and the top's registers facing a slice lie within
-       18.7 ps of their mean (limit 30 ps)
+     - passes. Worst setup +35.6 ps (``func`` SS, into an egress
+       beat-queue macro), +65.7 ps across a partition pin; worst hold
+       +5.7 ps (FF, between two entries of a mesh snoop queue in scan
+       order), +26.7 ps across a partition pin. The annotation report lists
+       6,042 drivers without parasitics, 5,600 outputs of spare cells, 218
+       tie cells and 224 SRAM read bits, and no net is timed without
+       parasitics. The slices' port registers are +0.6 to +9.4 ps from the
+       top's facing registers at SS and +9.0 to +15.8 ps at FF (limit
+       25 ps), and the top's registers facing a slice lie within 19.6 ps of
+       their mean (limit 30 ps)
      - rejected, all four worst paths fail
-     - 156 s (four sessions), bad case 30 s
+     - 139 s (four sessions), bad case 30 s
    * - ``scan-shift``
      - passes. Slice 1435 flops in each of its three chains. Top chains 0
        to 11 through the slices as in the slice, chains 12 to 18 of 2,958
@@ -194,9 +197,9 @@ and ``bridge-route-14`` (commit bfd8bf2), and ``make checks-bad`` on those of
      - rejected: ``d2d_link_active`` unknown from the first checked cycle
      - under 1 s
    * - ``targets``
-     - passes. Utilization 46.5% (slice) and 44.1% (top); spare cells 2.05%
-       of the slice's 3,746 um2 and 2.10% of the top's 13,507 um2; SLVT
-       18.2% (slice) and 7.1% (top); channels 8.07 um; the keep-out free of
+     - passes. Utilization 52.1% (slice) and 51.9% (top); spare cells 2.07%
+       of the slice's 3,722 um2 and 2.08% of the top's 13,649 um2; SLVT
+       5.2% (slice) and 10.9% (top); channels 8.07 um; the keep-out free of
        cells and of M1 to M4 routing; every floorplan item passes
      - rejected, all four faults reported
      - 5 s
@@ -205,11 +208,10 @@ The spares are sized at 2.3% (slice) and 2.5% (top) of the placed cell
 area, because the tree and timing repair add about 10% and 20% to the area
 after them.
 
-On ``bridge-route-13`` the same checks found slice 3's port registers
-26.0 ps after the top's and the top's port registers spread 31.2 ps below
-their mean, both at SS. The routed clock wires had moved the registers
-away from the tree stage's estimate; the record of ``bridge-route-14``
-gives the cause and the fix.
+On ``bridge-route-16`` the same checks found the slices' port registers
+30.0 to 46.6 ps after the top's at SS, because the slice's clock pin drove
+83 um of its own wire; the records of ``slice-route-10`` and
+``slice-route-11`` give the cause and the fix.
 
 The chains are far from the 700 flops a chain that the plan aims at. The
 check does not judge their balance.
