@@ -504,6 +504,8 @@ module opc_bridge_tb;
       "ring_reset_pass":      run_ring_reset_pass();
       "request_phase":        run_request_phase();
       "forward_slots":        run_forward_slots();
+      "miss_then_hit":        run_miss_then_hit();
+      "request_then_hit":     run_request_then_hit();
       default: begin
         sb.fail($sformatf("unknown test %s", test));
         end_bench();
@@ -586,6 +588,65 @@ module opc_bridge_tb;
     end
     $display("read hit on the mesh: %0d to %0d cycles", fastest, worst);
     if (worst != fastest) sb.fail($sformatf("uncontended read hits took %0d to %0d cycles", fastest, worst));
+    finish_test();
+  endtask
+
+  // A snoop miss in one slice, then a snoop hit in another slice one cycle later
+  task automatic run_miss_then_hit();
+    logic [41:0] pool [$];
+    logic [41:0] m;
+    opc_op om;
+    opc_op oh;
+    int worst;
+    start_bridge(2'd1);
+    preload(1, 5, pool);
+    repeat (50) @(posedge core_clk);
+    worst = 0;
+    for (int a = 0; a < 4; a++) begin
+      for (int b = 0; b < 4; b++) begin
+        if (a == b) continue;
+        m = sb.fresh_line(a, 30 + 4 * a + b);
+        om = sb.peer_snoop(m, 0, sb.other_die());
+        om.forced_answer = ANS_RSP_I;
+        oh = sb.peer_snoop(pool[b], 0, sb.other_die());
+        oh.auto_resend = 0;
+        wait_op(oh, 500);
+        $display("miss in slice %0d then hit in slice %0d: hit latency %0d cycles", slice_hash(m), slice_hash(pool[b]), sb.hit_latency);
+        if (sb.hit_latency > worst) worst = sb.hit_latency;
+        wait_op(om, 2000);
+        repeat (60) @(posedge core_clk);
+      end
+    end
+    $display("FIGURE miss_then_hit_worst %0d", worst);
+    if (worst > 9) sb.fail($sformatf("snoop hit behind a snoop miss in another slice took %0d cycles, the limit is 9", worst));
+    finish_test();
+  endtask
+
+  // A mesh read miss (RD_SHARED to home) in one slice, then a snoop hit in another slice
+  task automatic run_request_then_hit();
+    logic [41:0] pool [$];
+    logic [41:0] m;
+    opc_op orq;
+    opc_op oh;
+    int worst;
+    start_bridge(2'd1);
+    preload(1, 5, pool);
+    repeat (50) @(posedge core_clk);
+    worst = 0;
+    for (int d = 0; d < 16; d++) begin
+      m = sb.fresh_line(0, 40 + d);
+      orq = sb.mesh_request(m, 0);
+      repeat (d) @(posedge core_clk);
+      oh = sb.peer_snoop(pool[1], 0, sb.other_die());
+      oh.auto_resend = 0;
+      wait_op(oh, 500);
+      $display("read miss in slice 0, snoop hit in slice 1 %0d cycles later: hit latency %0d cycles", d, sb.hit_latency);
+      if (sb.hit_latency > worst) worst = sb.hit_latency;
+      wait_op(orq, 3000);
+      repeat (80) @(posedge core_clk);
+    end
+    $display("FIGURE request_then_hit_worst %0d", worst);
+    if (worst > 9) sb.fail($sformatf("snoop hit near one read miss took %0d cycles, the limit is 9", worst));
     finish_test();
   endtask
 
