@@ -13,45 +13,44 @@ home memory. ASAP7, 850 MHz, 40 SRAMs.
 
 Not signed off. The RTL is frozen and the outline fixed (below). Both
 levels are routed clean on the frozen outline (slice-route-11 and
-bridge-route-17) and every project check passes on them. The slice's whole
-sign-off on it ends SIGNOFF OPEN with 26 checks passed and only its mutant
-draw open (slice-signoff-6). The top's last whole sign-off, SIGNOFF OPEN
-with 25 passed, ran on the first outline (bridge-signoff-3), and the
-top-level figures below come from it. What stays open is in
-`signoff/pending` and in the table below: the top's size (47,582 cells,
-with clock gates, against 45,000 allowed), the slice's mutant draw (25 of
-30; the five survivors change nothing at the ports), the top's power and IR
-drop, which the command does not measure because the top's limits name
-macros that stand only inside the slice, and the slice's line rate at its
-pins (case S6 of the design review). The change that answers the last one
-and the top's size, a start permission from the egress for the slice's
-adapter output, comes after freeze with that case as its reason. Layout and
-slice sign-off figures come from commit ee55bb2, bench figures from commit
-3e0298d.
+bridge-route-17) and every project check passes on them. The whole
+sign-offs end SIGNOFF OPEN at both levels: the slice passes 26 checks with
+only its mutant draw open (slice-signoff-6), and the top passes 25, DRC,
+LVS, slack, clocks and its mutant draw among them (bridge-signoff-4). What
+stays open is in `signoff/pending` and in the table below: the top's size
+(47,582 cells, with clock gates, against 45,000 allowed), the slice's
+mutant draw (25 of 30; the five survivors change nothing at the ports),
+the top's power and IR drop, which the command does not measure because
+the top's limits name macros that stand only inside the slice, and the
+slice's line rate at its pins (case S6 of the design review). The change
+that answers the last one and the top's size, a start permission from the
+egress for the slice's adapter output, comes after freeze with that case
+as its reason. Layout and sign-off figures come from commit ee55bb2, bench
+figures from commit 3e0298d.
 
 | Target (specification) | Limit | Measured | Run or source |
 |---|---|---|---|
 | `core_clk` setup slack, slice, SS with 5% OCV | >= 0 | +67.1 ps (sign-off, extracted) | slice-signoff-6 |
 | Hold slack, slice, FF | >= 0 | +11.0 ps | slice-signoff-6 |
-| `core_clk` setup slack, top, SS | >= 0 | +39.0 ps (sign-off, extracted) | bridge-signoff-3 |
-| Hold slack, top, FF | >= 0 | +3.2 ps | bridge-signoff-3 |
-| Port skew at the top's port registers, SS | <= 58.8 ps | 43.5 ps | bridge-signoff-3 |
+| `core_clk` setup slack, top, SS | >= 0 | +41.1 ps (sign-off, extracted) | bridge-signoff-4 |
+| Hold slack, top, FF | >= 0 | +5.5 ps | bridge-signoff-4 |
+| Port skew at the top's port registers, SS | <= 58.8 ps | 24.9 ps | bridge-signoff-4 |
 | Snoop hit, first data beat at the adapter | <= 9 cycles | 7 cycles | bench `snoop_hit` |
 | Adapter throughput, egress and ingress | >= 27.2 GB/s | 27.21 and 27.21 GB/s | bench `workload` |
 | Slice line rate at its pins | one line per two cycles | 8 lines in 23 cycles (needs 16) | `make bench`, run `slice_rate` (fails) |
 | Slice size | about 24,000 cells | 19,718 synthesized | slice-signoff-6 |
-| Top size | about 15,000 cells (sign-off allows 45,000) | 47,582 synthesized, with 1,058 clock gates | bridge-signoff-3 |
+| Top size | about 15,000 cells (sign-off allows 45,000) | 47,582 synthesized, with 1,058 clock gates | bridge-signoff-4 |
 | SLVT share | <= 35% of cells | 5.2% slice, 10.9% top | `make targets` on slice-route-11, bridge-route-17 |
 | Utilization | slice 53%, top logic 52% | 52.1% slice, 51.9% top | `make targets` on slice-route-11, bridge-route-17 |
 | Spare cells | 2% of cell area | 2.07% slice, 2.08% top | `make targets` on slice-route-11, bridge-route-17 |
 | Port skew across the partition pins, flat | <= 25 ps | +0.6 to +9.4 ps SS, +9.0 to +15.8 ps FF | `make flat-timing`, bridge-route-17 |
 | Static IR drop, slice share | <= 1.25% | 0.65% (VDD), 0.63% (VSS) | slice-signoff-6 |
-| Static IR drop, top share | <= 1.25% | not measured: the command stops on the limits' power of two macros that stand only inside the slice (`signoff/pending`) | bridge-signoff-3 |
-| DRC, top | no marker beyond a stock block's | none on 226 of 1,128 windows | bridge-signoff-3 |
+| Static IR drop, top share | <= 1.25% | not measured: the command stops on the limits' power of two macros that stand only inside the slice (`signoff/pending`) | bridge-signoff-4 |
+| DRC, top | no marker beyond a stock block's | none on 207 of 1,032 windows | bridge-signoff-4 |
 | Channels between partitions | <= 10 um | 8.07 um | `make check-floorplan` |
 | Keep-out, cells and M1 to M4 routing | none | none | `make targets` |
 | Router violations | 0 | slice 0, top 0 | slice-route-11, bridge-route-17 |
-| Mutants caught, all / control | >= 85% / 70% | top 27 of 30 / 18 of 20; slice 25 of 30 / 18 of 20 | bridge-signoff-3, slice-signoff-6 |
+| Mutants caught, all / control | >= 85% / 70% | top 27 of 30 / 18 of 20; slice 25 of 30 / 18 of 20 | bridge-signoff-4, slice-signoff-6 |
 | Coverage, lines and branches | >= 90% | top 99.5% / 98.8%, slice 99.4% / 99.2% | sign-off coverage |
 | Revision B, gates per change | <= 30 | top 8, slice about 85 | `eco/` patches synthesized |
 
