@@ -34,7 +34,6 @@
       "rtl/common/opc_reset_sync.sv",
       "rtl/common/opc_sync.sv",
       "rtl/top/opc_beat_queue.sv",
-      "rtl/top/opc_beat_stage.sv",
       "rtl/top/opc_bridge.sv",
       "rtl/top/opc_egress.sv",
       "rtl/top/opc_egress_credits.sv",
@@ -43,7 +42,6 @@
       "rtl/top/opc_link.sv",
       "rtl/top/opc_mesh_rx.sv",
       "rtl/top/opc_mesh_tx.sv",
-      "rtl/top/opc_pair_fifo.sv",
       "rtl/top/opc_regs.sv",
       "rtl/top/opc_ring_node.sv",
       "rtl/top/opc_rr_arb.sv",

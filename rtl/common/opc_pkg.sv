@@ -131,7 +131,6 @@ package opc_pkg;
   localparam int MESH_RX_CRD_RSP   = 8;
   localparam int MESH_RX_CRD_DAT   = 8;
   localparam int SLICE_REQ_CRD     = 4;   // top to slice request queue
-  localparam int SLICE_D2D_CRD     = 4;   // slice-initiated adapter messages
   localparam int SLICE_SNP_OPEN    = FWD_SLOTS + 1;   // snoops of a slice whose answer has not left
   localparam int MESH_READS_OPEN   = 2;   // mesh reads in all slices whose answer has not left
 

@@ -56,10 +56,13 @@ module opc_slice
   input  logic [FLIT_W-1:0]    dat_in_data,
 
   // TO THE ADAPTER
-  output logic                 d2d_out_valid,
-  output logic [1:0]           d2d_out_vc,
+  output logic                 d2d_out_header_valid,
+  output logic [1:0]           d2d_out_vc,          // channel of the header
+  output logic [D2D_HDR_W-1:0] d2d_out_header,
+  output logic                 d2d_out_valid,       // data beats
   output logic [FLIT_W-1:0]    d2d_out_flit,
-  input  logic                 d2d_out_crd,
+  output logic [1:0]           d2d_out_waiting,     // a request or a response waits for a start
+  input  logic [1:0]           d2d_out_start,       // a request or a response may start this cycle
 
   // TO THE MESH
   output logic                 mesh_out_valid,
@@ -190,7 +193,6 @@ module opc_slice
   logic [2:0]        slot_free_index;
   logic [CREDIT_W-1:0] data_credit;
   logic [CREDIT_W-1:0] out_credit;
-  logic [CREDIT_W-1:0] d2d_credit;
   logic              snoop_accept;
   logic              snoop_retry;
   logic              slot_tag_want;
@@ -635,6 +637,8 @@ module opc_slice
   logic [JOB_W-1:0] hq_head;
   logic [JOB_W-1:0] a_job;
   logic [7:0]       issue_ok;
+  logic             request_buf_ok;
+  logic             request_hdr_ok;
 
   opc_slice_fifo #(
     .WIDTH (JOB_W),
@@ -705,8 +709,7 @@ module opc_slice
     end
   end
 
-  assign d_ready = out_head_valid &&
-                   (out_head_retry ? issue_ok[KIND_HDR_MESH] : (issue_ok[KIND_HDR_D2D] && d2d_credit != '0));
+  assign d_ready = out_head_valid && (out_head_retry ? issue_ok[KIND_HDR_MESH] : request_hdr_ok);
 
   // JOB ARBITRATION
   // Hits first, then forward slots, write-backs and request messages. Lower sources wait
@@ -731,7 +734,7 @@ module opc_slice
   d2d_hdr_t         job_hdr;
 
   assign b_grant = b_valid && !a_maybe;
-  assign c_ready = wb_valid && d2d_credit != '0 && issue_ok[KIND_BUF_D2D];
+  assign c_ready = wb_valid && request_buf_ok;
   assign c_grant = c_ready && !a_maybe && !b_valid;
   assign d_grant = d_ready && !a_maybe && !b_valid && !c_ready;
 
@@ -771,11 +774,27 @@ module opc_slice
     if (!core_rst_n) begin
       data_credit <= CREDIT_W'(HIT_QUEUE_DEPTH);
       out_credit  <= CREDIT_W'(OUT_QUEUE_DEPTH);
-      d2d_credit  <= CREDIT_W'(SLICE_D2D_CRD);
     end else begin
       data_credit <= data_credit - CREDIT_W'(snoop_accept || req_issue) + CREDIT_W'(data_release) + CREDIT_W'(a_grant);
       out_credit  <= out_credit - CREDIT_W'(req_issue) + CREDIT_W'(out_release) + CREDIT_W'(d_grant);
-      d2d_credit  <= d2d_credit - CREDIT_W'(c_grant || (d_grant && !out_head_retry)) + CREDIT_W'(d2d_out_crd);
+    end
+  end
+
+  // ADAPTER MESSAGES WAITING
+  // The egress permits starts to the slices that ask, and gives a response start on its own
+  // for a snoop that reaches S1, so an uncontended hit never waits for it.
+  logic adapter_want;
+  logic [2:0] hq_head_kind;
+
+  assign hq_head_kind = hq_head[JOB_W-1 -: 3];
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      d2d_out_waiting <= '0;
+    end else begin
+      d2d_out_waiting[0] <= wb_valid || (out_head_valid && !out_head_retry);
+      d2d_out_waiting[1] <= (hq_head_valid && (hq_head_kind == KIND_ARR_D2D || hq_head_kind == KIND_HDR_D2D)) ||
+                            adapter_want;
     end
   end
 
@@ -905,7 +924,8 @@ module opc_slice
     .tag_word            (slot_tag_word),
     .tag_grant           (slot_tag_grant),
     .busy                (slot_busy),
-    .busy_set            (slot_busy_set)
+    .busy_set            (slot_busy_set),
+    .adapter_want        (adapter_want)
   );
 
   // DATA PATH AND OUTPUTS
@@ -930,8 +950,13 @@ module opc_slice
     .rows_index      (rows_index),
     .read_done       (read_done),
     .read_index      (read_index),
-    .d2d_out_valid   (d2d_out_valid),
+    .d2d_start       (d2d_out_start),
+    .request_buf_ok  (request_buf_ok),
+    .request_hdr_ok  (request_hdr_ok),
+    .d2d_out_header_valid (d2d_out_header_valid),
     .d2d_out_vc      (d2d_out_vc),
+    .d2d_out_header  (d2d_out_header),
+    .d2d_out_valid   (d2d_out_valid),
     .d2d_out_flit    (d2d_out_flit),
     .mesh_out_valid  (mesh_out_valid),
     .mesh_out_chan   (mesh_out_chan),

@@ -30,8 +30,13 @@ module opc_slice_engine
   output logic [4:0]             read_index,
 
   // OUTPUTS
-  output logic                   d2d_out_valid,
+  input  logic [1:0]             d2d_start,     // a request or a response may start this cycle
+  output logic                   request_buf_ok,    // a write-back may start
+  output logic                   request_hdr_ok,    // a request without data may start
+  output logic                   d2d_out_header_valid,
   output logic [1:0]             d2d_out_vc,
+  output logic [D2D_HDR_W-1:0]   d2d_out_header,
+  output logic                   d2d_out_valid,
   output logic [FLIT_W-1:0]      d2d_out_flit,
   output logic                   mesh_out_valid,
   output logic [1:0]             mesh_out_chan,
@@ -47,14 +52,15 @@ module opc_slice_engine
   localparam logic [2:0] KIND_BUF_FILL = 3'd6;
   localparam int STAGE_DEPTH = 3;
 
-  // Bit k of a calendar marks the resource as taken k cycles from now.
+  // Bit k of a calendar marks the resource as taken k cycles from now. The adapter header
+  // register takes one job a cycle and needs none.
   logic [3:0] cal_array;
   logic [3:0] cal_buffer;
-  logic [3:0] cal_d2d;
+  logic [3:0] cal_beat;
   logic [3:0] cal_mesh;
   logic [3:0] take_array;
   logic [3:0] take_buffer;
-  logic [3:0] take_d2d;
+  logic [3:0] take_beat;
   logic [3:0] take_mesh;
 
   logic       stage_quiet;
@@ -75,14 +81,12 @@ module opc_slice_engine
   logic [4:0] first_rowpair;
   logic [5:0] first_set;
   logic [1:0] first_way;
-  logic [1:0] first_vc;
   logic [29:0] first_mesh;    // mesh data fields below the beat bit
   logic       second_valid;
   logic [2:0] second_kind;
   logic [4:0] second_rowpair;
   logic [5:0] second_set;
   logic [1:0] second_way;
-  logic [1:0] second_vc;
   logic [29:0] second_mesh;
   logic [FLIT_W-1:0] upper_beat;    // macros 2 and 3, held for the second beat
 
@@ -110,11 +114,15 @@ module opc_slice_engine
   // and the pins stay off this path.
   assign stage_quiet = !stage_valid;
 
-  assign issue_ok[KIND_ARR_D2D]  = !cal_array[0] && !cal_array[1] && !(|cal_d2d[3:1]);
+  // Adapter messages start only in a cycle that the egress permits for their channel. The
+  // kinds below are answers; write-backs and forwarded reads have checks of their own.
+  assign issue_ok[KIND_ARR_D2D]  = !cal_array[0] && !cal_array[1] && !cal_beat[2] && d2d_start[1];
   assign issue_ok[KIND_ARR_MESH] = !cal_array[0] && !cal_array[1] && !cal_mesh[2] && !cal_mesh[3];
   assign issue_ok[KIND_ARR_BUF]  = !cal_array[0] && !cal_array[1] && !cal_buffer[1] && !cal_buffer[2] && stage_quiet;
-  assign issue_ok[KIND_BUF_D2D]  = !cal_buffer[0] && !cal_buffer[1] && !(|cal_d2d[3:1]) && stage_quiet;
-  assign issue_ok[KIND_HDR_D2D]  = !cal_d2d[1];
+  assign issue_ok[KIND_BUF_D2D]  = !cal_buffer[0] && !cal_buffer[1] && !cal_beat[2] && stage_quiet && d2d_start[1];
+  assign issue_ok[KIND_HDR_D2D]  = d2d_start[1];
+  assign request_buf_ok          = !cal_buffer[0] && !cal_buffer[1] && !cal_beat[2] && stage_quiet && d2d_start[0];
+  assign request_hdr_ok          = d2d_start[0];
   assign issue_ok[KIND_HDR_MESH] = !cal_mesh[1];
   assign issue_ok[KIND_BUF_FILL] = issue_ok[KIND_BUF_D2D] && !cal_array[1] && !cal_array[2];
   assign issue_ok[7]             = 1'b0;
@@ -123,13 +131,13 @@ module opc_slice_engine
   always_comb begin
     take_array  = '0;
     take_buffer = '0;
-    take_d2d    = '0;
+    take_beat   = '0;
     take_mesh   = '0;
     if (job_valid) begin
       case (job_kind)
         KIND_ARR_D2D: begin
           take_array = 4'b0011;
-          take_d2d   = 4'b1110;
+          take_beat  = 4'b1100;
         end
         KIND_ARR_MESH: begin
           take_array = 4'b0011;
@@ -141,21 +149,18 @@ module opc_slice_engine
         end
         KIND_BUF_D2D: begin
           take_buffer = 4'b0011;
-          take_d2d    = 4'b1110;
+          take_beat   = 4'b1100;
         end
         KIND_BUF_FILL: begin
           take_buffer = 4'b0011;
-          take_d2d    = 4'b1110;
+          take_beat   = 4'b1100;
           take_array  = 4'b0110;
-        end
-        KIND_HDR_D2D: begin
-          take_d2d = 4'b0010;
         end
         KIND_HDR_MESH: begin
           take_mesh = 4'b0010;
         end
         default: begin
-          take_d2d = 4'b0000;
+          take_beat = 4'b0000;
         end
       endcase
     end
@@ -165,12 +170,12 @@ module opc_slice_engine
     if (!rst_n) begin
       cal_array  <= '0;
       cal_buffer <= '0;
-      cal_d2d    <= '0;
+      cal_beat   <= '0;
       cal_mesh   <= '0;
     end else begin
       cal_array  <= (cal_array | take_array) >> 1;
       cal_buffer <= (cal_buffer | take_buffer) >> 1;
-      cal_d2d    <= (cal_d2d | take_d2d) >> 1;
+      cal_beat   <= (cal_beat | take_beat) >> 1;
       cal_mesh   <= (cal_mesh | take_mesh) >> 1;
     end
   end
@@ -202,13 +207,11 @@ module opc_slice_engine
     first_rowpair  <= job_rowpair;
     first_set      <= job_set;
     first_way      <= job_way;
-    first_vc       <= job_vc;
     first_mesh     <= job_mesh;
     second_kind    <= first_kind;
     second_rowpair <= first_rowpair;
     second_set     <= first_set;
     second_way     <= first_way;
-    second_vc      <= first_vc;
     second_mesh    <= first_mesh;
   end
 
@@ -333,8 +336,10 @@ module opc_slice_engine
   assign read_done  = first_valid && (first_kind == KIND_BUF_D2D || first_kind == KIND_BUF_FILL);
   assign read_index = first_rowpair;
 
-  // ADAPTER OUTPUT REGISTER
-  // The first beat of an array read goes from macros 0 and 1 straight into this register.
+  // ADAPTER OUTPUT REGISTERS
+  // The header has its own register, so the beats of one line can follow those of the last
+  // one without a gap. The first beat of an array read goes from macros 0 and 1 straight into
+  // the beat register.
   logic first_to_d2d;
   logic second_to_d2d;
 
@@ -345,31 +350,30 @@ module opc_slice_engine
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      d2d_out_valid <= 1'b0;
-      d2d_out_vc    <= VC_REQ;
+      d2d_out_header_valid <= 1'b0;
+      d2d_out_vc           <= VC_REQ;
+      d2d_out_valid        <= 1'b0;
     end else begin
-      d2d_out_valid <= to_d2d || first_to_d2d || second_to_d2d;
+      d2d_out_header_valid <= to_d2d;
+      d2d_out_valid        <= first_to_d2d || second_to_d2d;
       if (to_d2d) begin
         d2d_out_vc <= job_vc;
-      end else if (first_to_d2d) begin
-        d2d_out_vc <= first_vc;
-      end else if (second_to_d2d) begin
-        d2d_out_vc <= second_vc;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (to_d2d) begin
-      d2d_out_flit <= FLIT_W'({job_hdr.ret_die, job_hdr.presence, job_hdr.state, job_hdr.addr,
-                               job_hdr.txn_id, job_hdr.node, job_hdr.tgt_die, job_hdr.src_die, job_hdr.op});
-    end else if (first_to_d2d && first_kind == KIND_ARR_D2D) begin
+      d2d_out_header <= job_hdr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_to_d2d && first_kind == KIND_ARR_D2D) begin
       d2d_out_flit <= lower_beat;
-    end else if (first_to_d2d) begin
-      d2d_out_flit <= buffer_rdata;
     end else if (second_to_d2d && second_kind == KIND_ARR_D2D) begin
       d2d_out_flit <= upper_beat;
-    end else if (second_to_d2d) begin
+    end else if (first_to_d2d || second_to_d2d) begin
       d2d_out_flit <= buffer_rdata;
     end
   end

@@ -70,7 +70,10 @@ module opc_slice_forward
 
   // SAME-SET HAZARD
   output logic [FWD_SLOTS-1:0]        busy,
-  output logic [FWD_SLOTS*6-1:0]      busy_set
+  output logic [FWD_SLOTS*6-1:0]      busy_set,
+
+  // ADAPTER DEMAND
+  output logic                        adapter_want     // a slot has a message for the adapter
 );
 
   localparam logic [2:0] KIND_ARR_BUF  = 3'd2;
@@ -225,6 +228,16 @@ module opc_slice_forward
   assign job_way     = victim_way[job_index];
   assign job_rowpair = (state[job_index] == SLOT_EVICT) ? entry[job_index] : {2'b11, job_index};
   assign job_hdr     = hdr[job_index];
+
+  // ADAPTER DEMAND
+  always_comb begin
+    adapter_want = 1'b0;
+    for (int s = 0; s < FWD_SLOTS; s++) begin
+      if (want[s] && (kind[s] == KIND_HDR_D2D || kind[s] == KIND_BUF_D2D || kind[s] == KIND_BUF_FILL)) begin
+        adapter_want = 1'b1;
+      end
+    end
+  end
 
   // ALLOCATION DECISION
   always_comb begin

@@ -146,9 +146,12 @@ module opc_bridge
   logic [NODE_W-1:0]     s_snp_retry_node    [4];
   logic [TXN_W-1:0]      s_snp_retry_txn_id  [4];
   logic                  s_req_in_crd        [4];
-  logic                  s_d2d_out_valid     [4];
+  logic                  s_d2d_out_header_valid [4];
   logic [1:0]            s_d2d_out_vc        [4];
+  logic [D2D_HDR_W-1:0]  s_d2d_out_header    [4];
+  logic                  s_d2d_out_valid     [4];
   logic [FLIT_W-1:0]     s_d2d_out_flit      [4];
+  logic [1:0]            s_d2d_out_waiting   [4];
   logic                  s_mesh_out_valid    [4];
   logic [1:0]            s_mesh_out_chan     [4];
   logic [MESH_DAT_W-1:0] s_mesh_out_flit     [4];
@@ -159,11 +162,12 @@ module opc_bridge
   logic                  s_csr_ev_retry      [4];
   logic [7:0]            s_csr_dbe_set_way   [4];
 
+  logic [3:0]            d2d_out_header_valid;
   logic [3:0]            d2d_out_valid;
   logic [3:0]            mesh_out_valid;
   logic [3:0]            retry_valid;
   logic [3:0]            req_credit;
-  logic [3:0]            d2d_out_crd;
+  logic [1:0]            d2d_out_start       [4];
 
   // CSR REGISTERS AT THE PARTITION PINS
   logic [3:0]            ready_q;
@@ -467,10 +471,14 @@ module opc_bridge
     .d2d_tx_vc      (d2d_tx_vc),
     .d2d_tx_flit    (d2d_tx_flit),
     .d2d_tx_crd     (d2d_tx_crd),
-    .slice_valid    (d2d_out_valid),
+    .slice_header_valid (d2d_out_header_valid),
     .slice_vc       (s_d2d_out_vc),
-    .slice_flit     (s_d2d_out_flit),
-    .slice_crd      (d2d_out_crd),
+    .slice_header   (s_d2d_out_header),
+    .slice_beat_valid (d2d_out_valid),
+    .slice_beat     (s_d2d_out_flit),
+    .slice_waiting  (s_d2d_out_waiting),
+    .slice_start    (d2d_out_start),
+    .snoop_arrival  (snp_in_valid),
     .retry_valid    (retry_valid),
     .retry_src_die  (s_snp_retry_src_die),
     .retry_node     (s_snp_retry_node),
@@ -564,10 +572,13 @@ module opc_bridge
     .dat_in_state      (dat_in_state),
     .dat_in_beat       (dat_in_beat),
     .dat_in_data       (dat_in_data),
-    .d2d_out_valid     (s_d2d_out_valid[0]),
+    .d2d_out_header_valid (s_d2d_out_header_valid[0]),
     .d2d_out_vc        (s_d2d_out_vc[0]),
+    .d2d_out_header    (s_d2d_out_header[0]),
+    .d2d_out_valid     (s_d2d_out_valid[0]),
     .d2d_out_flit      (s_d2d_out_flit[0]),
-    .d2d_out_crd       (d2d_out_crd[0]),
+    .d2d_out_waiting   (s_d2d_out_waiting[0]),
+    .d2d_out_start     (d2d_out_start[0]),
     .mesh_out_valid    (s_mesh_out_valid[0]),
     .mesh_out_chan     (s_mesh_out_chan[0]),
     .mesh_out_flit     (s_mesh_out_flit[0]),
@@ -617,10 +628,13 @@ module opc_bridge
     .dat_in_state      (dat_in_state),
     .dat_in_beat       (dat_in_beat),
     .dat_in_data       (dat_in_data),
-    .d2d_out_valid     (s_d2d_out_valid[1]),
+    .d2d_out_header_valid (s_d2d_out_header_valid[1]),
     .d2d_out_vc        (s_d2d_out_vc[1]),
+    .d2d_out_header    (s_d2d_out_header[1]),
+    .d2d_out_valid     (s_d2d_out_valid[1]),
     .d2d_out_flit      (s_d2d_out_flit[1]),
-    .d2d_out_crd       (d2d_out_crd[1]),
+    .d2d_out_waiting   (s_d2d_out_waiting[1]),
+    .d2d_out_start     (d2d_out_start[1]),
     .mesh_out_valid    (s_mesh_out_valid[1]),
     .mesh_out_chan     (s_mesh_out_chan[1]),
     .mesh_out_flit     (s_mesh_out_flit[1]),
@@ -670,10 +684,13 @@ module opc_bridge
     .dat_in_state      (dat_in_state),
     .dat_in_beat       (dat_in_beat),
     .dat_in_data       (dat_in_data),
-    .d2d_out_valid     (s_d2d_out_valid[2]),
+    .d2d_out_header_valid (s_d2d_out_header_valid[2]),
     .d2d_out_vc        (s_d2d_out_vc[2]),
+    .d2d_out_header    (s_d2d_out_header[2]),
+    .d2d_out_valid     (s_d2d_out_valid[2]),
     .d2d_out_flit      (s_d2d_out_flit[2]),
-    .d2d_out_crd       (d2d_out_crd[2]),
+    .d2d_out_waiting   (s_d2d_out_waiting[2]),
+    .d2d_out_start     (d2d_out_start[2]),
     .mesh_out_valid    (s_mesh_out_valid[2]),
     .mesh_out_chan     (s_mesh_out_chan[2]),
     .mesh_out_flit     (s_mesh_out_flit[2]),
@@ -723,10 +740,13 @@ module opc_bridge
     .dat_in_state      (dat_in_state),
     .dat_in_beat       (dat_in_beat),
     .dat_in_data       (dat_in_data),
-    .d2d_out_valid     (s_d2d_out_valid[3]),
+    .d2d_out_header_valid (s_d2d_out_header_valid[3]),
     .d2d_out_vc        (s_d2d_out_vc[3]),
+    .d2d_out_header    (s_d2d_out_header[3]),
+    .d2d_out_valid     (s_d2d_out_valid[3]),
     .d2d_out_flit      (s_d2d_out_flit[3]),
-    .d2d_out_crd       (d2d_out_crd[3]),
+    .d2d_out_waiting   (s_d2d_out_waiting[3]),
+    .d2d_out_start     (d2d_out_start[3]),
     .mesh_out_valid    (s_mesh_out_valid[3]),
     .mesh_out_chan     (s_mesh_out_chan[3]),
     .mesh_out_flit     (s_mesh_out_flit[3]),
@@ -736,6 +756,7 @@ module opc_bridge
   );
 
   for (genvar s = 0; s < 4; s++) begin : g_slice_bits
+    assign d2d_out_header_valid[s] = s_d2d_out_header_valid[s];
     assign d2d_out_valid[s]  = s_d2d_out_valid[s];
     assign mesh_out_valid[s] = s_mesh_out_valid[s];
     assign retry_valid[s]    = s_snp_retry_valid[s];

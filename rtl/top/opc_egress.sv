@@ -1,4 +1,4 @@
-// Adapter egress: slice collectors, line store, credit counters and the round-robin sender.
+// Adapter egress: start permits to the slices, header queues, line store, credits and the sender.
 module opc_egress
   import opc_pkg::*;
 (
@@ -15,10 +15,14 @@ module opc_egress
   input  logic [3:0]            d2d_tx_crd,
 
   // SLICE OUTPUTS, AT THE PARTITION PINS
-  input  logic [3:0]            slice_valid,
+  input  logic [3:0]            slice_header_valid,
   input  logic [1:0]            slice_vc        [4],
-  input  logic [FLIT_W-1:0]     slice_flit      [4],
-  output logic [3:0]            slice_crd,
+  input  logic [D2D_HDR_W-1:0]  slice_header    [4],
+  input  logic [3:0]            slice_beat_valid,
+  input  logic [FLIT_W-1:0]     slice_beat      [4],
+  input  logic [1:0]            slice_waiting   [4],    // request, response
+  output logic [1:0]            slice_start     [4],
+  input  logic [3:0]            snoop_arrival,      // a snoop is on the slice's pins
   input  logic [3:0]            retry_valid,
   input  logic [DIE_W-1:0]      retry_src_die   [4],
   input  logic [NODE_W-1:0]     retry_node      [4],
@@ -40,13 +44,14 @@ module opc_egress
   output logic                  mesh_dat_sent       // a line has left, two data credits are free
 );
 
-  // Sources by index: slice requests 0 to 3, mesh snoops 4, slice answers 5 to 8,
-  // mesh responses 9 and mesh data lines 10
-  localparam int SOURCES    = 11;
-  localparam int MESH_HDR_W = OP_W + DIE_W + NODE_W + TXN_W + STATE_W;
-  localparam int ENTRY_W    = OP_W + DIE_W + NODE_W + TXN_W + ADDR_W + STATE_W + PRES_W;
-  localparam int ANSWER_W   = $clog2(SLICE_SNP_OPEN);
-  localparam int ANSWER_C_W = $clog2(SLICE_SNP_OPEN + 1);
+  // Sources by index: slice requests 0, mesh snoops 1, slice answers 2, slice retries 3 to 6,
+  // mesh responses 7 and mesh data lines 8
+  localparam int SOURCES      = 9;
+  localparam int ANSWER_DEPTH = 8;
+  localparam int REQUEST_DEPTH = 4;
+  localparam int MESH_HDR_W   = OP_W + DIE_W + NODE_W + TXN_W + STATE_W;
+  localparam int ENTRY_W      = OP_W + DIE_W + NODE_W + TXN_W + ADDR_W + STATE_W + PRES_W;
+  localparam int RETRY_W      = DIE_W + NODE_W + TXN_W;
 
   // Queued slice headers leave out src_die, which is die_id, and ret_die, which is 0
   // verilator lint_off UNUSEDSIGNAL
@@ -64,49 +69,522 @@ module opc_egress
   endfunction
 
   // LINE SLOTS
-  // Slot 16s+i holds answer i of slice s (i up to 8), 16s+12+i its request i, 16m+9 mesh line m.
-  function automatic logic slot_used(input int k);
-    return (k % 16) <= SLICE_SNP_OPEN - 1 || (k % 16) == 9 || (k % 16) >= 12;
+  // A queued line keeps its beats in the row of both banks that its queue entry names:
+  // answers in rows 0 to 7, requests in rows 8 to 11 and mesh lines in rows 16 to 19.
+  function automatic logic [5:0] answer_slot(input logic [2:0] index);
+    return {3'b000, index};
+  endfunction
+
+  function automatic logic [5:0] request_slot(input logic [1:0] index);
+    return {4'b0010, index};
+  endfunction
+
+  function automatic logic [5:0] mesh_slot_of(input logic [1:0] index);
+    return {4'b0100, index};
   endfunction
 
   // PARTITION REGISTERS
-  logic [3:0]        part_valid;
-  logic [1:0]        part_vc    [4];
-  logic [FLIT_W-1:0] part_flit  [4];
+  logic [3:0]        part_header_valid;
+  logic [1:0]        part_vc      [4];
+  d2d_hdr_t          part_header  [4];
+  logic [3:0]        part_beat_valid;
+  logic [FLIT_W-1:0] part_beat    [4];
+  logic [1:0]        part_waiting [4];
   logic [3:0]        retry_q;
-  logic [20:0]       retry_word [4];
-  d2d_hdr_t          retry_hdr  [4];
-  d2d_hdr_t          part_hdr   [4];
+  logic [RETRY_W-1:0] retry_word  [4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      part_valid <= '0;
-      retry_q    <= '0;
+      part_header_valid <= '0;
+      part_beat_valid   <= '0;
+      retry_q           <= '0;
+      for (int s = 0; s < 4; s++) begin
+        part_waiting[s] <= '0;
+      end
     end else begin
-      part_valid <= slice_valid;
-      retry_q    <= retry_valid;
+      part_header_valid <= slice_header_valid;
+      part_beat_valid   <= slice_beat_valid;
+      retry_q           <= retry_valid;
+      for (int s = 0; s < 4; s++) begin
+        part_waiting[s] <= slice_waiting[s];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
-      part_vc[s]   <= slice_vc[s];
-      part_flit[s]  <= slice_flit[s];
-      retry_word[s] <= {retry_src_die[s], retry_node[s], retry_txn_id[s]};
+      part_vc[s]     <= slice_vc[s];
+      part_header[s] <= slice_header[s];
+      part_beat[s]   <= slice_beat[s];
+      retry_word[s]  <= {retry_src_die[s], retry_node[s], retry_txn_id[s]};
     end
   end
 
-  for (genvar s = 0; s < 4; s++) begin : g_part_hdr
-    assign part_hdr[s] = part_flit[s][D2D_HDR_W-1:0];
+  // SLICE BUS MERGE
+  // The permits let at most one slice header and one slice beat arrive in a cycle, so the
+  // four slice buses merge into one by OR.
+  logic              arrival_valid;
+  logic [1:0]        arrival_slice;
+  logic [1:0]        arrival_vc;
+  d2d_hdr_t          arrival_hdr;
+  logic              arrival_line;
+  logic              arrival_request;
+  logic [FLIT_W-1:0] beat_in;
+
+  always_comb begin
+    arrival_valid = part_header_valid != '0;
+    arrival_slice = '0;
+    arrival_vc    = '0;
+    arrival_hdr   = '0;
+    beat_in       = '0;
+    for (int s = 0; s < 4; s++) begin
+      if (part_header_valid[s]) begin
+        arrival_slice = arrival_slice | 2'(s);
+        arrival_vc    = arrival_vc | part_vc[s];
+        arrival_hdr   = arrival_hdr | part_header[s];
+      end
+      if (part_beat_valid[s]) begin
+        beat_in = beat_in | part_beat[s];
+      end
+    end
+  end
+
+  assign arrival_line    = arrival_valid && has_data(arrival_hdr.op);
+  assign arrival_request = arrival_vc == VC_REQ;
+
+  for (genvar s = 0; s < 4; s++) begin : g_forwarded
+    assign read_forwarded[s] = part_header_valid[s] && part_vc[s] == VC_REQ
+                               && (part_header[s].op == OP_RD_SHARED || part_header[s].op == OP_RD_UNIQUE);
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_en) begin
+      assert ($onehot0(part_header_valid)) else $error("two slice headers in one cycle");
+      assert ($onehot0(part_beat_valid)) else $error("two slice beats in one cycle");
+    end
+  end
+
+  // START PERMITS
+  // A slice starts an adapter message only in a cycle in which its start pin for the message's
+  // channel is high, and the header reaches the partition register three cycles after the
+  // permit is chosen, its beats in the two cycles after that. Permits go to one slice a cycle
+  // and never in two cycles in a row, so beats never overlap and every line written to the
+  // banks leaves the next cycle's bank pair free. Each permit holds a place in its channel's
+  // header queue until its header is counted there, so a full request queue never stops answers.
+  logic [7:0] permit_want;         // requests of slices 0 to 3, then their responses
+  logic [7:0] permit_room;
+  logic [7:0] permit_pick;
+  logic       permit_last;         // a permit in the last cycle
+  logic [2:0] answer_age;          // permits of the last three cycles
+  logic [2:0] request_age;
+  logic [1:0] answer_open;
+  logic [1:0] request_open;
+  logic       answer_room;
+  logic       request_room;
+  logic       permit_any;
+  logic [3:0] answer_count;
+  logic [2:0] request_count;
+
+  assign answer_open  = 2'(answer_age[0]) + 2'(answer_age[1]) + 2'(answer_age[2]);
+  assign request_open = 2'(request_age[0]) + 2'(request_age[1]) + 2'(request_age[2]);
+  assign answer_room  = 4'(answer_count) + 4'(answer_open) < 4'(ANSWER_DEPTH);
+  assign request_room = 4'(request_count) + 4'(request_open) < 4'(REQUEST_DEPTH);
+
+  for (genvar s = 0; s < 4; s++) begin : g_permit_want
+    assign permit_want[s]     = part_waiting[s][0];
+    assign permit_want[4 + s] = part_waiting[s][1] || snoop_arrival[s];
+  end
+
+  assign permit_room = {{4{answer_room}}, {4{request_room}}} & {8{!permit_last}};
+
+  opc_rr_arb #(.N(8)) u_permit_arb (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (permit_want & permit_room),
+    .advance (1'b1),
+    .grant   (permit_pick)
+  );
+
+  assign permit_any = permit_pick != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      permit_last <= 1'b0;
+      answer_age  <= '0;
+      request_age <= '0;
+      for (int s = 0; s < 4; s++) begin
+        slice_start[s] <= '0;
+      end
+    end else begin
+      permit_last <= permit_any;
+      answer_age  <= {answer_age[1:0], permit_pick[7:4] != '0};
+      request_age <= {request_age[1:0], permit_pick[3:0] != '0};
+      for (int s = 0; s < 4; s++) begin
+        slice_start[s] <= {permit_pick[4 + s], permit_pick[s]};
+      end
+    end
+  end
+
+  // HEADER QUEUES
+  // An arriving header always enters its queue, so that the queue write does not wait for
+  // the arbiter. When it leaves on the bypass, the entry is dropped in the next cycle.
+  logic                  bypass_taken;
+  logic                  answer_sent;
+  logic                  request_sent;
+  logic                  answer_push;
+  logic                  request_push;
+  logic                  answer_pop;
+  logic                  request_pop;
+  logic                  answerq_valid;
+  logic                  requestq_valid;
+  logic [ENTRY_W+1:0]    answerq_head;
+  logic [ENTRY_W-1:0]    requestq_head;
+  logic [2:0]            answerq_write;
+  logic [2:0]            answerq_read;
+  logic [1:0]            requestq_write;
+  logic [1:0]            requestq_read;
+  logic [1:0]            answerq_slice;
+
+  assign answer_push  = arrival_valid && !arrival_request;
+  assign request_push = arrival_valid && arrival_request;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_sent  <= 1'b0;
+      request_sent <= 1'b0;
+    end else begin
+      answer_sent  <= bypass_taken && !arrival_request;
+      request_sent <= bypass_taken && arrival_request;
+    end
+  end
+
+  opc_fifo #(.WIDTH(ENTRY_W + 2), .DEPTH(ANSWER_DEPTH)) u_answer_queue (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .push        (answer_push),
+    .push_data   ({arrival_slice, pack(arrival_hdr)}),
+    .pop         (answer_pop),
+    .head_valid  (answerq_valid),
+    .head_data   (answerq_head),
+    .write_index (answerq_write),
+    .read_index  (answerq_read),
+    .count       (answer_count)
+  );
+
+  opc_fifo #(.WIDTH(ENTRY_W), .DEPTH(REQUEST_DEPTH)) u_request_queue (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .push        (request_push),
+    .push_data   (pack(arrival_hdr)),
+    .pop         (request_pop),
+    .head_valid  (requestq_valid),
+    .head_data   (requestq_head),
+    .write_index (requestq_write),
+    .read_index  (requestq_read),
+    .count       (request_count)
+  );
+
+  assign answerq_slice = answerq_head[ENTRY_W +: 2];
+
+  always_ff @(posedge clk) begin
+    if (checks_en) begin
+      assert (!(answer_push && answer_count == 4'(ANSWER_DEPTH))) else $error("answer queue overflow");
+      assert (!(arrival_valid && arrival_vc == VC_SNP)) else $error("slice header on the snoop channel");
+      assert (!(request_push && request_count == 3'(REQUEST_DEPTH))) else $error("request queue overflow");
+    end
+  end
+
+  // RETRY QUEUES
+  // The crossbar keeps at most SLICE_SNP_OPEN snoops of a slice open, so a queue that deep
+  // never overflows.
+  logic [3:0]          retryq_valid;
+  logic [3:0]          retry_pop;
+  logic [RETRY_W-1:0]  retryq_head [4];
+  d2d_hdr_t            retry_hdr   [4];
+
+  for (genvar s = 0; s < 4; s++) begin : g_retry
+    logic [3:0] unused_write;
+    logic [3:0] unused_read;
+    logic [3:0] count;
+
+    opc_fifo #(.WIDTH(RETRY_W), .DEPTH(SLICE_SNP_OPEN)) u_queue (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .push        (retry_q[s]),
+      .push_data   (retry_word[s]),
+      .pop         (retry_pop[s]),
+      .head_valid  (retryq_valid[s]),
+      .head_data   (retryq_head[s]),
+      .write_index (unused_write),
+      .read_index  (unused_read),
+      .count       (count)
+    );
 
     always_comb begin
       retry_hdr[s]         = '0;
       retry_hdr[s].op      = OP_RETRY;
-      retry_hdr[s].tgt_die = retry_word[s][20:19];
-      retry_hdr[s].node    = retry_word[s][18:12];
-      retry_hdr[s].txn_id  = retry_word[s][11:0];
+      retry_hdr[s].src_die = die_id;
+      retry_hdr[s].tgt_die = retryq_head[s][TXN_W + NODE_W +: DIE_W];
+      retry_hdr[s].node    = retryq_head[s][TXN_W +: NODE_W];
+      retry_hdr[s].txn_id  = retryq_head[s][TXN_W-1:0];
+    end
+
+    always_ff @(posedge clk) begin
+      if (checks_en) begin
+        assert (!(retry_q[s] && count == 4'(SLICE_SNP_OPEN))) else $error("retry queue overflow");
+      end
     end
   end
+
+  // SLICE LINE WRITES
+  // A line's beats go to its row in bank 0 and then bank 1, in the two cycles after its header.
+  logic       line_write  [2];
+  logic [5:0] line_slot   [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_write[0] <= 1'b0;
+      line_write[1] <= 1'b0;
+    end else begin
+      line_write[0] <= arrival_line;
+      line_write[1] <= line_write[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    line_slot[0] <= arrival_request ? request_slot(requestq_write) : answer_slot(answerq_write);
+    line_slot[1] <= line_slot[0];
+  end
+
+  // MESH DATA
+  // Mesh beats arrive unpaced. Beat 0 takes its bank at once unless a slice line writes there
+  // in that cycle, and then the whole line goes one cycle late through the delay register.
+  logic                  mdat_push;
+  logic                  mdat_pop;
+  logic                  mdatq_valid;
+  logic [MESH_HDR_W-1:0] mdatq_head;
+  logic [1:0]            mdatq_write;
+  logic [1:0]            mdatq_read;
+  logic [2:0]            unused_mdat_count;
+  logic [5:0]            mesh_slot;
+  logic [5:0]            mesh_beat_slot;
+  logic                  mesh_late;
+  logic                  mesh_late_line;
+  logic                  mesh_now;
+  logic                  held_valid;
+  logic                  held_beat;
+  logic [5:0]            held_slot;
+  logic [FLIT_W-1:0]     held_data;
+  logic                  mesh_write  [2];
+  logic [5:0]            mesh_write_slot [2];
+  logic [FLIT_W-1:0]     mesh_write_data [2];
+
+  assign mdat_push = mesh_dat_valid && !mesh_dat.beat;
+
+  opc_fifo #(.WIDTH(MESH_HDR_W), .DEPTH(MESH_RX_CRD_DAT / 2)) u_mdat_queue (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .push        (mdat_push),
+    .push_data   ({mesh_dat.op, mesh_dat.tgt_die, mesh_dat.node, mesh_dat.txn_id, mesh_dat.state}),
+    .pop         (mdat_pop),
+    .head_valid  (mdatq_valid),
+    .head_data   (mdatq_head),
+    .write_index (mdatq_write),
+    .read_index  (mdatq_read),
+    .count       (unused_mdat_count)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mesh_late_line <= 1'b0;
+    end else if (mdat_push) begin
+      mesh_late_line <= line_write[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mdat_push) begin
+      mesh_slot <= mesh_slot_of(mdatq_write);
+    end
+  end
+
+  assign mesh_beat_slot = mesh_dat.beat ? mesh_slot : mesh_slot_of(mdatq_write);
+  assign mesh_late      = mesh_dat.beat ? mesh_late_line : line_write[0];
+  assign mesh_now       = mesh_dat_valid && !mesh_late;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= mesh_dat_valid && mesh_late;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mesh_dat_valid && mesh_late) begin
+      held_beat <= mesh_dat.beat;
+      held_slot <= mesh_beat_slot;
+      held_data <= mesh_dat.data;
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_mesh_write
+    always_comb begin
+      mesh_write[b]      = 1'b0;
+      mesh_write_slot[b] = mesh_beat_slot;
+      mesh_write_data[b] = mesh_dat.data;
+      if (held_valid && held_beat == 1'(b)) begin
+        mesh_write[b]      = 1'b1;
+        mesh_write_slot[b] = held_slot;
+        mesh_write_data[b] = held_data;
+      end else if (mesh_now && mesh_dat.beat == 1'(b)) begin
+        mesh_write[b] = 1'b1;
+      end
+    end
+  end
+
+  // LINE STORE
+  // A line is read from bank 0 and then from bank 1, the same pair of cycles that a write of
+  // a line takes, so a read waits only for a write that starts in its own cycle.
+  logic              read_fire;
+  logic [5:0]        read_slot;
+  logic              read_second;
+  logic [5:0]        beats_slot;
+  logic              bank_busy;
+  logic              bank_write  [2];
+  logic [5:0]        bank_slot   [2];
+  logic [FLIT_W-1:0] bank_wdata  [2];
+  logic [FLIT_W-1:0] bank_rdata  [2];
+  logic [3:0]        have        [2];
+
+  assign bank_busy = line_write[0] || mesh_write[0];
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic       read;
+    logic [5:0] read_row;
+
+    assign bank_write[b] = line_write[b] || mesh_write[b];
+    assign bank_slot[b]  = line_write[b] ? line_slot[b] : mesh_write_slot[b];
+    assign bank_wdata[b] = line_write[b] ? beat_in : mesh_write_data[b];
+    assign read          = (b == 0) ? read_fire : read_second;
+    assign read_row      = (b == 0) ? read_slot : beats_slot;
+
+    opc_sram_64x256 u_bank (
+      .clk   (clk),
+      .ce    (bank_write[b] || read),
+      .we    (bank_write[b]),
+      .addr  (bank_write[b] ? bank_slot[b] : read_row),
+      .wdata (bank_wdata[b]),
+      .rdata (bank_rdata[b])
+    );
+
+    // Mesh lines are known complete by these bits, slice lines by their place in time
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        have[b] <= '0;
+      end else begin
+        for (int m = 0; m < 4; m++) begin
+          if (mesh_write[b] && mesh_write_slot[b] == mesh_slot_of(2'(m))) begin
+            have[b][m] <= 1'b1;
+          end else if (read_fire && read_slot == mesh_slot_of(2'(m))) begin
+            have[b][m] <= 1'b0;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (checks_en) begin
+        assert (!(bank_write[b] && read)) else $error("bank read and write in one cycle");
+        assert (!(line_write[b] && mesh_write[b])) else $error("slice and mesh beat for one bank");
+      end
+    end
+  end
+
+  // CANDIDATES
+  // A queued slice line can be read once its beat 0 is in bank 0, which is the cycle after
+  // the one that writes it.
+  logic [SOURCES-1:0] cand_valid;
+  d2d_hdr_t           cand_hdr    [SOURCES];
+  logic [SOURCES-1:0] cand_line;
+  logic [SOURCES-1:0] cand_banked;
+  logic [5:0]         cand_slot   [SOURCES];
+  logic [SOURCES-1:0] eligible;
+  logic [1:0]         beats_out;
+  logic               port_free;
+  logic [1:0]         answer_source;
+
+  assign port_free = beats_out == 2'd0;
+
+  always_comb begin
+    for (int i = 0; i < SOURCES; i++) begin
+      cand_valid[i]  = 1'b0;
+      cand_hdr[i]    = '0;
+      cand_banked[i] = 1'b0;
+      cand_slot[i]   = '0;
+    end
+
+    // slice requests
+    cand_slot[0] = request_slot(requestq_read);
+    if (requestq_valid) begin
+      cand_hdr[0]    = unpack(requestq_head, die_id);
+      cand_banked[0] = has_data(cand_hdr[0].op);
+      cand_valid[0]  = !request_sent && !(cand_banked[0] && line_write[0] && line_slot[0] == cand_slot[0]);
+    end else begin
+      cand_hdr[0]    = arrival_hdr;
+      cand_valid[0]  = arrival_valid && arrival_request;
+    end
+
+    // mesh snoops
+    cand_valid[1]          = mesh_snp_valid;
+    cand_hdr[1].op         = mesh_snp.op;
+    cand_hdr[1].src_die    = die_id;
+    cand_hdr[1].tgt_die    = mesh_snp.tgt_die;
+    cand_hdr[1].node       = mesh_snp.node;
+    cand_hdr[1].txn_id     = mesh_snp.txn_id;
+    cand_hdr[1].addr       = mesh_snp.addr;
+    cand_hdr[1].ret_die    = mesh_snp.ret_die;
+
+    // slice answers
+    cand_slot[2] = answer_slot(answerq_read);
+    if (answerq_valid) begin
+      cand_hdr[2]    = unpack(answerq_head[ENTRY_W-1:0], die_id);
+      cand_banked[2] = has_data(cand_hdr[2].op);
+      cand_valid[2]  = !answer_sent && !(cand_banked[2] && line_write[0] && line_slot[0] == cand_slot[2]);
+    end else begin
+      cand_hdr[2]    = arrival_hdr;
+      cand_valid[2]  = arrival_valid && !arrival_request;
+    end
+
+    // slice retries
+    for (int s = 0; s < 4; s++) begin
+      cand_valid[3 + s] = retryq_valid[s];
+      cand_hdr[3 + s]   = retry_hdr[s];
+    end
+
+    // mesh responses
+    cand_valid[7]          = mesh_rsp_valid;
+    cand_hdr[7].op         = mesh_rsp.op;
+    cand_hdr[7].src_die    = die_id;
+    cand_hdr[7].tgt_die    = mesh_rsp.tgt_die;
+    cand_hdr[7].node       = mesh_rsp.node;
+    cand_hdr[7].txn_id     = mesh_rsp.txn_id;
+    cand_hdr[7].state      = mesh_rsp.state;
+    cand_hdr[7].presence   = mesh_rsp.presence;
+
+    // mesh data lines
+    cand_slot[8]           = mesh_slot_of(mdatq_read);
+    cand_banked[8]         = 1'b1;
+    cand_valid[8]          = mdatq_valid && have[0][mdatq_read] && have[1][mdatq_read];
+    cand_hdr[8].op         = mdatq_head[MESH_HDR_W-1 -: OP_W];
+    cand_hdr[8].src_die    = die_id;
+    cand_hdr[8].tgt_die    = mdatq_head[TXN_W + NODE_W + STATE_W +: DIE_W];
+    cand_hdr[8].node       = mdatq_head[TXN_W + STATE_W +: NODE_W];
+    cand_hdr[8].txn_id     = mdatq_head[STATE_W +: TXN_W];
+    cand_hdr[8].state      = mdatq_head[STATE_W-1:0];
+  end
+
+  assign answer_source = answerq_valid ? answerq_slice : arrival_slice;
 
   // CREDIT COUNTERS
   logic [3:0] crd_in;
@@ -121,380 +599,12 @@ module opc_egress
     end
   end
 
-  // SLICE COLLECTORS
-  // Answers and retries of a slice share one queue, so they leave in the order they came.
-  logic [1:0]           beats_left  [4];
-  logic [3:0]           beat_bypass;
-  logic [5:0]           beat_slot   [4];
-  logic [3:0]           part_header;
-  logic [3:0]           part_beat;
-  logic [3:0]           part_data;
-  logic [3:0]           part_to_req;
-  logic [3:0]           bypass_taken;
-  logic [3:0]           req_sent;       // the queue head already left on the bypass
-  logic [3:0]           ans_sent;
-  logic [3:0]           req_push;
-  logic [3:0]           ans_push;
-  logic [3:0]           req_pop;
-  logic [3:0]           ans_pop;
-  logic [3:0]           reqq_valid;
-  logic [3:0]           ansq_valid;
-  logic [ENTRY_W-1:0]   reqq_head   [4];
-  logic [ENTRY_W-1:0]   ansq_head   [4];
-  logic [1:0]           reqq_write  [4];
-  logic [1:0]           reqq_read   [4];
-  logic [2:0]           reqq_count  [4];
-  logic [ANSWER_W-1:0]  ansq_write  [4];
-  logic [ANSWER_W-1:0]  ansq_read   [4];
-  logic [ANSWER_C_W-1:0] ansq_count [4];
-  logic                 stage_request [5][2];
-  logic [5:0]           stage_slot    [5][2];
-  logic [FLIT_W-1:0]    stage_data    [5][2];
-  logic                 stage_grant   [5][2];
-  logic                 stage_urgent  [5][2];
-  logic                 stage_held    [5][2];
-  logic                 stage_fresh   [5][2];
-
-  for (genvar s = 0; s < 4; s++) begin : g_collect
-    assign part_header[s] = part_valid[s] && beats_left[s] == 2'd0;
-    assign part_beat[s]   = part_valid[s] && beats_left[s] != 2'd0;
-    assign part_data[s]   = has_data(part_hdr[s].op);
-    assign part_to_req[s] = part_vc[s] == VC_REQ;
-    assign req_push[s]    = part_header[s] && part_to_req[s];
-    assign ans_push[s]    = part_header[s] && !part_to_req[s];
-
-    assign read_forwarded[s] = part_header[s] && part_to_req[s]
-                               && (part_hdr[s].op == OP_RD_SHARED || part_hdr[s].op == OP_RD_UNIQUE);
-
-    // A header always enters its queue, so that the queue write does not wait for the
-    // arbiter. When it leaves on the bypass, the entry is dropped in the next cycle.
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        req_sent[s] <= 1'b0;
-        ans_sent[s] <= 1'b0;
-      end else begin
-        req_sent[s] <= bypass_taken[s] && part_to_req[s];
-        ans_sent[s] <= bypass_taken[s] && !part_to_req[s];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        beats_left[s]  <= '0;
-        beat_bypass[s] <= 1'b0;
-        beat_slot[s]   <= '0;
-      end else if (part_header[s] && part_data[s]) begin
-        beats_left[s]  <= 2'd2;
-        beat_bypass[s] <= bypass_taken[s];
-        beat_slot[s]   <= part_to_req[s] ? {2'(s), 2'b11, reqq_write[s]} : {2'(s), 4'(ansq_write[s])};
-      end else if (part_beat[s]) begin
-        beats_left[s] <= beats_left[s] - 1'b1;
-      end
-    end
-
-    opc_fifo #(.WIDTH(ENTRY_W), .DEPTH(SLICE_D2D_CRD)) u_req_queue (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .push        (req_push[s]),
-      .push_data   (pack(part_hdr[s])),
-      .pop         (req_pop[s]),
-      .head_valid  (reqq_valid[s]),
-      .head_data   (reqq_head[s]),
-      .write_index (reqq_write[s]),
-      .read_index  (reqq_read[s]),
-      .count       (reqq_count[s])
-    );
-
-    opc_pair_fifo #(.WIDTH(ENTRY_W), .DEPTH(SLICE_SNP_OPEN)) u_answer_queue (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .checks_en   (checks_en),
-      .push_first  (ans_push[s]),
-      .first_data  (pack(part_hdr[s])),
-      .push_second (retry_q[s]),
-      .second_data (pack(retry_hdr[s])),
-      .pop         (ans_pop[s]),
-      .head_valid  (ansq_valid[s]),
-      .head_data   (ansq_head[s]),
-      .first_index (ansq_write[s]),
-      .read_index  (ansq_read[s]),
-      .count       (ansq_count[s])
-    );
-
-    for (genvar b = 0; b < 2; b++) begin : g_stage
-      assign stage_fresh[s][b] = part_beat[s] && !beat_bypass[s] && beats_left[s] == 2'(2 - b);
-
-      opc_beat_stage u_stage (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .checks_en    (checks_en),
-        .in_valid     (stage_fresh[s][b]),
-        .in_slot      (beat_slot[s]),
-        .in_data      (part_flit[s]),
-        .grant        (stage_grant[s][b]),
-        .request      (stage_request[s][b]),
-        .urgent       (stage_urgent[s][b]),
-        .occupied     (stage_held[s][b]),
-        .out_slot     (stage_slot[s][b]),
-        .out_data     (stage_data[s][b])
-      );
-    end
-  end
-
-  // MESH DATA COLLECTOR
-  // Mesh lines arrive one beat a cycle and take the banks only when no slice wants them,
-  // so each bank has a two-beat queue for them.
-  logic                  mdat_push;
-  logic                  mdat_pop;
-  logic                  mdatq_valid;
-  logic [MESH_HDR_W-1:0] mdatq_head;
-  logic [1:0]            mdatq_write;
-  logic [1:0]            mdatq_read;
-  logic [2:0]            mdatq_count;
-  logic [5:0]            mesh_slot;
-  logic [5:0]            mesh_beat_slot;
-
-  assign mdat_push = mesh_dat_valid && !mesh_dat.beat;
-
-  opc_fifo #(.WIDTH(MESH_HDR_W), .DEPTH(MESH_RX_CRD_DAT / 2)) u_mdat_queue (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .push        (mdat_push),
-    .push_data   ({mesh_dat.op, mesh_dat.tgt_die, mesh_dat.node, mesh_dat.txn_id, mesh_dat.state}),
-    .pop         (mdat_pop),
-    .head_valid  (mdatq_valid),
-    .head_data   (mdatq_head),
-    .write_index (mdatq_write),
-    .read_index  (mdatq_read),
-    .count       (mdatq_count)
-  );
-
-  always_ff @(posedge clk) begin
-    if (mdat_push) begin
-      mesh_slot <= {mdatq_write, 4'd9};
-    end
-  end
-
-  assign mesh_beat_slot = mesh_dat.beat ? mesh_slot : {mdatq_write, 4'd9};
-
-  for (genvar b = 0; b < 2; b++) begin : g_mesh_stage
-    logic       push;
-    logic [1:0] count;
-    logic       unused_write;
-    logic       unused_read;
-
-    assign push = mesh_dat_valid && mesh_dat.beat == 1'(b);
-
-    opc_fifo #(.WIDTH(6 + FLIT_W), .DEPTH(2), .WRITE_THROUGH(1'b1)) u_stage (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .push        (push),
-      .push_data   ({mesh_beat_slot, mesh_dat.data}),
-      .pop         (stage_grant[4][b]),
-      .head_valid  (stage_request[4][b]),
-      .head_data   ({stage_slot[4][b], stage_data[4][b]}),
-      .write_index (unused_write),
-      .read_index  (unused_read),
-      .count       (count)
-    );
-
-    assign stage_urgent[4][b] = push && count == 2'd2;
-    assign stage_held[4][b]   = count != 2'd0;
-    assign stage_fresh[4][b]  = push;
-
-    always_ff @(posedge clk) begin
-      if (checks_en) begin
-        assert (!(push && count == 2'd2 && !stage_grant[4][b])) else $error("mesh beat stage overflow");
-      end
-    end
-  end
-
-  // LINE STORE
-  // Each bank has its own writer: slices in round robin, then the mesh. A line is read from
-  // both banks at once and goes ahead of the writes of its cycle when that is safe.
-  logic [3:0]        slice_grant [2];
-  logic              write_fire  [2];
-  logic [5:0]        write_slot  [2];
-  logic [FLIT_W-1:0] write_data  [2];
-  logic              read_fire;
-  logic [5:0]        read_slot;
-  logic              bank_busy;
-  logic              write_hold;
-  logic [FLIT_W-1:0] bank_rdata  [2];
-  logic [63:0]       have        [2];
-
-  for (genvar b = 0; b < 2; b++) begin : g_bank
-    logic [3:0] slice_request;
-    logic [3:0] slice_urgent;
-    logic [3:0] slice_held;
-    logic [3:0] slice_choice;
-    logic       mesh_first;
-
-    // Oldest beats first: a stage that must empty this cycle, then held beats, then new ones
-    for (genvar s = 0; s < 4; s++) begin : g_class
-      assign slice_request[s] = stage_request[s][b];
-      assign slice_urgent[s]  = stage_urgent[s][b];
-      assign slice_held[s]    = stage_held[s][b];
-    end
-
-    assign mesh_first   = stage_urgent[4][b] && slice_urgent == '0;
-    assign slice_choice = slice_urgent != '0 ? slice_urgent : slice_held != '0 ? slice_held : slice_request;
-
-    opc_rr_arb #(.N(4)) u_write_arb (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .request (slice_choice),
-      .advance (!write_hold && !mesh_first),
-      .grant   (slice_grant[b])
-    );
-
-    always_comb begin
-      for (int s = 0; s < 4; s++) begin
-        stage_grant[s][b] = slice_grant[b][s] && !write_hold && !mesh_first;
-      end
-      stage_grant[4][b] = stage_request[4][b] && (mesh_first || slice_request == '0) && !write_hold;
-      write_fire[b]     = (stage_request[4][b] || slice_request != '0) && !write_hold;
-      write_slot[b]     = '0;
-      write_data[b]     = '0;
-      for (int i = 0; i < 5; i++) begin
-        if (stage_grant[i][b]) begin
-          write_slot[b] = write_slot[b] | stage_slot[i][b];
-          write_data[b] = write_data[b] | stage_data[i][b];
-        end
-      end
-    end
-
-    opc_sram_64x256 u_bank (
-      .clk   (clk),
-      .ce    (write_fire[b] || read_fire),
-      .we    (write_fire[b]),
-      .addr  (write_fire[b] ? write_slot[b] : read_slot),
-      .wdata (write_data[b]),
-      .rdata (bank_rdata[b])
-    );
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        have[b] <= '0;
-      end else begin
-        for (int k = 0; k < 64; k++) begin
-          if (!slot_used(k)) begin
-            have[b][k] <= 1'b0;
-          end else if (write_fire[b] && write_slot[b] == 6'(k)) begin
-            have[b][k] <= 1'b1;
-          end else if (read_fire && read_slot == 6'(k)) begin
-            have[b][k] <= 1'b0;
-          end
-        end
-      end
-    end
-  end
-
-  // A read may hold back the writes of its cycle while no stage must empty and each bank
-  // has at most two beats waiting, which then still reach their bank in time.
-  always_comb begin
-    logic       any_urgent;
-    logic       any_write;
-    logic [2:0] waiting [2];
-    any_urgent = 1'b0;
-    any_write  = 1'b0;
-    waiting[0] = '0;
-    waiting[1] = '0;
-    for (int i = 0; i < 5; i++) begin
-      for (int b = 0; b < 2; b++) begin
-        any_urgent = any_urgent || stage_urgent[i][b];
-        any_write  = any_write || stage_request[i][b];
-        waiting[b] = waiting[b] + 3'(stage_held[i][b]) + 3'(stage_fresh[i][b]);
-      end
-    end
-    bank_busy = any_write && (any_urgent || waiting[0] > 3'd2 || waiting[1] > 3'd2);
-  end
-
-  assign write_hold = read_fire;
-
-  // CANDIDATES
-  logic [SOURCES-1:0] cand_valid;
-  d2d_hdr_t           cand_hdr    [SOURCES];
-  logic [SOURCES-1:0] cand_line;
-  logic [SOURCES-1:0] cand_banked;
-  logic [5:0]         cand_slot   [SOURCES];
-  logic [SOURCES-1:0] eligible;
-  logic [1:0]         beats_out;
-  logic               port_free;
-
-  assign port_free = beats_out == 2'd0;
-
-  always_comb begin
-    for (int i = 0; i < SOURCES; i++) begin
-      cand_valid[i]  = 1'b0;
-      cand_hdr[i]    = '0;
-      cand_banked[i] = 1'b0;
-      cand_slot[i]   = '0;
-    end
-
-    for (int s = 0; s < 4; s++) begin
-      // slice requests
-      cand_slot[s] = {2'(s), 2'b11, reqq_read[s]};
-      if (reqq_valid[s]) begin
-        cand_hdr[s]    = unpack(reqq_head[s], die_id);
-        cand_banked[s] = has_data(cand_hdr[s].op);
-        cand_valid[s]  = !req_sent[s] && (!cand_banked[s] || (have[0][cand_slot[s]] && have[1][cand_slot[s]]));
-      end else begin
-        cand_hdr[s]    = part_hdr[s];
-        cand_valid[s]  = part_header[s] && part_to_req[s];
-      end
-
-      // slice answers and retries
-      cand_slot[5 + s] = {2'(s), 4'(ansq_read[s])};
-      if (ansq_valid[s]) begin
-        cand_hdr[5 + s]    = unpack(ansq_head[s], die_id);
-        cand_banked[5 + s] = has_data(cand_hdr[5 + s].op);
-        cand_valid[5 + s]  = !ans_sent[s]
-                             && (!cand_banked[5 + s] || (have[0][cand_slot[5 + s]] && have[1][cand_slot[5 + s]]));
-      end else begin
-        cand_hdr[5 + s]    = part_hdr[s];
-        cand_valid[5 + s]  = part_header[s] && !part_to_req[s];
-      end
-    end
-
-    // mesh snoops
-    cand_valid[4]          = mesh_snp_valid;
-    cand_hdr[4].op         = mesh_snp.op;
-    cand_hdr[4].src_die    = die_id;
-    cand_hdr[4].tgt_die    = mesh_snp.tgt_die;
-    cand_hdr[4].node       = mesh_snp.node;
-    cand_hdr[4].txn_id     = mesh_snp.txn_id;
-    cand_hdr[4].addr       = mesh_snp.addr;
-    cand_hdr[4].ret_die    = mesh_snp.ret_die;
-
-    // mesh responses
-    cand_valid[9]          = mesh_rsp_valid;
-    cand_hdr[9].op         = mesh_rsp.op;
-    cand_hdr[9].src_die    = die_id;
-    cand_hdr[9].tgt_die    = mesh_rsp.tgt_die;
-    cand_hdr[9].node       = mesh_rsp.node;
-    cand_hdr[9].txn_id     = mesh_rsp.txn_id;
-    cand_hdr[9].state      = mesh_rsp.state;
-    cand_hdr[9].presence   = mesh_rsp.presence;
-
-    // mesh data lines
-    cand_slot[10]          = {mdatq_read, 4'd9};
-    cand_banked[10]        = 1'b1;
-    cand_valid[10]         = mdatq_valid && have[0][cand_slot[10]] && have[1][cand_slot[10]];
-    cand_hdr[10].op        = mdatq_head[MESH_HDR_W-1 -: OP_W];
-    cand_hdr[10].src_die   = die_id;
-    cand_hdr[10].tgt_die   = mdatq_head[TXN_W + NODE_W + STATE_W +: DIE_W];
-    cand_hdr[10].node      = mdatq_head[TXN_W + STATE_W +: NODE_W];
-    cand_hdr[10].txn_id    = mdatq_head[STATE_W +: TXN_W];
-    cand_hdr[10].state     = mdatq_head[STATE_W-1:0];
-  end
-
   // ELIGIBILITY
-  // A banked line waits while the bank writer owns the macros.
+  // A banked line waits while a write takes the bank pair that its read needs.
   always_comb begin
     for (int i = 0; i < SOURCES; i++) begin
       logic [1:0] vc;
-      vc           = (i < 4) ? VC_REQ : (i == 4) ? VC_SNP : VC_RSP;
+      vc           = (i == 0) ? VC_REQ : (i == 1) ? VC_SNP : VC_RSP;
       cand_line[i] = has_data(cand_hdr[i].op);
       eligible[i]  = cand_valid[i] && link_up && port_free
                      && !(cand_banked[i] && bank_busy)
@@ -503,14 +613,13 @@ module opc_egress
   end
 
   // ARBITRATION
-  logic [3:0]         req_grant;
-  logic [5:0]         rsp_grant;
+  logic [6:0]         rsp_grant;
   logic [2:0]         chan_request;
   logic [2:0]         chan_grant;
   logic               fire;
   logic [SOURCES-1:0] pick;
 
-  assign chan_request = {eligible[10:5] != '0, eligible[4], eligible[3:0] != '0};
+  assign chan_request = {eligible[8:2] != '0, eligible[1], eligible[0]};
   assign fire         = chan_request != '0;
 
   opc_rr_arb #(.N(3)) u_chan_arb (
@@ -521,23 +630,15 @@ module opc_egress
     .grant   (chan_grant)
   );
 
-  opc_rr_arb #(.N(4)) u_req_arb (
+  opc_rr_arb #(.N(7)) u_rsp_arb (
     .clk     (clk),
     .rst_n   (rst_n),
-    .request (eligible[3:0]),
-    .advance (fire && chan_grant[0]),
-    .grant   (req_grant)
-  );
-
-  opc_rr_arb #(.N(6)) u_rsp_arb (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .request (eligible[10:5]),
+    .request (eligible[8:2]),
     .advance (fire && chan_grant[2]),
     .grant   (rsp_grant)
   );
 
-  assign pick = {rsp_grant & {6{chan_grant[2]}}, eligible[4] && chan_grant[1], req_grant & {4{chan_grant[0]}}};
+  assign pick = {rsp_grant & {7{chan_grant[2]}}, chan_grant[1], chan_grant[0]};
 
   // SELECTED MESSAGE
   d2d_hdr_t   sel_hdr;
@@ -545,7 +646,6 @@ module opc_egress
   logic       sel_banked;
   logic [5:0] sel_slot;
   logic [1:0] sel_vc;
-  logic [3:0] sel_bypass;
 
   always_comb begin
     sel_hdr    = '0;
@@ -561,32 +661,22 @@ module opc_egress
       end
     end
     sel_vc = chan_grant[0] ? VC_REQ : chan_grant[1] ? VC_SNP : VC_RSP;
-    for (int s = 0; s < 4; s++) begin
-      sel_bypass[s] = (pick[s] && !reqq_valid[s]) || (pick[5 + s] && !ansq_valid[s]);
-    end
   end
 
-  assign bypass_taken = sel_bypass;
+  assign bypass_taken = (pick[0] && !requestq_valid) || (pick[2] && !answerq_valid);
   assign read_fire    = fire && sel_line && sel_banked;
   assign read_slot    = sel_slot;
 
-  for (genvar s = 0; s < 4; s++) begin : g_pops
-    assign req_pop[s]    = (pick[s] && reqq_valid[s]) || req_sent[s];
-    assign ans_pop[s]    = (pick[5 + s] && ansq_valid[s]) || ans_sent[s];
-    assign snoop_done[s] = pick[5 + s];
-  end
+  assign request_pop  = (pick[0] && requestq_valid) || request_sent;
+  assign answer_pop   = (pick[2] && answerq_valid) || answer_sent;
+  assign retry_pop    = pick[6:3];
+  assign mesh_snp_pop  = pick[1];
+  assign mesh_rsp_pop  = pick[7];
+  assign mdat_pop      = pick[8];
+  assign mesh_dat_sent = pick[8];
 
-  assign mesh_snp_pop  = pick[4];
-  assign mesh_rsp_pop  = pick[9];
-  assign mdat_pop      = pick[10];
-  assign mesh_dat_sent = pick[10];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slice_crd <= '0;
-    end else begin
-      slice_crd <= pick[3:0];
-    end
+  for (genvar s = 0; s < 4; s++) begin : g_done
+    assign snoop_done[s] = (pick[2] && answer_source == 2'(s)) || pick[3 + s];
   end
 
   // CREDIT UPDATE
@@ -607,21 +697,19 @@ module opc_egress
   );
 
   // SENDER
+  // Beats of a bypassed line come from the merged slice bus, those of a banked line from
+  // bank 0 and then bank 1.
   logic              beats_banked;
-  logic [1:0]        beats_slice;
-  logic [FLIT_W-1:0] hold_beat1;
   logic [FLIT_W-1:0] beat_out;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beats_out    <= '0;
       beats_banked <= 1'b0;
-      beats_slice  <= '0;
       beats_vc     <= '0;
     end else if (fire && sel_line) begin
       beats_out    <= 2'd2;
       beats_banked <= sel_banked;
-      beats_slice  <= {sel_bypass[3] || sel_bypass[2], sel_bypass[3] || sel_bypass[1]};
       beats_vc     <= sel_vc;
     end else if (beats_out != 2'd0) begin
       beats_out <= beats_out - 1'b1;
@@ -629,16 +717,20 @@ module opc_egress
   end
 
   always_ff @(posedge clk) begin
-    if (beats_banked && beats_out == 2'd2) begin
-      hold_beat1 <= bank_rdata[1];
+    if (read_fire) begin
+      beats_slot <= read_slot;
     end
   end
 
+  assign read_second = beats_banked && beats_out == 2'd2;
+
   always_comb begin
-    if (beats_banked) begin
-      beat_out = (beats_out == 2'd2) ? bank_rdata[0] : hold_beat1;
+    if (!beats_banked) begin
+      beat_out = beat_in;
+    end else if (beats_out == 2'd2) begin
+      beat_out = bank_rdata[0];
     end else begin
-      beat_out = part_flit[beats_slice];
+      beat_out = bank_rdata[1];
     end
   end
 
@@ -659,9 +751,7 @@ module opc_egress
 
   // verilator lint_off UNUSEDSIGNAL
   logic unused;
-  assign unused = ^{reqq_count[0], reqq_count[1], reqq_count[2], reqq_count[3],
-                    ansq_count[0], ansq_count[1], ansq_count[2], ansq_count[3],
-                    mdatq_count, mesh_snp.src_die, mesh_rsp.src_die, mesh_dat.src_die};
+  assign unused = ^{mesh_snp.src_die, mesh_rsp.src_die, mesh_dat.src_die, unused_mdat_count};
   // verilator lint_on UNUSEDSIGNAL
 
 endmodule
