@@ -393,7 +393,9 @@ again, and CNT_PROTO counts it.
 
 Messages from one source to one output channel keep their order. Messages
 from different sources (the four slices and the pass-through paths) meet in
-round-robin arbitration, and their order is free.
+round-robin arbitration, and their order is free. A slice's ``RETRY``
+answers to snoops are a source of their own, apart from the slice's other
+messages.
 
 Slice transactions
 ------------------
@@ -676,11 +678,85 @@ slices report a double-bit error in one cycle, LOST_WAY keeps the lowest
 slice. An ECC_INJECT write inverts check bit 0 (single-bit) or check bits
 0 and 1 (double-bit) of the slice's next allocating tag write.
 
+Slice adapter output
+--------------------
+
+Each slice sends its adapter messages to the top's egress on two sets of
+pins, one for headers and one for data beats, and starts a message only when
+the egress permits it. All pins are registered on both sides and
+synchronous to ``core_clk``. ``RETRY`` answers to snoops leave the slice on
+its ``snp_retry_`` pins instead, in the cycle after the snoop is retried.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Dir
+     - Bits
+     - Meaning
+   * - ``d2d_out_header_valid``
+     - out
+     - 1
+     - a header is on ``d2d_out_header``
+   * - ``d2d_out_vc``
+     - out
+     - 2
+     - virtual channel of that header (request or response)
+   * - ``d2d_out_header``
+     - out
+     - 78
+     - header flit bits 77 to 0, in the adapter header format
+   * - ``d2d_out_valid``
+     - out
+     - 1
+     - a data beat is on ``d2d_out_flit``
+   * - ``d2d_out_flit``
+     - out
+     - 256
+     - the data beat
+   * - ``d2d_out_waiting``
+     - out
+     - 2
+     - the slice holds a request (bit 0) or a response (bit 1) for the
+       adapter that waits for a start
+   * - ``d2d_out_start``
+     - in
+     - 2
+     - the slice may start one request (bit 0) or one response (bit 1) in
+       this cycle
+
+The request channel carries ``RD_SHARED``, ``RD_UNIQUE`` and ``WB_FULL``,
+and the response channel every snoop answer. The rules, with cycle *c* a
+cycle in which a bit of ``d2d_out_start`` is high:
+
+* A slice starts a message only in a cycle *c*, at most one, and only on the
+  channel whose bit is high. A start that the slice does not use lapses.
+* The header is on the header pins in cycle *c* + 1. A message with data
+  (``WB_FULL``, ``SNP_RESP_DATA``) has beat 0 on the beat pins in cycle
+  *c* + 2 and beat 1 in cycle *c* + 3. Every cycle with ``d2d_out_valid``
+  high carries a beat, and the beats follow their header in that order.
+* The beat pins carry one line in two cycles, so messages with data
+  started in cycles *c* and *c* + 2 give four beats in consecutive cycles.
+  A slice holds a message, with its data still in the data array or the
+  buffer, until it has a start.
+* ``d2d_out_waiting`` only asks for starts, and a start may come when the
+  slice no longer needs it. The egress answers it with starts, and also
+  gives a slice a response start on its own in the cycle after a snoop is on
+  the slice's ``snp_in_`` pins, so that an uncontended snoop hit starts at
+  once.
+* The egress raises at most one bit of one slice in a cycle and none in the
+  cycle after. It gives a start only while the header queue of that channel
+  (eight answers or four requests) has room for every header that the starts
+  given earlier on that channel may still bring, so a full request queue
+  never holds back an answer.
+
 Performance
 -----------
 
 * Each direction of the adapter port carries one flit per cycle
   (27.2 GB/s at 850 MHz) while credits allow.
+* Each slice sends one line every two cycles on its beat pins while the
+  egress starts it in every other cycle, which it does while it has room.
 * A ``SNP_SHARED`` that hits an Owned line, with no other traffic, returns
   its first data beat on ``d2d_tx_flit`` at most 9 cycles after its header
   is on ``d2d_rx_flit``.

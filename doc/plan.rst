@@ -161,15 +161,15 @@ queue, which the top fills against ``SLICE_REQ_CRD`` credits.
    * - S2
      - Tag compare on the raw tag and state bits, hit way, victim choice,
        release of the reservations that the outcome does not need. With the
-       hit queue empty and the array free the data read {set, way} is started
-       here, and the response header is loaded into the slice output
-       register. SECDED check in parallel. A detected error squashes the
-       header load in the same cycle
+       hit queue empty, the array free and a start from the egress the data
+       read {set, way} is started here, and the response header is loaded
+       into the slice's header register. SECDED check in parallel. A
+       detected error squashes the header load in the same cycle
    * - S3
      - Beat 0 goes from the first macro channel's mux straight into the
-       slice output register. Beat 1 is registered in the second channel
+       slice's beat register. Beat 1 is registered in the second channel
    * - S4
-     - Beat 1 goes into the slice output register
+     - Beat 1 goes into the beat register
 
 The S1 address register is duplicated for each group of eight tracker
 entries, to keep the fanout of the snoop address to the comparators low.
@@ -261,43 +261,69 @@ Egress
 ~~~~~~
 
 The egress arbitrates round robin among the three channels and, within a
-channel, among the four slices and the mesh side. A message is sent only
-when credits for all its flits are held, and its flits leave in consecutive
-cycles. Revision A lets requests and snoops take any shared credit.
+channel, among its sources: the slices' requests, the slices' answers, each
+slice's retries, and the mesh snoops, responses and data lines. A message is
+sent only when credits for all its flits are held, and its flits leave in
+consecutive cycles. Revision A lets requests and snoops take any shared
+credit.
 
-Beats of queued messages wait in the two egress banks and bypass them when
-both banks are empty and the link is free. A data message starts only when
-both its beats are in the skid registers or on the bypass, so that the
-three flits can leave back to back. The egress merges the four slices'
-256-bit buses north of the keep-out, so one 256-bit bus passes beside it.
+A slice starts an adapter message only in a cycle that the egress permits
+(interface specification, section Slice adapter output), so the egress
+admits no more than it can take and keeps no staging per slice. Requests and
+responses have a permit each, so that a full request queue never holds back
+the answers that must drain. The egress permits one slice and channel a
+cycle, round robin among the slices that ask and those whose snoop has just
+reached S1, and none in the cycle after a permit. The header
+of a permitted message reaches the top's partition register three cycles
+after the permit, and a line's beats follow in the next two cycles. Because
+of the gap between permits, at most one slice header and one slice beat
+arrive in a cycle, and the four 256-bit slice buses merge into one by OR
+north of the keep-out.
 
-We split the egress storage as follows, so that no source can take room that
-another needs to finish:
+An arriving header goes straight to the port when its queue is empty and
+the arbiter picks it, and its beats follow on the merged bus. Otherwise it
+waits in one of two shared header queues (eight answers, four requests), and
+a line's beats are written to the row of both banks that its queue entry
+names, beat 0 to bank 0 in the next cycle and beat 1 to bank 1 in the cycle
+after. A line is read the same way, bank 0 and then bank 1, so a read and a
+write only meet when they start in the same cycle, and the write goes first.
+Since permits are never in consecutive cycles, the cycle after a slice line's
+write is always free for a mesh line, whose beats are delayed by one cycle
+in a single register when they meet one. A permit holds a place in its
+channel's header queue until its header is counted there.
+
+Retries of snoops come from each slice's ``snp_retry_`` pins unpaced, and
+wait in a queue of nine per slice, which is as many snoops as the crossbar
+lets a slice hold open.
 
 .. list-table::
    :header-rows: 1
 
    * - Holder
-     - Beats kept
-     - Basis
-   * - Slice-initiated messages
-     - 32
-     - 4 slices x ``SLICE_D2D_CRD`` (4) messages x 2 beats
-   * - Mesh data for the adapter
+     - Bank rows
+     - Flops
+   * - Slice answers
      - 8
-     - the 8 mesh data credits that the bridge grants
-   * - Snoop responses reserved at the ingress
-     - 88
-     - the rest of 2 x 64 rows, 44 responses
+     - 8 x 76 header bits
+   * - Slice requests
+     - 4
+     - 4 x 74 header bits
+   * - Mesh data for the adapter
+     - 4
+     - 4 x 28 header bits, for the 8 mesh data credits that the bridge grants
+   * - Slice retries
+     -
+     - 4 slices x 9 x 21 bits
 
 Beat queues
 ~~~~~~~~~~~
 
 Four ``opc_sram_64x256`` (``fakeram7_64x256``), two banks per direction. A
-single-port macro cannot read and write in one cycle, so writes and reads go
-to opposite banks. When both would use one bank, the write goes first and
-the read waits a cycle. A two-entry flop skid per bank (2 x 256 flops) keeps
-the output at one beat per cycle.
+single-port macro cannot read and write in one cycle. At the ingress, writes
+and reads go to opposite banks. When both would use one bank, the write goes
+first and the read waits a cycle, and a two-entry flop skid per bank (2 x 256
+flops) keeps the output at one beat per cycle. The egress banks are used in
+pairs of cycles, as described above, and need no skid.
 
 Crossbar
 ~~~~~~~~
@@ -342,9 +368,9 @@ index.
      - 277
      - local snoop response beats
    * - ``d2d_out_``
-     - out, ``d2d_out_crd`` in
-     - 259 + 1
-     - flits for the adapter
+     - out, ``d2d_out_start`` in
+     - 340 + 2
+     - headers and data beats for the adapter, each message at a start
    * - ``mesh_out_``
      - out
      - 290
@@ -359,7 +385,7 @@ index.
      - 9
      - ``core_clk``, ``core_rst_n``, ``scan_en``, 3 chains
 
-The slice has 1,033 pins in all, every one on its spine-facing edge.
+The slice has 1,115 pins in all, every one on its spine-facing edge.
 
 Mesh interface
 ~~~~~~~~~~~~~~
@@ -440,11 +466,11 @@ registered directly behind their pins, so the egress port register drives
      - S2, tag compare, data read started
      -
    * - 5
-     - slice output register
+     - slice header register
      - data macro output, S3
    * - 6
      - top register behind the partition pin
-     - slice output register
+     - slice beat register
    * - 7
      - egress port register, on ``d2d_tx_flit``
      - top register behind the partition pin
@@ -456,8 +482,11 @@ Beat 0 leaves in cycle 8 and beat 1 in cycle 9, back to back with the
 header. The limit is 9, so one cycle is kept for a spine pipeline register
 if placement needs it. S3 carries the data macro's clock-to-output (218 ps in
 the typical-only model, 240 ps with its 10% derate) and about 120 um of
-wire to the slice output register, so its timing is checked at the first
-placement.
+wire to the slice's beat register, so its timing is checked at the first
+placement. The egress gives the snoop's slice a start on its own in the
+cycle after the snoop is on the slice's pins, which is the cycle in which S2
+can start the read, so the hit does not wait for it. If that start goes to another slice, the hit waits in the hit
+queue for a start, and the latency grows by the wait.
 
 Throughput
 ~~~~~~~~~~
@@ -467,6 +496,12 @@ bytes x 850 MHz = 27.2 GB/s. A snoop-hit response is three flits, so the
 port saturates at one response every three cycles. Each slice's data array
 reads one line every two cycles, so the four arrays together can supply two
 lines per cycle, six times what the port takes.
+
+A slice sends a line in two cycles on its beat pins, with the header on pins
+of its own, so one slice alone reaches one line every two cycles while the
+egress permits it in every other cycle. The egress admits at most one slice
+line every two cycles in all, 1.5 flits a cycle, so the slices can still
+fill the port and the banks while the port is busy.
 
 The ingress holds this rate while the credit loop is shorter than the
 credits of the pool in use. We count the loop from a flit on
