@@ -782,7 +782,9 @@ module opc_slice
 
   // ADAPTER MESSAGES WAITING
   // The egress permits starts to the slices that ask, and gives a response start on its own
-  // for a snoop that reaches S1, so an uncontended hit never waits for it.
+  // for a snoop that reaches S1, so an uncontended hit never waits for it. A slice asks only
+  // for the channel of the job that its arbitration would take next, because a start for a
+  // job that waits behind a hit would lapse.
   logic adapter_want;
   logic [2:0] hq_head_kind;
 
@@ -792,9 +794,8 @@ module opc_slice
     if (!core_rst_n) begin
       d2d_out_waiting <= '0;
     end else begin
-      d2d_out_waiting[0] <= wb_valid || (out_head_valid && !out_head_retry);
-      d2d_out_waiting[1] <= (hq_head_valid && (hq_head_kind == KIND_ARR_D2D || hq_head_kind == KIND_HDR_D2D)) ||
-                            adapter_want;
+      d2d_out_waiting[0] <= !hq_head_valid && !adapter_want && (wb_valid || (out_head_valid && !out_head_retry));
+      d2d_out_waiting[1] <= hq_head_valid ? (hq_head_kind == KIND_ARR_D2D || hq_head_kind == KIND_HDR_D2D) : adapter_want;
     end
   end
 

@@ -362,10 +362,10 @@ module opc_slice_engine
     end
   end
 
+  // The header loads in every cycle and counts only with its valid, which saves the hold
+  // multiplexers of 78 bits.
   always_ff @(posedge clk) begin
-    if (to_d2d) begin
-      d2d_out_header <= job_hdr;
-    end
+    d2d_out_header <= job_hdr;
   end
 
   always_ff @(posedge clk) begin

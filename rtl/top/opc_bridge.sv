@@ -409,6 +409,7 @@ module opc_bridge
   logic [3:0]        snoop_done;
   logic [3:0]        read_forwarded;
   logic [3:0]        read_answered;
+  logic [3:0]        answers_waiting;
 
   opc_xbar u_xbar (
     .clk            (core_clk),
@@ -433,6 +434,7 @@ module opc_bridge
     .dat_valid      (mrx_dat_slice),
     .dat_flit       (mrx_dat),
     .snoop_done     (snoop_done),
+    .answers_waiting (answers_waiting),
     .read_forwarded (read_forwarded),
     .read_answered  (read_answered),
     .req_credit     (req_credit),
@@ -485,6 +487,7 @@ module opc_bridge
     .retry_txn_id   (s_snp_retry_txn_id),
     .snoop_done     (snoop_done),
     .read_forwarded (read_forwarded),
+    .answers_waiting (answers_waiting),
     .mesh_snp_valid (mrx_snp_valid),
     .mesh_snp       (mrx_snp),
     .mesh_snp_pop   (mrx_snp_pop),

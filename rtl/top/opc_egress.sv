@@ -31,6 +31,7 @@ module opc_egress
   // RESERVATION EVENTS
   output logic [3:0]            snoop_done,         // a snoop answer or retry of the slice has left
   output logic [3:0]            read_forwarded,     // a mesh read of the slice went to its home
+  output logic [3:0]            answers_waiting,    // the slice holds answers for want of a start
 
   // MESH PASS-THROUGH
   input  logic                  mesh_snp_valid,
@@ -195,6 +196,22 @@ module opc_egress
     assign permit_want[4 + s] = part_waiting[s][1] || snoop_arrival[s];
   end
 
+  // A slice whose answers wait while it is not started at the full rate would soon retry
+  // snoops for want of a data credit, so the crossbar holds its snoops back instead.
+  logic [1:0] answer_started [4];       // response permits of the last two cycles
+
+  for (genvar s = 0; s < 4; s++) begin : g_answer_hold
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        answer_started[s] <= '0;
+      end else begin
+        answer_started[s] <= {answer_started[s][0], permit_pick[4 + s]};
+      end
+    end
+
+    assign answers_waiting[s] = part_waiting[s][1] && answer_started[s] == '0;
+  end
+
   assign permit_room = {{4{answer_room}}, {4{request_room}}} & {8{!permit_last}};
 
   opc_rr_arb #(.N(8)) u_permit_arb (
@@ -336,30 +353,67 @@ module opc_egress
     end
   end
 
+  // BANK PAIRS
+  // A line takes bank 0 in one cycle and bank 1 in the next, whether it is written or read, so
+  // the pair that starts in a cycle has one user. A line that cannot have its pair is written
+  // one cycle late through the delay register of its source. At most one line is late in a
+  // cycle, because permits are never in two cycles in a row and a mesh line takes two cycles,
+  // so the late line always finds the next pair free. The order of claim is: a late line, a
+  // read for the port, a slice line, a mesh line. A read waits when both new lines arrive.
+  logic              slice_due;          // beat 0 of a slice line on the merged bus
+  logic              mesh_due;           // beat 0 of a mesh line on its port register
+  logic              late_now;           // beat 0 of a late line in a delay register
+  logic              slice_late;
+  logic              mesh_late;
+  logic              read_fire;
+  logic [5:0]        read_slot;
+  logic              bank_busy;
+
   // SLICE LINE WRITES
-  // A line's beats go to its row in bank 0 and then bank 1, in the two cycles after its header.
-  logic       line_write  [2];
-  logic [5:0] line_slot   [2];
+  logic              line_second;        // beat 1 of a slice line on the merged bus
+  logic              slice_late_line;
+  logic [5:0]        line_slot;
+  logic [5:0]        slice_slot;
+  logic              slice_held_valid;
+  logic              slice_held_beat;
+  logic [5:0]        slice_held_slot;
+  logic [FLIT_W-1:0] slice_held_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      line_write[0] <= 1'b0;
-      line_write[1] <= 1'b0;
+      slice_due   <= 1'b0;
+      line_second <= 1'b0;
     end else begin
-      line_write[0] <= arrival_line;
-      line_write[1] <= line_write[0];
+      slice_due   <= arrival_line;
+      line_second <= slice_due;
     end
   end
 
   always_ff @(posedge clk) begin
-    line_slot[0] <= arrival_request ? request_slot(requestq_write) : answer_slot(answerq_write);
-    line_slot[1] <= line_slot[0];
+    line_slot <= arrival_request ? request_slot(requestq_write) : answer_slot(answerq_write);
+    if (slice_due) begin
+      slice_slot      <= line_slot;
+      slice_late_line <= slice_late;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_held_valid <= 1'b0;
+    end else begin
+      slice_held_valid <= slice_late || (line_second && slice_late_line);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slice_late || (line_second && slice_late_line)) begin
+      slice_held_beat <= line_second;
+      slice_held_slot <= slice_due ? line_slot : slice_slot;
+      slice_held_data <= beat_in;
+    end
   end
 
   // MESH DATA
-  // Mesh beats arrive unpaced. Beat 0 takes its bank at once unless a slice line writes there
-  // in that cycle, and then the whole line goes one cycle late through the delay register.
-  logic                  mdat_push;
   logic                  mdat_pop;
   logic                  mdatq_valid;
   logic [MESH_HDR_W-1:0] mdatq_head;
@@ -368,23 +422,20 @@ module opc_egress
   logic [2:0]            unused_mdat_count;
   logic [5:0]            mesh_slot;
   logic [5:0]            mesh_beat_slot;
-  logic                  mesh_late;
   logic                  mesh_late_line;
-  logic                  mesh_now;
+  logic                  mesh_second;
   logic                  held_valid;
   logic                  held_beat;
   logic [5:0]            held_slot;
   logic [FLIT_W-1:0]     held_data;
-  logic                  mesh_write  [2];
-  logic [5:0]            mesh_write_slot [2];
-  logic [FLIT_W-1:0]     mesh_write_data [2];
 
-  assign mdat_push = mesh_dat_valid && !mesh_dat.beat;
+  assign mesh_due    = mesh_dat_valid && !mesh_dat.beat;
+  assign mesh_second = mesh_dat_valid && mesh_dat.beat;
 
   opc_fifo #(.WIDTH(MESH_HDR_W), .DEPTH(MESH_RX_CRD_DAT / 2)) u_mdat_queue (
     .clk         (clk),
     .rst_n       (rst_n),
-    .push        (mdat_push),
+    .push        (mesh_due),
     .push_data   ({mesh_dat.op, mesh_dat.tgt_die, mesh_dat.node, mesh_dat.txn_id, mesh_dat.state}),
     .pop         (mdat_pop),
     .head_valid  (mdatq_valid),
@@ -397,77 +448,107 @@ module opc_egress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mesh_late_line <= 1'b0;
-    end else if (mdat_push) begin
-      mesh_late_line <= line_write[0];
+    end else if (mesh_due) begin
+      mesh_late_line <= mesh_late;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (mdat_push) begin
+    if (mesh_due) begin
       mesh_slot <= mesh_slot_of(mdatq_write);
     end
   end
 
   assign mesh_beat_slot = mesh_dat.beat ? mesh_slot : mesh_slot_of(mdatq_write);
-  assign mesh_late      = mesh_dat.beat ? mesh_late_line : line_write[0];
-  assign mesh_now       = mesh_dat_valid && !mesh_late;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
     end else begin
-      held_valid <= mesh_dat_valid && mesh_late;
+      held_valid <= mesh_late || (mesh_second && mesh_late_line);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (mesh_dat_valid && mesh_late) begin
+    if (mesh_late || (mesh_second && mesh_late_line)) begin
       held_beat <= mesh_dat.beat;
       held_slot <= mesh_beat_slot;
       held_data <= mesh_dat.data;
     end
   end
 
-  for (genvar b = 0; b < 2; b++) begin : g_mesh_write
-    always_comb begin
-      mesh_write[b]      = 1'b0;
-      mesh_write_slot[b] = mesh_beat_slot;
-      mesh_write_data[b] = mesh_dat.data;
-      if (held_valid && held_beat == 1'(b)) begin
-        mesh_write[b]      = 1'b1;
-        mesh_write_slot[b] = held_slot;
-        mesh_write_data[b] = held_data;
-      end else if (mesh_now && mesh_dat.beat == 1'(b)) begin
-        mesh_write[b] = 1'b1;
-      end
-    end
-  end
+  // PAIR CLAIMS
+  assign late_now   = (slice_held_valid && !slice_held_beat) || (held_valid && !held_beat);
+  assign bank_busy  = late_now || (slice_due && mesh_due);
+  assign slice_late = slice_due && (late_now || read_fire);
+  assign mesh_late  = mesh_due && (late_now || read_fire || slice_due);
 
   // LINE STORE
-  // A line is read from bank 0 and then from bank 1, the same pair of cycles that a write of
-  // a line takes, so a read waits only for a write that starts in its own cycle.
-  logic              read_fire;
-  logic [5:0]        read_slot;
+  // Bank 1 takes beat 1 of the line whose pair started in the last cycle.
   logic              read_second;
   logic [5:0]        beats_slot;
-  logic              bank_busy;
   logic              bank_write  [2];
   logic [5:0]        bank_slot   [2];
   logic [FLIT_W-1:0] bank_wdata  [2];
   logic [FLIT_W-1:0] bank_rdata  [2];
   logic [3:0]        have        [2];
+  logic              mesh_write  [2];
+  logic [5:0]        mesh_write_slot [2];
 
-  assign bank_busy = line_write[0] || mesh_write[0];
+  always_comb begin
+    bank_write[0] = 1'b1;
+    bank_slot[0]  = slice_held_slot;
+    bank_wdata[0] = slice_held_data;
+    mesh_write[0] = 1'b0;
+    if (slice_held_valid && !slice_held_beat) begin
+      bank_write[0] = 1'b1;
+    end else if (held_valid && !held_beat) begin
+      bank_slot[0]  = held_slot;
+      bank_wdata[0] = held_data;
+      mesh_write[0] = 1'b1;
+    end else if (slice_due && !slice_late) begin
+      bank_slot[0]  = line_slot;
+      bank_wdata[0] = beat_in;
+    end else if (mesh_due && !mesh_late) begin
+      bank_slot[0]  = mesh_beat_slot;
+      bank_wdata[0] = mesh_dat.data;
+      mesh_write[0] = 1'b1;
+    end else begin
+      bank_write[0] = 1'b0;
+    end
+    mesh_write_slot[0] = bank_slot[0];
+  end
+
+  always_comb begin
+    bank_write[1] = 1'b1;
+    bank_slot[1]  = slice_held_slot;
+    bank_wdata[1] = slice_held_data;
+    mesh_write[1] = 1'b0;
+    if (slice_held_valid && slice_held_beat) begin
+      bank_write[1] = 1'b1;
+    end else if (held_valid && held_beat) begin
+      bank_slot[1]  = held_slot;
+      bank_wdata[1] = held_data;
+      mesh_write[1] = 1'b1;
+    end else if (line_second && !slice_late_line) begin
+      bank_slot[1]  = slice_slot;
+      bank_wdata[1] = beat_in;
+    end else if (mesh_second && !mesh_late_line) begin
+      bank_slot[1]  = mesh_beat_slot;
+      bank_wdata[1] = mesh_dat.data;
+      mesh_write[1] = 1'b1;
+    end else begin
+      bank_write[1] = 1'b0;
+    end
+    mesh_write_slot[1] = bank_slot[1];
+  end
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic       read;
     logic [5:0] read_row;
 
-    assign bank_write[b] = line_write[b] || mesh_write[b];
-    assign bank_slot[b]  = line_write[b] ? line_slot[b] : mesh_write_slot[b];
-    assign bank_wdata[b] = line_write[b] ? beat_in : mesh_write_data[b];
-    assign read          = (b == 0) ? read_fire : read_second;
-    assign read_row      = (b == 0) ? read_slot : beats_slot;
+    assign read     = (b == 0) ? read_fire : read_second;
+    assign read_row = (b == 0) ? read_slot : beats_slot;
 
     opc_sram_64x256 u_bank (
       .clk   (clk),
@@ -496,8 +577,13 @@ module opc_egress
     always_ff @(posedge clk) begin
       if (checks_en) begin
         assert (!(bank_write[b] && read)) else $error("bank read and write in one cycle");
-        assert (!(line_write[b] && mesh_write[b])) else $error("slice and mesh beat for one bank");
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_en) begin
+      assert (!(slice_held_valid && held_valid && slice_held_beat == held_beat)) else $error("two late lines");
     end
   end
 
@@ -529,7 +615,7 @@ module opc_egress
     if (requestq_valid) begin
       cand_hdr[0]    = unpack(requestq_head, die_id);
       cand_banked[0] = has_data(cand_hdr[0].op);
-      cand_valid[0]  = !request_sent && !(cand_banked[0] && line_write[0] && line_slot[0] == cand_slot[0]);
+      cand_valid[0]  = !request_sent && !(cand_banked[0] && slice_due && line_slot == cand_slot[0]);
     end else begin
       cand_hdr[0]    = arrival_hdr;
       cand_valid[0]  = arrival_valid && arrival_request;
@@ -550,7 +636,7 @@ module opc_egress
     if (answerq_valid) begin
       cand_hdr[2]    = unpack(answerq_head[ENTRY_W-1:0], die_id);
       cand_banked[2] = has_data(cand_hdr[2].op);
-      cand_valid[2]  = !answer_sent && !(cand_banked[2] && line_write[0] && line_slot[0] == cand_slot[2]);
+      cand_valid[2]  = !answer_sent && !(cand_banked[2] && slice_due && line_slot == cand_slot[2]);
     end else begin
       cand_hdr[2]    = arrival_hdr;
       cand_valid[2]  = arrival_valid && !arrival_request;
@@ -613,7 +699,7 @@ module opc_egress
   end
 
   // ARBITRATION
-  logic [6:0]         rsp_grant;
+  logic [9:0]         rsp_grant;
   logic [2:0]         chan_request;
   logic [2:0]         chan_grant;
   logic               fire;
@@ -630,15 +716,17 @@ module opc_egress
     .grant   (chan_grant)
   );
 
-  opc_rr_arb #(.N(7)) u_rsp_arb (
+  // The slices' answers share one queue but keep four turns of the round robin, so that they
+  // take the share of the response channel that four slices of their own would have.
+  opc_rr_arb #(.N(10)) u_rsp_arb (
     .clk     (clk),
     .rst_n   (rst_n),
-    .request (eligible[8:2]),
+    .request ({eligible[8:3], {4{eligible[2]}}}),
     .advance (fire && chan_grant[2]),
     .grant   (rsp_grant)
   );
 
-  assign pick = {rsp_grant & {7{chan_grant[2]}}, chan_grant[1], chan_grant[0]};
+  assign pick = {rsp_grant[9:4] & {6{chan_grant[2]}}, rsp_grant[3:0] != '0 && chan_grant[2], chan_grant[1], chan_grant[0]};
 
   // SELECTED MESSAGE
   d2d_hdr_t   sel_hdr;

@@ -34,6 +34,7 @@ module opc_xbar
 
   // RESERVATION EVENTS
   input  logic [3:0]            snoop_done,
+  input  logic [3:0]            answers_waiting,    // the slice holds answers that the egress cannot take yet
   input  logic [3:0]            read_forwarded,
   input  logic [3:0]            read_answered,
   input  logic [3:0]            req_credit,
@@ -65,7 +66,9 @@ module opc_xbar
 
   // RESERVATIONS
   // A slice holds at most SLICE_SNP_OPEN snoops whose answers have not left for the adapter,
-  // so that every forward slot can be used and the egress holds a place for each answer.
+  // so that every forward slot can be used. Snoops for a slice also wait while the slice holds
+  // answers back for lack of egress room, so that they wait here with their credits and are
+  // not retried for lack of a data credit.
   // Mesh reads are open from delivery until forwarded to the home or answered on the mesh,
   // one per slice and MESH_READS_OPEN in all, which is the mesh-side line staging.
   logic [3:0] snoops_open [4];
@@ -81,7 +84,7 @@ module opc_xbar
 
   assign snp_slice = slice_hash(snp_addr);
   assign req_slice = slice_hash(req_flit.addr);
-  assign snp_pop   = snp_valid && snoops_open[snp_slice] != 4'(SLICE_SNP_OPEN);
+  assign snp_pop   = snp_valid && snoops_open[snp_slice] != 4'(SLICE_SNP_OPEN) && !answers_waiting[snp_slice];
   assign req_pop   = req_valid && !read_open[req_slice] && reads_open != 2'(MESH_READS_OPEN)
                      && req_room[req_slice] != '0;
 
