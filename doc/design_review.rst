@@ -379,25 +379,39 @@ bench, which was run on the RTL before any change; the run names the case.
    * - S6
      - Header, beat 0 and beat 1 share the slice's one output register, so a
        slice returns one line every three cycles, not two
-     - Open. Header pins of their own let the slice send a line every two
-       cycles, but the egress banks then receive up to two beats a cycle
-       each from four slices and take one, so the top must pace the
-       slices. Credits for the top's beat queues need three places a slice
-       and bank, which took the top's synthesis from 69,644 to 86,517 cells
-       (trial ``bridge-synth-beat-credits``, not kept). A start permission
-       from the egress, which would also remove most of the top's staging,
-       is the change we intend. Note that the adapter port carries a line as
-       three flits (header and two beats), so one slice at one line every
-       three cycles already matches the port's line rate, and the bench
-       measures 27.21 GB/s at the port. The requirement of one line every
-       two cycles at the slice's pins stands regardless, and is not met
-     - slice_rate (fails)
+     - Fixed. The slice has header pins beside its beat pins and starts an
+       adapter message only in a cycle that the egress permits, with a
+       start bit for each channel (interface specification, section Slice
+       adapter output). The egress permits one slice a cycle and never two
+       cycles in a row, so the four slice buses merge into one and the
+       per-slice answer queues, request queues and beat stages are gone.
+       The top synthesizes to 34,993 cells, buffers and ties aside, against
+       47,582 before, and the slice to 19,797 against 19,718. A slice sends
+       the first eight lines of a snoop-hit burst in 16 cycles on its beat
+       pins, counted on ``d2d_out_valid``
+     - slice_rate, snoop_burst, workload
 
-The same analysis shows a weakness of the present egress that no run has
-reached: its one-beat stages in front of each bank hold as long as the four
-slices together bring at most one line a cycle, which the one snoop per
-cycle at the ingress gives over time. A backlog that all four slices drain
-at once could overrun a stage; an assertion in the stage would report it.
+With the permits, R2 holds in another way. The slice keeps an answer's line
+in its data array or buffer until the egress starts it, and the crossbar
+passes a snoop to its slice, which returns the snoop's credit, only while the
+slice has fewer than nine snoops open and is not holding answers that the
+egress fails to start at the full rate. In the snoop burst run the port
+carries 1.000 flits a cycle after the release, 194 snoops are answered and
+12 are retried, against 0.991, 190 and 3 on the old egress. The egress keeps
+no stage that a backlog could overrun. Every slice beat arrives in a cycle
+that a permit fixed, and a line that cannot have its pair of bank cycles is
+written one cycle late. Assertions report two slice headers or beats in one
+cycle, two late lines, and a read and a write of one bank in one cycle.
+
+The permits have two costs that no run fails on. A start that the slice
+cannot use lapses (a third of them in the snoop burst run, a tenth in the
+workload). A mesh read hit in a slice's hit queue waits behind a snoop hit
+that waits for its start, so the workload run completes 157 mesh read hits
+where the old egress completed 349, at the same 27.21 GB/s on the port.
+
+The ``slice_rate`` run's probe still reads one output that carries headers
+and beats, so the run fails until the probe counts every cycle with
+``d2d_out_valid`` high as a beat.
 
 Checked and found sound
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -312,9 +312,12 @@ grants one credit of pool *k*.
 * After link-up the bridge grants its ingress credits: 4 request, 8 snoop,
   8 response and 8 shared, at most one per pool per cycle. The adapter's
   grants to the bridge are the adapter's choice.
-* The bridge grants a credit back for a snoop flit only when its egress has
-  room reserved for the whole data response of that snoop. Snoop credits can
-  therefore come back later than other credits.
+* The bridge grants a credit back for a snoop flit only when the snoop goes
+  on to its slice. A snoop waits while its slice has nine snoops whose
+  answers have not left, or holds answers that the egress cannot start at
+  the full rate, so the answer of every snoop that the bridge takes has room
+  in the slice until the egress starts it. Snoop credits can therefore come
+  back later than other credits.
 * Revision A sends requests and snoops on any free shared credit.
   Revision B lets a request or snoop flit take a shared credit only while at
   least four shared credits are held before taking it.

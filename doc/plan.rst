@@ -253,9 +253,14 @@ Header flits go to flop FIFOs, one per channel. Data beats go to the two
 ingress beat-queue banks, alternating beats (even beats to bank 0). The
 FIFOs write through when empty, which the snoop-hit latency needs. Credits
 go back to the adapter per pool, as the interface specification fixes
-(section Link state and credits). A snoop credit is granted again only once
-the egress has room reserved for the snoop's whole data response (a header
-and two beats).
+(section Link state and credits). A snoop credit is granted again only when
+the crossbar passes the snoop to its slice, which it does while the slice
+has fewer than nine snoops whose answers have not left the egress, and while
+the slice is not holding answers that the egress does not start at the full
+rate. A slice keeps an answer's line in its data array or buffer until the
+egress starts it, so the snoop's whole data response has room from the
+moment its credit goes back, and the slice does not retry snoops for want of
+a data credit.
 
 Egress
 ~~~~~~
@@ -287,10 +292,18 @@ a line's beats are written to the row of both banks that its queue entry
 names, beat 0 to bank 0 in the next cycle and beat 1 to bank 1 in the cycle
 after. A line is read the same way, bank 0 and then bank 1, so a read and a
 write only meet when they start in the same cycle, and the write goes first.
-Since permits are never in consecutive cycles, the cycle after a slice line's
-write is always free for a mesh line, whose beats are delayed by one cycle
-in a single register when they meet one. A permit holds a place in its
-channel's header queue until its header is counted there.
+A pair of bank cycles is claimed first by a line that was held back a cycle,
+then by a read for the port, then by a new slice line and last by a new mesh
+line. A line that loses goes one cycle late through a delay register of its
+source (one for the slices, one for the mesh), and a read waits when a slice
+line and a mesh line arrive together. Because permits are never in
+consecutive cycles and a mesh line takes two, at most one line is late in a
+cycle and the next pair is free for it, so the port never waits for a bank
+that a new line takes. A permit holds a place in its channel's header queue
+until its header is counted there.
+
+The slices' answers share one queue but take four turns of the response
+channel's round robin, the share that four slices of their own would have.
 
 Retries of snoops come from each slice's ``snp_retry_`` pins unpaced, and
 wait in a queue of nine per slice, which is as many snoops as the crossbar
@@ -314,6 +327,9 @@ lets a slice hold open.
    * - Slice retries
      -
      - 4 slices x 9 x 21 bits
+   * - Late lines
+     -
+     - 2 x 263 bits, one register for the slices and one for the mesh
 
 Beat queues
 ~~~~~~~~~~~
