@@ -166,12 +166,10 @@ module opc_egress
   end
 
   // START PERMITS
-  // A slice starts an adapter message only in a cycle in which its start pin for the message's
-  // channel is high, and the header reaches the partition register three cycles after the
-  // permit is chosen, its beats in the two cycles after that. Permits go to one slice a cycle
-  // and never in two cycles in a row, so beats never overlap and every line written to the
-  // banks leaves the next cycle's bank pair free. Each permit holds a place in its channel's
-  // header queue until its header is counted there, so a full request queue never stops answers.
+  // A header reaches the partition register three cycles after its permit is chosen, and its
+  // beats follow. Permits go to one slice a cycle and never in two cycles in a row, so slice
+  // beats never meet. A permit holds a place in its own channel's queue until its header is
+  // counted there, so a full request queue never stops answers.
   logic [7:0] permit_want;         // requests of slices 0 to 3, then their responses
   logic [7:0] permit_room;
   logic [7:0] permit_pick;
@@ -354,12 +352,10 @@ module opc_egress
   end
 
   // BANK PAIRS
-  // A line takes bank 0 in one cycle and bank 1 in the next, whether it is written or read, so
-  // the pair that starts in a cycle has one user. A line that cannot have its pair is written
-  // one cycle late through the delay register of its source. At most one line is late in a
-  // cycle, because permits are never in two cycles in a row and a mesh line takes two cycles,
-  // so the late line always finds the next pair free. The order of claim is: a late line, a
-  // read for the port, a slice line, a mesh line. A read waits when both new lines arrive.
+  // A line takes bank 0 in one cycle and bank 1 in the next, written or read, so the pair that
+  // starts in a cycle has one user: a late line, else a read, else a slice line, else a mesh
+  // line. A line that loses is written a cycle late through its source's delay register. A read
+  // waits when both new lines arrive, so at most one line is late and the next pair is free.
   logic              slice_due;          // beat 0 of a slice line on the merged bus
   logic              mesh_due;           // beat 0 of a mesh line on its port register
   logic              late_now;           // beat 0 of a late line in a delay register
