@@ -278,9 +278,9 @@ admits no more than it can take and keeps no staging per slice. Requests and
 responses have a permit each, so that a full request queue never holds back
 the answers that must drain. The egress permits one slice and channel a
 cycle, round robin among the slices that ask and those whose snoop has just
-reached S1, and none in the cycle after a permit. The header
-of a permitted message reaches the top's partition register three cycles
-after the permit, and a line's beats follow in the next two cycles. Because
+reached S1, and none in the cycle after a permit. The header of a permitted
+message reaches the top's partition register three cycles after the permit,
+and a line's beats follow in the next two cycles. Because
 of the gap between permits, at most one slice header and one slice beat
 arrive in a cycle, and the four 256-bit slice buses merge into one by OR
 north of the keep-out.
@@ -291,8 +291,7 @@ waits in one of two shared header queues (eight answers, four requests), and
 a line's beats are written to the row of both banks that its queue entry
 names, beat 0 to bank 0 in the next cycle and beat 1 to bank 1 in the cycle
 after. A line is read the same way, bank 0 and then bank 1, so a read and a
-write only meet when they start in the same cycle, and the write goes first.
-A pair of bank cycles is claimed first by a line that was held back a cycle,
+write only meet when they start in the same cycle. A pair of bank cycles is claimed first by a line that was held back a cycle,
 then by a read for the port, then by a new slice line and last by a new mesh
 line. A line that loses goes one cycle late through a delay register of its
 source (one for the slices, one for the mesh), and a read waits when a slice
@@ -501,8 +500,9 @@ the typical-only model, 240 ps with its 10% derate) and about 120 um of
 wire to the slice's beat register, so its timing is checked at the first
 placement. The egress gives the snoop's slice a start on its own in the
 cycle after the snoop is on the slice's pins, which is the cycle in which S2
-can start the read, so the hit does not wait for it. If that start goes to another slice, the hit waits in the hit
-queue for a start, and the latency grows by the wait.
+can start the read, so the hit does not wait for it. If that start goes to
+another slice, the hit waits in the hit queue for a start, and the latency
+grows by the wait.
 
 Throughput
 ~~~~~~~~~~
