@@ -454,29 +454,11 @@ module opc_bridge_tb;
   assign probe_core_ack = dut.u_regs.ring_ack;
   assign probe_ack_back = dut.u_ring_node.ack_sync;
 
-  // One output carries headers and beats, and a header with data is followed by its two beats
-  logic [3:0] probe_valid;
-  logic [3:0] probe_op [4];
-  int         probe_left [4] = '{0, 0, 0, 0};
-
-  assign probe_valid[0] = dut.u_slice0.d2d_out_valid === 1'b1;
-  assign probe_valid[1] = dut.u_slice1.d2d_out_valid === 1'b1;
-  assign probe_valid[2] = dut.u_slice2.d2d_out_valid === 1'b1;
-  assign probe_valid[3] = dut.u_slice3.d2d_out_valid === 1'b1;
-  assign probe_op[0]    = dut.u_slice0.d2d_out_flit[3:0];
-  assign probe_op[1]    = dut.u_slice1.d2d_out_flit[3:0];
-  assign probe_op[2]    = dut.u_slice2.d2d_out_flit[3:0];
-  assign probe_op[3]    = dut.u_slice3.d2d_out_flit[3:0];
-
-  for (genvar t = 0; t < 4; t++) begin : g_probe
-    assign probe_beat[t] = probe_valid[t] && probe_left[t] != 0;
-
-    always @(posedge core_clk) begin
-      if (core_rst_n !== 1'b1) probe_left[t] <= 0;
-      else if (probe_valid[t] && probe_left[t] != 0) probe_left[t] <= probe_left[t] - 1;
-      else if (probe_valid[t] && has_data(probe_op[t])) probe_left[t] <= 2;
-    end
-  end
+  // Data beats have an output of their own, beside the header pins
+  assign probe_beat[0] = dut.u_slice0.d2d_out_valid === 1'b1;
+  assign probe_beat[1] = dut.u_slice1.d2d_out_valid === 1'b1;
+  assign probe_beat[2] = dut.u_slice2.d2d_out_valid === 1'b1;
+  assign probe_beat[3] = dut.u_slice3.d2d_out_valid === 1'b1;
 `endif
 
   // RUNS
