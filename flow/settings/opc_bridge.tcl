@@ -53,7 +53,7 @@ set slice_chains 3
 # PLACEMENT
 set place_density 0.60
 set spare_share 0.025   ;# of placed cell area; the tree and repair add about 20% after it
-set spare_focus {*u_egress.u_credits* *u_egress.slice_crd*}   ;# denser spares beside the egress credit logic
+set spare_focus {*u_egress.u_credits* *u_egress.permit*}   ;# denser spares beside the egress credits and permits
 
 # CLOCK TREE
 # LVT buffers, with clock wires estimated on M5 where the tree is routed
