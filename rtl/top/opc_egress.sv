@@ -189,9 +189,40 @@ module opc_egress
   assign answer_room  = 4'(answer_count) + 4'(answer_open) < 4'(ANSWER_DEPTH);
   assign request_room = 4'(request_count) + 4'(request_open) < 4'(REQUEST_DEPTH);
 
+  // PERMIT ORDER
+  // Snoops come first for three cycles from the one in which they are on their slice's pins, so
+  // a hit whose first permit went elsewhere waits at most two cycles. A waiting bit seen two or
+  // three cycles after a permit of its own may be stale and comes last. A waiting bit that a
+  // snoop passed over comes first at the next permit, so snoops never shut out other messages.
+  logic [7:0] snoop_want;
+  logic [7:0] fresh_want;
+  logic [7:0] stale_want;
+  logic [7:0] permit_class;
+  logic [7:0] picked_before [3];   // permits one, two and three cycles ago
+  logic [3:0] snoop_late    [2];   // snoops one and two cycles ago without a permit
+  logic       fresh_passed;        // the last permit went to a snoop over a waiting bit
+
   for (genvar s = 0; s < 4; s++) begin : g_permit_want
+    assign snoop_want[s]     = 1'b0;
+    assign snoop_want[4 + s] = snoop_arrival[s] || snoop_late[0][s] || snoop_late[1][s];
     assign permit_want[s]     = part_waiting[s][0];
-    assign permit_want[4 + s] = part_waiting[s][1] || snoop_arrival[s];
+    assign permit_want[4 + s] = part_waiting[s][1];
+  end
+
+  assign permit_room = {{4{answer_room}}, {4{request_room}}} & {8{!permit_last}};
+  assign stale_want  = permit_want & (picked_before[1] | picked_before[2]) & permit_room;
+  assign fresh_want  = permit_want & ~(picked_before[1] | picked_before[2]) & permit_room;
+
+  always_comb begin
+    if (fresh_passed && fresh_want != '0) begin
+      permit_class = fresh_want;
+    end else if ((snoop_want & permit_room) != '0) begin
+      permit_class = snoop_want & permit_room;
+    end else if (fresh_want != '0) begin
+      permit_class = fresh_want;
+    end else begin
+      permit_class = stale_want;
+    end
   end
 
   // A slice whose answers wait while it is not started at the full rate would soon retry
@@ -210,12 +241,10 @@ module opc_egress
     assign answers_waiting[s] = part_waiting[s][1] && answer_started[s] == '0;
   end
 
-  assign permit_room = {{4{answer_room}}, {4{request_room}}} & {8{!permit_last}};
-
   opc_rr_arb #(.N(8)) u_permit_arb (
     .clk     (clk),
     .rst_n   (rst_n),
-    .request (permit_want & permit_room),
+    .request (permit_class),
     .advance (1'b1),
     .grant   (permit_pick)
   );
@@ -224,16 +253,31 @@ module opc_egress
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      permit_last <= 1'b0;
-      answer_age  <= '0;
-      request_age <= '0;
+      permit_last  <= 1'b0;
+      answer_age   <= '0;
+      request_age  <= '0;
+      fresh_passed <= 1'b0;
+      for (int k = 0; k < 3; k++) begin
+        picked_before[k] <= '0;
+      end
+      for (int k = 0; k < 2; k++) begin
+        snoop_late[k] <= '0;
+      end
       for (int s = 0; s < 4; s++) begin
         slice_start[s] <= '0;
       end
     end else begin
-      permit_last <= permit_any;
-      answer_age  <= {answer_age[1:0], permit_pick[7:4] != '0};
-      request_age <= {request_age[1:0], permit_pick[3:0] != '0};
+      permit_last      <= permit_any;
+      answer_age       <= {answer_age[1:0], permit_pick[7:4] != '0};
+      request_age      <= {request_age[1:0], permit_pick[3:0] != '0};
+      picked_before[0] <= permit_pick;
+      picked_before[1] <= picked_before[0];
+      picked_before[2] <= picked_before[1];
+      snoop_late[0]    <= snoop_arrival & ~permit_pick[7:4];
+      snoop_late[1]    <= snoop_late[0] & ~permit_pick[7:4];
+      if (permit_any) begin
+        fresh_passed <= (permit_pick & fresh_want) == '0 && fresh_want != '0;
+      end
       for (int s = 0; s < 4; s++) begin
         slice_start[s] <= {permit_pick[4 + s], permit_pick[s]};
       end
