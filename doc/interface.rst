@@ -743,15 +743,41 @@ cycle in which a bit of ``d2d_out_start`` is high:
   A slice holds a message, with its data still in the data array or the
   buffer, until it has a start.
 * ``d2d_out_waiting`` only asks for starts, and a start may come when the
-  slice no longer needs it. The egress answers it with starts, and also
-  gives a slice a response start on its own in the cycle after a snoop is on
-  the slice's ``snp_in_`` pins, so that an uncontended snoop hit starts at
-  once.
+  slice no longer needs it. The egress answers it with starts. It also gives
+  a slice a response start on its own for every snoop on the slice's
+  ``snp_in_`` pins, in the cycle after the snoop is there, or in one of the
+  two cycles after that one if the egress gives that cycle's start
+  elsewhere. An uncontended snoop hit therefore starts at once, and a hit
+  whose first start went elsewhere waits in its hit queue for one or two
+  cycles.
 * The egress raises at most one bit of one slice in a cycle and none in the
   cycle after. It gives a start only while the header queue of that channel
   (eight answers or four requests) has room for every header that the starts
   given earlier on that channel may still bring, so a full request queue
   never holds back an answer.
+
+The egress chooses the start of cycle *c* among the slices and channels
+that may have one, in this order, round robin within each group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Start for
+   * - 1
+     - a snoop on the slice's ``snp_in_`` pins in cycle *c* - 1, *c* - 2 or
+       *c* - 3 that has had no response start since
+   * - 2
+     - a ``d2d_out_waiting`` bit high in cycle *c* - 2, other than those of
+       group 3
+   * - 3
+     - a ``d2d_out_waiting`` bit high in cycle *c* - 2 whose slice had a
+       start on that channel in cycle *c* - 2 or *c* - 3
+
+After a start that went to group 1 while group 2 had a bit, group 2 comes
+first at the next start, so snoops never shut out the slices' own messages.
+A bit of group 3 may still ask for the start that the slice has just had,
+because the bit crosses a register on each side.
 
 Performance
 -----------
@@ -763,6 +789,10 @@ Performance
 * A ``SNP_SHARED`` that hits an Owned line, with no other traffic, returns
   its first data beat on ``d2d_tx_flit`` at most 9 cycles after its header
   is on ``d2d_rx_flit``.
+* The same limit holds when one message of another slice takes the start
+  that the hit would have had, for example a snoop miss one cycle earlier or
+  a read that is forwarded to the home die. The hit then waits one cycle in
+  its hit queue, and beat 0 leaves 8 cycles after the header.
 
 Obligations of the peers
 ------------------------

@@ -277,8 +277,13 @@ A slice starts an adapter message only in a cycle that the egress permits
 admits no more than it can take and keeps no staging per slice. Requests and
 responses have a permit each, so that a full request queue never holds back
 the answers that must drain. The egress permits one slice and channel a
-cycle, round robin among the slices that ask and those whose snoop has just
-reached S1, and none in the cycle after a permit. The header of a permitted
+cycle, and none in the cycle after a permit. A snoop that has just reached
+its slice's pins comes first, for three cycles, so that a hit whose first
+permit went to another slice still starts within two cycles. Next come the
+slices that ask, and last a slice that asks again two or three cycles after
+its own permit, whose bit may be the old one still on its way through
+the registers. A slice that asks and is passed over for a snoop comes first
+at the next permit. The header of a permitted
 message reaches the top's partition register three cycles after the permit,
 and a line's beats follow in the next two cycles. Because
 of the gap between permits, at most one slice header and one slice beat
@@ -500,9 +505,13 @@ the typical-only model, 240 ps with its 10% derate) and about 120 um of
 wire to the slice's beat register, so its timing is checked at the first
 placement. The egress gives the snoop's slice a start on its own in the
 cycle after the snoop is on the slice's pins, which is the cycle in which S2
-can start the read, so the hit does not wait for it. If that start goes to
-another slice, the hit waits in the hit queue for a start, and the latency
-grows by the wait.
+can start the read, so an uncontended hit does not wait for it. If that
+start goes to another slice, the egress gives the snoop's slice a start in
+one of the next two cycles, and the hit waits for it in the hit queue. One
+other message in the way, such as a snoop miss in another slice one cycle
+earlier or a read that another slice forwards to the home die, delays beat
+0 by one cycle and uses the cycle kept for the spine register. A second
+message in the way can delay the hit by one more cycle.
 
 Throughput
 ~~~~~~~~~~
