@@ -390,14 +390,31 @@ bench, which was run on the RTL before any change; the run names the case.
        the first eight lines of a snoop-hit burst in 16 cycles on its beat
        pins, counted on ``d2d_out_valid``
      - slice_rate, snoop_burst, workload
+   * - V1
+     - A snoop hit takes 11 cycles from its header to beat 0 when its early
+       start goes elsewhere. A ``SNP_SHARED`` that misses in one slice gets
+       the early start of its cycle, which masks the start of the next
+       cycle, so a ``SNP_SHARED`` that hits in another slice one cycle later
+       has none. A ``RD_SHARED`` that misses in one slice and goes to the
+       home die takes the start in the same way, or a second start that
+       only the slice's stale waiting bit asked for. The hit then waits in
+       its hit queue until its own waiting bit has crossed both registers
+     - Serious, fixed. The egress keeps a snoop without a response start
+       as a want for two more cycles and ranks these snoops first. A
+       waiting bit two or three cycles after a start for its own slice and
+       channel comes last, and a waiting bit passed over for a snoop comes
+       first at the next start. Both cases take 8 cycles and an uncontended
+       hit still takes 7. The top synthesizes to 34,374 cells, buffers and
+       ties aside
+     - miss_then_hit, request_then_hit
 
 With the permits, R2 holds in another way. The slice keeps an answer's line
 in its data array or buffer until the egress starts it, and the crossbar
 passes a snoop to its slice, which returns the snoop's credit, only while the
 slice has fewer than nine snoops open and is not holding answers that the
 egress fails to start at the full rate. In the snoop burst run the port
-carries 1.000 flits a cycle after the release, 194 snoops are answered and
-12 are retried, against 0.991, 190 and 3 on the old egress. The egress keeps
+carries 1.000 flits a cycle after the release, 190 snoops are answered and
+6 are retried, against 0.991, 190 and 3 on the old egress. The egress keeps
 no stage that a backlog could overrun. Every slice beat arrives in a cycle
 that a permit fixed, and a line that cannot have its pair of bank cycles is
 written one cycle late. Assertions report two slice headers or beats in one
@@ -405,9 +422,11 @@ cycle, two late lines, and a read and a write of one bank in one cycle.
 
 The permits have two costs that no run fails on. A start that the slice
 cannot use lapses (a third of them in the snoop burst run, a tenth in the
-workload). A mesh read hit in a slice's hit queue waits behind a snoop hit
-that waits for its start, so the workload run completes 157 mesh read hits
-where the old egress completed 349, at the same 27.21 GB/s on the port.
+workload, counted before the fix of V1 and not since). The later starts that
+V1 adds for snoops lapse too when the snoop misses. A mesh read hit in a
+slice's hit queue waits behind a snoop hit that waits for its start, so the
+workload run completes 191 mesh read hits where the old egress completed
+349, at the same 27.21 GB/s on the port.
 
 The ``slice_rate`` run's probe still reads one output that carries headers
 and beats, so the run fails until the probe counts every cycle with
