@@ -90,7 +90,7 @@ checks of both levels. Other targets:
 | `make place` | both levels through detailed placement |
 | `make route` | both levels to GDS |
 | `make checks` | the own checks: flat timing, scan shift, four-state reset, measured targets |
-| `make bench` | the testbench's 23 runs in the simulator: the twelve of sign-off, seven more that sign-off counts for coverage and mutants, two that probe inside the bridge (`slice_rate` is a listed miss), and two that time a snoop hit behind a miss or a forwarded read in another slice |
+| `make bench` | the testbench's 23 runs in the simulator: the twelve of sign-off, nine more that sign-off counts for coverage and mutants (two of them time a snoop hit behind a miss or a forwarded read in another slice), and two that probe inside the bridge |
 | `make model` | the Murphi protocol models (outside CI; installs rumur) |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks |
 
