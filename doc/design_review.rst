@@ -259,10 +259,12 @@ Status of our own findings after the first implementation
        its response have a free cycle on the output
      - back_to_back
    * - O2
-     - The top holds each slice's snoop answers and retries in one queue per
-       slice and each egress bank has its own writer with a one-beat stage
-       per slice, so no flit is lost at the merge. The cost is size (O5)
-     - snoop_burst, random
+     - A slice holds each adapter message until the egress starts it, and
+       the egress starts at most one slice a cycle and never two in a row,
+       so at most one header and one beat reach the merge in a cycle (case
+       S6). Before that change the top held every slice's answers in queues
+       and one-beat stages of its own, at the cost of size (O5)
+     - snoop_burst, random, slice_rate
    * - O3
      - The top keeps at most two mesh reads open across the slices and
        stages their answers in two shared lines, so the slice's mesh output
@@ -277,10 +279,13 @@ Status of our own findings after the first implementation
        answer queues and beat stages, the mesh-side queues and the ingress
        header FIFOs. The spine grew from 62 to 160 um (die 460 x 238 um).
        A credit or start permission on the slice's two outputs would remove
-       most of the staging and is the next change. The top synthesizes to
-       68,962 cells today (sign-off's count, buffers and ties aside), and
-       meets its utilization target in the 160 um spine
-     - runs bridge-spine62, bridge-spine160-d and bridge-route-9
+       most of the staging. With clock gates the top synthesized to 47,582
+       cells, and the outline was frozen from that layout with a spine of
+       142.02 um. After freeze the start permission (case S6) took the top
+       to 34,374 cells, buffers and ties aside, within the 45,000 that
+       sign-off allows
+     - runs bridge-spine62, bridge-spine160-d, bridge-route-9 and
+       bridge-route-17
    * - O6
      - The channels stay 12 um. The placement check of the slice's whole
        sign-off passed with the kit's 30 um tap rule

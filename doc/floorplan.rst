@@ -189,9 +189,12 @@ The die is then 426.036 x 238.14 um. The partitions' pins on M4 and M6
 meet the top's tracks only where a partition's y is a whole number of both
 pitches (0.192 um), so the north partitions stand at y = 123.072 um, 0.068 um
 lower than the channel alone would put them, and the channels are
-8.072 um wide. Most of the top's registers are in the egress collection of
-the slice outputs (7,084), the mesh transmit buffers (about 4,600) and the
-ingress FIFOs (about 3,800), against about 6,600 in the plan.
+8.072 um wide. At freeze most of the top's registers were in the egress
+collection of the slice outputs (7,084), the mesh transmit buffers (about
+4,600) and the ingress FIFOs (about 3,800), against about 6,600 in the
+plan. The start permission that came after freeze (case S6 of the design
+review) removed most of the egress collection, and the top now synthesizes
+to 34,374 cells with about 15,600 registers in the same outline.
 
 The spine in numbers (origin at the die's lower left, spine from 142.008 to
 284.028 um):
