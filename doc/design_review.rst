@@ -412,6 +412,42 @@ bench, which was run on the RTL before any change; the run names the case.
        hit still takes 7. The top synthesizes to 34,374 cells, buffers and
        ties aside
      - miss_then_hit, request_then_hit
+   * - W1
+     - A forwarded ``RD_SHARED`` waits for a start, then a ``SNP_SHARED``
+       misses in a second slice and one cycle later a ``SNP_SHARED`` hits in
+       a third. The miss takes the early start, the passed-over request
+       takes the next one in the hit's last early cycle, and a start that
+       only the request's stale waiting bit asked for masks the cycle in
+       which the hit's own waiting bit arrives. The hit's beat 0 comes 12
+       cycles after its header, where the egress before the change gave 10
+     - Open. The limit of 9 cycles holds for a hit with no other traffic
+       (7 cycles), but this is the worst case found with two other
+       messages. A snoop in its last early cycle should rank above a
+       passed-over waiting bit
+     - read_miss_snoop_miss_hit (fails, 12 cycles)
+   * - W2
+     - A mesh ``RD_SHARED`` hit in a slice takes the data array in the
+       cycle in which a ``SNP_SHARED`` hit of the same slice uses its early
+       start, so the start lapses and clears the snoop's early want. The
+       snoop hit waits for its own waiting bit and takes 11 cycles, where
+       the array was free for it two cycles sooner (9 before the change)
+     - Open. The early want should last until a start reaches the slice in
+       a cycle that the snoop can use
+     - hit_behind_read_hit (fails, 11 cycles)
+   * - W3
+     - A snoop miss in one slice, then two snoop hits to another slice in
+       the next two cycles. The first hit's start clears the second hit's
+       early want, so the second takes 10 cycles (9 before the change)
+     - Open. Count snoops against response starts for each slice
+     - two_hits_one_slice (fails, 10 cycles)
+   * - W4
+     - The permit arbiter has one round-robin pointer over the three ranks,
+       so after a snoop's permit among slices 4 to 7 the pointer wraps, and
+       among request waiting bits the lowest slice always wins. With a
+       snoop every four cycles slice 0 takes every request start and slice
+       3 none, until slice 0's requests run out
+     - Open. A pointer for each rank
+     - shown in a unit simulation of the egress only
 
 With the permits, R2 holds in another way. The slice keeps an answer's line
 in its data array or buffer until the egress starts it, and the crossbar
@@ -433,9 +469,10 @@ slice's hit queue waits behind a snoop hit that waits for its start, so the
 workload run completes 191 mesh read hits where the old egress completed
 349, at the same 27.21 GB/s on the port.
 
-The ``slice_rate`` run's probe still reads one output that carries headers
-and beats, so the run fails until the probe counts every cycle with
-``d2d_out_valid`` high as a beat.
+The three runs that W1 to W3 fail hold a hit to 9 cycles with other
+traffic, which the specification does not ask. They stay in the bench as
+listed misses. The egress before the change gave 10 cycles in the case of
+W1 as well.
 
 Checked and found sound
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -488,6 +488,9 @@ module opc_bridge_tb;
       "forward_slots":        run_forward_slots();
       "miss_then_hit":        run_miss_then_hit();
       "request_then_hit":     run_request_then_hit();
+      "hit_behind_read_hit":  run_hit_behind_read_hit();
+      "two_hits_one_slice":   run_two_hits_one_slice();
+      "read_miss_snoop_miss_hit": run_read_miss_snoop_miss_hit();
       default: begin
         sb.fail($sformatf("unknown test %s", test));
         end_bench();
@@ -601,6 +604,111 @@ module opc_bridge_tb;
     end
     $display("FIGURE miss_then_hit_worst %0d", worst);
     if (worst > 9) sb.fail($sformatf("snoop hit behind a snoop miss in another slice took %0d cycles, the limit is 9", worst));
+    finish_test();
+  endtask
+
+  // A mesh read hit, then a snoop hit on another set of the same slice 0 to 13 cycles later
+  task automatic run_hit_behind_read_hit();
+    logic [41:0] pool [$];
+    opc_op orq;
+    opc_op oh;
+    int worst;
+    start_bridge(2'd1);
+    preload(2, 5, pool);
+    repeat (50) @(posedge core_clk);
+    worst = 0;
+    for (int s = 0; s < 4; s++) begin
+      for (int d = 0; d < 14; d++) begin
+        orq = sb.mesh_request(pool[s], 0);
+        repeat (d) @(posedge core_clk);
+        oh = sb.peer_snoop(pool[4 + s], 0, sb.other_die());
+        oh.auto_resend = 0;
+        wait_op(oh, 500);
+        if (sb.hit_latency > worst) worst = sb.hit_latency;
+        wait_op(orq, 3000);
+        repeat (80) @(posedge core_clk);
+      end
+    end
+    $display("FIGURE hit_behind_read_hit_worst %0d", worst);
+    if (worst > 9) sb.fail($sformatf("snoop hit behind one mesh read hit of its slice took %0d cycles, the limit is 9", worst));
+    finish_test();
+  endtask
+
+  // A snoop miss in one slice, then two snoop hits on two sets of another slice in the next two cycles
+  task automatic run_two_hits_one_slice();
+    logic [41:0] pool [$];
+    logic [41:0] m;
+    opc_op om;
+    opc_op first;
+    opc_op second;
+    int worst;
+    start_bridge(2'd1);
+    preload(2, 5, pool);
+    repeat (50) @(posedge core_clk);
+    worst = 0;
+    for (int a = 0; a < 4; a++) begin
+      for (int b = 0; b < 4; b++) begin
+        if (a == b) continue;
+        m = sb.fresh_line(a, 30 + 4 * a + b);
+        om = sb.peer_snoop(m, 0, sb.other_die());
+        om.forced_answer = ANS_RSP_I;
+        first = sb.peer_snoop(pool[b], 0, sb.other_die());
+        first.auto_resend = 0;
+        second = sb.peer_snoop(pool[4 + b], 0, sb.other_die());
+        second.auto_resend = 0;
+        wait_op(first, 500);
+        if (sb.hit_latency > worst) worst = sb.hit_latency;
+        wait_op(second, 500);
+        if (sb.hit_latency > worst) worst = sb.hit_latency;
+        wait_op(om, 2000);
+        repeat (60) @(posedge core_clk);
+      end
+    end
+    $display("FIGURE two_hits_one_slice_worst %0d", worst);
+    if (worst > 9) sb.fail($sformatf("a snoop hit behind a miss and another hit took %0d cycles, the limit is 9", worst));
+    finish_test();
+  endtask
+
+  // A forwarded mesh read, then 0 to 11 cycles later a snoop miss in one slice and a snoop hit in another
+  task automatic run_read_miss_snoop_miss_hit();
+    logic [41:0] pool [$];
+    logic [41:0] m;
+    logic [41:0] r;
+    opc_op orq;
+    opc_op om;
+    opc_op oh;
+    int worst;
+    int k;
+    start_bridge(2'd1);
+    preload(1, 5, pool);
+    repeat (50) @(posedge core_clk);
+    worst = 0;
+    k = 0;
+    for (int c = 0; c < 4; c += 3) begin
+      for (int a = 0; a < 4; a++) begin
+        for (int b = 1; b < 3; b++) begin
+          if (a == b) continue;
+          for (int d = 0; d < 12; d++) begin
+            k++;
+            r = sb.fresh_line(c, 20 + (k % 40));
+            m = sb.fresh_line(a, 20 + ((k + 7) % 40));
+            orq = sb.mesh_request(r, 0);
+            repeat (d) @(posedge core_clk);
+            om = sb.peer_snoop(m, 0, sb.other_die());
+            om.forced_answer = ANS_RSP_I;
+            oh = sb.peer_snoop(pool[b], 0, sb.other_die());
+            oh.auto_resend = 0;
+            wait_op(oh, 500);
+            if (sb.hit_latency > worst) worst = sb.hit_latency;
+            wait_op(om, 2000);
+            wait_op(orq, 3000);
+            repeat (80) @(posedge core_clk);
+          end
+        end
+      end
+    end
+    $display("FIGURE read_miss_snoop_miss_hit_worst %0d", worst);
+    if (worst > 9) sb.fail($sformatf("a snoop hit behind a forwarded read and a snoop miss took %0d cycles, the limit is 9", worst));
     finish_test();
   endtask
 
