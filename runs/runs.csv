@@ -45,3 +45,5 @@ bridge-route-15,5_2_route,0.004,0.000,0.010,0,123,,frozen outline 426.036 x 238.
 bridge-route-16,6_final,0.039,0.000,0.008,0,0,,M7 offset 7.48 um: router clean; flat port skew +30.0 to +46.6 ps SS (limit 25) from the slice's clock pin load; slack from the flat check
 slice-route-11,6_final,0.055,0.000,0.012,0,0,3722,root buffer beside the clock pin (2.9 fF on core_clk); port registers 162.7 ps from the pin at SS; utilization 52.1%
 bridge-route-17,6_final,0.036,0.000,0.006,0,0,13649,on slice-route-11: every own check passes; flat port skew +0.6 to +9.4 ps SS and +9.0 to +15.8 ps FF; utilization 51.9%
+slice-route-12,6_final,0.048,0.000,0.010,0,0,3687,after freeze: start permission for the adapter output (cases S6 and V1); 1115 pins; 19797 cells; utilization 51.6%
+bridge-route-18,6_final,0.044,0.000,0.010,0,0,10429,after freeze: egress with start permits; 34374 cells; utilization 39.6% of the frozen spine; every own check passes
