@@ -40,4 +40,4 @@ before), about 53% of the pin slots on its spine edge.
 
 The start input reaches the slice's job issue without a register behind
 the pin, within its input budget, and no path through it is among the
-worst. The top built on this slice is ``bridge-route-18``.
+ten worst of the flow's final report. The top built on this slice is ``bridge-route-18``.
