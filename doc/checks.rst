@@ -162,9 +162,10 @@ measures what it already holds the placed design to, and
 Last results
 ------------
 
-These come from ``make checks`` on the final layouts of ``slice-route-11``
-and ``bridge-route-17`` (commit ee55bb2, the frozen outline), and ``make
-checks-bad`` on the same layouts.
+These come from ``make checks`` on the final layouts of ``slice-route-12``
+and ``bridge-route-18`` (the start permission after freeze, on the frozen
+outline), and ``make checks-bad`` on those of ``slice-route-11`` and
+``bridge-route-17``, whose scripts the checks share.
 
 .. list-table::
    :header-rows: 1
@@ -174,18 +175,15 @@ checks-bad`` on the same layouts.
      - Bad case
      - Time
    * - ``flat-timing``
-     - passes. Worst setup +35.6 ps (``func`` SS, into an egress
-       beat-queue macro), +65.7 ps across a partition pin; worst hold
-       +5.7 ps (FF, between two entries of a mesh snoop queue in scan
-       order), +26.7 ps across a partition pin. The annotation report lists
-       6,042 drivers without parasitics, 5,600 outputs of spare cells, 218
-       tie cells and 224 SRAM read bits, and no net is timed without
-       parasitics. The slices' port registers are +0.6 to +9.4 ps from the
-       top's facing registers at SS and +9.0 to +15.8 ps at FF (limit
-       25 ps), and the top's registers facing a slice lie within 19.6 ps of
-       their mean (limit 30 ps)
+     - passes. Worst setup +43.6 ps (``func`` SS, from a crossbar register
+       into slice 3, across a partition pin); worst hold +9.7 ps (FF, inside
+       slice 0 in scan order), +32.9 ps across a partition pin. No net is
+       timed without parasitics. The slices' port registers are -5.3 to
+       +12.7 ps from the top's facing registers at SS and +11.8 to +16.1 ps
+       at FF (limit 25 ps), and the top's registers facing a slice lie
+       within 18.8 ps of their mean (limit 30 ps)
      - rejected, all four worst paths fail
-     - 139 s (four sessions), bad case 30 s
+     - 145 s (four sessions), bad case 30 s
    * - ``scan-shift``
      - passes. Slice 1435 flops in each of its three chains. Top chains 0
        to 11 through the slices as in the slice, chains 12 to 18 of 2,958
@@ -197,9 +195,9 @@ checks-bad`` on the same layouts.
      - rejected: ``d2d_link_active`` unknown from the first checked cycle
      - under 1 s
    * - ``targets``
-     - passes. Utilization 52.1% (slice) and 51.9% (top); spare cells 2.07%
-       of the slice's 3,722 um2 and 2.08% of the top's 13,649 um2; SLVT
-       5.2% (slice) and 10.9% (top); channels 8.07 um; the keep-out free of
+     - passes. Utilization 51.6% (slice) and 39.6% (top); spare cells 2.06%
+       of the slice's 3,687 um2 and 2.05% of the top's 10,429 um2; SLVT
+       12.6% (slice) and 4.3% (top); channels 8.07 um; the keep-out free of
        cells and of M1 to M4 routing; every floorplan item passes
      - rejected, all four faults reported
      - 5 s
