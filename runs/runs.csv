@@ -47,3 +47,7 @@ slice-route-11,6_final,0.055,0.000,0.012,0,0,3722,root buffer beside the clock p
 bridge-route-17,6_final,0.036,0.000,0.006,0,0,13649,on slice-route-11: every own check passes; flat port skew +0.6 to +9.4 ps SS and +9.0 to +15.8 ps FF; utilization 51.9%
 slice-route-12,6_final,0.048,0.000,0.010,0,0,3687,after freeze: start permission for the adapter output (cases S6 and V1); 1115 pins; 19797 cells; utilization 51.6%
 bridge-route-18,6_final,0.044,0.000,0.010,0,0,10429,after freeze: egress with start permits; 34374 cells; utilization 39.6% of the frozen spine; every own check passes
+slice-signoff-6,6_final,0.067,0.000,0.011,0,0,3620,whole sign-off on slice-route-11 (frozen outline): SIGNOFF OPEN, 26 passed, mutants open (25 of 30); runs/signoff.csv recorded
+bridge-signoff-4,6_final,0.041,0.000,0.005,0,0,13495,whole sign-off on bridge-route-17 (frozen outline): SIGNOFF OPEN, 25 passed; open: size (47582), power and ir (limits name slice-only macros), levels
+slice-signoff-7,6_final,0.058,0.000,0.010,0,0,3585,whole sign-off on slice-route-12 (start permission) in a separate checkout (lock not applicable): SIGNOFF OPEN, 25 passed, mutants open (25 of 30)
+bridge-signoff-5,6_final,0.033,0.000,0.010,0,0,10275,whole sign-off on bridge-route-18 (start permission): SIGNOFF OPEN, 26 passed (size 34374 passes); open: power and ir (limits name slice-only macros), levels

@@ -11,53 +11,58 @@ home memory. ASAP7, 850 MHz, 40 SRAMs.
 
 ## Status
 
-Not signed off. The RTL is frozen and the outline fixed (below). Both
-levels are routed clean on the frozen outline (slice-route-11 and
-bridge-route-17) and every project check passes on them. The whole
-sign-offs end SIGNOFF OPEN at both levels: the slice passes 26 checks with
-only its mutant draw open (slice-signoff-6), and the top passes 25, DRC,
-LVS, slack, clocks and its mutant draw among them (bridge-signoff-4). What
-stays open is in `signoff/pending` and in the table below: the top's size
-(47,582 cells, with clock gates, against 45,000 allowed), the slice's
+Not signed off. The RTL was frozen and the outline fixed (below). One RTL
+change came after freeze: the slice holds each adapter message until the
+egress gives it a start, with header pins beside its beat pins (cases S6
+and V1 of the design review). It gives the slice one line every two cycles
+at its pins and takes the top from 47,582 to 34,374 cells. Both levels are
+routed clean on the frozen outline (slice-route-12 and bridge-route-18),
+and every project check passes on them. The whole sign-offs end SIGNOFF
+OPEN at both levels: the slice with only its mutant draw open
+(slice-signoff-7), the top with 26 passed, its size among them, and
+power, IR drop and levels open (bridge-signoff-5). What stays open is in `signoff/pending` and in the table below: the slice's
 mutant draw (25 of 30; the five survivors change nothing at the ports),
 the top's power and IR drop, which the command does not measure because
-the top's limits name macros that stand only inside the slice, and the
-slice's line rate at its pins (case S6 of the design review). The change
-that answers the last one and the top's size, a start permission from the
-egress for the slice's adapter output, comes after freeze with that case
-as its reason. Layout and sign-off figures come from commit ee55bb2, bench
-figures from commit 3e0298d.
+the top's limits name macros that stand only inside the slice, and three
+directed runs that hold a snoop hit to 9 cycles behind other traffic,
+where the specification asks 9 cycles only with no other traffic (review
+findings W1 to W3, 10 to 12 cycles). Layout, sign-off and bench figures
+come from commit e12741f.
 
 | Target (specification) | Limit | Measured | Run or source |
 |---|---|---|---|
-| `core_clk` setup slack, slice, SS with 5% OCV | >= 0 | +67.1 ps (sign-off, extracted) | slice-signoff-6 |
-| Hold slack, slice, FF | >= 0 | +11.0 ps | slice-signoff-6 |
-| `core_clk` setup slack, top, SS | >= 0 | +41.1 ps (sign-off, extracted) | bridge-signoff-4 |
-| Hold slack, top, FF | >= 0 | +5.5 ps | bridge-signoff-4 |
-| Port skew at the top's port registers, SS | <= 58.8 ps | 24.9 ps | bridge-signoff-4 |
-| Snoop hit, first data beat at the adapter | <= 9 cycles | 7 cycles | bench `snoop_hit` |
+| `core_clk` setup slack, slice, SS with 5% OCV | >= 0 | +57.8 ps (sign-off, extracted) | slice-signoff-7 |
+| Hold slack, slice, FF | >= 0 | +9.8 ps | slice-signoff-7 |
+| `core_clk` setup slack, top, SS | >= 0 | +33.3 ps (sign-off, extracted) | bridge-signoff-5 |
+| Hold slack, top, FF | >= 0 | +10.3 ps | bridge-signoff-5 |
+| Port skew at the top's port registers, SS | <= 58.8 ps | 12.0 ps | bridge-signoff-5 |
+| Snoop hit, first data beat at the adapter, no other traffic | <= 9 cycles | 7 cycles | bench `snoop_hit` |
+| Snoop hit behind other traffic | none in the specification; the directed runs hold 9 cycles | 8 cycles behind one other message; 10, 11 and 12 cycles in three runs (fail) | `make bench`, design review V1 and W1 to W3 |
 | Adapter throughput, egress and ingress | >= 27.2 GB/s | 27.21 and 27.21 GB/s | bench `workload` |
-| Slice line rate at its pins | one line per two cycles | 8 lines in 23 cycles (needs 16) | `make bench`, run `slice_rate` (fails) |
-| Slice size | about 24,000 cells | 19,718 synthesized | slice-signoff-6 |
-| Top size | about 15,000 cells (sign-off allows 45,000) | 47,582 synthesized, with 1,058 clock gates | bridge-signoff-4 |
-| SLVT share | <= 35% of cells | 5.2% slice, 10.9% top | `make targets` on slice-route-11, bridge-route-17 |
-| Utilization | slice 53%, top logic 52% | 52.1% slice, 51.9% top | `make targets` on slice-route-11, bridge-route-17 |
-| Spare cells | 2% of cell area | 2.07% slice, 2.08% top | `make targets` on slice-route-11, bridge-route-17 |
-| Port skew across the partition pins, flat | <= 25 ps | +0.6 to +9.4 ps SS, +9.0 to +15.8 ps FF | `make flat-timing`, bridge-route-17 |
-| Static IR drop, slice share | <= 1.25% | 0.65% (VDD), 0.63% (VSS) | slice-signoff-6 |
-| Static IR drop, top share | <= 1.25% | not measured: the command stops on the limits' power of two macros that stand only inside the slice (`signoff/pending`) | bridge-signoff-4 |
-| DRC, top | no marker beyond a stock block's | none on 207 of 1,032 windows | bridge-signoff-4 |
+| Slice line rate at its pins | one line per two cycles | 8 lines in 16 cycles | `make bench`, run `slice_rate` |
+| Slice size | about 24,000 cells | 19,797 synthesized | slice-signoff-7 |
+| Top size | about 15,000 cells (sign-off allows 45,000) | 34,374 synthesized | bridge-signoff-5 |
+| SLVT share | <= 35% of cells | 12.6% slice, 4.3% top | `make targets` on slice-route-12, bridge-route-18 |
+| Utilization | slice 53%, top logic 52% | 51.6% slice, 39.6% top (the spine was frozen for the top before the start permission) | `make targets` on slice-route-12, bridge-route-18 |
+| Spare cells | 2% of cell area | 2.06% slice, 2.05% top | `make targets` on slice-route-12, bridge-route-18 |
+| Port skew across the partition pins, flat | <= 25 ps | -5.3 to +12.7 ps SS, +11.8 to +16.1 ps FF | `make flat-timing`, bridge-route-18 |
+| Static IR drop, slice share | <= 1.25% | 0.71% (VDD), 0.60% (VSS) | slice-signoff-7 |
+| Static IR drop, top share | <= 1.25% | not measured: the command stops on the limits' power of two macros that stand only inside the slice (`signoff/pending`) | bridge-signoff-5 |
+| DRC, top | no marker beyond a stock block's | none on 207 of 1,032 windows | bridge-signoff-5 |
 | Channels between partitions | <= 10 um | 8.07 um | `make check-floorplan` |
 | Keep-out, cells and M1 to M4 routing | none | none | `make targets` |
-| Router violations | 0 | slice 0, top 0 | slice-route-11, bridge-route-17 |
-| Mutants caught, all / control | >= 85% / 70% | top 27 of 30 / 18 of 20; slice 25 of 30 / 18 of 20 | bridge-signoff-4, slice-signoff-6 |
-| Coverage, lines and branches | >= 90% | top 99.5% / 98.8%, slice 99.4% / 99.2% | sign-off coverage |
+| Router violations | 0 | slice 0, top 0 | slice-route-12, bridge-route-18 |
+| Mutants caught, all / control | >= 85% / 70% | top 27 of 30 / 20 of 20; slice 25 of 30 / 18 of 20 | bridge-signoff-5, slice-signoff-7 |
+| Coverage, lines and branches | >= 90% | top 99.6% / 99.0%, slice 99.7% / 99.6% | bridge-signoff-5, slice-signoff-7 |
 | Revision B, gates per change | <= 30 | top 8, slice about 85 | `eco/` patches synthesized |
 
 ## RTL freeze and outline
 
-The RTL is frozen at the RTL of commit 268d236. A later RTL change names the
-report, review finding or failing test that calls for it in its commit.
+The RTL was frozen at the RTL of commit 268d236. A later RTL change names
+the report, review finding or failing test that calls for it in its commit.
+Since freeze the start permission for the slice's adapter output has
+changed the slice and the egress, for case S6 of the design review and the
+failing run `slice_rate`, with its fix for review finding V1.
 The outline was fixed at freeze from the cell areas measured on the last
 layouts before it (slice-route-9 and bridge-route-14), at the
 specification's utilization of 53% for a partition and 52% for the top
@@ -90,7 +95,7 @@ checks of both levels. Other targets:
 | `make place` | both levels through detailed placement |
 | `make route` | both levels to GDS |
 | `make checks` | the own checks: flat timing, scan shift, four-state reset, measured targets |
-| `make bench` | the testbench's 23 runs in the simulator: the twelve of sign-off, nine more that sign-off counts for coverage and mutants (two of them time a snoop hit behind a miss or a forwarded read in another slice), and two that probe inside the bridge |
+| `make bench` | the testbench's 26 runs in the simulator: the twelve of sign-off, nine more that sign-off counts for coverage and mutants (two of them time a snoop hit behind a miss or a forwarded read in another slice), two that probe inside the bridge, and three that time a snoop hit behind other traffic (listed misses) |
 | `make model` | the Murphi protocol models (outside CI; installs rumur) |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks |
 
