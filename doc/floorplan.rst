@@ -304,11 +304,26 @@ channels. Overlapping halos are counted once.
      - 13,649
      - 51.9%
      - ``bridge-route-17``
+   * - slice, after the start permission
+     - 53%
+     - 7,143
+     - 3,597
+     - 3,687
+     - 51.6%
+     - ``slice-route-12``
+   * - top, after the start permission
+     - 52%
+     - 26,314
+     - 9,312
+     - 10,429
+     - 39.6%
+     - ``bridge-route-18``
 
-The tree, hold repair and the routed repairs add 5% of cell area at the
-slice and 14% at the top.
-The top keeps 0.1% in hand, so a change that adds cells at the top must be
-judged against this figure.
+The first two rows are the layouts of the frozen RTL, from which the
+outline was checked. The tree, hold repair and the routed repairs add 3 to
+5% of cell area at the slice and 12 to 14% at the top. The start
+permission after freeze took most of the egress staging out of the top, so
+the frozen spine now has room to spare.
 
 Power grid
 ----------

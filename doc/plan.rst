@@ -620,10 +620,12 @@ measured utilization of the frozen outline.
 
 The plan's first cut counted about 6,600 flops at the top. The first
 synthesis gave 60,148 cells with 20,432 registers, most of them in the
-egress and mesh staging of the slice outputs, which cannot be held. That
-sets the spine's width. The start permission on the slice's adapter output
-that case S6 of the design review calls for would remove much of this
-staging. It is an RTL change after freeze, and the outline stays as frozen.
+egress and mesh staging of the slice outputs, which could not be held.
+That set the spine's width at freeze. After freeze, the start permission
+on the slice's adapter output (case S6 of the design review) removed most
+of the egress staging. The top then synthesized to 34,374 cells and fills
+39.6% of the frozen spine (``bridge-route-18``), and the outline stays as
+frozen.
 
 Main sizes
 ~~~~~~~~~~
