@@ -54,7 +54,7 @@ come from commit e12741f.
 | Router violations | 0 | slice 0, top 0 | slice-route-12, bridge-route-18 |
 | Mutants caught, all / control | >= 85% / 70% | top 27 of 30 / 20 of 20; slice 25 of 30 / 18 of 20 | bridge-signoff-5, slice-signoff-7 |
 | Coverage, lines and branches | >= 90% | top 99.6% / 99.0%, slice 99.7% / 99.6% | bridge-signoff-5, slice-signoff-7 |
-| Revision B, gates per change | <= 30 | top 8, slice about 85 | `eco/` patches synthesized |
+| Revision B, gates per change | <= 30 | top 8, slice about 85, counted on the RTL before freeze | `eco/` patches synthesized |
 
 ## RTL freeze and outline
 
