@@ -190,38 +190,58 @@ module opc_egress
   assign request_room = 4'(request_count) + 4'(request_open) < 4'(REQUEST_DEPTH);
 
   // PERMIT ORDER
-  // Snoops come first for three cycles from the one in which they are on their slice's pins, so
-  // a hit whose first permit went elsewhere waits at most two cycles. A waiting bit seen two or
-  // three cycles after a permit of its own may be stale and comes last. A waiting bit that a
-  // snoop passed over comes first at the next permit, so snoops never shut out other messages.
-  logic [7:0] snoop_want;
+  // A snoop wants a response start for three cycles from the one in which it is on its slice's
+  // pins, until its slice has one. A snoop one or two cycles old comes first, because a permit
+  // elsewhere ends its early starts, and a new snoop comes next. A waiting bit seen two or three
+  // cycles after a permit of its own may be stale and comes last. A waiting bit that snoops
+  // passed over comes ahead of new snoops, and after two such permits ahead of every snoop, so
+  // snoops never shut out other messages.
+  logic [3:0] snoop_new;
+  logic [3:0] snoop_late    [2];   // snoops one and two cycles old without a start
+  logic [3:0] snoop_older;
+  logic [3:0] snoop_ended;         // a second late want ended without a start
   logic [7:0] fresh_want;
   logic [7:0] stale_want;
-  logic [7:0] permit_class;
   logic [7:0] picked_before [3];   // permits one, two and three cycles ago
-  logic [3:0] snoop_late    [2];   // snoops one and two cycles ago without a permit
-  logic       fresh_passed;        // the last permit went to a snoop over a waiting bit
+  logic [1:0] fresh_passed;        // permits in a row that went to snoops over a waiting bit
+  logic [3:0] snoop_class;
+  logic [7:0] waiting_class;
+  logic       snoop_rank;
+  logic [3:0] snoop_pick;
+  logic [7:0] waiting_pick;
 
   for (genvar s = 0; s < 4; s++) begin : g_permit_want
-    assign snoop_want[s]     = 1'b0;
-    assign snoop_want[4 + s] = snoop_arrival[s] || snoop_late[0][s] || snoop_late[1][s];
     assign permit_want[s]     = part_waiting[s][0];
     assign permit_want[4 + s] = part_waiting[s][1];
   end
+
+  assign snoop_new   = snoop_arrival & {4{answer_room && !permit_last}};
+  assign snoop_older = (snoop_late[0] | snoop_late[1]) & {4{answer_room && !permit_last}};
 
   assign permit_room = {{4{answer_room}}, {4{request_room}}} & {8{!permit_last}};
   assign stale_want  = permit_want & (picked_before[1] | picked_before[2]) & permit_room;
   assign fresh_want  = permit_want & ~(picked_before[1] | picked_before[2]) & permit_room;
 
+  // A start that only a stale bit asks for waits for one cycle after a snoop's want has ended,
+  // because the next cycle may bring that snoop's own waiting bit.
   always_comb begin
-    if (fresh_passed && fresh_want != '0) begin
-      permit_class = fresh_want;
-    end else if ((snoop_want & permit_room) != '0) begin
-      permit_class = snoop_want & permit_room;
+    snoop_rank    = 1'b0;
+    snoop_class   = '0;
+    waiting_class = '0;
+    if (fresh_passed == 2'd2 && fresh_want != '0) begin
+      waiting_class = fresh_want;
+    end else if (snoop_older != '0) begin
+      snoop_rank  = 1'b1;
+      snoop_class = snoop_older;
+    end else if (fresh_passed == 2'd1 && fresh_want != '0) begin
+      waiting_class = fresh_want;
+    end else if (snoop_new != '0) begin
+      snoop_rank  = 1'b1;
+      snoop_class = snoop_new;
     end else if (fresh_want != '0) begin
-      permit_class = fresh_want;
-    end else begin
-      permit_class = stale_want;
+      waiting_class = fresh_want;
+    end else if (snoop_ended == '0) begin
+      waiting_class = stale_want;
     end
   end
 
@@ -241,22 +261,34 @@ module opc_egress
     assign answers_waiting[s] = part_waiting[s][1] && answer_started[s] == '0;
   end
 
+  // Snoops and waiting bits keep pointers of their own, so that a snoop's permit does not
+  // send the waiting bits' turn back to slice 0.
+  opc_rr_arb #(.N(4)) u_snoop_arb (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (snoop_class),
+    .advance (1'b1),
+    .grant   (snoop_pick)
+  );
+
   opc_rr_arb #(.N(8)) u_permit_arb (
     .clk     (clk),
     .rst_n   (rst_n),
-    .request (permit_class),
+    .request (waiting_class),
     .advance (1'b1),
-    .grant   (permit_pick)
+    .grant   (waiting_pick)
   );
 
-  assign permit_any = permit_pick != '0;
+  assign permit_pick = snoop_rank ? {snoop_pick, 4'b0000} : waiting_pick;
+  assign permit_any  = permit_pick != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       permit_last  <= 1'b0;
       answer_age   <= '0;
       request_age  <= '0;
-      fresh_passed <= 1'b0;
+      fresh_passed <= '0;
+      snoop_ended  <= '0;
       for (int k = 0; k < 3; k++) begin
         picked_before[k] <= '0;
       end
@@ -275,8 +307,13 @@ module opc_egress
       picked_before[2] <= picked_before[1];
       snoop_late[0]    <= snoop_arrival & ~permit_pick[7:4];
       snoop_late[1]    <= snoop_late[0] & ~permit_pick[7:4];
+      snoop_ended      <= snoop_late[1] & ~permit_pick[7:4];
       if (permit_any) begin
-        fresh_passed <= (permit_pick & fresh_want) == '0 && fresh_want != '0;
+        if ((permit_pick & fresh_want) != '0 || fresh_want == '0) begin
+          fresh_passed <= 2'd0;
+        end else if (fresh_passed != 2'd2) begin
+          fresh_passed <= fresh_passed + 2'd1;
+        end
       end
       for (int s = 0; s < 4; s++) begin
         slice_start[s] <= {permit_pick[4 + s], permit_pick[s]};
