@@ -420,25 +420,36 @@ bench, which was run on the RTL before any change; the run names the case.
        only the request's stale waiting bit asked for masks the cycle in
        which the hit's own waiting bit arrives. The hit's beat 0 comes 12
        cycles after its header, where the egress before the change gave 10
-     - Open. The limit of 9 cycles holds for a hit with no other traffic
-       (7 cycles), but this is the worst case found with two other
-       messages. A snoop in its last early cycle should rank above a
-       passed-over waiting bit
-     - read_miss_snoop_miss_hit (fails, 12 cycles)
+     - Fixed. A snoop one or two cycles old now ranks above a waiting bit
+       that snoops passed over once, and below one passed over twice, so
+       the slices' own messages still get one start in three under a
+       stream of snoops. No start goes to a stale waiting bit in the cycle
+       after a snoop's early want ended without a start. The case takes 9
+       cycles. The top synthesizes to 35,018 cells against 34,384 before,
+       counted alike
+     - read_miss_snoop_miss_hit (9 cycles)
    * - W2
      - A mesh ``RD_SHARED`` hit in a slice takes the data array in the
        cycle in which a ``SNP_SHARED`` hit of the same slice uses its early
        start, so the start lapses and clears the snoop's early want. The
        snoop hit waits for its own waiting bit and takes 11 cycles, where
        the array was free for it two cycles sooner (9 before the change)
-     - Open. The early want should last until a start reaches the slice in
-       a cycle that the snoop can use
+     - Open, 11 cycles. A second early start must be chosen in the cycle
+       after the lapsed one, when the egress has no sign from the slice
+       yet. The header pins tell it two cycles later, which gives 10
+       cycles. 9 cycles needs the slice to say, in the cycle of the snoop
+       on its pins, that a hit could not take the array in the next cycle
      - hit_behind_read_hit (fails, 11 cycles)
    * - W3
      - A snoop miss in one slice, then two snoop hits to another slice in
        the next two cycles. The first hit's start clears the second hit's
        early want, so the second takes 10 cycles (9 before the change)
-     - Open. Count snoops against response starts for each slice
+     - Open, 10 cycles, which the adapter port sets. The first hit takes 8
+       cycles behind the miss, and its three flits hold the port, so the
+       second hit's beat 0 leaves at least three cycles later. A start for
+       each snoop was tried and gave 11 cycles, because the second header
+       then arrives while the port is busy and its line must pass through
+       the line store
      - two_hits_one_slice (fails, 10 cycles)
    * - W4
      - The permit arbiter has one round-robin pointer over the three ranks,
@@ -446,8 +457,9 @@ bench, which was run on the RTL before any change; the run names the case.
        among request waiting bits the lowest slice always wins. With a
        snoop every four cycles slice 0 takes every request start and slice
        3 none, until slice 0's requests run out
-     - Open. A pointer for each rank
-     - shown in a unit simulation of the egress only
+     - Fixed. Snoops and waiting bits have an arbiter each, and a snoop's
+       permit no longer moves the waiting bits' pointer
+     - no bench run; the egress alone shows it
 
 With the permits, R2 holds in another way. The slice keeps an answer's line
 in its data array or buffer until the egress starts it, and the crossbar
@@ -469,10 +481,9 @@ slice's hit queue waits behind a snoop hit that waits for its start, so the
 workload run completes 191 mesh read hits where the old egress completed
 349, at the same 27.21 GB/s on the port.
 
-The three runs that W1 to W3 fail hold a hit to 9 cycles with other
-traffic, which the specification does not ask. They stay in the bench as
-listed misses. The egress before the change gave 10 cycles in the case of
-W1 as well.
+The runs of W1 to W3 hold a hit to 9 cycles with other traffic, which the
+specification does not ask. The runs of W2 and W3 stay in the bench as
+listed misses at 11 and 10 cycles.
 
 Checked and found sound
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -749,7 +749,8 @@ cycle in which a bit of ``d2d_out_start`` is high:
   two cycles after that one if the egress gives that cycle's start
   elsewhere. An uncontended snoop hit therefore starts at once, and a hit
   whose first start went elsewhere waits in its hit queue for one or two
-  cycles.
+  cycles. One response start ends the early starts of every snoop that the
+  slice holds at that time.
 * The egress raises at most one bit of one slice in a cycle and none in the
   cycle after. It gives a start only while the header queue of that channel
   (eight answers or four requests) has room for every header that the starts
@@ -757,7 +758,7 @@ cycle in which a bit of ``d2d_out_start`` is high:
   never holds back an answer.
 
 The egress chooses the start of cycle *c* among the slices and channels
-that may have one, in this order, round robin within each group:
+that may have one, in this order:
 
 .. list-table::
    :header-rows: 1
@@ -765,19 +766,37 @@ that may have one, in this order, round robin within each group:
    * - Order
      - Start for
    * - 1
-     - a snoop on the slice's ``snp_in_`` pins in cycle *c* - 1, *c* - 2 or
-       *c* - 3 that has had no response start since
+     - a ``d2d_out_waiting`` bit of group 5 that snoops have passed over at
+       the last two starts
    * - 2
-     - a ``d2d_out_waiting`` bit high in cycle *c* - 2, other than those of
-       group 3
+     - a snoop on the slice's ``snp_in_`` pins in cycle *c* - 2 or *c* - 3
+       that has had no response start since
    * - 3
+     - a ``d2d_out_waiting`` bit of group 5 that snoops have passed over at
+       the last start
+   * - 4
+     - a snoop on the slice's ``snp_in_`` pins in cycle *c* - 1
+   * - 5
+     - a ``d2d_out_waiting`` bit high in cycle *c* - 2, other than those of
+       group 6
+   * - 6
      - a ``d2d_out_waiting`` bit high in cycle *c* - 2 whose slice had a
        start on that channel in cycle *c* - 2 or *c* - 3
 
-After a start that went to group 1 while group 2 had a bit, group 2 comes
-first at the next start, so snoops never shut out the slices' own messages.
-A bit of group 3 may still ask for the start that the slice has just had,
-because the bit crosses a register on each side.
+A bit is passed over when a start goes to group 2 or 4 while group 5 has a
+bit. Groups 1 and 3 keep snoops from shutting out the slices' own messages,
+which get at least one start in three while snoops arrive in every cycle. A
+snoop of group 2 has no later early start if it is passed over, so it comes
+ahead of a bit passed over only once.
+
+No start goes to group 6 in a cycle *c* if a snoop had its last early
+chance in cycle *c* - 1 and no start then, because that snoop's own waiting
+bit may ask for cycle *c* + 1. A bit of group 6 may still ask for the start that
+the slice has just had, because the bit crosses a register on each side.
+
+Within groups 2 and 4 the slices take turns round robin, and within groups
+1, 3, 5 and 6 the eight bits take turns on a pointer of their own, which a
+snoop's start does not move.
 
 Performance
 -----------
@@ -792,7 +811,16 @@ Performance
 * The same limit holds when one message of another slice takes the start
   that the hit would have had, for example a snoop miss one cycle earlier or
   a read that is forwarded to the home die. The hit then waits one cycle in
-  its hit queue, and beat 0 leaves 8 cycles after the header.
+  its hit queue, and beat 0 leaves 8 cycles after the header. With both a
+  forwarded read and a snoop miss ahead of it in other slices, beat 0
+  leaves at most 9 cycles after the header.
+* Two snoop hits to one slice in consecutive cycles share the adapter port,
+  so the second leaves its beat 0 at least three cycles after the first.
+  Behind a snoop miss in another slice the first takes 8 cycles and the
+  second 10.
+* A snoop hit whose slice gives its data array to a mesh read hit in the
+  cycle of the snoop's early start waits for its own waiting bit and takes
+  up to 11 cycles.
 
 Obligations of the peers
 ------------------------
