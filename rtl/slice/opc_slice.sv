@@ -787,6 +787,13 @@ module opc_slice
   // job that waits behind a hit would lapse.
   logic adapter_want;
   logic [2:0] hq_head_kind;
+  logic snoop_behind;
+
+  // A snoop on the pins behind a queued job or a staged request cannot go straight to the array
+  // in the next cycle, so the slice asks for a later start at once rather than from its hit
+  // queue. Behind a staged snoop it does not ask, because that snoop's line holds the adapter
+  // port for three cycles and an earlier header would only wait in the egress's line store.
+  assign snoop_behind = snp_in_valid && (hq_head_valid || (s2_valid && !s2_snoop));
 
   assign hq_head_kind = hq_head[JOB_W-1 -: 3];
 
@@ -795,7 +802,8 @@ module opc_slice
       d2d_out_waiting <= '0;
     end else begin
       d2d_out_waiting[0] <= !hq_head_valid && !adapter_want && (wb_valid || (out_head_valid && !out_head_retry));
-      d2d_out_waiting[1] <= hq_head_valid ? (hq_head_kind == KIND_ARR_D2D || hq_head_kind == KIND_HDR_D2D) : adapter_want;
+      d2d_out_waiting[1] <= (hq_head_valid ? (hq_head_kind == KIND_ARR_D2D || hq_head_kind == KIND_HDR_D2D) : adapter_want)
+                            || snoop_behind;
     end
   end
 

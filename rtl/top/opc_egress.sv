@@ -191,15 +191,19 @@ module opc_egress
 
   // PERMIT ORDER
   // A snoop wants a response start for three cycles from the one in which it is on its slice's
-  // pins, until its slice has one. A snoop one or two cycles old comes first, because a permit
-  // elsewhere ends its early starts, and a new snoop comes next. A waiting bit seen two or three
-  // cycles after a permit of its own may be stale and comes last. A waiting bit that snoops
-  // passed over comes ahead of new snoops, and after two such permits ahead of every snoop, so
-  // snoops never shut out other messages.
+  // pins, until its slice has one. A slice that had a snoop's start two cycles ago and asks for
+  // a response start now held that snoop behind another job, so the snoop wants one more. A
+  // snoop one or two cycles old, or asking again, comes first, because a permit elsewhere ends
+  // its early starts, and a new snoop comes next. A waiting bit seen two or three cycles after
+  // a permit of its own may be stale and comes last. A waiting bit that snoops passed over
+  // comes ahead of new snoops, and after two such permits ahead of every snoop, so snoops never
+  // shut out other messages.
   logic [3:0] snoop_new;
   logic [3:0] snoop_late    [2];   // snoops one and two cycles old without a start
   logic [3:0] snoop_older;
   logic [3:0] snoop_ended;         // a second late want ended without a start
+  logic [3:0] snoop_started [2];   // snoop permits one and two cycles ago
+  logic [3:0] snoop_again;
   logic [7:0] fresh_want;
   logic [7:0] stale_want;
   logic [7:0] picked_before [3];   // permits one, two and three cycles ago
@@ -216,7 +220,8 @@ module opc_egress
   end
 
   assign snoop_new   = snoop_arrival & {4{answer_room && !permit_last}};
-  assign snoop_older = (snoop_late[0] | snoop_late[1]) & {4{answer_room && !permit_last}};
+  assign snoop_again = snoop_started[1] & {part_waiting[3][1], part_waiting[2][1], part_waiting[1][1], part_waiting[0][1]};
+  assign snoop_older = (snoop_late[0] | snoop_late[1] | snoop_again) & {4{answer_room && !permit_last}};
 
   assign permit_room = {{4{answer_room}}, {4{request_room}}} & {8{!permit_last}};
   assign stale_want  = permit_want & (picked_before[1] | picked_before[2]) & permit_room;
@@ -289,6 +294,8 @@ module opc_egress
       request_age  <= '0;
       fresh_passed <= '0;
       snoop_ended  <= '0;
+      snoop_started[0] <= '0;
+      snoop_started[1] <= '0;
       for (int k = 0; k < 3; k++) begin
         picked_before[k] <= '0;
       end
@@ -308,6 +315,8 @@ module opc_egress
       snoop_late[0]    <= snoop_arrival & ~permit_pick[7:4];
       snoop_late[1]    <= snoop_late[0] & ~permit_pick[7:4];
       snoop_ended      <= snoop_late[1] & ~permit_pick[7:4];
+      snoop_started[0] <= snoop_rank ? snoop_pick : 4'b0000;
+      snoop_started[1] <= snoop_started[0];
       if (permit_any) begin
         if ((permit_pick & fresh_want) != '0 || fresh_want == '0) begin
           fresh_passed <= 2'd0;
