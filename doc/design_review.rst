@@ -425,8 +425,8 @@ bench, which was run on the RTL before any change; the run names the case.
        the slices' own messages still get one start in three under a
        stream of snoops. No start goes to a stale waiting bit in the cycle
        after a snoop's early want ended without a start. The case takes 9
-       cycles. The top synthesizes to 35,018 cells against 34,384 before,
-       counted alike
+       cycles. With the fixes of W2 and W4 the top synthesizes to 35,071
+       cells against 34,384 before, counted alike
      - read_miss_snoop_miss_hit (9 cycles)
    * - W2
      - A mesh ``RD_SHARED`` hit in a slice takes the data array in the
@@ -434,12 +434,14 @@ bench, which was run on the RTL before any change; the run names the case.
        start, so the start lapses and clears the snoop's early want. The
        snoop hit waits for its own waiting bit and takes 11 cycles, where
        the array was free for it two cycles sooner (9 before the change)
-     - Open, 11 cycles. A second early start must be chosen in the cycle
-       after the lapsed one, when the egress has no sign from the slice
-       yet. The header pins tell it two cycles later, which gives 10
-       cycles. 9 cycles needs the slice to say, in the cycle of the snoop
-       on its pins, that a hit could not take the array in the next cycle
-     - hit_behind_read_hit (fails, 11 cycles)
+     - Fixed. A slice raises its response waiting bit in the cycle after a
+       snoop reaches its pins behind a job in its hit queue or a request in
+       its second stage. The egress takes that bit, two cycles after it gave
+       the slice a snoop's start, as a snoop's want of the first rank, so the
+       snoop starts two cycles after its lapsed start. The case takes 9
+       cycles. The slice synthesizes to 20,226 cells against 19,802 before,
+       counted alike
+     - hit_behind_read_hit (9 cycles)
    * - W3
      - A snoop miss in one slice, then two snoop hits to another slice in
        the next two cycles. The first hit's start clears the second hit's
@@ -449,7 +451,8 @@ bench, which was run on the RTL before any change; the run names the case.
        second hit's beat 0 leaves at least three cycles later. A start for
        each snoop was tried and gave 11 cycles, because the second header
        then arrives while the port is busy and its line must pass through
-       the line store
+       the line store. For the same reason a snoop behind a snoop in the
+       slice's second stage does not ask for the later start of W2
      - two_hits_one_slice (fails, 10 cycles)
    * - W4
      - The permit arbiter has one round-robin pointer over the three ranks,
@@ -459,7 +462,7 @@ bench, which was run on the RTL before any change; the run names the case.
        3 none, until slice 0's requests run out
      - Fixed. Snoops and waiting bits have an arbiter each, and a snoop's
        permit no longer moves the waiting bits' pointer
-     - no bench run; the egress alone shows it
+     - none in the bench
 
 With the permits, R2 holds in another way. The slice keeps an answer's line
 in its data array or buffer until the egress starts it, and the crossbar
@@ -482,8 +485,8 @@ workload run completes 191 mesh read hits where the old egress completed
 349, at the same 27.21 GB/s on the port.
 
 The runs of W1 to W3 hold a hit to 9 cycles with other traffic, which the
-specification does not ask. The runs of W2 and W3 stay in the bench as
-listed misses at 11 and 10 cycles.
+specification does not ask. The run of W3 stays in the bench as a listed
+miss at 10 cycles.
 
 Checked and found sound
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -721,7 +721,8 @@ its ``snp_retry_`` pins instead, in the cycle after the snoop is retried.
      - out
      - 2
      - the slice holds a request (bit 0) or a response (bit 1) for the
-       adapter that waits for a start
+       adapter that waits for a start, or (bit 1) has a snoop on its
+       ``snp_in_`` pins behind a queued job or a request in its second stage
    * - ``d2d_out_start``
      - in
      - 2
@@ -751,6 +752,10 @@ cycle in which a bit of ``d2d_out_start`` is high:
   whose first start went elsewhere waits in its hit queue for one or two
   cycles. One response start ends the early starts of every snoop that the
   slice holds at that time.
+* A snoop that reaches the slice behind a queued job or a staged request
+  cannot use the start of the next cycle. The slice then raises bit 1 of
+  ``d2d_out_waiting`` in the next cycle, and the egress gives that snoop one
+  more early start, two cycles after the first.
 * The egress raises at most one bit of one slice in a cycle and none in the
   cycle after. It gives a start only while the header queue of that channel
   (eight answers or four requests) has room for every header that the starts
@@ -770,7 +775,9 @@ that may have one, in this order:
        the last two starts
    * - 2
      - a snoop on the slice's ``snp_in_`` pins in cycle *c* - 2 or *c* - 3
-       that has had no response start since
+       that has had no response start since, or a response bit of
+       ``d2d_out_waiting`` high in cycle *c* - 2 whose slice had a start of
+       group 2 or 4 in cycle *c* - 2
    * - 3
      - a ``d2d_out_waiting`` bit of group 5 that snoops have passed over at
        the last start
@@ -818,9 +825,8 @@ Performance
   so the second leaves its beat 0 at least three cycles after the first.
   Behind a snoop miss in another slice the first takes 8 cycles and the
   second 10.
-* A snoop hit whose slice gives its data array to a mesh read hit in the
-  cycle of the snoop's early start waits for its own waiting bit and takes
-  up to 11 cycles.
+* A snoop hit that finds a mesh read hit of its own slice ahead of it takes
+  at most 9 cycles.
 
 Obligations of the peers
 ------------------------
