@@ -278,12 +278,16 @@ admits no more than it can take and keeps no staging per slice. Requests and
 responses have a permit each, so that a full request queue never holds back
 the answers that must drain. The egress permits one slice and channel a
 cycle, and none in the cycle after a permit. A snoop that has just reached
-its slice's pins comes first, for three cycles, so that a hit whose first
-permit went to another slice still starts within two cycles. Next come the
-slices that ask, and last a slice that asks again two or three cycles after
-its own permit, whose bit may be the old one still on its way through
-the registers. A slice that asks and is passed over for a snoop comes first
-at the next permit. The header of a permitted
+its slice's pins wants a permit for three cycles, so that a hit whose first
+permit went to another slice still starts within two cycles, and a snoop one
+or two cycles old comes before a new one. A slice that finds a snoop behind
+other work asks at once, and the egress gives that snoop a second permit
+two cycles after the first. Next come the slices that ask, and last a slice
+that asks again two or three cycles after its own permit, whose bit may be
+the old one still on its way through the registers. A slice that asks and is
+passed over for a snoop comes before new snoops at the next permit, and
+before every snoop after a second such permit. The exact order is in the
+interface specification. The header of a permitted
 message reaches the top's partition register three cycles after the permit,
 and a line's beats follow in the next two cycles. Because
 of the gap between permits, at most one slice header and one slice beat
