@@ -320,7 +320,7 @@ module opc_egress
       if (permit_any) begin
         if ((permit_pick & fresh_want) != '0 || fresh_want == '0) begin
           fresh_passed <= 2'd0;
-        end else if (fresh_passed != 2'd2) begin
+        end else begin
           fresh_passed <= fresh_passed + 2'd1;
         end
       end
