@@ -470,8 +470,9 @@ passes a snoop to its slice, which returns the snoop's credit, only while the
 slice has fewer than nine snoops open and is not holding answers that the
 egress fails to start at the full rate. In the snoop burst run the port
 carries 1.000 flits a cycle after the release, 190 snoops are answered and
-6 are retried, against 0.991, 190 and 3 on the old egress. The egress keeps
-no stage that a backlog could overrun. Every slice beat arrives in a cycle
+6 are retried, against 0.991, 190 and 3 on the old egress. After the fixes
+of W1, W2 and W4 the figures are 1.000, 184 and 1. The egress keeps no
+stage that a backlog could overrun. Every slice beat arrives in a cycle
 that a permit fixed, and a line that cannot have its pair of bank cycles is
 written one cycle late. Assertions report two slice headers or beats in one
 cycle, two late lines, and a read and a write of one bank in one cycle.
