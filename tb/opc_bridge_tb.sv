@@ -491,6 +491,7 @@ module opc_bridge_tb;
       "hit_behind_read_hit":  run_hit_behind_read_hit();
       "two_hits_one_slice":   run_two_hits_one_slice();
       "read_miss_snoop_miss_hit": run_read_miss_snoop_miss_hit();
+      "replay_odd_slot":      run_replay_odd_slot();
       default: begin
         sb.fail($sformatf("unknown test %s", test));
         end_bench();
@@ -2291,6 +2292,73 @@ module opc_bridge_tb;
       drain(2000);
       if (sb.n_evict != evictions + want_evictions[round])
         sb.fail($sformatf("round %0d: %0d evictions, expected %0d", round, sb.n_evict - evictions, want_evictions[round]));
+    end
+    finish_test();
+  endtask
+
+  // A snoop miss of slice 0 meets a single-bit tag error in an odd forward slot (1, 3, 5, 7)
+  // while every lower slot waits for its mesh answer. The replay must go on with the slot
+  // that the snoop reserved, so it is forwarded and answered, and the waiting slots keep
+  // their own snoops.
+  task automatic run_replay_odd_slot();
+    logic [41:0] poisoned;
+    logic [41:0] missed;
+    opc_op held [$];
+    opc_op replayed;
+    opc_op o;
+    int set;
+    start_bridge(2'd3);
+
+    for (int slot = 1; slot < FWD_SLOTS; slot += 2) begin
+      set = 8 + slot;
+
+      // Owned line with a corrupted check bit
+      reg_write(REG_ECC_INJECT, 16'h0004);
+      sb.inject_armed[0] = 1;
+      poisoned = sb.fresh_line(0, set);
+      allocate(poisoned);
+      drain(1000);
+
+      // lower slots held in the mesh
+      held.delete();
+      for (int k = 0; k < slot; k++) begin
+        o = sb.peer_snoop(sb.fresh_line(0, 20 + 8 * (slot / 2) + k), 0, sb.other_die());
+        o.forced_answer = k % 2 ? ANS_DATA_SC : ANS_RSP_I;
+        o.hold_answer = 1;
+        for (int i = 0; i < 300 && !o.forwarded; i++) @(posedge core_clk);
+        if (!o.forwarded) sb.fail($sformatf("slot %0d: held miss %0d not forwarded", slot, k));
+        else if (o.forward_key % 8 != k) sb.fail($sformatf("slot %0d: held miss %0d went to forward slot %0d", slot, k, o.forward_key % 8));
+        held.push_back(o);
+      end
+
+      // miss of the poisoned set, squashed and replayed
+      missed = sb.fresh_line(0, set);
+      replayed = sb.peer_snoop(missed, 0, sb.other_die());
+      replayed.forced_answer = ANS_DATA_UD;
+      for (int i = 0; i < 300 && !replayed.forwarded; i++) @(posedge core_clk);
+      if (!replayed.forwarded)
+        sb.fail($sformatf("replayed snoop miss of %h, which reserved forward slot %0d, not forwarded", missed, slot));
+      else if (replayed.forward_key % 8 != slot)
+        sb.fail($sformatf("replayed snoop miss of %h forwarded on slot %0d, expected slot %0d", missed, replayed.forward_key % 8, slot));
+      else
+        $display("snoop miss of %h replayed from forward slot %0d (txn_id %h)", missed, slot, 12'(replayed.forward_key));
+      wait_op(replayed, 1000);
+      if (!sb.owned(missed)) sb.fail($sformatf("replayed snoop miss of %h did not allocate its line", missed));
+
+      sb.release_answers();
+      foreach (held[k]) wait_op(held[k], 1000);
+      drain(1000);
+
+      // The model ties the error to the poisoned line, but the miss met it and the entry was corrected.
+      sb.cnt_sbe++;
+      sb.poison.delete(poisoned);
+      reg_expect(REG_CNT_SBE, 16'(sb.cnt_sbe), 16'hFFFF);
+
+      // both lines of the set hit
+      snoop_wait(poisoned, 0, -1, 1);
+      snoop_wait(missed, 0, -1, 1);
+      if (!sb.owned(poisoned) || !sb.owned(missed))
+        sb.fail($sformatf("set %0d of slice 0 lost a line after the replay from slot %0d", set, slot));
     end
     finish_test();
   endtask
