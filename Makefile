@@ -14,6 +14,20 @@ SRAM_MODELS := $(sort $(wildcard sim/macros/*.sv))
 .PHONY: all bench synth floorplan place model signoff clean
 all: place
 
+# CHECKSUMS
+# Stages depend on checksum files, which are rewritten only when the
+# checksum changes, so a stage is redone when an input's content changes and
+# not when only its date does.
+FLOW_SUMS := $(BUILD)/flow/sums
+flow_sum = $(patsubst %,$(FLOW_SUMS)/%.md5,$(1))
+$(FLOW_SUMS)/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+.PHONY: FORCE
+FORCE:
+.SECONDARY:
+
 -include tools/tools.mk
 -include flow/flow.mk
 -include tb/tb.mk

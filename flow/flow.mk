@@ -1,21 +1,6 @@
 FLOW_LEVELS := opc_slice opc_bridge
-FLOW_SUMS := $(BUILD)/flow/sums
 VIEWER ?= openroad
 FLOW_CORNERS := SS TT FF
-
-# CHECKSUMS
-# Stages depend on checksum files, which are rewritten only when the
-# checksum changes, so a stage is redone when an input's content changes and
-# not when only its date does.
-$(FLOW_SUMS)/%.md5: % FORCE
-	@mkdir -p $(@D)
-	@md5sum $< | cmp -s - $@ || md5sum $< > $@
-
-.PHONY: FORCE
-FORCE:
-.SECONDARY:
-
-flow_sum = $(patsubst %,$(FLOW_SUMS)/%.md5,$(1))
 
 # Stage name, script and the stage it starts from
 FLOW_STAGES := \
