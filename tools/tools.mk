@@ -73,11 +73,8 @@ $(BUILD)/synth/%.params: FORCE
 	@echo "$(SYNTH_PARAMS_$*) $(SYNTH_CLOCK_GATE_$*) $(SYNTH_GATE_BITS)" | cmp -s - $@ \
 	  || echo "$(SYNTH_PARAMS_$*) $(SYNTH_CLOCK_GATE_$*) $(SYNTH_GATE_BITS)" > $@
 
-.PHONY: FORCE
-FORCE:
-
 define synth_rule
-$$(BUILD)/$(1)/1_synth.v: $$(SYNTH_RTL_$(1)) $$(SYNTH_SDC_$(1)) $$(BUILD)/synth/$(1).params tools/synth.tcl
+$$(BUILD)/$(1)/1_synth.v: $$(call flow_sum,$$(SYNTH_RTL_$(1)) $$(SYNTH_SDC_$(1)) tools/synth.tcl) $$(BUILD)/synth/$(1).params
 	@mkdir -p $$(@D) $$(BUILD)/synth/$(1)
 	@start=$$$$(date +%s); \
 	$$(SYNTH) tools/synth.tcl \
