@@ -53,17 +53,21 @@ $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES), \
 $(BUILD)/%/3_place.def $(BUILD)/%/3_place.v: $(BUILD)/%/3_place.odb
 	@test -f $@
 
-# PARTITION VIEWS
+# BLOCK VIEWS
 # Abstract and one timing view a corner, each corner in a session of its
-# own, from the routed slice and its extracted parasitics, under the
-# functional constraints.
+# own, from the routed level and its extracted parasitics, under the
+# functional constraints. The top builds on the slice's, and hands its own
+# over with the layout.
 define flow_view
-$$(BUILD)/opc_slice/opc_slice_$(1).lib: $$(call flow_sum,$$(BUILD)/opc_slice/6_final.odb flow/scripts/views.tcl $$(call flow_common,opc_slice))
-	$$(call flow_run,opc_slice,views,CORNER=$(1) VIEW_SDC=constraints/opc_slice_func.sdc,views_$(1))
+$$(BUILD)/$(1)/$(1)_$(2).lib: $$(call flow_sum,$$(BUILD)/$(1)/6_final.odb flow/scripts/views.tcl $$(call flow_common,$(1)))
+	$$(call flow_run,$(1),views,CORNER=$(2) VIEW_SDC=constraints/$(1)_func.sdc,views_$(2))
 endef
-$(foreach corner,$(FLOW_CORNERS),$(eval $(call flow_view,$(corner))))
-$(BUILD)/opc_slice/opc_slice.lef $(BUILD)/opc_slice/opc_slice_port_latency_SS.txt: $(BUILD)/opc_slice/opc_slice_SS.lib
-	@test -f $@
+$(foreach level,$(FLOW_LEVELS),$(foreach corner,$(FLOW_CORNERS),$(eval $(call flow_view,$(level),$(corner)))))
+define flow_view_files
+$$(BUILD)/$(1)/$(1).lef $$(BUILD)/$(1)/$(1)_port_latency_SS.txt: $$(BUILD)/$(1)/$(1)_SS.lib
+	@test -f $$@
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_view_files,$(level))))
 
 # The routed DEF, netlist and parasitics come with the final database
 $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/6_final.odb
@@ -150,6 +154,33 @@ route-bridge: $(foreach file,$(FLOW_ROUTED),$(BUILD)/opc_bridge/$(file))
 route: route-slice route-bridge
 gds: $(foreach level,$(FLOW_LEVELS),$(BUILD)/$(level)/final.gds)
 images: $(foreach level,$(FLOW_LEVELS),doc/images/$(level).png)
+
+# HAND-OFF
+# What chip integration takes of each level: layout, abstract, one timing
+# view a corner, netlist, parasitics, constraints by mode and the map of
+# spare cells, with a list of checksums.
+HANDOFF_REVISION ?= A
+HANDOFF := $(BUILD)/handoff/$(HANDOFF_REVISION)
+handoff_inputs = $(foreach file,final.gds $(1).lef $(foreach corner,$(FLOW_CORNERS),$(1)_$(corner).lib) final.v final.spef spare_map.csv,$(BUILD)/$(1)/$(file))
+
+$(BUILD)/%/spare_map.csv: $(call flow_sum,$(BUILD)/%/6_final.odb flow/scripts/spare_map.tcl)
+	$(call flow_run,$*,spare_map,,spare_map)
+	@grep "^spare_map:" $(BUILD)/$*/logs/spare_map.log
+
+.PHONY: handoff
+handoff: $(foreach level,$(FLOW_LEVELS),$(call handoff_inputs,$(level)))
+	@rm -rf $(HANDOFF)
+	@for level in $(FLOW_LEVELS); do \
+	  folder=$(HANDOFF)/$$level; mkdir -p $$folder; \
+	  cp $(BUILD)/$$level/final.gds $$folder/$$level.gds; \
+	  cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_*.lib $$folder/; \
+	  cp $(BUILD)/$$level/final.v $$folder/$$level.v; \
+	  cp $(BUILD)/$$level/final.spef $$folder/$$level.spef; \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $$folder/; \
+	  cp $(BUILD)/$$level/spare_map.csv $$folder/$${level}_spare_map.csv; \
+	done
+	@cd $(HANDOFF) && find . -type f ! -name checksums.md5 | sort | xargs md5sum > checksums.md5
+	@echo "handoff: revision $(HANDOFF_REVISION) in $(HANDOFF), $$(($$(wc -l < $(HANDOFF)/checksums.md5))) files"
 
 # SIGN-OFF
 # Every level rebuilt to GDS, then the sign-off command on each, the slice

@@ -5,12 +5,17 @@ set corner $::env(CORNER)
 read_libs $corner
 read_db $results/6_final.odb
 
-# The clock pin's driver would be counted into every arc of the view
+# A clock port's driver would be counted into every arc of the view, so the
+# clock ports lose their driving cell and the other ports keep theirs.
 set source [open $::env(VIEW_SDC)]
 set view_sdc $results/views_$corner.sdc
 set copy [open $view_sdc w]
 foreach line [split [read $source] "\n"] {
-  if {![regexp {^set_driving_cell .*core_clk} $line]} { puts $copy $line }
+  if {[regexp {^set_driving_cell } $line]} {
+    regsub -all {\m(core_clk|ring_clk)\M} $line "" line
+    if {[regexp {\[get_ports\s*(\{\s*\})?\s*\]} $line]} continue
+  }
+  puts $copy $line
 }
 close $source
 close $copy

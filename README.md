@@ -94,6 +94,7 @@ checks of both levels. Other targets:
 | `make synth` | both levels' netlists |
 | `make place` | both levels through detailed placement |
 | `make route` | both levels to GDS |
+| `make handoff` | both levels' hand-off views in `build/handoff/A`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode and the spare-cell map, with their checksums |
 | `make checks` | the own checks: flat timing, scan shift, four-state reset, measured targets |
 | `make bench` | the testbench's 26 runs in the simulator: the twelve of sign-off, nine more that sign-off counts for coverage and mutants (two of them time a snoop hit behind a miss or a forwarded read in another slice), two that probe inside the bridge, and three that time a snoop hit behind other traffic (listed misses) |
 | `make model` | the Murphi protocol models (outside CI; installs rumur) |
