@@ -17,15 +17,15 @@ opc_bridge,wire_length_um,1.09218e+06
 opc_slice,bench_egress_gbps,27.21
 opc_slice,bench_ingress_gbps,27.21
 opc_slice,bench_snoop_hit_cycles,7
-opc_slice,cell_area_um2,3584.96
+opc_slice,cell_area_um2,3675.12
 opc_slice,core_area_um2,16123.3
 opc_slice,die_area_um2,16330.9
 opc_slice,excepted_endpoints,0
 opc_slice,exceptions,2
-opc_slice,hold_slack_ns,0.009754
+opc_slice,hold_slack_ns,0.009133
 opc_slice,period_ns,1.176
-opc_slice,power_mw,57.1931
-opc_slice,setup_slack_ns,0.057816
-opc_slice,synth_cells,19802
-opc_slice,timed_endpoints,20792
-opc_slice,wire_length_um,368461
+opc_slice,power_mw,56.9019
+opc_slice,setup_slack_ns,0.053815
+opc_slice,synth_cells,20226
+opc_slice,timed_endpoints,20794
+opc_slice,wire_length_um,371200
