@@ -162,9 +162,9 @@ measures what it already holds the placed design to, and
 Last results
 ------------
 
-These come from ``make checks`` on the final layouts of ``slice-route-12``
-and ``bridge-route-18`` (the start permission after freeze, on the frozen
-outline), and ``make checks-bad`` on those of ``slice-route-11`` and
+These come from ``make checks`` on the final layouts of ``slice-route-13``
+and ``bridge-route-19`` (the W fixes after freeze, on the frozen outline),
+and ``make checks-bad`` on those of ``slice-route-11`` and
 ``bridge-route-17``, whose scripts the checks share.
 
 .. list-table::
@@ -175,29 +175,30 @@ outline), and ``make checks-bad`` on those of ``slice-route-11`` and
      - Bad case
      - Time
    * - ``flat-timing``
-     - passes. Worst setup +43.6 ps (``func`` SS, from a crossbar register
-       into slice 3, across a partition pin); worst hold +9.7 ps (FF, inside
-       slice 0 in scan order), +32.9 ps across a partition pin. No net is
-       timed without parasitics. The slices' port registers are -5.3 to
-       +12.7 ps from the top's facing registers at SS and +11.8 to +16.1 ps
-       at FF (limit 25 ps), and the top's registers facing a slice lie
-       within 18.8 ps of their mean (limit 30 ps)
+     - passes. Worst setup +52.1 ps (``func`` SS, from a tag SRAM of slice 3
+       into its mesh output register), +60.5 ps across a partition pin;
+       worst hold +9.7 ps (FF, in the top's ingress request queue in scan
+       order), +32.8 ps across a partition pin. No net is timed without
+       parasitics. The slices' port registers are -7.4 to +16.5 ps from the
+       top's facing registers at SS and +5.4 to +13.5 ps at FF (limit
+       25 ps), and the top's registers facing a slice lie within 16.4 ps of
+       their mean (limit 30 ps)
      - rejected, all four worst paths fail
-     - 145 s (four sessions), bad case 30 s
+     - 116 s (four sessions), bad case 30 s
    * - ``scan-shift``
-     - passes. Slice 1435 flops in each of its three chains. Top chains 0
-       to 11 through the slices as in the slice, chains 12 to 18 of 2,958
-       to 2,963 flops, chain 19 (ring) 91 flops
+     - passes. Slice 1,460, 1,460 and 1,458 flops in its three chains. Top
+       chains 0 to 11 through the slices as in the slice, chains 12 to 18 of
+       2,259 to 2,261 flops, chain 19 (ring) 91 flops
      - rejected: chain 1 with all 128 bits wrong, chains 0 and 2 clean
-     - 4 s slice, 18 s top
+     - 4 s slice, 14 s top
    * - ``xprop``
      - passes, 590 cycles checked
      - rejected: ``d2d_link_active`` unknown from the first checked cycle
      - under 1 s
    * - ``targets``
-     - passes. Utilization 51.6% (slice) and 39.6% (top); spare cells 2.06%
-       of the slice's 3,687 um2 and 2.05% of the top's 10,429 um2; SLVT
-       12.6% (slice) and 4.3% (top); channels 8.07 um; the keep-out free of
+     - passes. Utilization 52.9% (slice) and 39.0% (top); spare cells 2.04%
+       of the slice's 3,777 um2 and 2.08% of the top's 10,275 um2; SLVT
+       13.4% (slice) and 1.1% (top); channels 8.07 um; the keep-out free of
        cells and of M1 to M4 routing; every floorplan item passes
      - rejected, all four faults reported
      - 5 s

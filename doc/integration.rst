@@ -176,7 +176,9 @@ Hand-off views
 --------------
 
 Every view is rebuilt by make from a clean checkout into the build folder,
-for each level and each revision. Nothing listed here is committed.
+for each level and each revision. ``make handoff`` gathers revision A's in
+``build/handoff/A``, one folder a level, with a list of their checksums.
+Nothing listed here is committed.
 
 .. list-table::
    :header-rows: 1
@@ -196,15 +198,15 @@ for each level and each revision. Nothing listed here is committed.
    * - Liberty timing model
      - yes
      - yes
-     - SS and FF, one file each
+     - SS, TT and FF, one file each
    * - Gate-level netlist
      - yes
      - yes, slices as instances
      -
    * - SPEF
      - yes
-     - yes
-     - SS and FF
+     - yes, the slices' nets left out
+     - one extraction, with one set of RC rules for every corner
    * - SDC
      - yes
      - yes
@@ -214,7 +216,9 @@ Timing models are written one corner per session from an SDC without a
 driving cell on the clock port, so that the clock port's driver is not
 counted into every arc. With the hand-off comes a spare-cell map of each
 level and revision, showing where the spares are and which ones each change
-of revision B uses.
+of revision B uses. A spare counts as used when its output reaches logic
+through any buffers and inverters, and not when it drives only the next
+scan input or a scan output.
 
 Revision B
 ----------
