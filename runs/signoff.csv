@@ -2,18 +2,18 @@ name,figure,value
 opc_bridge,bench_egress_gbps,27.21
 opc_bridge,bench_ingress_gbps,27.21
 opc_bridge,bench_snoop_hit_cycles,7
-opc_bridge,cell_area_um2,10275.1
+opc_bridge,cell_area_um2,10121.1
 opc_bridge,core_area_um2,101449
 opc_bridge,die_area_um2,101456
 opc_bridge,excepted_endpoints,536
 opc_bridge,exceptions,14
-opc_bridge,hold_slack_ns,0.010258
+opc_bridge,hold_slack_ns,0.009547
 opc_bridge,max_delays_ns,1.176
 opc_bridge,period_ns,1.176
-opc_bridge,setup_slack_ns,0.033256
-opc_bridge,synth_cells,34384
-opc_bridge,timed_endpoints,71722
-opc_bridge,wire_length_um,1.09218e+06
+opc_bridge,setup_slack_ns,0.066825
+opc_bridge,synth_cells,35071
+opc_bridge,timed_endpoints,71792
+opc_bridge,wire_length_um,1.05015e+06
 opc_slice,bench_egress_gbps,27.21
 opc_slice,bench_ingress_gbps,27.21
 opc_slice,bench_snoop_hit_cycles,7
