@@ -29,6 +29,15 @@ module opc_adapter_model
   bit  peer_enable = 1;
   bit  send_enable = 1;
 
+  function automatic void reset_knobs();
+    tx_pool = '{16, 16, 16, 16};
+    tx_grant_hold = 0;
+    tx_pool_hold = '{0, 0, 0, 0};
+    shared_allowed = '{1, 1, 1, 1};
+    peer_enable = 1;
+    send_enable = 1;
+  endfunction
+
   // CREDITS
   int  rx_held [4];                         // bridge ingress credits held here
   int  tx_given [4];                        // credits the bridge holds, as counted here

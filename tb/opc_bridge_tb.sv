@@ -308,7 +308,6 @@ module opc_bridge_tb;
     repeat (40) @(posedge core_clk);
     check_credits("after the traffic drained");
     check_counters();
-    end_bench();
   endtask
 
   task automatic wait_op(opc_op o, input int limit);
@@ -462,9 +461,41 @@ module opc_bridge_tb;
 `endif
 
   // RUNS
+  // A sign-off run plays its own scenario first, then the directed scenarios listed for it
+  string scenarios [$];
+  bit    appended;                 // a scenario after the run's own
+
   initial begin
     wait (core_clk === 1'b1);
+    scenarios.push_back(test);
     case (test)
+      "snoop_hit": begin
+        scenarios.push_back("miss_then_hit");
+        scenarios.push_back("request_then_hit");
+      end
+      "transactions":   scenarios.push_back("request_phase");
+      "core_reset":     scenarios.push_back("stale_snoop_answer");
+      "ring_reset":     scenarios.push_back("ring_reset_pass");
+      "back_to_back":   scenarios.push_back("response_drain");
+      "snoop_burst":    scenarios.push_back("snoop_shared_credits");
+      "resources":      scenarios.push_back("forward_slots");
+      "tag_ecc":        scenarios.push_back("replay_odd_slot");
+      "writeback_race": scenarios.push_back("wb_overtake");
+      default: ;
+    endcase
+    foreach (scenarios[i]) begin
+      if (i > 0) begin
+        if (sb.errors != 0) break;
+        sb.report();
+        restart_bench(scenarios[i]);
+      end
+      play(scenarios[i]);
+    end
+    end_bench();
+  end
+
+  task automatic play(input string name);
+    case (name)
       "workload":       run_workload();
       "snoop_hit":      run_snoop_hit();
       "transactions":   run_transactions();
@@ -493,11 +524,34 @@ module opc_bridge_tb;
       "read_miss_snoop_miss_hit": run_read_miss_snoop_miss_hit();
       "replay_odd_slot":      run_replay_odd_slot();
       default: begin
-        sb.fail($sformatf("unknown test %s", test));
+        sb.fail($sformatf("unknown test %s", name));
         end_bench();
       end
     endcase
-  end
+  endtask
+
+  // Both resets go low with the traffic drained, and the next scenario gets a fresh reference
+  // model, the models' default knobs and the random numbers it has when run alone. The swap
+  // waits past the check that the links fell, which still reports to the old model.
+  task automatic restart_bench(input string name);
+    opc_scoreboard fresh;
+    $display("scenario %s", name);
+    traffic_on = 0;
+    core_rst_n = 0;
+    ring_rst_n = 0;
+    repeat (10) @(posedge core_clk);
+    fresh = new();
+    fresh.cycle = sb.cycle;
+    fresh.errors = sb.errors;
+    sb = fresh;
+    traffic_kind = 0;
+    traffic_pool.delete();
+    u_adapter.reset_knobs();
+    u_mesh.reset_knobs();
+    watchdog_cycles = int'(sb.cycle) + 40000;
+    appended = 1;
+    random_seed(seed);
+  endtask
 
   // Sustained traffic both ways; the window figures give the port throughput
   task automatic run_workload();
@@ -603,7 +657,8 @@ module opc_bridge_tb;
         repeat (60) @(posedge core_clk);
       end
     end
-    $display("FIGURE miss_then_hit_worst %0d", worst);
+    if (appended) $display("miss then hit: worst hit latency %0d cycles", worst);
+    else $display("FIGURE miss_then_hit_worst %0d", worst);
     if (worst > 9) sb.fail($sformatf("snoop hit behind a snoop miss in another slice took %0d cycles, the limit is 9", worst));
     finish_test();
   endtask
@@ -736,7 +791,8 @@ module opc_bridge_tb;
       wait_op(orq, 3000);
       repeat (80) @(posedge core_clk);
     end
-    $display("FIGURE request_then_hit_worst %0d", worst);
+    if (appended) $display("request then hit: worst hit latency %0d cycles", worst);
+    else $display("FIGURE request_then_hit_worst %0d", worst);
     if (worst > 9) sb.fail($sformatf("snoop hit near one read miss took %0d cycles, the limit is 9", worst));
     finish_test();
   endtask

@@ -44,6 +44,14 @@ module opc_mesh_agents
   bit  rx_enable = 1;
   bit  send_enable = 1;
 
+  function automatic void reset_knobs();
+    tx_pool = '{8, 8, 8, 16};
+    tx_grant_hold = 0;
+    tx_chan_hold = '{0, 0, 0, 0};
+    rx_enable = 1;
+    send_enable = 1;
+  endfunction
+
   // CREDITS
   int  rx_held [4];
   int  tx_given [4];

@@ -96,7 +96,7 @@ checks of both levels. Other targets:
 | `make route` | both levels to GDS |
 | `make handoff` | both levels' hand-off views in `build/handoff/A`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode and the spare-cell map, with their checksums |
 | `make checks` | the own checks: flat timing, scan shift, four-state reset, measured targets |
-| `make bench` | the testbench's 26 runs in the simulator: the twelve of sign-off, nine more that sign-off counts for coverage and mutants (two of them time a snoop hit behind a miss or a forwarded read in another slice), two that probe inside the bridge, and three that time a snoop hit behind other traffic (listed misses) |
+| `make bench` | the testbench's 27 runs in the simulator: the twelve of sign-off, each of which also plays its directed runs after its own scenario, those ten directed runs alone, three that time a snoop hit behind a read hit, a second hit or a forwarded read (one a listed miss), and two that probe inside the bridge |
 | `make model` | the Murphi protocol models (outside CI; installs rumur) |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks |
 
