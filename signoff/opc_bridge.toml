@@ -138,17 +138,11 @@ from = ["u_regs.ring_rdata*", "u_regs.ring_status*"]
 reason = "held stable while the acknowledge level is high, and the ring side takes them only after its synchronized acknowledge"
 
 # DIRECTED RUNS
-# The bench has its twelve runs. These count for coverage and mutants: four
-# from the second plan review, then ring_reset_pass, request_phase and
-# forward_slots, written for mutants that the twelve left alive,
-# miss_then_hit and request_then_hit for the snoop-hit starts of design
-# review case V1, and replay_odd_slot for a slice mutant that all of these
-# left alive. ring_core_reset and slice_rate time or measure by signals
-# inside the bridge and run only in make bench.
-[[extra_bench]]
-top = "opc_bridge_tb"
-files = ["tb/opc_tb_pkg.sv", "tb/opc_adapter_model.sv", "tb/opc_mesh_agents.sv", "tb/opc_ring_ctrl.sv", "tb/opc_bridge_tb.sv"]
-plusargs = ["+test=wb_overtake +seed=1", "+test=snoop_shared_credits +seed=1", "+test=response_drain +seed=1",
-            "+test=stale_snoop_answer +seed=1", "+test=ring_reset_pass +seed=1", "+test=request_phase +seed=1",
-            "+test=forward_slots +seed=1", "+test=miss_then_hit +seed=1", "+test=request_then_hit +seed=1",
-            "+test=replay_odd_slot +seed=1"]
+# Each of the bench's twelve runs plays its own scenario and then, after a
+# reset of both domains, the directed runs that belong with it: four from the
+# second plan review, ring_reset_pass, request_phase, forward_slots,
+# miss_then_hit and request_then_hit (design review case V1) and
+# replay_odd_slot. The twelve alone therefore count every directed scenario
+# for coverage and mutants, also at a release, and no extra bench is listed.
+# ring_core_reset and slice_rate time or measure by signals inside the bridge
+# and run only in make bench.
