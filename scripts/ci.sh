@@ -41,8 +41,7 @@ signoff_step bridge-function signoff/opc_bridge.toml --only lock,design,bench,co
 
 # DIRECTED RUN THAT PROBES INSIDE THE BRIDGE
 # The sign-off bench may not reach inside the design, so this run of the
-# second plan review runs here, built without C++ optimisation. slice_rate is
-# a listed miss (signoff/pending).
+# second plan review runs here, built without C++ optimisation.
 step ring-core-reset make bench-ring_core_reset TB_OPT=-O0
 
 # SLICE THROUGH GLOBAL PLACEMENT, WITH ITS CHECKS
