@@ -11,49 +11,55 @@ home memory. ASAP7, 850 MHz, 40 SRAMs.
 
 ## Status
 
-Not signed off. The RTL was frozen and the outline fixed (below). One RTL
-change came after freeze: the slice holds each adapter message until the
-egress gives it a start, with header pins beside its beat pins (cases S6
-and V1 of the design review). It gives the slice one line every two cycles
-at its pins and takes the top from 47,582 to 34,374 cells. Both levels are
-routed clean on the frozen outline (slice-route-12 and bridge-route-18),
-and every project check passes on them. The whole sign-offs end SIGNOFF
-OPEN at both levels: the slice with only its mutant draw open
-(slice-signoff-7), the top with 26 passed, its size among them, and
-power, IR drop and levels open (bridge-signoff-5). What stays open is in `signoff/pending` and in the table below: the slice's
-mutant draw (25 of 30; the five survivors change nothing at the ports),
-the top's power and IR drop, which the command does not measure because
-the top's limits name macros that stand only inside the slice, and three
-directed runs that hold a snoop hit to 9 cycles behind other traffic,
-where the specification asks 9 cycles only with no other traffic (review
-findings W1 to W3, 10 to 12 cycles). Layout, sign-off and bench figures
-come from commit e12741f.
+Not signed off. The RTL was frozen and the outline fixed (below). Two RTL
+changes came after freeze, each for review findings and failing runs. The
+slice holds each adapter message until the egress gives it a start, with
+header pins beside its beat pins (cases S6 and V1 of the design review),
+which gives the slice one line every two cycles at its pins and takes the
+top from 47,582 to 34,374 cells. The egress then got a new start order and
+the slice a second early start for a snoop behind a queued job (W1, W2 and
+W4), which bring two snoop-hit runs from 12 and 11 cycles to 9. Both levels
+are routed clean on the frozen outline (slice-route-13 and
+bridge-route-19), and every project check passes on them. The whole
+sign-offs end SIGNOFF OPEN at both levels: the slice with only its mutant
+draw open (slice-signoff-9), the top with 26 passed and power, IR drop and
+levels open (bridge-signoff-6). What stays open is in `signoff/pending` and
+in the table below: the slice's mutant draw (25 of 30; the five survivors
+change nothing at the ports), the top's power and IR drop, which the
+command does not measure because the top's limits name macros that stand
+only inside the slice, and one directed run that holds a second snoop hit
+to 9 cycles behind other traffic, where the specification asks 9 cycles
+only with no other traffic (review finding W3, 10 cycles). Each of the
+twelve sign-off runs now also plays its directed runs, so that a release,
+which counts the twelve alone, judges every scenario. Layout and sign-off
+figures come from the RTL of commit 67c6d69, bench figures from commit
+ceca7ae.
 
 | Target (specification) | Limit | Measured | Run or source |
 |---|---|---|---|
-| `core_clk` setup slack, slice, SS with 5% OCV | >= 0 | +57.8 ps (sign-off, extracted) | slice-signoff-7 |
-| Hold slack, slice, FF | >= 0 | +9.8 ps | slice-signoff-7 |
-| `core_clk` setup slack, top, SS | >= 0 | +33.3 ps (sign-off, extracted) | bridge-signoff-5 |
-| Hold slack, top, FF | >= 0 | +10.3 ps | bridge-signoff-5 |
-| Port skew at the top's port registers, SS | <= 58.8 ps | 12.0 ps | bridge-signoff-5 |
+| `core_clk` setup slack, slice, SS with 5% OCV | >= 0 | +53.8 ps (sign-off, extracted) | slice-signoff-9 |
+| Hold slack, slice, FF | >= 0 | +9.1 ps | slice-signoff-9 |
+| `core_clk` setup slack, top, SS | >= 0 | +66.8 ps (sign-off, extracted) | bridge-signoff-6 |
+| Hold slack, top, FF | >= 0 | +9.5 ps | bridge-signoff-6 |
+| Port skew at the top's port registers, SS | <= 58.8 ps | 22.0 ps | bridge-signoff-6 |
 | Snoop hit, first data beat at the adapter, no other traffic | <= 9 cycles | 7 cycles | bench `snoop_hit` |
-| Snoop hit behind other traffic | none in the specification; the directed runs hold 9 cycles | 8 cycles behind one other message; 10, 11 and 12 cycles in three runs (fail) | `make bench`, design review V1 and W1 to W3 |
+| Snoop hit behind other traffic | none in the specification; the directed runs hold 9 cycles | 8 cycles behind one other message; 9 cycles in two runs, 10 in a third (fails) | `make bench`, design review V1 and W1 to W3 |
 | Adapter throughput, egress and ingress | >= 27.2 GB/s | 27.21 and 27.21 GB/s | bench `workload` |
 | Slice line rate at its pins | one line per two cycles | 8 lines in 16 cycles | `make bench`, run `slice_rate` |
-| Slice size | about 24,000 cells | 19,797 synthesized | slice-signoff-7 |
-| Top size | about 15,000 cells (sign-off allows 45,000) | 34,374 synthesized | bridge-signoff-5 |
-| SLVT share | <= 35% of cells | 12.6% slice, 4.3% top | `make targets` on slice-route-12, bridge-route-18 |
-| Utilization | slice 53%, top logic 52% | 51.6% slice, 39.6% top (the spine was frozen for the top before the start permission) | `make targets` on slice-route-12, bridge-route-18 |
-| Spare cells | 2% of cell area | 2.06% slice, 2.05% top | `make targets` on slice-route-12, bridge-route-18 |
-| Port skew across the partition pins, flat | <= 25 ps | -5.3 to +12.7 ps SS, +11.8 to +16.1 ps FF | `make flat-timing`, bridge-route-18 |
-| Static IR drop, slice share | <= 1.25% | 0.71% (VDD), 0.60% (VSS) | slice-signoff-7 |
-| Static IR drop, top share | <= 1.25% | not measured: the command stops on the limits' power of two macros that stand only inside the slice (`signoff/pending`) | bridge-signoff-5 |
-| DRC, top | no marker beyond a stock block's | none on 207 of 1,032 windows | bridge-signoff-5 |
+| Slice size | about 24,000 cells | 20,221 synthesized | slice-signoff-9 |
+| Top size | about 15,000 cells (sign-off allows 45,000) | 35,061 synthesized | bridge-signoff-6 |
+| SLVT share | <= 35% of cells | 13.4% slice, 1.1% top | `make targets` on slice-route-13, bridge-route-19 |
+| Utilization | slice 53%, top logic 52% | 52.9% slice, 39.0% top (the spine was frozen for the top before the start permission) | `make targets` on slice-route-13, bridge-route-19 |
+| Spare cells | 2% of cell area | 2.04% slice, 2.08% top | `make targets` on slice-route-13, bridge-route-19 |
+| Port skew across the partition pins, flat | <= 25 ps | -7.4 to +16.5 ps SS, +5.4 to +13.5 ps FF | `make flat-timing`, bridge-route-19 |
+| Static IR drop, slice share | <= 1.25% | 0.73% (VDD), 0.66% (VSS) | slice-signoff-9 |
+| Static IR drop, top share | <= 1.25% | not measured: the command stops on the limits' power of two macros that stand only inside the slice (`signoff/pending`) | bridge-signoff-6 |
+| DRC, top | no marker beyond a stock block's | none on 207 of 1,032 windows | bridge-signoff-6 |
 | Channels between partitions | <= 10 um | 8.07 um | `make check-floorplan` |
 | Keep-out, cells and M1 to M4 routing | none | none | `make targets` |
-| Router violations | 0 | slice 0, top 0 | slice-route-12, bridge-route-18 |
-| Mutants caught, all / control | >= 85% / 70% | top 27 of 30 / 20 of 20; slice 25 of 30 / 18 of 20 | bridge-signoff-5, slice-signoff-7 |
-| Coverage, lines and branches | >= 90% | top 99.6% / 99.0%, slice 99.7% / 99.6% | bridge-signoff-5, slice-signoff-7 |
+| Router violations | 0 | slice 0, top 0 | slice-route-13, bridge-route-19 |
+| Mutants caught, all / control | >= 85% / 70% | top 27 of 30 / 20 of 20; slice 25 of 30 / 18 of 20 | bridge-signoff-6, slice-signoff-9 |
+| Coverage, lines and branches | >= 90% | top 99.6% / 99.0%, slice 99.7% / 99.6% | bridge-signoff-6, slice-signoff-9 |
 | Revision B, gates per change | <= 30 | top 8, slice about 85, counted on the RTL before freeze | `eco/` patches synthesized |
 
 ## RTL freeze and outline
@@ -62,7 +68,10 @@ The RTL was frozen at the RTL of commit 268d236. A later RTL change names
 the report, review finding or failing test that calls for it in its commit.
 Since freeze the start permission for the slice's adapter output has
 changed the slice and the egress, for case S6 of the design review and the
-failing run `slice_rate`, with its fix for review finding V1.
+failing run `slice_rate`, with its fix for review finding V1. The egress's
+start order and the slice's second early start followed, for review
+findings W1, W2 and W4 and the failing runs `read_miss_snoop_miss_hit` and
+`hit_behind_read_hit`.
 The outline was fixed at freeze from the cell areas measured on the last
 layouts before it (slice-route-9 and bridge-route-14), at the
 specification's utilization of 53% for a partition and 52% for the top
