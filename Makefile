@@ -14,6 +14,22 @@ SRAM_MODELS := $(sort $(wildcard sim/macros/*.sv))
 .PHONY: all bench synth floorplan place model signoff clean
 all: place
 
+# REVISION B
+# The revision B changes stand in eco/ as patches, which make applies to a
+# copy of the RTL. The top's metal change is laid out in a folder of its own.
+ECO_PATCHES_TOP := eco/top_b.patch
+ECO_RTL := $(BUILD)/eco/rtl_b
+RTL_TOP_B := $(addprefix $(ECO_RTL)/,$(RTL_TOP))
+ECO_B := $(BUILD)/opc_bridge_b
+
+$(ECO_RTL)/patched.txt: $(RTL_TOP) $(ECO_PATCHES_TOP)
+	@rm -rf $(ECO_RTL)
+	@mkdir -p $(ECO_RTL)
+	@cp -r rtl $(ECO_RTL)/rtl
+	@for patch in $(ECO_PATCHES_TOP); do patch -s -p1 -d $(ECO_RTL) < $$patch || exit 1; done
+	@echo "$(ECO_PATCHES_TOP)" > $@
+$(RTL_TOP_B): $(ECO_RTL)/patched.txt
+
 # CHECKSUMS
 # Stages depend on checksum files, which are rewritten only when the
 # checksum changes, so a stage is redone when an input's content changes and

@@ -252,3 +252,28 @@ ci-place: $(BUILD)/opc_slice/$(FLOW_CI_STAGE).odb
 	@LEVEL=opc_slice RESULTS=$(BUILD)/opc_slice CHECK_DEF=$(BUILD)/opc_slice/ci_place.def THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
 	  $(PNR) -exit flow/check_floorplan.tcl > $(BUILD)/opc_slice/logs/ci_check_floorplan.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|check_floorplan)" $(BUILD)/opc_slice/logs/ci_check_floorplan.log; exit $$status
+
+# REVISION B
+# Change b of the top as a metal-only change on the routed revision A. The
+# spares are rewired by script and only the touched nets are routed again.
+# Revision B goes to a folder of its own, and revision A's files are only read.
+# ECO_B_BASE names the revision A files that the change starts from. Left
+# empty, the change takes revision A as it stands, without asking make to
+# bring it up to date first.
+ECO_B_BASE ?= $(BUILD)/opc_bridge/6_final.odb $(FLOW_BLOCK_VIEWS_opc_bridge)
+ECO_B_ENV := LEVEL=opc_bridge BASE_RESULTS=$(BUILD)/opc_bridge FLOW_SDC=constraints/opc_bridge_flow.sdc
+
+$(ECO_B)/6_final.odb: $(call flow_sum,flow/scripts/eco_top_b.tcl $(call flow_common,opc_bridge) $(ECO_B_BASE))
+	$(call flow_run,opc_bridge_b,eco_top_b,$(ECO_B_ENV),6_final)
+	@grep -E "^eco: [0-9]+ spare gates|^router violations|^(setup|hold) " $(ECO_B)/logs/6_final.log
+
+$(ECO_B)/spare_map.csv: $(call flow_sum,$(ECO_B)/6_final.odb flow/scripts/spare_map.tcl)
+	$(call flow_run,opc_bridge_b,spare_map,LEVEL=opc_bridge,spare_map)
+	@grep "^spare_map:" $(ECO_B)/logs/spare_map.log
+
+STREAM_LEFS_opc_bridge_b = $(STREAM_LEFS_opc_bridge)
+STREAM_BLOCKS_opc_bridge_b = $(STREAM_BLOCKS_opc_bridge)
+$(ECO_B)/final.gds: $(if $(ECO_B_BASE),$(BUILD)/opc_slice/final.gds)
+
+.PHONY: eco-b
+eco-b: $(foreach file,6_final.odb final.def final.v final.spef final.gds spare_map.csv,$(ECO_B)/$(file))
