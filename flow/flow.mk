@@ -277,3 +277,74 @@ $(ECO_B)/final.gds: $(if $(ECO_B_BASE),$(BUILD)/opc_slice/final.gds)
 
 .PHONY: eco-b
 eco-b: $(foreach file,6_final.odb final.def final.v final.spef final.gds spare_map.csv,$(ECO_B)/$(file))
+
+# REVISION B CHECKS
+# Each reads both revisions and builds neither: a missing input fails. The
+# layer comparison holds every layer below V1 (front-end layers, V0, M1) to
+# revision A, and the cell comparison every instance's master and place.
+ECO_B_CHECKS := $(BUILD)/checks/eco_b
+ECO_B_BAD := $(BUILD)/checks/eco_b_bad
+ECO_B_DEFS := $(BUILD)/opc_bridge/final.def $(ECO_B)/final.def
+ECO_B_GDS := $(BUILD)/opc_bridge/final.gds $(ECO_B)/final.gds
+
+.PHONY: check-eco-b check-eco-b-bad final-report-b final-report-bad eco-cells eco-cells-bad gds-layers gds-layers-bad
+check-eco-b: final-report-b eco-cells gds-layers
+check-eco-b-bad: final-report-bad eco-cells-bad gds-layers-bad
+
+# An empty router report is a clean route, and a missing one fails the check
+final-report-b:
+	@python3 scripts/checks/final_report.py --summary $(ECO_B)/reports/6_final_summary.rpt --drc $(ECO_B)/reports/6_final_drc.rpt
+
+FINAL_REPORT_BAD := tests/cases/final_report_bad
+final-report-bad:
+	@mkdir -p $(ECO_B_BAD)
+	@if python3 scripts/checks/final_report.py --summary $(FINAL_REPORT_BAD)/6_final_summary.rpt \
+	    --drc $(FINAL_REPORT_BAD)/6_final_drc.rpt > $(ECO_B_BAD)/final_report.log 2>&1; then \
+	  echo "$@: the check passed a bad case"; exit 1; fi
+	@grep "^FAIL" $(ECO_B_BAD)/final_report.log
+	@test "$$(grep -c '^FAIL' $(ECO_B_BAD)/final_report.log)" = 2 \
+	  && grep -q "^FAIL hold_FF:" $(ECO_B_BAD)/final_report.log && grep -q "^FAIL router:" $(ECO_B_BAD)/final_report.log \
+	  || { echo "$@: failed for another reason"; exit 1; }
+	@echo "$@: rejected as expected"
+
+eco-cells:
+	$(call check_inputs,$(ECO_B_DEFS))
+	@mkdir -p $(ECO_B_CHECKS)
+	@python3 scripts/checks/eco_cells.py --before $(word 1,$(ECO_B_DEFS)) --after $(word 2,$(ECO_B_DEFS)) \
+	  > $(ECO_B_CHECKS)/eco_cells.log 2>&1; status=$$?; cat $(ECO_B_CHECKS)/eco_cells.log; exit $$status
+
+ECO_CELLS_BAD := tests/cases/eco_cells_bad
+eco-cells-bad:
+	$(call check_inputs,$(ECO_B_DEFS))
+	@mkdir -p $(ECO_B_BAD)
+	@python3 $(ECO_CELLS_BAD)/edit_def.py --def $(word 2,$(ECO_B_DEFS)) --out $(ECO_B_BAD)/cells_bad.def
+	@if python3 scripts/checks/eco_cells.py --before $(word 1,$(ECO_B_DEFS)) --after $(ECO_B_BAD)/cells_bad.def \
+	    > $(ECO_B_BAD)/eco_cells.log 2>&1; then \
+	  echo "$@: the check passed a bad case"; exit 1; fi
+	@grep -A1 "^FAIL" $(ECO_B_BAD)/eco_cells.log
+	@grep -q "^FAIL master: 1 instances" $(ECO_B_BAD)/eco_cells.log && grep -q "^FAIL placement: 1 instances" $(ECO_B_BAD)/eco_cells.log \
+	  && test "$$(grep -c '^FAIL' $(ECO_B_BAD)/eco_cells.log)" = 2 || { echo "$@: failed for another reason"; exit 1; }
+	@echo "$@: rejected as expected"
+
+gds_layers_run = $(PYTHON_EXE) scripts/checks/gds_layers.py --before $(word 1,$(ECO_B_GDS)) --after $(1) \
+  --top opc_bridge --threads $(THREADS) > $(2) 2>&1
+
+gds-layers:
+	$(call check_inputs,$(ECO_B_GDS))
+	@mkdir -p $(ECO_B_CHECKS)
+	@$(call gds_layers_run,$(word 2,$(ECO_B_GDS)),$(ECO_B_CHECKS)/gds_layers.log); status=$$?; \
+	  grep -E "^ +[0-9]+/[0-9]+ +metal +[1-9]|^FAIL|^gds_layers|^GDS LAYERS" $(ECO_B_CHECKS)/gds_layers.log \
+	  || tail -n 20 $(ECO_B_CHECKS)/gds_layers.log; exit $$status
+
+# One M1 shape moved must fail on M1 and on no other layer
+GDS_LAYERS_BAD := tests/cases/gds_layers_bad
+gds-layers-bad:
+	$(call check_inputs,$(word 1,$(ECO_B_GDS)))
+	@mkdir -p $(ECO_B_BAD)
+	@$(PYTHON_EXE) $(GDS_LAYERS_BAD)/move_m1.py --gds $(word 1,$(ECO_B_GDS)) --top opc_bridge --out $(ECO_B_BAD)/moved_m1.gds
+	@if $(call gds_layers_run,$(ECO_B_BAD)/moved_m1.gds,$(ECO_B_BAD)/gds_layers.log); then \
+	  echo "$@: the check passed a bad case"; exit 1; fi
+	@grep -E "^FAIL|^gds_layers" $(ECO_B_BAD)/gds_layers.log
+	@grep -q "^FAIL 19/0:" $(ECO_B_BAD)/gds_layers.log && test "$$(grep -c '^FAIL' $(ECO_B_BAD)/gds_layers.log)" = 1 \
+	  || { echo "$@: failed for another reason"; exit 1; }
+	@echo "$@: rejected as expected"
