@@ -132,6 +132,8 @@ EQUIV_NETLIST ?= $(BUILD)/$(EQUIV_TOP)/1_synth.v
 EQUIV_NAME ?= $(EQUIV_TOP)-$(basename $(notdir $(EQUIV_NETLIST)))
 EQUIV_SCAN ?= 0
 EQUIV_WALL ?= 3600
+EQUIV_RTL ?= $(SYNTH_RTL_$(EQUIV_TOP))
+EQUIV_HINTS ?= $(BUILD)/synth/$(EQUIV_TOP)/stages
 EQUIV_CLOCKS_opc_slice = core_clk
 EQUIV_CLOCKS_opc_bridge = core_clk ring_clk
 
@@ -141,12 +143,12 @@ equiv: $(EQUIV_NETLIST)
 	  --synth "$(SYNTH)" --equiv "$(EQUIV)" \
 	  --top $(EQUIV_TOP) \
 	  --netlist $(EQUIV_NETLIST) \
-	  --rtl "$(SYNTH_RTL_$(EQUIV_TOP))" \
+	  --rtl "$(EQUIV_RTL)" \
 	  --params "$(SYNTH_PARAMS_$(EQUIV_TOP))" \
 	  --blackbox "$(SYNTH_BLACKBOX_$(EQUIV_TOP))" \
 	  --libs "$(SYNTH_LIBS) $(MACRO_LIBS)" \
 	  --clocks "$(EQUIV_CLOCKS_$(EQUIV_TOP))" \
-	  --hints $(BUILD)/synth/$(EQUIV_TOP)/stages \
+	  --hints $(EQUIV_HINTS) \
 	  --scan $(EQUIV_SCAN) \
 	  --threads $(THREADS) \
 	  --wall $(EQUIV_WALL) \
@@ -158,3 +160,54 @@ EQUIV_CI_NETLIST = $(FLOW_CI_NETLIST)
 equiv-ci:
 	$(if $(EQUIV_CI_NETLIST),,$(error the flow names no CI netlist (FLOW_CI_NETLIST)))
 	$(MAKE) --no-print-directory equiv EQUIV_TOP=opc_slice EQUIV_NETLIST=$(EQUIV_CI_NETLIST) EQUIV_SCAN=1
+
+# REVISION B
+# The checker takes its hints from a synthesis of the RTL that it proves: the
+# hints of revision A left it without an answer (exit 2). So the patched copy
+# of the top's RTL is synthesized for them, and that netlist is not laid out.
+SYNTH_B := $(BUILD)/synth/opc_bridge_b
+$(SYNTH_B)/1_synth.v: $(ECO_RTL)/patched.txt tools/synth.tcl $(SYNTH_SDC_opc_bridge)
+	@mkdir -p $(SYNTH_B)
+	@start=$$(date +%s); \
+	$(SYNTH) tools/synth.tcl \
+	  top opc_bridge \
+	  rtl "$(RTL_TOP_B)" \
+	  params "$(SYNTH_PARAMS_opc_bridge)" \
+	  blackbox "$(SYNTH_BLACKBOX_opc_bridge)" \
+	  resets "$(SYNTH_RESETS_opc_bridge)" \
+	  libs "$(SYNTH_LIBS)" \
+	  macro_libs "$(MACRO_LIBS)" \
+	  dont_use "$(call synth_dont_use,opc_bridge)" \
+	  clock_gate "$(SYNTH_CLOCK_GATE_opc_bridge)" \
+	  gate_bits $(SYNTH_GATE_BITS) \
+	  slvt_max $(SYNTH_SLVT_MAX) \
+	  sdc $(SYNTH_SDC_opc_bridge) \
+	  sdc_dir $(SIGNOFF_SDC_DIR) \
+	  threads $(THREADS) \
+	  stages $(SYNTH_B)/stages \
+	  reports $(SYNTH_B) \
+	  out $@.tmp \
+	  > $(SYNTH_B)/synth.log 2>&1 \
+	  || { tail -n 20 $(SYNTH_B)/synth.log; rm -f $@.tmp; exit 1; }; \
+	echo "$$(( $$(date +%s) - start )) s" > $(SYNTH_B)/synth_time.txt
+	@mv $@.tmp $@
+
+# Revision B's routed netlist, scan handled as the CI proof of the slice does
+equiv_b = $(MAKE) --no-print-directory equiv EQUIV_TOP=opc_bridge EQUIV_NETLIST=$(1) EQUIV_NAME=$(2) EQUIV_SCAN=1 \
+  EQUIV_RTL="$(RTL_TOP_B)" EQUIV_HINTS=$(SYNTH_B)/stages
+
+.PHONY: equiv-b equiv-b-bad
+equiv-b: $(SYNTH_B)/1_synth.v
+	@$(call equiv_b,$(ECO_B)/final.v,opc_bridge_b)
+
+# The same netlist with the snoop change taken back must be found unequal
+EQUIV_B_BAD := tests/cases/equiv_b_bad
+equiv-b-bad: $(SYNTH_B)/1_synth.v
+	@test -s $(ECO_B)/final.v || { echo "$@: missing input $(ECO_B)/final.v"; exit 1; }
+	@mkdir -p $(BUILD)/checks/eco_b_bad
+	@python3 $(EQUIV_B_BAD)/undo_snoop.py --netlist $(ECO_B)/final.v --out $(BUILD)/checks/eco_b_bad/final_bad.v
+	@if $(call equiv_b,$(BUILD)/checks/eco_b_bad/final_bad.v,opc_bridge_b-bad) > $(BUILD)/checks/eco_b_bad/equiv.log 2>&1; then \
+	  cat $(BUILD)/checks/eco_b_bad/equiv.log; echo "$@: the check passed a bad case"; exit 1; fi
+	@cat $(BUILD)/checks/eco_b_bad/equiv.log
+	@grep -q "NOT-EQUIVALENT (exit 1)" $(BUILD)/checks/eco_b_bad/equiv.log || { echo "$@: failed for another reason"; exit 1; }
+	@echo "$@: rejected as expected"
