@@ -214,3 +214,12 @@ On ``bridge-route-16`` the same checks found the slices' port registers
 
 The chains are far from the 700 flops a chain that the plan aims at. The
 check does not judge their balance.
+
+Revision B
+----------
+
+Revision B of the top has four checks of its own, which hold the metal
+change to its RTL and to revision A: equivalence with the patched RTL, the
+final stage's slack and router report, every instance's master and place,
+and a layer comparison of the two GDS. The revision B notes describe them
+and give their results.

@@ -14,6 +14,7 @@ die-to-die bridge, and of its slice partition ``opc_slice``.
    integration
    design_review
    checks
+   revision_b
 
 * The design plan is the specification of the design, with its floorplan,
   clocking and power.
@@ -28,3 +29,5 @@ die-to-die bridge, and of its slice partition ``opc_slice``.
 * The design review keeps the faults found in the plan and their fixes.
 * The own checks notes describe the checks that the project runs beside
   the sign-off command, and their last results.
+* The revision B notes describe the top's metal-only change b, the spare
+  gates that it takes and the checks that hold it to revision A.

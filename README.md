@@ -33,7 +33,10 @@ only with no other traffic (review finding W3, 10 cycles). Each of the
 twelve sign-off runs now also plays its directed runs, so that a release,
 which counts the twelve alone, judges every scenario. Layout and sign-off
 figures come from the RTL of commit 67c6d69, bench figures from commit
-ceca7ae.
+ceca7ae. Revision B of the top (change b) is built as a metal-only change
+of the routed revision A and proved equal to its RTL, with its base layers
+unchanged (run bridge-eco-b-1, revision B notes). It has not been through
+sign-off, and the slice's change a is not built yet.
 
 | Target (specification) | Limit | Measured | Run or source |
 |---|---|---|---|
@@ -60,7 +63,7 @@ ceca7ae.
 | Router violations | 0 | slice 0, top 0 | slice-route-13, bridge-route-19 |
 | Mutants caught, all / control | >= 85% / 70% | top 27 of 30 / 20 of 20; slice 25 of 30 / 18 of 20 | bridge-signoff-6, slice-signoff-9 |
 | Coverage, lines and branches | >= 90% | top 99.6% / 99.0%, slice 99.7% / 99.6% | bridge-signoff-6, slice-signoff-9 |
-| Revision B, gates per change | <= 30 | top 8, slice about 85, counted on the RTL before freeze | `eco/` patches synthesized |
+| Revision B, gates per change | <= 30 | top 15 spare gates in the metal change (bridge-eco-b-1); slice about 85, counted on the RTL before freeze | revision B notes, `eco/` patches synthesized |
 
 ## RTL freeze and outline
 
@@ -104,6 +107,8 @@ checks of both levels. Other targets:
 | `make place` | both levels through detailed placement |
 | `make route` | both levels to GDS |
 | `make handoff` | both levels' hand-off views in `build/handoff/A`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode and the spare-cell map, with their checksums |
+| `make eco-b` | revision B of the top, the metal change on the routed revision A, in `build/opc_bridge_b`: database, DEF, netlist, SPEF, GDS and spare map |
+| `make equiv-b`, `make check-eco-b` | revision B's proof against the RTL with `eco/` applied, and its checks against revision A: slack and router report, cells, base layers of the GDS |
 | `make checks` | the own checks: flat timing, scan shift, four-state reset, measured targets |
 | `make bench` | the testbench's 27 runs in the simulator: the twelve of sign-off, each of which also plays its directed runs after its own scenario, those ten directed runs alone, three that time a snoop hit behind a read hit, a second hit or a forwarded read (one a listed miss), and two that probe inside the bridge |
 | `make model` | the Murphi protocol models (outside CI; installs rumur) |
