@@ -54,3 +54,4 @@ bridge-signoff-5,6_final,0.033,0.000,0.010,0,0,10275,whole sign-off on bridge-ro
 slice-route-13,6_final,0.041,0.000,0.011,0,0,3777,second early start for a snoop behind a queued job (case W2); 20221 cells; utilization 52.9%
 bridge-route-19,6_final,0.052,0.000,0.010,0,0,10275,egress order of cases W1 W2 W4 on slice-route-13; 35061 cells; utilization 39.0%; every own check passes
 bridge-eco-b-1,6_final,0.026,0.000,0.010,not reported,0,10275,revision B of the top: change b as a metal change of bridge-route-19; 15 spare gates; proved equal to the patched RTL; base layers unchanged; slack from the stage report, flat timing not run
+function-fold-1,function,,,,,,,twelve runs play the directed runs; no extra bench; mutants by the twelve: slice 25 of 30 (open), top 27 of 30; coverage unchanged

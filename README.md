@@ -61,7 +61,7 @@ sign-off, and the slice's change a is not built yet.
 | Channels between partitions | <= 10 um | 8.07 um | `make check-floorplan` |
 | Keep-out, cells and M1 to M4 routing | none | none | `make targets` |
 | Router violations | 0 | slice 0, top 0 | slice-route-13, bridge-route-19 |
-| Mutants caught, all / control | >= 85% / 70% | top 27 of 30 / 20 of 20; slice 25 of 30 / 18 of 20 | bridge-signoff-6, slice-signoff-9 |
+| Mutants caught, all / control | >= 85% / 70% | top 27 of 30 / 20 of 20; slice 25 of 30 / 18 of 20; the same by the twelve sign-off runs alone, which count at a release | bridge-signoff-6, slice-signoff-9, function-fold-1 |
 | Coverage, lines and branches | >= 90% | top 99.6% / 99.0%, slice 99.7% / 99.6% | bridge-signoff-6, slice-signoff-9 |
 | Revision B, gates per change | <= 30 | top 15 spare gates in the metal change (bridge-eco-b-1); slice about 85, counted on the RTL before freeze | revision B notes, `eco/` patches synthesized |
 
