@@ -30,6 +30,13 @@ $(ECO_RTL)/patched.txt: $(RTL_TOP) $(ECO_PATCHES_TOP)
 	@echo "$(ECO_PATCHES_TOP)" > $@
 $(RTL_TOP_B): $(ECO_RTL)/patched.txt
 
+# Revision B's design descriptions for sign-off take the patched RTL
+ECO_DESIGNS := $(BUILD)/eco/designs
+ECO_BENCH_DEFINES :=
+$(ECO_DESIGNS)/%_b.json: designs/%.json scripts/design_b.py $(ECO_RTL)/patched.txt
+	@mkdir -p $(@D)
+	@python3 scripts/design_b.py --design $< --rtl $(ECO_RTL) $(addprefix --define ,$(ECO_BENCH_DEFINES)) --out $@
+
 # CHECKSUMS
 # Stages depend on checksum files, which are rewritten only when the
 # checksum changes, so a stage is redone when an input's content changes and

@@ -158,10 +158,14 @@ images: $(foreach level,$(FLOW_LEVELS),doc/images/$(level).png)
 # HAND-OFF
 # What chip integration takes of each level: layout, abstract, one timing
 # view a corner, netlist, parasitics, constraints by mode and the map of
-# spare cells, with a list of checksums.
+# spare cells, with a list of checksums. Revision B's levels are the metal
+# changes laid out in folders of their own.
 HANDOFF_REVISION ?= A
 HANDOFF := $(BUILD)/handoff/$(HANDOFF_REVISION)
-handoff_inputs = $(foreach file,final.gds $(1).lef $(foreach corner,$(FLOW_CORNERS),$(1)_$(corner).lib) final.v final.spef spare_map.csv,$(BUILD)/$(1)/$(file))
+HANDOFF_FOLDER_A = $(BUILD)/$(1)
+HANDOFF_FOLDER_B = $(BUILD)/$(1)_b
+handoff_folder = $(call HANDOFF_FOLDER_$(HANDOFF_REVISION),$(1))
+handoff_inputs = $(foreach file,final.gds $(1).lef $(foreach corner,$(FLOW_CORNERS),$(1)_$(corner).lib) final.v final.spef spare_map.csv,$(call handoff_folder,$(1))/$(file))
 
 $(BUILD)/%/spare_map.csv: $(call flow_sum,$(BUILD)/%/6_final.odb flow/scripts/spare_map.tcl)
 	$(call flow_run,$*,spare_map,,spare_map)
@@ -169,30 +173,43 @@ $(BUILD)/%/spare_map.csv: $(call flow_sum,$(BUILD)/%/6_final.odb flow/scripts/sp
 
 .PHONY: handoff
 handoff: $(foreach level,$(FLOW_LEVELS),$(call handoff_inputs,$(level)))
+	$(if $(HANDOFF_FOLDER_$(HANDOFF_REVISION)),,$(error HANDOFF_REVISION is A or B))
 	@rm -rf $(HANDOFF)
-	@for level in $(FLOW_LEVELS); do \
-	  folder=$(HANDOFF)/$$level; mkdir -p $$folder; \
-	  cp $(BUILD)/$$level/final.gds $$folder/$$level.gds; \
-	  cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_*.lib $$folder/; \
-	  cp $(BUILD)/$$level/final.v $$folder/$$level.v; \
-	  cp $(BUILD)/$$level/final.spef $$folder/$$level.spef; \
-	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $$folder/; \
-	  cp $(BUILD)/$$level/spare_map.csv $$folder/$${level}_spare_map.csv; \
-	done
+	@$(foreach level,$(FLOW_LEVELS),set -e; \
+	  source=$(call handoff_folder,$(level)); folder=$(HANDOFF)/$(level); mkdir -p $$folder; \
+	  cp $$source/final.gds $$folder/$(level).gds; \
+	  cp $$source/$(level).lef $$source/$(level)_*.lib $$folder/; \
+	  cp $$source/final.v $$folder/$(level).v; \
+	  cp $$source/final.spef $$folder/$(level).spef; \
+	  cp constraints/$(level)_func.sdc constraints/$(level)_shift.sdc $$folder/; \
+	  cp $$source/spare_map.csv $$folder/$(level)_spare_map.csv;)
 	@cd $(HANDOFF) && find . -type f ! -name checksums.md5 | sort | xargs md5sum > checksums.md5
 	@echo "handoff: revision $(HANDOFF_REVISION) in $(HANDOFF), $$(($$(wc -l < $(HANDOFF)/checksums.md5))) files"
 
 # SIGN-OFF
-# Every level rebuilt to GDS, then the sign-off command on each, the slice
-# first, since the top's run reads the slice's. Both run even when the
-# slice fails, and the target fails if either does.
+# Every level of both revisions rebuilt to GDS, then the sign-off command on
+# each, the slice before the top, since the top's run reads the slice's. All
+# run even when one fails, and the target fails if any does. Revision B's
+# own checks hold its layout to revision A's and prove it against its RTL.
 SIGNOFF_JOBS ?= 8
-signoff: route-slice route-bridge
+SIGNOFF_A := opc_slice opc_bridge
+SIGNOFF_B := opc_bridge_b
+SIGNOFF_INPUTS_B = eco-b $(ECO_DESIGNS)/opc_bridge_b.json $(SYNTH_B)/1_synth.v
+
+.PHONY: signoff signoff-a signoff-b
+signoff: signoff-a signoff-b
+
+signoff-a: route-slice route-bridge
 	@status=0; \
-	signoff run signoff/opc_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/opc_bridge.toml -j $(SIGNOFF_JOBS) || status=1; \
+	for config in $(SIGNOFF_A); do signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) || status=1; done; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory checks-bad || status=1; \
+	exit $$status
+
+signoff-b: $(SIGNOFF_INPUTS_B)
+	@status=0; \
+	for config in $(SIGNOFF_B); do signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) || status=1; done; \
+	$(MAKE) --no-print-directory equiv-b equiv-b-bad check-eco-b check-eco-b-bad || status=1; \
 	exit $$status
 
 # FLOORPLAN AND SCAN CHECK
@@ -261,7 +278,9 @@ ci-place: $(BUILD)/opc_slice/$(FLOW_CI_STAGE).odb
 # empty, the change takes revision A as it stands, without asking make to
 # bring it up to date first.
 ECO_B_BASE ?= $(BUILD)/opc_bridge/6_final.odb $(FLOW_BLOCK_VIEWS_opc_bridge)
-ECO_B_ENV := LEVEL=opc_bridge BASE_RESULTS=$(BUILD)/opc_bridge FLOW_SDC=constraints/opc_bridge_flow.sdc
+ECO_BLOCKS_opc_slice :=
+ECO_BLOCKS_opc_bridge :=
+ECO_B_ENV := LEVEL=opc_bridge BASE_RESULTS=$(BUILD)/opc_bridge FLOW_SDC=constraints/opc_bridge_flow.sdc $(ECO_BLOCKS_opc_bridge)
 
 $(ECO_B)/6_final.odb: $(call flow_sum,flow/scripts/eco_top_b.tcl $(call flow_common,opc_bridge) $(ECO_B_BASE))
 	$(call flow_run,opc_bridge_b,eco_top_b,$(ECO_B_ENV),6_final)
@@ -277,6 +296,18 @@ $(ECO_B)/final.gds: $(if $(ECO_B_BASE),$(BUILD)/opc_slice/final.gds)
 
 .PHONY: eco-b
 eco-b: $(foreach file,6_final.odb final.def final.v final.spef final.gds spare_map.csv,$(ECO_B)/$(file))
+
+# Revision B's views, written as revision A's, one corner a session
+define flow_view_b
+$$(BUILD)/$(1)_b/$(1)_$(2).lib: $$(call flow_sum,$$(BUILD)/$(1)_b/6_final.odb flow/scripts/views.tcl $$(call flow_common,$(1)))
+	$$(call flow_run,$(1)_b,views,LEVEL=$(1) FLOW_SDC=constraints/$(1)_flow.sdc $$(ECO_BLOCKS_$(1)) CORNER=$(2) VIEW_SDC=constraints/$(1)_func.sdc,views_$(2))
+endef
+$(foreach level,$(FLOW_LEVELS),$(foreach corner,$(FLOW_CORNERS),$(eval $(call flow_view_b,$(level),$(corner)))))
+define flow_view_files_b
+$$(BUILD)/$(1)_b/$(1).lef $$(BUILD)/$(1)_b/$(1)_port_latency_SS.txt: $$(BUILD)/$(1)_b/$(1)_SS.lib
+	@test -f $$@
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_view_files_b,$(level))))
 
 # REVISION B CHECKS
 # Each reads both revisions and builds neither: a missing input fails. The

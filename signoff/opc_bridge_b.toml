@@ -1,0 +1,24 @@
+include = "signoff/opc_bridge_common.toml"
+design = "build/eco/designs/opc_bridge_b.json"
+
+# Revision B is the metal change of the routed revision A. The proof takes
+# the patched RTL's own synthesis, which is not laid out.
+[files]
+synth = "build/synth/opc_bridge_b/1_synth.v"
+def = "build/opc_bridge_b/final.def"
+gds = "build/opc_bridge_b/final.gds"
+
+[frozen]
+start = "build/opc_bridge/final.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["V0", "M1"]
+reason = "revision B is metal-only: spare gates are rewired above M1, and no cell is added, moved or resized"
+
+# HARDENED SLICE
+# Revision B's slice, the metal change of the routed revision A slice.
+[[macro]]
+name = "opc_slice"
+lef = "build/opc_slice_b/opc_slice.lef"
+gds = "build/opc_slice_b/final.gds"
+lib = { slow = "build/opc_slice_b/opc_slice_SS.lib", typical = "build/opc_slice_b/opc_slice_TT.lib", fast = "build/opc_slice_b/opc_slice_FF.lib" }
+report = "build/signoff/opc_slice_b/report.json"
