@@ -9,7 +9,7 @@ LEVELS := opc_slice opc_bridge
 RTL_COMMON := rtl/common/opc_pkg.sv $(filter-out rtl/common/opc_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
 RTL_SLICE  := $(RTL_COMMON) $(sort $(wildcard rtl/slice/*.sv))
 RTL_TOP    := $(RTL_SLICE) $(sort $(wildcard rtl/top/*.sv))
-SRAM_MODELS := $(sort $(wildcard sim/macros/*.sv))
+SRAM_MODELS := sim/macros/sram_fault_pkg.sv $(filter-out sim/macros/sram_fault_pkg.sv,$(sort $(wildcard sim/macros/*.sv)))
 
 .PHONY: all bench synth floorplan place model signoff clean
 all: place

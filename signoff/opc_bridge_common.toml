@@ -67,14 +67,17 @@ load_ff = 10.0
 # MACROS
 # The project's own models stand in for the kit's, which are an empty stub
 # (fakeram7_64x256), have other ports (fakeregfile_64x64) or OR their writes
-# (fakeram_256x128).
+# (fakeram_256x128). The tag register file's model takes bit flips from the
+# testbench through a package that is listed with it, so that every
+# simulation of the model compiles the package. Without a flip request the
+# model behaves as the macro.
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/macros/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["sim/macros/fakeregfile_64x64.sv"]
+model = ["sim/macros/sram_fault_pkg.sv", "sim/macros/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"

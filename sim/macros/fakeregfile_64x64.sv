@@ -11,10 +11,21 @@ module fakeregfile_64x64 (
   input  logic [63:0] wmask_in
 );
 
+  import sram_fault_pkg::*;
+
   logic [63:0] mem [64];
+  int unsigned flip_served;    // last flip request taken
 
   // WRITE PORT
+  // A flip that the testbench requests lands on the next write clock edge. A write to the
+  // same row in that edge wins.
   always_ff @(posedge wclk) begin
+    if (flip_served !== regfile_flip_request) begin
+      flip_served <= regfile_flip_request;
+      if ((mem[regfile_flip_row] & regfile_flip_mask) == regfile_flip_value) begin
+        mem[regfile_flip_row] <= mem[regfile_flip_row] ^ regfile_flip_bits;
+      end
+    end
     if (wen_in) begin
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
     end
