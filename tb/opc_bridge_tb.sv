@@ -14,6 +14,11 @@ module opc_bridge_tb;
   localparam logic [7:0] REG_CNT_PROTO  = 8'h08;
   localparam logic [7:0] REG_LOST_WAY   = 8'h09;
 
+  // TAG ENTRY
+  // {check bits, presence, state, tag}, as the slice stores it in its tag register files
+  localparam int          TAG_ENTRY_W = 50;
+  localparam logic [63:0] TAG_MATCH   = 64'h0000_007F_FFFF_FFFF;   // state and tag
+
   // CLOCKS AND RESETS
   real   period_ns;
   string test;
@@ -479,7 +484,10 @@ module opc_bridge_tb;
       "back_to_back":   scenarios.push_back("response_drain");
       "snoop_burst":    scenarios.push_back("snoop_shared_credits");
       "resources":      scenarios.push_back("forward_slots");
-      "tag_ecc":        scenarios.push_back("replay_odd_slot");
+      "tag_ecc": begin
+        scenarios.push_back("replay_odd_slot");
+        scenarios.push_back("tag_soft_error");
+      end
       "writeback_race": scenarios.push_back("wb_overtake");
       default: ;
     endcase
@@ -523,6 +531,7 @@ module opc_bridge_tb;
       "two_hits_one_slice":   run_two_hits_one_slice();
       "read_miss_snoop_miss_hit": run_read_miss_snoop_miss_hit();
       "replay_odd_slot":      run_replay_odd_slot();
+      "tag_soft_error":       run_tag_soft_error();
       default: begin
         sb.fail($sformatf("unknown test %s", name));
         end_bench();
@@ -2416,6 +2425,74 @@ module opc_bridge_tb;
       if (!sb.owned(poisoned) || !sb.owned(missed))
         sb.fail($sformatf("set %0d of slice 0 lost a line after the replay from slot %0d", set, slot));
     end
+    finish_test();
+  endtask
+
+  // Inverts one bit of the stored tag entry of an Owned line, in whichever slice and way holds
+  // it. The flip lands on the next clock edge, with the bridge idle.
+  task automatic flip_tag_bit(input logic [41:0] a, input int position);
+    @(negedge core_clk);
+    sram_fault_pkg::regfile_flip_row   = a[5:0];
+    sram_fault_pkg::regfile_flip_mask  = TAG_MATCH;
+    sram_fault_pkg::regfile_flip_value = {25'd0, MOESI_O, a[41:6]};
+    sram_fault_pkg::regfile_flip_bits  = 64'd1 << position;
+    sram_fault_pkg::regfile_flip_request++;
+    repeat (2) @(posedge core_clk);
+    sb.poison[a] = 1;
+  endtask
+
+  // A single-bit soft error in each bit of the tag entry (tag, state, presence and check bits),
+  // spread over every way of every slice. Each is met by a snoop or a mesh read of its line, or
+  // by a snoop of another line of its set, and the line must hit after the correction and again
+  // once the corrected entry is written back.
+  task automatic run_tag_soft_error();
+    logic [41:0] pool [$];
+    logic [41:0] a;
+    logic [41:0] neighbour;
+    int hits;
+    start_bridge(2'd1);
+
+    // Owned lines in the four ways of set 17 of every slice
+    for (int way = 0; way < 4; way++) begin
+      for (int s = 0; s < 4; s++) begin
+        a = sb.fresh_line(s, 17);
+        allocate(a);
+        pool.push_back(a);
+      end
+    end
+
+    for (int position = 0; position < TAG_ENTRY_W; position++) begin
+      a = pool[position % 16];
+      neighbour = pool[(position + 4) % 16];
+      flip_tag_bit(a, position);
+      case (position % 3)
+        0: begin
+          hits = sb.n_hit;
+          snoop_wait(a, 0, -1, 0);
+          if (sb.n_hit != hits + 1) sb.fail($sformatf("snoop of %h did not hit after an error in bit %0d of its tag entry", a, position));
+        end
+        1: begin
+          hits = sb.n_request_hit;
+          request_wait(a, 0, 0);
+          if (sb.n_request_hit != hits + 1) sb.fail($sformatf("mesh read of %h did not hit after an error in bit %0d of its tag entry", a, position));
+        end
+        default: begin
+          // The model ties the error to the line, but the snoop of the other way meets it first.
+          hits = sb.n_hit;
+          snoop_wait(neighbour, 0, -1, 0);
+          if (sb.n_hit != hits + 1) sb.fail($sformatf("snoop of %h did not hit beside an error in bit %0d of the tag entry of %h", neighbour, position, a));
+          sb.cnt_sbe++;
+          sb.poison.delete(a);
+        end
+      endcase
+      if (position == 0) reg_expect(REG_CNT_SBE, 16'd1, 16'hFFFF);
+
+      // the corrected entry, written back
+      hits = sb.n_hit;
+      snoop_wait(a, 0, -1, 0);
+      if (sb.n_hit != hits + 1) sb.fail($sformatf("snoop of %h did not hit once bit %0d of its tag entry was corrected", a, position));
+    end
+    $display("tag_soft_error: %0d single-bit errors corrected", sb.cnt_sbe);
     finish_test();
   endtask
 
