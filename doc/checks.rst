@@ -215,6 +215,64 @@ On ``bridge-route-16`` the same checks found the slices' port registers
 The chains are far from the 700 flops a chain that the plan aims at. The
 check does not judge their balance.
 
+Testbench
+---------
+
+The sign-off command runs the testbench's twelve runs on the RTL, on both
+netlists, for coverage and for mutants. Each of the twelve plays its own
+scenario and then, after a reset of both domains, the directed runs that
+belong with it, so that a release, which counts the twelve alone, judges
+every directed scenario. ``make bench`` runs the twelve, each directed run
+alone, and five runs that only it plays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off run
+     - Directed runs that it also plays
+   * - ``snoop_hit``
+     - ``miss_then_hit``, ``request_then_hit``
+   * - ``transactions``
+     - ``request_phase``
+   * - ``core_reset``
+     - ``stale_snoop_answer``
+   * - ``ring_reset``
+     - ``ring_reset_pass``
+   * - ``back_to_back``
+     - ``response_drain``
+   * - ``snoop_burst``
+     - ``snoop_shared_credits``
+   * - ``resources``
+     - ``forward_slots``
+   * - ``tag_ecc``
+     - ``replay_odd_slot``, ``tag_soft_error``
+   * - ``writeback_race``
+     - ``wb_overtake``
+
+``ring_core_reset`` and ``slice_rate`` time or measure by signals inside
+the bridge, which the sign-off bench may not reach. ``hit_behind_read_hit``,
+``two_hits_one_slice`` and ``read_miss_snoop_miss_hit`` time a snoop hit
+behind other traffic, and ``two_hits_one_slice`` stays a listed miss
+(design review W3).
+
+ECC_INJECT inverts only check bits, so it never puts a wrong data bit into
+a tag entry, and the correction of a data bit is reached only through the
+SRAM model. The model of ``fakeregfile_64x64`` takes a flip request from
+the package ``sram_fault_pkg``, which stands beside it in ``sim/macros/``
+and is compiled wherever the model is. On the next clock edge it inverts
+the requested bits of a given row in every instance whose row matches a
+mask and value. The model has no instance name, so the bench matches the
+state and tag fields of an Owned line, which exactly one entry of one
+slice holds. Without a request the model behaves as the macro, also in the
+gate-level, four-state and scan simulations.
+
+``tag_soft_error`` plants one single-bit error in each of the 50 bits of a
+tag entry (tag, state, presence and check bits), spread over every way of
+every slice. A snoop or a mesh read of the line, or a snoop of another line
+of its set, meets the error. The line must then hit with its data, and hit
+again once the corrected entry has been written back, and CNT_SBE must
+count every error.
+
 Revision B
 ----------
 

@@ -23,13 +23,15 @@ are routed clean on the frozen outline (slice-route-13 and
 bridge-route-19), and every project check passes on them. The whole
 sign-offs end SIGNOFF OPEN at both levels: the slice with only its mutant
 draw open (slice-signoff-9), the top with 26 passed and power, IR drop and
-levels open (bridge-signoff-6). What stays open is in `signoff/pending` and
-in the table below: the slice's mutant draw (25 of 30; the five survivors
-change nothing at the ports), the top's power and IR drop, which the
-command does not measure because the top's limits name macros that stand
-only inside the slice, and one directed run that holds a second snoop hit
-to 9 cycles behind other traffic, where the specification asks 9 cycles
-only with no other traffic (review finding W3, 10 cycles). Each of the
+levels open (bridge-signoff-6). A later directed run plants data-bit errors
+in the tag entries and catches one more mutant, so the slice's draw now
+reaches 26 of 30 in its functional checks (slice-function-se-1). The
+slice's whole sign-off has not been run again since. What stays open is in
+`signoff/pending` and in the table below: the top's power and IR drop,
+which the command does not measure because the top's limits name macros
+that stand only inside the slice, and one directed run that holds a second
+snoop hit to 9 cycles behind other traffic, where the specification asks 9
+cycles only with no other traffic (review finding W3, 10 cycles). Each of the
 twelve sign-off runs now also plays its directed runs, so that a release,
 which counts the twelve alone, judges every scenario. Layout and sign-off
 figures come from the RTL of commit 67c6d69, bench figures from commit
@@ -61,7 +63,7 @@ sign-off, and the slice's change a is not built yet.
 | Channels between partitions | <= 10 um | 8.07 um | `make check-floorplan` |
 | Keep-out, cells and M1 to M4 routing | none | none | `make targets` |
 | Router violations | 0 | slice 0, top 0 | slice-route-13, bridge-route-19 |
-| Mutants caught, all / control | >= 85% / 70% | top 27 of 30 / 20 of 20; slice 25 of 30 / 18 of 20; the same by the twelve sign-off runs alone, which count at a release | bridge-signoff-6, slice-signoff-9, function-fold-1 |
+| Mutants caught, all / control | >= 85% / 70% | top 27 of 30 / 20 of 20; slice 26 of 30 / 18 of 20; each by the twelve sign-off runs alone, which count at a release | bridge-signoff-6, function-fold-1, slice-function-se-1 |
 | Coverage, lines and branches | >= 90% | top 99.6% / 99.0%, slice 99.7% / 99.6% | bridge-signoff-6, slice-signoff-9 |
 | Revision B, gates per change | <= 30 | top 15 spare gates in the metal change (bridge-eco-b-1); slice about 85, counted on the RTL before freeze | revision B notes, `eco/` patches synthesized |
 
@@ -110,7 +112,7 @@ checks of both levels. Other targets:
 | `make eco-b` | revision B of the top, the metal change on the routed revision A, in `build/opc_bridge_b`: database, DEF, netlist, SPEF, GDS and spare map |
 | `make equiv-b`, `make check-eco-b` | revision B's proof against the RTL with `eco/` applied, and its checks against revision A: slack and router report, cells, base layers of the GDS |
 | `make checks` | the own checks: flat timing, scan shift, four-state reset, measured targets |
-| `make bench` | the testbench's 27 runs in the simulator: the twelve of sign-off, each of which also plays its directed runs after its own scenario, those ten directed runs alone, three that time a snoop hit behind a read hit, a second hit or a forwarded read (one a listed miss), and two that probe inside the bridge |
+| `make bench` | the testbench's 28 runs in the simulator: the twelve of sign-off, each of which also plays its directed runs after its own scenario, those eleven directed runs alone, three that time a snoop hit behind a read hit, a second hit or a forwarded read (one a listed miss), and two that probe inside the bridge |
 | `make model` | the Murphi protocol models (outside CI; installs rumur) |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks |
 
@@ -126,7 +128,7 @@ step. `build/` may be a link to a cache folder.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog: `common/` (package, synchronizers, SRAM wrappers), `slice/`, `top/` |
-| `sim/macros/` | behavioural models of the three SRAM macros |
+| `sim/macros/` | behavioural models of the three SRAM macros, and the package through which the testbench plants bit flips in the tag register file |
 | `tb/` | the self-checking top-level testbench and its reference model |
 | `model/` | Murphi models of the protocol, the slice pipeline and the ring crossing |
 | `constraints/` | SDC by level and mode |
