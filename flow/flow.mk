@@ -278,9 +278,7 @@ ci-place: $(BUILD)/opc_slice/$(FLOW_CI_STAGE).odb
 # empty, the change takes revision A as it stands, without asking make to
 # bring it up to date first.
 ECO_B_BASE ?= $(BUILD)/opc_bridge/6_final.odb $(FLOW_BLOCK_VIEWS_opc_bridge)
-ECO_BLOCKS_opc_slice :=
-ECO_BLOCKS_opc_bridge :=
-ECO_B_ENV := LEVEL=opc_bridge BASE_RESULTS=$(BUILD)/opc_bridge FLOW_SDC=constraints/opc_bridge_flow.sdc $(ECO_BLOCKS_opc_bridge)
+ECO_B_ENV := LEVEL=opc_bridge BASE_RESULTS=$(BUILD)/opc_bridge FLOW_SDC=constraints/opc_bridge_flow.sdc
 
 $(ECO_B)/6_final.odb: $(call flow_sum,flow/scripts/eco_top_b.tcl $(call flow_common,opc_bridge) $(ECO_B_BASE))
 	$(call flow_run,opc_bridge_b,eco_top_b,$(ECO_B_ENV),6_final)
@@ -300,7 +298,7 @@ eco-b: $(foreach file,6_final.odb final.def final.v final.spef final.gds spare_m
 # Revision B's views, written as revision A's, one corner a session
 define flow_view_b
 $$(BUILD)/$(1)_b/$(1)_$(2).lib: $$(call flow_sum,$$(BUILD)/$(1)_b/6_final.odb flow/scripts/views.tcl $$(call flow_common,$(1)))
-	$$(call flow_run,$(1)_b,views,LEVEL=$(1) FLOW_SDC=constraints/$(1)_flow.sdc $$(ECO_BLOCKS_$(1)) CORNER=$(2) VIEW_SDC=constraints/$(1)_func.sdc,views_$(2))
+	$$(call flow_run,$(1)_b,views,LEVEL=$(1) FLOW_SDC=constraints/$(1)_flow.sdc CORNER=$(2) VIEW_SDC=constraints/$(1)_func.sdc,views_$(2))
 endef
 $(foreach level,$(FLOW_LEVELS),$(foreach corner,$(FLOW_CORNERS),$(eval $(call flow_view_b,$(level),$(corner)))))
 define flow_view_files_b

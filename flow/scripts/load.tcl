@@ -1,9 +1,6 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set level $::env(LEVEL)
 set results $::env(RESULTS)
-
-# Revision B's top reads the slice's revision B views
-set block_suffix [expr {[info exists ::env(BLOCK_SUFFIX)] ? $::env(BLOCK_SUFFIX) : ""}]
 source flow/settings/$level.tcl
 
 # KIT
@@ -22,7 +19,7 @@ proc read_lefs {} {
     read_lef $platform/lef/$macro.lef
   }
   foreach block $::block_masters {
-    read_lef [file dirname $results]/$block$::block_suffix/$block.lef
+    read_lef [file dirname $results]/$block/$block.lef
   }
 }
 
@@ -40,7 +37,7 @@ proc read_libs {corner {scene ""}} {
     read_liberty {*}$options $platform/lib/NLDM/$macro.lib
   }
   foreach block $::block_masters {
-    read_liberty {*}$options [file dirname $results]/$block$::block_suffix/${block}_$corner.lib
+    read_liberty {*}$options [file dirname $results]/$block/${block}_$corner.lib
   }
 }
 
