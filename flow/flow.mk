@@ -158,12 +158,12 @@ images: $(foreach level,$(FLOW_LEVELS),doc/images/$(level).png)
 # HAND-OFF
 # What chip integration takes of each level: layout, abstract, one timing
 # view a corner, netlist, parasitics, constraints by mode and the map of
-# spare cells, with a list of checksums. Revision B's levels are the metal
-# changes laid out in folders of their own.
+# spare cells, with a list of checksums. Revision B's top is the metal
+# change laid out in a folder of its own, and its slice is revision A's.
 HANDOFF_REVISION ?= A
 HANDOFF := $(BUILD)/handoff/$(HANDOFF_REVISION)
 HANDOFF_FOLDER_A = $(BUILD)/$(1)
-HANDOFF_FOLDER_B = $(BUILD)/$(1)_b
+HANDOFF_FOLDER_B = $(BUILD)/$(1)$(if $(filter opc_bridge,$(1)),_b)
 handoff_folder = $(call HANDOFF_FOLDER_$(HANDOFF_REVISION),$(1))
 handoff_inputs = $(foreach file,final.gds $(1).lef $(foreach corner,$(FLOW_CORNERS),$(1)_$(corner).lib) final.v final.spef spare_map.csv,$(call handoff_folder,$(1))/$(file))
 
@@ -295,17 +295,17 @@ $(ECO_B)/final.gds: $(if $(ECO_B_BASE),$(BUILD)/opc_slice/final.gds)
 .PHONY: eco-b
 eco-b: $(foreach file,6_final.odb final.def final.v final.spef final.gds spare_map.csv,$(ECO_B)/$(file))
 
-# Revision B's views, written as revision A's, one corner a session
+# Revision B's views of the top, written as revision A's, one corner a session
 define flow_view_b
 $$(BUILD)/$(1)_b/$(1)_$(2).lib: $$(call flow_sum,$$(BUILD)/$(1)_b/6_final.odb flow/scripts/views.tcl $$(call flow_common,$(1)))
 	$$(call flow_run,$(1)_b,views,LEVEL=$(1) FLOW_SDC=constraints/$(1)_flow.sdc CORNER=$(2) VIEW_SDC=constraints/$(1)_func.sdc,views_$(2))
 endef
-$(foreach level,$(FLOW_LEVELS),$(foreach corner,$(FLOW_CORNERS),$(eval $(call flow_view_b,$(level),$(corner)))))
+$(foreach corner,$(FLOW_CORNERS),$(eval $(call flow_view_b,opc_bridge,$(corner))))
 define flow_view_files_b
 $$(BUILD)/$(1)_b/$(1).lef $$(BUILD)/$(1)_b/$(1)_port_latency_SS.txt: $$(BUILD)/$(1)_b/$(1)_SS.lib
 	@test -f $$@
 endef
-$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_view_files_b,$(level))))
+$(eval $(call flow_view_files_b,opc_bridge))
 
 # REVISION B CHECKS
 # Each reads both revisions and builds neither: a missing input fails. The
