@@ -1,15 +1,22 @@
-Revision B of the top
-=====================
+Revision B
+==========
 
-Revision B of ``opc_bridge`` carries change b of the plan: requests and
-snoops leave the last four shared egress credits to responses. The RTL
-change is ``eco/top_b.patch`` on ``opc_egress_credits``. We build it as a
-metal-only change of the routed revision A. Spare gates are rewired by
-script, no cell is added, moved or resized, and only the nets whose pins
-changed are routed again. The slice's change a is not part of this note.
+Revision B carries the two metal-only changes of the plan (Spare cells and
+revision B). Change b of the top is built as a metal change of the routed
+revision A: spare gates are rewired by script, no cell is added, moved or
+resized, and only the nets whose pins changed are routed again. Change a of
+the slice needs more than twice the 30 spare cells that a change may take,
+so it is not built. Its count and the cones behind it are given below.
+
+Change b of the top
+-------------------
+
+Revision B of ``opc_bridge`` carries change b: requests and snoops leave
+the last four shared egress credits to responses. The RTL change is
+``eco/top_b.patch`` on ``opc_egress_credits``.
 
 The change
-----------
+~~~~~~~~~~
 
 The credit block keeps six-bit counts of held credits: ``held[0]`` for
 requests, ``held[1]`` for snoops, ``held[2]`` for responses and ``held[3]``
@@ -38,7 +45,7 @@ carries data may still take the last shared credits. The metal change
 follows the patch exactly, this case included.
 
 Where the change lands in the netlist
--------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Synthesis flattened the top and kept only the registers' names. We found
 the three outputs by simulating every net whose inputs are the credit
@@ -71,7 +78,7 @@ or when the high bits ``held[3][5:3]``, ``held[0][5:1]`` and ``held[3][1]``
 are all clear and not both ``held[3][0]`` and ``held[0][0]`` are set.
 
 The patch
----------
+~~~~~~~~~
 
 Fifteen spare gates, against the limit of 30. The table names each output
 net, the spare that the stage chose and the function, with ``h`` for
@@ -136,7 +143,7 @@ needed. The replaced nets ``_21181_``, ``_21206_`` and
 stay in place without function.
 
 The stage
----------
+~~~~~~~~~
 
 ``make eco-b`` runs ``flow/scripts/eco_top_b.tcl`` on revision A's
 ``6_final.odb`` and writes ``6_final.odb``, ``final.def``, ``final.v``,
@@ -168,7 +175,7 @@ change to revision A redoes revision B. Set empty, the stage takes
 revision A as it stands without asking make to bring it up to date.
 
 Checks
-------
+~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -214,7 +221,7 @@ moves 0.1 um along its length, and the comparison finds its two ends
 (0.0018 um2) and nothing else.
 
 Results
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -259,6 +266,209 @@ snoop path above and 94 and 111 ps from the worst paths through the two
 request pins, because the spares are the kit's weakest gates. The run
 record ``bridge-eco-b-1`` has the figures.
 
+Change a of the slice
+---------------------
+
+Change a lets a slice answer a snoop whose line matches a write-back that
+still waits for ``COMP_WB``. Revision A retries it. Revision B answers with
+``SNP_RESP_DATA`` in state SC from the write-back's buffer rows once both
+rows are written, and the write-back stays in flight (interface
+specification, Slice transactions). A match on an entry whose rows are not
+yet written is still retried, and an entry is not freed while a read of its
+rows is queued. The RTL change is ``eco/slice_b.patch``. It needs at least
+59 spare cells, so ``make`` does not apply it and no metal change is built.
+
+The change
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Revision A
+     - Revision B
+   * - Accept in S1
+     - retried on any tracker match
+     - retried on a match of an entry whose rows are not written
+       (``lookup_retry``)
+   * - Tracker in S1
+     - ``reading`` set by a write-back's read
+     - also set for the matched entry when the snoop is accepted
+       (``lookup_take``)
+   * - Job arbitration
+     - forward slots, write-backs and request messages wait while S2 holds
+       a snoop or the hit queue a job
+     - they also wait in the cycle in which an answer is accepted
+   * - S2 registers
+     - ``s2_match`` (always 0 for an accepted snoop)
+     - ``s2_match`` marks the answer, ``s2_match_entry`` holds the matched
+       entry
+   * - Outcome in S2
+     - tag outcomes for every snoop
+     - the answer pushes a ``KIND_BUF_D2D`` job with the entry's row pair,
+       ``SNP_RESP_DATA``, state SC and presence 0, and gives back its
+       forward slot and tracker entry. The tag outcomes are off for it
+   * - Tag error in the set
+     - a single-bit error replays the snoop, a double-bit error answers
+       ``SNP_RESP_ERR``
+     - the answer is neither replayed nor turned into ``SNP_RESP_ERR``. The
+       corrected entry is written back, a double-bit error still
+       invalidates the way, and both are counted as before
+   * - Start request (``d2d_out_waiting[1]``)
+     - hit queue head of kind ``KIND_ARR_D2D`` or ``KIND_HDR_D2D``
+     - also ``KIND_BUF_D2D``
+
+The mark is set in S1, so a ``COMP_WB`` that arrives while the answer is in
+S2 cannot free the entry. The end of a write-back's read clears the same
+bit, which is why no job below the hit queue starts in the cycle in which
+an answer is taken. From the next cycle on the answer is in S2 and holds
+them anyway. Note that the interface specification does not say which
+rule wins when an answered snoop meets a double-bit error in its set. The
+patch answers with the data, as the first version did.
+
+The patch replaces a first version written before RTL freeze. We found two
+faults in that version and changed two of its choices:
+
+* An answered snoop that met a single-bit tag error was not replayed, but
+  the syndrome went to the tag write only on a replay. The entry was then
+  written back uncorrected with good check bits, so the error became a
+  wrong tag or state. The syndrome now comes with every single-bit error.
+* The hit queue's head asks the egress for a response start only for
+  ``KIND_ARR_D2D`` and ``KIND_HDR_D2D``. An answer that waited at the head
+  past its snoop's early starts would never have been started, and the hit
+  queue would have stopped for good. The request now includes
+  ``KIND_BUF_D2D``.
+* The first version set the mark in S2 through the read queue's index. A
+  ``COMP_WB`` in the snoop's own cycle then freed the entry while the
+  answer was in S2, and only the hit queue's order kept the rows intact.
+* The first version retried a match while a read of the entry's rows was
+  queued, and held the write-back back meanwhile. With the mark set in S1
+  and the lower jobs held for that one cycle, neither is needed. The
+  same-set hazard keeps a second snoop of the line out while an answer is
+  in S2 or in the hit queue, and a match is answered while another read of
+  the rows is under way, as the specification allows.
+
+Where the change would land in the netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We matched the RTL's signals to the nets of revision A's routed netlist
+(``slice-route-13``) as for change b, by simulating the netlist and a
+gate-level elaboration of the RTL with the same register, port and macro
+values. The stimulus made snoop and line addresses equal and tag words
+correct often enough to exercise matches, hits and tag errors.
+
+* The snoop's match vector exists per entry: ``_18472_``, ``_18264_``,
+  ``_18318_``, ``_18375_``, ``_18433_``, ``_18128_`` and ``_18206_`` for
+  entries 0 and 2 to 7, and only the complement ``_18522_`` for entry 1.
+* ``tracker_match`` is ``_18539_`` (OR5 ``_34477_``). It reaches the accept
+  gate ``_34607_`` through the inverter ``_34478_`` and the ``s2_match``
+  input multiplexer ``_35533_``, and nothing else.
+* The ``rows_written`` flops give only QN (``_03992_`` to ``_03999_``),
+  which is the polarity that the retry needs.
+* ``reading`` and ``sent`` of an entry are set by one grant decode
+  (``_19708_``, ``_19710_``, ``_19714_``, ``_19716_``, ``_19719_``,
+  ``_19721_``, ``_19723_``, ``_19725_``), the write-back grant with
+  ``wb_index`` equal to the entry. The answer must not set ``sent``, so
+  each entry needs a term of its own in front of its ``reading`` flop.
+* No net carries the index of the matched entry. The free-entry index
+  (``_11861_``, ``_11868_``, ``_18992_``) shares its inputs with the
+  free-entry check (``_25311_`` to ``_25314_``), so steering it to the
+  matched entry would cost two gates an entry.
+* The hit queue's job bits are nets shared by its four entries and the
+  bypass (row pair ``_07257_``, ``_07285_``, ``_07310_``). Kind, state and
+  presence are built from several copies of ``s2_snoop`` and ``s2_unique``
+  and from ``snoop_error`` (``_07247_``).
+
+The count
+~~~~~~~~~
+
+Each cone is counted in the spare kinds of the slice (AOI22, BUF, INV,
+NAND2, NOR2 and the SDFH scan flop), flops included. The first four rows
+are counted gate by gate, and their gates were simulated against the
+patched RTL. The others are the least that their nets allow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cone
+     - Spare cells
+   * - Retry of a match on an entry with unwritten rows: an inverter on
+       ``_18522_``, four AOI22 that pair two entries' matches with their
+       ``rows_written`` QN, two NAND2 and a NOR2, into ``_34607_/A``
+     - 8
+   * - Index of the matched entry: three OR4 of the match nets (two NOR2
+       and a NAND2 each, with the NOR2 of entries 6 and 7 shared) and three
+       spare flops
+     - 11
+   * - ``reading`` mark: per entry an AOI22 of the accept (``_18669_``)
+       with the entry's match and of the grant decode, and an inverter,
+       into the two decode pins of the ``reading`` flop's OA331
+     - 16
+   * - Lower jobs held while an answer is taken: a NAND2 of the accept
+       and ``tracker_match``, and a NAND2 with the old ``~a_maybe``
+       (``_05948_``) whose output takes the loads of ``a_maybe``
+     - 2
+   * - Answer decode from ``s2_valid``, ``s2_snoop`` and ``s2_match``, with
+       its complement
+     - 4
+   * - No replay for an answer: ``squash`` (``_08672_``) gated on the way
+       to ``s2_live`` and the replay control
+     - 1
+   * - Tag outcomes off for an answer: error, hits, miss, slot setup and
+       entry arm
+     - at least 2
+   * - Hit queue push (``_11080_``) and forward slot release
+     - at least 4
+   * - Job fields: two kind bits, two state bits and a multiplexer on three
+       row pair bits
+     - at least 10
+   * - Start request for an answer at the hit queue's head
+     - 1
+   * - Total
+     - at least 59
+
+The first four rows take 37 cells before S2 is touched. They are the
+retry on complete rows, the index of the matched entry and the mark that
+keeps the entry, for which revision A has no function (design review, M2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - Spare cells
+     - Note
+   * - First version (five-bit index, completion lookup with ``reading``,
+       mark through the read-queue index, send check on ``reading``)
+     - about 85
+     - counted at the first synthesis
+   * - ``eco/slice_b.patch``
+     - at least 59
+     - the smallest that keeps the specification's rules
+   * - The same with the mark in S2 from a registered match vector
+     - at least 66
+     - eight spare flops in place of three, and an encoder in S2
+   * - Without the retry on unwritten rows and without the mark
+     - about 34
+     - not the specification: a snoop is answered during the two cycles in
+       which the rows are written, and ``COMP_WB`` frees the entry while an
+       answer of its rows is queued
+
+No version fits in 30, so we stopped before a layout. The run record
+``slice-eco-a-1`` has the figures.
+
+Checks of the patch
+~~~~~~~~~~~~~~~~~~~
+
+The patch applies to the frozen RTL and passes the simulator's lint. The
+bench of revision A was run on the RTL with both patches of ``eco/``
+applied. Twenty of its 27 runs pass. Six fail, and only where a snoop
+meets a pending write-back: the bench's model expects ``RETRY`` there and
+reports the answer (``SNP_RESP_DATA``, state SC, presence 0, sent to the
+home die) as a snoop answered without the mesh. The seventh is
+``two_hits_one_slice``, which fails with 10 cycles as in revision A.
+Revision B has no bench runs of its own, so the answer's data and the
+retry on unwritten rows are checked by no run.
+
 Open points
 -----------
 
@@ -271,5 +481,11 @@ Open points
 * The rewiring leaves three gates of revision A without loads
   (``_40061_``, ``_40086_``, ``_40027_``). They are harmless, and a
   later metal change could reuse them as spares.
-* The slice's change a, the hand-off of revision B and its abstract and
-  timing views are not built yet.
+* Change a does not fit in a metal change, so the top's revision B is
+  built on revision A's slice. Its patch stays in ``eco/`` for a later
+  revision, with its own bench runs still to be written.
+* The interface specification does not say whether an answer from
+  write-back rows or ``SNP_RESP_ERR`` wins when the snoop meets a
+  double-bit tag error in its set.
+* The hand-off of revision B and its abstract and timing views are not
+  built yet.

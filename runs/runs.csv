@@ -56,3 +56,4 @@ bridge-route-19,6_final,0.052,0.000,0.010,0,0,10275,egress order of cases W1 W2 
 bridge-eco-b-1,6_final,0.026,0.000,0.010,not reported,0,10275,revision B of the top: change b as a metal change of bridge-route-19; 15 spare gates; proved equal to the patched RTL; base layers unchanged; slack from the stage report, flat timing not run
 function-fold-1,function,,,,,,,twelve runs play the directed runs; no extra bench; mutants by the twelve: slice 25 of 30 (open), top 27 of 30; coverage unchanged
 slice-function-se-1,function,,,,,,,tag_soft_error in the run tag_ecc; slice mutants 26 of 30 (survivor 5 caught) and 18 of 20; coverage unchanged; the stale pending row of the mutant draw removed
+slice-eco-a-1,count,,,,,,,revision B change a counted on slice-route-13: at least 59 spare cells against 30 (first version about 85); not built; two faults of the first patch fixed
