@@ -323,9 +323,11 @@ Findings of the protocol models
      - Revision B change (a) needs the match of a write-back with complete
        rows and the matched entry's index, which revision A does not use
      - serious
-     - Measured at about 85 gates against the 30 allowed. Building the
-       logic into revision A would leave cells without a function there
-     - the revision B patch's synthesis
+     - Measured at about 85 gates at the first synthesis, and at least 59
+       spare cells in the smallest version, against the 30 allowed, so the
+       change is not built. Building the logic into revision A would leave
+       cells without a function there
+     - the revision B patch's synthesis, run ``slice-eco-a-1``
 
 Second review of the plan
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -30,4 +30,5 @@ die-to-die bridge, and of its slice partition ``opc_slice``.
 * The own checks notes describe the checks that the project runs beside
   the sign-off command, and their last results.
 * The revision B notes describe the top's metal-only change b, the spare
-  gates that it takes and the checks that hold it to revision A.
+  gates that it takes and the checks that hold it to revision A, and why
+  the slice's change a does not fit in its spare cells.

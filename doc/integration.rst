@@ -241,6 +241,10 @@ Two behaviours change at the ports:
   while at least four shared credits are held before taking it, so that
   responses always drain.
 
+Change a needs more spare cells than a metal change may take and is not
+built (revision B notes). The top's revision B is built on revision A's
+slice views, so the slice still retries such a snoop.
+
 Each revision has its own sign-off configuration with the same limits, and
 revision B is also checked for equivalence with its own RTL. The state of
 each revision's sign-off is given in the project README, not here.

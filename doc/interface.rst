@@ -856,6 +856,11 @@ Open points
   hits are needed. Neither is in revision A.
 * No flush command. A core reset loses the Owned lines, and only traffic
   from outside the bridge can write them back first.
-* Revision B change (a) measures about 85 gates against the 30 allowed,
-  because revision A has no function that uses the match of a write-back
-  with complete rows.
+* Revision B change (a) needs at least 59 spare cells against the 30
+  allowed (run ``slice-eco-a-1``), because revision A has no function that
+  uses the match of a write-back with complete rows, carries no index of
+  the matched entry, and sets an entry's reading bit only together with
+  its sent bit. It is not built.
+* It is not specified whether an answer from write-back rows or
+  ``SNP_RESP_ERR`` wins when a snoop of revision B meets a double-bit tag
+  error in its set.

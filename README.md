@@ -38,7 +38,9 @@ figures come from the RTL of commit 67c6d69, bench figures from commit
 ceca7ae. Revision B of the top (change b) is built as a metal-only change
 of the routed revision A and proved equal to its RTL, with its base layers
 unchanged (run bridge-eco-b-1, revision B notes). It has not been through
-sign-off, and the slice's change a is not built yet.
+sign-off. The slice's change a needs at least 59 spare cells in its
+smallest version against the 30 allowed, so it is not built (run
+slice-eco-a-1, revision B notes).
 
 | Target (specification) | Limit | Measured | Run or source |
 |---|---|---|---|
@@ -65,7 +67,7 @@ sign-off, and the slice's change a is not built yet.
 | Router violations | 0 | slice 0, top 0 | slice-route-13, bridge-route-19 |
 | Mutants caught, all / control | >= 85% / 70% | top 27 of 30 / 20 of 20; slice 26 of 30 / 18 of 20; each by the twelve sign-off runs alone, which count at a release | bridge-signoff-6, function-fold-1, slice-function-se-1 |
 | Coverage, lines and branches | >= 90% | top 99.6% / 99.0%, slice 99.7% / 99.6% | bridge-signoff-6, slice-signoff-9 |
-| Revision B, gates per change | <= 30 | top 15 spare gates in the metal change (bridge-eco-b-1); slice about 85, counted on the RTL before freeze | revision B notes, `eco/` patches synthesized |
+| Revision B, gates per change | <= 30 | top 15 spare gates in the metal change (bridge-eco-b-1); slice at least 59 spare cells in its smallest version, so change a is not built (fails) | revision B notes, bridge-eco-b-1, slice-eco-a-1 |
 
 ## RTL freeze and outline
 
