@@ -5,7 +5,7 @@ Revision B carries the two metal-only changes of the plan (Spare cells and
 revision B). Change b of the top is built as a metal change of the routed
 revision A: spare gates are rewired by script, no cell is added, moved or
 resized, and only the nets whose pins changed are routed again. Change a of
-the slice needs more than twice the 30 spare cells that a change may take,
+the slice needs about twice the 30 spare cells that a change may take,
 so it is not built. Its count and the cones behind it are given below.
 
 Change b of the top
