@@ -110,13 +110,13 @@ checks of both levels. Other targets:
 | `make synth` | both levels' netlists |
 | `make place` | both levels through detailed placement |
 | `make route` | both levels to GDS |
-| `make handoff` | both levels' hand-off views in `build/handoff/A`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode and the spare-cell map, with their checksums |
+| `make handoff` | both levels' hand-off views in `build/handoff/A`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode and the spare-cell map, with their checksums; `HANDOFF_REVISION=B` gives revision B's in `build/handoff/B`, whose spare map marks the spares that change b uses |
 | `make eco-b` | revision B of the top, the metal change on the routed revision A, in `build/opc_bridge_b`: database, DEF, netlist, SPEF, GDS and spare map |
 | `make equiv-b`, `make check-eco-b` | revision B's proof against the RTL with `eco/` applied, and its checks against revision A: slack and router report, cells, base layers of the GDS |
 | `make checks` | the own checks: flat timing, scan shift, four-state reset, measured targets |
 | `make bench` | the testbench's 28 runs in the simulator: the twelve of sign-off, each of which also plays its directed runs after its own scenario, those eleven directed runs alone, three that time a snoop hit behind a read hit, a second hit or a forwarded read (one a listed miss), and two that probe inside the bridge |
 | `make model` | the Murphi protocol models (outside CI; installs rumur) |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks |
+| `make signoff` | both revisions from a clean checkout to GDS, then the sign-off command on each level and the own checks: `signoff-a` (slice, top, own checks) and `signoff-b` (revision B's top, its proof and its checks against revision A) |
 
 Tools needed: the sign-off command `signoff` (it judges the design; only
 SIGNOFF PASS is signed off), Verilator, the OpenROAD flow scripts' ASAP7
