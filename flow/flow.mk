@@ -189,8 +189,9 @@ handoff: $(foreach level,$(FLOW_LEVELS),$(call handoff_inputs,$(level)))
 # SIGN-OFF
 # Every level of both revisions rebuilt to GDS, then the sign-off command on
 # each, the slice before the top, since the top's run reads the slice's. All
-# run even when one fails, and the target fails if any does. Revision B's
-# own checks hold its layout to revision A's and prove it against its RTL.
+# run even when one fails, and the target fails if any does. Each run renews
+# its figures in runs/signoff.csv. Revision B's own checks hold its layout to
+# revision A's and prove it against its RTL.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_A := opc_slice opc_bridge
 SIGNOFF_B := opc_bridge_b
@@ -201,14 +202,14 @@ signoff: signoff-a signoff-b
 
 signoff-a: route-slice route-bridge
 	@status=0; \
-	for config in $(SIGNOFF_A); do signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) || status=1; done; \
+	for config in $(SIGNOFF_A); do signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --record || status=1; done; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory checks-bad || status=1; \
 	exit $$status
 
 signoff-b: $(SIGNOFF_INPUTS_B)
 	@status=0; \
-	for config in $(SIGNOFF_B); do signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) || status=1; done; \
+	for config in $(SIGNOFF_B); do signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --record || status=1; done; \
 	$(MAKE) --no-print-directory equiv-b equiv-b-bad check-eco-b check-eco-b-bad || status=1; \
 	exit $$status
 
