@@ -60,6 +60,7 @@ module opc_adapter_model
   longint rx_flits;
   longint rx_granted [4];                   // bridge ingress credit grants by pool
   longint rx_taken [4];                     // ingress flits sent, by the pool they used
+  longint low_shared_takes;                 // request and snoop flits on one of the last three shared credits
 
   logic              drive_flitv;
   logic [1:0]        drive_vc;
@@ -90,6 +91,7 @@ module opc_adapter_model
     rr = 0;
     tx_flits = 0;
     rx_flits = 0;
+    low_shared_takes = 0;
     for (int k = 0; k < 4; k++) begin
       rx_granted[k] = 0;
       rx_taken[k] = 0;
@@ -138,6 +140,12 @@ module opc_adapter_model
             sb.fail($sformatf("adapter: data message started on vc %0d with %0d + %0d shared credits",
                               d2d_tx_vc, tx_given[d2d_tx_vc], tx_given[3]));
           pool = (d2d_tx_vc != 3 && tx_given[d2d_tx_vc] > 0) ? int'(d2d_tx_vc) : (tx_given[3] > 0 ? 3 : -1);
+          // Revision B leaves the last four shared credits to responses
+          if (pool == 3 && (d2d_tx_vc == VC_REQ || d2d_tx_vc == VC_SNP) && tx_given[3] < 4) begin
+            low_shared_takes++;
+            if (REVISION_B)
+              sb.fail($sformatf("adapter: flit on vc %0d took a shared credit with %0d shared credits held", d2d_tx_vc, tx_given[3]));
+          end
           if (pool < 0) begin
             sb.fail($sformatf("adapter: flit on vc %0d without a credit", d2d_tx_vc));
           end else begin

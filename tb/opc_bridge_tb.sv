@@ -362,6 +362,22 @@ module opc_bridge_tb;
     wait_op(o, 2000);
   endtask
 
+  // A snoop of a line whose write-back has both rows written and waits for a start or for its
+  // completion. Revision A retries it, and revision B answers it from the rows.
+  task automatic snoop_writeback(input logic [41:0] a, input string where);
+    opc_op o;
+    int retries;
+    int answers;
+    retries = sb.n_retry;
+    answers = sb.n_wb_answer;
+    o = sb.race_snoop(a, sb.other_die());
+    wait_op(o, 2000);
+    if (!REVISION_B && sb.n_retry != retries + 1)
+      sb.fail($sformatf("%s: snoop of %h not retried", where, a));
+    if (REVISION_B && sb.n_wb_answer != answers + 1)
+      sb.fail($sformatf("%s: snoop of %h not answered from the write-back's rows", where, a));
+  endtask
+
   function automatic logic [1:0] die_not_in(logic [3:0] presence);
     logic [1:0] d;
     for (int i = 0; i < 8; i++) begin
@@ -856,9 +872,7 @@ module opc_bridge_tb;
     retries = sb.n_request_retry;
     request_wait(a, 0, 0);
     if (sb.n_request_retry != retries + 1) sb.fail("request for a pending write-back not retried");
-    retries = sb.n_retry;
-    snoop_wait(a, 0, -1, 0);
-    if (sb.n_retry != retries + 1) sb.fail("snoop of a pending write-back not retried");
+    snoop_writeback(a, "write-back of an RD_UNIQUE hit");
     sb.release_completions();
     repeat (30) @(posedge core_clk);
     request_wait(a, 1, 1);
@@ -1029,9 +1043,7 @@ module opc_bridge_tb;
       txn = sb.wbs[fresh].txn;
       sb.comp_wb(slice_hash(fresh), txn ^ 12'h080, fresh[41:40], 0);
       repeat (20) @(posedge core_clk);
-      retries = sb.n_retry;
-      snoop_wait(fresh, 0, -1, 0);
-      if (sb.n_retry != retries + 1) sb.fail("stale completion freed a new write-back");
+      snoop_writeback(fresh, "new write-back after a stale completion");
     end else begin
       sb.fail("RD_UNIQUE hit after the core reset made no write-back");
     end
@@ -1050,7 +1062,7 @@ module opc_bridge_tb;
 
     // a write-back waits across a core reset, the line is written back again (from the same
     // tracker entry in this design), and the old COMP_WB arrives first: it is stale, and snoops
-    // of the line are retried until the new COMP_WB
+    // of the line meet the write-back until the new COMP_WB
     a = sb.fresh_line(0, 50);
     allocate(a);
     sb.comp_hold = 1;
@@ -1072,9 +1084,7 @@ module opc_bridge_tb;
         sb.adapter_q[VC_RSP].push_back(old_completion);
         repeat (30) @(posedge core_clk);
         for (int k = 0; k < 3; k++) begin
-          retries = sb.n_retry;
-          snoop_wait(a, 0, -1, 0);
-          if (sb.n_retry != retries + 1) sb.fail("snoop of a written-back line not retried after a stale completion");
+          snoop_writeback(a, "write-back after a stale completion");
         end
         reg_expect(REG_CNT_STALE, 16'd1, 16'hFFFF);
       end else begin
@@ -1493,14 +1503,12 @@ module opc_bridge_tb;
       if (sb.n_request_retry != retries + 1) sb.fail($sformatf("request for line %h, whose write-back waits, not retried", written[i]));
     end
 
-    // one entry free again: snoops of the waiting lines are retried for their match
+    // one entry free again: snoops of the waiting lines meet their write-backs
     release_one_completion();
     repeat (30) @(posedge core_clk);
     foreach (written[i]) begin
       if (!sb.wbs.exists(written[i])) continue;
-      retries = sb.n_retry;
-      snoop_wait(written[i], 0, -1, 0);
-      if (sb.n_retry != retries + 1) sb.fail($sformatf("snoop of line %h, whose write-back waits, not retried", written[i]));
+      snoop_writeback(written[i], "write-back in a tracker with one free entry");
     end
 
     // a miss to the full set takes the last entry for its victim, and a second snoop meanwhile
@@ -1672,9 +1680,7 @@ module opc_bridge_tb;
       wait_op(snoop, 1000);
 
       // while the write-back waits for its completion
-      retries = sb.n_retry;
-      snoop_wait(a, 0, -1, 0);
-      if (sb.n_retry != retries + 1) sb.fail("snoop of a waiting write-back not retried");
+      snoop_writeback(a, "write-back waiting for its completion");
       retries = sb.n_request_retry;
       request_wait(a, 0, 0);
       if (sb.n_request_retry != retries + 1) sb.fail("request for a waiting write-back not retried");

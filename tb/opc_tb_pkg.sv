@@ -1,6 +1,14 @@
 package opc_tb_pkg;
   import opc_pkg::*;
 
+  // REVISION
+  // The bench checks revision A's behaviour, or revision B's when it is built with OPC_REVISION_B
+`ifdef OPC_REVISION_B
+  localparam bit REVISION_B = 1'b1;
+`else
+  localparam bit REVISION_B = 1'b0;
+`endif
+
   // MESSAGES
   typedef struct {
     logic [3:0]   op;
@@ -263,6 +271,7 @@ package opc_tb_pkg;
     int           slice;
     logic [11:0]  txn;
     logic [4:0]   epoch;
+    logic [511:0] data;
   } writeback_t;
 
   class opc_op;
@@ -296,6 +305,7 @@ package opc_tb_pkg;
     bit           patient;           // may wait for resources without an age limit
     int           retries;
     bit           retried_last;
+    bit           wb_answer;         // answered from the rows of its line's write-back (revision B)
     int           seq;               // order of arrival at its slice
     bit           overlapped;        // shared its set with another operation in flight
     int           alloc_way;
@@ -329,6 +339,7 @@ package opc_tb_pkg;
     int         last_retry_seq [4];
     writeback_t wbs [logic [41:0]];
     longint     wb_freed [logic [41:0]];
+    logic [511:0] wb_freed_data [logic [41:0]];
     logic [41:0] wb_line_of [int];       // slice * 4096 + txn
     int         evict_due [256];
     opc_op      evict_op [256];
@@ -402,6 +413,7 @@ package opc_tb_pkg;
     int         n_pass;
     int         n_error_resp;
     int         n_stale_answers;
+    int         n_wb_answer;
 
     function new();
       errors = 0;
@@ -430,6 +442,7 @@ package opc_tb_pkg;
       lines.delete();
       wbs.delete();
       wb_freed.delete();
+      wb_freed_data.delete();
       wb_line_of.delete();
       pending_victim.delete();
       wb_port_cycle.delete();
@@ -939,6 +952,7 @@ package opc_tb_pkg;
       if (m.txn_id[SLICE_TXN_EPOCH_LSB +: EPOCH_W] == epoch && wb_line_of.exists(key)) begin
         addr = wb_line_of[key];
         wb_line_of.delete(key);
+        wb_freed_data[addr] = wbs[addr].data;
         wbs.delete(addr);
         wb_freed[addr] = cycle;
       end else begin
@@ -1090,6 +1104,11 @@ package opc_tb_pkg;
         return;
       end
 
+      if (REVISION_B && m.op == OP_SNP_RESP_DATA && m.state == ST_SC && !o.forwarded) begin
+        writeback_answer_seen(o, m, e);
+        return;
+      end
+
       if (o.race && o.wb_seen) begin
         if (!o.race_with_data) fail($sformatf("snoop answered after a write-back that did not include it: %s", show(m)));
       end
@@ -1198,6 +1217,36 @@ package opc_tb_pkg;
       n_miss++;
       o.responded = 1;
       if (!o.expect_evict || o.evict_seen) end_op(o);
+    endfunction
+
+    // Revision B answers a snoop that meets a write-back whose two rows are written from those
+    // rows. The model cannot tell when the rows are written, so it takes the answer wherever the
+    // line has a write-back in flight, before or after WB_FULL reaches the adapter, and for a
+    // snoop sent up to 16 cycles after the home's COMP_WB, which may reach the slice first.
+    function void writeback_answer_seen(opc_op o, msg_t m, msg_t e);
+      logic [41:0] a;
+      a = o.msg.addr;
+      e.op = OP_SNP_RESP_DATA;
+      e.state = ST_SC;
+      if (wbs.exists(a)) begin
+        e.line = wbs[a].data;
+      end else if (wb_freed.exists(a) && o.sent_cycle < wb_freed[a] + 16) begin
+        e.line = wb_freed_data[a];
+      end else if (owned(a) && (pending_victim.exists(a) || o.race || unique_pending(a))) begin
+        e.line = lines[a].data;
+      end else begin
+        fail($sformatf("snoop answered with state SC from the buffer, but no write-back of its line is in flight: %s", show(m)));
+        end_op(o);
+        return;
+      end
+      check(m, e, 1, "snoop answered from a write-back's rows");
+      o.wb_answer = 1;
+      n_wb_answer++;
+      end_op(o);
+    endfunction
+
+    function bit unique_pending(logic [41:0] addr);
+      return line_op.exists(addr) && line_op[addr].kind == K_REQUEST && line_op[addr].msg.op == OP_RD_UNIQUE;
     endfunction
 
     function void check(msg_t seen, msg_t want, bit with_line, string where);
@@ -1359,7 +1408,7 @@ package opc_tb_pkg;
         way_used[si][victim_way] = 1;
         way_of[placed.place_line] = victim_way;
       end
-      wbs[a] = '{slice: s, txn: m.txn_id, epoch: epoch};
+      wbs[a] = '{slice: s, txn: m.txn_id, epoch: epoch, data: e.line};
       wb_line_of[key] = a;
       wb_freed.delete(a);
       n_writeback++;
@@ -1640,6 +1689,7 @@ package opc_tb_pkg;
                n_hit, n_miss, n_alloc, n_evict, n_writeback, n_retry);
       $display("scoreboard: %0d request hits, %0d request misses, %0d request retries, %0d pass-through, %0d error answers",
                n_request_hit, n_request_miss, n_request_retry, n_pass, n_error_resp);
+      if (REVISION_B) $display("scoreboard: %0d snoops answered from write-back rows", n_wb_answer);
     endfunction
   endclass
 
