@@ -130,8 +130,9 @@ reason = "held stable while the acknowledge level is high, and the ring side tak
 # Each of the bench's twelve runs plays its own scenario and then, after a
 # reset of both domains, the directed runs that belong with it: four from the
 # second plan review, ring_reset_pass, request_phase, forward_slots,
-# miss_then_hit and request_then_hit (design review case V1), replay_odd_slot
-# and tag_soft_error. The twelve alone therefore count every directed scenario
-# for coverage and mutants, also at a release, and no extra bench is listed.
+# miss_then_hit and request_then_hit (design review case V1), replay_odd_slot,
+# tag_soft_error, snoop_complete_writeback and shared_credit_floor. The
+# twelve alone therefore count every directed scenario for coverage and
+# mutants, also at a release, and no extra bench is listed.
 # ring_core_reset and slice_rate time or measure by signals inside the bridge
 # and run only in make bench.

@@ -497,14 +497,20 @@ module opc_bridge_tb;
       "transactions":   scenarios.push_back("request_phase");
       "core_reset":     scenarios.push_back("stale_snoop_answer");
       "ring_reset":     scenarios.push_back("ring_reset_pass");
-      "back_to_back":   scenarios.push_back("response_drain");
+      "back_to_back": begin
+        scenarios.push_back("response_drain");
+        scenarios.push_back("shared_credit_floor");
+      end
       "snoop_burst":    scenarios.push_back("snoop_shared_credits");
       "resources":      scenarios.push_back("forward_slots");
       "tag_ecc": begin
         scenarios.push_back("replay_odd_slot");
         scenarios.push_back("tag_soft_error");
       end
-      "writeback_race": scenarios.push_back("wb_overtake");
+      "writeback_race": begin
+        scenarios.push_back("wb_overtake");
+        scenarios.push_back("snoop_complete_writeback");
+      end
       default: ;
     endcase
     foreach (scenarios[i]) begin
@@ -548,6 +554,8 @@ module opc_bridge_tb;
       "read_miss_snoop_miss_hit": run_read_miss_snoop_miss_hit();
       "replay_odd_slot":      run_replay_odd_slot();
       "tag_soft_error":       run_tag_soft_error();
+      "snoop_complete_writeback": run_snoop_complete_writeback();
+      "shared_credit_floor":  run_shared_credit_floor();
       default: begin
         sb.fail($sformatf("unknown test %s", name));
         end_bench();
@@ -2431,6 +2439,149 @@ module opc_bridge_tb;
       if (!sb.owned(poisoned) || !sb.owned(missed))
         sb.fail($sformatf("set %0d of slice 0 lost a line after the replay from slot %0d", set, slot));
     end
+    finish_test();
+  endtask
+
+  // A snoop meets the write-back of an RD_UNIQUE hit in each slice, with the write-back held at
+  // the egress (no request or shared credit), then waiting for its completion, which the home
+  // holds back. Revision A retries the snoop, and revision B answers it from the write-back's
+  // rows. Then snoops sent 0 to 11 cycles after an RD_UNIQUE hit meet the write-back in every
+  // phase: a hit while they come first, a retry while the rows are not written or are read for
+  // WB_FULL, and after that revision A's retry or revision B's answer from the rows.
+  task automatic run_snoop_complete_writeback();
+    logic [41:0] lines [$];
+    logic [41:0] a;
+    opc_op requests [$];
+    opc_op request;
+    opc_op snoop;
+    int retried;
+    int answered;
+    string outcomes;
+    u_adapter.tx_pool_hold[VC_REQ] = 1;
+    u_adapter.tx_pool_hold[3] = 1;
+    start_bridge(2'd2);
+
+    // write-backs held at the egress with both rows written
+    sb.comp_hold = 1;
+    for (int s = 0; s < 4; s++) begin
+      a = sb.fresh_line(s, 12 + s);
+      allocate(a);
+      request = sb.mesh_request(a, 1);
+      request.auto_resend = 0;
+      for (int i = 0; i < 500 && !request.retry_seen; i++) @(posedge core_clk);
+      if (!request.retry_seen) sb.fail($sformatf("RD_UNIQUE hit of %h not retried", a));
+      lines.push_back(a);
+      requests.push_back(request);
+    end
+    repeat (30) @(posedge core_clk);
+    foreach (lines[i]) begin
+      if (sb.wb_port_cycle.exists(lines[i])) sb.fail("WB_FULL left with no request or shared credit");
+      snoop_writeback(lines[i], "write-back held at the egress");
+      snoop_writeback(lines[i], "write-back held at the egress, second snoop");
+    end
+
+    // WB_FULL leaves, the completion stays with the home
+    u_adapter.tx_pool_hold[VC_REQ] = 0;
+    u_adapter.tx_pool_hold[3] = 0;
+    foreach (requests[i]) wait_op(requests[i], 1000);
+    foreach (lines[i]) snoop_writeback(lines[i], "write-back waiting for its completion");
+    foreach (lines[i]) begin
+      retried = sb.n_request_retry;
+      request_wait(lines[i], 0, 0);
+      if (sb.n_request_retry != retried + 1) sb.fail($sformatf("request for %h, whose write-back waits, not retried", lines[i]));
+    end
+    sb.release_completions();
+    repeat (40) @(posedge core_clk);
+    foreach (lines[i]) snoop_wait(lines[i], 0, ANS_RSP_I, 1);
+    drain(2000);
+
+    // a snoop k cycles after the RD_UNIQUE request
+    retried = 0;
+    answered = 0;
+    outcomes = "";
+    for (int k = 0; k < 12; k++) begin
+      a = sb.fresh_line(k % 4, 30 + k);
+      allocate(a);
+      sb.comp_hold = 1;
+      request = sb.mesh_request(a, 1);
+      request.auto_resend = 0;
+      for (int i = 0; i < 100 && !request.sent; i++) @(posedge core_clk);
+      repeat (k) @(posedge core_clk);
+      snoop = sb.race_snoop(a, die_not_in(sb.lines.exists(a) ? sb.lines[a].presence : 4'b0));
+      wait_op(snoop, 1000);
+      wait_op(request, 1000);
+      if (snoop.wb_answer) begin
+        answered++;
+        outcomes = {outcomes, " rows"};
+      end else if (snoop.retry_seen) begin
+        retried++;
+        outcomes = {outcomes, " retry"};
+      end else begin
+        outcomes = {outcomes, " hit"};
+      end
+      sb.release_completions();
+      repeat (40) @(posedge core_clk);
+      drain(1000);
+    end
+    $display("snoops 0 to 11 cycles after an RD_UNIQUE hit:%s", outcomes);
+    if (retried == 0) sb.fail("no snoop met the write-back before its rows were written or while WB_FULL read them");
+    if (REVISION_B && answered == 0) sb.fail("no snoop 0 to 11 cycles after an RD_UNIQUE hit was answered from the write-back's rows");
+    finish_test();
+  endtask
+
+  // Requests and snoops wait for the egress with the shared pool low and a response behind them.
+  // The adapter grants no request, snoop or response credit and six shared ones, and stops the
+  // shared grants once the bridge holds all six. Revision A spends them on request misses and
+  // local snoops. Revision B leaves the last four, so three stay for a snoop hit's answer, which
+  // then leaves while every other credit is held.
+  task automatic run_shared_credit_floor();
+    logic [41:0] pool [$];
+    logic [41:0] a;
+    opc_op waiting [$];
+    opc_op hit;
+    longint low_takes;
+    int i;
+    u_adapter.tx_pool_hold[VC_REQ] = 1;
+    u_adapter.tx_pool_hold[VC_SNP] = 1;
+    u_adapter.tx_pool_hold[VC_RSP] = 1;
+    u_adapter.tx_pool[3] = 6;
+    start_bridge(2'd1);
+
+    // Owned lines, whose allocating answers go on shared credits alone
+    for (int s = 0; s < 4; s++) begin
+      a = sb.fresh_line(s, 9);
+      allocate(a);
+      pool.push_back(a);
+    end
+    drain(2000);
+    for (i = 0; i < 200 && (u_adapter.tx_given[3] != 6 || u_adapter.tx_owed[3] != 0); i++) @(posedge core_clk);
+    if (i == 200) sb.fail($sformatf("the bridge holds %0d of the six shared credits", u_adapter.tx_given[3]));
+    u_adapter.tx_pool_hold[3] = 1;
+
+    // request misses and local snoops, more than the shared credits
+    low_takes = u_adapter.low_shared_takes;
+    for (int s = 0; s < 4; s++) waiting.push_back(sb.mesh_request(sb.fresh_line(s, 40 + s), 0));
+    for (int k = 0; k < 3; k++) sb.pass_mesh_snoop();
+    repeat (200) @(posedge core_clk);
+    $display("shared credits held after the requests and snoops: %0d, %0d taken below four", u_adapter.tx_given[3],
+             u_adapter.low_shared_takes - low_takes);
+    if (REVISION_B && u_adapter.tx_given[3] != 3)
+      sb.fail($sformatf("the bridge holds %0d shared credits with requests waiting, revision B keeps 3", u_adapter.tx_given[3]));
+    if (!REVISION_B && u_adapter.low_shared_takes == low_takes)
+      sb.fail("no request or snoop took one of the last three shared credits, revision A takes any free one");
+
+    // a snoop hit behind them
+    hit = sb.peer_snoop(pool[1], 0, sb.other_die());
+    hit.auto_resend = 0;
+    for (i = 0; i < 300 && !hit.done; i++) @(posedge core_clk);
+    if (REVISION_B && !hit.done) sb.fail("snoop hit not answered on the three shared credits that requests left");
+    if (hit.done) $display("snoop hit behind waiting requests: answered");
+    else $display("snoop hit behind waiting requests: waits for credits");
+
+    // every pool granted again
+    u_adapter.tx_pool_hold = '{0, 0, 0, 0};
+    wait_op(hit, 1000);
+    foreach (waiting[k]) wait_op(waiting[k], 1000);
     finish_test();
   endtask
 

@@ -8,17 +8,48 @@ TB_RUNS  := workload snoop_hit transactions core_reset ring_reset back_to_back s
             tag_ecc writeback_race registers random \
             wb_overtake snoop_shared_credits response_drain ring_core_reset stale_snoop_answer slice_rate \
             ring_reset_pass request_phase forward_slots miss_then_hit request_then_hit \
-            hit_behind_read_hit two_hits_one_slice read_miss_snoop_miss_hit replay_odd_slot tag_soft_error
+            hit_behind_read_hit two_hits_one_slice read_miss_snoop_miss_hit replay_odd_slot tag_soft_error \
+            snoop_complete_writeback shared_credit_floor
 TB_SEED  ?= 1
 TB_SEED_random ?= 7
 CORE_PERIOD_NS ?= 1.176
 
-TB_DIR := $(BUILD)/tb
-TB_BIN := $(TB_DIR)/obj/V$(TB_TOP)
-
 # Runs ring_core_reset and slice_rate time or measure by signals inside the bridge, which
 # only this build compiles in
 TB_DEFINES := +define+OPC_TB_PROBES
+
+# REVISION B
+# TB_REVISION=B builds the bench in revision B mode, in a folder of its own, on a copy of the
+# RTL with both revision B patches applied. make bench-b runs every run there, and
+# make bench-b-<run> one of them.
+TB_REVISION ?= A
+TB_B_PATCHES := eco/top_b.patch eco/slice_b.patch
+TB_B_RTL := $(BUILD)/tb_b/rtl_b
+
+ifeq ($(TB_REVISION),B)
+TB_DIR := $(BUILD)/tb_b
+TB_RTL := $(addprefix $(TB_B_RTL)/,$(RTL_TOP))
+TB_DEFINES += +define+OPC_REVISION_B
+else
+TB_DIR := $(BUILD)/tb
+TB_RTL := $(RTL_TOP)
+endif
+TB_BIN := $(TB_DIR)/obj/V$(TB_TOP)
+
+$(TB_B_RTL)/patched.txt: $(RTL_TOP) $(TB_B_PATCHES)
+	@rm -rf $(TB_B_RTL)
+	@mkdir -p $(TB_B_RTL)
+	@cp -r rtl $(TB_B_RTL)/rtl
+	@for patch in $(TB_B_PATCHES); do patch -s -p1 -d $(TB_B_RTL) < $$patch || exit 1; done
+	@echo "$(TB_B_PATCHES)" > $@
+$(addprefix $(TB_B_RTL)/,$(RTL_TOP)): $(TB_B_RTL)/patched.txt
+
+.PHONY: bench-b
+bench-b:
+	@$(MAKE) -s --no-print-directory bench TB_REVISION=B
+
+bench-b-%:
+	@$(MAKE) -s --no-print-directory bench-$* TB_REVISION=B
 
 # C++ optimisation of the bench; CI builds its one directed run at -O0, which
 # compiles in about a minute instead of ten
@@ -34,11 +65,11 @@ bench-build: $(TB_BIN)
 # The file list, defines and optimisation are a prerequisite too, so that an added RTL file rebuilds the bench
 $(TB_DIR)/files.txt: FORCE
 	@mkdir -p $(TB_DIR)
-	@echo "$(RTL_TOP) $(SRAM_MODELS) $(TB_FILES) $(TB_DEFINES) $(TB_OPT)" | cmp -s - $@ \
-	  || echo "$(RTL_TOP) $(SRAM_MODELS) $(TB_FILES) $(TB_DEFINES) $(TB_OPT)" > $@
+	@echo "$(TB_RTL) $(SRAM_MODELS) $(TB_FILES) $(TB_DEFINES) $(TB_OPT)" | cmp -s - $@ \
+	  || echo "$(TB_RTL) $(SRAM_MODELS) $(TB_FILES) $(TB_DEFINES) $(TB_OPT)" > $@
 
-$(TB_BIN): $(RTL_TOP) $(SRAM_MODELS) $(TB_FILES) tb/tb.mk $(TB_DIR)/files.txt
-	verilator $(TB_VERILATOR_FLAGS) $(RTL_TOP) $(SRAM_MODELS) $(TB_FILES) > $(TB_DIR)/build.log 2>&1 \
+$(TB_BIN): $(TB_RTL) $(SRAM_MODELS) $(TB_FILES) tb/tb.mk $(TB_DIR)/files.txt
+	verilator $(TB_VERILATOR_FLAGS) $(TB_RTL) $(SRAM_MODELS) $(TB_FILES) > $(TB_DIR)/build.log 2>&1 \
 	  || { tail -n 40 $(TB_DIR)/build.log; exit 1; }
 
 bench: $(TB_BIN)
