@@ -239,7 +239,7 @@ alone, and five runs that only it plays.
    * - ``ring_reset``
      - ``ring_reset_pass``
    * - ``back_to_back``
-     - ``response_drain``
+     - ``response_drain``, ``shared_credit_floor``
    * - ``snoop_burst``
      - ``snoop_shared_credits``
    * - ``resources``
@@ -247,7 +247,7 @@ alone, and five runs that only it plays.
    * - ``tag_ecc``
      - ``replay_odd_slot``, ``tag_soft_error``
    * - ``writeback_race``
-     - ``wb_overtake``
+     - ``wb_overtake``, ``snoop_complete_writeback``
 
 ``ring_core_reset`` and ``slice_rate`` time or measure by signals inside
 the bridge, which the sign-off bench may not reach. ``hit_behind_read_hit``,
@@ -272,6 +272,12 @@ every slice. A snoop or a mesh read of the line, or a snoop of another line
 of its set, meets the error. The line must then hit with its data, and hit
 again once the corrected entry has been written back, and CNT_SBE must
 count every error.
+
+The bench checks revision A's behaviour unless it is built with the define
+``OPC_REVISION_B``, and the revision B notes describe that mode.
+``snoop_complete_writeback`` and ``shared_credit_floor`` reach both
+changes of revision B and hold revision A to its own behaviour in the
+default mode.
 
 Revision B
 ----------

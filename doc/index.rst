@@ -30,5 +30,6 @@ die-to-die bridge, and of its slice partition ``opc_slice``.
 * The own checks notes describe the checks that the project runs beside
   the sign-off command, and their last results.
 * The revision B notes describe the top's metal-only change b, the spare
-  gates that it takes and the checks that hold it to revision A, and why
-  the slice's change a does not fit in its spare cells.
+  gates that it takes, the checks that hold it to revision A, the
+  testbench's revision B mode, and why the slice's change a does not fit in
+  its spare cells.

@@ -469,6 +469,67 @@ home die) as a snoop answered without the mesh. The seventh is
 Revision B has no bench runs of its own, so the answer's data and the
 retry on unwritten rows are checked by no run.
 
+Testbench
+---------
+
+The testbench checks revision A's behaviour, or revision B's when it is
+built with the define ``OPC_REVISION_B``. ``make bench-b`` builds it that
+way on a copy of the RTL with both patches of ``eco/`` applied
+(``build/tb_b``), and runs every run there. ``make bench`` keeps revision
+A's mode on ``rtl/``.
+
+* Change a. The reference model takes ``SNP_RESP_DATA`` with state SC,
+  presence 0 and the write-back's data as the answer to a snoop that meets
+  a write-back of its line. It cannot see when the rows are written, so it
+  takes a RETRY there as well. The scenarios that hold a write-back with
+  both rows written and idle, at the egress or waiting for ``COMP_WB``,
+  require revision A's RETRY or revision B's answer from the rows.
+* Change b. The adapter model knows the credits that it granted and the
+  pool that each flit took. In revision B mode it fails a request or snoop
+  flit that takes a shared credit while fewer than four are held, and in
+  revision A mode it counts such flits.
+
+Two directed runs reach both changes in either mode.
+``snoop_complete_writeback`` holds the write-back of an RD_UNIQUE hit at
+the egress (no request or shared credit), then holds its ``COMP_WB``, and
+snoops the line in every slice. It then sends one snoop 0 to 11 cycles
+after an RD_UNIQUE hit, which must be retried at least once, and in
+revision B be answered from the rows at least once.
+``shared_credit_floor`` gives the bridge six shared egress credits and no
+request, snoop or response credit, and queues four request misses, three
+local snoops and a snoop hit. Revision A must spend the last three shared
+credits on requests or snoops. Revision B must keep three and send the
+hit's answer on them.
+
+``make bench-b`` passes 29 of its 30 runs (``function-revb-1``).
+``two_hits_one_slice`` fails as in revision A, with 10 cycles against 9.
+The two new runs show each change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Revision A mode, ``rtl/``
+     - Revision B mode, both patches
+   * - ``snoop_complete_writeback``, write-back held at the egress or
+       waiting for ``COMP_WB``
+     - RETRY
+     - ``SNP_RESP_DATA`` SC from the rows
+   * - ``snoop_complete_writeback``, snoop 0 to 11 cycles after the
+       request
+     - 2 hits, then 10 retries
+     - 2 hits, 4 retries, then answers from the rows, with one retry
+       at 10 cycles
+   * - ``shared_credit_floor``, shared credits left with requests waiting
+     - 0 of 6, three of them taken below four
+     - 3 of 6
+   * - ``shared_credit_floor``, the snoop hit's answer
+     - waits for credits
+     - leaves on the three shared credits
+
+Each mode fails on the other revision's RTL, and the run record gives the
+lines.
+
 Open points
 -----------
 

@@ -57,3 +57,4 @@ bridge-eco-b-1,6_final,0.026,0.000,0.010,not reported,0,10275,revision B of the 
 function-fold-1,function,,,,,,,twelve runs play the directed runs; no extra bench; mutants by the twelve: slice 25 of 30 (open), top 27 of 30; coverage unchanged
 slice-function-se-1,function,,,,,,,tag_soft_error in the run tag_ecc; slice mutants 26 of 30 (survivor 5 caught) and 18 of 20; coverage unchanged; the stale pending row of the mutant draw removed
 slice-eco-a-1,count,,,,,,,revision B change a counted on slice-route-13: at least 59 spare cells against 30 (first version about 85); not built; two faults of the first patch fixed
+function-revb-1,function,,,,,,,bench revision B mode; snoop_complete_writeback and shared_credit_floor in the twelve; slice 26 of 30 and 18 of 20; top 27 of 30 and 20 of 20; coverage unchanged; slice gate-level runs 24 of 24; make bench and make bench-b 29 of 30 (listed miss)

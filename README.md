@@ -40,7 +40,8 @@ of the routed revision A and proved equal to its RTL, with its base layers
 unchanged (run bridge-eco-b-1, revision B notes). It has not been through
 sign-off. The slice's change a needs at least 59 spare cells in its
 smallest version against the 30 allowed, so it is not built (run
-slice-eco-a-1, revision B notes).
+slice-eco-a-1, revision B notes). The testbench has a
+revision B mode (`make bench-b`).
 
 | Target (specification) | Limit | Measured | Run or source |
 |---|---|---|---|
@@ -65,7 +66,7 @@ slice-eco-a-1, revision B notes).
 | Channels between partitions | <= 10 um | 8.07 um | `make check-floorplan` |
 | Keep-out, cells and M1 to M4 routing | none | none | `make targets` |
 | Router violations | 0 | slice 0, top 0 | slice-route-13, bridge-route-19 |
-| Mutants caught, all / control | >= 85% / 70% | top 27 of 30 / 20 of 20; slice 26 of 30 / 18 of 20; each by the twelve sign-off runs alone, which count at a release | bridge-signoff-6, function-fold-1, slice-function-se-1 |
+| Mutants caught, all / control | >= 85% / 70% | top 27 of 30 / 20 of 20; slice 26 of 30 / 18 of 20; each by the twelve sign-off runs alone, which count at a release | slice-function-se-1, function-revb-1 |
 | Coverage, lines and branches | >= 90% | top 99.6% / 99.0%, slice 99.7% / 99.6% | bridge-signoff-6, slice-signoff-9 |
 | Revision B, gates per change | <= 30 | top 15 spare gates in the metal change (bridge-eco-b-1); slice at least 59 spare cells in its smallest version, so change a is not built (fails) | revision B notes, bridge-eco-b-1, slice-eco-a-1 |
 
@@ -114,7 +115,8 @@ checks of both levels. Other targets:
 | `make eco-b` | revision B of the top, the metal change on the routed revision A, in `build/opc_bridge_b`: database, DEF, netlist, SPEF, GDS and spare map |
 | `make equiv-b`, `make check-eco-b` | revision B's proof against the RTL with `eco/` applied, and its checks against revision A: slack and router report, cells, base layers of the GDS |
 | `make checks` | the own checks: flat timing, scan shift, four-state reset, measured targets |
-| `make bench` | the testbench's 28 runs in the simulator: the twelve of sign-off, each of which also plays its directed runs after its own scenario, those eleven directed runs alone, three that time a snoop hit behind a read hit, a second hit or a forwarded read (one a listed miss), and two that probe inside the bridge |
+| `make bench` | the testbench's 30 runs in the simulator: the twelve of sign-off, each of which also plays its directed runs after its own scenario, those thirteen directed runs alone, three that time a snoop hit behind a read hit, a second hit or a forwarded read (one a listed miss), and two that probe inside the bridge |
+| `make bench-b` | the same runs with the bench in revision B mode, on a copy of the RTL with both patches of `eco/` applied, in `build/tb_b` |
 | `make model` | the Murphi protocol models (outside CI; installs rumur) |
 | `make signoff` | both revisions from a clean checkout to GDS, then the sign-off command on each level and the own checks: `signoff-a` (slice, top, own checks) and `signoff-b` (revision B's top, its proof and its checks against revision A) |
 
