@@ -32,8 +32,8 @@ $(RTL_TOP_B): $(ECO_RTL)/patched.txt
 
 # Revision B's design descriptions for sign-off take the patched RTL
 ECO_DESIGNS := $(BUILD)/eco/designs
-ECO_BENCH_DEFINES :=
-$(ECO_DESIGNS)/%_b.json: designs/%.json scripts/design_b.py $(ECO_RTL)/patched.txt
+ECO_BENCH_DEFINES := OPC_CHANGE_B
+$(ECO_DESIGNS)/%_b.json: designs/%.json scripts/design_b.py Makefile $(ECO_RTL)/patched.txt
 	@mkdir -p $(@D)
 	@python3 scripts/design_b.py --design $< --rtl $(ECO_RTL) $(addprefix --define ,$(ECO_BENCH_DEFINES)) --out $@
 

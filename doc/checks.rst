@@ -274,10 +274,10 @@ again once the corrected entry has been written back, and CNT_SBE must
 count every error.
 
 The bench checks revision A's behaviour unless it is built with the define
-``OPC_REVISION_B``, and the revision B notes describe that mode.
-``snoop_complete_writeback`` and ``shared_credit_floor`` reach both
-changes of revision B and hold revision A to its own behaviour in the
-default mode.
+of a revision B change (``OPC_CHANGE_A`` for the slice, ``OPC_CHANGE_B``
+for the top), and the revision B notes describe that mode.
+``snoop_complete_writeback`` and ``shared_credit_floor`` reach the two
+changes and hold revision A to its own behaviour in the default mode.
 
 Revision B
 ----------

@@ -472,11 +472,14 @@ retry on unwritten rows are checked by no run.
 Testbench
 ---------
 
-The testbench checks revision A's behaviour, or revision B's when it is
-built with the define ``OPC_REVISION_B``. ``make bench-b`` builds it that
-way on a copy of the RTL with both patches of ``eco/`` applied
-(``build/tb_b``), and runs every run there. ``make bench`` keeps revision
-A's mode on ``rtl/``.
+The testbench checks revision A's behaviour, or that of each revision B
+change that it is built with: the define ``OPC_CHANGE_A`` for the slice's
+change and ``OPC_CHANGE_B`` for the top's. ``make bench-b`` builds it for
+revision B as built, with change b alone, on a copy of the RTL with
+``eco/top_b.patch`` applied (``build/tb_b``), and runs every run there.
+``TB_CHANGES="a b"`` adds change a and its patch (``build/tb_b_a``).
+``make bench`` keeps revision A's mode on ``rtl/``. Revision B's sign-off
+configuration gives its bench ``OPC_CHANGE_B``.
 
 * Change a. The reference model takes ``SNP_RESP_DATA`` with state SC,
   presence 0 and the write-back's data as the answer to a snoop that meets
@@ -501,16 +504,19 @@ local snoops and a snoop hit. Revision A must spend the last three shared
 credits on requests or snoops. Revision B must keep three and send the
 hit's answer on them.
 
-``make bench-b`` passes 29 of its 30 runs (``function-revb-1``).
-``two_hits_one_slice`` fails as in revision A, with 10 cycles against 9.
-The two new runs show each change:
+With both changes (``TB_CHANGES="a b"``), the bench passes 29 of its 30
+runs (``function-revb-1``). ``two_hits_one_slice`` fails as in revision A,
+with 10 cycles against 9. With change b alone, both new runs pass on the
+RTL with the top's patch, and ``shared_credit_floor`` fails on ``rtl/``
+with three flits that take a shared credit while three, two and one are
+held (``bench-b-split-1``). The two new runs show each change:
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Revision A mode, ``rtl/``
-     - Revision B mode, both patches
+     - Revision B mode, both changes
    * - ``snoop_complete_writeback``, write-back held at the egress or
        waiting for ``COMP_WB``
      - RETRY

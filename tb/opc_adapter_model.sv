@@ -140,10 +140,10 @@ module opc_adapter_model
             sb.fail($sformatf("adapter: data message started on vc %0d with %0d + %0d shared credits",
                               d2d_tx_vc, tx_given[d2d_tx_vc], tx_given[3]));
           pool = (d2d_tx_vc != 3 && tx_given[d2d_tx_vc] > 0) ? int'(d2d_tx_vc) : (tx_given[3] > 0 ? 3 : -1);
-          // Revision B leaves the last four shared credits to responses
+          // Change b leaves the last four shared credits to responses
           if (pool == 3 && (d2d_tx_vc == VC_REQ || d2d_tx_vc == VC_SNP) && tx_given[3] < 4) begin
             low_shared_takes++;
-            if (REVISION_B)
+            if (CHANGE_B)
               sb.fail($sformatf("adapter: flit on vc %0d took a shared credit with %0d shared credits held", d2d_tx_vc, tx_given[3]));
           end
           if (pool < 0) begin

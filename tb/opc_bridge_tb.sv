@@ -363,7 +363,7 @@ module opc_bridge_tb;
   endtask
 
   // A snoop of a line whose write-back has both rows written and waits for a start or for its
-  // completion. Revision A retries it, and revision B answers it from the rows.
+  // completion. Revision A retries it, and change a answers it from the rows.
   task automatic snoop_writeback(input logic [41:0] a, input string where);
     opc_op o;
     int retries;
@@ -372,9 +372,9 @@ module opc_bridge_tb;
     answers = sb.n_wb_answer;
     o = sb.race_snoop(a, sb.other_die());
     wait_op(o, 2000);
-    if (!REVISION_B && sb.n_retry != retries + 1)
+    if (!CHANGE_A && sb.n_retry != retries + 1)
       sb.fail($sformatf("%s: snoop of %h not retried", where, a));
-    if (REVISION_B && sb.n_wb_answer != answers + 1)
+    if (CHANGE_A && sb.n_wb_answer != answers + 1)
       sb.fail($sformatf("%s: snoop of %h not answered from the write-back's rows", where, a));
   endtask
 
@@ -2444,10 +2444,10 @@ module opc_bridge_tb;
 
   // A snoop meets the write-back of an RD_UNIQUE hit in each slice, with the write-back held at
   // the egress (no request or shared credit), then waiting for its completion, which the home
-  // holds back. Revision A retries the snoop, and revision B answers it from the write-back's
+  // holds back. Revision A retries the snoop, and change a answers it from the write-back's
   // rows. Then snoops sent 0 to 11 cycles after an RD_UNIQUE hit meet the write-back in every
   // phase: a hit while they come first, a retry while the rows are not written or are read for
-  // WB_FULL, and after that revision A's retry or revision B's answer from the rows.
+  // WB_FULL, and after that revision A's retry or change a's answer from the rows.
   task automatic run_snoop_complete_writeback();
     logic [41:0] lines [$];
     logic [41:0] a;
@@ -2525,14 +2525,14 @@ module opc_bridge_tb;
     end
     $display("snoops 0 to 11 cycles after an RD_UNIQUE hit:%s", outcomes);
     if (retried == 0) sb.fail("no snoop met the write-back before its rows were written or while WB_FULL read them");
-    if (REVISION_B && answered == 0) sb.fail("no snoop 0 to 11 cycles after an RD_UNIQUE hit was answered from the write-back's rows");
+    if (CHANGE_A && answered == 0) sb.fail("no snoop 0 to 11 cycles after an RD_UNIQUE hit was answered from the write-back's rows");
     finish_test();
   endtask
 
   // Requests and snoops wait for the egress with the shared pool low and a response behind them.
   // The adapter grants no request, snoop or response credit and six shared ones, and stops the
   // shared grants once the bridge holds all six. Revision A spends them on request misses and
-  // local snoops. Revision B leaves the last four, so three stay for a snoop hit's answer, which
+  // local snoops. Change b leaves the last four, so three stay for a snoop hit's answer, which
   // then leaves while every other credit is held.
   task automatic run_shared_credit_floor();
     logic [41:0] pool [$];
@@ -2565,16 +2565,16 @@ module opc_bridge_tb;
     repeat (200) @(posedge core_clk);
     $display("shared credits held after the requests and snoops: %0d, %0d taken below four", u_adapter.tx_given[3],
              u_adapter.low_shared_takes - low_takes);
-    if (REVISION_B && u_adapter.tx_given[3] != 3)
-      sb.fail($sformatf("the bridge holds %0d shared credits with requests waiting, revision B keeps 3", u_adapter.tx_given[3]));
-    if (!REVISION_B && u_adapter.low_shared_takes == low_takes)
+    if (CHANGE_B && u_adapter.tx_given[3] != 3)
+      sb.fail($sformatf("the bridge holds %0d shared credits with requests waiting, change b keeps 3", u_adapter.tx_given[3]));
+    if (!CHANGE_B && u_adapter.low_shared_takes == low_takes)
       sb.fail("no request or snoop took one of the last three shared credits, revision A takes any free one");
 
     // a snoop hit behind them
     hit = sb.peer_snoop(pool[1], 0, sb.other_die());
     hit.auto_resend = 0;
     for (i = 0; i < 300 && !hit.done; i++) @(posedge core_clk);
-    if (REVISION_B && !hit.done) sb.fail("snoop hit not answered on the three shared credits that requests left");
+    if (CHANGE_B && !hit.done) sb.fail("snoop hit not answered on the three shared credits that requests left");
     if (hit.done) $display("snoop hit behind waiting requests: answered");
     else $display("snoop hit behind waiting requests: waits for credits");
 

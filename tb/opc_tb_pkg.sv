@@ -2,11 +2,17 @@ package opc_tb_pkg;
   import opc_pkg::*;
 
   // REVISION
-  // The bench checks revision A's behaviour, or revision B's when it is built with OPC_REVISION_B
-`ifdef OPC_REVISION_B
-  localparam bit REVISION_B = 1'b1;
+  // The bench checks revision A's behaviour, or that of the revision B changes that it is built
+  // with: OPC_CHANGE_A (slice) and OPC_CHANGE_B (top)
+`ifdef OPC_CHANGE_A
+  localparam bit CHANGE_A = 1'b1;
 `else
-  localparam bit REVISION_B = 1'b0;
+  localparam bit CHANGE_A = 1'b0;
+`endif
+`ifdef OPC_CHANGE_B
+  localparam bit CHANGE_B = 1'b1;
+`else
+  localparam bit CHANGE_B = 1'b0;
 `endif
 
   // MESSAGES
@@ -305,7 +311,7 @@ package opc_tb_pkg;
     bit           patient;           // may wait for resources without an age limit
     int           retries;
     bit           retried_last;
-    bit           wb_answer;         // answered from the rows of its line's write-back (revision B)
+    bit           wb_answer;         // answered from the rows of its line's write-back (change a)
     int           seq;               // order of arrival at its slice
     bit           overlapped;        // shared its set with another operation in flight
     int           alloc_way;
@@ -1104,7 +1110,7 @@ package opc_tb_pkg;
         return;
       end
 
-      if (REVISION_B && m.op == OP_SNP_RESP_DATA && m.state == ST_SC && !o.forwarded) begin
+      if (CHANGE_A && m.op == OP_SNP_RESP_DATA && m.state == ST_SC && !o.forwarded) begin
         writeback_answer_seen(o, m, e);
         return;
       end
@@ -1219,7 +1225,7 @@ package opc_tb_pkg;
       if (!o.expect_evict || o.evict_seen) end_op(o);
     endfunction
 
-    // Revision B answers a snoop that meets a write-back whose two rows are written from those
+    // Change a answers a snoop that meets a write-back whose two rows are written from those
     // rows. The model cannot tell when the rows are written, so it takes the answer wherever the
     // line has a write-back in flight, before or after WB_FULL reaches the adapter, and for a
     // snoop sent up to 16 cycles after the home's COMP_WB, which may reach the slice first.
@@ -1689,7 +1695,7 @@ package opc_tb_pkg;
                n_hit, n_miss, n_alloc, n_evict, n_writeback, n_retry);
       $display("scoreboard: %0d request hits, %0d request misses, %0d request retries, %0d pass-through, %0d error answers",
                n_request_hit, n_request_miss, n_request_retry, n_pass, n_error_resp);
-      if (REVISION_B) $display("scoreboard: %0d snoops answered from write-back rows", n_wb_answer);
+      if (CHANGE_A) $display("scoreboard: %0d snoops answered from write-back rows", n_wb_answer);
     endfunction
   endclass
 

@@ -19,17 +19,22 @@ CORE_PERIOD_NS ?= 1.176
 TB_DEFINES := +define+OPC_TB_PROBES
 
 # REVISION B
-# TB_REVISION=B builds the bench in revision B mode, in a folder of its own, on a copy of the
-# RTL with both revision B patches applied. make bench-b runs every run there, and
-# make bench-b-<run> one of them.
+# TB_REVISION=B builds the bench for revision B, in a folder of its own, on a copy of the RTL
+# with the patch of each change in TB_CHANGES applied and its define set. Revision B carries
+# change b alone, since change a does not fit in its spare cells: TB_CHANGES="a b" adds
+# change a. make bench-b runs every run there, and make bench-b-<run> one of them.
 TB_REVISION ?= A
-TB_B_PATCHES := eco/top_b.patch eco/slice_b.patch
-TB_B_RTL := $(BUILD)/tb_b/rtl_b
+TB_CHANGES ?= b
+TB_PATCH_a := eco/slice_b.patch
+TB_PATCH_b := eco/top_b.patch
+TB_B_PATCHES := $(foreach change,$(TB_CHANGES),$(TB_PATCH_$(change)))
+TB_B_FOLDER := $(BUILD)/tb_b$(if $(filter a,$(TB_CHANGES)),_a)
+TB_B_RTL := $(TB_B_FOLDER)/rtl_b
 
 ifeq ($(TB_REVISION),B)
-TB_DIR := $(BUILD)/tb_b
+TB_DIR := $(TB_B_FOLDER)
 TB_RTL := $(addprefix $(TB_B_RTL)/,$(RTL_TOP))
-TB_DEFINES += +define+OPC_REVISION_B
+TB_DEFINES += $(if $(filter a,$(TB_CHANGES)),+define+OPC_CHANGE_A) $(if $(filter b,$(TB_CHANGES)),+define+OPC_CHANGE_B)
 else
 TB_DIR := $(BUILD)/tb
 TB_RTL := $(RTL_TOP)

@@ -116,7 +116,7 @@ checks of both levels. Other targets:
 | `make equiv-b`, `make check-eco-b` | revision B's proof against the RTL with `eco/` applied, and its checks against revision A: slack and router report, cells, base layers of the GDS |
 | `make checks` | the own checks: flat timing, scan shift, four-state reset, measured targets |
 | `make bench` | the testbench's 30 runs in the simulator: the twelve of sign-off, each of which also plays its directed runs after its own scenario, those thirteen directed runs alone, three that time a snoop hit behind a read hit, a second hit or a forwarded read (one a listed miss), and two that probe inside the bridge |
-| `make bench-b` | the same runs with the bench in revision B mode, on a copy of the RTL with both patches of `eco/` applied, in `build/tb_b` |
+| `make bench-b` | the same runs with the bench checking revision B, on a copy of the RTL with `eco/top_b.patch` applied, in `build/tb_b`; `TB_CHANGES="a b"` adds change a and its patch |
 | `make model` | the Murphi protocol models (outside CI; installs rumur) |
 | `make signoff` | both revisions from a clean checkout to GDS, then the sign-off command on each level and the own checks: `signoff-a` (slice, top, own checks) and `signoff-b` (revision B's top, its proof and its checks against revision A) |
 
