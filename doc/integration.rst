@@ -177,7 +177,10 @@ Hand-off views
 
 Every view is rebuilt by make from a clean checkout into the build folder,
 for each level and each revision. ``make handoff`` gathers revision A's in
-``build/handoff/A``, one folder a level, with a list of their checksums.
+``build/handoff/A``, one folder a level, with a list of their checksums,
+and ``make handoff HANDOFF_REVISION=B`` gathers revision B's in
+``build/handoff/B``. Revision B's slice files are revision A's, and of the
+top's, the LEF abstract and the SDC are the same in both revisions.
 Nothing listed here is committed.
 
 .. list-table::

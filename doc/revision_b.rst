@@ -536,12 +536,31 @@ held (``bench-b-split-1``). The two new runs show each change:
 Each mode fails on the other revision's RTL, and the run record gives the
 lines.
 
+Sign-off
+--------
+
+Revision B has a sign-off configuration of its own for the top,
+``signoff/opc_bridge_b.toml``. It includes the same locked limits and the
+same settings as revision A's (``signoff/opc_bridge_common.toml``), takes
+the design description that make writes from revision A's with the patched
+RTL and the bench define ``OPC_CHANGE_B``, and proves the layout against
+the patched RTL's own synthesis. Its ``[frozen]`` table starts from
+revision A's routed DEF and keeps ports, clock tree, placement, base
+layers, pins, pin order, outline and the layers V0 and M1. The slice of
+revision B is revision A's, so the top takes revision A's slice views and
+that slice's sign-off run. ``make signoff-b`` builds revision B and runs
+the command on it, then the proof and the checks against revision A.
+
+The first run of the frozen groups (``bridge-b-frozen-1``) passes every
+item but M1, where the router's new V1 vias on M1 pins count as 36
+changes while the M1 mask is unchanged.
+
 Open points
 -----------
 
-* Revision B has no sign-off configuration of its own yet, so sign-off has
-  not been run on it. The [frozen] table, its limits and its targets are
-  still to be written.
+* The frozen item on M1 fails, as above, and stands in
+  ``signoff/pending``. Holding it needs vias and M2 stubs on every spare
+  pin in revision A and a change routed on M2 and above only.
 * The patch names nets and cells from revision A's synthesis. Any new
   synthesis of revision A renames them, and the stage then stops at its
   first check, so the patch must be derived again.
@@ -550,9 +569,8 @@ Open points
   later metal change could reuse them as spares.
 * Change a does not fit in a metal change, so the top's revision B is
   built on revision A's slice. Its patch stays in ``eco/`` for a later
-  revision, with its own bench runs still to be written.
+  revision. The bench checks it with ``OPC_CHANGE_A``, and only on the
+  RTL (``make bench-b TB_CHANGES="a b"``).
 * The interface specification does not say whether an answer from
   write-back rows or ``SNP_RESP_ERR`` wins when the snoop meets a
   double-bit tag error in its set.
-* The hand-off of revision B and its abstract and timing views are not
-  built yet.
