@@ -165,7 +165,9 @@ Last results
 These come from ``make checks`` on the final layouts of ``slice-route-13``
 and ``bridge-route-19`` (the W fixes after freeze, on the frozen outline),
 and ``make checks-bad`` on those of ``slice-route-11`` and
-``bridge-route-17``, whose scripts the checks share.
+``bridge-route-17``, whose scripts the checks share. ``make signoff`` on a
+clean checkout (``make-signoff-2``) rebuilt the same layouts and gave the
+same results, and every bad case was rejected again.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,82 @@
+make-signoff-2: both levels from a clean checkout, then revision B
+==================================================================
+
+``make signoff THREADS=8 SIGNOFF_JOBS=8`` ran on a clean clone of commit
+57de5db with an empty build folder. Synthesis took 20 s for the top and
+10 s for the slice, and the flow to GDS, views included, 299 s for the
+slice and 382 s for the top. The slice's whole sign-off then took 20
+minutes and the top's 75, the top's DRC being the longest check (4,478 s,
+on 207 of the die's 1,032 windows). The own checks and their bad cases
+followed. The make was then stopped at revision B's stage and
+``make signoff-b`` was run on commit 4b97db4 in the same folder, which
+records its figures and gives revision B's bench the define of change b.
+
+A first clean run, of commit 7cf9311 before the directed run
+``tag_soft_error``, gave the slice the same figures to the last digit
+(setup 53.815 ps, hold 9.133 ps) and SIGNOFF OPEN on its mutant draw (25 of
+30). It was stopped during the top's sign-off to start again on the new
+bench.
+
+Revision A
+----------
+
+::
+
+    SIGNOFF PASS opc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    OPEN  power        0 of 1 items passed, 1162 s
+            error run: power.macro_mw: fakeram_256x128 must be a macro of the layout, with a power above zero
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF OPEN opc_bridge (not signed off): 28 passed; open: power, ir; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``opc_slice``
+     - ``opc_bridge``
+   * - Verdict
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF OPEN, 28 passed, power and IR drop open
+   * - Setup slack, SS (ps)
+     - +53.8
+     - +66.8
+   * - Hold slack, FF (ps)
+     - +9.1
+     - +9.5
+   * - Port skew (ps)
+     - 25.6
+     - 22.0
+   * - Mutants, all / control
+     - 26 of 30 / 18 of 20
+     - 27 of 30 / 20 of 20
+   * - Coverage, lines / branches (%)
+     - 99.7 / 99.6
+     - 99.6 / 99.0
+   * - Static IR drop (%)
+     - 0.73
+     - not measured
+   * - Power, workload (mW)
+     - 56.9
+     - not measured
+   * - Cells, logic
+     - 20,221
+     - 35,061 (115,945 with the four slices)
+
+The slice's verdict lets the top's levels check pass, so the top is open
+only on power and IR drop, which the command stops because the top's
+locked limits give power to two macros that stand only inside the slice
+(``signoff/pending``).
+
+The own checks passed on the same build: flat timing in both modes at SS
+and FF (setup +52.1 ps, hold +9.7 ps, port skew from -7.4 to +16.5 ps),
+scan shift through 3 and 20 chains, the four-state reset (590 cycles, no
+unknown control output) and every measured target. Each bad case was
+rejected.
+
+The bench of commit 57de5db had 28 runs. The two directed runs added after
+it (``snoop_complete_writeback`` and ``shared_credit_floor``) were judged
+by the command's functional groups on commit 4b97db4
+(``--only lock,design,bench,coverage,mutants``, with ``gatesim`` for the
+slice): every group passed with the same draws, 26 of 30 and 18 of 20 for
+the slice and 27 of 30 and 20 of 20 for the top, the same coverage, and 24
+of 24 gate-level runs for the slice.

@@ -11,63 +11,56 @@ home memory. ASAP7, 850 MHz, 40 SRAMs.
 
 ## Status
 
-Not signed off. The RTL was frozen and the outline fixed (below). Two RTL
-changes came after freeze, each for review findings and failing runs. The
-slice holds each adapter message until the egress gives it a start, with
-header pins beside its beat pins (cases S6 and V1 of the design review),
-which gives the slice one line every two cycles at its pins and takes the
-top from 47,582 to 34,374 cells. The egress then got a new start order and
-the slice a second early start for a snoop behind a queued job (W1, W2 and
-W4), which bring two snoop-hit runs from 12 and 11 cycles to 9. Both levels
-are routed clean on the frozen outline (slice-route-13 and
-bridge-route-19), and every project check passes on them. The whole
-sign-offs end SIGNOFF OPEN at both levels: the slice with only its mutant
-draw open (slice-signoff-9), the top with 26 passed and power, IR drop and
-levels open (bridge-signoff-6). A later directed run plants data-bit errors
-in the tag entries and catches one more mutant, so the slice's draw now
-reaches 26 of 30 in its functional checks (slice-function-se-1). The
-slice's whole sign-off has not been run again since. What stays open is in
-`signoff/pending` and in the table below: the top's power and IR drop,
-which the command does not measure because the top's limits name macros
-that stand only inside the slice, and one directed run that holds a second
-snoop hit to 9 cycles behind other traffic, where the specification asks 9
-cycles only with no other traffic (review finding W3, 10 cycles). Each of the
-twelve sign-off runs now also plays its directed runs, so that a release,
-which counts the twelve alone, judges every scenario. Layout and sign-off
-figures come from the RTL of commit 67c6d69, bench figures from commit
-ceca7ae. Revision B of the top (change b) is built as a metal-only change
-of the routed revision A and proved equal to its RTL, with its base layers
-unchanged (run bridge-eco-b-1, revision B notes). It has not been through
-sign-off. The slice's change a needs at least 59 spare cells in its
-smallest version against the 30 allowed, so it is not built (run
-slice-eco-a-1, revision B notes). The testbench has a
-revision B mode (`make bench-b`).
+Not signed off as a whole. The slice is signed off: `make signoff` on a
+clean checkout gives SIGNOFF PASS on `opc_slice` with 28 checks passed
+(run make-signoff-2). The top's whole sign-off ends SIGNOFF OPEN with 28
+checks passed, its levels check among them, and only power and IR drop
+open. The command stops both because the top's locked limits give power to
+two macros that stand only inside the slice (`signoff/pending`). Every own
+check passes on the same build, and each rejects its bad case.
+
+Revision B carries change b of the top, built as a metal-only change of
+the routed revision A and proved equal to its RTL (runs bridge-eco-b-1 and
+REVB_RUN). REVB_RESULT The slice's change a needs at least 59 spare cells
+in its smallest version against the 30 allowed, so it is not built, and
+revision B keeps revision A's slice (run slice-eco-a-1, revision B notes).
+
+One directed run stays a listed miss: a second snoop hit to one slice
+behind other traffic takes 10 cycles where the run holds 9, and the
+specification asks 9 cycles only with no other traffic (review finding
+W3). The RTL was frozen (below), and three RTL changes followed for review
+findings and failing runs: the slice's start permission (cases S6 and V1),
+which took the top from 47,582 to 34,374 cells, and the egress start order
+and second early start (W1, W2 and W4). Layouts come from the RTL of
+commit 67c6d69 (slice-route-13, bridge-route-19), and the sign-off figures
+below from make-signoff-2.
 
 | Target (specification) | Limit | Measured | Run or source |
 |---|---|---|---|
-| `core_clk` setup slack, slice, SS with 5% OCV | >= 0 | +53.8 ps (sign-off, extracted) | slice-signoff-9 |
-| Hold slack, slice, FF | >= 0 | +9.1 ps | slice-signoff-9 |
-| `core_clk` setup slack, top, SS | >= 0 | +66.8 ps (sign-off, extracted) | bridge-signoff-6 |
-| Hold slack, top, FF | >= 0 | +9.5 ps | bridge-signoff-6 |
-| Port skew at the top's port registers, SS | <= 58.8 ps | 22.0 ps | bridge-signoff-6 |
+| `core_clk` setup slack, slice, SS with 5% OCV | >= 0 | +53.8 ps (sign-off, extracted) | make-signoff-2 |
+| Hold slack, slice, FF | >= 0 | +9.1 ps | make-signoff-2 |
+| `core_clk` setup slack, top, SS | >= 0 | +66.8 ps (sign-off, extracted) | make-signoff-2 |
+| Hold slack, top, FF | >= 0 | +9.5 ps | make-signoff-2 |
+| Port skew at the top's port registers, SS | <= 58.8 ps | 22.0 ps | make-signoff-2 |
 | Snoop hit, first data beat at the adapter, no other traffic | <= 9 cycles | 7 cycles | bench `snoop_hit` |
 | Snoop hit behind other traffic | none in the specification; the directed runs hold 9 cycles | 8 cycles behind one other message; 9 cycles in two runs, 10 in a third (fails) | `make bench`, design review V1 and W1 to W3 |
 | Adapter throughput, egress and ingress | >= 27.2 GB/s | 27.21 and 27.21 GB/s | bench `workload` |
 | Slice line rate at its pins | one line per two cycles | 8 lines in 16 cycles | `make bench`, run `slice_rate` |
-| Slice size | about 24,000 cells | 20,221 synthesized | slice-signoff-9 |
-| Top size | about 15,000 cells (sign-off allows 45,000) | 35,061 synthesized | bridge-signoff-6 |
+| Slice size | about 24,000 cells | 20,221 synthesized | make-signoff-2 |
+| Top size | about 15,000 cells (sign-off allows 45,000) | 35,061 synthesized | make-signoff-2 |
+| Whole design | about 111,000 cells | 115,945 synthesized, the four slices included | make-signoff-2 |
 | SLVT share | <= 35% of cells | 13.4% slice, 1.1% top | `make targets` on slice-route-13, bridge-route-19 |
 | Utilization | slice 53%, top logic 52% | 52.9% slice, 39.0% top (the spine was frozen for the top before the start permission) | `make targets` on slice-route-13, bridge-route-19 |
 | Spare cells | 2% of cell area | 2.04% slice, 2.08% top | `make targets` on slice-route-13, bridge-route-19 |
-| Port skew across the partition pins, flat | <= 25 ps | -7.4 to +16.5 ps SS, +5.4 to +13.5 ps FF | `make flat-timing`, bridge-route-19 |
-| Static IR drop, slice share | <= 1.25% | 0.73% (VDD), 0.66% (VSS) | slice-signoff-9 |
-| Static IR drop, top share | <= 1.25% | not measured: the command stops on the limits' power of two macros that stand only inside the slice (`signoff/pending`) | bridge-signoff-6 |
-| DRC, top | no marker beyond a stock block's | none on 207 of 1,032 windows | bridge-signoff-6 |
+| Port skew across the partition pins, flat | <= 25 ps | -7.4 to +16.5 ps SS, +5.4 to +13.5 ps FF | `make flat-timing`, make-signoff-2 |
+| Static IR drop, slice share | <= 1.25% | 0.73% (VDD), 0.66% (VSS) | slice-signoff-9, make-signoff-2 |
+| Static IR drop, top share | <= 1.25% | not measured: the command stops on the limits' power of two macros that stand only inside the slice (`signoff/pending`) | make-signoff-2 |
+| DRC, top | no marker beyond a stock block's | none on 207 of 1,032 windows | make-signoff-2 |
 | Channels between partitions | <= 10 um | 8.07 um | `make check-floorplan` |
 | Keep-out, cells and M1 to M4 routing | none | none | `make targets` |
 | Router violations | 0 | slice 0, top 0 | slice-route-13, bridge-route-19 |
-| Mutants caught, all / control | >= 85% / 70% | top 27 of 30 / 20 of 20; slice 26 of 30 / 18 of 20; each by the twelve sign-off runs alone, which count at a release | slice-function-se-1, function-revb-1 |
-| Coverage, lines and branches | >= 90% | top 99.6% / 99.0%, slice 99.7% / 99.6% | bridge-signoff-6, slice-signoff-9 |
+| Mutants caught, all / control | >= 85% / 70% | top 27 of 30 / 20 of 20; slice 26 of 30 / 18 of 20; each by the twelve sign-off runs alone, which count at a release | make-signoff-2 |
+| Coverage, lines and branches | >= 90% | top 99.6% / 99.0%, slice 99.7% / 99.6% | make-signoff-2 |
 | Revision B, gates per change | <= 30 | top 15 spare gates in the metal change (bridge-eco-b-1); slice at least 59 spare cells in its smallest version, so change a is not built (fails) | revision B notes, bridge-eco-b-1, slice-eco-a-1 |
 
 ## RTL freeze and outline
