@@ -21,7 +21,10 @@ check passes on the same build, and each rejects its bad case.
 
 Revision B carries change b of the top, built as a metal-only change of
 the routed revision A and proved equal to its RTL (runs bridge-eco-b-1 and
-REVB_RUN). REVB_RESULT The slice's change a needs at least 59 spare cells
+bridge-b-frozen-1). Its sign-off configuration holds it to revision A by a
+frozen table, which it meets on every item but M1: the router's new V1
+vias on M1 pins count as 36 changes, while the M1 mask is unchanged
+(listed in `signoff/pending`). The slice's change a needs at least 59 spare cells
 in its smallest version against the 30 allowed, so it is not built, and
 revision B keeps revision A's slice (run slice-eco-a-1, revision B notes).
 
