@@ -507,9 +507,10 @@ hit's answer on them.
 With both changes (``TB_CHANGES="a b"``), the bench passes 29 of its 30
 runs (``function-revb-1``). ``two_hits_one_slice`` fails as in revision A,
 with 10 cycles against 9. With change b alone, both new runs pass on the
-RTL with the top's patch, and ``shared_credit_floor`` fails on ``rtl/``
-with three flits that take a shared credit while three, two and one are
-held (``bench-b-split-1``). The two new runs show each change:
+RTL with the top's patch, ``shared_credit_floor`` fails on ``rtl/`` with
+three flits that take a shared credit while three, two and one are held,
+and the whole bench passes 29 of 30 runs in either mode, with the same
+miss (``bench-b-split-1``). The two new runs show each change:
 
 .. list-table::
    :header-rows: 1

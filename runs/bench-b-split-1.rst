@@ -38,4 +38,7 @@ credit below the floor:
     BENCH ERROR cycle 628: adapter: flit on vc 0 took a shared credit with 1 shared credits held
     BENCH FAIL
 
-The whole of ``make bench-b`` was not run again after the split.
+After the split, ``make bench-b`` (change b) and ``make bench-b
+TB_CHANGES="a b"`` each pass 29 of their 30 runs, at ``-O0`` on four
+threads. Both fail only ``two_hits_one_slice``, the listed miss of
+revision A (10 cycles against 9).

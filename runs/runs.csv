@@ -58,5 +58,5 @@ function-fold-1,function,,,,,,,twelve runs play the directed runs; no extra benc
 slice-function-se-1,function,,,,,,,tag_soft_error in the run tag_ecc; slice mutants 26 of 30 (survivor 5 caught) and 18 of 20; coverage unchanged; the stale pending row of the mutant draw removed
 slice-eco-a-1,count,,,,,,,revision B change a counted on slice-route-13: at least 59 spare cells against 30 (first version about 85); not built; two faults of the first patch fixed
 function-revb-1,function,,,,,,,bench revision B mode; snoop_complete_writeback and shared_credit_floor in the twelve; slice 26 of 30 and 18 of 20; top 27 of 30 and 20 of 20; coverage unchanged; slice gate-level runs 24 of 24; make bench and make bench-b 29 of 30 (listed miss)
-bench-b-split-1,function,,,,,,,bench revision B mode split into OPC_CHANGE_A and OPC_CHANGE_B; change b alone passes its two runs on the top patch and fails shared_credit_floor on rtl/; revision B sign-off bench 16 of 16 with OPC_CHANGE_B
+bench-b-split-1,function,,,,,,,bench revision B mode split into OPC_CHANGE_A and OPC_CHANGE_B; change b alone passes its two runs on the top patch and fails shared_credit_floor on rtl/; revision B sign-off bench 16 of 16 with OPC_CHANGE_B; make bench-b 29 of 30 in both modes (listed miss)
 bridge-b-frozen-1,signoff,,,,,,,revision B top --only frozen equiv rtl on bridge-eco-b-1: equiv and rtl pass; frozen 8 of 9, M1 fails on 36 V1 vias at M1 pins (mask unchanged by XOR); listed
