@@ -261,7 +261,8 @@ M6 (155 on M2, 122 on V1) and none on M7. The stage takes 34 s, the GDS
 comparison 28 s and the layer comparison 681 s, on 4 threads.
 
 The slack comes from the flow's own extraction and timing. Sign-off, with
-its 5% OCV, has not been run on revision B. The change takes 79 ps from the
+its 5% OCV, gives +40.0 ps of setup at SS and +9.5 ps of hold at FF
+(``make-signoff-2``). The change takes 79 ps from the
 snoop path above and 94 and 111 ps from the worst paths through the two
 request pins, because the spares are the kit's weakest gates. The run
 record ``bridge-eco-b-1`` has the figures.
@@ -554,7 +555,11 @@ the command on it, then the proof and the checks against revision A.
 
 The first run of the frozen groups (``bridge-b-frozen-1``) passes every
 item but M1, where the router's new V1 vias on M1 pins count as 36
-changes while the M1 mask is unchanged.
+changes while the M1 mask is unchanged. The whole sign-off of revision B
+(``make-signoff-2``) ends SIGNOFF OPEN with 27 checks passed, open on that
+item and on power and IR drop, which the top's limits stop as in revision
+A. Its bench, coverage and mutant draw match revision A's, and every own
+check of revision B passes and rejects its bad case.
 
 Open points
 -----------

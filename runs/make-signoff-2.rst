@@ -80,3 +80,64 @@ by the command's functional groups on commit 4b97db4
 slice): every group passed with the same draws, 26 of 30 and 18 of 20 for
 the slice and 27 of 30 and 20 of 20 for the top, the same coverage, and 24
 of 24 gate-level runs for the slice.
+
+Revision B
+----------
+
+``make signoff-b`` streamed revision B's GDS, synthesized the patched RTL
+for the proof, and ran the command on revision B's top with ``--record``
+(71 minutes), then the proof against the patched RTL and the checks
+against revision A, each with its bad case. It took 85 minutes in all.
+
+::
+
+    OPEN  frozen       8 of 9 items passed, 504 s
+            fail layer/M1: 36 changes: _04995_ (VIA12 new at 156.357 122.355), _04996_ (VIA12 new at 156.465 122.391), ...
+    PASS  slack        42 of 42 items passed, 1015 s
+    PASS  levels       1 of 1 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN opc_bridge_b (not signed off): 27 passed; open: frozen, power, ir; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision A
+     - Revision B
+   * - Verdict
+     - SIGNOFF OPEN, 28 passed
+     - SIGNOFF OPEN, 27 passed, frozen (M1), power and IR drop open
+   * - Setup slack, SS (ps)
+     - +66.8
+     - +40.0
+   * - Hold slack, FF (ps)
+     - +9.5
+     - +9.5
+   * - Port skew (ps)
+     - 22.0
+     - 22.0
+   * - Mutants, all / control
+     - 27 of 30 / 20 of 20
+     - 27 of 30 / 20 of 20
+   * - Coverage, lines / branches (%)
+     - 99.6 / 99.0
+     - 99.6 / 99.0
+   * - Cells added, removed, resized, moved
+     -
+     - 0, 0, 0, 0 (40 nets rerouted)
+   * - DRC, 207 of 1,032 windows
+     - no marker beyond a stock block's
+     - no marker beyond a stock block's
+
+The bench ran with ``OPC_CHANGE_B``, so every run checked the shared
+credit floor. The own checks of revision B passed: the proof against the
+patched RTL (equivalent, registers free), the final report (setup +25.72
+ps at SS and hold +9.69 ps at FF by the flow's own timing, no router
+violation), the cell comparison (688,756 instances, none added, removed,
+resized or moved) and the layer comparison (0 of 22 base layers differ).
+Each rejected its bad case. The frozen item on M1 is listed in
+``signoff/pending`` (``bridge-b-frozen-1`` gives the cause).
+
+Not run here: flat timing and scan shift on revision B, whose slice is
+revision A's and whose chains the change leaves alone, and revision B's
+own measured targets.

@@ -60,3 +60,4 @@ slice-eco-a-1,count,,,,,,,revision B change a counted on slice-route-13: at leas
 function-revb-1,function,,,,,,,bench revision B mode; snoop_complete_writeback and shared_credit_floor in the twelve; slice 26 of 30 and 18 of 20; top 27 of 30 and 20 of 20; coverage unchanged; slice gate-level runs 24 of 24; make bench and make bench-b 29 of 30 (listed miss)
 bench-b-split-1,function,,,,,,,bench revision B mode split into OPC_CHANGE_A and OPC_CHANGE_B; change b alone passes its two runs on the top patch and fails shared_credit_floor on rtl/; revision B sign-off bench 16 of 16 with OPC_CHANGE_B; make bench-b 29 of 30 in both modes (listed miss)
 bridge-b-frozen-1,signoff,,,,,,,revision B top --only frozen equiv rtl on bridge-eco-b-1: equiv and rtl pass; frozen 8 of 9, M1 fails on 36 V1 vias at M1 pins (mask unchanged by XOR); listed
+make-signoff-2,signoff,0.067,,0.010,,0,10275,clean checkout make signoff: slice SIGNOFF PASS 28 passed; top OPEN 28 passed (power and ir); revision B top OPEN 27 passed (frozen M1, power, ir), setup +40.0 ps; own checks pass and reject their bad cases

@@ -14,6 +14,21 @@ opc_bridge,setup_slack_ns,0.066825
 opc_bridge,synth_cells,35071
 opc_bridge,timed_endpoints,71792
 opc_bridge,wire_length_um,1.05015e+06
+opc_bridge_b,bench_egress_gbps,27.21
+opc_bridge_b,bench_ingress_gbps,27.21
+opc_bridge_b,bench_snoop_hit_cycles,7
+opc_bridge_b,cell_area_um2,10121.1
+opc_bridge_b,core_area_um2,101449
+opc_bridge_b,die_area_um2,101456
+opc_bridge_b,excepted_endpoints,536
+opc_bridge_b,exceptions,14
+opc_bridge_b,hold_slack_ns,0.009547
+opc_bridge_b,max_delays_ns,1.176
+opc_bridge_b,period_ns,1.176
+opc_bridge_b,setup_slack_ns,0.039989
+opc_bridge_b,synth_cells,34556
+opc_bridge_b,timed_endpoints,71792
+opc_bridge_b,wire_length_um,1.05035e+06
 opc_slice,bench_egress_gbps,27.21
 opc_slice,bench_ingress_gbps,27.21
 opc_slice,bench_snoop_hit_cycles,7

@@ -20,13 +20,15 @@ two macros that stand only inside the slice (`signoff/pending`). Every own
 check passes on the same build, and each rejects its bad case.
 
 Revision B carries change b of the top, built as a metal-only change of
-the routed revision A and proved equal to its RTL (runs bridge-eco-b-1 and
-bridge-b-frozen-1). Its sign-off configuration holds it to revision A by a
-frozen table, which it meets on every item but M1: the router's new V1
-vias on M1 pins count as 36 changes, while the M1 mask is unchanged
-(listed in `signoff/pending`). The slice's change a needs at least 59 spare cells
-in its smallest version against the 30 allowed, so it is not built, and
-revision B keeps revision A's slice (run slice-eco-a-1, revision B notes).
+the routed revision A with 15 spare gates and proved equal to its RTL. Its
+own sign-off ends SIGNOFF OPEN with 27 checks passed (make-signoff-2).
+Besides power and IR drop, as in revision A, its frozen table is open on
+M1 alone: the router's new V1 vias on M1 pins count as 36 changes, while
+the M1 mask is unchanged and no cell is added, moved or resized
+(bridge-b-frozen-1, `signoff/pending`). The slice's change a needs at
+least 59 spare cells in its smallest version against the 30 allowed, so it
+is not built, and revision B keeps revision A's slice (slice-eco-a-1,
+revision B notes). `make handoff` gives both revisions' views.
 
 One directed run stays a listed miss: a second snoop hit to one slice
 behind other traffic takes 10 cycles where the run holds 9, and the
@@ -65,6 +67,8 @@ below from make-signoff-2.
 | Mutants caught, all / control | >= 85% / 70% | top 27 of 30 / 20 of 20; slice 26 of 30 / 18 of 20; each by the twelve sign-off runs alone, which count at a release | make-signoff-2 |
 | Coverage, lines and branches | >= 90% | top 99.6% / 99.0%, slice 99.7% / 99.6% | make-signoff-2 |
 | Revision B, gates per change | <= 30 | top 15 spare gates in the metal change (bridge-eco-b-1); slice at least 59 spare cells in its smallest version, so change a is not built (fails) | revision B notes, bridge-eco-b-1, slice-eco-a-1 |
+| Revision B, top, setup / hold slack | >= 0 | +40.0 ps SS / +9.5 ps FF (sign-off, extracted) | make-signoff-2 |
+| Revision B, layers and cells against revision A | base layers, V0 and M1 unchanged; no cell added, moved or resized | 0 of 22 base layers differ in the GDS; no cell changed; M1 in the database 36 via changes (open) | make-signoff-2, bridge-b-frozen-1 |
 
 ## RTL freeze and outline
 
