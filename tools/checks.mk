@@ -2,15 +2,19 @@
 # The checks read the layouts and never build them: a missing input fails the
 # check. CHECK_STAGE=3_place runs the layout checks on the placed databases,
 # with parasitics estimated from the placement, for trials before routing.
-CHECKS := $(BUILD)/checks
+# CHECK_REVISION=B runs flat timing, scan shift and the four-state reset on
+# revision B, whose top is the metal change and whose slice is revision A's.
+CHECK_REVISION ?= A
+CHECKS := $(BUILD)/checks$(if $(filter B,$(CHECK_REVISION)),/revision_b)
 CHECK_STAGE ?= final
 CHECK_TIMEOUT ?= 1800
 CHECK_CELL_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)) \
   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
 
 ifeq ($(CHECK_STAGE),final)
-check_netlist = $(BUILD)/$(1)/final.v
-check_spef = $(BUILD)/$(1)/final.spef
+check_folder = $(BUILD)/$(1)$(if $(and $(filter B,$(CHECK_REVISION)),$(filter opc_bridge,$(1))),_b)
+check_netlist = $(call check_folder,$(1))/final.v
+check_spef = $(call check_folder,$(1))/final.spef
 CHECK_TREE := 1
 else
 check_netlist = $(CHECKS)/estimate/$(1)/$(CHECK_STAGE).v
@@ -129,9 +133,10 @@ XPROP_BENCH := tb/xprop/opc_bridge_xprop_tb.sv
 xprop_run = timeout $(CHECK_TIMEOUT) $(SIM) sim $(1) $(SRAM_MODELS) $(XPROP_BENCH) --top opc_bridge_xprop_tb \
   --threads $(THREADS) --seed 1 > $(2) 2>&1
 
+$(if $(filter B,$(CHECK_REVISION)),xprop: $(ECO_RTL)/patched.txt)
 xprop:
 	@mkdir -p $(CHECKS)/xprop
-	@if $(call xprop_run,$(RTL_TOP),$(CHECKS)/xprop/xprop.log) && grep -q "^XPROP PASS" $(CHECKS)/xprop/xprop.log; then \
+	@if $(call xprop_run,$(if $(filter B,$(CHECK_REVISION)),$(RTL_TOP_B),$(RTL_TOP)),$(CHECKS)/xprop/xprop.log) && grep -q "^XPROP PASS" $(CHECKS)/xprop/xprop.log; then \
 	  grep "^XPROP" $(CHECKS)/xprop/xprop.log; \
 	else tail -n 20 $(CHECKS)/xprop/xprop.log; echo "$@: failed"; exit 1; fi
 
