@@ -191,7 +191,8 @@ handoff: $(foreach level,$(FLOW_LEVELS),$(call handoff_inputs,$(level)))
 # each, the slice before the top, since the top's run reads the slice's. All
 # run even when one fails, and the target fails if any does. Each run renews
 # its figures in runs/signoff.csv. Revision B's own checks hold its layout to
-# revision A's and prove it against its RTL.
+# revision A's and prove it against its RTL, and flat timing, scan shift and
+# the four-state reset run on it as on revision A.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_A := opc_slice opc_bridge
 SIGNOFF_B := opc_bridge_b
@@ -211,6 +212,7 @@ signoff-b: $(SIGNOFF_INPUTS_B)
 	@status=0; \
 	for config in $(SIGNOFF_B); do signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --record || status=1; done; \
 	$(MAKE) --no-print-directory equiv-b equiv-b-bad check-eco-b check-eco-b-bad || status=1; \
+	$(MAKE) --no-print-directory flat-timing scan-shift xprop CHECK_REVISION=B || status=1; \
 	exit $$status
 
 # FLOORPLAN AND SCAN CHECK

@@ -138,6 +138,12 @@ resized or moved) and the layer comparison (0 of 22 base layers differ).
 Each rejected its bad case. The frozen item on M1 is listed in
 ``signoff/pending`` (``bridge-b-frozen-1`` gives the cause).
 
-Not run here: flat timing and scan shift on revision B, whose slice is
-revision A's and whose chains the change leaves alone, and revision B's
-own measured targets.
+Flat timing, scan shift and the four-state reset were not part of this
+run. They ran on the same build afterwards, as ``make signoff-b`` now
+runs them (``make flat-timing scan-shift xprop CHECK_REVISION=B``), and
+passed: worst setup +25.7 ps at SS, through the change from the snoop
+queue's read pointer to the response credit count, worst hold +9.7 ps at
+FF, the partition pins as in revision A; the 3 and 20 chains shift 128
+bits each without error; no control output of the patched RTL is unknown
+after reset (590 cycles). Revision B's measured targets were not run,
+since no cell differs from revision A's.

@@ -118,7 +118,7 @@ checks of both levels. Other targets:
 | `make bench` | the testbench's 30 runs in the simulator: the twelve of sign-off, each of which also plays its directed runs after its own scenario, those thirteen directed runs alone, three that time a snoop hit behind a read hit, a second hit or a forwarded read (one a listed miss), and two that probe inside the bridge |
 | `make bench-b` | the same runs with the bench checking revision B, on a copy of the RTL with `eco/top_b.patch` applied, in `build/tb_b`; `TB_CHANGES="a b"` adds change a and its patch |
 | `make model` | the Murphi protocol models (outside CI; installs rumur) |
-| `make signoff` | both revisions from a clean checkout to GDS, then the sign-off command on each level and the own checks: `signoff-a` (slice, top, own checks) and `signoff-b` (revision B's top, its proof and its checks against revision A) |
+| `make signoff` | both revisions from a clean checkout to GDS, then the sign-off command on each level and the own checks: `signoff-a` (slice, top, own checks) and `signoff-b` (revision B's top, its proof, its checks against revision A, and flat timing, scan shift and the four-state reset with `CHECK_REVISION=B`) |
 
 Tools needed: the sign-off command `signoff` (it judges the design; only
 SIGNOFF PASS is signed off), Verilator, the OpenROAD flow scripts' ASAP7
