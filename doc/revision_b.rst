@@ -551,7 +551,9 @@ revision A's routed DEF and keeps ports, clock tree, placement, base
 layers, pins, pin order, outline and the layers V0 and M1. The slice of
 revision B is revision A's, so the top takes revision A's slice views and
 that slice's sign-off run. ``make signoff-b`` builds revision B and runs
-the command on it, then the proof and the checks against revision A.
+the command on it, then the proof, the checks against revision A, and flat
+timing, scan shift and the four-state reset on revision B
+(``CHECK_REVISION=B``).
 
 The first run of the frozen groups (``bridge-b-frozen-1``) passes every
 item but M1, where the router's new V1 vias on M1 pins count as 36
@@ -559,7 +561,9 @@ changes while the M1 mask is unchanged. The whole sign-off of revision B
 (``make-signoff-2``) ends SIGNOFF OPEN with 27 checks passed, open on that
 item and on power and IR drop, which the top's limits stop as in revision
 A. Its bench, coverage and mutant draw match revision A's, and every own
-check of revision B passes and rejects its bad case.
+check of revision B passes and rejects its bad case. Flat timing finds
++25.7 ps of setup at SS on the path through the change and +9.7 ps of
+hold at FF, and the chains and the reset behave as in revision A.
 
 Open points
 -----------
