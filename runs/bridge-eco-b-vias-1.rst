@@ -33,9 +33,11 @@ trial routed clean in 22 s (no router violation, no antenna violation).
 
     fail layer/M1: 31 changes: _04995_ (VIA12 new at 156.357 122.355), _04996_ (VIA12 new at 156.465 122.391), _05029_ (VIA12 new at 161.973 113.013), _05049_ (VIA12 new at 155.331 122.661), _21147_ (VIA12 gone from 157.869 118.485) and 26 more
 
-The vias on other cells' pins fall from 47 changed places to 13, and what
-remains lies at the spares' own pins, at the three pins that the change
-moves to a new net, and on the nets that reach them. Keeping the wires
+Changed via places on nets other than the spares' and the new ones fall
+from 47 to 13. The rest lie on the spares' and the new nets, and on the
+existing nets where they reach a spare's input or one of the three pins
+that the change moves to a new net (the comparison counts places by net,
+not by pin, so this split is not measured). Keeping the wires
 therefore closes only part of the item. The rest needs vias that revision
 B can reuse: a V1 via and an M2 stub on every pin of every spare, laid in
 revision A, so that the change is wired on M2 and above. That changes

@@ -61,4 +61,4 @@ function-revb-1,function,,,,,,,bench revision B mode; snoop_complete_writeback a
 bench-b-split-1,function,,,,,,,bench revision B mode split into OPC_CHANGE_A and OPC_CHANGE_B; change b alone passes its two runs on the top patch and fails shared_credit_floor on rtl/; revision B sign-off bench 16 of 16 with OPC_CHANGE_B; make bench-b 29 of 30 in both modes (listed miss)
 bridge-b-frozen-1,signoff,,,,,,,revision B top --only frozen equiv rtl on bridge-eco-b-1: equiv and rtl pass; frozen 8 of 9, M1 fails on 36 V1 vias at M1 pins (mask unchanged by XOR); listed
 make-signoff-2,signoff,0.067,,0.010,,0,10275,clean checkout make signoff: slice SIGNOFF PASS 28 passed; top OPEN 28 passed (power and ir); revision B top OPEN 27 passed (frozen M1, power, ir), setup +40.0 ps; own checks pass and reject their bad cases
-bridge-eco-b-vias-1,eco trial,,,,,0,,revision B stage keeping the wires of the 16 nets that only gain loads: M1 via changes at other cells' pins 47 to 13, frozen layer/M1 36 to 31 changes; not taken into the stage; needs vias on spare pins in revision A
+bridge-eco-b-vias-1,eco trial,,,,,0,,revision B stage keeping the wires of the 16 nets that only gain loads: changed V1 via places on other nets 47 to 13, frozen layer/M1 36 to 31 changes; not taken into the stage; needs vias on spare pins in revision A
