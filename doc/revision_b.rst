@@ -557,7 +557,11 @@ timing, scan shift and the four-state reset on revision B
 
 The first run of the frozen groups (``bridge-b-frozen-1``) passes every
 item but M1, where the router's new V1 vias on M1 pins count as 36
-changes while the M1 mask is unchanged. The whole sign-off of revision B
+changes while the M1 mask is unchanged. The command counts a V1 via by
+its M1 pad, and compares places, not nets (``bridge-b-frozen-2``). The
+specification freezes V0 and M1 and lets a metal change redraw V1, so we
+list the item as a fault of the command, and the comparison of both GDS by
+layer in ``make check-eco-b`` stands in for it. The whole sign-off of revision B
 (``make-signoff-2``) ends SIGNOFF OPEN with 27 checks passed, open on that
 item and on power and IR drop, which the top's limits stop as in revision
 A. Its bench, coverage and mutant draw match revision A's, and every own
@@ -569,8 +573,10 @@ Open points
 -----------
 
 * The frozen item on M1 fails, as above, and stands in
-  ``signoff/pending``. Holding it needs vias and M2 stubs on every spare
-  pin in revision A and a change routed on M2 and above only.
+  ``signoff/pending`` as a fault of the command. The database could be
+  held too: revision A would need a V1 via and an M2 stub on every spare's
+  output, and the stage would have to keep every other wire and land each
+  changed pin on the via that revision A has there.
 * The patch names nets and cells from revision A's synthesis. Any new
   synthesis of revision A renames them, and the stage then stops at its
   first check, so the patch must be derived again.

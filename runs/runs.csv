@@ -62,3 +62,4 @@ bench-b-split-1,function,,,,,,,bench revision B mode split into OPC_CHANGE_A and
 bridge-b-frozen-1,signoff,,,,,,,revision B top --only frozen equiv rtl on bridge-eco-b-1: equiv and rtl pass; frozen 8 of 9, M1 fails on 36 V1 vias at M1 pins (mask unchanged by XOR); listed
 make-signoff-2,signoff,0.067,,0.010,,0,10275,clean checkout make signoff: slice SIGNOFF PASS 28 passed; top OPEN 28 passed (power and ir); revision B top OPEN 27 passed (frozen M1, power, ir), setup +40.0 ps; own checks pass and reject their bad cases
 bridge-eco-b-vias-1,eco trial,,,,,0,,revision B stage keeping the wires of the 16 nets that only gain loads: changed V1 via places on other nets 47 to 13, frozen layer/M1 36 to 31 changes; not taken into the stage; needs vias on spare pins in revision A
+bridge-b-frozen-2,signoff,,,,,,,revision B top --only frozen on a rebuilt layout with command 1.6d: same 36 M1 changes; the command compares V1 via places (38 nets change by net, 36 by place); listed as a fault of the command, GDS layer comparison stands in

@@ -23,9 +23,13 @@ Revision B carries change b of the top, built as a metal-only change of
 the routed revision A with 15 spare gates and proved equal to its RTL. Its
 own sign-off ends SIGNOFF OPEN with 27 checks passed (make-signoff-2).
 Besides power and IR drop, as in revision A, its frozen table is open on
-M1 alone: the router's new V1 vias on M1 pins count as 36 changes, while
-the M1 mask is unchanged and no cell is added, moved or resized
-(bridge-b-frozen-1, `signoff/pending`). The slice's change a needs at
+M1 alone. The command counts the M1 pads of the router's new V1 vias on
+M1 pins as 36 changes, while no cell is added, moved or resized and the
+M1 mask is unchanged. The specification freezes V0 and M1 and lets a
+metal change redraw V1, so we list this as a fault of the command. Our own
+comparison of both GDS layer by layer (`make check-eco-b`) stands in for
+the item and finds no difference on V0, M1 or any other base layer
+(bridge-b-frozen-2, `signoff/pending`). The slice's change a needs at
 least 59 spare cells in its smallest version against the 30 allowed, so it
 is not built, and revision B keeps revision A's slice (slice-eco-a-1,
 revision B notes). `make handoff` gives both revisions' views.
@@ -68,7 +72,7 @@ below from make-signoff-2.
 | Coverage, lines and branches | >= 90% | top 99.6% / 99.0%, slice 99.7% / 99.6% | make-signoff-2 |
 | Revision B, gates per change | <= 30 | top 15 spare gates in the metal change (bridge-eco-b-1); slice at least 59 spare cells in its smallest version, so change a is not built (fails) | revision B notes, bridge-eco-b-1, slice-eco-a-1 |
 | Revision B, top, setup / hold slack | >= 0 | +40.0 ps SS / +9.5 ps FF (sign-off, extracted) | make-signoff-2 |
-| Revision B, layers and cells against revision A | base layers, V0 and M1 unchanged; no cell added, moved or resized | 0 of 22 base layers differ in the GDS; no cell changed; M1 in the database 36 via changes (open) | make-signoff-2, bridge-b-frozen-1 |
+| Revision B, layers and cells against revision A | base layers, V0 and M1 unchanged; no cell added, moved or resized | 0 of 22 base layers differ in the GDS; no cell changed; the command counts 36 V1 via pads on M1 pins as M1 changes (open, listed as a fault of the command) | make-signoff-2, bridge-b-frozen-2 |
 
 ## RTL freeze and outline
 
