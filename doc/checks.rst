@@ -166,10 +166,11 @@ These come from ``make checks`` on the final layouts of ``slice-route-13``
 and ``bridge-route-19`` (the W fixes after freeze, on the frozen outline),
 and ``make checks-bad`` on those of ``slice-route-11`` and
 ``bridge-route-17``, whose scripts the checks share. ``make signoff`` on a
-clean checkout (``make-signoff-2``) rebuilt the same layouts and gave the
-same results, and every bad case was rejected again. With
+clean checkout (``make-signoff-2``) and again on a new machine from an
+empty build folder (``make-signoff-3``) rebuilt the same layouts and gave
+the same results, and every bad case was rejected again. With
 ``CHECK_REVISION=B``, flat timing, scan shift and the four-state reset run
-on revision B's top and RTL, and passed there too (``make-signoff-2``).
+on revision B's top and RTL, and passed there too (``make-signoff-3``).
 
 .. list-table::
    :header-rows: 1

@@ -262,7 +262,7 @@ comparison 28 s and the layer comparison 681 s, on 4 threads.
 
 The slack comes from the flow's own extraction and timing. Sign-off, with
 its 5% OCV, gives +40.0 ps of setup at SS and +9.5 ps of hold at FF
-(``make-signoff-2``). The change takes 79 ps from the
+(``make-signoff-2``, ``make-signoff-3``). The change takes 79 ps from the
 snoop path above and 94 and 111 ps from the worst paths through the two
 request pins, because the spares are the kit's weakest gates. The run
 record ``bridge-eco-b-1`` has the figures.
@@ -561,8 +561,9 @@ changes while the M1 mask is unchanged. The command counts a V1 via by
 its M1 pad, and compares places, not nets (``bridge-b-frozen-2``). The
 specification freezes V0 and M1 and lets a metal change redraw V1, so we
 list the item as a fault of the command, and the comparison of both GDS by
-layer in ``make check-eco-b`` stands in for it. The whole sign-off of revision B
-(``make-signoff-2``) ends SIGNOFF OPEN with 27 checks passed, open on that
+layer in ``make check-eco-b`` stands in for it. The whole sign-off of
+revision B (``make-signoff-2``, and ``make-signoff-3`` with command 1.6d)
+ends SIGNOFF OPEN with 27 checks passed, open on that
 item and on power and IR drop, which the top's limits stop as in revision
 A. Its bench, coverage and mutant draw match revision A's, and every own
 check of revision B passes and rejects its bad case. Flat timing finds

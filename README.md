@@ -11,9 +11,10 @@ home memory. ASAP7, 850 MHz, 40 SRAMs.
 
 ## Status
 
-Not signed off as a whole. The slice is signed off: `make signoff` on a
-clean checkout gives SIGNOFF PASS on `opc_slice` with 28 checks passed
-(run make-signoff-2). The top's whole sign-off ends SIGNOFF OPEN with 28
+Not signed off as a whole. The slice is signed off: `make signoff` from
+an empty build folder gives SIGNOFF PASS on `opc_slice` with 27 checks
+passed (run make-signoff-3, sign-off command 1.6d, the same figures as
+make-signoff-2). The top's whole sign-off ends SIGNOFF OPEN with 27
 checks passed, its levels check among them, and only power and IR drop
 open. The command stops both because the top's locked limits give power to
 two macros that stand only inside the slice (`signoff/pending`). Every own
@@ -21,7 +22,7 @@ check passes on the same build, and each rejects its bad case.
 
 Revision B carries change b of the top, built as a metal-only change of
 the routed revision A with 15 spare gates and proved equal to its RTL. Its
-own sign-off ends SIGNOFF OPEN with 27 checks passed (make-signoff-2).
+own sign-off ends SIGNOFF OPEN with 27 checks passed (make-signoff-3).
 Besides power and IR drop, as in revision A, its frozen table is open on
 M1 alone. The command counts the M1 pads of the router's new V1 vias on
 M1 pins as 36 changes, while no cell is added, moved or resized and the
@@ -42,37 +43,37 @@ findings and failing runs: the slice's start permission (cases S6 and V1),
 which took the top from 47,582 to 34,374 cells, and the egress start order
 and second early start (W1, W2 and W4). Layouts come from the RTL of
 commit 67c6d69 (slice-route-13, bridge-route-19), and the sign-off figures
-below from make-signoff-2.
+below from make-signoff-3.
 
 | Target (specification) | Limit | Measured | Run or source |
 |---|---|---|---|
-| `core_clk` setup slack, slice, SS with 5% OCV | >= 0 | +53.8 ps (sign-off, extracted) | make-signoff-2 |
-| Hold slack, slice, FF | >= 0 | +9.1 ps | make-signoff-2 |
-| `core_clk` setup slack, top, SS | >= 0 | +66.8 ps (sign-off, extracted) | make-signoff-2 |
-| Hold slack, top, FF | >= 0 | +9.5 ps | make-signoff-2 |
-| Port skew at the top's port registers, SS | <= 58.8 ps | 22.0 ps | make-signoff-2 |
+| `core_clk` setup slack, slice, SS with 5% OCV | >= 0 | +53.8 ps (sign-off, extracted) | make-signoff-3 |
+| Hold slack, slice, FF | >= 0 | +9.1 ps | make-signoff-3 |
+| `core_clk` setup slack, top, SS | >= 0 | +66.8 ps (sign-off, extracted) | make-signoff-3 |
+| Hold slack, top, FF | >= 0 | +9.5 ps | make-signoff-3 |
+| Port skew at the top's port registers, SS | <= 58.8 ps | 22.0 ps | make-signoff-3 |
 | Snoop hit, first data beat at the adapter, no other traffic | <= 9 cycles | 7 cycles | bench `snoop_hit` |
 | Snoop hit behind other traffic | none in the specification; the directed runs hold 9 cycles | 8 cycles behind one other message; 9 cycles in two runs, 10 in a third (fails) | `make bench`, design review V1 and W1 to W3 |
 | Adapter throughput, egress and ingress | >= 27.2 GB/s | 27.21 and 27.21 GB/s | bench `workload` |
 | Slice line rate at its pins | one line per two cycles | 8 lines in 16 cycles | `make bench`, run `slice_rate` |
-| Slice size | about 24,000 cells | 20,221 synthesized | make-signoff-2 |
-| Top size | about 15,000 cells (sign-off allows 45,000) | 35,061 synthesized | make-signoff-2 |
-| Whole design | about 111,000 cells | 115,945 synthesized, the four slices included | make-signoff-2 |
+| Slice size | about 24,000 cells | 20,226 synthesized | make-signoff-3 |
+| Top size | about 15,000 cells (sign-off allows 45,000) | 35,071 synthesized | make-signoff-3 |
+| Whole design | about 111,000 cells | 115,945 synthesized, the four slices included | make-signoff-3 |
 | SLVT share | <= 35% of cells | 13.4% slice, 1.1% top | `make targets` on slice-route-13, bridge-route-19 |
 | Utilization | slice 53%, top logic 52% | 52.9% slice, 39.0% top (the spine was frozen for the top before the start permission) | `make targets` on slice-route-13, bridge-route-19 |
 | Spare cells | 2% of cell area | 2.04% slice, 2.08% top | `make targets` on slice-route-13, bridge-route-19 |
-| Port skew across the partition pins, flat | <= 25 ps | -7.4 to +16.5 ps SS, +5.4 to +13.5 ps FF | `make flat-timing`, make-signoff-2 |
-| Static IR drop, slice share | <= 1.25% | 0.73% (VDD), 0.66% (VSS) | slice-signoff-9, make-signoff-2 |
-| Static IR drop, top share | <= 1.25% | not measured: the command stops on the limits' power of two macros that stand only inside the slice (`signoff/pending`) | make-signoff-2 |
-| DRC, top | no marker beyond a stock block's | none on 207 of 1,032 windows | make-signoff-2 |
+| Port skew across the partition pins, flat | <= 25 ps | -7.4 to +16.5 ps SS, +5.4 to +13.5 ps FF | `make flat-timing`, make-signoff-3 |
+| Static IR drop, slice share | <= 1.25% | 0.73% (VDD), 0.66% (VSS) | slice-signoff-9, make-signoff-3 |
+| Static IR drop, top share | <= 1.25% | not measured: the command stops on the limits' power of two macros that stand only inside the slice (`signoff/pending`) | make-signoff-3 |
+| DRC, top | no marker beyond a stock block's | none on 207 of 1,032 windows, and none on a second draw of 207 | make-signoff-3 |
 | Channels between partitions | <= 10 um | 8.07 um | `make check-floorplan` |
 | Keep-out, cells and M1 to M4 routing | none | none | `make targets` |
 | Router violations | 0 | slice 0, top 0 | slice-route-13, bridge-route-19 |
-| Mutants caught, all / control | >= 85% / 70% | top 27 of 30 / 20 of 20; slice 26 of 30 / 18 of 20; each by the twelve sign-off runs alone, which count at a release | make-signoff-2 |
-| Coverage, lines and branches | >= 90% | top 99.6% / 99.0%, slice 99.7% / 99.6% | make-signoff-2 |
+| Mutants caught, all / control | >= 85% / 70% | top 27 of 30 / 20 of 20; slice 26 of 30 / 18 of 20; each by the twelve sign-off runs alone, which count at a release | make-signoff-3 |
+| Coverage, lines and branches | >= 90% | top 99.6% / 99.0%, slice 99.7% / 99.6% | make-signoff-3 |
 | Revision B, gates per change | <= 30 | top 15 spare gates in the metal change (bridge-eco-b-1); slice at least 59 spare cells in its smallest version, so change a is not built (fails) | revision B notes, bridge-eco-b-1, slice-eco-a-1 |
-| Revision B, top, setup / hold slack | >= 0 | +40.0 ps SS / +9.5 ps FF (sign-off, extracted) | make-signoff-2 |
-| Revision B, layers and cells against revision A | base layers, V0 and M1 unchanged; no cell added, moved or resized | 0 of 22 base layers differ in the GDS; no cell changed; the command counts 36 V1 via pads on M1 pins as M1 changes (open, listed as a fault of the command) | make-signoff-2, bridge-b-frozen-2 |
+| Revision B, top, setup / hold slack | >= 0 | +40.0 ps SS / +9.5 ps FF (sign-off, extracted) | make-signoff-3 |
+| Revision B, layers and cells against revision A | base layers, V0 and M1 unchanged; no cell added, moved or resized | 0 of 22 base layers differ in the GDS; no cell changed; the command counts 36 V1 via pads on M1 pins as M1 changes (open, listed as a fault of the command) | make-signoff-3, bridge-b-frozen-2 |
 
 ## RTL freeze and outline
 
