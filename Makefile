@@ -49,7 +49,11 @@ $(FLOW_SUMS)/%.md5: % FORCE
 
 .PHONY: FORCE
 FORCE:
-.SECONDARY:
+
+# No file is intermediate. With every file secondary instead, make 4.4 took
+# a checksum file that did not exist yet as cause to remake the whole chain
+# of stages above it.
+.NOTINTERMEDIATE:
 
 -include tools/tools.mk
 -include flow/flow.mk
