@@ -86,7 +86,8 @@ STREAM_BLOCKS_opc_slice =
 STREAM_BLOCKS_opc_bridge = opc_slice=$(BUILD)/opc_slice/final.gds
 PYTHON_EXE ?= /opt/eda/bin/python3
 
-$(BUILD)/%/final.gds: $(call flow_sum,$(BUILD)/%/final.def flow/scripts/stream.py)
+FLOW_GDS := $(foreach level,$(FLOW_LEVELS),$(BUILD)/$(level)/final.gds) $(ECO_B)/final.gds
+$(FLOW_GDS): $(BUILD)/%/final.gds: $(call flow_sum,$(BUILD)/%/final.def flow/scripts/stream.py)
 	@start=$$(date +%s); \
 	$(PYTHON_EXE) flow/scripts/stream.py --def $(BUILD)/$*/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(STREAM_LEFS) $(STREAM_LEFS_$*) --cells $(STREAM_CELLS) \
@@ -112,24 +113,24 @@ stream-bad:
 	@echo "stream-bad: rejected as expected"
 
 # NAMED PATHS
-$(BUILD)/%/reports/3_place_paths.rpt: $(call flow_sum,$(BUILD)/%/3_place.odb flow/scripts/report_paths.tcl)
+$(foreach level,$(FLOW_LEVELS),$(BUILD)/$(level)/reports/3_place_paths.rpt): $(BUILD)/%/reports/3_place_paths.rpt: $(call flow_sum,$(BUILD)/%/3_place.odb flow/scripts/report_paths.tcl)
 	$(call flow_run,$*,report_paths,,report_paths)
 
 # CONGESTION
 # A trial global route of the placed design; nothing of it is kept.
-$(BUILD)/%/reports/3_place_congestion.rpt: $(call flow_sum,$(BUILD)/%/3_place.odb flow/scripts/congestion.tcl)
+$(foreach level,$(FLOW_LEVELS),$(BUILD)/$(level)/reports/3_place_congestion.rpt): $(BUILD)/%/reports/3_place_congestion.rpt: $(call flow_sum,$(BUILD)/%/3_place.odb flow/scripts/congestion.tcl)
 	$(call flow_run,$*,congestion,,congestion)
 	@grep -E "GRT-9011|GRT-9012" $(BUILD)/$*/logs/congestion.log || true
 
 # PICTURES
 # The placed and the routed layout of each level. The routed one is drawn at
 # about 1000 pixels across, and the documents take a copy cut to 64 colours.
-$(BUILD)/%/3_place.png: $(call flow_sum,$(BUILD)/%/3_place.def flow/scripts/picture.tcl)
+$(foreach level,$(FLOW_LEVELS),$(BUILD)/$(level)/3_place.png): $(BUILD)/%/3_place.png: $(call flow_sum,$(BUILD)/%/3_place.def flow/scripts/picture.tcl)
 	@mkdir -p $(BUILD)/$*/logs
 	$(call flow_env,$*) PICTURE=3_place QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_splash flow/scripts/picture.tcl \
 	  > $(BUILD)/$*/logs/picture.log 2>&1 || { tail -n 20 $(BUILD)/$*/logs/picture.log; exit 1; }
 	@test -f $@
-$(BUILD)/%/final.png: $(call flow_sum,$(BUILD)/%/final.def flow/scripts/picture.tcl)
+$(foreach level,$(FLOW_LEVELS),$(BUILD)/$(level)/final.png): $(BUILD)/%/final.png: $(call flow_sum,$(BUILD)/%/final.def flow/scripts/picture.tcl)
 	@mkdir -p $(BUILD)/$*/logs
 	$(call flow_env,$*) PICTURE=final QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_splash flow/scripts/picture.tcl \
 	  > $(BUILD)/$*/logs/picture_final.log 2>&1 || { tail -n 20 $(BUILD)/$*/logs/picture_final.log; exit 1; }
@@ -167,7 +168,7 @@ HANDOFF_FOLDER_B = $(BUILD)/$(1)$(if $(filter opc_bridge,$(1)),_b)
 handoff_folder = $(call HANDOFF_FOLDER_$(HANDOFF_REVISION),$(1))
 handoff_inputs = $(foreach file,final.gds $(1).lef $(foreach corner,$(FLOW_CORNERS),$(1)_$(corner).lib) final.v final.spef spare_map.csv,$(call handoff_folder,$(1))/$(file))
 
-$(BUILD)/%/spare_map.csv: $(call flow_sum,$(BUILD)/%/6_final.odb flow/scripts/spare_map.tcl)
+$(foreach level,$(FLOW_LEVELS),$(BUILD)/$(level)/spare_map.csv): $(BUILD)/%/spare_map.csv: $(call flow_sum,$(BUILD)/%/6_final.odb flow/scripts/spare_map.tcl)
 	$(call flow_run,$*,spare_map,,spare_map)
 	@grep "^spare_map:" $(BUILD)/$*/logs/spare_map.log
 
