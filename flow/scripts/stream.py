@@ -138,7 +138,9 @@ missing = sorted(
 if missing:
     sys.exit(f"stream: no layout for {len(missing)} cells, such as {', '.join(missing[:5])}")
 
+# Without time stamps, a rebuild of the same layout gives the same file
 save = db.SaveLayoutOptions()
 save.format = "GDS2"
+save.gds2_write_timestamps = False
 layout.write(args.out, save)
 print(f"stream: {args.out}, top cell {top.name}, {len(replaced)} cells with their own layout")
