@@ -58,10 +58,11 @@ counted 28.
      - 207 of 1,032 windows
 
 No DRC run found a marker beyond a stock block's. The command checks a
-fifth of a large die's windows, drawn at random. A second draw for the top
-(``--only drc --seed 2``, 45 minutes) ran the deck on another 207 windows
-and found nothing beyond a stock block's either (96,147 markers in the 15
-rules that stock blocks break). The top's power and IR drop stop on the
+fifth of a large die's windows, drawn at random. Two more draws for the
+top (``--only drc --seed 2`` and ``--seed 3``, 45 and 37 minutes) each ran
+the deck on another 207 windows and found nothing beyond a stock block's
+either (96,147 and 97,830 markers in the rules that stock blocks break).
+How far the three draws overlap is not known. The top's power and IR drop stop on the
 locked limits as before (``signoff/pending``).
 
 The own checks and their bad cases passed on revision A and, with

@@ -65,7 +65,7 @@ below from make-signoff-3.
 | Port skew across the partition pins, flat | <= 25 ps | -7.4 to +16.5 ps SS, +5.4 to +13.5 ps FF | `make flat-timing`, make-signoff-3 |
 | Static IR drop, slice share | <= 1.25% | 0.73% (VDD), 0.66% (VSS) | slice-signoff-9, make-signoff-3 |
 | Static IR drop, top share | <= 1.25% | not measured: the command stops on the limits' power of two macros that stand only inside the slice (`signoff/pending`) | make-signoff-3 |
-| DRC, top | no marker beyond a stock block's | none on 207 of 1,032 windows, and none on a second draw of 207 | make-signoff-3 |
+| DRC, top | no marker beyond a stock block's | none on 207 of 1,032 windows, and none on two more draws of 207 | make-signoff-3 |
 | Channels between partitions | <= 10 um | 8.07 um | `make check-floorplan` |
 | Keep-out, cells and M1 to M4 routing | none | none | `make targets` |
 | Router violations | 0 | slice 0, top 0 | slice-route-13, bridge-route-19 |
