@@ -64,3 +64,4 @@ make-signoff-2,signoff,0.067,,0.010,,0,10275,clean checkout make signoff: slice 
 bridge-eco-b-vias-1,eco trial,,,,,0,,revision B stage keeping the wires of the 16 nets that only gain loads: changed V1 via places on other nets 47 to 13, frozen layer/M1 36 to 31 changes; not taken into the stage; needs vias on spare pins in revision A
 bridge-b-frozen-2,signoff,,,,,,,revision B top --only frozen on a rebuilt layout with command 1.6d: same 36 M1 changes; the command compares V1 via places (38 nets change by net, 36 by place); listed as a fault of the command, GDS layer comparison stands in
 make-signoff-3,signoff,0.067,,0.010,,0,10275,new machine empty build folder command 1.6d: slice SIGNOFF PASS 27 passed; top OPEN 27 passed (power and ir); revision B top OPEN 27 passed (frozen M1 listed as a fault of the command, power, ir); figures equal to make-signoff-2; top DRC draws --seed 2 and --seed 3 clean; own checks pass and reject their bad cases
+make-signoff-4,signoff,0.067,,0.010,,0,10275,GDS without time stamps: slice SIGNOFF PASS 27 passed; top OPEN 27 passed (power and ir); revision B top OPEN 28 passed with the record check (frozen M1 tool row, power, ir); figures equal to make-signoff-3; own checks of both revisions pass and reject their bad cases

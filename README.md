@@ -14,7 +14,8 @@ home memory. ASAP7, 850 MHz, 40 SRAMs.
 Not signed off as a whole. The slice is signed off: `make signoff` from
 an empty build folder gives SIGNOFF PASS on `opc_slice` with 27 checks
 passed (run make-signoff-3, sign-off command 1.6d, the same figures as
-make-signoff-2). The top's whole sign-off ends SIGNOFF OPEN with 27
+make-signoff-2, and again in make-signoff-4 on GDS written without time
+stamps). The top's whole sign-off ends SIGNOFF OPEN with 27
 checks passed, its levels check among them, and only power and IR drop
 open. The command stops both because the top's locked limits give power to
 two macros that stand only inside the slice (`signoff/pending`). Every own
