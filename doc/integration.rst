@@ -181,7 +181,9 @@ for each level and each revision. ``make handoff`` gathers revision A's in
 and ``make handoff HANDOFF_REVISION=B`` gathers revision B's in
 ``build/handoff/B``. Revision B's slice files are revision A's, and of the
 top's, the LEF abstract and the SDC are the same in both revisions.
-Nothing listed here is committed.
+The flow runs at a fixed thread count and the GDS carries no time stamps,
+so two builds from empty folders give the same checksums for every file
+of both revisions (``make-signoff-4``). Nothing listed here is committed.
 
 .. list-table::
    :header-rows: 1
