@@ -125,10 +125,16 @@ must check are:
 * The adapter starts a message only when it holds credits for all its flits,
   and sends the header and the two beats of a data message in consecutive
   cycles.
+* The adapter grants the bridge at least 3 credits for requests and 3 for
+  responses, each counting the channel's pool and the shared pool
+  together. Revision B needs at least 3 request credits or 6 request and
+  shared credits together, and a snoop credit or 4 shared credits.
 * Virtual channel 3 is not used, and header bits 78 to 255 are sent as 0.
 * The bridge returns snoop credits later than others, because a snoop
   credit comes back only with room for its response. The adapter must not
   wait for snoop credits before sending responses.
+* The adapter returns response credits without waiting for any request of
+  the bridge.
 * The adapter's next revision expects responses always to drain, which
   revision B of the bridge provides.
 

@@ -297,7 +297,8 @@ every slice has finished its tag initialization, and falls within three
 While the link is down the bridge sends no flit, grants no credit, ignores
 arriving flits and credit returns, and counts zero credits of the adapter's.
 The adapter does the same. Messages that the bridge has queued for the
-adapter wait for the next link-up, unless a core reset empties them.
+adapter wait for the next link-up, unless a core reset empties them. A
+message that a link drop cuts is lost whole, like the flits in flight.
 
 Each direction has four credit pools: request, snoop and response, each for
 one virtual channel, and a shared pool for any channel. A credit is room for
@@ -306,12 +307,19 @@ grants one credit of pool *k*.
 
 * The sender takes, for each flit of virtual channel *v*, a credit of pool
   *v* when it holds one, else a shared credit. It starts a message only when
-  it holds credits for all of the message's flits.
+  it holds credits for all of the message's flits. The bridge takes each
+  flit's credit in the cycle that the flit is on ``d2d_tx_flit``, its own
+  pool while it holds one, and can use a grant from the third cycle after
+  it is on ``d2d_tx_crd``.
 * The receiver, which sees the same flits, knows which pool each flit used,
   and grants that credit again when the flit's buffer is freed.
 * After link-up the bridge grants its ingress credits: 4 request, 8 snoop,
   8 response and 8 shared, at most one per pool per cycle. The adapter's
-  grants to the bridge are the adapter's choice.
+  grants to the bridge are the adapter's choice, within limits. Revision B
+  needs at least 3 request credits or 6 request and shared credits
+  together, and a snoop credit or 4 shared credits. In both revisions each
+  channel needs its own and the shared pool to hold 3 credits together
+  where it carries data.
 * The bridge grants a credit back for a snoop flit only when the snoop goes
   on to its slice. A snoop waits while its slice has nine snoops whose
   answers have not left, or holds answers that the egress cannot start at
@@ -835,8 +843,9 @@ The protocol models (see the protocol models notes) show that the bridge is
 correct only if its peers keep these rules:
 
 * The adapter takes every credit of a message when it starts it, first from
-  the message's own pool and then from the shared pool, and can use a grant
-  from the cycle after it appears.
+  the message's own pool and then from the shared pool, and counts a grant
+  in its pools from the cycle after it appears, whatever its own delay in
+  sending.
 * The home die takes a ``WB_FULL`` while it is snooping that line, answers
   ``RETRY`` to a request for a line that it is busy with rather than queue
   it, reads its directory again after a retried snoop, and never answers a
