@@ -823,12 +823,14 @@ Performance
 * A ``SNP_SHARED`` that hits an Owned line, with no other traffic, returns
   its first data beat on ``d2d_tx_flit`` at most 9 cycles after its header
   is on ``d2d_rx_flit``.
-* The same limit holds when one message of another slice takes the start
-  that the hit would have had, for example a snoop miss one cycle earlier or
-  a read that is forwarded to the home die. The hit then waits one cycle in
-  its hit queue, and beat 0 leaves 8 cycles after the header. With both a
-  forwarded read and a snoop miss ahead of it in other slices, beat 0
-  leaves at most 9 cycles after the header.
+* The same limit holds when one message without data of another slice takes
+  the start that the hit would have had, for example a snoop miss one cycle
+  earlier or a read that is forwarded to the home die. The hit then waits
+  one cycle in its hit queue, and beat 0 leaves 8 cycles after the header.
+  With both a forwarded read and a snoop miss ahead of it in other slices,
+  beat 0 leaves at most 9 cycles after the header. A message with data of
+  another slice ahead of the hit holds the port for its three flits, and
+  beat 0 then leaves at most 10 cycles after the header.
 * Two snoop hits to one slice in consecutive cycles share the adapter port,
   so the second leaves its beat 0 at least three cycles after the first.
   Behind a snoop miss in another slice the first takes 8 cycles and the

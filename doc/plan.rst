@@ -481,30 +481,28 @@ registered directly behind their pins, so the egress port register drives
      - ingress port register
      -
    * - 2
-     - crossbar register at the slice pin (FIFO written through)
+     - crossbar register at the slice pin (FIFO written through), S1,
+       tag read started
      -
    * - 3
-     - S1 register, tag read started
-     -
-   * - 4
      - S2, tag compare, data read started
      -
-   * - 5
+   * - 4
      - slice header register
      - data macro output, S3
-   * - 6
+   * - 5
      - top register behind the partition pin
      - slice beat register
-   * - 7
+   * - 6
      - egress port register, on ``d2d_tx_flit``
      - top register behind the partition pin
-   * - 8
+   * - 7
      -
      - egress port register, on ``d2d_tx_flit``
 
-Beat 0 leaves in cycle 8 and beat 1 in cycle 9, back to back with the
-header. The limit is 9, so one cycle is kept for a spine pipeline register
-if placement needs it. S3 carries the data macro's clock-to-output (218 ps in
+Beat 0 leaves in cycle 7 and beat 1 in cycle 8, back to back with the
+header. The limit is 9, so two cycles are kept for spine pipeline registers
+if placement needs them. S3 carries the data macro's clock-to-output (218 ps in
 the typical-only model, 240 ps with its 10% derate) and about 120 um of
 wire to the slice's beat register, so its timing is checked at the first
 placement. The egress gives the snoop's slice a start on its own in the
@@ -514,7 +512,7 @@ start goes to another slice, the egress gives the snoop's slice a start in
 one of the next two cycles, and the hit waits for it in the hit queue. One
 other message in the way, such as a snoop miss in another slice one cycle
 earlier or a read that another slice forwards to the home die, delays beat
-0 by one cycle and uses the cycle kept for the spine register. A second
+0 by one cycle and uses one of the cycles kept for the spine. A second
 message in the way can delay the hit by one more cycle.
 
 Throughput
