@@ -644,7 +644,7 @@ Registers (core domain, reset by ``core_rst_n``):
    * - 01
      - CTRL
      - RW
-     - [1:0] ``die_id``
+     - [1:0] ``die_id``, [15:2] read 0
    * - 02
      - STATUS
      - RO
@@ -667,7 +667,8 @@ Registers (core domain, reset by ``core_rst_n``):
    * - 06
      - CNT_STALE
      - RW
-     - dropped completions
+     - ``COMP_WB`` dropped for their epoch or entry, not dropped mesh
+       answers
    * - 07
      - CNT_RETRY
      - RW
@@ -682,12 +683,15 @@ Registers (core domain, reset by ``core_rst_n``):
      - last double-bit error: [5:0] set, [7:6] way, [9:8] slice, [15] valid
 
 Counters are 16 bits, count events of all four slices, stop at FFFF, and
-any write clears them. A read of an address not listed returns status 2
-and data 0. A write to a read-only register is ignored and answered with
-status 0. A write frame comes back with the written data. When several
+any write clears them. A write in the cycle of an event clears the
+counter without the event. A read or write of an address not listed
+returns status 2, a read with data 0. A write to a read-only register is
+ignored and answered with status 0. A write frame comes back with the
+written data. When several
 slices report a double-bit error in one cycle, LOST_WAY keeps the lowest
 slice. An ECC_INJECT write inverts check bit 0 (single-bit) or check bits
-0 and 1 (double-bit) of the slice's next allocating tag write.
+0 and 1 (double-bit) of the slice's next allocating tag write, and with
+both bits set the double-bit error is injected.
 
 Slice adapter output
 --------------------
