@@ -362,9 +362,9 @@ Routing by the top
      - mesh request, fields unchanged
    * - adapter request
      - ``WB_FULL``
-     - mesh request (fields unchanged), and its beats on mesh data as
-       ``WB_DATA`` with the header's ``src_die``, ``tgt_die``, ``node`` and
-       ``txn_id``
+     - mesh request (fields that the mesh request has), and its beats on
+       mesh data as ``WB_DATA`` with the header's ``src_die``, ``tgt_die``,
+       ``node`` and ``txn_id``
    * - adapter snoop
      - ``SNP_SHARED``, ``SNP_UNIQUE``
      - the slice of its address
@@ -398,9 +398,10 @@ Routing by the top
        0) and the two beats
 
 Every header that the bridge sends to the adapter carries ``src_die`` equal
-to ``die_id``; the other fields are as listed. Any other opcode, or any
-flit on virtual channel 3, is dropped with its beats, its credit is granted
-again, and CNT_PROTO counts it.
+to ``die_id``; the other fields are as listed. Any other opcode is dropped
+with its beats and counted in CNT_PROTO. A message on virtual channel 3 is
+dropped whole, with its beats, and counted once. The credit of every
+dropped flit is granted again.
 
 Messages from one source to one output channel keep their order. Messages
 from different sources (the four slices and the pass-through paths) meet in
@@ -414,7 +415,8 @@ Slice transactions
 A slice takes one snoop or request per cycle. Snoops have priority, and each
 snoop is accepted or retried in the cycle that it reaches the slice, in
 arrival order. Requests wait in the slice while it is busy and are never
-retried for lack of room.
+retried for lack of room. A request waits while snoops arrive, and its
+wait is not bounded.
 
 Snoops
 ~~~~~~
@@ -449,7 +451,8 @@ snoop's ``node``, ``txn_id`` and ``addr``:
    * - ``SNP_UNIQUE``
      - hit, own die's presence bit set
      - the slice first sends ``SNP_UNIQUE`` on the mesh (as for a miss) and
-       waits for its response, then answers as above
+       waits for its response, then answers as above, with ``presence`` the
+       line's vector, this die's bit included
    * - any
      - miss
      - the slice sends the snoop on the mesh snoop channel with ``src_die`` =
@@ -478,7 +481,8 @@ snoop's ``node``, ``txn_id`` and ``addr``:
    * - data after a hit-unique invalidation
      - as the hit-unique row of the table above
 
-An allocation into a full set evicts a way, invalid ways first, else by
+An allocation into a full set evicts a way, the lowest-numbered invalid
+way first, else by
 tree pseudo-LRU. The tree keeps, for each set, one bit that names the half
 holding the next victim and one bit in each half that names its way. A hit
 or an allocation points the bits on its way's path away from that way. The
@@ -856,6 +860,8 @@ correct only if its peers keep these rules:
   ``RETRY`` to a request for a line that it is busy with rather than queue
   it, reads its directory again after a retried snoop, and never answers a
   ``WB_FULL`` with ``RETRY``.
+* A home that takes a ``WB_FULL`` over the mesh counts the writing die as a
+  possible sharer of the line.
 * The system flushes every Owned line before it asserts ``core_rst_n``
   alone, and waits until the home die has answered every ``WB_FULL``.
 * A mesh agent answers a forwarded snoop, or drops it, before 31 more core

@@ -80,7 +80,9 @@ only per source and channel, so this is more general than the real link.
   transaction per line, answers ``RETRY`` to a request for a busy line,
   snoops the owner and then invalidates the remaining sharers, takes
   write-backs at any time, and waits for the requester's acknowledgement
-  before the line is free again.
+  before the line is free again. It adds the sharers in a ``WB_FULL``'s
+  presence vector, which a home reached over the mesh does not get, because
+  the mesh request has no presence field.
 * A core reset of this die may happen once, after the system has flushed
   it: no Owned line, no copy on the mesh, and nothing in flight to or from
   the die but write-back completions.
@@ -281,9 +283,11 @@ summarized.
    no copy kept, and UC as clean data passed with no copy kept. The
    specification should say this for every snoop answer.
 6. **Presence after a hit-unique invalidation.** ``SNP_RESP_DATA`` UD carries
-   "the line's vector". We send it with this die's bit cleared once the mesh
-   has answered, and the home invalidates every other die in the vector but
-   ``ret_die``.
+   "the line's vector". The model sends it with this die's bit cleared once
+   the mesh has answered, and the home invalidates every other die in the
+   vector but ``ret_die``. The design's answer keeps this die's bit, which
+   is harmless because a home that takes UD clears the answering die as a
+   sharer, as the model's home does.
 7. **No write-back from the mesh.** The routing table takes only
    ``RD_SHARED`` and ``RD_UNIQUE`` from the mesh request channel, so a mesh
    cache cannot evict a dirty line of another die's home. The model's mesh
