@@ -109,6 +109,9 @@ Clocks and resets
   synchronizer and, for the slices, one more in the registered copy.
 * The two resets may be asserted alone or together. What each does is fixed
   by the interface specification (section Resets).
+* A core reset released for fewer than two ``core_clk`` cycles before it is
+  asserted again is taken with the next as one reset, and the reset epoch
+  counts one.
 * Scan shift runs both clocks at 100 MHz with ``scan_en`` high. Each of the
   20 chains is about 700 flops long in the first cut.
 

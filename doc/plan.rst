@@ -236,11 +236,11 @@ then, so the first access after link-up always finds initialized tags.
 Sizing parameter
 ~~~~~~~~~~~~~~~~
 
-``TRACKER_ENTRIES`` (range 8 to 24, planned 16) is the one parameter left
-free. After the first synthesis it is set within its range to bring the
-slice nearest 24,000 cells. We estimate an entry at about 110 cells (46
-flops and a 42-bit comparator), so the range spans about 1,800 cells. The
-estimate is replaced by the synthesis figure.
+``TRACKER_ENTRIES`` (range 8 to 24) is the one parameter left free. The
+delivered design uses 8. With 8 entries the placed slice came nearest
+24,000 cells after the first synthesis (23,800 cells without taps, against
+26,741 with 16 entries and 29,011 with 24), and the frozen outline is sized
+for it.
 
 Top
 ---
@@ -382,7 +382,9 @@ index.
    * - ``req_in_``
      - in, ``req_in_crd`` out
      - 63 + 1
-     - mesh requests against ``SLICE_REQ_CRD`` credits
+     - mesh requests against ``SLICE_REQ_CRD`` = 4 request credits, which
+       the top holds for each slice from reset and ``req_in_crd`` returns
+       one a pulse
    * - ``rsp_in_``
      - in
      - 20
@@ -398,7 +400,8 @@ index.
    * - ``mesh_out_``
      - out
      - 290
-     - snoops, responses and data for the mesh
+     - snoops, responses and data for the mesh, by ``mesh_out_chan``
+       (0 snoop, 1 response, 2 data)
    * - ``csr_``
      - in and out
      - 24
