@@ -516,7 +516,9 @@ one of the next two cycles, and the hit waits for it in the hit queue. One
 other message in the way, such as a snoop miss in another slice one cycle
 earlier or a read that another slice forwards to the home die, delays beat
 0 by one cycle and uses one of the cycles kept for the spine. A second
-message in the way can delay the hit by one more cycle.
+message without data in the way can delay the hit by one more cycle, and a
+message with data holds the port for its three flits, so beat 0 then leaves
+at most 10 cycles after the header.
 
 Throughput
 ~~~~~~~~~~

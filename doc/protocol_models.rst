@@ -362,8 +362,8 @@ ports. Line A is a line of the peer's home die whose slice is *s*.
    ``mesh_txdat``. Before the mesh agent acknowledges, send ``SNP_UNIQUE``
    A on ``d2d_rx_flit`` and expect ``RETRY``. After the acknowledgement,
    resend it and expect ``SNP_UNIQUE`` on ``mesh_txsnp``, then after the
-   mesh answers I, ``SNP_RESP_DATA`` UD with the line's data and this die's
-   bit clear.
+   mesh answers I, ``SNP_RESP_DATA`` UD with the line's data; the bench
+   takes the presence with this die's bit set or clear (finding 6).
 3. Stale completion (finding 3, R4): write back A by a mesh ``RD_UNIQUE`` hit
    and hold the adapter's ``COMP_WB``. Pulse ``core_rst_n``, wait for
    ``d2d_link_active``, write back A again into the same entry, then
