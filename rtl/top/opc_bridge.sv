@@ -354,6 +354,7 @@ module opc_bridge
     .clk               (core_clk),
     .rst_n             (rst_n),
     .link_up           (mesh_rx_up),
+    .die_id            (die_id),
     .mesh_rxreq_flitv  (mesh_rxreq_flitv),
     .mesh_rxreq_flit   (mesh_rxreq_flit),
     .mesh_rxreq_lcrdv  (mesh_rxreq_lcrdv),

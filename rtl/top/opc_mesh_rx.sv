@@ -5,6 +5,7 @@ module opc_mesh_rx
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  link_up,
+  input  logic [DIE_W-1:0]      die_id,
 
   // MESH PINS
   input  logic                  mesh_rxreq_flitv,
@@ -77,6 +78,8 @@ module opc_mesh_rx
   end
 
   // ROUTING
+  // A slice node of another die belongs to a peer's slice, such as the writer of a
+  // write-back homed here, so its responses and lines go to the adapter.
   logic req_good;
   logic snp_good;
   logic rsp_good;
@@ -87,11 +90,11 @@ module opc_mesh_rx
 
   assign req_good     = req_in.op == OP_RD_SHARED || req_in.op == OP_RD_UNIQUE;
   assign snp_good     = snp_in.op == OP_SNP_SHARED || snp_in.op == OP_SNP_UNIQUE;
-  assign rsp_in_slice = rsp_in.node[NODE_W-1:2] == SLICE_NODE_BASE[NODE_W-1:2];
+  assign rsp_in_slice = rsp_in.node[NODE_W-1:2] == SLICE_NODE_BASE[NODE_W-1:2] && rsp_in.tgt_die == die_id;
   assign rsp_good     = rsp_in_slice ? rsp_in.op == OP_SNP_RESP
                                      : (rsp_in.op == OP_COMP_WB || rsp_in.op == OP_SNP_RESP
                                         || rsp_in.op == OP_SNP_RESP_ERR || rsp_in.op == OP_RETRY);
-  assign dat_in_slice = dat_in.node[NODE_W-1:2] == SLICE_NODE_BASE[NODE_W-1:2];
+  assign dat_in_slice = dat_in.node[NODE_W-1:2] == SLICE_NODE_BASE[NODE_W-1:2] && dat_in.tgt_die == die_id;
   assign dat_slice    = dat_in_slice && dat_in.op == OP_SNP_RESP_DATA;
   assign dat_adapter  = !dat_in_slice && (dat_in.op == OP_COMP_DATA || dat_in.op == OP_SNP_RESP_DATA);
 
@@ -164,7 +167,7 @@ module opc_mesh_rx
     .count       (rsp_count)
   );
 
-  assign rsp_to_slice = rsp_flit.node[NODE_W-1:2] == SLICE_NODE_BASE[NODE_W-1:2];
+  assign rsp_to_slice = rsp_flit.node[NODE_W-1:2] == SLICE_NODE_BASE[NODE_W-1:2] && rsp_flit.tgt_die == die_id;
 
   // LINK CREDITS
   // Beats for the adapter keep their credits until their line has left.
