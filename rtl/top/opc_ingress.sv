@@ -309,7 +309,8 @@ module opc_ingress
   logic       granting;
   logic [5:0] owed [4];
   logic [2:0] freed [4];
-  logic [2:0] freed_q [4];           // counted a cycle later, off the path of the queue pops
+  logic [2:0] freed_q [4];           // registered off the path of the queue pops
+  logic [3:0] grant;
 
   assign idle = req_count == '0 && snp_count == '0 && rsp_count == '0 && desc_count == '0 && beat_empty
                 && beats_left == 2'd0;
@@ -347,8 +348,16 @@ module opc_ingress
       end
     end else begin
       for (int p = 0; p < 4; p++) begin
-        owed[p] <= owed[p] + 6'(freed_q[p]) - 6'(owed[p] != '0);
+        owed[p] <= owed[p] + 6'(freed_q[p]) - 6'(grant[p]);
       end
+    end
+  end
+
+  // Credits freed in the last cycle count toward this cycle's grant, so the register on
+  // the freed counts adds no cycle to the credit loop
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      grant[p] = granting && (owed[p] != '0 || freed_q[p] != '0);
     end
   end
 
@@ -356,9 +365,7 @@ module opc_ingress
     if (!rst_n) begin
       d2d_rx_crd <= '0;
     end else begin
-      for (int p = 0; p < 4; p++) begin
-        d2d_rx_crd[p] <= granting && link_up && owed[p] != '0;
-      end
+      d2d_rx_crd <= link_up ? grant : '0;
     end
   end
 

@@ -176,7 +176,7 @@ module opc_mesh_rx
   logic       granting;
   logic [4:0] owed  [4];
   logic [1:0] freed [4];
-  logic [1:0] freed_q [4];           // counted a cycle later, off the path of the queue pops
+  logic [1:0] freed_q [4];           // registered off the path of the queue pops
   logic [3:0] grant;
 
   always_ff @(posedge clk) begin
@@ -218,14 +218,16 @@ module opc_mesh_rx
       end
     end else begin
       for (int c = 0; c < 4; c++) begin
-        owed[c] <= owed[c] + 5'(freed_q[c]) - 5'(owed[c] != '0);
+        owed[c] <= owed[c] + 5'(freed_q[c]) - 5'(grant[c]);
       end
     end
   end
 
+  // Credits freed in the last cycle count toward this cycle's grant, so the register on
+  // the freed counts adds no cycle to the credit loop
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      grant[c] = granting && link_up && owed[c] != '0;
+      grant[c] = granting && link_up && (owed[c] != '0 || freed_q[c] != '0);
     end
   end
 
