@@ -67,17 +67,24 @@ module opc_ingress
   assign rx_hdr = rx_flit[D2D_HDR_W-1:0];
 
   // POOL MIRROR
-  // The adapter takes a credit for each flit as it sends it, from the flit's channel pool
-  // while that holds one, else from the shared pool. It can use a grant from the cycle after
-  // the grant is on the pins, so the mirror counts a grant two cycles after driving it, which
-  // is when a flit sent on it arrives here.
+  // The adapter takes every credit of a message when it starts it, from the message's channel
+  // pool while that holds one, else from the shared pool. It can use a grant from the cycle
+  // after the grant is on the pins, so the mirror counts a grant two cycles after driving it,
+  // which is when a flit sent on it arrives here. The pools of a message's beats are therefore
+  // fixed at its header, from the count then, since a grant counted between the header and a
+  // beat came too late for the message.
   logic [5:0] held [4];
   logic [3:0] crd_seen;
   logic       accept;
+  logic [5:0] own_held;
+  logic [1:0] header_pool;
+  logic [3:0] beat_pools;            // pools of the beats still due, the next in bits 1:0
   logic [1:0] pool;
 
-  assign accept = rx_valid && link_up;
-  assign pool   = (rx_vc != 2'd3 && held[rx_vc] != '0) ? rx_vc : 2'd3;
+  assign accept      = rx_valid && link_up;
+  assign own_held    = (rx_vc == 2'd3) ? 6'd0 : held[rx_vc];
+  assign header_pool = (own_held != '0) ? rx_vc : 2'd3;
+  assign pool        = (beats_left != 2'd0) ? beat_pools[1:0] : header_pool;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -152,6 +159,14 @@ module opc_ingress
       beats_kept <= to_dat;
     end else if (accept && beats_left != 2'd0) begin
       beats_left <= beats_left - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header) begin
+      beat_pools <= {(own_held > 6'd2) ? rx_vc : 2'd3, (own_held > 6'd1) ? rx_vc : 2'd3};
+    end else if (accept) begin
+      beat_pools <= {2'd3, beat_pools[3:2]};
     end
   end
 
