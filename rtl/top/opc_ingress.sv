@@ -128,7 +128,7 @@ module opc_ingress
     to_dat = 1'b0;
     case (rx_vc)
       VC_REQ: begin
-        to_req = rx_hdr.op == OP_RD_SHARED || rx_hdr.op == OP_RD_UNIQUE || rx_hdr.op == OP_WB_FULL;
+        to_req = rx_hdr.op == OP_RD_SHARED || rx_hdr.op == OP_RD_UNIQUE;
         to_dat = rx_hdr.op == OP_WB_FULL;
       end
       VC_SNP: begin
@@ -170,6 +170,40 @@ module opc_ingress
     end
   end
 
+  // LINE HEADERS
+  // A data message's header is queued only when its last beat is kept, a write-back's on both
+  // the request and the line queues. A message that a link drop cuts after beat 0 queues a
+  // line entry that only discards that beat, so that it leaves neither a header nor half a
+  // line behind.
+  logic [ADDR_W-1:0]  line_addr;
+  logic [TXN_W-1:0]   line_txn_id;
+  logic [NODE_W-1:0]  line_node;
+  logic [DIE_W-1:0]   line_tgt_die;
+  logic [DIE_W-1:0]   line_src_die;
+  logic [OP_W-1:0]    line_op;
+  logic [STATE_W-1:0] line_state;
+  logic [1:0]         line_pool;
+  logic               line_rsp;
+  logic               line_end;
+  logic               line_cut;
+
+  always_ff @(posedge clk) begin
+    if (header && to_dat) begin
+      line_addr    <= rx_hdr.addr;
+      line_txn_id  <= rx_hdr.txn_id;
+      line_node    <= rx_hdr.node;
+      line_tgt_die <= rx_hdr.tgt_die;
+      line_src_die <= rx_hdr.src_die;
+      line_op      <= (rx_vc == VC_REQ) ? OP_WB_DATA : rx_hdr.op;
+      line_state   <= (rx_vc == VC_REQ) ? 3'd0 : rx_hdr.state;
+      line_pool    <= pool;
+      line_rsp     <= rx_vc == VC_RSP;
+    end
+  end
+
+  assign line_end = keep_beat && beats_left == 2'd1;
+  assign line_cut = !link_up && beats_kept && beats_left == 2'd1;
+
   // HEADER QUEUES
   logic [1:0]        req_pool;
   logic [1:0]        snp_pool;
@@ -191,8 +225,10 @@ module opc_ingress
   opc_fifo #(.WIDTH(MESH_REQ_W + 2), .DEPTH(D2D_RX_CRD_REQ + D2D_RX_CRD_SHARED)) u_req_fifo (
     .clk         (clk),
     .rst_n       (rst_n),
-    .push        (header && to_req),
-    .push_data   ({pool, rx_hdr.addr, rx_hdr.txn_id, rx_hdr.node, rx_hdr.tgt_die, rx_hdr.src_die, rx_hdr.op}),
+    .push        ((header && to_req) || (line_end && !line_rsp)),
+    .push_data   (line_end ? {line_pool, line_addr, line_txn_id, line_node, line_tgt_die, line_src_die, OP_WB_FULL}
+                           : {pool, rx_hdr.addr, rx_hdr.txn_id, rx_hdr.node, rx_hdr.tgt_die, rx_hdr.src_die,
+                              rx_hdr.op}),
     .pop         (req_pop),
     .head_valid  (req_head_valid),
     .head_data   ({req_pool, req_flit}),
@@ -239,11 +275,15 @@ module opc_ingress
   // DATA LINES
   // A write-back's header credit is freed with its request entry, a response's with its line.
   logic [DESC_W-1:0] desc_word;
+  logic              desc_cut;
   logic              desc_owned;
   logic [1:0]        desc_pool;
   logic              desc_valid;
   logic              second_beat;
+  logic              line_pop;
+  logic              discard;
   logic              desc_pop;
+  logic              beat_pop;
   logic [3:0]        desc_count;
   logic [2:0]        desc_write;
   logic [2:0]        desc_read;
@@ -257,16 +297,15 @@ module opc_ingress
   logic [4:0]        beat_pool_write;
   logic [4:0]        beat_pool_read;
 
-  opc_fifo #(.WIDTH(DESC_W + 3), .DEPTH(8)) u_desc_fifo (
+  opc_fifo #(.WIDTH(DESC_W + 4), .DEPTH(8)) u_desc_fifo (
     .clk         (clk),
     .rst_n       (rst_n),
-    .push        (header && to_dat),
-    .push_data   ({rx_vc == VC_RSP, pool, (rx_vc == VC_REQ) ? OP_WB_DATA : rx_hdr.op,
-                   rx_hdr.src_die, rx_hdr.tgt_die, rx_hdr.node, rx_hdr.txn_id,
-                   (rx_vc == VC_REQ) ? 3'd0 : rx_hdr.state}),
+    .push        (line_end || line_cut),
+    .push_data   ({line_cut, line_rsp, line_pool, line_op, line_src_die, line_tgt_die, line_node, line_txn_id,
+                   line_state}),
     .pop         (desc_pop),
     .head_valid  (desc_valid),
-    .head_data   ({desc_owned, desc_pool, desc_word}),
+    .head_data   ({desc_cut, desc_owned, desc_pool, desc_word}),
     .write_index (desc_write),
     .read_index  (desc_read),
     .count       (desc_count)
@@ -277,7 +316,7 @@ module opc_ingress
     .rst_n      (rst_n),
     .push       (keep_beat),
     .push_data  (rx_flit),
-    .pop        (dat_pop),
+    .pop        (beat_pop),
     .head_valid (beat_head_valid),
     .pair_valid (beat_pair_valid),
     .head_data  (beat_head),
@@ -289,7 +328,7 @@ module opc_ingress
     .rst_n       (rst_n),
     .push        (keep_beat),
     .push_data   (pool),
-    .pop         (dat_pop),
+    .pop         (beat_pop),
     .head_valid  (beat_pool_valid),
     .head_data   (beat_pool),
     .write_index (beat_pool_write),
@@ -305,8 +344,12 @@ module opc_ingress
     end
   end
 
-  assign desc_pop  = dat_pop && second_beat;
-  assign dat_valid = desc_valid && (second_beat ? beat_head_valid : beat_pair_valid);
+  // The beat of a cut message is dropped when it reaches the head
+  assign discard   = desc_valid && desc_cut && beat_head_valid;
+  assign line_pop  = dat_pop && second_beat;
+  assign desc_pop  = line_pop || discard;
+  assign beat_pop  = dat_pop || discard;
+  assign dat_valid = desc_valid && !desc_cut && (second_beat ? beat_head_valid : beat_pair_valid);
 
   assign dat_flit.op      = desc_word[DESC_W-1 -: OP_W];
   assign dat_flit.src_die = desc_word[2 * DIE_W + NODE_W + TXN_W + STATE_W - 1 -: DIE_W];
@@ -335,7 +378,7 @@ module opc_ingress
       freed[p] = 3'(req_pop && req_pool == 2'(p))
                  + 3'(snp_pop && snp_pool == 2'(p))
                  + 3'(rsp_pop && rsp_pool == 2'(p))
-                 + 3'(desc_pop && desc_owned && desc_pool == 2'(p))
+                 + 3'(line_pop && desc_owned && desc_pool == 2'(p))
                  + 3'(dat_pop && beat_pool == 2'(p))
                  + 3'((drop || drop_beat) && pool == 2'(p));
     end

@@ -113,9 +113,39 @@ module opc_mesh_rx
   assign proto_event[2] = rsp_take && !rsp_good;
   assign proto_event[3] = dat_take && !dat_in.beat && !(dat_slice || dat_adapter);
 
-  assign dat_slice_valid   = dat_take && dat_slice;
-  assign dat_adapter_valid = dat_take && dat_adapter;
-  assign dat_flit          = dat_in;
+  // LINE STAGE
+  // A line goes on one cycle late, and beat 0 only once beat 1 has arrived behind it, so
+  // that a line cut by a link drop reaches neither a slice nor the egress.
+  mesh_dat_t line_flit;
+  logic      line_slice;
+  logic      line_adapter;
+  logic      line_first;             // the stage holds a beat 0 to pass on
+  logic      line_start;
+  logic      line_second;
+
+  always_ff @(posedge clk) begin
+    if (dat_take) begin
+      line_flit    <= dat_in;
+      line_slice   <= dat_slice;
+      line_adapter <= dat_adapter;
+    end
+  end
+
+  assign line_start = line_first && dat_take && dat_in.beat;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_first  <= 1'b0;
+      line_second <= 1'b0;
+    end else begin
+      line_first  <= dat_take && !dat_in.beat && (dat_slice || dat_adapter);
+      line_second <= line_start;
+    end
+  end
+
+  assign dat_slice_valid   = (line_start || line_second) && line_slice;
+  assign dat_adapter_valid = (line_start || line_second) && line_adapter;
+  assign dat_flit          = line_flit;
 
   // QUEUES
   logic [3:0] req_count;
@@ -183,7 +213,7 @@ module opc_mesh_rx
     if (!rst_n) begin
       lines_out <= '0;
     end else begin
-      lines_out <= lines_out + 3'(dat_adapter_valid && !dat_in.beat) - 3'(dat_line_sent);
+      lines_out <= lines_out + 3'(line_start && line_adapter) - 3'(dat_line_sent);
     end
   end
 
