@@ -221,7 +221,6 @@ module opc_adapter_model
           drive_flitv = 1;
           drive_vc = rx_msg.vc;
           drive_flit = rx_beats_left == 2 ? rx_msg.line[255:0] : rx_msg.line[511:256];
-          void'(take_credit(rx_msg.vc));
           rx_flits++;
         end
         rx_beats_left--;
@@ -254,7 +253,10 @@ module opc_adapter_model
           drive_flit = header_flit(m);
           void'(take_credit(chosen));
           rx_flits++;
+          // a message takes the credits of its beats with its header
           if (chosen != 3 && has_data(m.op)) begin
+            void'(take_credit(chosen));
+            void'(take_credit(chosen));
             rx_msg = m;
             rx_beats_left = 2;
           end

@@ -813,7 +813,8 @@ package opc_tb_pkg;
       m = msg_new();
       m.op = op;
       m.src_die = die_id;
-      m.tgt_die = other_die();
+      // a slice node of another die is a peer's slice, whose responses pass to the adapter
+      m.tgt_die = (node[6:2] == SLICE_NODE_BASE[6:2]) ? die_id : other_die();
       m.node = node;
       m.txn_id = new_txn(1);
       mesh_q[CH_RSP].push_back(m);
