@@ -69,11 +69,9 @@ module opc_bridge
 );
 
   // RESETS
-  // Each reset is released in its own domain. The ring reset also gets a synchronizer
-  // into core_clk, because the reset epoch there depends on it.
+  // Each reset is released in its own domain.
   logic       core_rst_sync_n;
   logic       ring_rst_sync_n;
-  logic       ring_rst_core_n;
   logic       rst_n;
   logic [3:0] slice_rst_n;
 
@@ -89,12 +87,6 @@ module opc_bridge
     .rst_out_n (ring_rst_sync_n)
   );
 
-  opc_reset_sync u_ring_reset_core (
-    .clk       (core_clk),
-    .rst_in_n  (ring_rst_n),
-    .rst_out_n (ring_rst_core_n)
-  );
-
   always_ff @(posedge core_clk) begin
     rst_n       <= core_rst_sync_n;
     slice_rst_n <= {4{core_rst_sync_n}};
@@ -107,14 +99,14 @@ module opc_bridge
   assign checks_en = core_rst_n && rst_n;
 
   // RESET EPOCH
-  // The epoch counts core resets asserted while the ring side is out of reset, and
-  // clears while both resets are asserted. The slices put it into the transaction
-  // identifiers of their write-backs and forwarded snoops, so that an answer from
-  // before a core reset matches nothing after it. Both reset levels are resynchronized here
-  // because they are asserted asynchronously.
-  logic core_live;
-  logic core_live_q;
-  logic ring_live;
+  // The slices put the epoch into the identifiers of their write-backs and forwarded snoops,
+  // and it counts up at every core reset, with or without the ring reset. It has no reset,
+  // because power-up asserts both resets just as a die reset does, and a clear there would
+  // bring back the epoch of answers still in flight. Its power-up value is arbitrary, which
+  // is harmless because no answer predates power-up. The synchronized reset asserts
+  // asynchronously, so it is resynchronized here.
+  logic               core_live;
+  logic               core_live_q;
   logic [EPOCH_W-1:0] epoch;
 
   opc_sync u_core_live (
@@ -124,18 +116,9 @@ module opc_bridge
     .q     (core_live)
   );
 
-  opc_sync u_ring_live (
-    .clk   (core_clk),
-    .rst_n (1'b1),
-    .d     (ring_rst_core_n),
-    .q     (ring_live)
-  );
-
   always_ff @(posedge core_clk) begin
     core_live_q <= core_live;
-    if (!ring_live && !core_live) begin
-      epoch <= '0;
-    end else if (ring_live && core_live_q && !core_live) begin
+    if (core_live_q && !core_live) begin
       epoch <= epoch + 1'b1;
     end
   end
