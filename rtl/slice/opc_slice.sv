@@ -182,6 +182,8 @@ module opc_slice
   logic [5:0]        tw_syndrome;
   logic [6:0]        tw_inject;
   logic              tw_touch;
+  logic              tw_drop;             // clears tw_drop_way beside the write of tw_way
+  logic [1:0]        tw_drop_way;
 
   // S1 INPUT CHOICE
   logic [5:0]        s1_set;
@@ -338,7 +340,10 @@ module opc_slice
   assign tag_write_word = init_done ? (tw_encoded ^ {tw_inject, 43'd0}) : '0;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_tag
-    assign tag_write[w] = !init_done || (tw_valid && tw_way == 2'(w));
+    logic way_drop;
+
+    assign way_drop     = tw_drop && tw_drop_way == 2'(w);
+    assign tag_write[w] = !init_done || (tw_valid && (tw_way == 2'(w) || way_drop));
 
     opc_rf_64x64 u_tag (
       .clk   (core_clk),
@@ -347,7 +352,7 @@ module opc_slice
       .rdata (tag_rdata[w]),
       .wen   (tag_write[w]),
       .waddr (tag_write_set),
-      .wdata ({14'd0, tag_write_word})
+      .wdata ({14'd0, way_drop ? 50'd0 : tag_write_word})
     );
   end
 
@@ -372,7 +377,7 @@ module opc_slice
     assign way_tag[w]      = tag_rdata[w][35:0];
     assign way_presence[w] = tag_rdata[w][42:39];
     assign way_valid[w]    = tag_rdata[w][38:36] == MOESI_O;
-    assign way_hit[w]      = way_valid[w] && way_tag[w] == s2_addr[ADDR_W-1:6];
+    assign way_hit[w]      = way_valid[w] && !way_dbe[w] && way_tag[w] == s2_addr[ADDR_W-1:6];
 
     opc_slice_ecc_check u_check (
       .word         (tag_rdata[w][49:0]),
@@ -402,7 +407,7 @@ module opc_slice
   always_comb begin
     error_way = '0;
     for (int w = WAYS - 1; w >= 0; w--) begin
-      if (any_dbe ? way_dbe[w] : way_sbe[w]) begin
+      if (any_sbe ? way_sbe[w] : way_dbe[w]) begin
         error_way = 2'(w);
       end
     end
@@ -435,6 +440,7 @@ module opc_slice
   logic              request_hit_unique;
   logic              request_miss;
   logic              s2_tag_write;
+  logic              hit_tag_write;
   logic              s2_hq_push;
   logic [JOB_W-1:0]  s2_job;
   d2d_hdr_t          s2_hdr;
@@ -449,24 +455,28 @@ module opc_slice
   logic              slot_setup;
   logic              slot_release_s2;
 
-  assign squash     = s2_valid && any_sbe && !any_dbe;
+  // A single-bit error is replayed even beside a double-bit error, because the outcome needs
+  // every other way's tag corrected. A way with a double-bit error never hits, so a hit on a
+  // good way stands, and the error outcomes are left to misses.
+  assign squash     = s2_valid && any_sbe;
   assign s2_live    = s2_valid && !squash;
   assign s2_request = !s2_snoop;
   assign own_set    = |(hit_presence & own_bit);
   assign ret_bit    = PRES_W'(1) << s2_ret_die;
 
-  assign snoop_error        = s2_live && s2_snoop && any_dbe;
-  assign snoop_hit_plain    = s2_live && s2_snoop && !any_dbe && hit && !(s2_unique && own_set);
-  assign snoop_hit_own      = s2_live && s2_snoop && !any_dbe && hit && s2_unique && own_set;
+  assign snoop_error        = s2_live && s2_snoop && any_dbe && !hit;
+  assign snoop_hit_plain    = s2_live && s2_snoop && hit && !(s2_unique && own_set);
+  assign snoop_hit_own      = s2_live && s2_snoop && hit && s2_unique && own_set;
   assign snoop_miss         = s2_live && s2_snoop && !any_dbe && !hit;
   assign request_retry      = s2_live && s2_request && s2_match;
-  assign request_hit_shared = s2_live && s2_request && !s2_match && !any_dbe && hit && !s2_unique;
-  assign request_hit_unique = s2_live && s2_request && !s2_match && !any_dbe && hit && s2_unique;
-  assign request_miss       = s2_live && s2_request && !s2_match && (any_dbe || !hit);
+  assign request_hit_shared = s2_live && s2_request && !s2_match && hit && !s2_unique;
+  assign request_hit_unique = s2_live && s2_request && !s2_match && hit && s2_unique;
+  assign request_miss       = s2_live && s2_request && !s2_match && !hit;
 
   // S2 tag write
-  assign s2_tag_write = s2_valid && (any_sbe || any_dbe || snoop_hit_plain || snoop_hit_own ||
-                                     request_hit_shared || request_hit_unique);
+  // A hit writes its own way and clears a way with a double-bit error in the same cycle.
+  assign hit_tag_write = s2_live && hit && !(s2_request && s2_match);
+  assign s2_tag_write  = s2_valid && (any_sbe || any_dbe) || hit_tag_write;
 
   // Hit queue entry
   always_comb begin
@@ -567,13 +577,13 @@ module opc_slice
   always_ff @(posedge core_clk) begin
     if (s2_valid) begin
       tw_set      <= s2_addr[5:0];
-      tw_way      <= (any_sbe || any_dbe) ? error_way : hit_way;
+      tw_way      <= hit_tag_write ? hit_way : error_way;
       tw_syndrome <= squash ? way_syndrome[error_way] : '0;
       tw_inject   <= '0;
       tw_touch    <= snoop_hit_plain && !s2_unique || request_hit_shared;
-      if (any_dbe) begin
-        tw_data <= '0;
-      end else if (any_sbe) begin
+      tw_drop     <= hit_tag_write && any_dbe;
+      tw_drop_way <= error_way;
+      if (squash) begin
         tw_data <= tag_rdata[error_way][42:0];
       end else if (snoop_hit_plain && !s2_unique) begin
         tw_data <= {hit_presence | ret_bit, MOESI_O, s2_addr[ADDR_W-1:6]};
@@ -588,6 +598,8 @@ module opc_slice
       tw_syndrome <= '0;
       tw_inject   <= {5'd0, inject_double, inject_single || inject_double};
       tw_touch    <= 1'b1;
+      tw_drop     <= 1'b0;
+      tw_drop_way <= '0;
       tw_data     <= slot_tag_word;
     end
   end
@@ -621,9 +633,9 @@ module opc_slice
       csr_dbe_set_way <= '0;
     end else begin
       csr_ev_sbe   <= squash;
-      csr_ev_dbe   <= s2_valid && any_dbe;
+      csr_ev_dbe   <= s2_live && any_dbe;
       csr_ev_stale <= comp_stale;
-      if (s2_valid && any_dbe) begin
+      if (s2_live && any_dbe) begin
         csr_dbe_set_way <= {error_way, s2_addr[5:0]};
       end
     end
