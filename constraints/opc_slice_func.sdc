@@ -23,7 +23,7 @@ set_case_analysis 0 [get_ports scan_en]
 # Every partition pin faces a register of the top across the spine, which drives
 # or loads it through one repeater. The timing views are written without the
 # clock pin's driver, which would otherwise be counted into every arc.
-set data_in  [get_ports -filter "direction == input" {csr_* snp_in_* req_in_* rsp_in_* dat_in_* d2d_out_start* core_rst_n}]
+set data_in  [get_ports -filter "direction == input" {csr_* snp_in_* req_in_* rsp_in_* dat_in_* d2d_out_start* mesh_out_start* core_rst_n}]
 set data_out [get_ports -filter "direction == output" {csr_* snp_retry_* req_in_crd d2d_out_* mesh_out_*}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat $data_in [get_ports {scan_en scan_in[*]}]]
 set_load 4 [concat $data_out [get_ports {scan_out[*]}]]

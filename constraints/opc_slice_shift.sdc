@@ -20,7 +20,7 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 set_case_analysis 1 [get_ports scan_en]
 
 # DRIVERS AND LOADS
-set data_in  [get_ports -filter "direction == input" {csr_* snp_in_* req_in_* rsp_in_* dat_in_* d2d_out_start* core_rst_n}]
+set data_in  [get_ports -filter "direction == input" {csr_* snp_in_* req_in_* rsp_in_* dat_in_* d2d_out_start* mesh_out_start* core_rst_n}]
 set data_out [get_ports -filter "direction == output" {csr_* snp_retry_* req_in_crd d2d_out_* mesh_out_*}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat $data_in [get_ports {scan_en scan_in[*]}]]
 set_load 4 [concat $data_out [get_ports {scan_out[*]}]]

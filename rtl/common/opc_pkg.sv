@@ -132,7 +132,7 @@ package opc_pkg;
   localparam int MESH_RX_CRD_DAT   = 8;
   localparam int SLICE_REQ_CRD     = 4;   // top to slice request queue
   localparam int SLICE_SNP_OPEN    = FWD_SLOTS + 1;   // snoops of a slice whose answer has not left
-  localparam int MESH_READS_OPEN   = 2;   // mesh reads in all slices whose answer has not left
+  localparam int MESH_LINES        = 4;   // slice lines for the mesh staged in the top
 
   function automatic logic has_data(input logic [OP_W-1:0] op);
     return op == OP_WB_FULL || op == OP_COMP_DATA || op == OP_SNP_RESP_DATA;

@@ -68,6 +68,8 @@ module opc_slice
   output logic                 mesh_out_valid,
   output logic [1:0]           mesh_out_chan,       // 0 snoop, 1 response, 2 data
   output logic [MESH_DAT_W-1:0] mesh_out_flit,
+  output logic [1:0]           mesh_out_waiting,    // a line or a RETRY waits for a start
+  input  logic [1:0]           mesh_out_start,      // a line or a RETRY may start this cycle
 
   // SCAN
   input  logic                 scan_en,
@@ -651,6 +653,7 @@ module opc_slice
   logic [7:0]       issue_ok;
   logic             request_buf_ok;
   logic             request_hdr_ok;
+  logic             retry_ok;
 
   opc_slice_fifo #(
     .WIDTH (JOB_W),
@@ -721,7 +724,7 @@ module opc_slice
     end
   end
 
-  assign d_ready = out_head_valid && (out_head_retry ? issue_ok[KIND_HDR_MESH] : request_hdr_ok);
+  assign d_ready = out_head_valid && (out_head_retry ? retry_ok : request_hdr_ok);
 
   // JOB ARBITRATION
   // Hits first, then forward slots, write-backs and request messages. Lower sources wait
@@ -816,6 +819,18 @@ module opc_slice
       d2d_out_waiting[0] <= !hq_head_valid && !adapter_want && (wb_valid || (out_head_valid && !out_head_retry));
       d2d_out_waiting[1] <= (hq_head_valid ? (hq_head_kind == KIND_ARR_D2D || hq_head_kind == KIND_HDR_D2D) : adapter_want)
                             || snoop_behind;
+    end
+  end
+
+  // MESH MESSAGES WAITING
+  // A read hit also gets a line start on its own when it can first leave the hit queue, so
+  // these bits matter only for a line or a RETRY held behind other work.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      mesh_out_waiting <= '0;
+    end else begin
+      mesh_out_waiting[0] <= hq_head_valid && hq_head_kind == KIND_ARR_MESH;
+      mesh_out_waiting[1] <= out_head_valid && out_head_retry;
     end
   end
 
@@ -972,8 +987,10 @@ module opc_slice
     .read_done       (read_done),
     .read_index      (read_index),
     .d2d_start       (d2d_out_start),
+    .mesh_start      (mesh_out_start),
     .request_buf_ok  (request_buf_ok),
     .request_hdr_ok  (request_hdr_ok),
+    .retry_ok        (retry_ok),
     .d2d_out_header_valid (d2d_out_header_valid),
     .d2d_out_vc      (d2d_out_vc),
     .d2d_out_header  (d2d_out_header),

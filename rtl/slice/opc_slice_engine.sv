@@ -31,8 +31,10 @@ module opc_slice_engine
 
   // OUTPUTS
   input  logic [1:0]             d2d_start,     // a request or a response may start this cycle
+  input  logic [1:0]             mesh_start,    // a line or a response may start on the mesh
   output logic                   request_buf_ok,    // a write-back may start
   output logic                   request_hdr_ok,    // a request without data may start
+  output logic                   retry_ok,          // a RETRY may start
   output logic                   d2d_out_header_valid,
   output logic [1:0]             d2d_out_vc,
   output logic [D2D_HDR_W-1:0]   d2d_out_header,
@@ -114,15 +116,17 @@ module opc_slice_engine
   // and the pins stay off this path.
   assign stage_quiet = !stage_valid;
 
-  // Adapter messages start only in a cycle that the egress permits for their channel. The
-  // kinds below are answers; write-backs and forwarded reads have checks of their own.
+  // Adapter messages start only in a cycle that the egress permits for their channel, and mesh
+  // lines and RETRYs only in one that the mesh sender permits. The kinds below are answers;
+  // write-backs, forwarded reads and RETRYs have checks of their own.
   assign issue_ok[KIND_ARR_D2D]  = !cal_array[0] && !cal_array[1] && !cal_beat[2] && d2d_start[1];
-  assign issue_ok[KIND_ARR_MESH] = !cal_array[0] && !cal_array[1] && !cal_mesh[2] && !cal_mesh[3];
+  assign issue_ok[KIND_ARR_MESH] = !cal_array[0] && !cal_array[1] && !cal_mesh[2] && !cal_mesh[3] && mesh_start[0];
   assign issue_ok[KIND_ARR_BUF]  = !cal_array[0] && !cal_array[1] && !cal_buffer[1] && !cal_buffer[2] && stage_quiet;
   assign issue_ok[KIND_BUF_D2D]  = !cal_buffer[0] && !cal_buffer[1] && !cal_beat[2] && stage_quiet && d2d_start[1];
   assign issue_ok[KIND_HDR_D2D]  = d2d_start[1];
   assign request_buf_ok          = !cal_buffer[0] && !cal_buffer[1] && !cal_beat[2] && stage_quiet && d2d_start[0];
   assign request_hdr_ok          = d2d_start[0];
+  assign retry_ok                = !cal_mesh[1] && mesh_start[1];
   assign issue_ok[KIND_HDR_MESH] = !cal_mesh[1];
   assign issue_ok[KIND_BUF_FILL] = issue_ok[KIND_BUF_D2D] && !cal_array[1] && !cal_array[2];
   assign issue_ok[7]             = 1'b0;

@@ -138,6 +138,7 @@ module opc_bridge
   logic                  s_mesh_out_valid    [4];
   logic [1:0]            s_mesh_out_chan     [4];
   logic [MESH_DAT_W-1:0] s_mesh_out_flit     [4];
+  logic [1:0]            s_mesh_out_waiting  [4];
   logic                  s_csr_ready         [4];
   logic                  s_csr_ev_sbe        [4];
   logic                  s_csr_ev_dbe        [4];
@@ -151,6 +152,7 @@ module opc_bridge
   logic [3:0]            retry_valid;
   logic [3:0]            req_credit;
   logic [1:0]            d2d_out_start       [4];
+  logic [1:0]            mesh_out_start      [4];
 
   // CSR REGISTERS AT THE PARTITION PINS
   logic [3:0]            ready_q;
@@ -391,8 +393,6 @@ module opc_bridge
   logic              dat_in_beat;
   logic [FLIT_W-1:0] dat_in_data;
   logic [3:0]        snoop_done;
-  logic [3:0]        read_forwarded;
-  logic [3:0]        read_answered;
   logic [3:0]        answers_waiting;
 
   opc_xbar u_xbar (
@@ -419,8 +419,6 @@ module opc_bridge
     .dat_flit       (mrx_dat),
     .snoop_done     (snoop_done),
     .answers_waiting (answers_waiting),
-    .read_forwarded (read_forwarded),
-    .read_answered  (read_answered),
     .req_credit     (req_credit),
     .snp_in_valid   (snp_in_valid),
     .snp_in_unique  (snp_in_unique),
@@ -470,7 +468,6 @@ module opc_bridge
     .retry_node     (s_snp_retry_node),
     .retry_txn_id   (s_snp_retry_txn_id),
     .snoop_done     (snoop_done),
-    .read_forwarded (read_forwarded),
     .answers_waiting (answers_waiting),
     .mesh_snp_valid (mrx_snp_valid),
     .mesh_snp       (mrx_snp),
@@ -505,7 +502,9 @@ module opc_bridge
     .slice_valid      (mesh_out_valid),
     .slice_chan       (s_mesh_out_chan),
     .slice_flit       (s_mesh_out_flit),
-    .read_answered    (read_answered),
+    .slice_waiting    (s_mesh_out_waiting),
+    .slice_start      (mesh_out_start),
+    .request_arrival  (req_in_valid),
     .req_valid        (ing_req_valid),
     .req_flit         (ing_req),
     .req_pop          (ing_req_pop),
@@ -569,6 +568,8 @@ module opc_bridge
     .mesh_out_valid    (s_mesh_out_valid[0]),
     .mesh_out_chan     (s_mesh_out_chan[0]),
     .mesh_out_flit     (s_mesh_out_flit[0]),
+    .mesh_out_waiting  (s_mesh_out_waiting[0]),
+    .mesh_out_start    (mesh_out_start[0]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[2:0]),
     .scan_out          (scan_out[2:0])
@@ -625,6 +626,8 @@ module opc_bridge
     .mesh_out_valid    (s_mesh_out_valid[1]),
     .mesh_out_chan     (s_mesh_out_chan[1]),
     .mesh_out_flit     (s_mesh_out_flit[1]),
+    .mesh_out_waiting  (s_mesh_out_waiting[1]),
+    .mesh_out_start    (mesh_out_start[1]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[5:3]),
     .scan_out          (scan_out[5:3])
@@ -681,6 +684,8 @@ module opc_bridge
     .mesh_out_valid    (s_mesh_out_valid[2]),
     .mesh_out_chan     (s_mesh_out_chan[2]),
     .mesh_out_flit     (s_mesh_out_flit[2]),
+    .mesh_out_waiting  (s_mesh_out_waiting[2]),
+    .mesh_out_start    (mesh_out_start[2]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[8:6]),
     .scan_out          (scan_out[8:6])
@@ -737,6 +742,8 @@ module opc_bridge
     .mesh_out_valid    (s_mesh_out_valid[3]),
     .mesh_out_chan     (s_mesh_out_chan[3]),
     .mesh_out_flit     (s_mesh_out_flit[3]),
+    .mesh_out_waiting  (s_mesh_out_waiting[3]),
+    .mesh_out_start    (mesh_out_start[3]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[11:9]),
     .scan_out          (scan_out[11:9])

@@ -30,7 +30,6 @@ module opc_egress
 
   // RESERVATION EVENTS
   output logic [3:0]            snoop_done,         // a snoop answer or retry of the slice has left
-  output logic [3:0]            read_forwarded,     // a mesh read of the slice went to its home
   output logic [3:0]            answers_waiting,    // the slice holds answers for want of a start
 
   // MESH PASS-THROUGH
@@ -152,11 +151,6 @@ module opc_egress
 
   assign arrival_line    = arrival_valid && has_data(arrival_hdr.op);
   assign arrival_request = arrival_vc == VC_REQ;
-
-  for (genvar s = 0; s < 4; s++) begin : g_forwarded
-    assign read_forwarded[s] = part_header_valid[s] && part_vc[s] == VC_REQ
-                               && (part_header[s].op == OP_RD_SHARED || part_header[s].op == OP_RD_UNIQUE);
-  end
 
   always_ff @(posedge clk) begin
     if (checks_en) begin

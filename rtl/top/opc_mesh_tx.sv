@@ -26,7 +26,9 @@ module opc_mesh_tx
   input  logic [3:0]             slice_valid,
   input  logic [1:0]             slice_chan     [4],
   input  logic [MESH_DAT_W-1:0]  slice_flit     [4],
-  output logic [3:0]             read_answered,      // the answer to a mesh read of the slice has left
+  input  logic [1:0]             slice_waiting  [4],    // line, response
+  output logic [1:0]             slice_start    [4],
+  input  logic [3:0]             request_arrival,       // a mesh read is on the slice's pins
 
   // ADAPTER PASS-THROUGH
   input  logic                   req_valid,
@@ -42,14 +44,21 @@ module opc_mesh_tx
 
   // PARTITION REGISTERS
   logic [3:0]            part_valid;
-  logic [1:0]            part_chan [4];
-  logic [MESH_DAT_W-1:0] part_flit [4];
+  logic [1:0]            part_chan    [4];
+  logic [MESH_DAT_W-1:0] part_flit    [4];
+  logic [1:0]            part_waiting [4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       part_valid <= '0;
+      for (int s = 0; s < 4; s++) begin
+        part_waiting[s] <= '0;
+      end
     end else begin
       part_valid <= slice_valid;
+      for (int s = 0; s < 4; s++) begin
+        part_waiting[s] <= slice_waiting[s];
+      end
     end
   end
 
@@ -93,7 +102,7 @@ module opc_mesh_tx
   // tgt_die are die_id and node is the slice node. Room is held for all eight forward slots.
   localparam int SNP_KEEP_W = 1 + TXN_W + ADDR_W + DIE_W;
   localparam int LINE_HDR_W = MESH_DAT_W - FLIT_W - 1;
-  localparam int LINES      = MESH_READS_OPEN;
+  localparam int LINES      = MESH_LINES;
 
   logic [3:0]            snp_push;
   logic [3:0]            snp_head_valid;
@@ -105,7 +114,6 @@ module opc_mesh_tx
   logic [3:0]            rsp_held;
   mesh_rsp_t             rsp_word  [4];
   logic [4:0]            rsp_pick;
-  logic [3:0]            dat_second;      // second beat of a slice line goes out this cycle
   mesh_snp_t             part_snp  [4];
   mesh_dat_t             part_dat  [4];
 
@@ -145,15 +153,14 @@ module opc_mesh_tx
   end
 
   // LINE STAGING
-  // The top admits at most LINES mesh reads at a time, so the data lines of all slices
-  // share LINES staging entries. An entry is taken with beat 0 and freed as beat 1 leaves.
+  // The data lines of all slices share LINES staging entries. A line permit holds room for an
+  // entry until its beat 0 takes one, and the entry is freed as beat 1 leaves.
   logic [3:0]            first_in;
   logic [3:0]            second_in;
   logic [LINES-1:0]      line_busy;
   logic [LINES-1:0]      line_full;
   logic [LINES-1:0]      line_take   [4];
   logic [LINES-1:0]      line_of     [4];     // entry of the slice's line
-  logic [1:0]            line_owner  [LINES];
   logic [LINE_HDR_W-1:0] line_hdr    [LINES];
   logic [FLIT_W-1:0]     line_data0  [LINES];
   logic [FLIT_W-1:0]     line_data1  [LINES];
@@ -199,7 +206,6 @@ module opc_mesh_tx
     always_ff @(posedge clk) begin
       for (int s = 0; s < 4; s++) begin
         if (line_take[s][k]) begin
-          line_owner[k] <= 2'(s);
           line_hdr[k]   <= part_flit[s][LINE_HDR_W-1:0];
           line_data0[k] <= part_dat[s].data;
         end
@@ -218,11 +224,86 @@ module opc_mesh_tx
     end
   end
 
-  // Every admitted read has an entry, so a first beat always finds one free
+  // Every line permit holds room, so a first beat always finds a free entry
   always_ff @(posedge clk) begin
     if (checks_en) begin
       for (int s = 0; s < 4; s++) begin
         assert (!first_in[s] || line_take[s] != '0) else $error("mesh line staging overflow");
+      end
+    end
+  end
+
+  // START PERMITS
+  // A slice starts a mesh line or a RETRY only in a cycle that this sender permits. A line's
+  // beat 0 reaches the partition register four cycles after its permit is chosen and a RETRY
+  // three cycles after, so a permit holds its room until then and lapses if nothing comes.
+  // A mesh read gets a line permit on its own two cycles after it is on its slice's pins, the
+  // cycle before a read hit can first leave the hit queue, so an uncontended hit does not wait.
+  // One line permit and one response permit go out a cycle, and a slice gets no line permit
+  // in the cycle after one, when its data array is still busy.
+  localparam int LINE_DELAY = 4;
+
+  logic [3:0]            arrival_age [2];    // mesh reads on the slice's pins one and two cycles ago
+  logic [3:0]            line_want;
+  logic [3:0]            line_pick;
+  logic [3:0]            line_last;          // line permits of the last cycle
+  logic [LINE_DELAY-1:0] line_age;           // line permits of the last four cycles
+  logic                  line_room;
+  logic [3:0]            rsp_want;
+  logic [3:0]            rsp_permit;
+  logic [2:0]            rsp_age [4];        // response permits of the last three cycles
+
+  always_comb begin
+    logic [3:0] held_entries;
+    held_entries = '0;
+    for (int k = 0; k < LINES; k++) begin
+      held_entries = held_entries + 4'(line_busy[k] && !line_done[k]);
+    end
+    for (int k = 0; k < LINE_DELAY; k++) begin
+      held_entries = held_entries + 4'(line_age[k]);
+    end
+    line_room = held_entries < 4'(LINES);
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_permit_want
+    assign line_want[s] = (arrival_age[1][s] || part_waiting[s][0]) && !line_last[s] && line_room;
+    assign rsp_want[s]  = part_waiting[s][1] && rsp_age[s] == '0 && (!rsp_held[s] || rsp_pick[1 + s]);
+  end
+
+  opc_rr_arb #(.N(4)) u_line_arb (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (line_want),
+    .advance (1'b1),
+    .grant   (line_pick)
+  );
+
+  opc_rr_arb #(.N(4)) u_retry_arb (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (rsp_want),
+    .advance (1'b1),
+    .grant   (rsp_permit)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival_age[0] <= '0;
+      arrival_age[1] <= '0;
+      line_last      <= '0;
+      line_age       <= '0;
+      for (int s = 0; s < 4; s++) begin
+        rsp_age[s]     <= '0;
+        slice_start[s] <= '0;
+      end
+    end else begin
+      arrival_age[0] <= request_arrival;
+      arrival_age[1] <= arrival_age[0];
+      line_last      <= line_pick;
+      line_age       <= {line_age[LINE_DELAY-2:0], line_pick != '0};
+      for (int s = 0; s < 4; s++) begin
+        rsp_age[s]     <= {rsp_age[s][1:0], rsp_permit[s]};
+        slice_start[s] <= {rsp_permit[s], line_pick[s]};
       end
     end
   end
@@ -371,15 +452,6 @@ module opc_mesh_tx
   assign line_done = dat_busy ? dat_owner[LINES:1] : '0;
 
   always_comb begin
-    dat_second = '0;
-    for (int k = 0; k < LINES; k++) begin
-      if (line_done[k]) begin
-        dat_second[line_owner[k]] = 1'b1;
-      end
-    end
-  end
-
-  always_comb begin
     logic [LINES:0] owner;
     owner   = dat_busy ? dat_owner : dat_grant;
     dat_sel = owner[0] ? dat_flit : '0;
@@ -400,11 +472,6 @@ module opc_mesh_tx
 
   always_ff @(posedge clk) begin
     mesh_txdat_flit <= dat_sel;
-  end
-
-  // ANSWERS TO MESH READS
-  for (genvar s = 0; s < 4; s++) begin : g_answered
-    assign read_answered[s] = rsp_pick[1 + s] || dat_second[s];
   end
 
   // verilator lint_off UNUSEDSIGNAL

@@ -35,8 +35,6 @@ module opc_xbar
   // RESERVATION EVENTS
   input  logic [3:0]            snoop_done,
   input  logic [3:0]            answers_waiting,    // the slice holds answers that the egress cannot take yet
-  input  logic [3:0]            read_forwarded,
-  input  logic [3:0]            read_answered,
   input  logic [3:0]            req_credit,
 
   // SLICE INPUTS, AT THE PARTITION PINS
@@ -69,54 +67,40 @@ module opc_xbar
   // so that every forward slot can be used. Snoops for a slice also wait while the slice holds
   // answers back for lack of egress room, so that they wait here with their credits and are
   // not retried for lack of a data credit.
-  // Mesh reads are open from delivery until forwarded to the home or answered on the mesh,
-  // one per slice and MESH_READS_OPEN in all, which is the mesh-side line staging.
+  // Mesh reads need only the slice's request credits, because a slice starts its mesh answers
+  // only when the mesh sender has room for them.
   logic [3:0] snoops_open [4];
-  logic [3:0] read_open;
-  logic [1:0] reads_open;
   logic [2:0] req_room    [4];
   logic [1:0] snp_slice;
   logic [1:0] req_slice;
   logic [3:0] snp_deliver;
   logic [3:0] req_deliver;
-  logic [3:0] read_closed;
   logic [3:0] crd_in;
 
   assign snp_slice = slice_hash(snp_addr);
   assign req_slice = slice_hash(req_flit.addr);
   assign snp_pop   = snp_valid && snoops_open[snp_slice] != 4'(SLICE_SNP_OPEN) && !answers_waiting[snp_slice];
-  assign req_pop   = req_valid && !read_open[req_slice] && reads_open != 2'(MESH_READS_OPEN)
-                     && req_room[req_slice] != '0;
+  assign req_pop   = req_valid && req_room[req_slice] != '0;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       snp_deliver[s] = snp_pop && snp_slice == 2'(s);
       req_deliver[s] = req_pop && req_slice == 2'(s);
-      read_closed[s] = read_open[s] && (read_forwarded[s] || read_answered[s]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      crd_in     <= '0;
-      read_open  <= '0;
-      reads_open <= '0;
+      crd_in <= '0;
       for (int s = 0; s < 4; s++) begin
         snoops_open[s] <= '0;
         req_room[s]    <= 3'(SLICE_REQ_CRD);
       end
     end else begin
-      crd_in     <= req_credit;
-      reads_open <= reads_open + 2'(req_pop) - 2'(read_closed[0]) - 2'(read_closed[1])
-                    - 2'(read_closed[2]) - 2'(read_closed[3]);
+      crd_in <= req_credit;
       for (int s = 0; s < 4; s++) begin
         snoops_open[s] <= snoops_open[s] + 4'(snp_deliver[s]) - 4'(snoop_done[s]);
         req_room[s]    <= req_room[s] - 3'(req_deliver[s]) + 3'(crd_in[s]);
-        if (req_deliver[s]) begin
-          read_open[s] <= 1'b1;
-        end else if (read_closed[s]) begin
-          read_open[s] <= 1'b0;
-        end
       end
     end
   end
