@@ -153,83 +153,76 @@ module opc_mesh_tx
   end
 
   // LINE STAGING
-  // The data lines of all slices share LINES staging entries. A line permit holds room for an
-  // entry until its beat 0 takes one, and the entry is freed as beat 1 leaves.
-  logic [3:0]            first_in;
-  logic [3:0]            second_in;
+  // The data lines of all slices wait in a queue of LINES entries, so that each slice's lines
+  // leave in order. A line permit holds room for an entry until its beat 0 takes one, and the
+  // entry is freed as beat 1 leaves. Line permits never go out in two cycles in a row, so at
+  // most one slice data flit arrives in a cycle and the four slice buses merge into one.
+  localparam int LINE_PTR_W = $clog2(LINES);
+
+  logic [3:0]            dat_arrival;
+  mesh_dat_t             beat_in;
+  logic                  first_in;
+  logic                  second_in;
   logic [LINES-1:0]      line_busy;
   logic [LINES-1:0]      line_full;
-  logic [LINES-1:0]      line_take   [4];
-  logic [LINES-1:0]      line_of     [4];     // entry of the slice's line
+  logic [LINE_PTR_W-1:0] line_write;
+  logic [LINE_PTR_W-1:0] line_read;
+  logic [LINE_PTR_W-1:0] line_filling;      // entry of the line whose beat 1 is due
   logic [LINE_HDR_W-1:0] line_hdr    [LINES];
   logic [FLIT_W-1:0]     line_data0  [LINES];
   logic [FLIT_W-1:0]     line_data1  [LINES];
-  logic [LINES-1:0]      line_done;         // second beat leaves this cycle
+  logic                  line_done;         // beat 1 of the head line leaves this cycle
 
   always_comb begin
-    logic [LINES-1:0] taken;
-    taken = line_busy;
+    beat_in = '0;
     for (int s = 0; s < 4; s++) begin
-      first_in[s]  = part_valid[s] && part_chan[s] == 2'd2 && !part_dat[s].beat;
-      second_in[s] = part_valid[s] && part_chan[s] == 2'd2 && part_dat[s].beat;
-      line_take[s] = '0;
-      for (int k = 0; k < LINES; k++) begin
-        if (first_in[s] && !taken[k] && line_take[s] == '0) begin
-          line_take[s][k] = 1'b1;
-          taken[k]        = 1'b1;
-        end
+      dat_arrival[s] = part_valid[s] && part_chan[s] == 2'd2;
+      if (dat_arrival[s]) begin
+        beat_in = beat_in | part_dat[s];
+      end
+    end
+    first_in  = dat_arrival != '0 && !beat_in.beat;
+    second_in = dat_arrival != '0 && beat_in.beat;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_busy  <= '0;
+      line_full  <= '0;
+      line_write <= '0;
+      line_read  <= '0;
+    end else begin
+      if (first_in) begin
+        line_busy[line_write] <= 1'b1;
+        line_write            <= line_write + 1'b1;
+      end
+      if (second_in) begin
+        line_full[line_filling] <= 1'b1;
+      end
+      if (line_done) begin
+        line_busy[line_read] <= 1'b0;
+        line_full[line_read] <= 1'b0;
+        line_read            <= line_read + 1'b1;
       end
     end
   end
 
-  for (genvar k = 0; k < LINES; k++) begin : g_line
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        line_busy[k] <= 1'b0;
-        line_full[k] <= 1'b0;
-      end else begin
-        for (int s = 0; s < 4; s++) begin
-          if (line_take[s][k]) begin
-            line_busy[k] <= 1'b1;
-          end
-          if (second_in[s] && line_of[s][k]) begin
-            line_full[k] <= 1'b1;
-          end
-        end
-        if (line_done[k]) begin
-          line_busy[k] <= 1'b0;
-          line_full[k] <= 1'b0;
-        end
-      end
+  always_ff @(posedge clk) begin
+    if (first_in) begin
+      line_filling           <= line_write;
+      line_hdr[line_write]   <= beat_in[LINE_HDR_W-1:0];
+      line_data0[line_write] <= beat_in.data;
     end
-
-    always_ff @(posedge clk) begin
-      for (int s = 0; s < 4; s++) begin
-        if (line_take[s][k]) begin
-          line_hdr[k]   <= part_flit[s][LINE_HDR_W-1:0];
-          line_data0[k] <= part_dat[s].data;
-        end
-        if (second_in[s] && line_of[s][k]) begin
-          line_data1[k] <= part_dat[s].data;
-        end
-      end
-    end
-  end
-
-  for (genvar s = 0; s < 4; s++) begin : g_line_of
-    always_ff @(posedge clk) begin
-      if (first_in[s]) begin
-        line_of[s] <= line_take[s];
-      end
+    if (second_in) begin
+      line_data1[line_filling] <= beat_in.data;
     end
   end
 
   // Every line permit holds room, so a first beat always finds a free entry
   always_ff @(posedge clk) begin
     if (checks_en) begin
-      for (int s = 0; s < 4; s++) begin
-        assert (!first_in[s] || line_take[s] != '0) else $error("mesh line staging overflow");
-      end
+      assert (!first_in || !line_busy[line_write]) else $error("mesh line staging overflow");
+      assert ($onehot0(dat_arrival)) else $error("two slice data flits in one cycle");
     end
   end
 
@@ -239,14 +232,12 @@ module opc_mesh_tx
   // three cycles after, so a permit holds its room until then and lapses if nothing comes.
   // A mesh read gets a line permit on its own two cycles after it is on its slice's pins, the
   // cycle before a read hit can first leave the hit queue, so an uncontended hit does not wait.
-  // One line permit and one response permit go out a cycle, and a slice gets no line permit
-  // in the cycle after one, when its data array is still busy.
+  // One response permit goes out a cycle, and one line permit every other cycle.
   localparam int LINE_DELAY = 4;
 
   logic [3:0]            arrival_age [2];    // mesh reads on the slice's pins one and two cycles ago
   logic [3:0]            line_want;
   logic [3:0]            line_pick;
-  logic [3:0]            line_last;          // line permits of the last cycle
   logic [LINE_DELAY-1:0] line_age;           // line permits of the last four cycles
   logic                  line_room;
   logic [3:0]            rsp_want;
@@ -257,16 +248,16 @@ module opc_mesh_tx
     logic [3:0] held_entries;
     held_entries = '0;
     for (int k = 0; k < LINES; k++) begin
-      held_entries = held_entries + 4'(line_busy[k] && !line_done[k]);
+      held_entries = held_entries + 4'(line_busy[k]);
     end
     for (int k = 0; k < LINE_DELAY; k++) begin
       held_entries = held_entries + 4'(line_age[k]);
     end
-    line_room = held_entries < 4'(LINES);
+    line_room = held_entries - 4'(line_done) < 4'(LINES);
   end
 
   for (genvar s = 0; s < 4; s++) begin : g_permit_want
-    assign line_want[s] = (arrival_age[1][s] || part_waiting[s][0]) && !line_last[s] && line_room;
+    assign line_want[s] = (arrival_age[1][s] || part_waiting[s][0]) && !line_age[0] && line_room;
     assign rsp_want[s]  = part_waiting[s][1] && rsp_age[s] == '0 && (!rsp_held[s] || rsp_pick[1 + s]);
   end
 
@@ -290,7 +281,6 @@ module opc_mesh_tx
     if (!rst_n) begin
       arrival_age[0] <= '0;
       arrival_age[1] <= '0;
-      line_last      <= '0;
       line_age       <= '0;
       for (int s = 0; s < 4; s++) begin
         rsp_age[s]     <= '0;
@@ -299,7 +289,6 @@ module opc_mesh_tx
     end else begin
       arrival_age[0] <= request_arrival;
       arrival_age[1] <= arrival_age[0];
-      line_last      <= line_pick;
       line_age       <= {line_age[LINE_DELAY-2:0], line_pick != '0};
       for (int s = 0; s < 4; s++) begin
         rsp_age[s]     <= {rsp_age[s][1:0], rsp_permit[s]};
@@ -417,18 +406,19 @@ module opc_mesh_tx
   end
 
   // DATA CHANNEL
-  // A line is granted with its first beat, and its second beat follows in the next cycle.
-  logic [LINES:0] dat_request;
-  logic [LINES:0] dat_grant;
-  logic [LINES:0] dat_pick;
-  logic           dat_busy;           // second beat due
-  logic [LINES:0] dat_owner;
-  mesh_dat_t      dat_sel;
+  // A line is granted with its first beat, and its second beat follows in the next cycle. Lines
+  // from the adapter and the head of the slice line queue take turns.
+  logic [1:0] dat_request;
+  logic [1:0] dat_grant;
+  logic [1:0] dat_pick;
+  logic       dat_busy;           // second beat due
+  logic [1:0] dat_owner;
+  mesh_dat_t  dat_sel;
 
-  assign dat_request = {line_full, dat_valid};
+  assign dat_request = {line_full[line_read], dat_valid};
   assign dat_line    = dat_request != '0 && !dat_busy && link_up && held[3] >= 6'd2;
 
-  opc_rr_arb #(.N(LINES + 1)) u_dat_arb (
+  opc_rr_arb #(.N(2)) u_dat_arb (
     .clk     (clk),
     .rst_n   (rst_n),
     .request (dat_request),
@@ -449,16 +439,14 @@ module opc_mesh_tx
   end
 
   assign dat_pop   = dat_pick[0] || (dat_busy && dat_owner[0]);
-  assign line_done = dat_busy ? dat_owner[LINES:1] : '0;
+  assign line_done = dat_busy && dat_owner[1];
 
   always_comb begin
-    logic [LINES:0] owner;
+    logic [1:0] owner;
     owner   = dat_busy ? dat_owner : dat_grant;
     dat_sel = owner[0] ? dat_flit : '0;
-    for (int k = 0; k < LINES; k++) begin
-      if (owner[1 + k]) begin
-        dat_sel = dat_sel | {dat_busy ? line_data1[k] : line_data0[k], dat_busy, line_hdr[k]};
-      end
+    if (owner[1]) begin
+      dat_sel = dat_sel | {dat_busy ? line_data1[line_read] : line_data0[line_read], dat_busy, line_hdr[line_read]};
     end
   end
 
