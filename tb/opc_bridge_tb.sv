@@ -576,6 +576,8 @@ module opc_bridge_tb;
     fresh = new();
     fresh.cycle = sb.cycle;
     fresh.errors = sb.errors;
+    // A reset of both domains is a core reset too, so the epoch counts on
+    fresh.epoch = sb.epoch + 5'd1;
     sb = fresh;
     traffic_kind = 0;
     traffic_pool.delete();
