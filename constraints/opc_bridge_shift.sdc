@@ -17,8 +17,10 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # MODE
-# Shift holds the scan enable high, so every scan flop takes SI.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its switch between shift and capture is timed
+# to every scan flop and clock gate at the 10 ns shift period. It takes the
+# scan budget from core_clk, and reaches the ring_clk registers as a timed
+# path into that clock (RING TO CORE CROSSINGS).
 
 # DRIVERS AND LOADS
 set adapter_in  [get_ports -filter "direction == input" d2d_*]
@@ -77,10 +79,13 @@ set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # RING TO CORE CROSSINGS
-# The clocks stay asynchronous in shift. The functional crossings keep their
-# one-period bound, and the chains never cross because chain 19 holds every
-# ring_clk flop.
+# The functional crossings keep their one-period bound, and the chains never
+# cross because chain 19 holds every ring_clk flop.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# The tester runs both clocks in phase at 10 ns and sets scan_en from their
+# edge, so the bound into ring_clk starts at the core_clk registers and
+# scan_en is timed into the ring_clk registers and clock gates for setup and
+# hold.
+set_max_delay 1176 -ignore_clock_latency -from [all_registers -clock core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [all_registers -clock core_clk] -to [get_clocks ring_clk]

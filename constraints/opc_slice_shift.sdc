@@ -16,8 +16,8 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # MODE
-# Shift holds the scan enable high, so every scan flop takes SI.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its switch between shift and capture is timed
+# to every scan flop and clock gate at the 10 ns shift period.
 
 # DRIVERS AND LOADS
 set data_in  [get_ports -filter "direction == input" {csr_* snp_in_* req_in_* rsp_in_* dat_in_* d2d_out_start* mesh_out_start* core_rst_n}]
