@@ -65,3 +65,4 @@ bridge-eco-b-vias-1,eco trial,,,,,0,,revision B stage keeping the wires of the 1
 bridge-b-frozen-2,signoff,,,,,,,revision B top --only frozen on a rebuilt layout with command 1.6d: same 36 M1 changes; the command compares V1 via places (38 nets change by net, 36 by place); listed as a fault of the command, GDS layer comparison stands in
 make-signoff-3,signoff,0.067,,0.010,,0,10275,new machine empty build folder command 1.6d: slice SIGNOFF PASS 27 passed; top OPEN 27 passed (power and ir); revision B top OPEN 27 passed (frozen M1 listed as a fault of the command, power, ir); figures equal to make-signoff-2; top DRC draws --seed 2 and --seed 3 clean; own checks pass and reject their bad cases
 make-signoff-4,signoff,0.067,,0.010,,0,10275,GDS without time stamps: slice SIGNOFF PASS 27 passed; top OPEN 27 passed (power and ir); revision B top OPEN 28 passed with the record check (frozen M1 tool row, power, ir); figures equal to make-signoff-3; own checks of both revisions pass and reject their bad cases
+bridge-power-1,signoff,0.067,,0.010,,,,top --only timing power ir on the make-signoff-4 layout with the new locked limits: power 38.57 mW; drop 0.99% VDD 1.00% VSS; shift constraints with scan_en free reworked after constrained failed on false paths between clocks
