@@ -535,8 +535,9 @@ Checked and found sound
   the spine and the margin with it.
 * **Epoch.** A ring reset alone must not clear the write-back epoch, or a
   later core reset could bring back the epoch of a write-back still in
-  flight. The plan keeps the epoch in the core domain, cleared only while
-  both resets are asserted.
+  flight. The plan keeps the epoch in the core domain, in flops without a
+  reset that count at every core reset, so a reset of both domains moves
+  it too.
 * **Power.** The 1.25% and 1.25% IR split adds to the 2.5% limit. Macro power
   is 19 mW a slice and 12 mW at the top.
 * **Throughput.** 32 bytes x 850 MHz = 27.2 GB/s each way, and the four data

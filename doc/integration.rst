@@ -124,7 +124,8 @@ must check are:
 
 * Flits are sent and accepted only while ``d2d_link_active`` and
   ``d2d_peer_active`` are both high. When either falls, both sides count zero
-  credits and discard what is in flight.
+  credits and discard what is in flight, every flit of a data message that
+  the drop cuts included.
 * The adapter starts a message only when it holds credits for all its flits,
   and sends the header and the two beats of a data message in consecutive
   cycles.
@@ -150,10 +151,13 @@ Mesh
   three cycles of ``core_rst_n`` falling.
 * Link credits are granted one per cycle and channel, only while the
   direction is up. A mesh data line needs two data credits before its first
-  beat, and the two beats go in consecutive cycles.
+  beat, and the two beats go in consecutive cycles. A line that a drop of
+  the inbound link cuts is discarded.
 * Mesh agents use node identifiers 00 to 7B. Identifiers 7C to 7F belong to
   the four slices, and the mesh must route responses and data for them to
-  the bridge.
+  the bridge, also when ``tgt_die`` is another die: the home's ``COMP_WB``
+  for a peer die's write-back carries the peer slice's node, and the bridge
+  passes it to the adapter.
 
 Register ring
 -------------
@@ -178,8 +182,11 @@ of every Owned line.
 
 After the release the bridge keeps both links down for the 64 cycles of tag
 initialization and then raises them. Messages that were queued across the
-reset are discarded, and home completions for write-backs sent before it
-are dropped and counted in CNT_STALE.
+reset are discarded. Home completions for write-backs sent before it are
+dropped and counted in CNT_STALE, and mesh answers to snoops forwarded
+before it are dropped. This holds whether ``ring_rst_n`` is asserted with
+``core_rst_n`` or not, as in a die reset, unless a multiple of 32 core
+resets lies between a message and its answer.
 
 Hand-off views
 --------------

@@ -298,7 +298,9 @@ While the link is down the bridge sends no flit, grants no credit, ignores
 arriving flits and credit returns, and counts zero credits of the adapter's.
 The adapter does the same. Messages that the bridge has queued for the
 adapter wait for the next link-up, unless a core reset empties them. A
-message that a link drop cuts is lost whole, like the flits in flight.
+message that a link drop cuts is lost whole, like the flits in flight. An
+arriving data message that a link drop cuts is discarded whole: the bridge
+passes on neither its header nor the beats that arrived.
 
 Each direction has four credit pools: request, snoop and response, each for
 one virtual channel, and a shared pool for any channel. A credit is room for
@@ -312,7 +314,9 @@ grants one credit of pool *k*.
   pool while it holds one, and can use a grant from the third cycle after
   it is on ``d2d_tx_crd``.
 * The receiver, which sees the same flits, knows which pool each flit used,
-  and grants that credit again when the flit's buffer is freed.
+  and grants that credit again when the flit's buffer is freed. The beats
+  of a data message use the pools that the sender took when it started the
+  message.
 * After link-up the bridge grants its ingress credits: 4 request, 8 snoop,
   8 response and 8 shared, at most one per pool per cycle. The adapter's
   grants to the bridge are the adapter's choice, within limits. Revision B
@@ -346,7 +350,8 @@ Each channel uses link credits, one flit each, granted by the receiver with
 direction is up. Each side counts zero credits while its direction is down.
 After inbound link-up the bridge grants 8 request, 4 snoop, 8 response and 8
 data credits. A mesh data line needs two data credits before its first beat
-is sent.
+is sent. The bridge passes an arriving line on only once both beats are in,
+so a line that a drop of the inbound link cuts is discarded.
 
 Routing by the top
 ------------------
@@ -383,16 +388,17 @@ Routing by the top
    * - mesh snoop
      - ``SNP_SHARED``, ``SNP_UNIQUE``
      - adapter snoop channel
-   * - mesh response, ``node`` a slice node
+   * - mesh response, ``node`` a slice node and ``tgt_die`` = ``die_id``
      - ``SNP_RESP``
      - that slice
-   * - mesh response, other nodes
+   * - mesh response, other nodes, or a slice node with another
+       ``tgt_die``
      - ``COMP_WB``, ``SNP_RESP``, ``SNP_RESP_ERR``, ``RETRY``
      - adapter response channel
-   * - mesh data, ``node`` a slice node
+   * - mesh data, ``node`` a slice node and ``tgt_die`` = ``die_id``
      - ``SNP_RESP_DATA``
      - that slice
-   * - mesh data, other nodes
+   * - mesh data, other nodes, or a slice node with another ``tgt_die``
      - ``COMP_DATA``, ``SNP_RESP_DATA``
      - adapter response channel, a header from beat 0's fields (``addr``
        0) and the two beats
@@ -454,14 +460,14 @@ snoop's ``node``, ``txn_id`` and ``addr``:
        waits for its response, then answers as above, with ``presence`` the
        line's vector, this die's bit included
    * - any
-     - miss
+     - miss, no double-bit tag error in the set
      - the slice sends the snoop on the mesh snoop channel with ``src_die`` =
        ``tgt_die`` = ``die_id``, ``node`` its slice node and its own
        ``txn_id``, ``addr`` and ``ret_die`` unchanged, and answers when the
        mesh responds (next table)
    * - any
-     - double-bit tag error in the set
-     - ``SNP_RESP_ERR``; the way is rewritten invalid
+     - miss, with a double-bit tag error in the set
+     - ``SNP_RESP_ERR``; the way with the error is rewritten invalid
 
 .. list-table::
    :header-rows: 1
@@ -527,9 +533,9 @@ is queued. Its ``txn_id`` carries the reset epoch (bits 11:7), kind 0
 current one, or whose entry is not waiting, is dropped and counted in
 CNT_STALE.
 
-The reset epoch is a five-bit count. It is 0 after both resets are asserted
-together and counts up by one, from 31 to 0, on every core reset while
-``ring_rst_n`` is high. Because both kinds of slice transaction carry it, an
+The reset epoch is a five-bit count. It counts up by one, from 31 to 0, on
+every core reset, with or without ``ring_rst_n``, and no reset clears it, so
+its value after power-up is arbitrary. Because both kinds of slice transaction carry it, an
 answer to a write-back or a forwarded snoop from before a core reset
 matches nothing after it, unless a multiple of 32 core resets lie between
 them.
@@ -568,7 +574,12 @@ Tag errors
 Tags carry SECDED check bits. A single-bit error is corrected, the entry is
 written back and the operation replayed once; CNT_SBE counts it. A double-bit
 error invalidates the way; CNT_DBE counts it and LOST_WAY records it. A
-mesh request that met one finishes as a miss.
+way with a double-bit error never hits: an operation whose line is in
+another way of the set has the outcome of a hit, and the bad way is
+invalidated in the same cycle. A snoop that misses is answered
+``SNP_RESP_ERR``, and a mesh request that misses goes to the home die as
+any miss. When a set holds both kinds of error, the single-bit error is
+corrected and the operation replayed first.
 
 Resets
 ------
@@ -591,7 +602,8 @@ Resets
        already reached the core is performed once, any other is dropped.
        Core registers keep their values and core traffic goes on.
    * - both
-     - as both rows; the reset epoch is cleared
+     - as both rows; the reset epoch counts up by one, as for
+       ``core_rst_n`` alone
 
 No port accepts a transfer while the logic behind it is in reset.
 

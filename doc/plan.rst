@@ -88,13 +88,15 @@ keep their values and core traffic goes on. An access that was crossing is
 dropped and the handshake returns to idle on both sides before the next
 access.
 
-The write-back epoch bit survives a core reset, so it cannot sit in a
-register cleared by ``core_rst_n``. We keep it in a ``core_clk`` flop that
-flips when the synchronized core reset falls, and clear it only while both
-synchronized resets are low. To make that possible ``ring_rst_n`` is also
-synchronized into ``core_clk`` by a third ``opc_reset_sync``. A ring reset
-alone must not clear the epoch, because a completion from before the ring
-reset could then carry the epoch that a later core reset brings back.
+The reset epoch (five bits) must survive every reset, so it sits in
+``core_clk`` flops without a reset. It counts up by one when the
+synchronized core reset falls, seen through an ``opc_sync``, whatever
+``ring_rst_n`` does. Power-up asserts both resets as a die reset does, so
+the two cannot be told apart, and clearing the epoch on both resets would
+bring back the epoch of answers still in flight after a die reset. The
+epoch therefore starts from an arbitrary value, which is harmless because
+no answer predates power-up. In the four-state reset simulation it stays
+unknown, and no control output depends on it while no answer arrives.
 
 Slice
 -----
@@ -220,10 +222,15 @@ and presence).
 
 * A single-bit error squashes the operation, the corrected entry is written
   back, and the operation is replayed once in S1 ahead of any arrival. The
-  arrival of that cycle is retried.
-* A double-bit error is counted, the way is rewritten invalid with good
-  check bits, and the operation finishes as a miss. A snoop that met it gets
-  ``SNP_RESP_ERR``, and the set, way and slice go to LOST_WAY.
+  arrival of that cycle is retried. A double-bit error in another way of
+  the set waits for the replay, because the outcome needs every other tag
+  corrected.
+* A way with a double-bit error is left out of the hit, counted, and
+  rewritten invalid with good check bits, and its set, way and slice go to
+  LOST_WAY. A hit on another way keeps its own outcome, and the tag write
+  register writes both ways in the same cycle (the hit way as for any hit,
+  the bad way invalid). An operation that misses finishes as a miss, and a
+  snoop that misses gets ``SNP_RESP_ERR``.
 
 Tag initialization
 ~~~~~~~~~~~~~~~~~~
@@ -249,7 +256,11 @@ Ingress
 ~~~~~~~
 
 The adapter sends one 256-bit flit per cycle with a 2-bit virtual channel.
-Header flits go to flop FIFOs, one per channel. Data beats go to the two
+Header flits go to flop FIFOs, one per channel. A data message's header
+waits in a register until its last beat is in, so a ``WB_FULL`` enters the
+request FIFO only then, and the pools of both beats are fixed at the
+header. A message that a link drop cuts after beat 0 leaves only a marked
+entry, which discards that beat. Data beats go to the two
 ingress beat-queue banks, alternating beats (even beats to bank 0). The
 FIFOs write through when empty, which the snoop-hit latency needs. Credits
 go back to the adapter per pool, as the interface specification fixes
@@ -420,7 +431,11 @@ Mesh interface
 The mesh side has CHI-style link-credit channels for requests, snoops,
 responses and 256-bit data in each direction, with link activation in each
 direction. Flit formats, credit counts and the link activation rules are the
-interface specification's (sections Mesh flits and Mesh links).
+interface specification's (sections Mesh flits and Mesh links). Arriving
+mesh lines pass through a one-line stage, and beat 0 goes on only in the
+cycle that beat 1 arrives, so a line that a link drop cuts reaches neither a
+slice nor the egress. A response or line for a slice node goes to that
+slice only when its ``tgt_die`` is ``die_id``.
 
 Register ring node and crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -546,8 +561,10 @@ credits of the pool in use. We count the loop from a flit on
      - Cycles
    * - ingress port register
      - 1
-   * - header leaves its FIFO, or beat read from its bank
-     - 1 to 2
+   * - header leaves its FIFO (a header that writes through leaves at once)
+     - 0 to 1
+   * - freed credit counted in a register
+     - 1
    * - grant in the ``d2d_rx_crd`` port register
      - 1
    * - adapter takes the credit and sends again
@@ -557,7 +574,10 @@ credits of the pool in use. We count the loop from a flit on
 
 A single channel can use its own pool and the 8 shared credits, 12 for
 requests and 16 for snoops and responses. One flit per cycle therefore
-holds for any *a* up to 8. Snoop credits return later when the egress is
+holds for any *a* up to 8 for messages without data. A data message's
+credits come back 6 to 8 cycles after its header, because the header is
+queued with its last beat, so a stream of write-backs on the 12 request
+credits stays below one flit per cycle at *a* = 8. Snoop credits return later when the egress is
 full, which is the purpose of the reservation and limits snoops, not the
 port.
 

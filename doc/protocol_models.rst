@@ -266,9 +266,9 @@ summarized.
    the entry of the new write-back. The specification should say that the
    flush before ``core_rst_n`` waits until the home has
    taken every ``WB_FULL`` (a ``COMP_WB`` may still be in flight, which the
-   epoch covers). The one-bit epoch also assumes that no completion is held
-   across two core resets, after which the epoch bit has its old value
-   again. The model
+   epoch covers). The design's epoch has five bits and counts on every core
+   reset, with or without the ring reset, so it assumes that no completion
+   is held across 32 core resets. The model keeps a one-bit epoch and
    allows one reset.
 4. **Requirements on the home die.** The bridge relies on the home to take
    a ``WB_FULL`` while it has a snoop of that line outstanding (the slice
