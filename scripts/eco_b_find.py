@@ -338,6 +338,12 @@ targets = {
 }
 snoop_line = line_ok(snoop, 0)
 
+# Functions of revision A that the stage may take instead of building them
+# from the counters, and the shorter snoop term that needs the other pins of
+# its group to hold the rest
+helpers = {"both_below_four": (ONES ^ at_least(request, 4)) & (ONES ^ at_least(shared, 4))}
+shorter = {"ok_single[VC_SNP]": [("snp_empty_low", ONES ^ (snoop[0] | snoop[1]))]}
+
 
 # GROUPS WHERE COUNTER LOGIC ENTERS THE REST
 # A group of input pins of a cell is a product group when the cell sees it
@@ -466,8 +472,9 @@ def implied_by(function, net, positive):
 # MOVES
 # Each term's group takes its revision B function on one pin. The other pins
 # of the group move too unless the new function already implies their
-# literal. Requests need no line select: in revision B too a request line
-# passes only where a single flit does, as in revision A.
+# literal. Where the other pins of the snoop term already hold the rest of
+# it, a shorter term on the one pin is enough. Requests need no line select:
+# in revision B too a request line passes only where a single flit does.
 signals = {"ok_single[VC_REQ]": "req_single", "ok_line[VC_REQ]": "req_line", "ok_single[VC_SNP]": "snp_empty"}
 moves = []
 for label, found in matches.items():
@@ -478,31 +485,56 @@ for label, found in matches.items():
     for name, group, polarity, form in found:
         connections = instances[name][1]
         before, after = targets[label]
-        if label == "ok_single[VC_SNP]":
-            # The new term is in the blocked form (no single credit and no
-            # line), so the line select must come in
-            blocked = form == "not"
-            counter_part = (ONES ^ after) if blocked else None
-            same = blocked
-        else:
-            counter_part = after if form == "ok" else ONES ^ after
-            same = form == "ok"
         overlaps = [other for other in found if other[0] == name and other[1] != group and set(other[1]) & set(group)]
         if overlaps:
             fail(label, f"ambiguous: overlapping groups {group} and {overlaps[0][1]} on {name}")
             continue
-        best = None
+        if label == "ok_single[VC_SNP]":
+            # The new term is the blocked form, no single credit and no
+            # line, so the line select must come in
+            same = form == "not"
+            full = (ONES ^ after) if same else None
+        else:
+            same = form == "ok"
+            full = after if same else ONES ^ after
+        sign = {pin: polarity >> index & 1 for index, pin in enumerate(group)}
+        options = []
         for carrier in group:
-            rest = [pin for index, pin in enumerate(group) if pin != carrier and not (
-                counter_part is not None and implied_by(counter_part, connections[pin], polarity >> group.index(pin) & 1))]
-            if best is None or len(rest) < len(best[1]):
-                best = (carrier, rest)
-        carrier, rest = best
+            others = [pin for pin in group if pin != carrier]
+            rest = [pin for pin in others
+                    if full is None or not implied_by(full, connections[pin], sign[pin])]
+            options.append((1, len(rest), carrier, rest, signals[label]))
+            if full is None:
+                continue
+            for signal, part in shorter.get(label, []):
+                held = part
+                for pin in others:
+                    held &= literal(connections[pin], sign[pin])
+                if held == full:
+                    options.append((0, 0, carrier, [], signal))
+        rank, count, carrier, rest, signal = min(options)
         for pin in [carrier] + rest:
-            positive = bool(polarity >> group.index(pin) & 1) == same
-            moves.append((name, pin, connections[pin], signals[label], "positive" if positive else "negative", label))
+            positive = bool(sign[pin]) == same
+            moves.append((name, pin, connections[pin], signal, "positive" if positive else "negative", label))
         text = " ".join(f"{pin}={connections[pin]}" for pin in group)
-        print(f"eco_b_find: {label} ({form}) enters {name} ({instances[name][0]}) at {text}, moving {' '.join([carrier] + rest)}")
+        print(f"eco_b_find: {label} ({form}) enters {name} ({instances[name][0]}) at {text}, "
+              f"moving {' '.join([carrier] + rest)} to {signal}")
+
+# HELPERS
+# A helper found in either polarity is taken, the true one first. Any net of
+# that function will do.
+found_helpers = {}
+for label, function in helpers.items():
+    nets = sorted(net for net in counter_nets if value[net] == function)
+    complements = sorted(net for net in counter_nets if value[net] == ONES ^ function)
+    if nets:
+        found_helpers[label] = (nets[0], "positive")
+    elif complements:
+        found_helpers[label] = (complements[0], "negative")
+    else:
+        found_helpers[label] = ("", "none")
+    print(f"eco_b_find: helper {label}: {found_helpers[label][0] or 'none, built from the counters'}"
+          f" ({found_helpers[label][1]})")
 
 selects = sorted({entry[0] for entry in line_selects})
 if "ok_single[VC_SNP]" in matches and matches["ok_single[VC_SNP]"]:
@@ -534,6 +566,8 @@ for channel, bit in sorted(registers):
     lines.append(f"register {{held[{channel}][{bit}]}} {{{registers[(channel, bit)][0]}}} QN")
 net, positive = selects[0]
 lines.append(f"net line_select {{{net}}} {{{driver_name(net)}}} {positive}")
+for label, (net, positive) in found_helpers.items():
+    lines.append(f"net {label} {{{net}}} {{{driver_name(net)}}} {positive}")
 for name, pin, net, signal, polarity, label in moves:
     lines.append(f"move {{{name}}} {pin} {{{net}}} {{{driver_name(net)}}} {signal} {polarity}")
 with open(args.out, "w") as handle:
