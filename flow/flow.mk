@@ -282,9 +282,25 @@ ci-place: $(BUILD)/opc_slice/$(FLOW_CI_STAGE).odb
 # empty, the change takes revision A as it stands, without asking make to
 # bring it up to date first.
 ECO_B_BASE ?= $(BUILD)/opc_bridge/6_final.odb $(FLOW_BLOCK_VIEWS_opc_bridge)
-ECO_B_ENV := LEVEL=opc_bridge BASE_RESULTS=$(BUILD)/opc_bridge FLOW_SDC=constraints/opc_bridge_flow.sdc
+ECO_B_NETS := $(ECO_B)/eco_b_nets.txt
+ECO_B_ENV := LEVEL=opc_bridge BASE_RESULTS=$(BUILD)/opc_bridge FLOW_SDC=constraints/opc_bridge_flow.sdc ECO_B_NETS=$(ECO_B_NETS)
 
-$(ECO_B)/6_final.odb: $(call flow_sum,flow/scripts/eco_top_b.tcl $(call flow_common,opc_bridge) $(ECO_B_BASE))
+# The finder names the counter flops, the pins where the changed terms
+# enter the rest of the logic, the snoop line select and the helper nets in
+# revision A's netlist, by their logic function. With ECO_B_BASE empty it
+# runs each time on the netlist as it stands, and the stage follows only a
+# change of its list.
+ECO_B_FIND_LIBS = $(SYNTH_LIBS) $(MACRO_LIBS)
+eco_b_find = python3 scripts/eco_b_find.py --netlist $(1) --libs "$(ECO_B_FIND_LIBS)" --out $(2) > $(3) 2>&1
+
+$(ECO_B_NETS): $(call flow_sum,scripts/eco_b_find.py) $(if $(ECO_B_BASE),$(call flow_sum,$(BUILD)/opc_bridge/final.v),FORCE)
+	@mkdir -p $(ECO_B)/logs
+	@$(call eco_b_find,$(BUILD)/opc_bridge/final.v,$@.tmp,$(ECO_B)/logs/eco_b_find.log) \
+	  || { cat $(ECO_B)/logs/eco_b_find.log; rm -f $@.tmp; exit 1; }
+	@grep -E "^eco_b_find: .*(enters|line select|helper|pins to move)" $(ECO_B)/logs/eco_b_find.log
+	@mv $@.tmp $@
+
+$(ECO_B)/6_final.odb: $(call flow_sum,flow/scripts/eco_top_b.tcl $(ECO_B_NETS) $(call flow_common,opc_bridge) $(ECO_B_BASE))
 	$(call flow_run,opc_bridge_b,eco_top_b,$(ECO_B_ENV),6_final)
 	@grep -E "^eco: [0-9]+ spare gates|^router violations|^(setup|hold) " $(ECO_B)/logs/6_final.log
 

@@ -16,45 +16,127 @@ file mkdir $reports
 
 # CHANGE B OF THE TOP
 # Requests and snoops leave the last four shared egress credits to responses.
-# The gates were derived by hand from the credit counters (held[0] for
-# requests, held[1] for snoops, held[3] shared), whose flops have only QN.
+# The finder names, by logic function in revision A's netlist, the credit
+# counter flops, the pins where the three changed terms enter the rest of the
+# logic, the snoop channel's line select and the helper nets that revision A
+# happens to have. The gates take the counters, whose flops have only QN,
+# that line select and a helper where one was found.
+set symbols [dict create]
+set polarities [dict create]
+set found_moves {}
+set drivers {}
+set file [open $::env(ECO_B_NETS)]
+foreach line [split [read $file] \n] {
+  switch -- [lindex $line 0] {
+    register { dict set symbols [lindex $line 1] [lindex $line 2]/[lindex $line 3] }
+    net {
+      lassign $line - name net source polarity
+      dict set polarities $name $polarity
+      if {$polarity eq "none"} continue
+      dict set symbols $name $net
+      lappend drivers $net $source
+    }
+    move {
+      lassign $line - inst pin old source signal polarity
+      lappend found_moves $inst $pin $old $signal $polarity
+      lappend drivers $old $source
+    }
+  }
+}
+close $file
+
 # Each row is the output net, the kind of spare, then input pins and nets. An
-# input is a net, a register output (INSTANCE/PIN) or an earlier row's net.
-set gates {
-  eco_b_req_bit0           {INV   {A u_egress.u_credits.held[0][0]$_SDFF_PP0_/QN}}
-  eco_b_req_low_not_three  {NAND2 {A net4899 B eco_b_req_bit0}}
-  eco_b_req_bit2_or_3      {NAND2 {A u_egress.u_credits.held[0][2]$_SDFF_PP0_/QN B u_egress.u_credits.held[0][3]$_SDFF_PP0_/QN}}
-  eco_b_req_bits2to4_clear {NOR2  {A eco_b_req_bit2_or_3 B _31578_}}
-  eco_b_bit1_clear         {NOR2  {A _21177_ B net4899}}
-  eco_b_line_bits          {NAND2 {A eco_b_req_bits2to4_clear B eco_b_bit1_clear}}
-  eco_b_line_low           {AOI22 {A1 _31641_ A2 eco_b_req_bit0 B1 eco_b_line_bits B2 eco_b_line_bits}}
-  eco_b_shared_bit3_or_4   {NAND2 {A u_egress.u_credits.held[3][3]$_SDFF_PP0_/QN B u_egress.u_credits.held[3][4]$_SDFF_PP0_/QN}}
-  eco_b_bit5_either        {NAND2 {A u_egress.u_credits.held[3][5]$_SDFF_PP0_/QN B u_egress.u_credits.held[0][5]$_SDFF_PP0_/QN}}
-  eco_b_line_high          {NOR2  {A eco_b_shared_bit3_or_4 B eco_b_bit5_either}}
-  eco_b_req_ok_line        {AOI22 {A1 _21175_ A2 eco_b_req_low_not_three B1 eco_b_line_high B2 eco_b_line_low}}
-  eco_b_req_bit0_only      {NOR2  {A _21176_ B net4899}}
-  eco_b_req_ok_single      {NAND2 {A eco_b_req_bit0_only B u_egress.u_credits.held[0][0]$_SDFF_PP0_/QN}}
-  eco_b_snp_low            {NAND2 {A u_egress.u_credits.held[1][0]$_SDFF_PP0_/QN B u_egress.u_credits.held[1][1]$_SDFF_PP0_/QN}}
-  eco_b_snp_empty          {NOR2  {A eco_b_snp_low B _21168_}}
+# input is a counter bit held[CHANNEL][BIT] (its flop's QN, so the inverted
+# bit), a net that the finder named or an earlier row's net. Below, h is
+# held[0] (requests), n is held[1] (snoops) and s is held[3] (shared). Only
+# the rows that the moved pins need are built.
+set rows {
+  eco_b_req_bits2to3       {NAND2 {A held[0][2] B held[0][3]}}
+  eco_b_req_bits4to5       {NAND2 {A held[0][4] B held[0][5]}}
+  eco_b_req_high_clear     {NOR2  {A eco_b_req_bits2to3 B eco_b_req_bits4to5}}
+  eco_b_shared_bits2to3    {NAND2 {A held[3][2] B held[3][3]}}
+  eco_b_shared_bits4to5    {NAND2 {A held[3][4] B held[3][5]}}
+  eco_b_shared_four_clear  {NOR2  {A eco_b_shared_bits2to3 B eco_b_shared_bits4to5}}
+  eco_b_both_high          {NAND2 {A eco_b_req_high_clear B eco_b_shared_four_clear}}
+  eco_b_both_below_four    {INV   {A eco_b_both_high}}
+  eco_b_req_bits0to1       {NAND2 {A held[0][0] B held[0][1]}}
+  eco_b_req_bits0to1_clear {INV   {A eco_b_req_bits0to1}}
+  eco_b_req_ok_single      {NAND2 {A both_below_four B eco_b_req_bits0to1_clear}}
+  eco_b_shared_bits3to4    {NAND2 {A held[3][3] B held[3][4]}}
+  eco_b_shared_bit5        {INV   {A held[3][5]}}
+  eco_b_shared_high_clear  {NOR2  {A eco_b_shared_bits3to4 B eco_b_shared_bit5}}
+  eco_b_line_high          {NAND2 {A eco_b_req_high_clear B eco_b_shared_high_clear}}
+  eco_b_req_bits_both      {NOR2  {A held[0][0] B held[0][1]}}
+  eco_b_req_line_clear     {NOR2  {A eco_b_line_high B eco_b_req_bits_both}}
+  eco_b_low_pair           {NOR2  {A held[0][0] B held[3][0]}}
+  eco_b_bit1_either        {NAND2 {A held[0][1] B held[3][1]}}
+  eco_b_line_low_clear     {NOR2  {A eco_b_bit1_either B eco_b_low_pair}}
+  eco_b_req_ok_line        {AOI22 {A1 eco_b_req_line_clear A2 held[3][2] B1 eco_b_req_line_clear B2 eco_b_line_low_clear}}
+  eco_b_snp_bits0to1       {NAND2 {A held[1][0] B held[1][1]}}
+  eco_b_snp_empty_low      {NOR2  {A eco_b_snp_bits0to1 B line_select}}
+  eco_b_snp_bits2to3       {NAND2 {A held[1][2] B held[1][3]}}
+  eco_b_snp_bits4to5       {NAND2 {A held[1][4] B held[1][5]}}
+  eco_b_snp_low_clear      {NOR2  {A eco_b_snp_bits0to1 B eco_b_snp_bits2to3}}
+  eco_b_snp_high_clear     {NOR2  {A eco_b_snp_bits4to5 B line_select}}
+  eco_b_snp_busy           {NAND2 {A eco_b_snp_low_clear B eco_b_snp_high_clear}}
+  eco_b_shared_four        {NAND2 {A eco_b_shared_high_clear B held[3][2]}}
+  eco_b_snp_empty          {NOR2  {A eco_b_snp_busy B eco_b_shared_four}}
 }
 
-# Load pins that leave a revision A net for a patch net: the request
-# channel's single and line credit checks, and the snoop channel's empty-pool
-# term, which now also needs a snoop that carries no data
-set moves {
-  _40063_ B  _21181_ eco_b_req_ok_single
-  _40087_ B  _21206_ eco_b_req_ok_line
-  _40029_ B1 _21147_ eco_b_snp_empty
+# A helper that the finder did not find comes from the rows of the same
+# name, and one found inverted goes through an inverter in their place
+foreach name {line_select both_below_four} {
+  switch [dict get $polarities $name] {
+    none { dict set symbols $name eco_b_$name }
+    negative {
+      set rows [dict merge [list eco_b_$name [list INV [list A [dict get $symbols $name]]]] [dict remove $rows eco_b_$name]]
+      dict set symbols $name eco_b_$name
+    }
+  }
 }
 
-# The internal nets are names from revision A's synthesis. Each must still
-# come from the cell that drove it when the patch was derived, or the
-# database is not the one the patch was written for.
-set drivers {
-  net4899 rebuffer4899  _21175_ _40055_  _21176_ _40056_  _21177_ _40057_
-  _31578_ _50403_  _31641_ _50453_  _21168_ _40048_
-  _21181_ _40061_  _21206_ _40086_  _21147_ _40027_
+# The changed terms: the request channel's single and line checks, and the
+# snoop channel's term for no single credit and no line, whole or on top of
+# the other pins of its group. A pin that wants the complement gets an
+# inverter of its own.
+set signals {
+  req_single eco_b_req_ok_single req_line eco_b_req_ok_line
+  snp_empty eco_b_snp_empty snp_empty_low eco_b_snp_empty_low
 }
+set moves {}
+foreach {inst pin old signal polarity} $found_moves {
+  set new [dict get $signals $signal]
+  if {$polarity eq "negative"} {
+    dict set rows ${new}_n [list INV [list A $new]]
+    set new ${new}_n
+  }
+  lappend moves $inst $pin $old $new
+}
+
+set needed {}
+foreach {inst pin old new} $moves { lappend needed $new }
+foreach output [lreverse [dict keys $rows]] {
+  if {$output ni $needed} continue
+  foreach {pin source} [lindex [dict get $rows $output] 1] {
+    if {[dict exists $symbols $source]} { set source [dict get $symbols $source] }
+    if {[dict exists $rows $source] && $source ni $needed} { lappend needed $source }
+  }
+}
+set gates [dict create]
+dict for {output row} $rows {
+  if {$output ni $needed} continue
+  lassign $row kind pins
+  set inputs {}
+  foreach {pin source} $pins {
+    if {[dict exists $symbols $source]} { set source [dict get $symbols $source] }
+    lappend inputs $pin $source
+  }
+  dict set gates $output [list $kind $inputs]
+}
+if {[dict size $gates] > 30} { error "eco: [dict size $gates] spare gates, more than the 30 that a change may take" }
+
+# The database must hold the netlist that the finder read, so each net that
+# it named must still come from the same cell
 foreach {name inst} $drivers {
   set net [$block findNet $name]
   if {$net eq "NULL"} { error "eco: no net $name in revision A" }
