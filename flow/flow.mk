@@ -336,9 +336,10 @@ ECO_B_BAD := $(BUILD)/checks/eco_b_bad
 ECO_B_DEFS := $(BUILD)/opc_bridge/final.def $(ECO_B)/final.def
 ECO_B_GDS := $(BUILD)/opc_bridge/final.gds $(ECO_B)/final.gds
 
-.PHONY: check-eco-b check-eco-b-bad final-report-b final-report-bad eco-cells eco-cells-bad gds-layers gds-layers-bad
+.PHONY: check-eco-b check-eco-b-bad final-report-b final-report-bad eco-cells eco-cells-bad gds-layers gds-layers-bad \
+  eco-b-find-bad
 check-eco-b: final-report-b eco-cells gds-layers
-check-eco-b-bad: final-report-bad eco-cells-bad gds-layers-bad
+check-eco-b-bad: final-report-bad eco-cells-bad gds-layers-bad eco-b-find-bad
 
 # An empty router report is a clean route, and a missing one fails the check
 final-report-b:
@@ -396,4 +397,20 @@ gds-layers-bad:
 	@grep -E "^FAIL|^gds_layers" $(ECO_B_BAD)/gds_layers.log
 	@grep -q "^FAIL 19/0:" $(ECO_B_BAD)/gds_layers.log && test "$$(grep -c '^FAIL' $(ECO_B_BAD)/gds_layers.log)" = 1 \
 	  || { echo "$@: failed for another reason"; exit 1; }
+	@echo "$@: rejected as expected"
+
+# With two request counter bits swapped the request line term no longer
+# exists, and the finder must say so and fail on nothing else
+ECO_B_FIND_BAD := tests/cases/eco_b_find_bad
+eco-b-find-bad:
+	$(call check_inputs,$(BUILD)/opc_bridge/final.v)
+	@mkdir -p $(ECO_B_BAD)
+	@rm -f $(ECO_B_BAD)/eco_b_nets.txt
+	@python3 $(ECO_B_FIND_BAD)/swap_bits.py --netlist $(BUILD)/opc_bridge/final.v --out $(ECO_B_BAD)/final_swapped.v
+	@if $(call eco_b_find,$(ECO_B_BAD)/final_swapped.v,$(ECO_B_BAD)/eco_b_nets.txt,$(ECO_B_BAD)/eco_b_find.log); then \
+	  echo "$@: the finder passed a bad case"; exit 1; fi
+	@grep -E "^FAIL|^ECO B FIND" $(ECO_B_BAD)/eco_b_find.log
+	@grep -q "^FAIL ok_line\[VC_REQ\]: not found" $(ECO_B_BAD)/eco_b_find.log \
+	  && test "$$(grep -c '^FAIL' $(ECO_B_BAD)/eco_b_find.log)" = 1 || { echo "$@: failed for another reason"; exit 1; }
+	@test ! -e $(ECO_B_BAD)/eco_b_nets.txt || { echo "$@: the finder wrote a list"; exit 1; }
 	@echo "$@: rejected as expected"

@@ -572,4 +572,4 @@ for name, pin, net, signal, polarity, label in moves:
     lines.append(f"move {{{name}}} {pin} {{{net}}} {{{driver_name(net)}}} {signal} {polarity}")
 with open(args.out, "w") as handle:
     handle.write("\n".join(lines) + "\n")
-print(f"eco_b_find: {len(moves)} pins to move, written to {args.out}")
+print(f"eco_b_find: {len(moves)} pins to move")
