@@ -203,9 +203,10 @@ equiv-b: $(SYNTH_B)/1_synth.v
 # The same netlist with the snoop change taken back must be found unequal
 EQUIV_B_BAD := tests/cases/equiv_b_bad
 equiv-b-bad: $(SYNTH_B)/1_synth.v
-	@test -s $(ECO_B)/final.v || { echo "$@: missing input $(ECO_B)/final.v"; exit 1; }
+	@for file in $(ECO_B)/final.v $(ECO_B)/eco_b_nets.txt; do test -s $$file || { echo "$@: missing input $$file"; exit 1; }; done
 	@mkdir -p $(BUILD)/checks/eco_b_bad
-	@python3 $(EQUIV_B_BAD)/undo_snoop.py --netlist $(ECO_B)/final.v --out $(BUILD)/checks/eco_b_bad/final_bad.v
+	@python3 $(EQUIV_B_BAD)/undo_snoop.py --netlist $(ECO_B)/final.v --nets $(ECO_B)/eco_b_nets.txt \
+	  --out $(BUILD)/checks/eco_b_bad/final_bad.v
 	@if $(call equiv_b,$(BUILD)/checks/eco_b_bad/final_bad.v,opc_bridge_b-bad) > $(BUILD)/checks/eco_b_bad/equiv.log 2>&1; then \
 	  cat $(BUILD)/checks/eco_b_bad/equiv.log; echo "$@: the check passed a bad case"; exit 1; fi
 	@cat $(BUILD)/checks/eco_b_bad/equiv.log
