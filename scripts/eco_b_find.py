@@ -424,7 +424,15 @@ for net in counter_nets:
                 if value[net] in (before, ONES ^ before):
                     fail(label, f"its net {net} drives {name}/{pin}, a register or port")
 
+# A request line passes only where a single flit does, so synthesis may
+# give either request term any value where the other one decides (the single
+# term where the line check passes, the line term where the single check
+# fails). Such a term is taken only where no exact one exists, and the
+# change gives it the exact function of revision B, for which the same
+# holds. The snoop term has no such freedom in revision B, so it must be exact.
+care = {"ok_single[VC_REQ]": ONES ^ targets["ok_line[VC_REQ]"][0], "ok_line[VC_REQ]": targets["ok_single[VC_REQ]"][0]}
 matches = {label: [] for label in targets}
+loose = {label: [] for label in targets}
 line_selects = []
 for name, cell, inputs, counter_pins in frontier:
     connections = instances[name][1]
@@ -442,6 +450,11 @@ for name, cell, inputs, counter_pins in frontier:
                         matches[label].append((name, group, polarity, "ok"))
                     elif product == ONES ^ before:
                         matches[label].append((name, group, polarity, "not"))
+                    elif label in care:
+                        if product & care[label] == before & care[label]:
+                            loose[label].append((name, group, polarity, "ok"))
+                        elif product & care[label] == (ONES ^ before) & care[label]:
+                            loose[label].append((name, group, polarity, "not"))
 
             # The snoop channel's line select, beside its line term
             for select in others:
@@ -452,7 +465,7 @@ for name, cell, inputs, counter_pins in frontier:
                         product &= literal(connections[pin], polarity >> index & 1)
                     if product in (snoop_line, ONES ^ snoop_line):
                         positive = "positive" if polarity >> size & 1 else "negative"
-                        line_selects.append(((connections[select], positive), name, select))
+                        line_selects.append(((connections[select], positive), name, select, members, polarity))
 
 
 def maximal(found):
@@ -478,6 +491,9 @@ def implied_by(function, net, positive):
 signals = {"ok_single[VC_REQ]": "req_single", "ok_line[VC_REQ]": "req_line", "ok_single[VC_SNP]": "snp_empty"}
 moves = []
 for label, found in matches.items():
+    if not found and loose[label]:
+        found = loose[label]
+        print(f"eco_b_find: {label} has no exact term, so terms that agree with it where it decides are taken")
     found = maximal(found)
     if not found:
         fail(label, "not found: no group of cell inputs carries the revision A function or its complement")
@@ -536,6 +552,52 @@ for label, function in helpers.items():
     print(f"eco_b_find: helper {label}: {found_helpers[label][0] or 'none, built from the counters'}"
           f" ({found_helpers[label][1]})")
 
+# The line select must be whole. Synthesis may split the line condition over
+# several inputs that join the line term in one product, in its own cell or
+# in the next one, and taking one of them alone would be wrong.
+def other_factor(name, select, members, polarity):
+    cell, connections = instances[name]
+    library = cells[cell]
+    inputs = sorted(pin for pin, direction in library["pins"].items() if direction == "input" and pin in connections)
+    for pin in inputs:
+        if pin in members or connections[pin] in counter_nets:
+            continue
+        for wider in literal_patterns(cell, inputs, list(members) + [pin]):
+            if wider & ((1 << len(members)) - 1) == polarity:
+                return f"{name}/{pin} ({connections[pin]})"
+    if set(members) != set(inputs) or len(library["functions"]) != 1:
+        return None
+
+    # The whole cell is the product, so follow its output through inverters
+    # and buffers to the cells that take it
+    output = connections[next(iter(library["functions"]))]
+    rows = truth_table(cell, inputs)[next(iter(library["functions"]))]
+    pattern = sum((polarity >> members.index(pin) & 1) << index for index, pin in enumerate(inputs))
+    positive = rows[pattern] == 1
+    frontier_nets = [(output, positive)]
+    while frontier_nets:
+        net, positive = frontier_nets.pop()
+        for load, pin in loads.get(net, []):
+            if load == "port":
+                continue
+            cell, connections = instances[load]
+            library = cells.get(cell)
+            if library is None or library["sequential"] or not library["functions"]:
+                continue
+            inputs = sorted(pin for pin, direction in library["pins"].items() if direction == "input" and pin in connections)
+            if len(inputs) == 1 and len(library["functions"]) == 1:
+                rows = truth_table(cell, inputs)[next(iter(library["functions"]))]
+                frontier_nets.append((connections[next(iter(library["functions"]))], positive == (rows[1] == 1)))
+                continue
+            for other in inputs:
+                if other == pin or connections[other] in counter_nets or connections[other] == net:
+                    continue
+                for wider in literal_patterns(cell, inputs, [pin, other]):
+                    if (wider & 1) == positive:
+                        return f"{load}/{other} ({connections[other]})"
+    return None
+
+
 selects = sorted({entry[0] for entry in line_selects})
 if "ok_single[VC_SNP]" in matches and matches["ok_single[VC_SNP]"]:
     if not selects:
@@ -543,7 +605,12 @@ if "ok_single[VC_SNP]" in matches and matches["ok_single[VC_SNP]"]:
     elif len(selects) > 1:
         fail("snoop line select", f"ambiguous: {', '.join(f'{net} ({sign})' for net, sign in selects)}")
     else:
-        entry = next(entry for entry in line_selects if entry[0] == selects[0])
+        for entry in line_selects:
+            if entry[0] == selects[0]:
+                factor = other_factor(*entry[1:])
+                if factor:
+                    fail("snoop line select", f"ambiguous: {selects[0][0]} is ANDed with {factor} in the line term, "
+                         "so it may be only part of the line select")
         print(f"eco_b_find: snoop line select {selects[0][0]} ({selects[0][1]}), beside the line term at {entry[1]}/{entry[2]}")
 
 pins = [(name, pin) for name, pin, *rest in moves]
