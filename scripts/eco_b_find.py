@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Finds where change b of the top lands in a netlist of revision A, by the logic function of its nets."""
 import argparse
 import gzip
 import itertools
@@ -250,7 +249,7 @@ order = []
 ready = [net for net in value]
 while ready:
     net = ready.pop()
-    for name, pin in loads.get(net, []):
+    for name in sorted({name for name, pin in loads.get(net, [])}):
         if name == "port" or name in waiting and waiting[name] == 0:
             continue
         cell, connections = instances[name]
