@@ -47,42 +47,96 @@ follows the patch exactly, this case included.
 Where the change lands in the netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Synthesis flattened the top and kept only the registers' names. We found
-the three outputs by simulating every net whose inputs are the credit
-counters alone, over all 2^24 counter values, and comparing it with the
-RTL functions. The registers are SDFH flops with only a QN output, so each
-counter bit is available inverted, and a few bits also through inverters
-that synthesis placed.
+Synthesis flattens the top and keeps only the registers' names, so the
+stage finds the change in revision A's routed netlist by logic function.
+The finder (``scripts/eco_b_find.py``) takes the 24 flops of
+``u_egress.u_credits.held`` by name. They are SDFH flops with only a QN
+output, so each counter bit comes inverted. The finder simulates every cell
+whose inputs are the counters alone over all 2^24 counter values, bit by bit
+in parallel, with the cell functions of the Liberty files. It then checks
+each input through which that logic enters the rest, alone and in product
+groups (inputs that a cell sees only through their AND, such as B1 to B3 of
+an AO331), against the RTL of revision A. It looks for:
 
-* ``ok_single[VC_REQ]`` is net ``_21181_`` (OR3 ``_40061_``), with one load,
-  ``_40063_/B``.
-* ``ok_line[VC_REQ]`` is net ``_21206_`` (AO221 ``_40086_``), with one load,
-  ``_40087_/B``.
-* ``ok_single[VC_SNP]`` has no net of its own. Its complement is the B term
-  of AO331 ``_40029_``, from ``_21147_`` (low two bits of ``held[1]`` and of
-  ``held[3]`` clear), ``_20974_`` (``held[3] < 4``) and ``_21148_`` (high
-  four bits of ``held[1]`` clear).
+* ``ok_single[VC_REQ]`` and ``ok_line[VC_REQ]``, exact, or, where no exact
+  term exists, equal where the term decides. A request line passes only
+  where a single flit does, so synthesis may leave the single term free
+  where the line check passes and the line term free where the single check
+  fails,
+* the snoop channel's single term, ``ok_single[VC_SNP]`` or its complement,
+  exact,
+* the snoop line select, the one other input in a product with the snoop
+  channel's line term. No further input may join that product, in the same
+  cell or, through inverters and buffers, in the next one,
+* a net of ``held[0] < 4`` and ``held[3] < 4`` in either polarity, which
+  the request single check takes if revision A has one.
 
-In revision A a line check implies the single check, and synthesis used
+Each term moves to its revision B function on one pin of its group. Another
+pin of the group moves too, unless the new function implies its literal.
+The finder writes the flops, the pins with the function and polarity that
+each needs, the line select and the helper net, each with its driver, to
+``build/opc_bridge_b/eco_b_nets.txt``. It writes a FAIL line for each
+function that it does not find or finds in overlapping groups of one cell,
+and for a line select found twice or joined by another input, and then
+exits 1 and writes no list.
+
+In revision A a line check implies the single check, and synthesis uses
 that: the snoop channel's single term blocks lines too, without the line
 select. In revision B the implication no longer holds for snoops
 (``held[1] == 0`` and ``held[3] == 3`` pass a line but not a single flit),
-so the new snoop term also needs the line select ``_21168_``, which already
-drives the snoop channel's line term. For requests the implication still
-holds, and both request nets are simply replaced.
+so the new snoop term also needs the line select. For requests the
+implication still holds, and both request terms are simply replaced.
 
-A request line must find ``held[3] + held[0] >= 6`` while ``held[0]`` is
-below 3. In gates, the line is blocked when ``held[3] < 4``, ``held[0] < 4``
-and ``held[0][1:0]`` is not 3 (net ``_21175_`` already gives the first two),
-or when the high bits ``held[3][5:3]``, ``held[0][5:1]`` and ``held[3][1]``
-are all clear and not both ``held[3][0]`` and ``held[0][0]`` are set.
+On ``bridge-route-19`` the finder gives the following (run
+``bridge-eco-b-2``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Where it enters
+     - Pin moved
+   * - ``ok_single[VC_REQ]``
+     - ``_21181_`` (OR3 ``_40061_``) at OA211 ``_40063_/B``
+     - ``_40063_/B``
+   * - ``ok_line[VC_REQ]``
+     - ``_21206_`` (AO221 ``_40086_``) at OR2 ``_40087_/B``
+     - ``_40087_/B``
+   * - Complement of ``ok_single[VC_SNP]``
+     - AO331 ``_40029_``, B1 ``_21147_`` (``held[1][1:0]`` and
+       ``held[3][1:0]`` clear), B2 ``_20974_`` (``held[3] < 4``), B3
+       ``_21148_`` (``held[1][5:2]`` clear)
+     - ``_40029_/B1``
+   * - Snoop line select
+     - ``_21168_`` (AO32 ``_40048_``), beside the line term at AND4
+       ``_40051_``
+     -
+   * - ``held[0] < 4`` and ``held[3] < 4``
+     - ``_21175_`` (AND5 ``_40055_``)
+     -
+
+Since B2 and B3 of ``_40029_`` already hold ``held[3] < 4`` and
+``held[1][5:2]`` clear, B1 needs only ``held[1][1:0]`` clear and no line.
 
 The patch
 ~~~~~~~~~
 
-Fifteen spare gates, against the limit of 30. The table names each output
-net, the spare that the stage chose and the function, with ``h`` for
-``held[0]``, ``s`` for ``held[3]`` and ``n`` for ``held[1]``.
+The gate list of ``flow/scripts/eco_top_b.tcl`` takes only the counters'
+QN, the line select and the helper net. The stage builds the rows that the
+moved pins need and adds an inverter where a pin wants the complement or
+where the finder found the line select or the helper inverted. Where
+revision A has no helper net, rows of the list build it from the counters.
+The request terms are always built whole. The snoop term is the short row
+``eco_b_snp_empty_low`` where the finder found the rest of the term on the
+other pins of its group, and the whole term ``eco_b_snp_empty`` otherwise.
+The stage stops if more than 30 gates are needed. The request single check
+takes the helper because from the counters alone it needs five spare
+levels, which miss setup at SS.
+
+In ``bridge-eco-b-2`` the change takes 18 spare gates, against the limit of
+30. The table names each output net, the spare that the stage chose and the
+function, with ``h`` for ``held[0]``, ``s`` for ``held[3]`` and ``n`` for
+``held[1]``.
 
 .. list-table::
    :header-rows: 1
@@ -90,75 +144,89 @@ net, the spare that the stage chose and the function, with ``h`` for
    * - Net
      - Spare
      - Function
-   * - ``eco_b_req_bit0``
-     - ``spare_45_invx1_1``
-     - ``h[0]``
-   * - ``eco_b_req_low_not_three``
-     - ``spare_98_nand2xp5_1``
-     - not both ``h[1]`` and ``h[0]``
-   * - ``eco_b_req_bit2_or_3``
-     - ``spare_95_nand2xp5_0``
+   * - ``eco_b_req_bits2to3``
+     - ``spare_102_nand2xp5_0``
      - ``h[2]`` or ``h[3]``
-   * - ``eco_b_req_bits2to4_clear``
-     - ``spare_96_nor2xp33_0``
-     - ``h[4:2]`` clear
-   * - ``eco_b_bit1_clear``
-     - ``spare_96_nor2xp33_1``
-     - ``s[1]`` and ``h[1]`` clear
-   * - ``eco_b_line_bits``
-     - ``spare_96_nand2xp5_0``
-     - any of ``h[4:1]``, ``s[1]``
-   * - ``eco_b_line_low``
-     - ``spare_96_aoi22xp33_0``
-     - ``eco_b_line_bits`` clear and not both ``s[0]`` and ``h[0]``
-   * - ``eco_b_shared_bit3_or_4``
+   * - ``eco_b_req_bits4to5``
+     - ``spare_95_nand2xp5_1``
+     - ``h[4]`` or ``h[5]``
+   * - ``eco_b_req_high_clear``
+     - ``spare_46_nor2xp33_0``
+     - ``h[5:2]`` clear
+   * - ``eco_b_req_bits0to1``
+     - ``spare_95_nand2xp5_0``
+     - ``h[1]`` or ``h[0]``
+   * - ``eco_b_req_bits0to1_clear``
+     - ``spare_98_invx1_0``
+     - ``h[1:0]`` clear
+   * - ``eco_b_req_ok_single``
+     - ``spare_98_nand2xp5_0``
+     - ``ok_single[VC_REQ]`` of revision B, from the helper, to
+       ``_40063_/B``
+   * - ``eco_b_shared_bits3to4``
      - ``spare_96_nand2xp5_1``
      - ``s[3]`` or ``s[4]``
-   * - ``eco_b_bit5_either``
-     - ``spare_45_nand2xp5_0``
-     - ``s[5]`` or ``h[5]``
+   * - ``eco_b_shared_bit5``
+     - ``spare_45_invx1_1``
+     - ``s[5]``
+   * - ``eco_b_shared_high_clear``
+     - ``spare_98_nor2xp33_1``
+     - ``s[5:3]`` clear
    * - ``eco_b_line_high``
+     - ``spare_98_nand2xp5_1``
+     - ``h >= 4`` or ``s >= 8``
+   * - ``eco_b_req_bits_both``
+     - ``spare_95_nor2xp33_0``
+     - ``h[1]`` and ``h[0]``
+   * - ``eco_b_req_line_clear``
      - ``spare_98_nor2xp33_0``
-     - ``s[5:3]`` and ``h[5]`` clear
+     - ``h < 3`` and ``s < 8``
+   * - ``eco_b_low_pair``
+     - ``spare_96_nor2xp33_1``
+     - ``h[0]`` and ``s[0]``
+   * - ``eco_b_bit1_either``
+     - ``spare_45_nand2xp5_0``
+     - ``h[1]`` or ``s[1]``
+   * - ``eco_b_line_low_clear``
+     - ``spare_45_nor2xp33_0``
+     - ``h[1]`` and ``s[1]`` clear, and not both ``h[0]`` and ``s[0]``
    * - ``eco_b_req_ok_line``
      - ``spare_45_aoi22xp33_0``
      - ``ok_line[VC_REQ]`` of revision B, to ``_40087_/B``
-   * - ``eco_b_req_bit0_only``
-     - ``spare_45_nor2xp33_0``
-     - ``s < 4`` and ``h[5:1]`` clear
-   * - ``eco_b_req_ok_single``
-     - ``spare_98_nand2xp5_0``
-     - ``ok_single[VC_REQ]`` of revision B, to ``_40063_/B``
-   * - ``eco_b_snp_low``
+   * - ``eco_b_snp_bits0to1``
      - ``spare_45_nand2xp5_1``
      - ``n[1]`` or ``n[0]``
-   * - ``eco_b_snp_empty``
+   * - ``eco_b_snp_empty_low``
      - ``spare_45_nor2xp33_1``
-     - ``n[1:0]`` clear and no data, to ``_40029_/B1``
+     - ``n[1:0]`` clear and no line, to ``_40029_/B1``
 
-By kind: 7 NAND2, 5 NOR2, 2 AOI22 and 1 inverter, from clusters 45 (6),
-96 (5), 98 (3) and 95 (1) beside the credit counters. No spare flop is
-needed. The replaced nets ``_21181_``, ``_21206_`` and
+By kind: 8 NAND2, 7 NOR2, 2 inverters and 1 AOI22, from clusters 45 (6),
+98 (5), 95 (3), 96 (2), 46 (1) and 102 (1) beside the credit counters. No
+spare flop is needed. The replaced nets ``_21181_``, ``_21206_`` and
 ``_21147_`` keep their drivers and lose their only load, so their gates
 stay in place without function.
 
 The stage
 ~~~~~~~~~
 
-``make eco-b`` runs ``flow/scripts/eco_top_b.tcl`` on revision A's
-``6_final.odb`` and writes ``6_final.odb``, ``final.def``, ``final.v``,
+``make eco-b`` runs the finder on revision A's ``final.v``, then
+``flow/scripts/eco_top_b.tcl`` on revision A's ``6_final.odb``, and writes
+the finder's list, ``6_final.odb``, ``final.def``, ``final.v``,
 ``final.spef``, the stage reports, the GDS and the spare map to
 ``build/opc_bridge_b/``. Revision A's folder is only read.
 
-#. Check that each synthesis net that the patch names is still driven by
-   the cell it was derived from, and stop otherwise.
+#. Read the finder's list, check that each net that it names is still
+   driven by the cell that drove it in the netlist that the finder read,
+   and stop otherwise.
+#. Take the rows of the gate list that the moved pins need, as above.
 #. Choose the spares, from the outputs back. A gate that drives revision A
    logic takes the free spare of its kind nearest to that load, and every
    other gate the one nearest to the cells that it connects.
 #. Rewire: each spare input leaves its cluster's tie net for its new net,
    each spare output gets a net, and the three load pins move.
-#. Destroy the wires of every touched net (38: the 15 new nets, their input
-   nets, the tie nets and the three replaced nets), update the global
+#. Destroy the wires of every touched net (43 in ``bridge-eco-b-2``: the 18
+   new nets, their input nets, the tie nets and the three replaced nets),
+   update the global
    routes incrementally and route in detail, with vias kept inside the M1
    pins where the router can.
 #. Finish as the flow's own final stage does: antenna check, fill,
@@ -172,7 +240,9 @@ Choosing by load fixed that.
 
 ``ECO_B_BASE`` names the revision A files that the stage reads, so that a
 change to revision A redoes revision B. Set empty, the stage takes
-revision A as it stands without asking make to bring it up to date.
+revision A as it stands without asking make to bring it up to date, and
+the finder then runs each time. The finder's list is an input of the stage
+by its checksum, so the stage is redone only when the list changes.
 
 Checks
 ~~~~~~
@@ -184,6 +254,11 @@ Checks
      - Reads
      - Fails on
      - Bad case
+   * - ``eco-b`` (the finder)
+     - revision A's routed netlist
+     - a needed function not found, found in overlapping groups of one
+       cell, or a line select that another input joins in the line term
+     - ``eco_b_find_bad``
    * - ``equiv-b``
      - revision B's routed netlist, the RTL with ``eco/`` applied
      - anything but a proof of equivalence, with ``scan_en`` held low and
@@ -206,8 +281,9 @@ Checks
        know
      - ``gds_layers_bad``
 
-``make check-eco-b`` runs the last three and ``make check-eco-b-bad`` their
-bad cases. ``make equiv-b-bad`` runs the equivalence bad case.
+``make check-eco-b`` runs the last three, and ``make check-eco-b-bad`` their
+bad cases and the finder's. ``make equiv-b-bad`` runs the equivalence bad
+case.
 
 The equivalence checker takes hints from the synthesis of the RTL that it
 proves. With revision A's hints it gave no answer (exit 2), as it did for
@@ -232,7 +308,7 @@ Results
    * - Setup, SS (ps)
      - +55.1, from ``u_slice3`` to ``scan_out[9]``
      - +25.7, from ``u_mesh_rx.u_snp_fifo.read_ptr[0]`` through
-       ``eco_b_snp_empty`` to ``u_egress.u_credits.held[2][5]``
+       ``eco_b_snp_empty_low`` to ``u_egress.u_credits.held[2][5]``
    * - The same path in revision A (ps)
      - +104.6
      - +25.7
@@ -255,17 +331,19 @@ Results
      -
      - none of 688,756
 
-The layer comparison finds 3 to 214 shapes changed on each of V1 and M2 to
-M6 (155 on M2, 122 on V1) and none on M7. The stage takes 34 s, the GDS
-157 s, the synthesis for the hints 17 s, the proof 33 s, the cell
-comparison 28 s and the layer comparison 681 s, on 4 threads.
+These are the figures of ``bridge-eco-b-2``. The layer comparison finds 3
+to 328 shapes changed on each of V1 and M2 to M7 (218 on M2, 123 on V1).
+The finder takes 16 s, the stage 14 s, the GDS 69 s, the proof 13 s and
+the layer comparison 240 s, on 4 threads.
 
-The slack comes from the flow's own extraction and timing. Sign-off, with
-its 5% OCV, gives +40.0 ps of setup at SS and +9.5 ps of hold at FF
-(``make-signoff-2``, ``make-signoff-3``). The change takes 79 ps from the
-snoop path above and 94 and 111 ps from the worst paths through the two
-request pins, because the spares are the kit's weakest gates. The run
-record ``bridge-eco-b-1`` has the figures.
+The slack comes from the flow's own extraction and timing. The change takes
+79 ps from the snoop path above, 10 ps from the worst path through
+``_40063_/B`` (+125.5 ps) and 138 ps from the worst path through
+``_40087_/B`` (+28.5 ps), because the spares are the kit's weakest gates.
+Sign-off, with its 5% OCV, gave +40.0 ps of setup at SS and +9.5 ps of
+hold at FF on the 15 gates of ``bridge-eco-b-1`` (``make-signoff-3``), and
+has not been run on ``bridge-eco-b-2``. The run record ``bridge-eco-b-2``
+has the figures.
 
 Change a of the slice
 ---------------------
@@ -578,9 +656,17 @@ Open points
   held too: revision A would need a V1 via and an M2 stub on every spare's
   output, and the stage would have to keep every other wire and land each
   changed pin on the via that revision A has there.
-* The patch names nets and cells from revision A's synthesis. Any new
-  synthesis of revision A renames them, and the stage then stops at its
-  first check, so the patch must be derived again.
+* The finder takes the snoop line select as the one input beside the line
+  term in a product. A synthesis that splits the line condition over
+  several cells (one with RVT and LVT cells alone does) makes the finder
+  fail, and the change must then be placed by hand. A request term that
+  synthesis simplified is taken where it agrees with revision A's function
+  where it decides, and only the proof shows that the rest of the logic
+  uses it that way.
+* Revision B's sign-off results come from the 15-gate layout of
+  ``bridge-eco-b-1``. The 18-gate layout of ``bridge-eco-b-2`` has passed
+  the stage's timing, the proof and the checks against revision A, but not
+  the sign-off command, flat timing, scan shift or the four-state reset.
 * The rewiring leaves three gates of revision A without loads
   (``_40061_``, ``_40086_``, ``_40027_``). They are harmless, and a
   later metal change could reuse them as spares.
