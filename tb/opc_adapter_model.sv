@@ -28,6 +28,9 @@ module opc_adapter_model
   bit  shared_allowed [4] = '{1, 1, 1, 1};
   bit  peer_enable = 1;
   bit  send_enable = 1;
+  bit  credits_at_start = 1;               // a data message takes all three credits with its header
+  int  grant_delay = 1;                    // cycles from a grant on the pins to a flit sent on it
+  bit  cut_next_line = 0;                  // the next data message loses beat 1 to a peer drop
 
   function automatic void reset_knobs();
     tx_pool = '{16, 16, 16, 16};
@@ -36,6 +39,9 @@ module opc_adapter_model
     shared_allowed = '{1, 1, 1, 1};
     peer_enable = 1;
     send_enable = 1;
+    credits_at_start = 1;
+    grant_delay = 1;
+    cut_next_line = 0;
   endfunction
 
   // CREDITS
@@ -45,6 +51,10 @@ module opc_adapter_model
   bit  tx_granted_last [4];
   bit  link_up;
   bit  link_was_up;
+  int  peer_down_cycles;                    // cycles since d2d_peer_active fell
+  longint rx_usable [$];                    // clock edge from which each grant held may carry a flit
+  int  rx_ready;                            // credits held that may carry a flit
+  longint edges;                            // clock edges seen
 
   // EGRESS ASSEMBLY
   msg_t tx_msg;
@@ -53,7 +63,12 @@ module opc_adapter_model
   // INGRESS SENDING
   msg_t rx_msg;
   int   rx_beats_left;
+  bit   rx_paid;                            // the beats' credits went with the header
   int   rr;
+
+  // CUT MESSAGE
+  msg_t cut_msg;
+  int   cuts;
 
   // STATISTICS
   longint tx_flits;
@@ -76,6 +91,8 @@ module opc_adapter_model
     end
     tx_beats_left = 0;
     rx_beats_left = 0;
+    rx_usable.delete();
+    rx_ready = 0;
   endfunction
 
   function automatic int take_credit(int vc);
@@ -83,12 +100,16 @@ module opc_adapter_model
     pool = (vc != 3 && rx_held[vc] > 0) ? vc : 3;
     rx_held[pool]--;
     rx_taken[pool]++;
+    rx_ready--;
     return pool;
   endfunction
 
   initial begin
     drop_link();
     rr = 0;
+    cuts = 0;
+    edges = 0;
+    peer_down_cycles = 0;
     tx_flits = 0;
     rx_flits = 0;
     low_shared_takes = 0;
@@ -115,13 +136,15 @@ module opc_adapter_model
     drive_flit = '0;
     drive_crd = 0;
     link_up = d2d_link_active && d2d_peer_active;
+    edges++;
+    peer_down_cycles = d2d_peer_active ? 0 : peer_down_cycles + 1;
 
     if (!sb.armed) begin
       drop_link();
       link_was_up = 0;
     end else begin
-      // link state
-      if (!d2d_link_active) begin
+      // link state; either side dropping ends the link
+      if (!link_up) begin
         if (link_was_up) drop_link();
         link_was_up = 0;
       end else if (link_up && !link_was_up) begin
@@ -134,6 +157,9 @@ module opc_adapter_model
         tx_flits++;
         if (!d2d_link_active) begin
           sb.fail("adapter: flit sent while d2d_link_active is low");
+        end else if (!d2d_peer_active) begin
+          // The bridge sees the drop through its port register, so a flit already on its way is discarded
+          if (peer_down_cycles > 2) sb.fail("adapter: flit sent while d2d_peer_active is low");
         end else begin
           if (tx_beats_left == 0 && has_data(d2d_tx_flit[3:0]) && d2d_tx_vc != 3 &&
               tx_given[d2d_tx_vc] + tx_given[3] < 3)
@@ -191,10 +217,13 @@ module opc_adapter_model
       for (int k = 0; k < 4; k++) begin
         if (d2d_rx_crd[k] === 1'b1) begin
           if (!link_up) begin
-            sb.fail($sformatf("adapter: credit of pool %0d granted while the link is down", k));
+            // a grant already on its way when the peer dropped is discarded
+            if (!d2d_link_active || peer_down_cycles > 2)
+              sb.fail($sformatf("adapter: credit of pool %0d granted while the link is down", k));
           end else begin
             rx_held[k]++;
             rx_granted[k]++;
+            rx_usable.push_back(edges + longint'(grant_delay) - 1);
             if (rx_held[k] > D2D_CREDITS[k])
               sb.fail($sformatf("adapter: pool %0d holds %0d credits, more than the %0d granted after link-up",
                                 k, rx_held[k], D2D_CREDITS[k]));
@@ -202,6 +231,13 @@ module opc_adapter_model
         end else if (d2d_rx_crd[k] !== 1'b0) begin
           sb.fail("adapter: d2d_rx_crd unknown");
         end
+      end
+
+      // A slower adapter holds a grant from the cycle after it appears, so its pools are the ones
+      // the bridge counts, but sends on it only grant_delay cycles after it appeared
+      while (rx_usable.size() != 0 && rx_usable[0] <= edges) begin
+        void'(rx_usable.pop_front());
+        rx_ready++;
       end
 
       // egress credits back to the bridge
@@ -216,11 +252,19 @@ module opc_adapter_model
       end
 
       // ingress flit for the next edge
-      if (rx_beats_left > 0) begin
+      if (rx_beats_left == 1 && link_up && cut_next_line) begin
+        // the peer drops instead of sending beat 1
+        peer_enable = 0;
+        cut_next_line = 0;
+        cut_msg = rx_msg;
+        cuts++;
+        rx_beats_left = 0;
+      end else if (rx_beats_left > 0) begin
         if (link_up) begin
           drive_flitv = 1;
           drive_vc = rx_msg.vc;
           drive_flit = rx_beats_left == 2 ? rx_msg.line[255:0] : rx_msg.line[511:256];
+          if (!rx_paid) void'(take_credit(rx_msg.vc));
           rx_flits++;
         end
         rx_beats_left--;
@@ -233,8 +277,8 @@ module opc_adapter_model
           for (int j = 0; j < sb.adapter_q[vc].size(); j++) begin
             if (sb.adapter_q[vc][j].not_before <= sb.cycle) begin
               need = (vc != 3 && has_data(sb.adapter_q[vc][j].op)) ? 3 : 1;
-              if ((vc != 3 && rx_held[vc] >= need) ||
-                  (rx_held[3] + (vc != 3 ? rx_held[vc] : 0) >= need && shared_allowed[vc])) begin
+              if (rx_ready >= need && ((vc != 3 && rx_held[vc] >= need) ||
+                  (rx_held[3] + (vc != 3 ? rx_held[vc] : 0) >= need && shared_allowed[vc]))) begin
                 chosen = vc;
                 index = j;
               end
@@ -255,10 +299,13 @@ module opc_adapter_model
           rx_flits++;
           // a message takes the credits of its beats with its header
           if (chosen != 3 && has_data(m.op)) begin
-            void'(take_credit(chosen));
-            void'(take_credit(chosen));
             rx_msg = m;
             rx_beats_left = 2;
+            rx_paid = credits_at_start;
+            if (rx_paid) begin
+              void'(take_credit(chosen));
+              void'(take_credit(chosen));
+            end
           end
           sb.adapter_sent(m);
         end

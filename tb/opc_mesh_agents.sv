@@ -43,6 +43,7 @@ module opc_mesh_agents
   bit  tx_chan_hold [4] = '{0, 0, 0, 0};   // one outbound channel's link credits held back
   bit  rx_enable = 1;
   bit  send_enable = 1;
+  bit  cut_next_line = 0;                  // the next inbound data line loses beat 1 to a link drop
 
   function automatic void reset_knobs();
     tx_pool = '{8, 8, 8, 16};
@@ -50,6 +51,7 @@ module opc_mesh_agents
     tx_chan_hold = '{0, 0, 0, 0};
     rx_enable = 1;
     send_enable = 1;
+    cut_next_line = 0;
   endfunction
 
   // CREDITS
@@ -70,6 +72,11 @@ module opc_mesh_agents
   // INBOUND DATA SECOND BEAT
   msg_t send_dat;
   bit   send_second;
+
+  // CUT LINE
+  msg_t cut_msg;
+  int   cuts;
+  int   rx_down_cycles;                    // cycles since mesh_rxla_req fell
 
   logic                  out_v [4];
   logic [MESH_DAT_W-1:0] out_f [4];
@@ -111,6 +118,8 @@ module opc_mesh_agents
     rx_was_up = 0;
     tx_was_up = 0;
     ack_next = 0;
+    cuts = 0;
+    rx_down_cycles = 0;
     for (int c = 0; c < 4; c++) begin
       drive_v[c] = 0;
       drive_f[c] = '0;
@@ -131,6 +140,7 @@ module opc_mesh_agents
     ack_next = mesh_txla_req === 1'b1;
     rx_up = mesh_rxla_req && mesh_rxla_ack === 1'b1;
     tx_up = mesh_txla_req === 1'b1 && mesh_txla_ack;
+    rx_down_cycles = mesh_rxla_req ? 0 : rx_down_cycles + 1;
 
     if (!sb.armed) begin
       drop_tx();
@@ -204,7 +214,9 @@ module opc_mesh_agents
       for (int c = 0; c < 4; c++) begin
         if (in_crd[c] === 1'b1) begin
           if (!rx_up) begin
-            sb.fail($sformatf("mesh: link credit of inbound channel %0d granted while the link is down", c));
+            // a grant already on its way when the mesh dropped its request is discarded
+            if (mesh_rxla_req || rx_down_cycles > 2)
+              sb.fail($sformatf("mesh: link credit of inbound channel %0d granted while the link is down", c));
           end else begin
             rx_held[c]++;
             if (rx_held[c] > MESH_CREDITS[c])
@@ -228,7 +240,14 @@ module opc_mesh_agents
       end
 
       // inbound flits for the next edge
-      if (send_second) begin
+      if (send_second && rx_up && cut_next_line) begin
+        // the mesh drops its link request instead of sending beat 1
+        rx_enable = 0;
+        cut_next_line = 0;
+        cut_msg = send_dat;
+        cuts++;
+        send_second = 0;
+      end else if (send_second) begin
         if (rx_up) begin
           drive_v[CH_DAT] = 1;
           drive_f[CH_DAT] = mesh_flit(CH_DAT, send_dat, 1);
@@ -256,7 +275,7 @@ module opc_mesh_agents
         end
       end
       for (int c = 0; c < 3; c++) begin
-        if (!(rx_up && send_enable) || rx_held[c] == 0) continue;
+        if (!(rx_up && send_enable && rx_enable) || rx_held[c] == 0) continue;
         index = -1;
         for (int j = 0; j < sb.mesh_q[c].size(); j++) begin
           if (sb.mesh_q[c][j].not_before <= sb.cycle) begin

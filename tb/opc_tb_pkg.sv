@@ -391,6 +391,8 @@ package opc_tb_pkg;
     int         answer_for [logic [41:0]];
     opc_op      held_answers [$];
     int         retry_delay_max;
+    bit         route_by_die;         // mesh answers for a slice node of another die go to the adapter
+    bit         epoch_unknown;        // the next write-back gives the epoch
 
     // expected register values
     int         cnt_retry;
@@ -434,6 +436,8 @@ package opc_tb_pkg;
       mesh_delay_max = 20;
       answer_mode = 0;
       retry_delay_max = 16;
+      route_by_die = 0;
+      epoch_unknown = 0;
       txn_next[0] = 0;
       txn_next[1] = 0;
       clear_model();
@@ -956,7 +960,7 @@ package opc_tb_pkg;
       logic [41:0] addr;
       slice = int'(m.node - SLICE_NODE_BASE);
       key = slice * 4096 + int'(m.txn_id);
-      if (m.txn_id[SLICE_TXN_EPOCH_LSB +: EPOCH_W] == epoch && wb_line_of.exists(key)) begin
+      if (!m.stale && m.txn_id[SLICE_TXN_EPOCH_LSB +: EPOCH_W] == epoch && wb_line_of.exists(key)) begin
         addr = wb_line_of[key];
         wb_line_of.delete(key);
         wb_freed_data[addr] = wbs[addr].data;
@@ -997,7 +1001,7 @@ package opc_tb_pkg;
           if (chan == CH_RSP && !mesh_response_routed(m)) begin
             cnt_proto++;
             if (m.txn_id >= PASS_BASE) free_txn(m.txn_id);
-          end else if (is_slice_node(m.node)) begin
+          end else if (for_slice(m)) begin
             key = int'(m.node - SLICE_NODE_BASE) * 4096 + int'(m.txn_id);
             if (m.stale) n_stale_answers++;
             else if (forwards.exists(key)) forwards[key].answer_sent = 1;
@@ -1020,8 +1024,12 @@ package opc_tb_pkg;
       endcase
     endfunction
 
+    function bit for_slice(msg_t m);
+      return is_slice_node(m.node) && (!route_by_die || m.tgt_die == die_id);
+    endfunction
+
     function bit mesh_response_routed(msg_t m);
-      if (is_slice_node(m.node)) return m.op == OP_SNP_RESP;
+      if (for_slice(m)) return m.op == OP_SNP_RESP;
       return m.op == OP_COMP_WB || m.op == OP_SNP_RESP || m.op == OP_SNP_RESP_ERR || m.op == OP_RETRY;
     endfunction
 
@@ -1361,6 +1369,10 @@ package opc_tb_pkg;
       s = slice_hash(a);
       si = set_index(a);
       if (m.node != SLICE_NODE_BASE + 7'(s)) fail($sformatf("write-back from node %h for a line of slice %0d", m.node, s));
+      if (epoch_unknown) begin
+        epoch = m.txn_id[SLICE_TXN_EPOCH_LSB +: EPOCH_W];
+        epoch_unknown = 0;
+      end
       if (m.txn_id[SLICE_TXN_KIND] !== 1'b0 || m.txn_id[SLICE_TXN_EPOCH_LSB +: EPOCH_W] !== epoch || m.txn_id[5] !== 0)
         fail($sformatf("write-back txn_id %h: kind must be 0, epoch %0d in bits 11:7, bit 5 zero", m.txn_id, epoch));
       key = s * 4096 + int'(m.txn_id);
