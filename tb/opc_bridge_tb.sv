@@ -556,6 +556,7 @@ module opc_bridge_tb;
       "tag_soft_error":       run_tag_soft_error();
       "snoop_complete_writeback": run_snoop_complete_writeback();
       "shared_credit_floor":  run_shared_credit_floor();
+      "peer_writeback_completion": run_peer_writeback_completion();
       default: begin
         sb.fail($sformatf("unknown test %s", name));
         end_bench();
@@ -2652,6 +2653,49 @@ module opc_bridge_tb;
       if (sb.n_hit != hits + 1) sb.fail($sformatf("snoop of %h did not hit once bit %0d of its tag entry was corrected", a, position));
     end
     $display("tag_soft_error: %0d single-bit errors corrected", sb.cnt_sbe);
+    finish_test();
+  endtask
+
+  // A peer's slice writes a line back to this die's home through the bridge, and the home's
+  // COMP_WB comes back on the mesh for that slice node of the peer. It must leave on the
+  // adapter response channel, since only a slice node of this die belongs to a slice here.
+  task automatic run_peer_writeback_completion();
+    msg_t wb;
+    msg_t done;
+    int i;
+    start_bridge(2'd0);
+    sb.route_by_die = 1;
+    for (int s = 0; s < 4; s++) begin
+      wb = msg_new();
+      wb.op = OP_WB_FULL;
+      wb.src_die = 2'(1 + s % 3);
+      wb.tgt_die = sb.die_id;
+      wb.node = SLICE_NODE_BASE + 7'(s);
+      wb.txn_id = sb.new_txn(1);
+      wb.addr = {10'(random_word()), random_word()};
+      wb.addr[41:40] = sb.die_id;
+      wb.vc = VC_REQ;
+      wb.line = random_line();
+      sb.adapter_q[VC_REQ].push_back(wb);
+      drain(1000);
+
+      // the home's completion, to the writing slice's node on the peer
+      done = msg_new();
+      done.op = OP_COMP_WB;
+      done.src_die = sb.die_id;
+      done.tgt_die = wb.src_die;
+      done.node = wb.node;
+      done.txn_id = wb.txn_id;
+      sb.txn_used[done.txn_id] = 1;
+      sb.mesh_q[CH_RSP].push_back(done);
+      for (i = 0; i < 300 && (sb.mesh_q[CH_RSP].size() != 0 || sb.exp_d2d_rsp.size() != 0); i++) @(posedge core_clk);
+      if (sb.exp_d2d_rsp.size() != 0) begin
+        sb.fail($sformatf("COMP_WB for node %h of die %0d not on the adapter response channel 300 cycles after the mesh sent it",
+                          done.node, done.tgt_die));
+        sb.exp_d2d_rsp.delete();
+        sb.free_txn(done.txn_id);
+      end
+    end
     finish_test();
   endtask
 
