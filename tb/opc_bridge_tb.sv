@@ -557,6 +557,7 @@ module opc_bridge_tb;
       "snoop_complete_writeback": run_snoop_complete_writeback();
       "shared_credit_floor":  run_shared_credit_floor();
       "peer_writeback_completion": run_peer_writeback_completion();
+      "link_drop_mid_message": run_link_drop_mid_message();
       default: begin
         sb.fail($sformatf("unknown test %s", name));
         end_bench();
@@ -2696,6 +2697,134 @@ module opc_bridge_tb;
         sb.free_txn(done.txn_id);
       end
     end
+    finish_test();
+  endtask
+
+  // LINK DROPS IN A MESSAGE
+  // Removes every expectation of a message cut by a link drop; returns how many were found
+  function automatic int forget_cut(logic [11:0] txn);
+    int found;
+    found = 0;
+    for (int i = sb.exp_mesh_req.size() - 1; i >= 0; i--) if (sb.exp_mesh_req[i].txn_id == txn) begin sb.exp_mesh_req.delete(i); found++; end
+    for (int i = sb.exp_mesh_wbdata.size() - 1; i >= 0; i--) if (sb.exp_mesh_wbdata[i].txn_id == txn) begin sb.exp_mesh_wbdata.delete(i); found++; end
+    for (int i = sb.exp_mesh_dat.size() - 1; i >= 0; i--) if (sb.exp_mesh_dat[i].txn_id == txn) begin sb.exp_mesh_dat.delete(i); found++; end
+    for (int i = sb.exp_d2d_dat.size() - 1; i >= 0; i--) if (sb.exp_d2d_dat[i].txn_id == txn) begin sb.exp_d2d_dat.delete(i); found++; end
+    return found;
+  endfunction
+
+  // The adapter drops d2d_peer_active in place of beat 1 of the next data message on its queue
+  // head of the given channel, and raises it again 20 to 60 cycles later
+  task automatic adapter_cut(input string what, input int want_found);
+    msg_t cut;
+    int cuts;
+    int found;
+    int i;
+    cuts = u_adapter.cuts;
+    u_adapter.cut_next_line = 1;
+    for (i = 0; i < 300 && u_adapter.cuts == cuts; i++) @(posedge core_clk);
+    if (u_adapter.cuts == cuts) begin
+      sb.fail($sformatf("%s: the adapter did not cut the message", what));
+      return;
+    end
+    cut = u_adapter.cut_msg;
+    found = forget_cut(cut.txn_id);
+    if (found != want_found)
+      sb.fail($sformatf("%s: part of the cut message already left the bridge (%0d of %0d outputs still expected): %s",
+                        what, found, want_found, show(cut)));
+    repeat (random_range(20, 60)) @(posedge core_clk);
+    u_adapter.peer_enable = 1;
+    for (i = 0; i < 200 && !(d2d_link_active === 1'b1 && d2d_peer_active === 1'b1); i++) @(posedge core_clk);
+    repeat (100) @(posedge core_clk);
+    for (int k = 0; k < 4; k++) begin
+      if (u_adapter.rx_held[k] != D2D_CREDITS[k])
+        sb.fail($sformatf("%s: adapter holds %0d credits of pool %0d 100 cycles after link-up, expected %0d", what,
+                          u_adapter.rx_held[k], k, D2D_CREDITS[k]));
+    end
+    sb.free_txn(cut.txn_id);
+  endtask
+
+  // The mesh drops mesh_rxla_req in place of beat 1 of the next line it sends, and raises it
+  // again 20 to 60 cycles later
+  task automatic mesh_cut(input string what, output msg_t cut);
+    int cuts;
+    int i;
+    cuts = u_mesh.cuts;
+    u_mesh.cut_next_line = 1;
+    for (i = 0; i < 300 && u_mesh.cuts == cuts; i++) @(posedge core_clk);
+    if (u_mesh.cuts == cuts) begin
+      sb.fail($sformatf("%s: the mesh did not cut the line", what));
+      return;
+    end
+    cut = u_mesh.cut_msg;
+    repeat (random_range(20, 60)) @(posedge core_clk);
+    u_mesh.rx_enable = 1;
+    for (i = 0; i < 200 && !(mesh_rxla_req === 1'b1 && mesh_rxla_ack === 1'b1); i++) @(posedge core_clk);
+    if (i == 200) sb.fail($sformatf("%s: mesh_rxla_ack not raised again", what));
+    repeat (100) @(posedge core_clk);
+    for (int c = 0; c < 4; c++) begin
+      if (u_mesh.rx_held[c] != MESH_CREDITS[c])
+        sb.fail($sformatf("%s: mesh holds %0d credits of inbound channel %0d 100 cycles after link-up, expected %0d", what,
+                          u_mesh.rx_held[c], c, MESH_CREDITS[c]));
+    end
+  endtask
+
+  task automatic run_link_drop_mid_message();
+    msg_t cut;
+    msg_t answer;
+    logic [41:0] a;
+    opc_op o;
+    int s;
+    int found;
+    start_bridge(2'd1);
+    u_adapter.credits_at_start = 1;
+
+    // a line for a slice node of this die, the answer to a forwarded snoop; after link-up the
+    // mesh sends the whole answer, which the slice must take in full
+    s = random_range(0, 3);
+    a = sb.fresh_line(s, 30);
+    o = sb.peer_snoop(a, 0, sb.other_die());
+    o.forced_answer = ANS_DATA_SD;
+    o.hold_answer = 1;
+    for (int i = 0; i < 300 && !o.forwarded; i++) @(posedge core_clk);
+    if (!o.forwarded) sb.fail($sformatf("snoop miss of %h not forwarded", a));
+    answer = msg_new();
+    answer.op = OP_SNP_RESP_DATA;
+    answer.src_die = sb.die_id;
+    answer.tgt_die = sb.die_id;
+    answer.node = SLICE_NODE_BASE + 7'(s);
+    answer.txn_id = 12'(o.forward_key % 4096);
+    answer.state = ST_UD;
+    answer.line = random_line();
+    answer.not_before = sb.cycle;
+    sb.mesh_q[CH_DAT].push_back(answer);
+    mesh_cut("mesh answer for a slice cut after beat 0", cut);
+    o.answer_sent = 0;
+    if (o.responded) sb.fail($sformatf("snoop of %h answered from a line cut after beat 0", a));
+    o.hold_answer = 0;
+    sb.release_answers();
+    wait_op(o, 1000);
+    snoop_wait(a, 0, -1, 1);
+
+    // a line for a node of another die, beat 0 then the mesh drop
+    sb.pass_mesh_data();
+    mesh_cut("mesh line for the adapter cut after beat 0", cut);
+    found = forget_cut(cut.txn_id);
+    if (found != 1) sb.fail($sformatf("mesh line for the adapter cut after beat 0: %0d expectations left of 1: %s", found, show(cut)));
+    sb.free_txn(cut.txn_id);
+    sb.pass_mesh_data();
+    drain(1000);
+
+    // WB_FULL on the request channel: header and beat 0, then the drop
+    sb.pass_peer_request(2);
+    adapter_cut("WB_FULL cut after beat 0", 2);
+    sb.pass_peer_request(2);
+    drain(1000);
+
+    // COMP_DATA on the response channel
+    sb.pass_peer_response(0);
+    adapter_cut("COMP_DATA cut after beat 0", 1);
+    sb.pass_peer_response(0);
+    drain(1000);
     finish_test();
   endtask
 
