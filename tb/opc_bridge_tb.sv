@@ -558,6 +558,7 @@ module opc_bridge_tb;
       "shared_credit_floor":  run_shared_credit_floor();
       "peer_writeback_completion": run_peer_writeback_completion();
       "link_drop_mid_message": run_link_drop_mid_message();
+      "both_resets_epoch":    run_both_resets_epoch();
       default: begin
         sb.fail($sformatf("unknown test %s", name));
         end_bench();
@@ -2825,6 +2826,115 @@ module opc_bridge_tb;
     adapter_cut("COMP_DATA cut after beat 0", 1);
     sb.pass_peer_response(0);
     drain(1000);
+    finish_test();
+  endtask
+
+  // Both resets together: answers from before them must match nothing after them, as after a
+  // core reset alone
+  task automatic both_pulse();
+    core_rst_n = 0;
+    ring_rst_n = 0;
+    sb.core_reset();
+    repeat (4) @(posedge ring_clk);
+    repeat (12) @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst_n = 1;
+    ring_rst_n = 1;
+    sb.flushing = 0;
+    sb.epoch_unknown = 1;
+    wait_links(1000);
+    repeat (3) @(posedge ring_clk);
+    set_die(2'd2);
+  endtask
+
+  task automatic run_both_resets_epoch();
+    logic [41:0] a;
+    logic [41:0] b;
+    logic [41:0] victim;
+    logic [11:0] old_txn;
+    logic [11:0] new_txn;
+    opc_op old_snoop;
+    opc_op new_snoop;
+    msg_t stale;
+    msg_t old_completion;
+    int s;
+    int dropped;
+    start_bridge(2'd2);
+    s = random_range(0, 3);
+
+    // a forwarded snoop's answer kept by the mesh across both resets
+    a = sb.fresh_line(s, 12);
+    old_snoop = sb.peer_snoop(a, 0, sb.other_die());
+    old_snoop.forced_answer = ANS_DATA_UD;
+    old_snoop.hold_answer = 1;
+    for (int i = 0; i < 300 && !old_snoop.forwarded; i++) @(posedge core_clk);
+    if (!old_snoop.forwarded) sb.fail($sformatf("snoop miss of %h not forwarded", a));
+    old_txn = 12'(old_snoop.forward_key % 4096);
+    stale = msg_new();
+    stale.op = OP_SNP_RESP_DATA;
+    stale.src_die = sb.die_id;
+    stale.tgt_die = sb.die_id;
+    stale.node = SLICE_NODE_BASE + 7'(s);
+    stale.txn_id = old_txn;
+    stale.state = ST_UD;
+    stale.line = random_line();
+    stale.stale = 1;
+    repeat (20) @(posedge core_clk);
+    both_pulse();
+
+    b = sb.fresh_line(s, 42);
+    new_snoop = sb.peer_snoop(b, 0, sb.other_die());
+    new_snoop.forced_answer = ANS_DATA_SD;
+    new_snoop.hold_answer = 1;
+    for (int i = 0; i < 300 && !new_snoop.forwarded; i++) @(posedge core_clk);
+    if (!new_snoop.forwarded) sb.fail($sformatf("snoop miss of %h after both resets not forwarded", b));
+    new_txn = 12'(new_snoop.forward_key % 4096);
+    $display("forward slot txn_id %h before both resets, %h after", old_txn, new_txn);
+    if (new_txn[2:0] != old_txn[2:0]) sb.fail($sformatf("B went to forward slot %0d, A to slot %0d", new_txn[2:0], old_txn[2:0]));
+    dropped = sb.n_stale_answers;
+    stale.not_before = sb.cycle;
+    sb.mesh_q[CH_DAT].push_back(stale);
+    for (int i = 0; i < 200 && sb.n_stale_answers == dropped; i++) @(posedge core_clk);
+    if (sb.n_stale_answers == dropped) sb.fail("the mesh did not send the old answer");
+    repeat (60) @(posedge core_clk);
+    if (new_snoop.responded) sb.fail($sformatf("snoop of %h answered from the answer to the snoop of %h before both resets", b, a));
+    new_snoop.hold_answer = 0;
+    sb.release_answers();
+    wait_op(new_snoop, 1000);
+    snoop_wait(b, 0, -1, 1);
+    drain(2000);
+
+    // a write-back's completion held by the home across both resets
+    sb.comp_hold = 1;
+    evict_first(s, 20, victim);
+    for (int i = 0; i < 300 && sb.comp_held.size() == 0; i++) @(posedge core_clk);
+    if (sb.comp_held.size() != 1) begin
+      sb.fail($sformatf("%0d completions held for one write-back", sb.comp_held.size()));
+    end else begin
+      old_completion = sb.comp_held[0];
+      sb.comp_held.delete();
+      both_pulse();
+      sb.comp_hold = 1;
+      a = sb.fresh_line(s, 21);
+      allocate(a);
+      request_wait(a, 1, 0);
+      if (sb.wbs.exists(a)) begin
+        $display("write-back txn_id %h before both resets, %h after", old_completion.txn_id, sb.wbs[a].txn);
+        old_completion.tgt_die = sb.die_id;
+        old_completion.not_before = sb.cycle;
+        old_completion.stale = 1;
+        sb.adapter_q[VC_RSP].push_back(old_completion);
+        repeat (30) @(posedge core_clk);
+        for (int k = 0; k < 3; k++) snoop_writeback(a, "write-back after both resets and an old completion");
+        reg_expect(REG_CNT_STALE, 16'd1, 16'hFFFF);
+      end else begin
+        sb.fail("RD_UNIQUE hit after both resets made no write-back");
+      end
+      sb.release_completions();
+      repeat (30) @(posedge core_clk);
+      snoop_wait(a, 0, ANS_RSP_I, 1);
+    end
+    sb.comp_hold = 0;
     finish_test();
   endtask
 
