@@ -559,6 +559,7 @@ module opc_bridge_tb;
       "peer_writeback_completion": run_peer_writeback_completion();
       "link_drop_mid_message": run_link_drop_mid_message();
       "both_resets_epoch":    run_both_resets_epoch();
+      "double_bit_other_way": run_double_bit_other_way();
       default: begin
         sb.fail($sformatf("unknown test %s", name));
         end_bench();
@@ -2935,6 +2936,56 @@ module opc_bridge_tb;
       snoop_wait(a, 0, ANS_RSP_I, 1);
     end
     sb.comp_hold = 0;
+    finish_test();
+  endtask
+
+  // A double-bit tag error in one way of a set, met by a request or snoop that hits a good way
+  task automatic run_double_bit_other_way();
+    logic [41:0] good;
+    logic [41:0] bad;
+    logic [15:0] lost;
+    opc_op o;
+    int s;
+    int set;
+    int hits;
+    int errors;
+    start_bridge(2'd1);
+    for (int kind = 0; kind < 2; kind++) begin
+      s = (kind + random_range(0, 1) * 2) % 4;
+      set = 20 + kind;
+      good = sb.fresh_line(s, set);
+      allocate(good);
+      reg_write(REG_ECC_INJECT, 16'h0008 | 16'(s));
+      sb.inject_armed[s] = 2;
+      bad = sb.fresh_line(s, set);
+      allocate(bad);
+      lost = 16'h8000 | (16'(s) << 8) | (16'(sb.way_of[bad]) << 6) | 16'(set);
+      if (kind == 0) begin
+        // RD_UNIQUE: written back and retried
+        o = sb.mesh_request(good, 1);
+        o.auto_resend = 0;
+        wait_op(o, 2000);
+        if (!o.wb_seen || !o.retry_seen)
+          sb.fail($sformatf("RD_UNIQUE of Owned line %h beside a double-bit error in its set: write-back %0d, retry %0d",
+                            good, o.wb_seen, o.retry_seen));
+      end else begin
+        // SNP_SHARED: answered with the line's data, twice
+        for (int k = 0; k < 2; k++) begin
+          hits = sb.n_hit;
+          errors = sb.n_error_resp;
+          snoop_wait(good, 0, -1, 0);
+          if (sb.n_hit != hits + 1 || sb.n_error_resp != errors)
+            sb.fail($sformatf("snoop %0d of Owned line %h beside a double-bit error in its set not answered with its data", k, good));
+        end
+      end
+      sb.double_bit_loss(bad);
+      sb.lost_way = lost;
+      sb.lost_way_any_way = 0;
+      drain(2000);
+      reg_expect(REG_CNT_DBE, 16'(sb.cnt_dbe), 16'hFFFF);
+      reg_expect(REG_LOST_WAY, lost, 16'hFFFF);
+      snoop_wait(bad, 0, ANS_RSP_I, 1);
+    end
     finish_test();
   endtask
 
