@@ -560,6 +560,7 @@ module opc_bridge_tb;
       "link_drop_mid_message": run_link_drop_mid_message();
       "both_resets_epoch":    run_both_resets_epoch();
       "double_bit_other_way": run_double_bit_other_way();
+      "mesh_request_rate":    run_mesh_request_rate();
       default: begin
         sb.fail($sformatf("unknown test %s", name));
         end_bench();
@@ -2985,6 +2986,108 @@ module opc_bridge_tb;
       reg_expect(REG_CNT_DBE, 16'(sb.cnt_dbe), 16'hFFFF);
       reg_expect(REG_LOST_WAY, lost, 16'hFFFF);
       snoop_wait(bad, 0, ANS_RSP_I, 1);
+    end
+    finish_test();
+  endtask
+
+  // PORT SAMPLING
+  // A tenth of a cycle after the falling edge both the bench's inputs, driven on that edge, and
+  // the bridge's registered outputs hold their values for the cycle
+  task automatic port_sample();
+    @(negedge core_clk);
+    #(period_ns * 0.1);
+  endtask
+
+  // Mesh requests into one slice and into four: rate taken and lines returned
+  task automatic run_mesh_request_rate();
+    logic [41:0] lines [64];
+    logic [41:0] a;
+    opc_op o;
+    int s;
+    int next;
+    int cycles;
+    int count;
+    int first;
+    bit measured;
+    real rate;
+    start_bridge(2'd0);
+    s = random_range(0, 3);
+    sb.answer_mode = 1;
+    for (int set = 0; set < 64; set++) begin
+      lines[set] = sb.fresh_line(s, set);
+      o = sb.peer_snoop(lines[set], 0, sb.other_die());
+      while (sb.adapter_q[VC_SNP].size() > 8) @(posedge core_clk);
+    end
+    drain(4000);
+    sb.answer_mode = 0;
+
+    // RD_SHARED hits on the Owned lines of one slice, lines counted on mesh_txdat
+    next = 0;
+    measured = 0;
+    fork
+      while (!measured) begin
+        @(posedge core_clk);
+        for (int k = 0; k < 8 && sb.mesh_q[CH_REQ].size() < 8; k++) begin
+          if (sb.can_start(lines[next], 1)) o = sb.mesh_request(lines[next], 0);
+          next = (next + 1) % 64;
+        end
+      end
+      begin
+        count = 0;
+        cycles = 0;
+        first = 0;
+        for (int i = 0; i < 4000 && count < 65; i++) begin
+          port_sample();
+          if (count > 0) cycles++;
+          if (mesh_txdat_flitv === 1'b1 && mesh_beat(mesh_txdat_flit) == 1'b0) count++;
+        end
+        measured = 1;
+      end
+    join
+    rate = real'(count - 1) / real'(cycles);
+    $display("read hits in slice %0d: %0d lines on mesh_txdat in %0d cycles after the first", s, count - 1, cycles);
+    $display("FIGURE read_hit_lines_per_cycle %.3f", rate);
+    if (count < 65 || rate < 0.45)
+      sb.fail($sformatf("read hits of one slice gave %.3f lines per cycle on mesh_txdat, at least 0.45 expected", rate));
+    drain(4000);
+
+    // RD_SHARED misses, to one slice and then spread over four
+    for (int spread = 0; spread < 2; spread++) begin
+      next = 0;
+      measured = 0;
+      fork
+        while (!measured) begin
+          @(posedge core_clk);
+          for (int k = 0; k < 8 && sb.mesh_q[CH_REQ].size() < 8; k++) begin
+            a = spread ? sb.fresh_line(next % 4, 32 + (next / 4) % 32) : sb.fresh_line(s, 32 + next % 32);
+            if (sb.can_start(a, 0)) o = sb.mesh_request(a, 0);
+            next++;
+          end
+        end
+        begin
+          count = 0;
+          cycles = 0;
+          for (int i = 0; i < 4000 && count < 65; i++) begin
+            port_sample();
+            if (count > 0) cycles++;
+            if (mesh_rxreq_lcrdv === 1'b1) count++;
+          end
+          measured = 1;
+        end
+      join
+      rate = real'(count - 1) / real'(cycles);
+      $display("read misses to %s: %0d requests taken in %0d cycles", spread ? "four slices" : $sformatf("slice %0d", s),
+               count - 1, cycles);
+      if (spread) begin
+        $display("FIGURE miss_requests_per_cycle_four_slices %.3f", rate);
+        if (count < 65 || rate < 0.9)
+          sb.fail($sformatf("read misses spread over four slices taken at %.3f per cycle, at least 0.9 expected", rate));
+      end else begin
+        $display("FIGURE miss_requests_per_cycle_one_slice %.3f", rate);
+        if (count < 65 || rate < 0.45)
+          sb.fail($sformatf("read misses to one slice taken at %.3f per cycle, at least 0.45 expected", rate));
+      end
+      drain(4000);
     end
     finish_test();
   endtask
