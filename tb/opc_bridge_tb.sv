@@ -439,6 +439,11 @@ module opc_bridge_tb;
             end
           end
         end
+        4: begin
+          // data messages at full rate both ways, single flits among them
+          if (sb.adapter_q[VC_RSP].size() < 3) sb.pass_peer_response(random_range(0, 5) < 4 ? random_range(0, 1) : random_range(2, 5));
+          if (sb.adapter_q[VC_REQ].size() < 3) sb.pass_peer_request(random_range(0, 3) == 0 ? random_range(0, 1) : 2);
+        end
         default: begin
           // random mix over a small pool of lines, so sets fill and lines collide
           if (random_range(0, 2) == 0 && sb.adapter_q[VC_SNP].size() < 4 && sb.mesh_q[CH_REQ].size() < 4) begin
@@ -561,6 +566,7 @@ module opc_bridge_tb;
       "both_resets_epoch":    run_both_resets_epoch();
       "double_bit_other_way": run_double_bit_other_way();
       "mesh_request_rate":    run_mesh_request_rate();
+      "ingress_pools":        run_ingress_pools();
       default: begin
         sb.fail($sformatf("unknown test %s", name));
         end_bench();
@@ -3089,6 +3095,37 @@ module opc_bridge_tb;
       end
       drain(4000);
     end
+    finish_test();
+  endtask
+
+  // Data messages whose beats follow a grant of their own pool, with the adapter taking every
+  // credit of a message as it starts it: the pools granted back must be the pools used
+  task automatic run_ingress_pools();
+    msg_t wb;
+    start_bridge(2'd1);
+    u_adapter.credits_at_start = 1;
+
+    // one to four requests on request credits, then a WB_FULL a few cycles later, while the
+    // requests' credits come back
+    for (int requests = 1; requests <= 4; requests++) begin
+      for (int gap = 0; gap < 4; gap++) begin
+        repeat (20) @(posedge core_clk);
+        for (int k = 0; k < requests; k++) sb.pass_peer_request(0);
+        sb.pass_peer_request(2);
+        sb.adapter_q[VC_REQ][$].not_before = sb.cycle + requests + gap;
+        drain(1000);
+        check_credits($sformatf("after %0d requests and a WB_FULL %0d cycles behind them", requests, gap));
+      end
+    end
+
+    // data messages at full rate on both channels, with single flits among them
+    traffic_kind = 4;
+    traffic_on = 1;
+    repeat (1500) @(posedge core_clk);
+    traffic_on = 0;
+    $display("ingress pools: grants %0d/%0d/%0d/%0d, flits taken %0d/%0d/%0d/%0d", u_adapter.rx_granted[0],
+             u_adapter.rx_granted[1], u_adapter.rx_granted[2], u_adapter.rx_granted[3], u_adapter.rx_taken[0],
+             u_adapter.rx_taken[1], u_adapter.rx_taken[2], u_adapter.rx_taken[3]);
     finish_test();
   endtask
 
