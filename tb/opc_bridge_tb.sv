@@ -444,6 +444,10 @@ module opc_bridge_tb;
           if (sb.adapter_q[VC_RSP].size() < 3) sb.pass_peer_response(random_range(0, 5) < 4 ? random_range(0, 1) : random_range(2, 5));
           if (sb.adapter_q[VC_REQ].size() < 3) sb.pass_peer_request(random_range(0, 3) == 0 ? random_range(0, 1) : 2);
         end
+        5: begin
+          // adapter requests only
+          while (sb.adapter_q[VC_REQ].size() < 4) sb.pass_peer_request(0);
+        end
         default: begin
           // random mix over a small pool of lines, so sets fill and lines collide
           if (random_range(0, 2) == 0 && sb.adapter_q[VC_SNP].size() < 4 && sb.mesh_q[CH_REQ].size() < 4) begin
@@ -567,6 +571,7 @@ module opc_bridge_tb;
       "double_bit_other_way": run_double_bit_other_way();
       "mesh_request_rate":    run_mesh_request_rate();
       "ingress_pools":        run_ingress_pools();
+      "ingress_credit_loop":  run_ingress_credit_loop();
       default: begin
         sb.fail($sformatf("unknown test %s", name));
         end_bench();
@@ -3126,6 +3131,88 @@ module opc_bridge_tb;
     $display("ingress pools: grants %0d/%0d/%0d/%0d, flits taken %0d/%0d/%0d/%0d", u_adapter.rx_granted[0],
              u_adapter.rx_granted[1], u_adapter.rx_granted[2], u_adapter.rx_granted[3], u_adapter.rx_taken[0],
              u_adapter.rx_taken[1], u_adapter.rx_taken[2], u_adapter.rx_taken[3]);
+    finish_test();
+  endtask
+
+  // The ingress credit loops, from a flit on the bridge's input to its credit on the grant pins
+  task automatic ingress_loop(input string what, input int channel, input bit mesh, output int loop);
+    int i;
+    loop = -1;
+    for (i = 0; i < 300; i++) begin
+      port_sample();
+      if (mesh ? (channel == CH_REQ ? mesh_rxreq_flitv : channel == CH_SNP ? mesh_rxsnp_flitv : mesh_rxrsp_flitv) === 1'b1
+               : d2d_rx_flitv === 1'b1) break;
+    end
+    if (i == 300) begin
+      sb.fail($sformatf("%s: no flit sent", what));
+      return;
+    end
+    for (i = 1; i < 40; i++) begin
+      port_sample();
+      if (mesh ? (channel == CH_REQ ? mesh_rxreq_lcrdv : channel == CH_SNP ? mesh_rxsnp_lcrdv : mesh_rxrsp_lcrdv) === 1'b1
+               : d2d_rx_crd[channel] === 1'b1) break;
+    end
+    loop = i;
+    $display("%s: credit granted %0d cycles after the flit", what, loop);
+  endtask
+
+  task automatic run_ingress_credit_loop();
+    longint first;
+    longint flits;
+    int loop;
+    int worst;
+    real rate;
+    start_bridge(2'd1);
+    repeat (40) @(posedge core_clk);
+
+    // single request flits on an idle bridge
+    worst = 0;
+    for (int k = 0; k < 4; k++) begin
+      sb.pass_peer_request(0);
+      ingress_loop("adapter request", VC_REQ, 0, loop);
+      if (loop > worst) worst = loop;
+      drain(500);
+    end
+    $display("FIGURE adapter_credit_loop_cycles %0d", worst);
+    if (worst > 4) sb.fail($sformatf("credit of a single request flit granted %0d cycles after it, at most 4 expected", worst));
+
+    // the same on the inbound mesh channels
+    worst = 0;
+    for (int k = 0; k < 4; k++) begin
+      sb.pass_mesh_snoop();
+      ingress_loop("mesh snoop", CH_SNP, 1, loop);
+      if (loop > worst) worst = loop;
+      drain(500);
+      sb.pass_mesh_response();
+      ingress_loop("mesh response", CH_RSP, 1, loop);
+      if (loop > worst) worst = loop;
+      drain(500);
+      void'(sb.mesh_request(sb.fresh_line(k, 10), 0));
+      ingress_loop("mesh request", CH_REQ, 1, loop);
+      if (loop > worst) worst = loop;
+      drain(500);
+    end
+    $display("FIGURE mesh_credit_loop_cycles %0d", worst);
+    if (worst > 4) sb.fail($sformatf("credit of a single mesh flit granted %0d cycles after it, at most 4 expected", worst));
+
+    // requests from an adapter that uses a grant 8 cycles after it appears
+    u_adapter.grant_delay = 8;
+    traffic_kind = 5;
+    traffic_on = 1;
+    repeat (20) @(posedge core_clk);
+    first = 0;
+    flits = 0;
+    for (int i = 0; i < 1000 && flits < 201; i++) begin
+      port_sample();
+      if (flits > 0) first++;
+      if (d2d_rx_flitv === 1'b1) flits++;
+    end
+    traffic_on = 0;
+    rate = real'(flits - 1) / real'(first);
+    $display("requests with an adapter delay of 8: %0d flits in %0d cycles", flits - 1, first);
+    $display("FIGURE request_stream_flits_per_cycle %.3f", rate);
+    if (flits < 201 || rate < 0.99)
+      sb.fail($sformatf("requests from an adapter with a delay of 8 ran at %.3f flits per cycle, at least 0.99 expected", rate));
     finish_test();
   endtask
 
