@@ -52,8 +52,8 @@ module opc_adapter_model
   bit  link_up;
   bit  link_was_up;
   int  peer_down_cycles;                    // cycles since d2d_peer_active fell
-  longint rx_usable [$];                    // clock edge from which each grant held may carry a flit
-  int  rx_ready;                            // credits held that may carry a flit
+  longint rx_usable [4][$];                 // clock edge from which each grant held may carry a flit
+  int  rx_ready [4];                        // credits held that may carry a flit, by pool
   longint edges;                            // clock edges seen
 
   // EGRESS ASSEMBLY
@@ -91,8 +91,10 @@ module opc_adapter_model
     end
     tx_beats_left = 0;
     rx_beats_left = 0;
-    rx_usable.delete();
-    rx_ready = 0;
+    for (int k = 0; k < 4; k++) begin
+      rx_usable[k].delete();
+      rx_ready[k] = 0;
+    end
   endfunction
 
   function automatic int take_credit(int vc);
@@ -100,7 +102,10 @@ module opc_adapter_model
     pool = (vc != 3 && rx_held[vc] > 0) ? vc : 3;
     rx_held[pool]--;
     rx_taken[pool]++;
-    rx_ready--;
+    // A flit on a credit not yet ready goes on a ready one of the channel's other pool, so
+    // that the channel's ready credits count what it may send
+    if (rx_ready[pool] > 0 || vc == 3) rx_ready[pool]--;
+    else rx_ready[pool == 3 ? vc : 3]--;
     return pool;
   endfunction
 
@@ -223,7 +228,7 @@ module opc_adapter_model
           end else begin
             rx_held[k]++;
             rx_granted[k]++;
-            rx_usable.push_back(edges + longint'(grant_delay) - 1);
+            rx_usable[k].push_back(edges + longint'(grant_delay) - 1);
             if (rx_held[k] > D2D_CREDITS[k])
               sb.fail($sformatf("adapter: pool %0d holds %0d credits, more than the %0d granted after link-up",
                                 k, rx_held[k], D2D_CREDITS[k]));
@@ -235,9 +240,11 @@ module opc_adapter_model
 
       // A slower adapter holds a grant from the cycle after it appears, so its pools are the ones
       // the bridge counts, but sends on it only grant_delay cycles after it appeared
-      while (rx_usable.size() != 0 && rx_usable[0] <= edges) begin
-        void'(rx_usable.pop_front());
-        rx_ready++;
+      for (int k = 0; k < 4; k++) begin
+        while (rx_usable[k].size() != 0 && rx_usable[k][0] <= edges) begin
+          void'(rx_usable[k].pop_front());
+          rx_ready[k]++;
+        end
       end
 
       // egress credits back to the bridge
@@ -277,7 +284,8 @@ module opc_adapter_model
           for (int j = 0; j < sb.adapter_q[vc].size(); j++) begin
             if (sb.adapter_q[vc][j].not_before <= sb.cycle) begin
               need = (vc != 3 && has_data(sb.adapter_q[vc][j].op)) ? 3 : 1;
-              if (rx_ready >= need && ((vc != 3 && rx_held[vc] >= need) ||
+              if (rx_ready[vc] + (vc != 3 && shared_allowed[vc] ? rx_ready[3] : 0) >= need &&
+                  ((vc != 3 && rx_held[vc] >= need) ||
                   (rx_held[3] + (vc != 3 ? rx_held[vc] : 0) >= need && shared_allowed[vc]))) begin
                 chosen = vc;
                 index = j;
