@@ -594,6 +594,7 @@ module opc_bridge_tb;
     fresh.errors = sb.errors;
     // A reset of both domains is a core reset too, so the epoch counts on
     fresh.epoch = sb.epoch + 5'd1;
+    fresh.epoch_unknown = sb.epoch_unknown;
     sb = fresh;
     traffic_kind = 0;
     traffic_pool.delete();

@@ -436,8 +436,8 @@ package opc_tb_pkg;
       mesh_delay_max = 20;
       answer_mode = 0;
       retry_delay_max = 16;
-      route_by_die = 0;
-      epoch_unknown = 0;
+      route_by_die = 1;
+      epoch_unknown = 1;    // the epoch's power-up value is arbitrary
       txn_next[0] = 0;
       txn_next[1] = 0;
       clear_model();
