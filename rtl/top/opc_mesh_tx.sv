@@ -111,9 +111,7 @@ module opc_mesh_tx
   logic [3:0]            snp_count [4];
   logic [2:0]            snp_write [4];
   logic [2:0]            snp_read  [4];
-  logic [3:0]            rsp_held;
-  mesh_rsp_t             rsp_word  [4];
-  logic [4:0]            rsp_pick;
+  logic [1:0]            rsp_pick;
   mesh_snp_t             part_snp  [4];
   mesh_dat_t             part_dat  [4];
 
@@ -134,21 +132,58 @@ module opc_mesh_tx
       .read_index  (snp_read[s]),
       .count       (snp_count[s])
     );
+  end
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        rsp_held[s] <= 1'b0;
-      end else if (part_valid[s] && part_chan[s] == 2'd1) begin
-        rsp_held[s] <= 1'b1;
-      end else if (rsp_pick[1 + s]) begin
-        rsp_held[s] <= 1'b0;
+  // RETRY STAGING
+  // The RETRYs of all slices wait in one queue, in order of arrival. A slice sends nothing else
+  // on the response channel, and a RETRY carries the slice's die as source and target, so an
+  // entry keeps only that die, the node and the transaction.
+  localparam int RETRIES  = 4;
+  localparam int RETRY_W  = DIE_W + NODE_W + TXN_W;
+
+  logic [3:0]             retry_arrival;
+  mesh_rsp_t              retry_in;
+  logic                   retryq_valid;
+  logic [RETRY_W-1:0]     retryq_head;
+  logic [2:0]             retry_count;
+  mesh_rsp_t              retry_out;
+
+  always_comb begin
+    retry_in = '0;
+    for (int s = 0; s < 4; s++) begin
+      retry_arrival[s] = part_valid[s] && part_chan[s] == 2'd1;
+      if (retry_arrival[s]) begin
+        retry_in = retry_in | part_flit[s][MESH_RSP_W-1:0];
       end
     end
+  end
 
-    always_ff @(posedge clk) begin
-      if (part_valid[s] && part_chan[s] == 2'd1) begin
-        rsp_word[s] <= part_flit[s][MESH_RSP_W-1:0];
-      end
+  opc_fifo #(.WIDTH(RETRY_W), .DEPTH(RETRIES)) u_retry_queue (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .push        (retry_arrival != '0),
+    .push_data   ({retry_in.src_die, retry_in.node, retry_in.txn_id}),
+    .pop         (rsp_pick[1]),
+    .head_valid  (retryq_valid),
+    .head_data   (retryq_head),
+    .write_index (),
+    .read_index  (),
+    .count       (retry_count)
+  );
+
+  always_comb begin
+    retry_out        = '0;
+    retry_out.op     = OP_RETRY;
+    {retry_out.src_die, retry_out.node, retry_out.txn_id} = retryq_head;
+    retry_out.tgt_die = retry_out.src_die;
+  end
+
+  // Every response permit holds room, so an arriving RETRY always finds a free entry
+  always_ff @(posedge clk) begin
+    if (checks_en) begin
+      assert (!(retry_arrival != '0 && retry_count == 3'(RETRIES))) else $error("mesh RETRY staging overflow");
+      assert ($onehot0(retry_arrival)) else $error("two slice RETRYs in one cycle");
+      assert (retry_arrival == '0 || retry_in.op == OP_RETRY) else $error("slice response other than RETRY");
     end
   end
 
@@ -242,7 +277,8 @@ module opc_mesh_tx
   logic                  line_room;
   logic [3:0]            rsp_want;
   logic [3:0]            rsp_permit;
-  logic [2:0]            rsp_age [4];        // response permits of the last three cycles
+  logic [2:0]            rsp_age;            // response permits of the last three cycles
+  logic                  retry_room;
 
   always_comb begin
     logic [3:0] held_entries;
@@ -256,9 +292,12 @@ module opc_mesh_tx
     line_room = held_entries - 4'(line_done) < 4'(LINES);
   end
 
+  assign retry_room = retry_count + 3'(rsp_age[0]) + 3'(rsp_age[1]) + 3'(rsp_age[2]) - 3'(rsp_pick[1])
+                      < 3'(RETRIES);
+
   for (genvar s = 0; s < 4; s++) begin : g_permit_want
     assign line_want[s] = (arrival_age[1][s] || part_waiting[s][0]) && !line_age[0] && line_room;
-    assign rsp_want[s]  = part_waiting[s][1] && rsp_age[s] == '0 && (!rsp_held[s] || rsp_pick[1 + s]);
+    assign rsp_want[s]  = part_waiting[s][1] && retry_room;
   end
 
   opc_rr_arb #(.N(4)) u_line_arb (
@@ -282,16 +321,16 @@ module opc_mesh_tx
       arrival_age[0] <= '0;
       arrival_age[1] <= '0;
       line_age       <= '0;
+      rsp_age        <= '0;
       for (int s = 0; s < 4; s++) begin
-        rsp_age[s]     <= '0;
         slice_start[s] <= '0;
       end
     end else begin
       arrival_age[0] <= request_arrival;
       arrival_age[1] <= arrival_age[0];
       line_age       <= {line_age[LINE_DELAY-2:0], line_pick != '0};
+      rsp_age        <= {rsp_age[1:0], rsp_permit != '0};
       for (int s = 0; s < 4; s++) begin
-        rsp_age[s]     <= {rsp_age[s][1:0], rsp_permit[s]};
         slice_start[s] <= {rsp_permit[s], line_pick[s]};
       end
     end
@@ -363,17 +402,17 @@ module opc_mesh_tx
   end
 
   // RESPONSE CHANNEL
-  logic [4:0] rsp_request;
-  logic [4:0] rsp_grant;
+  logic [1:0] rsp_request;
+  logic [1:0] rsp_grant;
   logic       rsp_fire;
   mesh_rsp_t  rsp_sel;
 
-  assign rsp_request = {rsp_held, rsp_valid};
+  assign rsp_request = {retryq_valid, rsp_valid};
   assign rsp_fire    = rsp_request != '0 && link_up && held[2] != '0;
   assign spend[2]    = rsp_fire;
   assign spend[3]    = 1'b0;
 
-  opc_rr_arb #(.N(5)) u_rsp_arb (
+  opc_rr_arb #(.N(2)) u_rsp_arb (
     .clk     (clk),
     .rst_n   (rst_n),
     .request (rsp_request),
@@ -381,17 +420,10 @@ module opc_mesh_tx
     .grant   (rsp_grant)
   );
 
-  assign rsp_pick = rsp_fire ? rsp_grant : 5'b00000;
+  assign rsp_pick = rsp_fire ? rsp_grant : 2'b00;
   assign rsp_pop  = rsp_pick[0];
 
-  always_comb begin
-    rsp_sel = rsp_grant[0] ? rsp_flit : '0;
-    for (int s = 0; s < 4; s++) begin
-      if (rsp_grant[1 + s]) begin
-        rsp_sel = rsp_sel | rsp_word[s];
-      end
-    end
-  end
+  assign rsp_sel = rsp_grant[0] ? rsp_flit : retry_out;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
