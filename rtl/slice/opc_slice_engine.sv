@@ -118,13 +118,21 @@ module opc_slice_engine
 
   // Adapter messages start only in a cycle that the egress permits for their channel, and mesh
   // lines and RETRYs only in one that the mesh sender permits. The kinds below are answers;
-  // write-backs, forwarded reads and RETRYs have checks of their own.
-  assign issue_ok[KIND_ARR_D2D]  = !cal_array[0] && !cal_array[1] && !cal_beat[2] && d2d_start[1];
+  // write-backs, forwarded reads and RETRYs have checks of their own. Both start bits at once
+  // permit a request without data alone, which the egress may give in the cycle after another
+  // start, so neither a write-back nor an answer takes it.
+  logic request_start;
+  logic answer_start;
+
+  assign request_start = d2d_start == 2'b01;
+  assign answer_start  = d2d_start == 2'b10;
+
+  assign issue_ok[KIND_ARR_D2D]  = !cal_array[0] && !cal_array[1] && !cal_beat[2] && answer_start;
   assign issue_ok[KIND_ARR_MESH] = !cal_array[0] && !cal_array[1] && !cal_mesh[2] && !cal_mesh[3] && mesh_start[0];
   assign issue_ok[KIND_ARR_BUF]  = !cal_array[0] && !cal_array[1] && !cal_buffer[1] && !cal_buffer[2] && stage_quiet;
-  assign issue_ok[KIND_BUF_D2D]  = !cal_buffer[0] && !cal_buffer[1] && !cal_beat[2] && stage_quiet && d2d_start[1];
-  assign issue_ok[KIND_HDR_D2D]  = d2d_start[1];
-  assign request_buf_ok          = !cal_buffer[0] && !cal_buffer[1] && !cal_beat[2] && stage_quiet && d2d_start[0];
+  assign issue_ok[KIND_BUF_D2D]  = !cal_buffer[0] && !cal_buffer[1] && !cal_beat[2] && stage_quiet && answer_start;
+  assign issue_ok[KIND_HDR_D2D]  = answer_start;
+  assign request_buf_ok          = !cal_buffer[0] && !cal_buffer[1] && !cal_beat[2] && stage_quiet && request_start;
   assign request_hdr_ok          = d2d_start[0];
   assign retry_ok                = !cal_mesh[1] && mesh_start[1];
   assign issue_ok[KIND_HDR_MESH] = !cal_mesh[1];

@@ -177,11 +177,12 @@ module opc_egress
   logic       permit_any;
   logic [3:0] answer_count;
   logic [2:0] request_count;
+  logic       request_sent;        // the queue's entry of a bypassed request drops this cycle
 
   assign answer_open  = 2'(answer_age[0]) + 2'(answer_age[1]) + 2'(answer_age[2]);
   assign request_open = 2'(request_age[0]) + 2'(request_age[1]) + 2'(request_age[2]);
   assign answer_room  = 4'(answer_count) + 4'(answer_open) < 4'(ANSWER_DEPTH);
-  assign request_room = 4'(request_count) + 4'(request_open) < 4'(REQUEST_DEPTH);
+  assign request_room = 4'(request_count) - 4'(request_sent) + 4'(request_open) < 4'(REQUEST_DEPTH);
 
   // PERMIT ORDER
   // A snoop wants a response start for three cycles from the one in which it is on its slice's
@@ -207,6 +208,8 @@ module opc_egress
   logic       snoop_rank;
   logic [3:0] snoop_pick;
   logic [7:0] waiting_pick;
+  logic [3:0] read_want;
+  logic [3:0] read_pick;           // starts for a request without data alone
 
   for (genvar s = 0; s < 4; s++) begin : g_permit_want
     assign permit_want[s]     = part_waiting[s][0];
@@ -281,6 +284,21 @@ module opc_egress
   assign permit_pick = snoop_rank ? {snoop_pick, 4'b0000} : waiting_pick;
   assign permit_any  = permit_pick != '0;
 
+  // READ STARTS
+  // In the cycle after a permit, a slice whose request bit is fresh gets a start that only a
+  // request without data can take. Its header meets no other header, and it has no beats, so
+  // it may sit between two permits and does not hold back the next one.
+  assign read_want = permit_want[3:0] & ~(picked_before[0][3:0] | picked_before[1][3:0] | picked_before[2][3:0])
+                     & {4{permit_last && request_room}};
+
+  opc_rr_arb #(.N(4)) u_read_arb (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (read_want),
+    .advance (1'b1),
+    .grant   (read_pick)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       permit_last  <= 1'b0;
@@ -302,8 +320,8 @@ module opc_egress
     end else begin
       permit_last      <= permit_any;
       answer_age       <= {answer_age[1:0], permit_pick[7:4] != '0};
-      request_age      <= {request_age[1:0], permit_pick[3:0] != '0};
-      picked_before[0] <= permit_pick;
+      request_age      <= {request_age[1:0], permit_pick[3:0] != '0 || read_pick != '0};
+      picked_before[0] <= permit_pick | {4'b0000, read_pick};
       picked_before[1] <= picked_before[0];
       picked_before[2] <= picked_before[1];
       snoop_late[0]    <= snoop_arrival & ~permit_pick[7:4];
@@ -319,7 +337,7 @@ module opc_egress
         end
       end
       for (int s = 0; s < 4; s++) begin
-        slice_start[s] <= {permit_pick[4 + s], permit_pick[s]};
+        slice_start[s] <= read_pick[s] ? 2'b11 : {permit_pick[4 + s], permit_pick[s]};
       end
     end
   end
@@ -329,7 +347,6 @@ module opc_egress
   // the arbiter. When it leaves on the bypass, the entry is dropped in the next cycle.
   logic                  bypass_taken;
   logic                  answer_sent;
-  logic                  request_sent;
   logic                  answer_push;
   logic                  request_push;
   logic                  answer_pop;
@@ -390,6 +407,7 @@ module opc_egress
       assert (!(answer_push && answer_count == 4'(ANSWER_DEPTH))) else $error("answer queue overflow");
       assert (!(arrival_valid && arrival_vc == VC_SNP)) else $error("slice header on the snoop channel");
       assert (!(request_push && request_count == 3'(REQUEST_DEPTH))) else $error("request queue overflow");
+      assert (!(permit_any && read_pick != '0)) else $error("read start in a cycle with a permit");
     end
   end
 
@@ -679,6 +697,7 @@ module opc_egress
   logic [1:0]         beats_out;
   logic               port_free;
   logic [1:0]         answer_source;
+  logic               request_direct;     // the request candidate is the arriving header
 
   assign port_free = beats_out == 2'd0;
 
@@ -692,7 +711,7 @@ module opc_egress
 
     // slice requests
     cand_slot[0] = request_slot(requestq_read);
-    if (requestq_valid) begin
+    if (!request_direct) begin
       cand_hdr[0]    = unpack(requestq_head, die_id);
       cand_banked[0] = has_data(cand_hdr[0].op);
       cand_valid[0]  = !request_sent && !(cand_banked[0] && slice_due && line_slot == cand_slot[0]);
@@ -751,6 +770,10 @@ module opc_egress
   end
 
   assign answer_source = answerq_valid ? answerq_slice : arrival_slice;
+
+  // A request that arrives as the entry of a bypassed one drops may leave on the bypass too,
+  // so that requests arriving every cycle are not held back a cycle after each bypass
+  assign request_direct = !requestq_valid || (request_sent && request_count == 3'd1);
 
   // CREDIT COUNTERS
   logic [3:0] crd_in;
@@ -831,11 +854,11 @@ module opc_egress
     sel_vc = chan_grant[0] ? VC_REQ : chan_grant[1] ? VC_SNP : VC_RSP;
   end
 
-  assign bypass_taken = (pick[0] && !requestq_valid) || (pick[2] && !answerq_valid);
+  assign bypass_taken = (pick[0] && request_direct) || (pick[2] && !answerq_valid);
   assign read_fire    = fire && sel_line && sel_banked;
   assign read_slot    = sel_slot;
 
-  assign request_pop  = (pick[0] && requestq_valid) || request_sent;
+  assign request_pop  = (pick[0] && !request_direct) || request_sent;
   assign answer_pop   = (pick[2] && answerq_valid) || answer_sent;
   assign retry_pop    = pick[6:3];
   assign mesh_snp_pop  = pick[1];
