@@ -260,16 +260,21 @@ Status of our own findings after the first implementation
      - back_to_back
    * - O2
      - A slice holds each adapter message until the egress starts it, and
-       the egress starts at most one slice a cycle and never two in a row,
-       so at most one header and one beat reach the merge in a cycle (case
+       the egress starts at most one slice a cycle and, in the cycle after a
+       start, only a request without data, so at most one header and one
+       beat reach the merge in a cycle (case
        S6). Before that change the top held every slice's answers in queues
        and one-beat stages of its own, at the cost of size (O5)
      - snoop_burst, random, slice_rate
    * - O3
-     - The top keeps at most two mesh reads open across the slices and
-       stages their answers in two shared lines, so the slice's mesh output
-       needs no credit. The slice port list is unchanged
-     - transactions, random
+     - A slice starts a mesh line or ``RETRY`` only at a start from the
+       top, as for its adapter output (case S6). The top gives a line start
+       only with an entry of its four-line queue held for it, and a
+       ``RETRY`` start only with an entry of its ``RETRY`` queue held, so no
+       flit is overwritten. Mesh reads enter a slice against its request
+       credits alone. The slice has the pins ``mesh_out_waiting`` and
+       ``mesh_out_start`` for this
+     - transactions, random, mesh_request_rate
    * - O4
      - Not fixed. The interface specification lists it as an open point
      - none

@@ -150,7 +150,7 @@ apart. The edge is 115 um long.
      -
      - 2,096
 
-The slice has 1,031 pins, so 49% of the slots are used. The pins are placed
+The slice has 1,119 pins, so 53% of the slots are used. The pins are placed
 in groups by channel, from south to north: adapter output, snoops, mesh
 requests, configuration, clock, reset and scan, responses, data in, mesh
 output. Each bus is in bit order.

@@ -754,15 +754,17 @@ its ``snp_retry_`` pins instead, in the cycle after the snoop is retried.
    * - ``d2d_out_start``
      - in
      - 2
-     - the slice may start one request (bit 0) or one response (bit 1) in
-       this cycle
+     - the slice may start one request (bit 0 alone), one response (bit 1
+       alone) or one request without data (both bits) in this cycle
 
 The request channel carries ``RD_SHARED``, ``RD_UNIQUE`` and ``WB_FULL``,
 and the response channel every snoop answer. The rules, with cycle *c* a
 cycle in which a bit of ``d2d_out_start`` is high:
 
 * A slice starts a message only in a cycle *c*, at most one, and only on the
-  channel whose bit is high. A start that the slice does not use lapses.
+  channel whose bit is high. With both bits high it may start only a
+  request without data (``RD_SHARED`` or ``RD_UNIQUE``). A start that the
+  slice does not use lapses.
 * The header is on the header pins in cycle *c* + 1. A message with data
   (``WB_FULL``, ``SNP_RESP_DATA``) has beat 0 on the beat pins in cycle
   *c* + 2 and beat 1 in cycle *c* + 3. Every cycle with ``d2d_out_valid``
@@ -785,7 +787,10 @@ cycle in which a bit of ``d2d_out_start`` is high:
   ``d2d_out_waiting`` in the next cycle, and the egress gives that snoop one
   more early start, two cycles after the first.
 * The egress raises at most one bit of one slice in a cycle and none in the
-  cycle after. It gives a start only while the header queue of that channel
+  cycle after. In that cycle *c* it may instead raise both bits of one
+  slice whose request bit of ``d2d_out_waiting`` was high in cycle *c* - 2
+  and that had no start in cycles *c* - 3 to *c* - 1, and such a start does
+  not keep the egress from a start in cycle *c* + 1. It gives a start only while the header queue of that channel
   (eight answers or four requests) has room for every header that the starts
   given earlier on that channel may still bring, so a full request queue
   never holds back an answer.
@@ -833,6 +838,23 @@ Within groups 2 and 4 the slices take turns round robin, and within groups
 1, 3, 5 and 6 the eight bits take turns on a pointer of their own, which a
 snoop's start does not move.
 
+Slice mesh output
+-----------------
+
+Each slice sends forwarded snoops, ``RETRY`` answers to mesh requests and
+``COMP_DATA`` lines on its ``mesh_out_`` pins (``mesh_out_chan`` 0, 1 and
+2). It starts a line only in a cycle with bit 0 of ``mesh_out_start`` high
+and a ``RETRY`` only with bit 1 high, and holds each in its queue until
+then, raising the matching bit of ``mesh_out_waiting`` while one waits at
+the head of its queue. A start that the slice does not use lapses. A line's
+beat 0 is on the pins two cycles after its start and beat 1 in the next
+cycle, and a ``RETRY`` one cycle after its start. The top gives a line
+start only with an entry of its four-line queue held for it, at most one
+every two cycles, and gives a slice one on its own two cycles after a mesh
+request is on the slice's pins. It gives a ``RETRY`` start only with an
+entry of its four-entry ``RETRY`` queue held for it. Forwarded snoops need
+no start, because the top keeps room for all eight forward slots.
+
 Performance
 -----------
 
@@ -840,6 +862,17 @@ Performance
   (27.2 GB/s at 850 MHz) while credits allow.
 * Each slice sends one line every two cycles on its beat pins while the
   egress starts it in every other cycle, which it does while it has room.
+* Each slice takes one mesh request per cycle while its request queue has
+  room, and its read hits return one line every two cycles on
+  ``mesh_txdat``, in turns with lines from the adapter. Reads that miss
+  leave for the home die at one per cycle in all while they are spread
+  over the slices, and at one every two cycles from a single slice. A
+  slice's ``RETRY`` answers leave at up to one per cycle on ``mesh_txrsp``,
+  in turns with responses from the adapter.
+* At an idle bridge the credit of a single request flit on ``d2d_rx_flit``
+  in cycle *t* is on ``d2d_rx_crd`` in cycle *t* + 4, and that of a mesh
+  request, snoop or response flit that goes on at once is on its
+  ``_lcrdv`` in cycle *t* + 4.
 * A ``SNP_SHARED`` that hits an Owned line, with no other traffic, returns
   its first data beat on ``d2d_tx_flit`` at most 9 cycles after its header
   is on ``d2d_rx_flit``.

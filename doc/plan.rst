@@ -288,7 +288,8 @@ A slice starts an adapter message only in a cycle that the egress permits
 admits no more than it can take and keeps no staging per slice. Requests and
 responses have a permit each, so that a full request queue never holds back
 the answers that must drain. The egress permits one slice and channel a
-cycle, and none in the cycle after a permit. A snoop that has just reached
+cycle, and none in the cycle after a permit except a start that only a
+request without data can take. A snoop that has just reached
 its slice's pins wants a permit for three cycles, so that a hit whose first
 permit went to another slice still starts within two cycles, and a snoop one
 or two cycles old comes before a new one. A slice that finds a snoop behind
@@ -409,10 +410,10 @@ index.
      - 340 + 2
      - headers and data beats for the adapter, each message at a start
    * - ``mesh_out_``
-     - out
-     - 290
+     - out, ``mesh_out_start`` in
+     - 292 + 2
      - snoops, responses and data for the mesh, by ``mesh_out_chan``
-       (0 snoop, 1 response, 2 data)
+       (0 snoop, 1 response, 2 data), each line and ``RETRY`` at a start
    * - ``csr_``
      - in and out
      - 24
@@ -423,7 +424,7 @@ index.
      - 9
      - ``core_clk``, ``core_rst_n``, ``scan_en``, 3 chains
 
-The slice has 1,115 pins in all, every one on its spine-facing edge.
+The slice has 1,119 pins in all, every one on its spine-facing edge.
 
 Mesh interface
 ~~~~~~~~~~~~~~
@@ -549,6 +550,20 @@ of its own, so one slice alone reaches one line every two cycles while the
 egress permits it in every other cycle. The egress admits at most one slice
 line every two cycles in all, 1.5 flits a cycle, so the slices can still
 fill the port and the banks while the port is busy.
+
+On the mesh side a slice takes one request per cycle against its
+``SLICE_REQ_CRD`` credits. A read hit's line waits in the hit queue for a
+start from the mesh sender, which holds an entry of its four-line queue for
+each start and gives one every two cycles, the data channel's rate for
+lines, so one slice returns one line every two cycles; the queue's head
+takes turns with lines from the adapter. A ``RETRY`` waits in the slice for
+a start, which holds an entry of the sender's four-entry ``RETRY`` queue
+until the ``RETRY`` arrives, so a slice's ``RETRY`` answers leave at up to
+one per cycle. A read that misses needs a request start from the egress.
+Between two permits the egress gives a start that only a request without
+data can take, so misses spread over four slices leave at one per cycle;
+one slice's misses leave at one every two cycles, because its request bit
+may be stale for three cycles after its own start.
 
 The ingress holds this rate while the credit loop is shorter than the
 credits of the pool in use. We count the loop from a flit on
@@ -683,8 +698,8 @@ above replaces the slice's width and the spine's.
   are 645 slots on M5 (0.048 um pitch) and 484 on M7 (0.064 um), 1,129 in
   all, which is too tight. M3 (0.036 um) adds 861, for 1,990 slots, so the
   mesh pins use M3, M5 and M7 (47% of the slots).
-* **Partition pins.** A slice has 1,033 pins on its 115 um spine edge. M4
-  and M6 at two tracks give 1,198 + 898 = 2,096 slots (49% used).
+* **Partition pins.** A slice has 1,119 pins on its 115 um spine edge. M4
+  and M6 at two tracks give 1,198 + 898 = 2,096 slots (53% used).
 
 Inside a slice (R0 view, spine to the east) the four data macros stand at
 the west in two facing pairs: ``D0`` in MY, a channel, ``D1`` in R0, then
@@ -722,7 +737,7 @@ Pins and keep-out
      - 17
    * - Partition, spine-facing edge
      - every slice port
-     - 1,033 a slice
+     - 1,119 a slice
 
 The 15 x 15 um keep-out for the package power manager's monitor lies off
 centre in the south band, in the spine's lower third (below 79 um), beside
