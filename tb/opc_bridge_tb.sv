@@ -503,18 +503,33 @@ module opc_bridge_tb;
         scenarios.push_back("miss_then_hit");
         scenarios.push_back("request_then_hit");
       end
-      "transactions":   scenarios.push_back("request_phase");
-      "core_reset":     scenarios.push_back("stale_snoop_answer");
-      "ring_reset":     scenarios.push_back("ring_reset_pass");
+      "transactions": begin
+        scenarios.push_back("request_phase");
+        scenarios.push_back("mesh_request_rate");
+      end
+      "core_reset": begin
+        scenarios.push_back("stale_snoop_answer");
+        scenarios.push_back("both_resets_epoch");
+      end
+      "ring_reset": begin
+        scenarios.push_back("ring_reset_pass");
+        scenarios.push_back("link_drop_mid_message");
+      end
       "back_to_back": begin
         scenarios.push_back("response_drain");
         scenarios.push_back("shared_credit_floor");
+        scenarios.push_back("ingress_credit_loop");
       end
-      "snoop_burst":    scenarios.push_back("snoop_shared_credits");
+      "snoop_burst": begin
+        scenarios.push_back("snoop_shared_credits");
+        scenarios.push_back("ingress_pools");
+      end
       "resources":      scenarios.push_back("forward_slots");
+      "registers":      scenarios.push_back("peer_writeback_completion");
       "tag_ecc": begin
         scenarios.push_back("replay_odd_slot");
         scenarios.push_back("tag_soft_error");
+        scenarios.push_back("double_bit_other_way");
       end
       "writeback_race": begin
         scenarios.push_back("wb_overtake");
