@@ -338,10 +338,26 @@ targets = {
 snoop_line = line_ok(snoop, 0)
 
 # Functions of revision A that the stage may take instead of building them
-# from the counters, and the shorter snoop term that needs the other pins of
-# its group to hold the rest
-helpers = {"both_below_four": (ONES ^ at_least(request, 4)) & (ONES ^ at_least(shared, 4))}
-shorter = {"ok_single[VC_SNP]": [("snp_empty_low", ONES ^ (snoop[0] | snoop[1]))]}
+# from the counters
+helpers = {
+    "request_below_four": ONES ^ at_least(request, 4),
+    "request_nonzero": any_set(request),
+    "request_three": at_least(request, 3),
+    "shared_below_four": ONES ^ at_least(shared, 4),
+    "shared_four": at_least(shared, 4),
+    "shared_below_eight": ONES ^ at_least(shared, 8),
+    "shared_bit5": shared[5],
+}
+
+# Shorter terms for a pin whose other pins in its group already hold the
+# rest: the signal, the literal that the pin must give, and whether that
+# literal is the signal itself or its complement. The snoop signals also
+# hold no line, which the finder leaves to the line select.
+shorter = {
+    "ok_single[VC_REQ]": [("req_single_shared", helpers["shared_below_four"], False)],
+    "ok_single[VC_SNP]": [("snp_empty_low", ONES ^ (snoop[0] | snoop[1]), True),
+                          ("snp_empty_shared", helpers["shared_below_four"], True)],
+}
 
 
 # GROUPS WHERE COUNTER LOGIC ENTERS THE REST
@@ -484,8 +500,8 @@ def implied_by(function, net, positive):
 # MOVES
 # Each term's group takes its revision B function on one pin. The other pins
 # of the group move too unless the new function already implies their
-# literal. Where the other pins of the snoop term already hold the rest of
-# it, a shorter term on the one pin is enough. Requests need no line select:
+# literal. Where the other pins of a group already hold the rest of the
+# term, a shorter term on the one pin is enough. Requests need no line select:
 # in revision B too a request line passes only where a single flit does.
 signals = {"ok_single[VC_REQ]": "req_single", "ok_line[VC_REQ]": "req_line", "ok_single[VC_SNP]": "snp_empty"}
 moves = []
@@ -518,26 +534,26 @@ for label, found in matches.items():
             others = [pin for pin in group if pin != carrier]
             rest = [pin for pin in others
                     if full is None or not implied_by(full, connections[pin], sign[pin])]
-            options.append((1, len(rest), carrier, rest, signals[label]))
+            options.append((1, len(rest), carrier, rest, signals[label], same))
             if full is None:
                 continue
-            for signal, part in shorter.get(label, []):
+            for index, (signal, part, direct) in enumerate(shorter.get(label, [])):
                 held = part
                 for pin in others:
                     held &= literal(connections[pin], sign[pin])
                 if held == full:
-                    options.append((0, 0, carrier, [], signal))
-        rank, count, carrier, rest, signal = min(options)
+                    options.append((0, index, carrier, [], signal, direct))
+        rank, count, carrier, rest, signal, direct = min(options)
         for pin in [carrier] + rest:
-            positive = bool(sign[pin]) == same
+            positive = bool(sign[pin]) == direct
             moves.append((name, pin, connections[pin], signal, "positive" if positive else "negative", label))
         text = " ".join(f"{pin}={connections[pin]}" for pin in group)
         print(f"eco_b_find: {label} ({form}) enters {name} ({instances[name][0]}) at {text}, "
               f"moving {' '.join([carrier] + rest)} to {signal}")
 
 # HELPERS
-# A helper found in either polarity is taken, the true one first. Any net of
-# that function will do.
+# A helper found in either polarity is taken, the true one first. Every net
+# of that function carries exactly it, so the first by name will do.
 found_helpers = {}
 for label, function in helpers.items():
     nets = sorted(net for net in counter_nets if value[net] == function)

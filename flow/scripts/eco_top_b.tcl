@@ -20,7 +20,7 @@ file mkdir $reports
 # counter flops, the pins where the three changed terms enter the rest of the
 # logic, the snoop channel's line select and the helper nets that revision A
 # happens to have. The gates take the counters, whose flops have only QN,
-# that line select and a helper where one was found.
+# that line select and the helpers that were found.
 set symbols [dict create]
 set polarities [dict create]
 set found_moves {}
@@ -49,45 +49,48 @@ close $file
 # input is a counter bit held[CHANNEL][BIT] (its flop's QN, so the inverted
 # bit), a net that the finder named or an earlier row's net. Below, h is
 # held[0] (requests), n is held[1] (snoops) and s is held[3] (shared). Only
-# the rows that the moved pins need are built.
+# the rows that the moved pins need are built, and a row named after a helper
+# gives way to the finder's net.
 set rows {
   eco_b_req_bits2to3       {NAND2 {A held[0][2] B held[0][3]}}
   eco_b_req_bits4to5       {NAND2 {A held[0][4] B held[0][5]}}
-  eco_b_req_high_clear     {NOR2  {A eco_b_req_bits2to3 B eco_b_req_bits4to5}}
-  eco_b_shared_bits2to3    {NAND2 {A held[3][2] B held[3][3]}}
-  eco_b_shared_bits4to5    {NAND2 {A held[3][4] B held[3][5]}}
-  eco_b_shared_four_clear  {NOR2  {A eco_b_shared_bits2to3 B eco_b_shared_bits4to5}}
-  eco_b_both_high          {NAND2 {A eco_b_req_high_clear B eco_b_shared_four_clear}}
-  eco_b_both_below_four    {INV   {A eco_b_both_high}}
-  eco_b_req_bits0to1       {NAND2 {A held[0][0] B held[0][1]}}
-  eco_b_req_bits0to1_clear {INV   {A eco_b_req_bits0to1}}
-  eco_b_req_ok_single      {NAND2 {A both_below_four B eco_b_req_bits0to1_clear}}
+  eco_b_request_below_four {NOR2  {A eco_b_req_bits2to3 B eco_b_req_bits4to5}}
   eco_b_shared_bits3to4    {NAND2 {A held[3][3] B held[3][4]}}
   eco_b_shared_bit5        {INV   {A held[3][5]}}
-  eco_b_shared_high_clear  {NOR2  {A eco_b_shared_bits3to4 B eco_b_shared_bit5}}
-  eco_b_line_high          {NAND2 {A eco_b_req_high_clear B eco_b_shared_high_clear}}
+  eco_b_shared_below_eight {NOR2  {A eco_b_shared_bits3to4 B shared_bit5}}
+  eco_b_shared_four        {NAND2 {A shared_below_eight B held[3][2]}}
+  eco_b_shared_below_four  {INV   {A shared_four}}
+  eco_b_req_bits0to1       {NAND2 {A held[0][0] B held[0][1]}}
+  eco_b_req_low_clear      {INV   {A eco_b_req_bits0to1}}
+  eco_b_request_nonzero    {NAND2 {A request_below_four B eco_b_req_low_clear}}
+  eco_b_req_single_blocked {NOR2  {A request_nonzero B shared_four}}
   eco_b_req_bits_both      {NOR2  {A held[0][0] B held[0][1]}}
-  eco_b_req_line_clear     {NOR2  {A eco_b_line_high B eco_b_req_bits_both}}
+  eco_b_req_bits_not_both  {INV   {A eco_b_req_bits_both}}
+  eco_b_request_three      {NAND2 {A request_below_four B eco_b_req_bits_not_both}}
   eco_b_low_pair           {NOR2  {A held[0][0] B held[3][0]}}
   eco_b_bit1_either        {NAND2 {A held[0][1] B held[3][1]}}
   eco_b_line_low_clear     {NOR2  {A eco_b_bit1_either B eco_b_low_pair}}
-  eco_b_req_ok_line        {AOI22 {A1 eco_b_req_line_clear A2 held[3][2] B1 eco_b_req_line_clear B2 eco_b_line_low_clear}}
+  eco_b_line_shared_short  {AOI22 {A1 shared_below_eight A2 held[3][2] B1 shared_below_eight B2 eco_b_line_low_clear}}
+  eco_b_req_line_blocked   {NOR2  {A request_three B eco_b_line_shared_short}}
   eco_b_snp_bits0to1       {NAND2 {A held[1][0] B held[1][1]}}
   eco_b_snp_empty_low      {NOR2  {A eco_b_snp_bits0to1 B line_select}}
+  eco_b_snp_empty_shared   {NOR2  {A shared_four B line_select}}
   eco_b_snp_bits2to3       {NAND2 {A held[1][2] B held[1][3]}}
   eco_b_snp_bits4to5       {NAND2 {A held[1][4] B held[1][5]}}
   eco_b_snp_low_clear      {NOR2  {A eco_b_snp_bits0to1 B eco_b_snp_bits2to3}}
   eco_b_snp_high_clear     {NOR2  {A eco_b_snp_bits4to5 B line_select}}
   eco_b_snp_busy           {NAND2 {A eco_b_snp_low_clear B eco_b_snp_high_clear}}
-  eco_b_shared_four        {NAND2 {A eco_b_shared_high_clear B held[3][2]}}
-  eco_b_snp_empty          {NOR2  {A eco_b_snp_busy B eco_b_shared_four}}
+  eco_b_snp_empty          {NOR2  {A eco_b_snp_busy B shared_four}}
 }
 
-# A helper that the finder did not find comes from the rows of the same
-# name, and one found inverted goes through an inverter in their place
-foreach name {line_select both_below_four} {
-  switch [dict get $polarities $name] {
-    none { dict set symbols $name eco_b_$name }
+# A helper that the finder did not find comes from the row of the same name,
+# and one found inverted goes through an inverter in its place
+foreach output [dict keys $rows] {
+  set name [string range $output [string length eco_b_] end]
+  if {![dict exists $symbols $name]} { dict set symbols $name $output }
+}
+dict for {name polarity} $polarities {
+  switch $polarity {
     negative {
       set rows [dict merge [list eco_b_$name [list INV [list A [dict get $symbols $name]]]] [dict remove $rows eco_b_$name]]
       dict set symbols $name eco_b_$name
@@ -97,18 +100,32 @@ foreach name {line_select both_below_four} {
 
 # The changed terms: the request channel's single and line checks, and the
 # snoop channel's term for no single credit and no line, whole or on top of
-# the other pins of its group. A pin that wants the complement gets an
-# inverter of its own.
+# the other pins of its group. Each signal names its net and its complement,
+# either of which may be missing. The request terms are built blocked, which
+# is one level shallower than the pass form. A pin that wants a form that has
+# no net gets an inverter of its own.
 set signals {
-  req_single eco_b_req_ok_single req_line eco_b_req_ok_line
-  snp_empty eco_b_snp_empty snp_empty_low eco_b_snp_empty_low
+  req_single        {{} eco_b_req_single_blocked}
+  req_single_shared {shared_four shared_below_four}
+  req_line          {{} eco_b_req_line_blocked}
+  snp_empty         {eco_b_snp_empty {}}
+  snp_empty_low     {eco_b_snp_empty_low {}}
+  snp_empty_shared  {eco_b_snp_empty_shared {}}
 }
 set moves {}
 foreach {inst pin old signal polarity} $found_moves {
-  set new [dict get $signals $signal]
+  lassign [dict get $signals $signal] true complement
   if {$polarity eq "negative"} {
-    dict set rows ${new}_n [list INV [list A $new]]
-    set new ${new}_n
+    lassign [list $complement $true eco_b_${signal}_n] new other name
+  } else {
+    lassign [list $true $complement eco_b_${signal}] new other name
+  }
+  if {$new eq ""} {
+    if {[dict exists $symbols $other]} { set other [dict get $symbols $other] }
+    dict set rows $name [list INV [list A $other]]
+    set new $name
+  } elseif {[dict exists $symbols $new]} {
+    set new [dict get $symbols $new]
   }
   lappend moves $inst $pin $old $new
 }
@@ -144,15 +161,23 @@ foreach {name inst} $drivers {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { set found [[$iterm getInst] getName] }
   }
-  if {$found ne $inst} { error "eco: net $name is driven by '$found', not $inst" }
+  if {[string map {\\ {}} $found] ne $inst} { error "eco: net $name is driven by '$found', not $inst" }
 }
 
 # SPARE CHOICE
-# A spare is free while its output has no net. The gates are placed from the
-# outputs back. A gate that drives revision A logic takes the free spare of
-# its kind nearest to that load, so that the weak spare drives a short wire.
-# Every other gate takes the one nearest to the cells that it connects.
-set kinds {INV INVx1_ASAP7_75t_R NAND2 NAND2xp5_ASAP7_75t_R NOR2 NOR2xp33_ASAP7_75t_R AOI22 AOI22xp33_ASAP7_75t_R}
+# A spare is free while its output has no net. The line select arrives late
+# from the mesh snoop queue, so the gates on its path are placed from the
+# outputs back: one that drives revision A logic takes the free spare of its
+# kind nearest to that load, and every other the one nearest to the cells
+# that it connects. The other gates take only the counters and revision A's
+# counter logic, which settle early, and stand beside those cells. A weak
+# spare is slow on a long wire, so where such a gate must reach revision A
+# logic or the line select's path more than 15 um away, a buffer spare beside
+# it drives that wire.
+set kinds {
+  INV INVx1_ASAP7_75t_R NAND2 NAND2xp5_ASAP7_75t_R NOR2 NOR2xp33_ASAP7_75t_R
+  AOI22 AOI22xp33_ASAP7_75t_R BUF BUFx2_ASAP7_75t_R
+}
 set free {}
 foreach inst [$block getInsts] {
   if {![string match spare_* [$inst getName]]} continue
@@ -186,26 +211,15 @@ proc centre {insts} {
   list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
 }
 
-set outputs [dict keys $gates]
-set chosen [dict create]
-foreach output [lreverse $outputs] {
-  lassign [dict get $gates $output] kind pins
-  set neighbours {}
-  foreach {inst pin old new} $moves {
-    if {$new eq $output} { lappend neighbours [$block findInst $inst] }
-  }
-  if {[llength $neighbours] == 0} {
-    dict for {later spare} $chosen {
-      if {$output in [lindex [dict get $gates $later] 1]} { lappend neighbours $spare }
-    }
-    foreach {pin source} $pins {
-      if {$source in $outputs} continue
-      foreach iterm [[input_net $source] getITerms] {
-        if {[$iterm isOutputSignal]} { lappend neighbours [$iterm getInst] }
-      }
-    }
-  }
-  lassign [centre $neighbours] x y
+proc distance {first second} {
+  lassign [$first getLocation] x0 y0
+  lassign [$second getLocation] x1 y1
+  expr {abs($x1 - $x0) + abs($y1 - $y0)}
+}
+
+proc take_spare {kind insts output} {
+  global free kinds
+  lassign [centre $insts] x y
   set best ""
   foreach inst $free {
     if {[[$inst getMaster] getName] ne [dict get $kinds $kind]} continue
@@ -218,8 +232,125 @@ foreach output [lreverse $outputs] {
   }
   if {$best eq ""} { error "eco: no free spare $kind left for $output" }
   set free [lsearch -all -inline -not -exact $free $best]
-  dict set chosen $output $best
+  return $best
 }
+
+proc drivers {source} {
+  set insts {}
+  foreach iterm [[input_net $source] getITerms] {
+    if {[$iterm isOutputSignal]} { lappend insts [$iterm getInst] }
+  }
+  return $insts
+}
+
+set outputs [dict keys $gates]
+set late [list [dict get $symbols line_select]]
+foreach output $outputs {
+  foreach {pin source} [lindex [dict get $gates $output] 1] {
+    if {$source in $late} { lappend late $output }
+  }
+}
+
+set chosen [dict create]
+foreach output [lreverse $outputs] {
+  if {$output ni $late} continue
+  lassign [dict get $gates $output] kind pins
+  set neighbours {}
+  foreach {inst pin old new} $moves {
+    if {$new eq $output} { lappend neighbours [$block findInst $inst] }
+  }
+  if {[llength $neighbours] == 0} {
+    dict for {later spare} $chosen {
+      if {$output in [lindex [dict get $gates $later] 1]} { lappend neighbours $spare }
+    }
+    foreach {pin source} $pins {
+      if {$source ni $outputs} { lappend neighbours {*}[drivers $source] }
+    }
+  }
+  dict set chosen $output [take_spare $kind $neighbours $output]
+}
+
+# Early gates, from the last level back. One that drives revision A logic or
+# the line select's path takes the free spare nearest to the cells that feed
+# the early gates, so that the last levels share the nearest clusters, and
+# every other the one nearest to the cells that it connects.
+set early {}
+set feeders {}
+set level [dict create]
+foreach output $outputs {
+  if {$output in $late} continue
+  lappend early $output
+  set depth 0
+  foreach {pin source} [lindex [dict get $gates $output] 1] {
+    if {[dict exists $level $source]} {
+      set depth [expr {max($depth, [dict get $level $source])}]
+    } else {
+      lappend feeders {*}[drivers $source]
+    }
+  }
+  dict set level $output [expr {$depth + 1}]
+}
+foreach output [lsort -command {apply {{first second} {
+  expr {[dict get $::level $second] - [dict get $::level $first]}
+}}} $early] {
+  lassign [dict get $gates $output] kind pins
+  set neighbours {}
+  dict for {later row} $gates {
+    if {$output in [lindex $row 1] && $later ni $late} { lappend neighbours [dict get $chosen $later] }
+  }
+  if {[llength $neighbours] == 0} {
+    set neighbours $feeders
+  } else {
+    foreach {pin source} $pins {
+      if {$source ni $outputs} { lappend neighbours {*}[drivers $source] }
+    }
+  }
+  dict set chosen $output [take_spare $kind $neighbours $output]
+}
+
+# Buffers on the long wires, the last levels first, each listed right after
+# its driver
+set reach [ord::microns_to_dbu 15]
+set buffers [dict create]
+set added 0
+foreach output [lreverse [dict keys $gates]] {
+  if {$output in $late} continue
+  set driver [dict get $chosen $output]
+  set far {}
+  dict for {later row} $gates {
+    if {$later ni $late || $output ni [lindex $row 1]} continue
+    if {[distance $driver [dict get $chosen $later]] > $reach} { lappend far $later }
+  }
+  set far_pins {}
+  foreach {inst pin old new} $moves {
+    if {$new eq $output && [distance $driver [$block findInst $inst]] > $reach} { lappend far_pins $inst/$pin }
+  }
+  if {[llength $far] == 0 && [llength $far_pins] == 0} continue
+  if {[dict size $gates] + $added >= 30} {
+    puts "eco: $output drives a long wire without a buffer, which would take the change past 30 gates"
+    continue
+  }
+  incr added
+  set buffer ${output}_far
+  puts "eco: $buffer drives [join [concat $far $far_pins] {, }]"
+  dict set buffers $output $buffer
+  dict set chosen $buffer [take_spare BUF [list $driver] $buffer]
+  foreach later $far {
+    lassign [dict get $gates $later] kind pins
+    set pins [lmap item $pins { expr {$item eq $output ? $buffer : $item} }]
+    dict set gates $later [list $kind $pins]
+  }
+  set moves [concat {*}[lmap {inst pin old new} $moves {
+    list $inst $pin $old [expr {"$inst/$pin" in $far_pins ? $buffer : $new}]
+  }]]
+}
+set buffered [dict create]
+dict for {output row} $gates {
+  dict set buffered $output $row
+  if {[dict exists $buffers $output]} { dict set buffered [dict get $buffers $output] [list BUF [list A $output]] }
+}
+set gates $buffered
+if {[dict size $gates] > 30} { error "eco: [dict size $gates] spare gates, more than the 30 that a change may take" }
 
 # REWIRING
 # Spares and their tie nets are dont_touch, which holds for the rewiring
@@ -259,6 +390,7 @@ foreach {name pin old new} $moves {
   $iterm disconnect
   $iterm connect [$block findNet $new]
   dict set touched $old [$block findNet $old]
+  dict set touched $new [$block findNet $new]
   puts "eco: $name/$pin moves from $old to $new"
 }
 puts "eco: [dict size $chosen] spare gates used, [dict size $touched] nets touched"
