@@ -68,13 +68,51 @@ an AO331), against the RTL of revision A. It looks for:
 * the snoop line select, the one other input in a product with the snoop
   channel's line term. No further input may join that product, in the same
   cell or, through inverters and buffers, in the next one,
-* a net of ``held[0] < 4`` and ``held[3] < 4`` in either polarity, which
-  the request single check takes if revision A has one.
+* helper nets, which the gates may take in place of building the same
+  function from the counters. Each is exact, in either polarity, and the
+  first net by name is taken where several carry it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Helper
+     - Function
+   * - ``request_below_four``
+     - ``held[0] < 4``
+   * - ``request_nonzero``
+     - ``held[0] != 0``
+   * - ``request_three``
+     - ``held[0] >= 3``
+   * - ``shared_below_four``, ``shared_four``
+     - ``held[3] < 4``, ``held[3] >= 4``
+   * - ``shared_below_eight``
+     - ``held[3] < 8``
+   * - ``shared_bit5``
+     - ``held[3][5]``
 
 Each term moves to its revision B function on one pin of its group. Another
 pin of the group moves too, unless the new function implies its literal.
+Where the other pins of the group already hold the rest of the term, the
+pin takes a shorter term instead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Shorter term on the one pin
+     - Other pins must hold
+   * - Request single check, blocked
+     - ``held[3] < 4`` (``req_single_shared``)
+     - ``held[0] == 0``
+   * - Snoop term
+     - ``held[1][1:0]`` clear and no line (``snp_empty_low``)
+     - ``held[1][5:2]`` clear and ``held[3] < 4``
+   * - Snoop term
+     - ``held[3] < 4`` and no line (``snp_empty_shared``)
+     - ``held[1] == 0``
+
 The finder writes the flops, the pins with the function and polarity that
-each needs, the line select and the helper net, each with its driver, to
+each needs, the line select and the helpers, each with its driver, to
 ``build/opc_bridge_b/eco_b_nets.txt``. It writes a FAIL line for each
 function that it does not find or finds in overlapping groups of one cell,
 and for a line select found twice or joined by another input, and then
@@ -87,56 +125,76 @@ select. In revision B the implication no longer holds for snoops
 so the new snoop term also needs the line select. For requests the
 implication still holds, and both request terms are simply replaced.
 
-On ``bridge-route-19`` the finder gives the following (run
-``bridge-eco-b-2``).
+On revision A laid out from the RTL of commit f4fb3be (35,366 cells
+synthesized) the finder gives the following (run ``bridge-eco-b-3``).
 
 .. list-table::
    :header-rows: 1
 
    * - Function
      - Where it enters
-     - Pin moved
-   * - ``ok_single[VC_REQ]``
-     - ``_21181_`` (OR3 ``_40061_``) at OA211 ``_40063_/B``
-     - ``_40063_/B``
-   * - ``ok_line[VC_REQ]``
-     - ``_21206_`` (AO221 ``_40086_``) at OR2 ``_40087_/B``
-     - ``_40087_/B``
+     - Pin moved, and what it takes
+   * - Complement of ``ok_single[VC_REQ]``
+     - AO221 ``_40351_``, B1 ``_22724_`` (``held[0] == 0``), B2 ``_22639_``
+       (``held[3] == 0``)
+     - ``_40351_/B2``, ``held[3] < 4``
+   * - Complement of ``ok_line[VC_REQ]``
+     - ``_22694_`` (OA211 ``_40320_``) at AO221 ``_40352_/B1``
+     - ``_40352_/B1``, the whole term
    * - Complement of ``ok_single[VC_SNP]``
-     - AO331 ``_40029_``, B1 ``_21147_`` (``held[1][1:0]`` and
-       ``held[3][1:0]`` clear), B2 ``_20974_`` (``held[3] < 4``), B3
-       ``_21148_`` (``held[1][5:2]`` clear)
-     - ``_40029_/B1``
+     - AO221 ``_40267_``, B1 ``_22639_`` (``held[3] == 0``), B2 ``_22640_``
+       (``held[1] == 0``)
+     - ``_40267_/B1``, ``held[3] < 4`` and no line
    * - Snoop line select
-     - ``_21168_`` (AO32 ``_40048_``), beside the line term at AND4
-       ``_40051_``
-     -
-   * - ``held[0] < 4`` and ``held[3] < 4``
-     - ``_21175_`` (AND5 ``_40055_``)
+     - ``_22637_`` (AO32 ``_40263_``), beside the line term at AO21
+       ``_40268_``
      -
 
-Since B2 and B3 of ``_40029_`` already hold ``held[3] < 4`` and
-``held[1][5:2]`` clear, B1 needs only ``held[1][1:0]`` clear and no line.
+Of the helpers it finds ``held[0] < 4`` (``_22692_``), ``held[0] == 0``
+(``_22724_``), ``held[3] < 4`` (``_22581_``) and the flop's own QN for
+``held[3][5]``. Revision A has no net for ``held[0] >= 3`` or
+``held[3] < 8``.
 
 The patch
 ~~~~~~~~~
 
 The gate list of ``flow/scripts/eco_top_b.tcl`` takes only the counters'
-QN, the line select and the helper net. The stage builds the rows that the
-moved pins need and adds an inverter where a pin wants the complement or
-where the finder found the line select or the helper inverted. Where
-revision A has no helper net, rows of the list build it from the counters.
-The request terms are always built whole. The snoop term is the short row
-``eco_b_snp_empty_low`` where the finder found the rest of the term on the
-other pins of its group, and the whole term ``eco_b_snp_empty`` otherwise.
-The stage stops if more than 30 gates are needed. The request single check
-takes the helper because from the counters alone it needs five spare
-levels, which miss setup at SS.
+QN, the line select and the helpers. Rows named after a helper give way to
+the finder's net, or to an inverter on it where the finder found the
+complement, and build the function from the counters where revision A has
+none. The stage builds the rows that the moved pins need and adds an
+inverter where a pin wants a form that has no row. The request terms are
+built blocked (no credit), which is one spare level shallower than the
+pass form:
 
-In ``bridge-eco-b-2`` the change takes 18 spare gates, against the limit of
-30. The table names each output net, the spare that the stage chose and the
-function, with ``h`` for ``held[0]``, ``s`` for ``held[3]`` and ``n`` for
-``held[1]``.
+* request single check blocked: ``held[0] == 0`` and ``held[3] < 4``, a
+  NOR2 of ``held[0] != 0`` and ``held[3] >= 4``,
+* request line check blocked: ``held[0] < 3``, ``held[3] < 8``, and not
+  ``held[3][2]`` together with any of ``held[0][1]``, ``held[3][1]`` or
+  both ``held[0][0]`` and ``held[3][0]``. It is a NOR2 of
+  ``held[0] >= 3`` and an AOI22 of ``held[3] < 8`` with ``held[3][2]``
+  clear or those low bits clear,
+* snoop term: as the table above, whole or shorter.
+
+From the counters alone, with no helper, the three whole terms and their
+shared parts take 26 gates, and 29 where all three pins want the pass
+form. ``held[3] < 4`` and ``held[0] < 4`` are part of
+revision A's own terms and have been found in every synthesis that we
+tried.
+
+Placement follows the timing of the inputs. The counters settle early in
+the cycle, and the line select comes late from the mesh snoop queue. The
+gates on the line select's path sit next to their load. The other gates
+stand beside the counters, the last levels nearest, because a spare is too
+weak to drive the 50 um from the counters to the egress logic. Where one of
+them must reach revision A logic or the line select's path more than 15 um
+away, a buffer spare next to it drives that wire. Buffers count against the
+30 gates, and the stage leaves one out rather than pass 30.
+
+In ``bridge-eco-b-3`` the change takes 15 spare gates, against the limit of
+30: 13 logic gates and two buffers. The table names each output net, the
+spare that the stage chose and the function, with ``h`` for ``held[0]``
+and ``s`` for ``held[3]``.
 
 .. list-table::
    :header-rows: 1
@@ -144,67 +202,57 @@ function, with ``h`` for ``held[0]``, ``s`` for ``held[3]`` and ``n`` for
    * - Net
      - Spare
      - Function
-   * - ``eco_b_req_bits2to3``
-     - ``spare_102_nand2xp5_0``
-     - ``h[2]`` or ``h[3]``
-   * - ``eco_b_req_bits4to5``
-     - ``spare_95_nand2xp5_1``
-     - ``h[4]`` or ``h[5]``
-   * - ``eco_b_req_high_clear``
-     - ``spare_46_nor2xp33_0``
-     - ``h[5:2]`` clear
-   * - ``eco_b_req_bits0to1``
-     - ``spare_95_nand2xp5_0``
-     - ``h[1]`` or ``h[0]``
-   * - ``eco_b_req_bits0to1_clear``
-     - ``spare_98_invx1_0``
-     - ``h[1:0]`` clear
-   * - ``eco_b_req_ok_single``
-     - ``spare_98_nand2xp5_0``
-     - ``ok_single[VC_REQ]`` of revision B, from the helper, to
-       ``_40063_/B``
-   * - ``eco_b_shared_bits3to4``
-     - ``spare_96_nand2xp5_1``
-     - ``s[3]`` or ``s[4]``
    * - ``eco_b_shared_bit5``
-     - ``spare_45_invx1_1``
-     - ``s[5]``
-   * - ``eco_b_shared_high_clear``
-     - ``spare_98_nor2xp33_1``
-     - ``s[5:3]`` clear
-   * - ``eco_b_line_high``
-     - ``spare_98_nand2xp5_1``
-     - ``h >= 4`` or ``s >= 8``
+     - ``spare_105_invx1_0``
+     - ``s[5]``, from the flop's QN
+   * - ``eco_b_shared_bits3to4``
+     - ``spare_105_nand2xp5_0``
+     - ``s[3]`` or ``s[4]``
+   * - ``eco_b_shared_below_eight``
+     - ``spare_105_nor2xp33_0``
+     - ``s < 8``
+   * - ``eco_b_shared_four``
+     - ``spare_104_invx1_0``
+     - ``s >= 4``, from ``_22581_``
+   * - ``eco_b_shared_four_far``
+     - ``spare_104_bufx2_0``
+     - buffer to the snoop gate
    * - ``eco_b_req_bits_both``
-     - ``spare_95_nor2xp33_0``
+     - ``spare_108_nor2xp33_1``
      - ``h[1]`` and ``h[0]``
-   * - ``eco_b_req_line_clear``
-     - ``spare_98_nor2xp33_0``
-     - ``h < 3`` and ``s < 8``
+   * - ``eco_b_req_bits_not_both``
+     - ``spare_105_invx1_1``
+     - not both ``h[1]`` and ``h[0]``
+   * - ``eco_b_request_three``
+     - ``spare_105_nand2xp5_1``
+     - ``h >= 3``, from ``_22692_``
    * - ``eco_b_low_pair``
-     - ``spare_96_nor2xp33_1``
+     - ``spare_37_nor2xp33_0``
      - ``h[0]`` and ``s[0]``
    * - ``eco_b_bit1_either``
-     - ``spare_45_nand2xp5_0``
+     - ``spare_37_nand2xp5_0``
      - ``h[1]`` or ``s[1]``
    * - ``eco_b_line_low_clear``
-     - ``spare_45_nor2xp33_0``
+     - ``spare_110_nor2xp33_0``
      - ``h[1]`` and ``s[1]`` clear, and not both ``h[0]`` and ``s[0]``
-   * - ``eco_b_req_ok_line``
-     - ``spare_45_aoi22xp33_0``
-     - ``ok_line[VC_REQ]`` of revision B, to ``_40087_/B``
-   * - ``eco_b_snp_bits0to1``
-     - ``spare_45_nand2xp5_1``
-     - ``n[1]`` or ``n[0]``
-   * - ``eco_b_snp_empty_low``
-     - ``spare_45_nor2xp33_1``
-     - ``n[1:0]`` clear and no line, to ``_40029_/B1``
+   * - ``eco_b_line_shared_short``
+     - ``spare_105_aoi22xp33_0``
+     - ``s >= 8``, or ``s[2]`` and not ``eco_b_line_low_clear``
+   * - ``eco_b_req_line_blocked``
+     - ``spare_105_nor2xp33_1``
+     - complement of ``ok_line[VC_REQ]`` of revision B
+   * - ``eco_b_req_line_blocked_far``
+     - ``spare_105_bufx2_0``
+     - buffer to ``_40352_/B1``
+   * - ``eco_b_snp_empty_shared``
+     - ``spare_142_nor2xp33_0``
+     - ``s < 4`` and no line, to ``_40267_/B1``
 
-By kind: 8 NAND2, 7 NOR2, 2 inverters and 1 AOI22, from clusters 45 (6),
-98 (5), 95 (3), 96 (2), 46 (1) and 102 (1) beside the credit counters. No
-spare flop is needed. The replaced nets ``_21181_``, ``_21206_`` and
-``_21147_`` keep their drivers and lose their only load, so their gates
-stay in place without function.
+``_40351_/B2`` takes revision A's ``_22581_`` directly. By kind: 5 NOR2, 3
+NAND2, 4 inverters, 2 buffers and 1 AOI22, from clusters 105 (7), 104 (2),
+37 (2), 108, 110 and 142 (one each). No spare flop is needed. The replaced
+nets ``_22694_`` and ``_22639_`` keep their drivers and lose their only
+loads, so ``_40320_`` and ``_40265_`` stay in place without function.
 
 The stage
 ~~~~~~~~~
@@ -218,25 +266,27 @@ the finder's list, ``6_final.odb``, ``final.def``, ``final.v``,
 #. Read the finder's list, check that each net that it names is still
    driven by the cell that drove it in the netlist that the finder read,
    and stop otherwise.
-#. Take the rows of the gate list that the moved pins need, as above.
-#. Choose the spares, from the outputs back. A gate that drives revision A
-   logic takes the free spare of its kind nearest to that load, and every
-   other gate the one nearest to the cells that it connects.
+#. Take the rows of the gate list that the moved pins need, as above, and
+   stop if they are more than 30.
+#. Choose the spares. The gates on the line select's path go from the
+   outputs back: one that drives revision A logic takes the free spare of
+   its kind nearest to that load, and every other the one nearest to the
+   cells that it connects. The other gates go from the last level back:
+   one that drives revision A logic or the line select's path takes the
+   free spare nearest to the revision A cells that feed them, and every
+   other the one nearest to the cells that it connects.
+#. Add the buffers on the long wires, each the free buffer spare nearest
+   to its driver, and stop if the change then takes more than 30 gates.
 #. Rewire: each spare input leaves its cluster's tie net for its new net,
-   each spare output gets a net, and the three load pins move.
-#. Destroy the wires of every touched net (43 in ``bridge-eco-b-2``: the 18
-   new nets, their input nets, the tie nets and the three replaced nets),
-   update the global
-   routes incrementally and route in detail, with vias kept inside the M1
-   pins where the router can.
+   each spare output gets a net, and the load pins move.
+#. Destroy the wires of every touched net (34 in ``bridge-eco-b-3``: the 15
+   new nets, their input nets, the tie nets, the replaced nets and
+   ``_22581_``, which gains a load), update the global routes
+   incrementally and route in detail, with vias kept inside the M1 pins
+   where the router can.
 #. Finish as the flow's own final stage does: antenna check, fill,
    ``global_connect``, the router's check, extraction and the stage
    reports at SS and FF.
-
-The first choice of spares took the nearest spare to the middle of all
-connected cells. The snoop gate then stood 11 um from its load, and setup
-missed by 20 ps at SS on the path from the mesh snoop queue through it.
-Choosing by load fixed that.
 
 ``ECO_B_BASE`` names the revision A files that the stage reads, so that a
 change to revision A redoes revision B. Set empty, the stage takes
@@ -306,18 +356,25 @@ Results
      - Revision A
      - Revision B
    * - Setup, SS (ps)
-     - +55.1, from ``u_slice3`` to ``scan_out[9]``
-     - +25.7, from ``u_mesh_rx.u_snp_fifo.read_ptr[0]`` through
-       ``eco_b_snp_empty_low`` to ``u_egress.u_credits.held[2][5]``
-   * - The same path in revision A (ps)
-     - +104.6
+     - +63.1
+     - +25.7, from ``u_egress.u_credits.held[0][0]`` through
+       ``eco_b_req_line_blocked_far`` and ``_40352_/B1`` to
+       ``u_egress.g_bank[0].u_bank.u_macro/wd_in[253]``
+   * - Worst path through ``_40351_/B2``, SS (ps)
+     - +219.6
+     - +223.9
+   * - Worst path through ``_40352_/B1``, SS (ps)
+     - +164.2
      - +25.7
+   * - Worst path through ``_40267_/B1``, SS (ps)
+     - +179.2
+     - +27.5
    * - Setup, FF (ps)
-     - +314.5
-     - +314.5
+     - +337.9
+     - +337.9
    * - Hold, SS / FF (ps)
-     - +24.4 / +9.7
-     - +24.4 / +9.7
+     - +25.7 / +9.6
+     - +25.7 / +9.6
    * - Router violations
      - 0
      - 0
@@ -329,21 +386,19 @@ Results
      - none of 22
    * - Instances with another master or place
      -
-     - none of 688,756
+     - none of 675,202
 
-These are the figures of ``bridge-eco-b-2``. The layer comparison finds 3
-to 328 shapes changed on each of V1 and M2 to M7 (218 on M2, 123 on V1).
-The finder takes 16 s, the stage 14 s, the GDS 69 s, the proof 13 s and
-the layer comparison 240 s, on 4 threads.
+These are the figures of ``bridge-eco-b-3``. Hold through each moved pin
+is at least +118 ps at SS. The layer comparison finds 16 to 283 shapes
+changed on each of V1 to V6 and M2 to M7 (179 on M2, 115 on V1). The
+finder takes 17 s, the stage 18 s, the GDS 74 s, the proof 14 s and the
+layer comparison 299 s, on 4 threads.
 
-The slack comes from the flow's own extraction and timing. The change takes
-79 ps from the snoop path above, 10 ps from the worst path through
-``_40063_/B`` (+125.5 ps) and 138 ps from the worst path through
-``_40087_/B`` (+28.5 ps), because the spares are the kit's weakest gates.
-Sign-off, with its 5% OCV, gave +40.0 ps of setup at SS and +9.5 ps of
-hold at FF on the 15 gates of ``bridge-eco-b-1`` (``make-signoff-3``), and
-has not been run on ``bridge-eco-b-2``. The run record ``bridge-eco-b-2``
-has the figures.
+The slack comes from the flow's own extraction and timing. The request
+line check is four spare levels and a buffer deep, and takes 139 ps from
+the worst path through its pin. Sign-off has not been run on this layout.
+The run record ``bridge-eco-b-3`` has the figures and the other
+syntheses that the method was tried on.
 
 Change a of the slice
 ---------------------
@@ -658,18 +713,25 @@ Open points
   changed pin on the via that revision A has there.
 * The finder takes the snoop line select as the one input beside the line
   term in a product. A synthesis that splits the line condition over
-  several cells (one with RVT and LVT cells alone does) makes the finder
-  fail, and the change must then be placed by hand. A request term that
+  several cells makes the finder fail, and the change must then be placed
+  by hand. A request term that
   synthesis simplified is taken where it agrees with revision A's function
   where it decides, and only the proof shows that the rest of the logic
   uses it that way.
 * Revision B's sign-off results come from the 15-gate layout of
-  ``bridge-eco-b-1``. The 18-gate layout of ``bridge-eco-b-2`` has passed
-  the stage's timing, the proof and the checks against revision A, but not
-  the sign-off command, flat timing, scan shift or the four-state reset.
-* The rewiring leaves three gates of revision A without loads
-  (``_40061_``, ``_40086_``, ``_40027_``). They are harmless, and a
-  later metal change could reuse them as spares.
+  ``bridge-eco-b-1`` on ``bridge-route-19``. The layout of
+  ``bridge-eco-b-3`` has passed the stage's timing, the proof and the
+  checks against revision A, but not the sign-off command, flat timing,
+  scan shift or the four-state reset.
+* A synthesis with none of the helpers and the pass form on all three pins
+  needs 29 logic gates, which leaves room for one buffer. The stage then
+  leaves the other long wires without a buffer, and only its timing report
+  shows whether that holds. The spare choice follows the levels of the
+  gate list, not the timing of each path, and the request line check is
+  the tightest path of the change.
+* The rewiring leaves two gates of revision A without loads (``_40320_``
+  and ``_40265_``). They are harmless, and a later metal change could
+  reuse them as spares.
 * Change a does not fit in a metal change, so the top's revision B is
   built on revision A's slice. Its patch stays in ``eco/`` for a later
   revision. The bench checks it with ``OPC_CHANGE_A``, and only on the

@@ -22,11 +22,12 @@ two macros that stand only inside the slice (`signoff/pending`). Every own
 check passes on the same build, and each rejects its bad case.
 
 Revision B carries change b of the top, built as a metal-only change of
-the routed revision A with 18 spare gates and proved equal to its RTL
-(bridge-eco-b-2). A finder places the change by logic function, so a new
-synthesis of revision A needs no hand work. Its own sign-off, run on the
-earlier 15-gate version (bridge-eco-b-1), ends SIGNOFF OPEN with 27 checks
-passed (make-signoff-3).
+the routed revision A with 15 spare gates and proved equal to its RTL
+(bridge-eco-b-3, on revision A laid out from the RTL of commit f4fb3be).
+A finder places the change by logic function, so a new synthesis of
+revision A needs no hand work. Its own sign-off, run on the earlier
+version on bridge-route-19 (bridge-eco-b-1), ends SIGNOFF OPEN with 27
+checks passed (make-signoff-3).
 Besides power and IR drop, as in revision A, its frozen table is open on
 M1 alone. The command counts the M1 pads of the router's new V1 vias on
 M1 pins as 36 changes, while no cell is added, moved or resized and the
@@ -75,8 +76,8 @@ below from make-signoff-3.
 | Router violations | 0 | slice 0, top 0 | slice-route-13, bridge-route-19 |
 | Mutants caught, all / control | >= 85% / 70% | top 27 of 30 / 20 of 20; slice 26 of 30 / 18 of 20; each by the twelve sign-off runs alone, which count at a release | make-signoff-3 |
 | Coverage, lines and branches | >= 90% | top 99.6% / 99.0%, slice 99.7% / 99.6% | make-signoff-3 |
-| Revision B, gates per change | <= 30 | top 18 spare gates in the metal change (bridge-eco-b-2); slice at least 59 spare cells in its smallest version, so change a is not built (fails) | revision B notes, bridge-eco-b-2, slice-eco-a-1 |
-| Revision B, top, setup / hold slack | >= 0 | +25.7 ps SS / +9.7 ps FF (stage report); sign-off gave +40.0 ps / +9.5 ps on the 15-gate version and is not rerun | bridge-eco-b-2, make-signoff-3 |
+| Revision B, gates per change | <= 30 | top 15 spare gates in the metal change (bridge-eco-b-3); slice at least 59 spare cells in its smallest version, so change a is not built (fails) | revision B notes, bridge-eco-b-3, slice-eco-a-1 |
+| Revision B, top, setup / hold slack | >= 0 | +25.7 ps SS / +9.6 ps FF (stage report); sign-off gave +40.0 ps / +9.5 ps on bridge-eco-b-1 and is not rerun | bridge-eco-b-3, make-signoff-3 |
 | Revision B, layers and cells against revision A | base layers, V0 and M1 unchanged; no cell added, moved or resized | 0 of 22 base layers differ in the GDS; no cell changed; the command counts 36 V1 via pads on M1 pins as M1 changes (open, listed as a fault of the command) | make-signoff-3, bridge-b-frozen-2 |
 
 ## RTL freeze and outline
