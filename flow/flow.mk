@@ -302,7 +302,7 @@ $(ECO_B_NETS): $(call flow_sum,scripts/eco_b_find.py) $(if $(ECO_B_BASE),$(call 
 
 $(ECO_B)/6_final.odb: $(call flow_sum,flow/scripts/eco_top_b.tcl $(ECO_B_NETS) $(call flow_common,opc_bridge) $(ECO_B_BASE))
 	$(call flow_run,opc_bridge_b,eco_top_b,$(ECO_B_ENV),6_final)
-	@grep -E "^eco: [0-9]+ spare gates|^router violations|^(setup|hold) " $(ECO_B)/logs/6_final.log
+	@grep -E "^eco: [0-9]+ spare gates|^eco: .* setup .* hold |^router violations|^(setup|hold) " $(ECO_B)/logs/6_final.log
 
 $(ECO_B)/spare_map.csv: $(call flow_sum,$(ECO_B)/6_final.odb flow/scripts/spare_map.tcl)
 	$(call flow_run,opc_bridge_b,spare_map,LEVEL=opc_bridge,spare_map)

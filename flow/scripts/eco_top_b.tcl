@@ -434,3 +434,16 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$faults
 write_spef $results/final.spef
 read_spef $results/final.spef
 report_stage 6_final
+
+# Worst paths through each moved pin
+set file [open $reports/eco_pins.rpt w]
+foreach {inst pin old new} $moves {
+  set slacks {}
+  foreach side {max min} {
+    with_output_to_variable text [list report_checks -path_delay $side -through [get_pins $inst/$pin] -format end -digits 1]
+    puts $file "$inst/$pin $side\n$text"
+    lappend slacks [expr {[regexp {(-?[0-9.]+) \((MET|VIOLATED)\)} $text -> slack] ? $slack : "none"}]
+  }
+  puts "eco: $inst/$pin on $new, setup [lindex $slacks 0] ps, hold [lindex $slacks 1] ps"
+}
+close $file
