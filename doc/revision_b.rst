@@ -286,7 +286,7 @@ the finder's list, ``6_final.odb``, ``final.def``, ``final.v``,
    where the router can.
 #. Finish as the flow's own final stage does: antenna check, fill,
    ``global_connect``, the router's check, extraction and the stage
-   reports at SS and FF.
+   reports at SS and FF, and add the worst paths through each moved pin.
 
 ``ECO_B_BASE`` names the revision A files that the stage reads, so that a
 change to revision A redoes revision B. Set empty, the stage takes
@@ -389,7 +389,8 @@ Results
      - none of 675,202
 
 These are the figures of ``bridge-eco-b-3``. Hold through each moved pin
-is at least +118 ps at SS. The layer comparison finds 16 to 283 shapes
+is at least +118 ps. The stage writes the worst setup and hold path through
+each moved pin to ``reports/eco_pins.rpt`` and their slack to its log. The layer comparison finds 16 to 283 shapes
 changed on each of V1 to V6 and M2 to M7 (179 on M2, 115 on V1). The
 finder takes 17 s, the stage 18 s, the GDS 74 s, the proof 14 s and the
 layer comparison 299 s, on 4 threads.
