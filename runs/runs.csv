@@ -67,3 +67,4 @@ make-signoff-3,signoff,0.067,,0.010,,0,10275,new machine empty build folder comm
 make-signoff-4,signoff,0.067,,0.010,,0,10275,GDS without time stamps: slice SIGNOFF PASS 27 passed; top OPEN 27 passed (power and ir); revision B top OPEN 28 passed with the record check (frozen M1 tool row, power, ir); figures equal to make-signoff-3; own checks of both revisions pass and reject their bad cases
 bridge-power-1,signoff,0.067,,0.010,,,,top --only timing power ir on the make-signoff-4 layout with the new locked limits: power 38.57 mW; drop 0.99% VDD 1.00% VSS; shift constraints with scan_en free reworked after constrained failed on false paths between clocks
 bridge-eco-b-2,6_final,0.026,0.000,0.010,not reported,0,10275,revision B of the top from the finder's list on bridge-route-19: 18 spare gates; proved equal to the patched RTL; base layers unchanged; first try from the counters alone -86.7 ps; sign-off not run
+bridge-eco-b-3,6_final,0.026,0.000,0.010,not reported,0,,revision B of the top on revision A laid out from the RTL of f4fb3be: 15 spare gates (13 and 2 buffers) against 31 before; proved equal to the patched RTL; base layers unchanged; five other syntheses proved offline with 17 to 21 gates; sign-off not run
