@@ -530,6 +530,7 @@ module opc_bridge_tb;
         scenarios.push_back("replay_odd_slot");
         scenarios.push_back("tag_soft_error");
         scenarios.push_back("double_bit_other_way");
+        scenarios.push_back("single_bit_beside_double");
       end
       "writeback_race": begin
         scenarios.push_back("wb_overtake");
@@ -584,6 +585,7 @@ module opc_bridge_tb;
       "link_drop_mid_message": run_link_drop_mid_message();
       "both_resets_epoch":    run_both_resets_epoch();
       "double_bit_other_way": run_double_bit_other_way();
+      "single_bit_beside_double": run_single_bit_beside_double();
       "mesh_request_rate":    run_mesh_request_rate();
       "ingress_pools":        run_ingress_pools();
       "ingress_credit_loop":  run_ingress_credit_loop();
@@ -3015,6 +3017,62 @@ module opc_bridge_tb;
       snoop_wait(bad, 0, ANS_RSP_I, 1);
     end
     finish_test();
+  endtask
+
+  // A single-bit error in way 1 beside a double-bit error in way 0 of one set: the single-bit
+  // error is corrected in its own way and the snoop replayed, the replay drops way 0, and the
+  // snoop hits. Then the corrected line hits again and the lost line misses.
+  task automatic run_single_bit_beside_double();
+    logic [41:0] lost_line;
+    logic [41:0] good;
+    logic [15:0] lost;
+    int s;
+    int set;
+    int hits;
+    int errors;
+    start_bridge(2'd1);
+    for (int round = 0; round < 4; round++) begin
+      s = round;
+      set = 40 + round;
+      lost_line = sb.fresh_line(s, set);
+      allocate(lost_line);
+      good = sb.fresh_line(s, set);
+      allocate(good);
+      lost = 16'h8000 | (16'(s) << 8) | (16'(sb.way_of[lost_line]) << 6) | 16'(set);
+      if (sb.way_of[lost_line] != 0 || sb.way_of[good] != 1)
+        sb.fail($sformatf("set %0d of slice %0d: lines in ways %0d and %0d, 0 and 1 expected", set, s, sb.way_of[lost_line], sb.way_of[good]));
+      flip_tag_bits(lost_line, (64'd1 << (3 + round)) | (64'd1 << (20 + round)));
+      flip_tag_bits(good, 64'd1 << (7 + 5 * round));
+      sb.poison[good] = 1;
+      hits = sb.n_hit;
+      errors = sb.n_error_resp;
+      snoop_wait(good, 0, -1, 0);
+      if (sb.n_hit != hits + 1 || sb.n_error_resp != errors)
+        sb.fail($sformatf("snoop of %h with a single-bit error beside a double-bit error in way 0 not answered with its data", good));
+      sb.double_bit_loss(lost_line);
+      sb.lost_way = lost;
+      sb.lost_way_any_way = 0;
+      drain(2000);
+      reg_expect(REG_CNT_SBE, 16'(sb.cnt_sbe), 16'hFFFF);
+      reg_expect(REG_CNT_DBE, 16'(sb.cnt_dbe), 16'hFFFF);
+      reg_expect(REG_LOST_WAY, lost, 16'hFFFF);
+      hits = sb.n_hit;
+      snoop_wait(good, 0, -1, 0);
+      if (sb.n_hit != hits + 1) sb.fail($sformatf("snoop of %h did not hit once its entry was corrected", good));
+      snoop_wait(lost_line, 0, ANS_RSP_I, 1);
+    end
+    finish_test();
+  endtask
+
+  // Bit flips in the tag entry of a line, planted in the tag macro's model
+  task automatic flip_tag_bits(input logic [41:0] a, input logic [63:0] bits);
+    @(negedge core_clk);
+    sram_fault_pkg::regfile_flip_row   = a[5:0];
+    sram_fault_pkg::regfile_flip_mask  = TAG_MATCH;
+    sram_fault_pkg::regfile_flip_value = {25'd0, MOESI_O, a[41:6]};
+    sram_fault_pkg::regfile_flip_bits  = bits;
+    sram_fault_pkg::regfile_flip_request++;
+    repeat (2) @(posedge core_clk);
   endtask
 
   // PORT SAMPLING
