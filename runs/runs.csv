@@ -68,3 +68,5 @@ make-signoff-4,signoff,0.067,,0.010,,0,10275,GDS without time stamps: slice SIGN
 bridge-power-1,signoff,0.067,,0.010,,,,top --only timing power ir on the make-signoff-4 layout with the new locked limits: power 38.57 mW; drop 0.99% VDD 1.00% VSS; shift constraints with scan_en free reworked after constrained failed on false paths between clocks
 bridge-eco-b-2,6_final,0.026,0.000,0.010,not reported,0,10275,revision B of the top from the finder's list on bridge-route-19: 18 spare gates; proved equal to the patched RTL; base layers unchanged; first try from the counters alone -86.7 ps; sign-off not run
 bridge-eco-b-3,6_final,0.026,0.000,0.010,not reported,0,,revision B of the top on revision A laid out from the RTL of f4fb3be: 15 spare gates (13 and 2 buffers) against 31 before; proved equal to the patched RTL; base layers unchanged; five other syntheses proved offline with 17 to 21 gates; sign-off not run
+slice-route-14,6_final,0.029,0.000,0.007,not reported,0,3739,RTL d1b21aa: hit on a good way beside a double-bit error; mesh line and RETRY starts (1119 pins); request start with both start bits; 20335 cells; utilization 52.3%; SLVT 4.8%
+bridge-route-20,6_final,0.045,0.000,0.009,not reported,0,10633,RTL d1b21aa on slice-route-14: routing by tgt_die; cut messages dropped whole; beat pools at the header; credit loop t+4; epoch at every core reset; mesh starts and queues; 35412 cells; utilization 40.4%; own checks pass
