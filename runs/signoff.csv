@@ -29,18 +29,24 @@ opc_bridge_b,setup_slack_ns,0.039989
 opc_bridge_b,synth_cells,34556
 opc_bridge_b,timed_endpoints,71792
 opc_bridge_b,wire_length_um,1.05035e+06
+opc_slice,bench_adapter_credit_loop_cycles,4
 opc_slice,bench_egress_gbps,27.21
 opc_slice,bench_ingress_gbps,27.21
+opc_slice,bench_mesh_credit_loop_cycles,4
+opc_slice,bench_miss_requests_per_cycle_four_slices,1
+opc_slice,bench_miss_requests_per_cycle_one_slice,0.52
+opc_slice,bench_read_hit_lines_per_cycle,0.5
+opc_slice,bench_request_stream_flits_per_cycle,1
 opc_slice,bench_snoop_hit_cycles,7
-opc_slice,cell_area_um2,3675.12
+opc_slice,cell_area_um2,3637.02
 opc_slice,core_area_um2,16123.3
 opc_slice,die_area_um2,16330.9
 opc_slice,excepted_endpoints,0
-opc_slice,exceptions,2
-opc_slice,hold_slack_ns,0.009133
+opc_slice,exceptions,1
+opc_slice,hold_slack_ns,0.00749
 opc_slice,period_ns,1.176
-opc_slice,power_mw,56.9019
-opc_slice,setup_slack_ns,0.053815
-opc_slice,synth_cells,20226
-opc_slice,timed_endpoints,20794
-opc_slice,wire_length_um,371200
+opc_slice,power_mw,57.2551
+opc_slice,setup_slack_ns,0.035182
+opc_slice,synth_cells,20335
+opc_slice,timed_endpoints,25201
+opc_slice,wire_length_um,378783

@@ -18,7 +18,7 @@ if {$level eq "opc_bridge"} {
   source flow/scripts/port_clocks.tcl
   estimate_parasitics -global_routing
   global_route -start_incremental
-  delay_early_registers [slice_facing_registers] $port_register_early $port_register_delay
+  delay_early_registers [slice_facing_registers] $port_register_early $port_register_delay $port_register_group
   detailed_placement
   global_route -end_incremental
 }

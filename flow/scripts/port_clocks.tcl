@@ -52,8 +52,9 @@ proc trim_slice_clock {inst top_mean slice_latency aim flavours} {
 
 # Top registers more than `early` ps ahead of the mean of the group that they
 # belong to get a delay buffer in front of their clock pins, one for each
-# leaf net. Returns the number of registers delayed.
-proc delay_early_registers {facing early cell} {
+# leaf net and at most `group` registers. Returns the number of registers
+# delayed.
+proc delay_early_registers {facing early cell group} {
   set late_pins [dict create]
   dict for {name pins} $facing {
     set mean [mean_arrival $pins SS]
@@ -66,10 +67,13 @@ proc delay_early_registers {facing early cell} {
   set count 0
   dict for {net names} $late_pins {
     set names [lsort -unique $names]
-    insert_buffer -buffer_cell $cell -load_pins [get_pins $names] -buffer_name port_register_delay \
-      -net_name port_register_delay
-    puts "port clocks: [llength $names] registers on $net delayed"
-    incr count [llength $names]
+    for {set first 0} {$first < [llength $names]} {incr first $group} {
+      set some [lrange $names $first [expr {$first + $group - 1}]]
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $some] -buffer_name port_register_delay \
+        -net_name port_register_delay
+      puts "port clocks: [llength $some] registers on $net delayed"
+      incr count [llength $some]
+    }
   }
   return $count
 }

@@ -70,6 +70,9 @@ set slice_clock_aim 8                     ;# ps ahead of the top's registers at 
 set slice_clock_delay_max 8
 set port_register_early 15                ;# ps before the group's mean that gets a delay buffer
 set port_register_delay BUFx2_ASAP7_75t_L
+# One delay buffer on 24 registers gave 62 ps of clock slew at TT, over the
+# 60 ps limit (bridge-signoff-7); 12 keep it near the tree's own
+set port_register_group 12
 
 # REPAIR
 set setup_margin 10                       ;# ps kept for the routed wires
