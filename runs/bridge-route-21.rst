@@ -16,7 +16,7 @@ THREADS=8.
      - ``bridge-route-21``
    * - Delay buffers on early port registers, largest load
      - 18, 24 registers
-     - 26, 12 registers
+     - 24, 12 registers
    * - Setup, flow, SS after extraction (ps)
      - +45.2
      - +49.5
