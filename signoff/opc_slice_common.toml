@@ -78,9 +78,9 @@ reason = "the top passes the whole transaction identifier; the slice's own ident
 # miss_then_hit and request_then_hit (design review case V1), replay_odd_slot,
 # tag_soft_error, snoop_complete_writeback, shared_credit_floor,
 # mesh_request_rate, both_resets_epoch, link_drop_mid_message,
-# ingress_credit_loop, ingress_pools, double_bit_other_way and
-# peer_writeback_completion. The
-# twelve alone therefore count every directed scenario for coverage and
-# mutants, also at a release, and no extra bench is listed.
+# ingress_credit_loop, ingress_pools, double_bit_other_way,
+# allocation_tag_wait and peer_writeback_completion. The twelve alone
+# therefore count every directed scenario for coverage and mutants, also at
+# a release, and no extra bench is listed.
 # ring_core_reset and slice_rate time or measure by signals inside the bridge
 # and run only in make bench.

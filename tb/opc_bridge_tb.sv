@@ -471,8 +471,9 @@ module opc_bridge_tb;
   end
 
   // INTERNAL PROBES
-  // Two runs time their stimulus by signals inside the bridge. The probes are compiled only
-  // with OPC_TB_PROBES, because the gate-level runs of the bench have no such hierarchy.
+  // Two runs time their stimulus by signals inside the bridge, and allocation_tag_wait checks
+  // that its stimulus reached the held tag write. The probes are compiled only with
+  // OPC_TB_PROBES, because the gate-level runs of the bench have no such hierarchy.
 `ifdef OPC_TB_PROBES
   logic       probe_ring_req;      // ring side request to the core
   logic       probe_core_ack;      // core side acknowledge
@@ -488,6 +489,15 @@ module opc_bridge_tb;
   assign probe_beat[1] = dut.u_slice1.d2d_out_valid === 1'b1;
   assign probe_beat[2] = dut.u_slice2.d2d_out_valid === 1'b1;
   assign probe_beat[3] = dut.u_slice3.d2d_out_valid === 1'b1;
+
+  // A forward slot's tag write waits while S2 holds an operation
+  int tag_waits [4];
+  always @(posedge core_clk) begin
+    if (dut.u_slice0.slot_tag_want === 1'b1 && dut.u_slice0.slot_tag_grant === 1'b0) tag_waits[0]++;
+    if (dut.u_slice1.slot_tag_want === 1'b1 && dut.u_slice1.slot_tag_grant === 1'b0) tag_waits[1]++;
+    if (dut.u_slice2.slot_tag_want === 1'b1 && dut.u_slice2.slot_tag_grant === 1'b0) tag_waits[2]++;
+    if (dut.u_slice3.slot_tag_want === 1'b1 && dut.u_slice3.slot_tag_grant === 1'b0) tag_waits[3]++;
+  end
 `endif
 
   // RUNS
@@ -524,7 +534,10 @@ module opc_bridge_tb;
         scenarios.push_back("snoop_shared_credits");
         scenarios.push_back("ingress_pools");
       end
-      "resources":      scenarios.push_back("forward_slots");
+      "resources": begin
+        scenarios.push_back("forward_slots");
+        scenarios.push_back("allocation_tag_wait");
+      end
       "registers":      scenarios.push_back("peer_writeback_completion");
       "tag_ecc": begin
         scenarios.push_back("replay_odd_slot");
@@ -589,6 +602,7 @@ module opc_bridge_tb;
       "mesh_request_rate":    run_mesh_request_rate();
       "ingress_pools":        run_ingress_pools();
       "ingress_credit_loop":  run_ingress_credit_loop();
+      "allocation_tag_wait":  run_allocation_tag_wait();
       default: begin
         sb.fail($sformatf("unknown test %s", name));
         end_bench();
@@ -3287,6 +3301,60 @@ module opc_bridge_tb;
     $display("FIGURE request_stream_flits_per_cycle %.3f", rate);
     if (flits < 201 || rate < 0.99)
       sb.fail($sformatf("requests from an adapter with a delay of 8 ran at %.3f flits per cycle, at least 0.99 expected", rate));
+    finish_test();
+  endtask
+
+  // An allocating SNP_SHARED miss in each slice, then six snoop misses of that slice 0 to 11
+  // cycles after the mesh answer, the last four held back by 0 to 3 cycles. Snoops enter the
+  // slice as the new line's tag write is due at some of these offsets, and each new line must
+  // then hit.
+  task automatic run_allocation_tag_wait();
+    logic [41:0] a;
+    opc_op miss;
+    opc_op stream [$];
+    int hits;
+    int set;
+    start_bridge(2'd1);
+    for (int s = 0; s < 4; s++) begin
+      set = 8;
+      for (int hold = 0; hold < 4; hold++) begin
+        for (int offset = 0; offset < 12; offset++) begin
+          a = sb.fresh_line(s, set);
+          set++;
+          miss = sb.peer_snoop(a, 0, sb.other_die());
+          miss.forced_answer = offset % 2 ? ANS_DATA_SD : ANS_DATA_UD;
+          miss.hold_answer = 1;
+          for (int i = 0; i < 300 && !miss.forwarded; i++) @(posedge core_clk);
+          if (!miss.forwarded) sb.fail($sformatf("slice %0d: miss of %h not forwarded", s, a));
+          repeat (10) @(posedge core_clk);
+
+          // answer, then the stream
+          sb.release_answers();
+          repeat (offset) @(posedge core_clk);
+          stream.delete();
+          for (int k = 0; k < 6; k++) begin
+            stream.push_back(sb.peer_snoop(sb.fresh_line(s, 56 + k), 0, sb.other_die()));
+            stream[k].forced_answer = ANS_RSP_I;
+            if (k >= 2) sb.adapter_q[VC_SNP][$].not_before = sb.cycle + 1 + hold;
+          end
+          wait_op(miss, 2000);
+          foreach (stream[k]) wait_op(stream[k], 2000);
+          drain(2000);
+
+          // the new line answers from the slice
+          hits = sb.n_hit;
+          snoop_wait(a, 0, -1, 0);
+          if (sb.n_hit != hits + 1)
+            sb.fail($sformatf("slice %0d, offset %0d, hold %0d: line %h allocated beside a snoop stream did not hit",
+                              s, offset, hold, a));
+        end
+      end
+    end
+`ifdef OPC_TB_PROBES
+    $display("tag writes held back by S2: %0d/%0d/%0d/%0d cycles", tag_waits[0], tag_waits[1], tag_waits[2],
+             tag_waits[3]);
+    foreach (tag_waits[s]) if (tag_waits[s] == 0) sb.fail($sformatf("no tag write of slice %0d met a snoop in S2", s));
+`endif
     finish_test();
   endtask
 
