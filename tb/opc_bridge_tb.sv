@@ -537,6 +537,7 @@ module opc_bridge_tb;
       "resources": begin
         scenarios.push_back("forward_slots");
         scenarios.push_back("allocation_tag_wait");
+        scenarios.push_back("read_miss_turns");
       end
       "registers":      scenarios.push_back("peer_writeback_completion");
       "tag_ecc": begin
@@ -603,6 +604,7 @@ module opc_bridge_tb;
       "ingress_pools":        run_ingress_pools();
       "ingress_credit_loop":  run_ingress_credit_loop();
       "allocation_tag_wait":  run_allocation_tag_wait();
+      "read_miss_turns":      run_read_miss_turns();
       default: begin
         sb.fail($sformatf("unknown test %s", name));
         end_bench();
@@ -3188,6 +3190,68 @@ module opc_bridge_tb;
       end
       drain(4000);
     end
+    finish_test();
+  endtask
+
+  // Read misses queued in all four slices behind held egress credits, then forwarded
+  task automatic run_read_miss_turns();
+    opc_op misses [$];
+    msg_t m;
+    int passed [4];
+    int waiting [4];
+    int forwarded [4];
+    int worst [4];
+    int slice;
+    int beats;
+    int queued;
+    int total;
+    start_bridge(2'd3);
+    u_adapter.tx_grant_hold = 1;
+    for (int i = 0; i < 24; i++) begin
+      for (int s = 0; s < 4; s++) misses.push_back(sb.mesh_request(sb.fresh_line(s, 8 + i), 0));
+    end
+    repeat (300) @(posedge core_clk);
+    queued = 0;
+    foreach (misses[k]) if (!misses[k].done) queued++;
+    u_adapter.tx_grant_hold = 0;
+
+    // A slice takes a permit start and the read start after it, so in a fair turn the three
+    // others forward at most six reads between two of its own. The limit allows one more.
+    passed = '{0, 0, 0, 0};
+    forwarded = '{0, 0, 0, 0};
+    worst = '{0, 0, 0, 0};
+    beats = 0;
+    total = 0;
+    for (int i = 0; i < 2000 && total < queued; i++) begin
+      port_sample();
+      if (d2d_tx_flitv !== 1'b1) continue;
+      if (beats > 0) begin
+        beats--;
+        continue;
+      end
+      m = header_fields(d2d_tx_flit, d2d_tx_vc);
+      if (has_data(m.op)) beats = 2;
+      if (m.vc != VC_REQ || m.op != OP_RD_SHARED) continue;
+      waiting = '{0, 0, 0, 0};
+      foreach (misses[k]) if (misses[k].sent && !misses[k].done) waiting[misses[k].slice]++;
+      slice = int'(slice_hash(m.addr));
+      forwarded[slice]++;
+      total++;
+      for (int s = 0; s < 4; s++) begin
+        if (s == slice || waiting[s] == 0) begin
+          passed[s] = 0;
+        end else begin
+          passed[s]++;
+          if (passed[s] > worst[s]) worst[s] = passed[s];
+          if (passed[s] == 8)
+            sb.fail($sformatf("slice %0d with %0d reads waiting passed over by %0d forwarded reads of other slices",
+                              s, waiting[s], passed[s]));
+        end
+      end
+    end
+    $display("read misses forwarded after the release by slice %0d/%0d/%0d/%0d, most passed over %0d/%0d/%0d/%0d",
+             forwarded[0], forwarded[1], forwarded[2], forwarded[3], worst[0], worst[1], worst[2], worst[3]);
+    if (total < queued) sb.fail($sformatf("%0d of %0d queued read misses forwarded", total, queued));
     finish_test();
   endtask
 
