@@ -162,15 +162,11 @@ measures what it already holds the placed design to, and
 Last results
 ------------
 
-These come from ``make checks`` on the final layouts of ``slice-route-13``
-and ``bridge-route-19`` (the W fixes after freeze, on the frozen outline),
-and ``make checks-bad`` on those of ``slice-route-11`` and
-``bridge-route-17``, whose scripts the checks share. ``make signoff`` on a
-clean checkout (``make-signoff-2``) and again on a new machine from an
-empty build folder (``make-signoff-3``) rebuilt the same layouts and gave
-the same results, and every bad case was rejected again. With
-``CHECK_REVISION=B``, flat timing, scan shift and the four-state reset run
-on revision B's top and RTL, and passed there too (``make-signoff-3``).
+These come from ``make checks`` and ``make checks-bad`` on the layouts of
+``slice-route-14`` and ``bridge-route-21``, with the mended RTL of the
+port defects on the frozen outline. With ``CHECK_REVISION=B``, flat
+timing, scan shift and the four-state reset run on revision B's top and
+RTL (``bridge-route-21``), and passed there too.
 
 .. list-table::
    :header-rows: 1
@@ -178,35 +174,30 @@ on revision B's top and RTL, and passed there too (``make-signoff-3``).
    * - Check
      - Result
      - Bad case
-     - Time
    * - ``flat-timing``
-     - passes. Worst setup +52.1 ps (``func`` SS, from a tag SRAM of slice 3
-       into its mesh output register), +60.5 ps across a partition pin;
-       worst hold +9.7 ps (FF, in the top's ingress request queue in scan
-       order), +32.8 ps across a partition pin. No net is timed without
-       parasitics. The slices' port registers are -7.4 to +16.5 ps from the
-       top's facing registers at SS and +5.4 to +13.5 ps at FF (limit
-       25 ps), and the top's registers facing a slice lie within 16.4 ps of
-       their mean (limit 30 ps)
+     - passes. Worst setup +39.8 ps (``func`` SS, from a tag SRAM of slice 0
+       into its data SRAM's address), +49.4 ps across a partition pin;
+       worst hold +7.4 ps (FF, inside slice 2 in scan order), +29.3 ps
+       across a partition pin. Only the outputs of the 5,508 tie cells are
+       timed without parasitics. The slices' port registers are 0.0 to
+       +20.0 ps from the top's facing registers at SS and +3.3 to +22.7 ps
+       at FF (limit 25 ps), and the top's registers facing a slice lie
+       within 19.2 ps of their mean (limit 30 ps)
      - rejected, all four worst paths fail
-     - 116 s (four sessions), bad case 30 s
    * - ``scan-shift``
-     - passes. Slice 1,460, 1,460 and 1,458 flops in its three chains. Top
-       chains 0 to 11 through the slices as in the slice, chains 12 to 18 of
-       2,259 to 2,261 flops, chain 19 (ring) 91 flops
+     - passes. Slice 1,461 flops in each of its three chains. Top chains 0
+       to 11 through the slices as in the slice, chains 12 to 18 of 2,463 to
+       2,469 flops, chain 19 (ring) 91 flops
      - rejected: chain 1 with all 128 bits wrong, chains 0 and 2 clean
-     - 4 s slice, 14 s top
    * - ``xprop``
      - passes, 590 cycles checked
-     - rejected: ``d2d_link_active`` unknown from the first checked cycle
-     - under 1 s
+     - rejected: an unknown control output in 193 of the 590 cycles
    * - ``targets``
-     - passes. Utilization 52.9% (slice) and 39.0% (top); spare cells 2.04%
-       of the slice's 3,777 um2 and 2.08% of the top's 10,275 um2; SLVT
-       13.4% (slice) and 1.1% (top); channels 8.07 um; the keep-out free of
+     - passes. Utilization 52.3% (slice) and 40.4% (top); spare cells 2.06%
+       of the slice's 3,739 um2 and 2.09% of the top's 10,640 um2; SLVT
+       4.8% of all 60,336 cells; channels 8.07 um; the keep-out free of
        cells and of M1 to M4 routing; every floorplan item passes
      - rejected, all four faults reported
-     - 5 s
 
 The spares are sized at 2.3% (slice) and 2.5% (top) of the placed cell
 area, because the tree and timing repair add about 10% and 20% to the area
