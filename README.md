@@ -89,7 +89,16 @@ changed the slice and the egress, for case S6 of the design review and the
 failing run `slice_rate`, with its fix for review finding V1. The egress's
 start order and the slice's second early start followed, for review
 findings W1, W2 and W4 and the failing runs `read_miss_snoop_miss_hit` and
-`hit_behind_read_hit`.
+`hit_behind_read_hit`. The last change mends defects found at the ports,
+each with the directed run that failed before it: routing of a home's
+`COMP_WB` to a peer's slice node (`peer_writeback_completion`), messages cut
+by a link drop (`link_drop_mid_message`), the reset epoch under a reset of
+both domains (`both_resets_epoch`), a hit beside a double-bit tag error
+(`double_bit_other_way`), the mesh request rate into a slice, with start
+permissions for the slice's mesh lines and `RETRY` answers and a request
+start between the egress's permits (`mesh_request_rate`), the ingress's
+pools for a data message's beats (`ingress_pools`) and its credit loop
+(`ingress_credit_loop`).
 The outline was fixed at freeze from the cell areas measured on the last
 layouts before it (slice-route-9 and bridge-route-14), at the
 specification's utilization of 53% for a partition and 52% for the top
@@ -125,7 +134,7 @@ checks of both levels. Other targets:
 | `make eco-b` | revision B of the top, the metal change on the routed revision A, in `build/opc_bridge_b`: database, DEF, netlist, SPEF, GDS and spare map |
 | `make equiv-b`, `make check-eco-b` | revision B's proof against the RTL with `eco/` applied, and its checks against revision A: slack and router report, cells, base layers of the GDS |
 | `make checks` | the own checks: flat timing, scan shift, four-state reset, measured targets |
-| `make bench` | the testbench's 30 runs in the simulator: the twelve of sign-off, each of which also plays its directed runs after its own scenario, those thirteen directed runs alone, three that time a snoop hit behind a read hit, a second hit or a forwarded read (one a listed miss), and two that probe inside the bridge |
+| `make bench` | the testbench's 40 runs in the simulator: the twelve of sign-off, each of which also plays its directed runs after its own scenario, those 23 directed runs alone, three that time a snoop hit behind a read hit, a second hit or a forwarded read (one a listed miss), and two that probe inside the bridge |
 | `make bench-b` | the same runs with the bench checking revision B, on a copy of the RTL with `eco/top_b.patch` applied, in `build/tb_b`; `TB_CHANGES="a b"` adds change a and its patch |
 | `make model` | the Murphi protocol models (outside CI; installs rumur) |
 | `make signoff` | both revisions from a clean checkout to GDS, then the sign-off command on each level and the own checks: `signoff-a` (slice, top, own checks) and `signoff-b` (revision B's top, its proof, its checks against revision A, and flat timing, scan shift and the four-state reset with `CHECK_REVISION=B`) |
