@@ -1,19 +1,26 @@
 name,figure,value
+opc_bridge,bench_adapter_credit_loop_cycles,4
 opc_bridge,bench_egress_gbps,27.21
 opc_bridge,bench_ingress_gbps,27.21
+opc_bridge,bench_mesh_credit_loop_cycles,4
+opc_bridge,bench_miss_requests_per_cycle_four_slices,1
+opc_bridge,bench_miss_requests_per_cycle_one_slice,0.52
+opc_bridge,bench_read_hit_lines_per_cycle,0.5
+opc_bridge,bench_request_stream_flits_per_cycle,1
 opc_bridge,bench_snoop_hit_cycles,7
-opc_bridge,cell_area_um2,10121.1
+opc_bridge,cell_area_um2,10486.1
 opc_bridge,core_area_um2,101449
 opc_bridge,die_area_um2,101456
-opc_bridge,excepted_endpoints,536
-opc_bridge,exceptions,14
-opc_bridge,hold_slack_ns,0.009547
+opc_bridge,excepted_endpoints,528
+opc_bridge,exceptions,13
+opc_bridge,hold_slack_ns,0.008559
 opc_bridge,max_delays_ns,1.176
 opc_bridge,period_ns,1.176
-opc_bridge,setup_slack_ns,0.066825
-opc_bridge,synth_cells,35071
-opc_bridge,timed_endpoints,71792
-opc_bridge,wire_length_um,1.05015e+06
+opc_bridge,power_mw,39.1191
+opc_bridge,setup_slack_ns,0.048264
+opc_bridge,synth_cells,35404
+opc_bridge,timed_endpoints,95951
+opc_bridge,wire_length_um,1.03019e+06
 opc_bridge_b,bench_egress_gbps,27.21
 opc_bridge_b,bench_ingress_gbps,27.21
 opc_bridge_b,bench_snoop_hit_cycles,7
