@@ -397,9 +397,11 @@ layer comparison 299 s, on 4 threads.
 
 The slack comes from the flow's own extraction and timing. The request
 line check is four spare levels and a buffer deep, and takes 139 ps from
-the worst path through its pin. Sign-off has not been run on this layout.
-The run record ``bridge-eco-b-3`` has the figures and the other
-syntheses that the method was tried on.
+the worst path through its pin. The run record ``bridge-eco-b-3`` has the
+figures and the other syntheses that the method was tried on. On the
+present revision A (``bridge-route-21``, RTL of commit d1b21aa) the same
+stage takes 14 spare gates, touches 33 nets, and reports +31.0 ps of setup
+at SS and +7.7 ps of hold at FF; its sign-off is ``make-signoff-5``.
 
 Change a of the slice
 ---------------------
@@ -695,14 +697,14 @@ changes while the M1 mask is unchanged. The command counts a V1 via by
 its M1 pad, and compares places, not nets (``bridge-b-frozen-2``). The
 specification freezes V0 and M1 and lets a metal change redraw V1, so we
 list the item as a fault of the command, and the comparison of both GDS by
-layer in ``make check-eco-b`` stands in for it. The whole sign-off of
-revision B (``make-signoff-2``, and ``make-signoff-3`` with command 1.6d)
-ends SIGNOFF OPEN with 27 checks passed, open on that
-item and on power and IR drop, which the top's limits stop as in revision
-A. Its bench, coverage and mutant draw match revision A's, and every own
-check of revision B passes and rejects its bad case. Flat timing finds
-+25.7 ps of setup at SS on the path through the change and +9.7 ps of
-hold at FF, and the chains and the reset behave as in revision A.
+layer in ``make check-eco-b`` stands in for it; on ``bridge-route-21``
+the command counts 35 such vias. The whole sign-off of revision B on
+``bridge-route-21`` (``make-signoff-5``) ends SIGNOFF OPEN, open on that
+item and, as revision A, on the mutant draw and on the static drop with the
+slices' own power. Its power check passes. Every own check of revision B
+passes and rejects its bad case. Flat timing finds +31.0 ps of setup at SS
+on the path through the change and +7.4 ps of hold at FF, and the chains
+and the reset behave as in revision A.
 
 Open points
 -----------
@@ -719,11 +721,6 @@ Open points
   synthesis simplified is taken where it agrees with revision A's function
   where it decides, and only the proof shows that the rest of the logic
   uses it that way.
-* Revision B's sign-off results come from the 15-gate layout of
-  ``bridge-eco-b-1`` on ``bridge-route-19``. The layout of
-  ``bridge-eco-b-3`` has passed the stage's timing, the proof and the
-  checks against revision A, but not the sign-off command, flat timing,
-  scan shift or the four-state reset.
 * A synthesis with none of the helpers and the pass form on all three pins
   needs 29 logic gates, which leaves room for one buffer. The stage then
   leaves the other long wires without a buffer, and only its timing report

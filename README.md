@@ -11,74 +11,72 @@ home memory. ASAP7, 850 MHz, 40 SRAMs.
 
 ## Status
 
-Not signed off as a whole. The slice is signed off: `make signoff` from
-an empty build folder gives SIGNOFF PASS on `opc_slice` with 27 checks
-passed (run make-signoff-3, sign-off command 1.6d, the same figures as
-make-signoff-2, and again in make-signoff-4 on GDS written without time
-stamps). The top's whole sign-off ends SIGNOFF OPEN with 27
-checks passed, its levels check among them, and only power and IR drop
-open. The command stops both because the top's locked limits give power to
-two macros that stand only inside the slice (`signoff/pending`). Every own
-check passes on the same build, and each rejects its bad case.
+Not signed off as a whole. The slice is signed off: its whole sign-off
+gives SIGNOFF PASS on `opc_slice` with 27 checks passed (run
+make-signoff-5, sign-off command 1.6d, on slice-route-14). The top's whole
+sign-off (bridge-route-21) ends SIGNOFF OPEN: its mutant draw catches 25 of
+30 where 26 are needed, and its static drop, with each slice counted at
+the power of its own run, is 2.84% against the top's share of 1.25%. Both
+are listed in `signoff/pending` with the survivors and the drop's place.
+Every own check passes on the same build, and each rejects its bad case.
+The top's power and drop checks run now that its locked limits give macro
+power to the beat queues alone.
 
 Revision B carries change b of the top, built as a metal-only change of
-the routed revision A with 15 spare gates and proved equal to its RTL
-(bridge-eco-b-3, on revision A laid out from the RTL of commit f4fb3be).
-A finder places the change by logic function, so a new synthesis of
-revision A needs no hand work. Its own sign-off, run on the earlier
-version on bridge-route-19 (bridge-eco-b-1), ends SIGNOFF OPEN with 27
-checks passed (make-signoff-3).
-Besides power and IR drop, as in revision A, its frozen table is open on
-M1 alone. The command counts the M1 pads of the router's new V1 vias on
-M1 pins as 36 changes, while no cell is added, moved or resized and the
-M1 mask is unchanged. The specification freezes V0 and M1 and lets a
-metal change redraw V1, so we list this as a fault of the command. Our own
-comparison of both GDS layer by layer (`make check-eco-b`) stands in for
-the item and finds no difference on V0, M1 or any other base layer
-(bridge-b-frozen-2, `signoff/pending`). The slice's change a needs at
-least 59 spare cells in its smallest version against the 30 allowed, so it
-is not built, and revision B keeps revision A's slice (slice-eco-a-1,
-revision B notes). `make handoff` gives both revisions' views.
+the routed revision A with 14 spare gates, placed by a finder that reads
+the netlist by logic function, and proved equal to its RTL. Its own
+sign-off ends SIGNOFF OPEN, open on the same mutant draw and drop as
+revision A and on its frozen table's M1 item. The command counts the M1
+pads of the router's new V1 vias on M1 pins as 35 changes, while no cell
+is added, moved or resized and the M1 mask is unchanged. The
+specification freezes V0 and M1 and lets a metal change redraw V1, so we
+list this as a fault of the command. Our own comparison of both GDS layer
+by layer (`make check-eco-b`) stands in for the item and finds no
+difference on V0, M1 or any other base layer. The slice's change a needs
+at least 59 spare cells in its smallest version against the 30 allowed,
+so it is not built, and revision B keeps revision A's slice
+(slice-eco-a-1, revision B notes). `make handoff` gives both revisions'
+views.
 
 One directed run stays a listed miss: a second snoop hit to one slice
-behind other traffic takes 10 cycles where the run holds 9, and the
-specification asks 9 cycles only with no other traffic (review finding
-W3). The RTL was frozen (below), and three RTL changes followed for review
-findings and failing runs: the slice's start permission (cases S6 and V1),
-which took the top from 47,582 to 34,374 cells, and the egress start order
-and second early start (W1, W2 and W4). Layouts come from the RTL of
-commit 67c6d69 (slice-route-13, bridge-route-19), and the sign-off figures
-below from make-signoff-3.
+behind a snoop miss in another takes 10 cycles where the run holds 9; the
+interface specification gives 10 cycles for this case (review finding W3).
+The RTL was frozen (below), and RTL changes followed for review findings,
+failing runs and defects found at the ports. Layouts come from the RTL of
+commit d1b21aa (slice-route-14, bridge-route-21), and the sign-off figures
+below from make-signoff-5.
 
 | Target (specification) | Limit | Measured | Run or source |
 |---|---|---|---|
-| `core_clk` setup slack, slice, SS with 5% OCV | >= 0 | +53.8 ps (sign-off, extracted) | make-signoff-3 |
-| Hold slack, slice, FF | >= 0 | +9.1 ps | make-signoff-3 |
-| `core_clk` setup slack, top, SS | >= 0 | +66.8 ps (sign-off, extracted) | make-signoff-3 |
-| Hold slack, top, FF | >= 0 | +9.5 ps | make-signoff-3 |
-| Port skew at the top's port registers, SS | <= 58.8 ps | 22.0 ps | make-signoff-3 |
+| `core_clk` setup slack, slice, SS with 5% OCV | >= 0 | +35.2 ps (sign-off, extracted) | make-signoff-5 |
+| Hold slack, slice, FF | >= 0 | +7.5 ps | make-signoff-5 |
+| `core_clk` setup slack, top, SS | >= 0 | +48.3 ps (sign-off, extracted) | make-signoff-5 |
+| Hold slack, top, FF | >= 0 | +8.6 ps | make-signoff-5 |
+| `scan_en` in the shift mode, both clocks at 10 ns | met | slice +4.63 ns setup, +14.7 ps hold at SS; top timed in the same runs | make-signoff-5, bridge-power-1 |
 | Snoop hit, first data beat at the adapter, no other traffic | <= 9 cycles | 7 cycles | bench `snoop_hit` |
-| Snoop hit behind other traffic | none in the specification; the directed runs hold 9 cycles | 8 cycles behind one other message; 9 cycles in two runs, 10 in a third (fails) | `make bench`, design review V1 and W1 to W3 |
+| Snoop hit behind other traffic | at most 10 cycles behind a message with data of another slice (interface, Performance) | 8 cycles behind one other message; 9 cycles in two runs, 10 in a third, whose run holds 9 (listed miss) | `make bench`, design review V1 and W1 to W3 |
 | Adapter throughput, egress and ingress | >= 27.2 GB/s | 27.21 and 27.21 GB/s | bench `workload` |
 | Slice line rate at its pins | one line per two cycles | 8 lines in 16 cycles | `make bench`, run `slice_rate` |
-| Slice size | about 24,000 cells | 20,226 synthesized | make-signoff-3 |
-| Top size | about 15,000 cells (sign-off allows 45,000) | 35,071 synthesized | make-signoff-3 |
-| Whole design | about 111,000 cells | 115,945 synthesized, the four slices included | make-signoff-3 |
-| SLVT share | <= 35% of cells | 13.4% slice, 1.1% top | `make targets` on slice-route-13, bridge-route-19 |
-| Utilization | slice 53%, top logic 52% | 52.9% slice, 39.0% top (the spine was frozen for the top before the start permission) | `make targets` on slice-route-13, bridge-route-19 |
-| Spare cells | 2% of cell area | 2.04% slice, 2.08% top | `make targets` on slice-route-13, bridge-route-19 |
-| Port skew across the partition pins, flat | <= 25 ps | -7.4 to +16.5 ps SS, +5.4 to +13.5 ps FF | `make flat-timing`, make-signoff-3 |
-| Static IR drop, slice share | <= 1.25% | 0.73% (VDD), 0.66% (VSS) | slice-signoff-9, make-signoff-3 |
-| Static IR drop, top share | <= 1.25% | not measured: the command stops on the limits' power of two macros that stand only inside the slice (`signoff/pending`) | make-signoff-3 |
-| DRC, top | no marker beyond a stock block's | none on 207 of 1,032 windows, and none on two more draws of 207 | make-signoff-3 |
+| Mesh requests into a slice | one per cycle; one line per two cycles out | read hits 0.50 lines a cycle; misses 1.00 a cycle over four slices, 0.52 into one | bench `mesh_request_rate` |
+| Ingress credit loop | grant by t + 4 | t + 4 at the adapter and the mesh; 1.00 flit a cycle at a = 8 | bench `ingress_credit_loop` |
+| Slice size | about 24,000 cells | 20,335 synthesized | make-signoff-5 |
+| Top size | about 15,000 cells (sign-off allows 45,000) | 35,404 synthesized | make-signoff-5 |
+| SLVT share | <= 35% of cells | 4.8% of all cells | `make targets` on slice-route-14, bridge-route-21 |
+| Utilization | slice 53%, top logic 52% | 52.3% slice, 40.4% top (the spine was frozen for the top before the start permission) | `make targets` on slice-route-14, bridge-route-21 |
+| Spare cells | 2% of cell area | 2.06% slice, 2.09% top | `make targets` on slice-route-14, bridge-route-21 |
+| Port skew across the partition pins, flat | <= 25 ps | 0.0 to +20.0 ps SS, +3.3 to +22.7 ps FF | `make flat-timing` on bridge-route-21 |
+| Static IR drop, slice share | <= 1.25% | 0.98% (VDD), 0.63% (VSS) | make-signoff-5 |
+| Static IR drop, top share | <= 1.25% | 2.84% (VDD and VSS) at the slices' far edges, with each slice at its own run's power (fails, listed) | make-signoff-5 |
+| Power, workload at TT | none | slice 57.3 mW; bridge 268.1 mW with each slice at its own run's power | make-signoff-5 |
+| DRC, top | no marker beyond a stock block's | none on 207 of 1,032 windows | make-signoff-5 |
 | Channels between partitions | <= 10 um | 8.07 um | `make check-floorplan` |
 | Keep-out, cells and M1 to M4 routing | none | none | `make targets` |
-| Router violations | 0 | slice 0, top 0 | slice-route-13, bridge-route-19 |
-| Mutants caught, all / control | >= 85% / 70% | top 27 of 30 / 20 of 20; slice 26 of 30 / 18 of 20; each by the twelve sign-off runs alone, which count at a release | make-signoff-3 |
-| Coverage, lines and branches | >= 90% | top 99.6% / 99.0%, slice 99.7% / 99.6% | make-signoff-3 |
-| Revision B, gates per change | <= 30 | top 15 spare gates in the metal change (bridge-eco-b-3); slice at least 59 spare cells in its smallest version, so change a is not built (fails) | revision B notes, bridge-eco-b-3, slice-eco-a-1 |
-| Revision B, top, setup / hold slack | >= 0 | +25.7 ps SS / +9.6 ps FF (stage report); sign-off gave +40.0 ps / +9.5 ps on bridge-eco-b-1 and is not rerun | bridge-eco-b-3, make-signoff-3 |
-| Revision B, layers and cells against revision A | base layers, V0 and M1 unchanged; no cell added, moved or resized | 0 of 22 base layers differ in the GDS; no cell changed; the command counts 36 V1 via pads on M1 pins as M1 changes (open, listed as a fault of the command) | make-signoff-3, bridge-b-frozen-2 |
+| Router violations | 0 | slice 0, top 0 | slice-route-14, bridge-route-21 |
+| Mutants caught, all / control | >= 85% / 70% | slice 26 of 30 / 18 of 20; top 25 of 30 (fails, listed) / 19 of 20 | make-signoff-5 |
+| Coverage, lines and branches | >= 90% | slice 99.7% / 99.6%; revision B's top 99.6% / 99.0% | make-signoff-5 |
+| Revision B, gates per change | <= 30 | top 14 spare gates in the metal change (bridge-route-21); slice at least 59 spare cells in its smallest version, so change a is not built (fails) | revision B notes, bridge-route-21, slice-eco-a-1 |
+| Revision B, top, setup / hold slack | >= 0 | +31.0 ps SS / +7.7 ps FF (stage report) | bridge-route-21 |
+| Revision B, layers and cells against revision A | base layers, V0 and M1 unchanged; no cell added, moved or resized | 0 of 22 base layers differ in the GDS; no cell changed; the command counts 35 V1 via pads on M1 pins as M1 changes (open, listed as a fault of the command) | make-signoff-5, `make check-eco-b` |
 
 ## RTL freeze and outline
 
