@@ -699,9 +699,9 @@ specification freezes V0 and M1 and lets a metal change redraw V1, so we
 list the item as a fault of the command, and the comparison of both GDS by
 layer in ``make check-eco-b`` stands in for it; on ``bridge-route-21``
 the command counts 35 such vias. The whole sign-off of revision B on
-``bridge-route-21`` (``make-signoff-5``) ends SIGNOFF OPEN, open on that
-item and, as revision A, on the mutant draw and on the static drop with the
-slices' own power. Its power check passes. Every own check of revision B
+``bridge-route-21`` (``make-signoff-5``) ends SIGNOFF FAIL, with that item
+open and, as in revision A, the mutant draw and the static drop with the
+slices' own power failing; their pending rows were written while it ran. Its power check passes. Every own check of revision B
 passes and rejects its bad case. Flat timing finds +31.0 ps of setup at SS
 on the path through the change and +7.4 ps of hold at FF, and the chains
 and the reset behave as in revision A.

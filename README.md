@@ -25,8 +25,9 @@ power to the beat queues alone.
 Revision B carries change b of the top, built as a metal-only change of
 the routed revision A with 14 spare gates, placed by a finder that reads
 the netlist by logic function, and proved equal to its RTL. Its own
-sign-off ends SIGNOFF OPEN, open on the same mutant draw and drop as
-revision A and on its frozen table's M1 item. The command counts the M1
+sign-off ends SIGNOFF FAIL on the same mutant draw and drop as revision A,
+whose pending rows were written while it ran, with its frozen table's M1
+item open. The command counts the M1
 pads of the router's new V1 vias on M1 pins as 35 changes, while no cell
 is added, moved or resized and the M1 mask is unchanged. The
 specification freezes V0 and M1 and lets a metal change redraw V1, so we
