@@ -24,6 +24,12 @@ with four sign-off and CI runs side by side, and was repeated alone.
 
     SIGNOFF PASS opc_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
     SIGNOFF FAIL opc_bridge_b (not signed off): 27 passed; failed: mutants, ir; open: frozen; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF OPEN opc_bridge (not signed off): 27 passed; open: mutants, ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's run gives the same slack, power, drop, mutant and coverage
+figures as revision B's (setup +48.3 ps SS, hold +8.6 ps FF, 268.14 mW,
+2.84%, 25 of 30 and 19 of 20, 99.6% and 99.0%), passes its levels check
+on the slice's run, and counts 116,714 synthesized cells at all levels.
 
 .. list-table::
    :header-rows: 1

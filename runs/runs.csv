@@ -71,3 +71,4 @@ bridge-eco-b-3,6_final,0.026,0.000,0.010,not reported,0,,revision B of the top o
 slice-route-14,6_final,0.029,0.000,0.007,not reported,0,3739,RTL d1b21aa: hit on a good way beside a double-bit error; mesh line and RETRY starts (1119 pins); request start with both start bits; 20335 cells; utilization 52.3%; SLVT 4.8%
 bridge-route-20,6_final,0.045,0.000,0.009,not reported,0,10633,RTL d1b21aa on slice-route-14: routing by tgt_die; cut messages dropped whole; beat pools at the header; credit loop t+4; epoch at every core reset; mesh starts and queues; 35412 cells; utilization 40.4%; own checks pass
 bridge-route-21,6_final,0.050,0.000,0.008,not reported,0,10640,bridge-route-20 with at most 12 early port registers on one delay buffer (clock slew at TT); own checks of both revisions pass; revision B 14 spare gates setup +31.0 ps
+make-signoff-5,signoff,0.048,,0.009,,0,10486,port defects mended (RTL d1b21aa): slice SIGNOFF PASS 27 passed; top OPEN 27 passed (mutants 25 of 30, ir 2.84% with the slices own power); revision B FAIL 27 passed on the same two (listed while it ran) and the frozen M1 tool row; own checks of both revisions pass and reject their bad cases

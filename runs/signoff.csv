@@ -16,7 +16,7 @@ opc_bridge,exceptions,13
 opc_bridge,hold_slack_ns,0.008559
 opc_bridge,max_delays_ns,1.176
 opc_bridge,period_ns,1.176
-opc_bridge,power_mw,39.1191
+opc_bridge,power_mw,268.139
 opc_bridge,setup_slack_ns,0.048264
 opc_bridge,synth_cells,35404
 opc_bridge,timed_endpoints,95951

@@ -14,8 +14,9 @@ home memory. ASAP7, 850 MHz, 40 SRAMs.
 Not signed off as a whole. The slice is signed off: its whole sign-off
 gives SIGNOFF PASS on `opc_slice` with 27 checks passed (run
 make-signoff-5, sign-off command 1.6d, on slice-route-14). The top's whole
-sign-off (bridge-route-21) ends SIGNOFF OPEN: its mutant draw catches 25 of
-30 where 26 are needed, and its static drop, with each slice counted at
+sign-off (bridge-route-21) ends SIGNOFF OPEN with 27 checks passed, its
+levels check among them: its mutant draw catches 25 of 30 where 26 are
+needed, and its static drop, with each slice counted at
 the power of its own run, is 2.84% against the top's share of 1.25%. Both
 are listed in `signoff/pending` with the survivors and the drop's place.
 Every own check passes on the same build, and each rejects its bad case.
@@ -53,7 +54,7 @@ below from make-signoff-5.
 | Hold slack, slice, FF | >= 0 | +7.5 ps | make-signoff-5 |
 | `core_clk` setup slack, top, SS | >= 0 | +48.3 ps (sign-off, extracted) | make-signoff-5 |
 | Hold slack, top, FF | >= 0 | +8.6 ps | make-signoff-5 |
-| `scan_en` in the shift mode, both clocks at 10 ns | met | slice +4.63 ns setup, +14.7 ps hold at SS; top timed in the same runs | make-signoff-5, bridge-power-1 |
+| `scan_en` in the shift mode, both clocks at 10 ns | met | slice +4.63 ns setup, +14.7 ps hold at SS; top +5.19 ns setup, +105 ps hold (bridge-power-1), and the top's shift mode passes in make-signoff-5 | make-signoff-5, bridge-power-1 |
 | Snoop hit, first data beat at the adapter, no other traffic | <= 9 cycles | 7 cycles | bench `snoop_hit` |
 | Snoop hit behind other traffic | at most 10 cycles behind a message with data of another slice (interface, Performance) | 8 cycles behind one other message; 9 cycles in two runs, 10 in a third, whose run holds 9 (listed miss) | `make bench`, design review V1 and W1 to W3 |
 | Adapter throughput, egress and ingress | >= 27.2 GB/s | 27.21 and 27.21 GB/s | bench `workload` |
@@ -62,6 +63,7 @@ below from make-signoff-5.
 | Ingress credit loop | grant by t + 4 | t + 4 at the adapter and the mesh; 1.00 flit a cycle at a = 8 | bench `ingress_credit_loop` |
 | Slice size | about 24,000 cells | 20,335 synthesized | make-signoff-5 |
 | Top size | about 15,000 cells (sign-off allows 45,000) | 35,404 synthesized | make-signoff-5 |
+| Whole design | about 111,000 cells | 116,714 synthesized, the four slices included | make-signoff-5 |
 | SLVT share | <= 35% of cells | 4.8% of all cells | `make targets` on slice-route-14, bridge-route-21 |
 | Utilization | slice 53%, top logic 52% | 52.3% slice, 40.4% top (the spine was frozen for the top before the start permission) | `make targets` on slice-route-14, bridge-route-21 |
 | Spare cells | 2% of cell area | 2.06% slice, 2.09% top | `make targets` on slice-route-14, bridge-route-21 |
@@ -74,7 +76,7 @@ below from make-signoff-5.
 | Keep-out, cells and M1 to M4 routing | none | none | `make targets` |
 | Router violations | 0 | slice 0, top 0 | slice-route-14, bridge-route-21 |
 | Mutants caught, all / control | >= 85% / 70% | slice 26 of 30 / 18 of 20; top 25 of 30 (fails, listed) / 19 of 20 | make-signoff-5 |
-| Coverage, lines and branches | >= 90% | slice 99.7% / 99.6%; revision B's top 99.6% / 99.0% | make-signoff-5 |
+| Coverage, lines and branches | >= 90% | slice 99.7% / 99.6%; top 99.6% / 99.0% | make-signoff-5 |
 | Revision B, gates per change | <= 30 | top 14 spare gates in the metal change (bridge-route-21); slice at least 59 spare cells in its smallest version, so change a is not built (fails) | revision B notes, bridge-route-21, slice-eco-a-1 |
 | Revision B, top, setup / hold slack | >= 0 | +31.0 ps SS / +7.7 ps FF (stage report) | bridge-route-21 |
 | Revision B, layers and cells against revision A | base layers, V0 and M1 unchanged; no cell added, moved or resized | 0 of 22 base layers differ in the GDS; no cell changed; the command counts 35 V1 via pads on M1 pins as M1 changes (open, listed as a fault of the command) | make-signoff-5, `make check-eco-b` |
