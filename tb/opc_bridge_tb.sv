@@ -448,6 +448,10 @@ module opc_bridge_tb;
           // adapter requests only
           while (sb.adapter_q[VC_REQ].size() < 4) sb.pass_peer_request(0);
         end
+        6: begin
+          // adapter write-backs only
+          while (sb.adapter_q[VC_REQ].size() < 4) sb.pass_peer_request(2);
+        end
         default: begin
           // random mix over a small pool of lines, so sets fill and lines collide
           if (random_range(0, 2) == 0 && sb.adapter_q[VC_SNP].size() < 4 && sb.mesh_q[CH_REQ].size() < 4) begin
@@ -516,6 +520,7 @@ module opc_bridge_tb;
       "transactions": begin
         scenarios.push_back("request_phase");
         scenarios.push_back("mesh_request_rate");
+        scenarios.push_back("one_slice_misses");
       end
       "core_reset": begin
         scenarios.push_back("stale_snoop_answer");
@@ -529,6 +534,7 @@ module opc_bridge_tb;
         scenarios.push_back("response_drain");
         scenarios.push_back("shared_credit_floor");
         scenarios.push_back("ingress_credit_loop");
+        scenarios.push_back("ingress_writeback_stream");
       end
       "snoop_burst": begin
         scenarios.push_back("snoop_shared_credits");
@@ -605,6 +611,8 @@ module opc_bridge_tb;
       "ingress_credit_loop":  run_ingress_credit_loop();
       "allocation_tag_wait":  run_allocation_tag_wait();
       "read_miss_turns":      run_read_miss_turns();
+      "ingress_writeback_stream": run_ingress_writeback_stream();
+      "one_slice_misses":     run_one_slice_misses();
       default: begin
         sb.fail($sformatf("unknown test %s", name));
         end_bench();
@@ -3185,8 +3193,8 @@ module opc_bridge_tb;
           sb.fail($sformatf("read misses spread over four slices taken at %.3f per cycle, at least 0.9 expected", rate));
       end else begin
         $display("FIGURE miss_requests_per_cycle_one_slice %.3f", rate);
-        if (count < 65 || rate < 0.45)
-          sb.fail($sformatf("read misses to one slice taken at %.3f per cycle, at least 0.45 expected", rate));
+        if (count < 65 || rate < 0.9)
+          sb.fail($sformatf("read misses to one slice taken at %.3f per cycle, at least 0.9 expected", rate));
       end
       drain(4000);
     end
@@ -3419,6 +3427,160 @@ module opc_bridge_tb;
              tag_waits[3]);
     foreach (tag_waits[s]) if (tag_waits[s] == 0) sb.fail($sformatf("no tag write of slice %0d met a snoop in S2", s));
 `endif
+    finish_test();
+  endtask
+
+  // WB_FULL messages from the adapter back to back on the request channel
+  // A failed figure is reported once all figures are printed, since the first error ends the bench
+  task automatic run_ingress_writeback_stream();
+    int delays [4] = '{1, 2, 4, 8};
+    int returned [$];
+    string misses [$];
+    int i;
+    longint first;
+    longint flits;
+    real rate;
+    start_bridge(2'd1);
+    repeat (40) @(posedge core_clk);
+
+    // credits of a single WB_FULL, header at offset 0
+    sb.pass_peer_request(2);
+    for (i = 0; i < 300; i++) begin
+      port_sample();
+      if (d2d_rx_flitv === 1'b1) break;
+    end
+    if (i == 300) sb.fail("single WB_FULL: no flit sent");
+    returned.delete();
+    for (i = 1; i < 40 && returned.size() < 3; i++) begin
+      port_sample();
+      if (d2d_rx_crd[VC_REQ] === 1'b1) returned.push_back(i);
+      if (d2d_rx_crd[3] === 1'b1 && returned.size() < 3) returned.push_back(i);
+    end
+    while (returned.size() < 3) returned.push_back(-1);
+    $display("single WB_FULL: request credits granted %0d, %0d and %0d cycles after the header", returned[0],
+             returned[1], returned[2]);
+    $display("FIGURE writeback_credit_header_cycles %0d", returned[0]);
+    $display("FIGURE writeback_credit_beat0_cycles %0d", returned[1]);
+    $display("FIGURE writeback_credit_beat1_cycles %0d", returned[2]);
+    for (int k = 0; k < 3; k++) begin
+      if (returned[k] < 0 || returned[k] > 4 + k)
+        misses.push_back($sformatf("credit of flit %0d of a single WB_FULL granted %0d cycles after the header, at most %0d expected",
+                          k, returned[k], 4 + k));
+    end
+    drain(500);
+
+    // streams from adapters of growing delay, single WB_FULL credits judged with them
+    foreach (delays[d]) begin
+      u_adapter.grant_delay = delays[d];
+      traffic_kind = 6;
+      traffic_on = 1;
+      repeat (20) @(posedge core_clk);
+      first = 0;
+      flits = 0;
+      for (i = 0; i < 1000 && flits < 202; i++) begin
+        port_sample();
+        if (flits > 0) first++;
+        if (d2d_rx_flitv === 1'b1) flits++;
+      end
+      traffic_on = 0;
+      rate = real'(flits - 1) / real'(first);
+      $display("write-backs with an adapter delay of %0d: %0d flits in %0d cycles", delays[d], flits - 1, first);
+      $display("FIGURE writeback_stream_flits_per_cycle_a%0d %.3f", delays[d], rate);
+      if (flits < 202 || rate < 0.99)
+        misses.push_back($sformatf("write-backs from an adapter with a delay of %0d ran at %.3f flits per cycle, at least 0.99 expected",
+                          delays[d], rate));
+      drain(2000);
+      check_credits($sformatf("after the write-backs with a delay of %0d", delays[d]));
+    end
+    foreach (misses[k]) sb.fail(misses[k]);
+    finish_test();
+  endtask
+
+  // RD_SHARED misses of one slice from a mesh that sends on every credit, each slice in turn
+  task automatic run_one_slice_misses();
+    logic [41:0] a;
+    opc_op o;
+    msg_t m;
+    int next;
+    int cycles;
+    int count;
+    int forwarded;
+    int forward_cycles;
+    int refused;
+    int beats;
+    bit measured;
+    real rate;
+    real forward_rate;
+    real lowest_rate;
+    real lowest_forward_rate;
+    string misses [$];
+    start_bridge(2'd0);
+    repeat (40) @(posedge core_clk);
+    lowest_rate = 1.0;
+    lowest_forward_rate = 1.0;
+    for (int s = 0; s < 4; s++) begin
+      next = 0;
+      refused = 0;
+      measured = 0;
+      fork
+        while (!measured) begin
+          @(posedge core_clk);
+          for (int k = 0; k < 8 && sb.mesh_q[CH_REQ].size() < 8; k++) begin
+            a = sb.fresh_line(s, next % 64);
+            if (sb.can_start(a, 0)) o = sb.mesh_request(a, 0);
+            else refused++;
+            next++;
+          end
+        end
+        begin
+          count = 0;
+          cycles = 0;
+          forwarded = 0;
+          forward_cycles = 0;
+          beats = 0;
+          // Requests taken are timed from the first credit to the 65th, forwards from the
+          // first forward to the 65th, each in its own window, so that the cycles between
+          // taking a request and forwarding it do not count against either rate.
+          for (int i = 0; i < 4000 && (count < 65 || forwarded < 65); i++) begin
+            port_sample();
+            if (count > 0 && count < 65) cycles++;
+            if (forwarded > 0 && forwarded < 65) forward_cycles++;
+            if (mesh_rxreq_lcrdv === 1'b1 && count < 65) count++;
+            if (d2d_tx_flitv === 1'b1) begin
+              if (beats > 0) begin
+                beats--;
+              end else begin
+                m = header_fields(d2d_tx_flit, d2d_tx_vc);
+                if (has_data(m.op) && m.vc != 3) beats = 2;
+                if (count > 0 && m.vc == VC_REQ && m.op == OP_RD_SHARED && forwarded < 65) forwarded++;
+              end
+            end
+          end
+          measured = 1;
+        end
+      join
+      rate = (cycles > 0) ? real'(count - 1) / real'(cycles) : 0.0;
+      forward_rate = (forward_cycles > 0) ? real'(forwarded - 1) / real'(forward_cycles) : 0.0;
+      $display("read misses to slice %0d: %0d requests taken in %0d cycles and %0d forwarded in %0d cycles, %0d lines held back by the bench",
+               s, count - 1, cycles, forwarded - 1, forward_cycles, refused);
+      $display("FIGURE one_slice_miss_requests_per_cycle_slice%0d %.3f", s, rate);
+      $display("FIGURE one_slice_miss_forwards_per_cycle_slice%0d %.3f", s, forward_rate);
+      if (count < 65) rate = 0.0;
+      if (rate < lowest_rate) lowest_rate = rate;
+      if (forward_rate < lowest_forward_rate) lowest_forward_rate = forward_rate;
+      if (count < 65 || rate < 0.95)
+        misses.push_back($sformatf("read misses to slice %0d taken at %.3f per cycle, at least 0.95 expected", s, rate));
+      if (forwarded < 65) forward_rate = 0.0;
+      if (forwarded < 65 || forward_rate < 0.95)
+        misses.push_back($sformatf("read misses of slice %0d forwarded to the adapter at %.3f per cycle, at least 0.95 expected",
+                          s, forward_rate));
+      drain(4000);
+    end
+
+    // lowest of the four slices
+    $display("FIGURE one_slice_miss_requests_per_cycle %.3f", lowest_rate);
+    $display("FIGURE one_slice_miss_forwards_per_cycle %.3f", lowest_forward_rate);
+    foreach (misses[k]) sb.fail(misses[k]);
     finish_test();
   endtask
 
