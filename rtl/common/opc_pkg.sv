@@ -130,7 +130,7 @@ package opc_pkg;
   localparam int MESH_RX_CRD_SNP   = 4;
   localparam int MESH_RX_CRD_RSP   = 8;
   localparam int MESH_RX_CRD_DAT   = 8;
-  localparam int SLICE_REQ_CRD     = 4;   // top to slice request queue
+  localparam int SLICE_REQ_CRD     = 6;   // top to slice request queue
   localparam int SLICE_SNP_OPEN    = FWD_SLOTS + 1;   // snoops of a slice whose answer has not left
   localparam int MESH_LINES        = 4;   // slice lines for the mesh staged in the top
 

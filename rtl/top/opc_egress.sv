@@ -285,11 +285,18 @@ module opc_egress
   assign permit_any  = permit_pick != '0;
 
   // READ STARTS
-  // In the cycle after a permit, a slice whose request bit is fresh gets a start that only a
+  // In the cycle after a permit, a slice that asks for a request start gets a start that only a
   // request without data can take. Its header meets no other header, and it has no beats, so
-  // it may sit between two permits and does not hold back the next one.
-  assign read_want = permit_want[3:0] & ~(picked_before[0][3:0] | picked_before[1][3:0] | picked_before[2][3:0])
-                     & {4{permit_last && request_room}};
+  // it may sit between two permits and does not hold back the next one. A fresh request bit
+  // comes first; a bit seen within three cycles of the slice's own start may be stale, and a
+  // start that finds nothing to send lapses, so one slice's misses leave at one per cycle.
+  logic [3:0] read_fresh;
+  logic [3:0] read_stale;
+
+  assign read_fresh = permit_want[3:0] & ~(picked_before[0][3:0] | picked_before[1][3:0] | picked_before[2][3:0])
+                      & {4{permit_last && request_room}};
+  assign read_stale = permit_want[3:0] & {4{permit_last && request_room}};
+  assign read_want  = (read_fresh != '0) ? read_fresh : read_stale;
 
   opc_rr_arb #(.N(4)) u_read_arb (
     .clk     (clk),

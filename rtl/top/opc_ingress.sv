@@ -43,6 +43,15 @@ module opc_ingress
   localparam int SNP_W  = 1 + 2 * DIE_W + NODE_W + TXN_W + ADDR_W;
   localparam int DESC_W = OP_W + 2 * DIE_W + NODE_W + TXN_W + STATE_W;
 
+  // A data message gives back the credits of its header and both beats as its header arrives
+  // while no more than these many headers and beats are held without a credit behind them;
+  // the queues have room for them.
+  localparam int EARLY_HEADERS = 4;
+  localparam int EARLY_BEATS   = 8;
+  localparam int REQ_DEPTH     = D2D_RX_CRD_REQ + D2D_RX_CRD_SHARED + EARLY_HEADERS;
+  localparam int LINE_DEPTH    = (D2D_RX_CRD_REQ + D2D_RX_CRD_RSP + D2D_RX_CRD_SHARED + EARLY_HEADERS
+                                  + EARLY_BEATS) / 2;
+
   logic [1:0] beats_left;
 
   // PORT REGISTERS
@@ -117,6 +126,12 @@ module opc_ingress
   logic       drop;
   logic       keep_beat;
   logic       drop_beat;
+  logic       early_header;          // a data message's header, its three credits freed as it arrives
+  logic       early_beat;            // a beat whose credit its header freed
+  logic       beats_early;
+  logic [1:0] early_beat_pools [2];
+  logic [2:0] headers_ahead;
+  logic [3:0] beats_ahead;
 
   assign header     = accept && beats_left == 2'd0;
   assign slice_node = rx_hdr.node[NODE_W-1:2] == SLICE_NODE_BASE[NODE_W-1:2];
@@ -162,11 +177,22 @@ module opc_ingress
     end
   end
 
+  assign early_beat_pools[0] = (own_held > 6'd1) ? rx_vc : 2'd3;
+  assign early_beat_pools[1] = (own_held > 6'd2) ? rx_vc : 2'd3;
+
   always_ff @(posedge clk) begin
     if (header) begin
-      beat_pools <= {(own_held > 6'd2) ? rx_vc : 2'd3, (own_held > 6'd1) ? rx_vc : 2'd3};
+      beat_pools <= {early_beat_pools[1], early_beat_pools[0]};
     end else if (accept) begin
       beat_pools <= {2'd3, beat_pools[3:2]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_up) begin
+      beats_early <= 1'b0;
+    end else if (header) begin
+      beats_early <= early_header;
     end
   end
 
@@ -183,6 +209,7 @@ module opc_ingress
   logic [OP_W-1:0]    line_op;
   logic [STATE_W-1:0] line_state;
   logic [1:0]         line_pool;
+  logic               line_early;
   logic               line_rsp;
   logic               line_end;
   logic               line_cut;
@@ -197,6 +224,7 @@ module opc_ingress
       line_op      <= (rx_vc == VC_REQ) ? OP_WB_DATA : rx_hdr.op;
       line_state   <= (rx_vc == VC_REQ) ? 3'd0 : rx_hdr.state;
       line_pool    <= pool;
+      line_early   <= early_header;
       line_rsp     <= rx_vc == VC_RSP;
     end
   end
@@ -206,13 +234,14 @@ module opc_ingress
 
   // HEADER QUEUES
   logic [1:0]        req_pool;
+  logic              req_early;
   logic [1:0]        snp_pool;
   logic [1:0]        rsp_pool;
   logic [SNP_W-1:0]  snp_word;
   logic              req_head_valid;
   logic              rsp_head_valid;
   logic              snp_head_valid;
-  logic [3:0]        req_count;
+  logic [4:0]        req_count;
   logic [4:0]        snp_count;
   logic [4:0]        rsp_count;
   logic [3:0]        req_write;
@@ -222,16 +251,17 @@ module opc_ingress
   logic [3:0]        rsp_write;
   logic [3:0]        rsp_read;
 
-  opc_fifo #(.WIDTH(MESH_REQ_W + 2), .DEPTH(D2D_RX_CRD_REQ + D2D_RX_CRD_SHARED)) u_req_fifo (
+  opc_fifo #(.WIDTH(MESH_REQ_W + 3), .DEPTH(REQ_DEPTH)) u_req_fifo (
     .clk         (clk),
     .rst_n       (rst_n),
     .push        ((header && to_req) || (line_end && !line_rsp)),
-    .push_data   (line_end ? {line_pool, line_addr, line_txn_id, line_node, line_tgt_die, line_src_die, OP_WB_FULL}
-                           : {pool, rx_hdr.addr, rx_hdr.txn_id, rx_hdr.node, rx_hdr.tgt_die, rx_hdr.src_die,
+    .push_data   (line_end ? {line_early, line_pool, line_addr, line_txn_id, line_node, line_tgt_die, line_src_die,
+                              OP_WB_FULL}
+                           : {1'b0, pool, rx_hdr.addr, rx_hdr.txn_id, rx_hdr.node, rx_hdr.tgt_die, rx_hdr.src_die,
                               rx_hdr.op}),
     .pop         (req_pop),
     .head_valid  (req_head_valid),
-    .head_data   ({req_pool, req_flit}),
+    .head_data   ({req_early, req_pool, req_flit}),
     .write_index (req_write),
     .read_index  (req_read),
     .count       (req_count)
@@ -273,10 +303,12 @@ module opc_ingress
   assign rsp_valid = rsp_head_valid;
 
   // DATA LINES
-  // A write-back's header credit is freed with its request entry, a response's with its line.
+  // A write-back's header credit is freed with its request entry, a response's with its line,
+  // unless it went back as the header arrived.
   logic [DESC_W-1:0] desc_word;
   logic              desc_cut;
   logic              desc_owned;
+  logic              desc_early;
   logic [1:0]        desc_pool;
   logic              desc_valid;
   logic              second_beat;
@@ -284,28 +316,29 @@ module opc_ingress
   logic              discard;
   logic              desc_pop;
   logic              beat_pop;
-  logic [3:0]        desc_count;
-  logic [2:0]        desc_write;
-  logic [2:0]        desc_read;
+  logic [4:0]        desc_count;
+  logic [3:0]        desc_write;
+  logic [3:0]        desc_read;
   logic              beat_head_valid;
   logic              beat_pair_valid;
   logic [FLIT_W-1:0] beat_head;
   logic              beat_empty;
   logic [1:0]        beat_pool;
+  logic              beat_early;
   logic              beat_pool_valid;
   logic [5:0]        beat_pool_count;
   logic [4:0]        beat_pool_write;
   logic [4:0]        beat_pool_read;
 
-  opc_fifo #(.WIDTH(DESC_W + 4), .DEPTH(8)) u_desc_fifo (
+  opc_fifo #(.WIDTH(DESC_W + 5), .DEPTH(LINE_DEPTH)) u_desc_fifo (
     .clk         (clk),
     .rst_n       (rst_n),
     .push        (line_end || line_cut),
-    .push_data   ({line_cut, line_rsp, line_pool, line_op, line_src_die, line_tgt_die, line_node, line_txn_id,
-                   line_state}),
+    .push_data   ({line_cut, line_rsp, line_early && line_rsp && !line_cut, line_pool, line_op, line_src_die,
+                   line_tgt_die, line_node, line_txn_id, line_state}),
     .pop         (desc_pop),
     .head_valid  (desc_valid),
-    .head_data   ({desc_cut, desc_owned, desc_pool, desc_word}),
+    .head_data   ({desc_cut, desc_owned, desc_early, desc_pool, desc_word}),
     .write_index (desc_write),
     .read_index  (desc_read),
     .count       (desc_count)
@@ -323,14 +356,14 @@ module opc_ingress
     .empty      (beat_empty)
   );
 
-  opc_fifo #(.WIDTH(2), .DEPTH(32)) u_beat_pool_fifo (
+  opc_fifo #(.WIDTH(3), .DEPTH(32)) u_beat_pool_fifo (
     .clk         (clk),
     .rst_n       (rst_n),
     .push        (keep_beat),
-    .push_data   (pool),
+    .push_data   ({early_beat, pool}),
     .pop         (beat_pop),
     .head_valid  (beat_pool_valid),
-    .head_data   (beat_pool),
+    .head_data   ({beat_early, beat_pool}),
     .write_index (beat_pool_write),
     .read_index  (beat_pool_read),
     .count       (beat_pool_count)
@@ -368,6 +401,7 @@ module opc_ingress
   logic [5:0] owed [4];
   logic [2:0] freed [4];
   logic [2:0] freed_q [4];           // registered off the path of the queue pops
+  logic [1:0] early_freed [4];       // not registered: it comes from the port registers alone
   logic [3:0] grant;
 
   assign idle = req_count == '0 && snp_count == '0 && rsp_count == '0 && desc_count == '0 && beat_empty
@@ -375,12 +409,15 @@ module opc_ingress
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      freed[p] = 3'(req_pop && req_pool == 2'(p))
+      freed[p] = 3'(req_pop && !req_early && req_pool == 2'(p))
                  + 3'(snp_pop && snp_pool == 2'(p))
                  + 3'(rsp_pop && rsp_pool == 2'(p))
-                 + 3'(line_pop && desc_owned && desc_pool == 2'(p))
-                 + 3'(dat_pop && beat_pool == 2'(p))
+                 + 3'(line_pop && desc_owned && !desc_early && desc_pool == 2'(p))
+                 + 3'(dat_pop && !beat_early && beat_pool == 2'(p))
                  + 3'((drop || drop_beat) && pool == 2'(p));
+      early_freed[p] = 2'(early_header && pool == 2'(p))
+                       + 2'(early_header && early_beat_pools[0] == 2'(p))
+                       + 2'(early_header && early_beat_pools[1] == 2'(p));
     end
   end
 
@@ -406,16 +443,39 @@ module opc_ingress
       end
     end else begin
       for (int p = 0; p < 4; p++) begin
-        owed[p] <= owed[p] + 6'(freed_q[p]) - 6'(grant[p]);
+        owed[p] <= owed[p] + 6'(freed_q[p]) + 6'(early_freed[p]) - 6'(grant[p]);
       end
     end
   end
 
+  // EARLY CREDITS
+  // A data message's header frees its own credit and its two beats' as it arrives, while
+  // fewer than EARLY_HEADERS headers and no more than EARLY_BEATS - 2 beats are held that way,
+  // so that all three credits are back no later than a single flit's; other messages free
+  // theirs as their flits leave. The counts return to zero when grants start again, with
+  // every queue empty, which also clears the flits of a message that a link drop cut.
+  assign early_header = header && to_dat && headers_ahead < 3'(EARLY_HEADERS)
+                        && beats_ahead <= 4'(EARLY_BEATS - 2);
+  assign early_beat   = keep_beat && beats_early;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || (!granting && idle)) begin
+      headers_ahead <= '0;
+      beats_ahead   <= '0;
+    end else begin
+      headers_ahead <= headers_ahead + 3'(early_header) - 3'(req_pop && req_early)
+                       - 3'(line_pop && desc_early);
+      beats_ahead   <= beats_ahead + (early_header ? 4'd2 : 4'd0) - 4'(dat_pop && beat_early);
+    end
+  end
+
   // Credits freed in the last cycle count toward this cycle's grant, so the register on
-  // the freed counts adds no cycle to the credit loop
+  // the freed counts adds no cycle to the credit loop. A data message's header frees its
+  // three credits toward the grant of its own cycle, since they come from the port
+  // registers alone.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      grant[p] = granting && (owed[p] != '0 || freed_q[p] != '0);
+      grant[p] = granting && (owed[p] != '0 || freed_q[p] != '0 || early_freed[p] != '0);
     end
   end
 
