@@ -29,12 +29,15 @@ set_cts_config -apply_ndr none
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size
 
-# ROOT BUFFER AT THE CLOCK PIN
+# BUFFER AT THE CLOCK PIN
 # The tree builder puts a partition's root buffer among its registers. On
 # the frozen outline that left 83 um of wire and 15.4 fF behind the slice's
 # clock pin (slice-route-10), so that the top's driver, which the slice's
-# views do not see, set much of the slice's latency. The root buffer is
-# moved beside the pin and drives that wire itself.
+# views do not see, set much of the slice's latency. A buffer of the root's
+# size goes beside the pin and drives that wire to the root. The root stays
+# where the tree builder balanced it: a root moved to the pin would reach
+# the buffers below it over wires of different lengths, which skews a tree
+# whose root drives several of them.
 if {$level eq "opc_slice"} {
   foreach port $clock_ports {
     set bterm [$block findBTerm $port]
@@ -43,11 +46,11 @@ if {$level eq "opc_slice"} {
     set root [[lindex $loads 0] getInst]
     set pin_box [$bterm getBBox]
     set root_width [[$root getMaster] getWidth]
-    set x [expr {[ord::microns_to_dbu [lindex $core_area 2]] - $root_width - [ord::microns_to_dbu 1.0]}]
-    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    $root setLocation $x $y
-    $root setPlacementStatus PLACED
-    puts [format "clock tree: root buffer %s of %s moved beside its pin" [$root getName] $port]
+    set x [expr {[lindex $core_area 2] - [ord::dbu_to_microns $root_width] - 1.0}]
+    set y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    insert_buffer -buffer_cell [[$root getMaster] getName] -load_pins [get_pins "[$root getName]/A"] \
+      -buffer_name clock_pin_buffer -net_name clock_pin -location [list $x $y]
+    puts [format "clock tree: a buffer beside the pin of %s drives root buffer %s" $port [$root getName]]
   }
 }
 
@@ -56,6 +59,7 @@ if {$level eq "opc_slice"} {
 # that feeds the nearest leaf buffer of its clock, so that it is clocked at
 # the level of the registers around it.
 set leaves {}
+set sram_buffers {}
 foreach net [$block getNets] {
   set driver ""
   set sinks 0
@@ -85,7 +89,48 @@ dict for {name pins} $sram_pins {
   set loads [lmap entry $pins { get_pins "$name/[lindex $entry 0]" }]
   insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins $loads -buffer_name sram_clock \
     -net_name sram_clock -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]]
+  set buffer_net [[$inst findITerm $pin] getNet]
+  set buffer ""
+  foreach iterm [$buffer_net getITerms] {
+    if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+  }
+  if {$buffer eq ""} { error "clock tree: no buffer drives the clock of $name" }
+  dict set sram_buffers $name [list $buffer $best]
   puts [format "clock tree: %s beside leaf %s, %.1f um away" $name [$best getName] [ord::dbu_to_microns $best_distance]]
+}
+
+# SRAM CLOCK BUFFER SIZE
+# An SRAM's clock pins load its buffer two to three times as much as a leaf's
+# registers load the leaf, so the leaf's own size can clock the SRAM well
+# after its neighbours (70 ps on one slice netlist, which hold repair then
+# paid for with some 2,000 buffers). Each SRAM's buffer takes the clock
+# buffer size that brings the SRAM's clock arrival at SS nearest to that of
+# the registers on the leaf beside it.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+dict for {name entry} $sram_buffers {
+  lassign $entry buffer leaf
+  set inst [$block findInst $name]
+  set sram_clock_pins [lmap entry [dict get $sram_pins $name] { get_pins "$name/[lindex $entry 0]" }]
+  set leaf_pins {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend leaf_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] }
+  }
+  set aim [mean_arrival $leaf_pins SS]
+  set best_cell ""
+  set best_gap 1e12
+  foreach cell [concat $clock_buffers [list $clock_root_buffer]] {
+    replace_cell [get_cells [$buffer getName]] $cell
+    estimate_parasitics -placement
+    set gap [expr {abs([mean_arrival $sram_clock_pins SS] - $aim)}]
+    if {$gap < $best_gap} { set best_gap $gap; set best_cell $cell }
+  }
+  replace_cell [get_cells [$buffer getName]] $best_cell
+  estimate_parasitics -placement
+  puts [format "clock tree: %s clocked by %s, %.1f ps from the registers on leaf %s at SS" \
+    $name $best_cell [expr {[mean_arrival $sram_clock_pins SS] - $aim}] [$leaf getName]]
 }
 
 # SLICE CLOCK DELAY
