@@ -160,8 +160,8 @@ Mesh
   passes it to the adapter.
 * The bridge takes one mesh request per cycle while the target slice's
   request queue has room. A slice returns a read hit's line every two
-  cycles, reads that miss reach the home die at up to one per cycle when
-  they are spread over the four slices, and ``RETRY`` answers to mesh
+  cycles, reads that miss reach the home die at up to one per cycle, also
+  from a single slice, and ``RETRY`` answers to mesh
   requesters leave at up to one per cycle, in turns with the responses
   that pass through from the adapter.
 

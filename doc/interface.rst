@@ -788,9 +788,10 @@ cycle in which a bit of ``d2d_out_start`` is high:
   more early start, two cycles after the first.
 * The egress raises at most one bit of one slice in a cycle and none in the
   cycle after. In that cycle *c* it may instead raise both bits of one
-  slice whose request bit of ``d2d_out_waiting`` was high in cycle *c* - 2
-  and that had no start in cycles *c* - 3 to *c* - 1, and such a start does
-  not keep the egress from a start in cycle *c* + 1. It gives a start only while the header queue of that channel
+  slice whose request bit of ``d2d_out_waiting`` was high in cycle *c* - 2,
+  a slice that had no start in cycles *c* - 3 to *c* - 1 before one that
+  had, and such a start does not keep the egress from a start in cycle
+  *c* + 1. It gives a start only while the header queue of that channel
   (eight answers or four requests) has room for every header that the starts
   given earlier on that channel may still bring, so a full request queue
   never holds back an answer.
@@ -865,13 +866,16 @@ Performance
 * Each slice takes one mesh request per cycle while its request queue has
   room, and its read hits return one line every two cycles on
   ``mesh_txdat``, in turns with lines from the adapter. Reads that miss
-  leave for the home die at one per cycle in all while they are spread
-  over the slices, and at one every two cycles from a single slice. A
+  leave for the home die at one per cycle, from a single slice or spread
+  over the slices. A
   slice's ``RETRY`` answers leave at up to one per cycle on ``mesh_txrsp``,
   in turns with responses from the adapter.
 * At an idle bridge the credit of a single request flit on ``d2d_rx_flit``
-  in cycle *t* is on ``d2d_rx_crd`` in cycle *t* + 4, and that of a mesh
-  request, snoop or response flit that goes on at once is on its
+  in cycle *t* is on ``d2d_rx_crd`` in cycle *t* + 4. The three credits of
+  a ``WB_FULL``, or of a ``COMP_DATA`` or ``SNP_RESP_DATA`` for a mesh
+  node, whose header is on ``d2d_rx_flit`` in cycle *t*, are there one a
+  cycle and pool from cycle *t* + 2, all by cycle *t* + 4. The credit of a
+  mesh request, snoop or response flit that goes on at once is on its
   ``_lcrdv`` in cycle *t* + 4.
 * A ``SNP_SHARED`` that hits an Owned line, with no other traffic, returns
   its first data beat on ``d2d_tx_flit`` at most 9 cycles after its header

@@ -264,7 +264,13 @@ entry, which discards that beat. Data beats go to the two
 ingress beat-queue banks, alternating beats (even beats to bank 0). The
 FIFOs write through when empty, which the snoop-hit latency needs. Credits
 go back to the adapter per pool, as the interface specification fixes
-(section Link state and credits). A snoop credit is granted again only when
+(section Link state and credits). A data message that the bridge passes on
+frees the credits of its header and both beats as its header arrives, while
+fewer than four headers and no more than six beats are held that way, so
+its credits are back no later than a single flit's; the others free theirs
+as they leave. The request FIFO (16 entries) and the line queue (16 lines)
+have room for the flits held on those credits besides the flits that the
+pools can send. A snoop credit is granted again only when
 the crossbar passes the snoop to its slice, which it does while the slice
 has fewer than nine snoops whose answers have not left the egress, and while
 the slice is not holding answers that the egress does not start at the full
@@ -394,7 +400,7 @@ index.
    * - ``req_in_``
      - in, ``req_in_crd`` out
      - 63 + 1
-     - mesh requests against ``SLICE_REQ_CRD`` = 4 request credits, which
+     - mesh requests against ``SLICE_REQ_CRD`` = 6 request credits, which
        the top holds for each slice from reset and ``req_in_crd`` returns
        one a pulse
    * - ``rsp_in_``
@@ -561,9 +567,12 @@ a start, which holds an entry of the sender's four-entry ``RETRY`` queue
 until the ``RETRY`` arrives, so a slice's ``RETRY`` answers leave at up to
 one per cycle. A read that misses needs a request start from the egress.
 Between two permits the egress gives a start that only a request without
-data can take, so misses spread over four slices leave at one per cycle;
-one slice's misses leave at one every two cycles, because its request bit
-may be stale for three cycles after its own start.
+data can take, to a slice whose request bit is fresh first and otherwise
+to one whose bit may be stale for three cycles after its own start; a
+start that finds nothing lapses in the slice. The slice's request queue
+holds ``SLICE_REQ_CRD`` = 6 requests, one more than the five cycles that a
+request credit takes to come back, so one slice's misses, like misses
+spread over the four slices, leave at one per cycle.
 
 The ingress holds this rate while the credit loop is shorter than the
 credits of the pool in use. We count the loop from a flit on
@@ -578,21 +587,23 @@ credits of the pool in use. We count the loop from a flit on
      - 1
    * - header leaves its FIFO (a header that writes through leaves at once)
      - 0 to 1
-   * - freed credit counted in a register
-     - 1
+   * - freed credit counted in a register (not for a data message's header)
+     - 0 to 1
    * - grant in the ``d2d_rx_crd`` port register
      - 1
    * - adapter takes the credit and sends again
      - *a*, the adapter's own
    * - Loop
-     - 3 to 4 + *a*
+     - 2 to 4 + *a*
 
 A single channel can use its own pool and the 8 shared credits, 12 for
 requests and 16 for snoops and responses. One flit per cycle therefore
-holds for any *a* up to 8 for messages without data. A data message's
-credits come back 6 to 8 cycles after its header, because the header is
-queued with its last beat, so a stream of write-backs on the 12 request
-credits stays below one flit per cycle at *a* = 8. Snoop credits return later when the egress is
+holds for any *a* up to 8. The adapter takes all three credits of a data
+message at its header, so a beat's credit is away one or two cycles longer
+than its flit; the header frees all three as it arrives, and they are
+granted one a cycle and pool from its loop of 2 + *a*, so the last is back
+4 + *a* cycles after the header, as a single flit's is, and a stream of
+write-backs also runs at one flit per cycle. Snoop credits return later when the egress is
 full, which is the purpose of the reservation and limits snoops, not the
 port.
 
