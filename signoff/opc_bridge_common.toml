@@ -135,8 +135,9 @@ reason = "held stable while the acknowledge level is high, and the ring side tak
 # mesh_request_rate, both_resets_epoch, link_drop_mid_message,
 # ingress_credit_loop, ingress_pools, double_bit_other_way,
 # single_bit_beside_double, allocation_tag_wait, peer_writeback_completion,
-# read_miss_turns, ingress_writeback_stream and one_slice_misses. The twelve
-# alone therefore count every directed scenario for coverage and mutants,
-# also at a release, and no extra bench is listed.
+# read_miss_turns, ingress_writeback_stream, one_slice_misses and
+# two_slice_miss_share. The twelve alone therefore count every directed
+# scenario for coverage and mutants, also at a release, and no extra bench
+# is listed.
 # ring_core_reset and slice_rate time or measure by signals inside the bridge
 # and run only in make bench.

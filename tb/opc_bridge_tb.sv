@@ -521,6 +521,7 @@ module opc_bridge_tb;
         scenarios.push_back("request_phase");
         scenarios.push_back("mesh_request_rate");
         scenarios.push_back("one_slice_misses");
+        scenarios.push_back("two_slice_miss_share");
       end
       "core_reset": begin
         scenarios.push_back("stale_snoop_answer");
@@ -613,6 +614,7 @@ module opc_bridge_tb;
       "read_miss_turns":      run_read_miss_turns();
       "ingress_writeback_stream": run_ingress_writeback_stream();
       "one_slice_misses":     run_one_slice_misses();
+      "two_slice_miss_share": run_two_slice_miss_share();
       default: begin
         sb.fail($sformatf("unknown test %s", name));
         end_bench();
@@ -3580,6 +3582,85 @@ module opc_bridge_tb;
     // lowest of the four slices
     $display("FIGURE one_slice_miss_requests_per_cycle %.3f", lowest_rate);
     $display("FIGURE one_slice_miss_forwards_per_cycle %.3f", lowest_forward_rate);
+    foreach (misses[k]) sb.fail(misses[k]);
+    finish_test();
+  endtask
+
+  // RD_SHARED misses of two slices at once, from a mesh that sends on every credit: the
+  // egress's starts go round the slices that ask, so each pair of slices shares the
+  // adapter request channel about evenly, at one forward per cycle in all
+  task automatic run_two_slice_miss_share();
+    int pairs [3][2] = '{'{0, 1}, '{1, 3}, '{0, 2}};
+    logic [41:0] a;
+    opc_op o;
+    msg_t m;
+    int next;
+    int forwarded [4];
+    int total;
+    int cycles;
+    int beats;
+    bit measured;
+    real rate;
+    real share;
+    real lowest;
+    string misses [$];
+    start_bridge(2'd0);
+    repeat (40) @(posedge core_clk);
+    lowest = 1.0;
+    foreach (pairs[p]) begin
+      next = 0;
+      measured = 0;
+      forwarded = '{0, 0, 0, 0};
+      fork
+        while (!measured) begin
+          @(posedge core_clk);
+          for (int k = 0; k < 8 && sb.mesh_q[CH_REQ].size() < 8; k++) begin
+            a = sb.fresh_line(pairs[p][next % 2], (next / 2) % 64);
+            if (sb.can_start(a, 0)) o = sb.mesh_request(a, 0);
+            next++;
+          end
+        end
+        begin
+          total = 0;
+          cycles = 0;
+          beats = 0;
+          for (int i = 0; i < 4000 && total < 160; i++) begin
+            port_sample();
+            if (total > 0) cycles++;
+            if (d2d_tx_flitv === 1'b1) begin
+              if (beats > 0) begin
+                beats--;
+              end else begin
+                m = header_fields(d2d_tx_flit, d2d_tx_vc);
+                if (has_data(m.op) && m.vc != 3) beats = 2;
+                if (m.vc == VC_REQ && m.op == OP_RD_SHARED) begin
+                  forwarded[slice_hash(m.addr)]++;
+                  total++;
+                end
+              end
+            end
+          end
+          measured = 1;
+        end
+      join
+      rate = (cycles > 0) ? real'(total - 1) / real'(cycles) : 0.0;
+      $display("read misses to slices %0d and %0d: %0d and %0d of %0d forwarded in %0d cycles", pairs[p][0], pairs[p][1],
+               forwarded[pairs[p][0]], forwarded[pairs[p][1]], total, cycles);
+      $display("FIGURE two_slice_miss_forwards_per_cycle_slices%0d%0d %.3f", pairs[p][0], pairs[p][1], rate);
+      if (total < 160 || rate < 0.95)
+        misses.push_back($sformatf("read misses to slices %0d and %0d forwarded at %.3f per cycle, at least 0.95 expected",
+                          pairs[p][0], pairs[p][1], rate));
+      share = (total > 0) ? real'(forwarded[pairs[p][0]] < forwarded[pairs[p][1]] ? forwarded[pairs[p][0]]
+                                                                                  : forwarded[pairs[p][1]]) / real'(total)
+                          : 0.0;
+      $display("FIGURE two_slice_miss_share_slices%0d%0d %.3f", pairs[p][0], pairs[p][1], share);
+      if (share < lowest) lowest = share;
+      if (total < 160 || share < 0.4)
+        misses.push_back($sformatf("read misses to slices %0d and %0d: the smaller share of the forwards is %.3f, at least 0.4 expected",
+                          pairs[p][0], pairs[p][1], share));
+      drain(4000);
+    end
+    $display("FIGURE two_slice_miss_share %.3f", lowest);
     foreach (misses[k]) sb.fail(misses[k]);
     finish_test();
   endtask

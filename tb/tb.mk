@@ -12,7 +12,7 @@ TB_RUNS  := workload snoop_hit transactions core_reset ring_reset back_to_back s
             snoop_complete_writeback shared_credit_floor \
             peer_writeback_completion link_drop_mid_message both_resets_epoch \
             double_bit_other_way single_bit_beside_double mesh_request_rate ingress_pools ingress_credit_loop \
-            allocation_tag_wait read_miss_turns ingress_writeback_stream one_slice_misses
+            allocation_tag_wait read_miss_turns ingress_writeback_stream one_slice_misses two_slice_miss_share
 TB_SEED  ?= 1
 TB_SEED_random ?= 7
 CORE_PERIOD_NS ?= 1.176
