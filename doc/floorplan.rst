@@ -438,7 +438,23 @@ nets like every other register.
   put back after it. Each SRAM then gets a buffer of its own beside its
   pins, fed from the net that feeds the nearest leaf buffer, so that it is
   clocked at the level of the registers around it. Left to itself, the tree
-  builder would put the SRAMs on a separate macro tree.
+  builder would put the SRAMs on a separate macro tree. An SRAM's clock
+  pins load its buffer two to three times as much as a leaf's registers
+  load the leaf (50 fF on a tag register file), so the buffer takes the
+  size, from ``BUFx4`` to ``BUFx16f``, that brings the SRAM's clock arrival
+  at SS nearest to that of the registers on that leaf. On ``slice-route-15``
+  and ``bridge-route-22`` that is ``BUFx12f`` for the tag register files and
+  one of the top's four beat-queue banks, and ``BUFx8`` for the data arrays,
+  the write-back buffer and the other three banks, all within 6.1 ps of
+  their leaf.
+* In the slice the tree builder places the root buffer among the
+  registers, far from the clock pin (83 um on ``slice-route-10``). A buffer of the root's size beside
+  the pin drives that wire, so that the top's driver, which the slice's
+  views do not see, sets little of the slice's latency. The root stays
+  where the tree builder balanced it: moved to the pin, a root that drives
+  several buffers reaches them over wires of different lengths, which
+  spread one slice's registers from 93 to 145 ps and took hold repair from
+  746 to 3,091 buffers (``slice-route-15`` gives both layouts).
 * At the top, ``core_clk`` reaches the four partitions' clock pins and the
   top's own registers. The tree builder reads each partition's insertion
   delay from its timing view (written from the routed slice), but balances

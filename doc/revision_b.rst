@@ -398,10 +398,15 @@ layer comparison 299 s, on 4 threads.
 The slack comes from the flow's own extraction and timing. The request
 line check is four spare levels and a buffer deep, and takes 139 ps from
 the worst path through its pin. The run record ``bridge-eco-b-3`` has the
-figures and the other syntheses that the method was tried on. On the
-present revision A (``bridge-route-21``, RTL of commit d1b21aa) the same
-stage takes 14 spare gates, touches 33 nets, and reports +31.0 ps of setup
-at SS and +7.7 ps of hold at FF; its sign-off is ``make-signoff-5``.
+figures and the other syntheses that the method was tried on. On
+``bridge-route-21`` (RTL of commit d1b21aa) the same stage took 14 spare
+gates, touched 33 nets, and reported +31.0 ps of setup at SS and +7.7 ps of
+hold at FF, and both proofs passed (``make-signoff-5``). On the present
+revision A (``bridge-route-22``, RTL of commit c0f1981) it takes 20 spare
+gates and touches 41 nets; the flow reports -2.5 ps of setup at SS on the
+snoop line select's path and +8.9 ps of hold at FF, and the routed netlist
+is not equal to revision B's RTL on ``u_egress.u_credits.held[3][2:0]``
+(``bridge-eco-b-4``, ``make-signoff-6``). That change is not closed.
 
 Change a of the slice
 ---------------------
@@ -698,7 +703,10 @@ its M1 pad, and compares places, not nets (``bridge-b-frozen-2``). The
 specification freezes V0 and M1 and lets a metal change redraw V1, so we
 list the item as a fault of the command, and the comparison of both GDS by
 layer in ``make check-eco-b`` stands in for it; on ``bridge-route-21``
-the command counts 35 such vias. The whole sign-off of revision B on
+the command counts 35 such vias, and 40 on ``bridge-route-22``
+(``make-signoff-6``, where revision B's sign-off also fails its
+equivalence and RTL checks on three bits of the egress's shared-pool
+count, as listed in ``signoff/pending``). The whole sign-off of revision B on
 ``bridge-route-21`` (``make-signoff-5``) ends SIGNOFF FAIL, with that item
 open and, as in revision A, the mutant draw and the static drop with the
 slices' own power failing; their pending rows were written while it ran. Its power check passes. Every own check of revision B

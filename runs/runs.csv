@@ -72,3 +72,8 @@ slice-route-14,6_final,0.029,0.000,0.007,not reported,0,3739,RTL d1b21aa: hit on
 bridge-route-20,6_final,0.045,0.000,0.009,not reported,0,10633,RTL d1b21aa on slice-route-14: routing by tgt_die; cut messages dropped whole; beat pools at the header; credit loop t+4; epoch at every core reset; mesh starts and queues; 35412 cells; utilization 40.4%; own checks pass
 bridge-route-21,6_final,0.050,0.000,0.008,not reported,0,10640,bridge-route-20 with at most 12 early port registers on one delay buffer (clock slew at TT); own checks of both revisions pass; revision B 14 spare gates setup +31.0 ps
 make-signoff-5,signoff,0.048,,0.009,,0,10486,port defects mended (RTL d1b21aa): slice SIGNOFF PASS 27 passed; top OPEN 27 passed (mutants 25 of 30, ir 2.84% with the slices own power); revision B FAIL 27 passed on the same two (listed while it ran) and the frozen M1 tool row; own checks of both revisions pass and reject their bad cases
+slice-route-15,6_final,0.045,0.000,0.010,not reported,0,3786,RTL c0f1981 (six request credits) and flow c877a19: root buffer left in place with a buffer at the clock pin; SRAM clock buffers sized to their leaf; 20512 cells; utilization 53.0%; SLVT 5.4%; hold buffers after the tree 278 (1580 on the same RTL with the root moved to the pin: utilization 56.3%)
+bridge-route-22,6_final,0.041,0.000,0.009,not reported,0,10924,RTL c0f1981 on slice-route-15: data message credits freed at the header; read starts on a stale request bit; 36771 cells; utilization 41.5%; own checks pass; routed netlist proved equal to the RTL
+bridge-eco-b-4,6_final,-0.002,,0.009,not reported,0,,revision B on bridge-route-22: 20 spare gates; flow setup -2.5 ps SS on the snoop line select path; equivalence NOT-EQUIVALENT on u_egress.u_credits.held[3][2:0] (witness incomplete); cells and base layers unchanged
+make-signoff-6,signoff,0.037,,0.008,,0,10770,rate mends (RTL c0f1981) and clock tree change (flow c877a19): slice SIGNOFF PASS 27 passed; top OPEN 27 passed (mutants 24 of 30, ir 2.84%); revision B FAIL 25 passed (equiv and rtl on u_egress.u_credits.held[3][2:0]; mutants, ir, frozen M1 open)
+bridge-mutants-1,mutants,,,,,,,mutant check alone on bridge-route-22 RTL with two_slice_miss_share (bench cdb67e3): 25 of 30 caught (83.3%); survivor 9 now caught
